@@ -1,18 +1,7 @@
 // Register map, reset values and shared sizes
 package bam_pkg;
 
-  // Sizes
   localparam int CHANNELS = 4;
-  localparam int SAMPLE_BITS = 12;
-  localparam int CODE_BITS = 128;
-  localparam int SLOT_BITS = 9;
-  localparam int ENTRY_BITS = 7;
-  localparam int CAL_ADDR_BITS = 9;
-  localparam int TIME_BITS = 16;
-  localparam int CORR_BITS = 12;
-  localparam int SUM_BITS = 32;
-  localparam int REG_ADDR_BITS = 8;
-  localparam int REG_DATA_BITS = 16;
 
   // Divider stages for a given fraction width
   function automatic int divider_stages(input int frac_bits);
