@@ -146,7 +146,7 @@ module bam_regport
     end
   end
 
-  // The held access has no reset: a reset of this port must leave it as issued while the core may still read it.
+  // The held access has no reset, because the core may still be reading it after a reset of this port.
   always_ff @(posedge clk) begin
     if (core_start) begin
       core_we <= we_q;

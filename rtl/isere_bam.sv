@@ -341,7 +341,8 @@ module isere_bam #(
     .drain_busy (drain_busy)
   );
 
-  // Slot on the arrival-time port: the add-stage tag of the period delay line, one stage on
+  // Output slot tag
+  // The period unit's delay line already carries the slot to the add stage, so one more register gives stage 3+S.
   always_ff @(posedge clk_core or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       output_slot <= '0;
