@@ -1,0 +1,104 @@
+# Layout stages from the synthesized netlist to detailed placement
+# Each stage restarts only when the content of its inputs or settings changes: a stamp holds their hashes, and is
+# rewritten only when they differ.
+
+PNR ?= $(error PNR is not set: tools/tools.mk names the place and route tool)
+OPENROAD ?= openroad
+
+DESIGN ?= isere_bam
+NETLIST ?= build/synth/$(DESIGN).v
+LAYOUT_DIR ?= build/pd/main
+SDC_DIR ?= constraints
+
+# Technology
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+KIT_DIR ?= $(PDK_ROOT)/sky130A/libs.ref
+TECH_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+MACRO_LEFS ?= $(KIT_DIR)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SLOW_LIB ?= $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+MACRO_LIBS ?= $(KIT_DIR)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+PLACE_SITE ?= unithd
+THREADS ?= 4
+
+# Floorplan
+# The placed cell area is the plan's estimate until the RTL is frozen.
+CELL_AREA_UM2 ?= 600000
+UTILIZATION ?= 0.45
+MACRO_HALO ?= 10
+TAP_CELL ?= sky130_fd_sc_hd__tapvpwrvgnd_1
+STRAP_PITCH ?= 54.4
+
+# Scan
+SCAN_CHAINS ?= 16
+SCAN_CHAIN_MAX ?= 850
+SCAN_LOCKUP_CELL ?= sky130_fd_sc_hd__dlxtn_1
+
+# Placement
+MODES ?= rate_a rate_b scan_shift
+SIGNAL_LAYERS ?= met1-met4
+PLACE_DENSITY ?= 0.6
+
+# Floorplan check
+UTILIZATION_TOLERANCE ?= 6
+
+# Picture
+PICTURE_PNG ?= doc/placement.png
+PICTURE_WIDTH ?= 1400
+
+export DESIGN NETLIST SDC_DIR PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB MACRO_LIBS PLACE_SITE THREADS
+export CELL_AREA_UM2 UTILIZATION MACRO_HALO TAP_CELL STRAP_PITCH
+export SCAN_CHAINS SCAN_CHAIN_MAX SCAN_LOCKUP_CELL MODES SIGNAL_LAYERS PLACE_DENSITY UTILIZATION_TOLERANCE
+export FLOW_DIR := flow
+export RESULTS := $(LAYOUT_DIR)
+
+SDC_FILES := $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc) $(wildcard $(SDC_DIR)/environment.sdc)
+TIMING_INPUTS := flow/libraries.tcl flow/timing.tcl $(SDC_FILES) $(SLOW_LIB) $(MACRO_LIBS)
+
+# Stage, database it writes, inputs, settings
+# $(1) stage, $(2) database, $(3) input files, $(4) settings
+define layout_stage
+$(LAYOUT_DIR)/$(1).stamp: $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(3); echo '$(4)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_DIR)/$(2): $(LAYOUT_DIR)/$(1).stamp
+	$$(PNR) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,1_floorplan.odb,flow/floorplan.tcl flow/libraries.tcl $(NETLIST) \
+  $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),$(CELL_AREA_UM2) $(UTILIZATION) $(PLACE_SITE)))
+$(eval $(call layout_stage,macros,2_macros.odb,flow/macros.tcl $(LAYOUT_DIR)/1_floorplan.odb,$(MACRO_HALO)))
+$(eval $(call layout_stage,taps,3_taps.odb,flow/taps.tcl $(LAYOUT_DIR)/2_macros.odb,$(MACRO_HALO) $(TAP_CELL)))
+$(eval $(call layout_stage,pins,4_pins.odb,flow/pins.tcl $(LAYOUT_DIR)/3_taps.odb,$(MACRO_HALO)))
+$(eval $(call layout_stage,grid,5_grid.odb,flow/grid.tcl $(LAYOUT_DIR)/4_pins.odb,$(MACRO_HALO) $(STRAP_PITCH)))
+$(eval $(call layout_stage,scan_swap,6_scan.odb,flow/scan_swap.tcl $(LAYOUT_DIR)/5_grid.odb,))
+$(eval $(call layout_stage,place_global,7_global.odb,flow/place_global.tcl flow/scan_stitch.tcl \
+  $(LAYOUT_DIR)/6_scan.odb $(TIMING_INPUTS),$(MODES) $(SIGNAL_LAYERS) $(PLACE_DENSITY) $(SCAN_CHAINS) \
+  $(SCAN_CHAIN_MAX) $(SCAN_LOCKUP_CELL)))
+$(eval $(call layout_stage,place_detail,8_detail.odb,flow/place_detail.tcl $(LAYOUT_DIR)/7_global.odb \
+  $(TIMING_INPUTS),$(MODES) $(SIGNAL_LAYERS)))
+
+.PHONY: floorplan place layout-picture check-floorplan check-floorplan-test FORCE
+FORCE:
+
+floorplan: $(LAYOUT_DIR)/6_scan.odb
+place: $(LAYOUT_DIR)/8_detail.odb
+
+# Small picture of the placed layout, to be committed with the run that made it
+layout-picture: $(LAYOUT_DIR)/8_detail.odb
+	PICTURE_DEF=$(LAYOUT_DIR)/8_detail.def PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture.tcl \
+	  > $(LAYOUT_DIR)/picture.log 2>&1
+
+# Placed design against the floorplan and scan targets
+check-floorplan: $(LAYOUT_DIR)/8_detail.odb
+	CHECK_DEF=$(LAYOUT_DIR)/8_detail.def $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
+# The check must refuse a placed design with one macro turned
+check-floorplan-test: $(LAYOUT_DIR)/8_detail.odb
+	sed -f tests/cases/turned_macro.sed $(LAYOUT_DIR)/8_detail.def > $(LAYOUT_DIR)/turned_macro.def
+	if CHECK_DEF=$(LAYOUT_DIR)/turned_macro.def $(OPENROAD) -no_init -threads $(THREADS) \
+	  -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/turned_macro.log 2>&1; then exit 1; fi
+	grep "is turned" $(LAYOUT_DIR)/turned_macro.log
