@@ -120,8 +120,8 @@ Power
 The block has one supply pair. Inside it the nets are VDD and VSS, and they join the SRAMs' own pins vccd1 and
 vssd1, so the chip connects them to its vccd1 and vssd1. The block's grid is met1 rails, met4 straps and met5
 straps. Straps of the two nets alternate at half the strap pitch, counted from the block's origin, so they line up
-with the chip's straps when the block sits on a whole pitch. The pitch is one variable of the grid script and is set
-to the chip's value before the final run.
+with the chip's straps when the block sits on a whole pitch. The pitch is one variable of the layout settings, now
+54.4 um, and the chip team must give us its own value before the final run.
 
 Signals inside the block use met1 to met4, and met5 carries only our straps. Static IR drop inside the block is held
 to 2% on each rail with 5 mW for each SRAM. The chip's drop down to our straps adds to that, so the chip's grid must

@@ -398,7 +398,7 @@ Power grid
 
 The grid has met1 rails under every row, met4 straps and met5 straps. Straps of both nets alternate at half the
 strap pitch, counted from the die origin, so they line up with the chip's straps wherever the block sits on a whole
-pitch. The pitch is one variable of the grid script, to be set to the chip's value. The met5 straps cross every
+pitch. The pitch is one variable of the layout settings, 54.4 um until the chip's value is set. The met5 straps cross every
 macro's met4 supply strips at both short ends, so the macros need no straps of their own.
 
 Static IR drop must stay within 2% on each rail, with 5 mW for each SRAM. Since the chip's drop to our straps adds
@@ -523,7 +523,7 @@ leaves 0.14 ns for detours and for the step from estimated to extracted wires. T
   on the east paths.
 
 The four mux cells alone take 1.22 ns. If the first tree still misses at the slow corner, the next step is to merge
-the mask into the OR with one AND-OR cell, which saves about 0.2 ns.
+the mask into the OR with one AND-OR cell (a22o_4), which saves about 0.15 ns.
 
 Source-path match
 ~~~~~~~~~~~~~~~~~
@@ -534,8 +534,9 @@ At the slow corner the A side takes 0.81 ns and the B side 0.80 ns, a difference
 two input pins. Even with the 5% derate applied late on one side and early on the other, the two sides differ by
 about 0.09 ns against the limit of 0.15 ns. If the routed tree shows more, we adjust only the two nets from the
 pins to the gates. As "Reduction of clock skew with selected nets in high performance CMOS VLSI" (section 3.3, delay
-target allocation) points out, a change to an upper-level net moves its whole subtree by the same amount, so these
-two nets are the only ones that separate the sources, and tuning them leaves the rest of the tree alone. The tree
+target allocation) points out, a change to an upper-level net moves its whole subtree by the same amount. Each of
+these two nets is the top of its source's own path, so tuning it moves that source against the other and leaves the
+rest of the tree alone. The tree
 below the test mux balances load across leaf clusters (section 3.2 of the same paper, clock pin clustering).
 
 Skew
