@@ -295,8 +295,7 @@ correction, which depends on the TDC neighbour (reset value 8). For the turn aft
 - slots from TRACK_SLOT on subtract ``drift = D - 16 * s``.
 
 Both values are 16-bit, wrapping. Before the first measured turn after a core reset both are zero. A pause keeps
-them. A turn
-error discards the partial turn: there is no new D, no step and no strobe, and every slot of the next turn subtracts
+them. A turn error discards the partial turn: there is no new D, no step and no strobe, and every slot of the next turn subtracts
 the value that the slots at and above TRACK_SLOT used before.
 
 Averaging
@@ -351,7 +350,8 @@ high, so a frame takes 2,049 cycles at best.
      - zero
 
 Every frame is drained whole. A pause for a rate switch is the one case where ``rd_valid`` falls before its word has
-moved: the drain stops at the pause, and after the resume it offers the same word again and goes on. A core reset ends a frame in progress: ``rd_valid`` falls with the reset and the rest of
+moved: the drain stops at the pause boundary, and once the counter is synchronized again after the resume (at the
+first marker) it offers the same word again and goes on. A core reset ends a frame in progress: ``rd_valid`` falls with the reset and the rest of
 the frame is lost.
 
 Register port
