@@ -566,7 +566,10 @@ Each reset asserts asynchronously and is released through a two-stage synchroniz
 is released on clk_a and clk_b, so clk_core starts before the core's own synchronizer releases.
 
 A core register access that is pending when its side is reset behaves as follows. A core reset during the access makes
-the core perform it again after the reset ends, with the same address and data, so the host sees one acknowledge. A
+the core perform it again after the reset ends, with the same address and data, so the host sees one acknowledge.
+A core reset that comes after the core has done the access, while its acknowledge is still crossing back (about
+three clk_reg cycles), orders the access before the reset: the host sees the acknowledge and a written core register
+shows its reset value. A table write is kept, since the tables are not reset. A
 register-port reset during the access clears only the request. The held access keeps its address, data and direction,
 so the core either completes it as issued or never sees it, and no other register or entry is written. After its reset
 the clk_reg side waits for the core's acknowledge to fall before it starts a new core access. While core_rst_n is low
