@@ -1,0 +1,21 @@
+# Tools of each step, for the Makefile and flow/layout.mk
+
+# Synthesis
+SYNTHESIS := gatesyn
+SYNTHESIZE := $(SYNTHESIS) tools/synthesis.tcl
+SYNTHESIS_VERSION := $(SYNTHESIS) --version
+
+# Place and route, which also runs our own timing reports in OpenROAD's Tcl
+PNR := laypnr -no_init -no_splash -threads 4
+PNR_VERSION := laypnr --version
+
+# Simulation
+SIMULATOR := poppy
+SIMULATOR_VERSION := poppy --version
+
+# Equivalence
+EQUIVALENCE_VERSION := eqcheck --version
+PROVE := tclsh tools/equivalence.tcl
+
+# Cell count by unit, from the synthesis report of the build that keeps module borders
+COUNT_UNITS := tclsh tools/cells_by_unit.tcl
