@@ -1,0 +1,132 @@
+# Isere-BAM build: synthesis, layout through global routing, equivalence and sign-off
+DESIGN := isere_bam
+BUILD := build
+RTL := $(shell jq -r '.files[]' design.json)
+MEMORY := sky130_sram_2kbyte_1rw1r_32x512_8
+MEMORY_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+MODES := rate_a rate_b scan_shift
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all synth eqcheck eqcheck-placed timing-synth timing-floorplan timing-placed signoff-early signoff-front views FORCE
+all: synth
+
+# Stamps
+# A stamp holds the hashes of a stage's inputs and settings and is rewritten only when they change, so a stage is
+# redone when the content of its inputs changes, not their dates.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Memory views for the flow
+# The run-time Liberty leaves out the 0.04 ns limit on the address and mask pins, which no cell meets (the
+# constraints set the design's limit instead). The run-time LEF gives every input a gate area, so that antenna
+# repair sees the macro's pins.
+VIEWS := $(BUILD)/views
+MEMORY_LIB := $(VIEWS)/$(MEMORY)_TT_1p8V_25C.lib
+MEMORY_LEF := $(VIEWS)/$(MEMORY).lef
+
+$(VIEWS)/views.stamp: FORCE
+	$(call stamp,$(MEMORY_KIT)/lib/$(MEMORY)_TT_1p8V_25C.lib $(MEMORY_KIT)/lef/$(MEMORY).lef,max_transition ANTENNAGATEAREA 0.06)
+
+$(MEMORY_LIB): $(VIEWS)/views.stamp
+	sed '/max_transition *: *0\.04 *;/d' $(MEMORY_KIT)/lib/$(MEMORY)_TT_1p8V_25C.lib > $@
+
+$(MEMORY_LEF): $(VIEWS)/views.stamp
+	sed '/^ *DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $(MEMORY_KIT)/lef/$(MEMORY).lef > $@
+
+views: $(MEMORY_LIB) $(MEMORY_LEF)
+
+# Synthesis
+# One flat netlist at the slow corner against the tightest mode, and a second build that keeps module borders to
+# count cells by unit.
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_SDC := constraints/rate_a.sdc
+SYNTH_INPUTS := $(RTL) $(SYNTH_SDC) constraints/environment.sdc tools/synthesis.tcl $(MEMORY_LIB) $(MEMORY_LEF)
+
+$(SYNTH_DIR)/synth.stamp: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(shell $(SYNTHESIS_VERSION)))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
+	$(SYNTHESIZE) $(SYNTH_DIR) $(DESIGN) $(SYNTH_SDC) $(MEMORY_LIB) $(MEMORY_LEF) flat $(RTL) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+$(SYNTH_DIR)/units/cells.txt: $(SYNTH_DIR)/synth.stamp
+	$(SYNTHESIZE) $(SYNTH_DIR)/units $(DESIGN) $(SYNTH_SDC) $(MEMORY_LIB) $(MEMORY_LEF) units $(RTL) \
+	  > $(SYNTH_DIR)/units.log 2>&1 || { tail -20 $(SYNTH_DIR)/units.log; exit 1; }
+
+$(SYNTH_DIR)/cells_by_unit.txt: $(SYNTH_DIR)/units/cells.txt tools/cells_by_unit.tcl
+	$(COUNT_UNITS) $< $(DESIGN) > $@
+
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
+	@cat $(SYNTH_DIR)/cells_by_unit.txt
+
+# Layout
+NETLIST := $(SYNTH_NETLIST)
+MACRO_LEFS := $(MEMORY_LEF)
+MACRO_LIBS := $(MEMORY_LIB)
+include flow/layout.mk
+
+PLACED_DB := $(LAYOUT_DIR)/7_global.odb
+PLACED_DEF := $(LAYOUT_DIR)/7_global.def
+PLACED_NETLIST := $(LAYOUT_DIR)/7_global.v
+
+$(PLACED_DEF): $(PLACED_DB) ;
+
+$(PLACED_NETLIST): $(PLACED_DB) scripts/write_netlist.tcl
+	DATABASE=$< NETLIST_OUT=$@ $(PNR) -exit scripts/write_netlist.tcl > $(LAYOUT_DIR)/write_netlist.log 2>&1
+
+# Equivalence
+# The synthesized netlist, and the last netlist of the flow, each against the RTL
+EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_INPUTS := $(RTL) tools/equivalence.tcl $(MEMORY_LIB)
+
+$(EQUIV_DIR)/%.stamp: FORCE
+	$(call stamp,$(EQUIV_INPUTS) $(if $(filter synth,$*),$(SYNTH_NETLIST),$(PLACED_NETLIST)),$(shell $(EQUIVALENCE_VERSION)))
+
+$(EQUIV_DIR)/synth/proved: $(EQUIV_DIR)/synth.stamp
+	$(PROVE) $(@D) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(DESIGN) $(MEMORY_LIB) $(RTL) > $(@D).log 2>&1 \
+	  || { tail -20 $(@D).log; exit 1; }
+	touch $@
+
+$(EQUIV_DIR)/placed/proved: $(EQUIV_DIR)/placed.stamp
+	$(PROVE) $(@D) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(DESIGN) $(MEMORY_LIB) $(RTL) > $(@D).log 2>&1 \
+	  || { tail -20 $(@D).log; exit 1; }
+	touch $@
+
+eqcheck: $(EQUIV_DIR)/synth/proved
+eqcheck-placed: $(EQUIV_DIR)/placed/proved
+
+# Timing of each mode
+# On the synthesized netlist, the scanned floorplan and the placed design. The reports fail on a constraint that
+# matches nothing and on an unconstrained endpoint.
+TIMING_DIR := $(BUILD)/timing
+TIMING_INPUTS_OWN := constraints/environment.sdc constraints/report_modes.tcl $(MEMORY_LEF)
+timing_database = $(if $(filter synth,$(1)),$(SYNTH_NETLIST),$(if $(filter floorplan,$(1)),$(LAYOUT_DIR)/6_scan.odb,$(PLACED_DB)))
+
+$(TIMING_DIR)/%.stamp: FORCE
+	$(call stamp,$(TIMING_INPUTS_OWN) constraints/$(notdir $*).sdc $(call timing_database,$(patsubst %/,%,$(dir $*))),)
+
+$(TIMING_DIR)/%.txt: $(TIMING_DIR)/%.stamp
+	DATABASE=$(call timing_database,$(patsubst %/,%,$(dir $*))) TOP=$(DESIGN) MODE=$(notdir $*) \
+	  MEMORY_LEF=$(MEMORY_LEF) REPORT=$@ $(PNR) -exit constraints/report_modes.tcl > $(TIMING_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(TIMING_DIR)/$*.log; exit 1; }
+
+timing-synth: $(foreach mode,$(MODES),$(TIMING_DIR)/synth/$(mode).txt)
+	@head -q -n 3 $^
+timing-floorplan: $(foreach mode,$(MODES),$(TIMING_DIR)/floorplan/$(mode).txt)
+	@head -q -n 3 $^
+timing-placed: $(foreach mode,$(MODES),$(TIMING_DIR)/placed/$(mode).txt)
+	@head -q -n 3 $^
+
+# Sign-off
+signoff-front:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+
+signoff-early: $(PLACED_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)

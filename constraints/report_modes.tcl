@@ -1,0 +1,69 @@
+# Timing of one mode on a netlist, floorplan or placed database
+# Environment: DATABASE (.v, .def or .odb), TOP, MODE, MEMORY_LEF, REPORT
+set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set memory $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set database $::env(DATABASE)
+set report $::env(REPORT)
+
+# Views at the slow corner
+read_lef $kit/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef $kit/lef/sky130_fd_sc_hd.lef
+read_lef $::env(MEMORY_LEF)
+read_liberty $kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $memory/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+switch [file extension $database] {
+    .odb { read_db $database }
+    .def { read_def $database }
+    .v {
+        read_verilog $database
+        link_design $::env(TOP)
+    }
+    default { error "unknown database $database" }
+}
+
+# Constraints
+# A constraint that names nothing, or that is left with nothing to act on, only warns, so every warning fails here.
+utl::teeStringBegin
+read_sdc constraints/$::env(MODE).sdc
+set messages [utl::teeStringEnd]
+if {[string match *WARNING* $messages]} {
+    error "constraints/$::env(MODE).sdc: warnings while reading"
+}
+
+# Wires and buffers
+# A placed design gets wires estimated from its placement. Before placement the high-fanout nets (resets, scan
+# enable, table write data) are buffered in memory, or their slews would hide every other path.
+set placed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+        incr placed
+    }
+}
+if {$placed} {
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    estimate_parasitics -placement
+    set wires "wires estimated from placement"
+} else {
+    repair_design -pre_placement
+    set wires "no wires, high-fanout nets buffered in memory"
+}
+
+# Unconstrained endpoints, unclocked registers, loops
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set problems [utl::teeStringEnd]
+
+# Report
+set file [open $report w]
+puts $file "mode $::env(MODE) on $database, $wires"
+puts $file "setup wns [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]]"
+puts $file "hold wns [format %.3f [sta::worst_slack -min]] tns [format %.3f [sta::total_negative_slack -min]]"
+puts $file "setup checks:\n$problems"
+close $file
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 >> $report
+
+if {[string trim $problems] ne ""} {
+    error "constraints/$::env(MODE).sdc: check_setup found problems, see $report"
+}
