@@ -36,11 +36,11 @@
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "isere_bam_tb",
-    "files": ["model/bam_model.sv", "tb/isere_bam_tb.sv"],
+    "files": ["model/bam_model.sv", "tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "tb/isere_bam_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 20,
+    "plusargs": ["+test=workload", "+test=rate_b", "+test=reset_core", "+test=reset_reg", "+test=table", "+test=overrun", "+test=turn_error", "+test=missed", "+test=tracking", "+test=force", "+test=arming"]
   },
   "spec": "doc/spec.rst",
   "model": "model/bam_model.sv",

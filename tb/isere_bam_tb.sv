@@ -1,0 +1,1335 @@
+// Self-checking top-level testbench of isere_bam
+`timescale 1ns/1ps
+module isere_bam_tb;
+  import bam_model_pkg::*;
+
+  localparam int FRAC_BITS = 10;
+  localparam int LATENCY_CYCLES = 4 + stages_of(FRAC_BITS);
+  localparam int ENTRY_LOW = 56;
+  localparam int ENTRY_HIGH = 71;
+  localparam int NOMINAL_TIME = 24576;
+
+  // Stimulus kinds of one channel
+  localparam int KIND_QUIET = 0;
+  localparam int KIND_BUNCH = 1;
+  localparam int KIND_EXAMPLE = 2;
+  localparam int KIND_INTERVALS = 3;
+  localparam int KIND_JITTER = 4;
+  localparam int KIND_RAW = 5;
+
+  // Ports
+  logic         clk_a;
+  logic         clk_b;
+  logic         clk_reg;
+  logic         clk_scan;
+  logic         core_rst_n;
+  logic         reg_rst_n;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic [191:0] adc_data;
+  logic         adc_turn;
+  logic [511:0] tdc_code;
+  logic [11:0]  tdc_corr;
+  logic         tdc_corr_valid;
+  logic [63:0]  at_time;
+  logic [3:0]   at_valid;
+  logic [8:0]   at_slot;
+  logic [31:0]  rd_data;
+  logic         rd_last;
+  logic         rd_valid;
+  logic         rd_ready;
+  logic         reg_req;
+  logic         reg_we;
+  logic [7:0]   reg_addr;
+  logic [15:0]  reg_wdata;
+  logic         reg_ack;
+  logic [15:0]  reg_rdata;
+
+  isere_bam dut (
+    .clk_a         (clk_a),
+    .clk_b         (clk_b),
+    .clk_reg       (clk_reg),
+    .clk_scan      (clk_scan),
+    .core_rst_n    (core_rst_n),
+    .reg_rst_n     (reg_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .adc_data      (adc_data),
+    .adc_turn      (adc_turn),
+    .tdc_code      (tdc_code),
+    .tdc_corr      (tdc_corr),
+    .tdc_corr_valid(tdc_corr_valid),
+    .at_time       (at_time),
+    .at_valid      (at_valid),
+    .at_slot       (at_slot),
+    .rd_data       (rd_data),
+    .rd_last       (rd_last),
+    .rd_valid      (rd_valid),
+    .rd_ready      (rd_ready),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata)
+  );
+
+  bam_model model;
+  string test_name;
+  int errors;
+  int printed_errors;
+
+  // Run state shared by the sequence and the cycle process
+  bit source_b;
+  bit checking;
+  bit core_reset_active;
+  bit allow_drain_drop;
+  longint core_edge;
+  int stim_slot;
+  bit markers_on;
+  bit inject_marker;
+  int kind [4];
+  int miss_percent;
+  int ready_percent;
+  bit park_last_word;
+  event tick_done;
+
+  // Neighbour of the tracking loop
+  bit closed_loop;
+  int true_phase;
+  int applied_correction;
+  int pending_correction;
+  bit correction_waiting;
+  int fixed_entry [4];
+
+  // Measurements
+  longint first_capture_edge;
+  longint first_valid_edge;
+  int measured_latency;
+  longint valid_count [4];
+  longint window_cycles;
+  bit window_open;
+  int frames_checked;
+  int words_checked;
+  int strobes_seen;
+  bit offer_pending;
+  logic [31:0] offered_word;
+  logic offered_last;
+
+  // Register access bookkeeping
+  bit read_window;
+  bit drive_now;
+  bit request_valid;
+  bit request_write;
+  bit request_check;
+  bit [7:0] request_addr;
+  bit [15:0] request_wdata;
+  bit [15:0] response_data;
+  bit [7:0] read_window_addr;
+  bit [15:0] read_candidates[$];
+  bit [15:0] live_history [32][10];
+  int history_position;
+  bit rate_select;
+
+  // Clocks
+  real period_a_ns;
+  bit clk_a_hold;
+  bit clk_a_hold_level;
+
+  initial begin
+    period_a_ns = 13.3333;
+    void'($value$plusargs("period_ns=%f", period_a_ns));
+    clk_a = 0;
+    forever begin
+      #(period_a_ns / 2.0);
+      if (!(clk_a_hold && clk_a == clk_a_hold_level))
+        clk_a = !clk_a;
+    end
+  end
+
+  initial begin
+    clk_b = 0;
+    #3.1;
+    forever #10.0 clk_b = !clk_b;
+  end
+
+  initial begin
+    clk_reg = 0;
+    #7.7;
+    forever #25.0 clk_reg = !clk_reg;
+  end
+
+  // Reporting
+  function automatic void fail(string message);
+    errors++;
+    if (printed_errors < 30) begin
+      printed_errors++;
+      $display("ERROR %0t ns edge %0d: %s", $realtime, core_edge, message);
+    end
+  endfunction
+
+  // Core edges follow the source that the bench believes drives clk_core.
+  always @(posedge clk_a)
+    if (!source_b)
+      core_edge++;
+
+  always @(posedge clk_b)
+    if (source_b)
+      core_edge++;
+
+  always @(negedge clk_a)
+    if (!source_b)
+      core_tick();
+
+  always @(negedge clk_b)
+    if (source_b)
+      core_tick();
+
+  // Output checks for the values launched at the last core edge
+  function automatic void check_outputs(longint at_edge);
+    arrival_t expected;
+    bit strobe;
+    expected = model.expected_arrival(at_edge);
+    strobe = model.expected_strobe(at_edge);
+    if (!checking)
+      return;
+    if (at_valid !== expected.valid || at_slot !== expected.slot)
+      fail($sformatf("at_valid %b at_slot %0d, expected %b slot %0d", at_valid, at_slot, expected.valid, expected.slot));
+    for (int c = 0; c < 4; c++)
+      if (at_time[16*c +: 16] !== expected.arrival[c])
+        fail($sformatf("at_time channel %0d is %0d, expected %0d (slot %0d)", c, $signed(at_time[16*c +: 16]),
+                       $signed(expected.arrival[c]), expected.slot));
+    if (tdc_corr_valid !== strobe)
+      fail($sformatf("tdc_corr_valid %b, expected %b", tdc_corr_valid, strobe));
+    if (tdc_corr !== 12'(model.port_correction))
+      fail($sformatf("tdc_corr %0d, expected %0d", $signed(tdc_corr), model.port_correction));
+    if (strobe)
+      strobes_seen++;
+    if (!rd_valid && (rd_data !== 0 || rd_last !== 0))
+      fail("rd_data or rd_last not zero while rd_valid is low");
+    if (core_reset_active && (at_valid !== 0 || rd_valid !== 0 || tdc_corr_valid !== 0))
+      fail("a valid output is high during the core reset");
+
+    // Measurements
+    if (at_valid !== 0 && first_valid_edge < 0) begin
+      first_valid_edge = at_edge;
+      measured_latency = int'(at_edge - first_capture_edge) + 1;
+    end
+    if (window_open) begin
+      window_cycles++;
+      for (int c = 0; c < 4; c++)
+        if (at_valid[c] === 1'b1)
+          valid_count[c]++;
+    end
+  endfunction
+
+  // Readout consumer
+  function automatic void drain_tick(longint at_edge);
+    bit ready;
+    if (!checking) begin
+      rd_ready = 0;
+      offer_pending = 0;
+      return;
+    end
+    if (offer_pending) begin
+      if (rd_valid !== 1'b1 && !allow_drain_drop && !core_reset_active)
+        fail("rd_valid fell before its word moved");
+      else if (rd_valid === 1'b1 && (rd_data !== offered_word || rd_last !== offered_last))
+        fail($sformatf("offered word changed from %h to %h before it moved", offered_word, rd_data));
+    end
+
+    ready = ($urandom_range(99) < ready_percent);
+    if (park_last_word && model.drain_words.size() == 1 && !(model.slot >= 100 && model.slot < 400))
+      ready = 0;
+    rd_ready = ready;
+
+    offer_pending = 0;
+    if (rd_valid === 1'b1) begin
+      if (model.drain_words.size() == 0) begin
+        fail($sformatf("word %h offered with no frame expected", rd_data));
+      end else if (ready) begin
+        if (rd_data !== model.drain_words[0] || rd_last !== model.drain_last[0])
+          fail($sformatf("frame word %0d is %h last %b, expected %h last %b", FRAME_WORDS - model.drain_words.size(),
+                         rd_data, rd_last, model.drain_words[0], model.drain_last[0]));
+        if (model.drain_last[0])
+          frames_checked++;
+        words_checked++;
+        model.word_moved(at_edge + 1);
+      end else begin
+        offer_pending = 1;
+        offered_word = rd_data;
+        offered_last = rd_last;
+      end
+    end
+  endfunction
+
+  // One bunch of channel c with an armed crossing, tried against the model's arming state
+  function automatic void bunch_samples(int c, output int samples[4]);
+    crossing_t trial;
+    int position;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      foreach (samples[s])
+        samples[s] = $urandom_range(30);
+      position = $urandom_range(2);
+      samples[position] = model.threshold[c] + 40 + int'($urandom_range(1700 - clamp(model.threshold[c], 0, 1600)));
+      samples[position + 1] = -30 - int'($urandom_range(1900));
+      trial = model.cfd[c].evaluate(samples, model.scale[c], model.delay[c], model.threshold[c], FRAC_BITS, 0);
+      if (trial.taken)
+        return;
+    end
+  endfunction
+
+  function automatic void channel_samples(int c, output int samples[4]);
+    int amplitude;
+    int phase;
+    foreach (samples[s])
+      samples[s] = 0;
+    case (kind[c])
+      KIND_BUNCH:
+        if ($urandom_range(99) >= miss_percent)
+          bunch_samples(c, samples);
+      KIND_EXAMPLE:
+        samples = '{0, 1000, -1000, 2};
+      KIND_INTERVALS: begin
+        amplitude = 300 + $urandom_range(1500);
+        phase = stim_slot % 8;
+        case (phase)
+          0: samples = '{0, amplitude, int'($urandom_range(200)), int'($urandom_range(200))};
+          1: samples = '{-amplitude, 0, 0, 0};
+          2: samples = '{amplitude, -1 - int'($urandom_range(2000)), 0, 0};
+          3: samples = '{0, amplitude, -amplitude / 3 - 1, 0};
+          4: samples = '{0, 600 + amplitude / 2, 300, -900};
+          5: samples = '{0, 0, 0, 0};
+          6: samples = '{0, amplitude, 0, 0};
+          default: samples = '{0, -amplitude, amplitude, amplitude};
+        endcase
+      end
+      KIND_JITTER: begin
+        amplitude = 1000 + $urandom_range(60);
+        samples = '{amplitude, -1060 + int'($urandom_range(60)), 0, 0};
+      end
+      KIND_RAW:
+        foreach (samples[s])
+          samples[s] = ($urandom_range(3) == 0) ? int'($urandom_range(4095)) - 2048 : int'($urandom_range(100)) - 50;
+      default: ;
+    endcase
+  endfunction
+
+  // Thermometer code for an entry, with a bubble or two near its edge
+  function automatic logic [127:0] thermometer(int entry);
+    logic [127:0] code;
+    logic [127:0] bubbled;
+    int position;
+    code = (entry >= 128) ? '1 : ((128'd1 << entry) - 1);
+    bubbled = code;
+    if ($urandom_range(1) == 1) begin
+      position = entry - 4 + $urandom_range(8);
+      if (position > 0 && position < 127)
+        bubbled[position] = !bubbled[position];
+    end
+    return (code_to_entry(bubbled) == code_to_entry(code)) ? bubbled : code;
+  endfunction
+
+  function automatic int clamp(int value, int low, int high);
+    return (value < low) ? low : ((value > high) ? high : value);
+  endfunction
+
+  // Counters, status and drift change a few cycles later in the design than in the model, which counts at capture.
+  function automatic bit live_register(bit [7:0] addr);
+    return addr >= ADDR_TRACK_DRIFT && addr <= ADDR_FRAMES;
+  endfunction
+
+  function automatic void record_live_registers();
+    history_position = (history_position + 1) % 32;
+    for (int i = 0; i < 10; i++)
+      live_history[history_position][i] = model.read_register(8'(ADDR_TRACK_DRIFT + i));
+  endfunction
+
+  function automatic void settle_live_register(bit [7:0] addr);
+    if (live_register(addr))
+      for (int h = 0; h < 32; h++)
+        live_history[h][addr - ADDR_TRACK_DRIFT] = model.read_register(addr);
+  endfunction
+
+  // Inputs for the next core edge, then the model's step for it
+  function automatic void core_tick();
+    longint at_edge;
+    int samples[4];
+    int entry;
+    logic [191:0] data;
+    logic [511:0] code;
+    bit marker;
+    if (model == null)
+      return;
+    at_edge = core_edge;
+    check_outputs(at_edge);
+    drain_tick(at_edge);
+
+    if (read_window)
+      read_candidates.push_back(model.read_register(read_window_addr));
+    record_live_registers();
+
+    marker = 0;
+    if (inject_marker) begin
+      inject_marker = 0;
+      marker = 1;
+      stim_slot = 0;
+    end else if (markers_on && stim_slot == 0) begin
+      marker = 1;
+    end
+
+    // Neighbour applies a new correction from TRACK_SLOT on
+    if (correction_waiting && stim_slot == model.track_slot) begin
+      applied_correction = pending_correction;
+      correction_waiting = 0;
+    end
+
+    data = '0;
+    code = '0;
+    for (int c = 0; c < 4; c++) begin
+      channel_samples(c, samples);
+      for (int s = 0; s < 4; s++)
+        data[48*c + 12*s +: 12] = samples[s][11:0];
+      if (fixed_entry[c] >= 0)
+        entry = fixed_entry[c];
+      else
+        entry = ENTRY_LOW + 2 + $urandom_range(ENTRY_HIGH - ENTRY_LOW - 4);
+      if (closed_loop && c == model.track_channel)
+        entry = clamp(64 + (true_phase - 16 * applied_correction) / 64, 32, 95);
+      code[128*c +: 128] = thermometer(entry);
+    end
+    adc_data = data;
+    adc_turn = marker;
+    tdc_code = code;
+    stim_slot = (stim_slot + 1) % 512;
+
+    model.edge_index = at_edge;
+    if (core_reset_active) begin
+      model.core_reset();
+      model.edge_index = at_edge + 1;
+    end else begin
+      model.step(data, marker, code);
+      if (first_capture_edge < 0 && model.arrivals.exists(model.edge_index + model.latency_edges))
+        first_capture_edge = model.edge_index;
+    end
+    ->tick_done;
+  endfunction
+
+  always @(posedge tdc_corr_valid)
+    if (checking) begin
+      pending_correction = $signed(tdc_corr);
+      correction_waiting = 1;
+    end
+
+  // Register port
+  always @(negedge clk_reg)
+    if (checking && reg_rst_n && !reg_ack && reg_rdata !== 0)
+      fail("reg_rdata not zero while reg_ack is low");
+
+  function automatic bit core_register(bit [7:0] addr);
+    return addr >= 8'h10 && addr <= 8'h27;
+  endfunction
+
+  task automatic wait_ack(bit level);
+    int cycles;
+    cycles = 0;
+    do begin
+      @(negedge clk_reg);
+      cycles++;
+      if (cycles > 2000) begin
+        fail($sformatf("reg_ack stuck at %b", !level));
+        return;
+      end
+    end while (reg_ack !== level);
+  endtask
+
+  // Register accesses run in this one process, so the sequence only queues them.
+  initial begin : register_server
+    bit write;
+    bit [7:0] addr;
+    bit [15:0] wdata;
+    bit [15:0] rdata;
+    bit check;
+    bit [15:0] expected;
+    request_valid = 0;
+    forever begin
+      wait (request_valid);
+      write = request_write;
+      addr = request_addr;
+      wdata = request_wdata;
+      check = request_check;
+      if (!drive_now)
+        @(negedge clk_reg);
+      drive_now = 0;
+      reg_req = 1;
+      reg_we = write;
+      reg_addr = addr;
+      reg_wdata = wdata;
+      if (!write && core_register(addr)) begin
+        read_candidates.delete();
+        if (live_register(addr))
+          for (int h = 0; h < 32; h++)
+            read_candidates.push_back(live_history[h][addr - ADDR_TRACK_DRIFT]);
+        read_candidates.push_back(model.read_register(addr));
+        read_window_addr = addr;
+        read_window = 1;
+      end
+      wait_ack(1);
+      rdata = reg_rdata;
+      read_window = 0;
+      reg_req = 0;
+      reg_we = 0;
+      reg_addr = 0;
+      reg_wdata = 0;
+      if (write) begin
+        if (addr == ADDR_RATE)
+          rate_select = wdata[0];
+        else
+          model.write_register(addr, wdata);
+        settle_live_register(addr);
+      end else if (check) begin
+        if (core_register(addr)) begin
+          if (addr == ADDR_STATUS && model.paused)
+            rdata[3] = read_candidates[0][3];
+          if (!(rdata inside {read_candidates}))
+            fail($sformatf("register %h read %h, expected %h", addr, rdata, read_candidates[$]));
+        end else if (addr == ADDR_RATE) begin
+          if (rdata !== {15'd0, rate_select})
+            fail($sformatf("RATE read %h, expected %h", rdata, rate_select));
+        end else if (addr != ADDR_CLK_STATUS) begin
+          expected = model.read_register(addr);
+          if (rdata !== expected)
+            fail($sformatf("register %h read %h, expected %h", addr, rdata, expected));
+        end
+      end
+      if (!write)
+        model.read_done(addr);
+      wait_ack(0);
+      response_data = rdata;
+      request_valid = 0;
+    end
+  end
+
+  task automatic reg_access(bit write, bit [7:0] addr, bit [15:0] wdata, output bit [15:0] rdata, input bit check = 1);
+    request_write = write;
+    request_addr = addr;
+    request_wdata = wdata;
+    request_check = check;
+    request_valid = 1;
+    wait (!request_valid);
+    rdata = response_data;
+  endtask
+
+  task automatic reg_write(bit [7:0] addr, bit [15:0] wdata);
+    bit [15:0] unused;
+    reg_access(1, addr, wdata, unused);
+  endtask
+
+  task automatic reg_read(bit [7:0] addr, output bit [15:0] rdata);
+    reg_access(0, addr, 16'd0, rdata);
+  endtask
+
+  task automatic reg_check(bit [7:0] addr);
+    bit [15:0] unused;
+    reg_access(0, addr, 16'd0, unused);
+  endtask
+
+  task automatic expect_read(bit [7:0] addr, bit [15:0] mask, bit [15:0] value, string what);
+    bit [15:0] data;
+    reg_access(0, addr, 16'd0, data);
+    if ((data & mask) !== value)
+      fail($sformatf("%s: register %h read %h, expected %h under mask %h", what, addr, data, value, mask));
+  endtask
+
+  // Waits
+  task automatic wait_ticks(int count);
+    repeat (count) @(tick_done);
+  endtask
+
+  task automatic wait_slot(int target);
+    int ticks;
+    ticks = 0;
+    do begin
+      @(tick_done);
+      ticks++;
+      if (ticks > 20000) begin
+        fail($sformatf("slot %0d never came", target));
+        return;
+      end
+    end while (!(model.synchronized && !model.paused && model.slot == target));
+  endtask
+
+  task automatic wait_frames(int count);
+    int ticks;
+    ticks = 0;
+    while (frames_checked < count) begin
+      @(tick_done);
+      ticks++;
+      if (ticks > 60000) begin
+        fail($sformatf("frame %0d never drained", count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic poll_clk_status(bit [15:0] mask, bit [15:0] value, string what);
+    bit [15:0] data;
+    for (int i = 0; i < 200; i++) begin
+      reg_access(0, ADDR_CLK_STATUS, 16'd0, data);
+      if ((data & mask) == value)
+        return;
+    end
+    fail($sformatf("CLK_STATUS never showed %s (last %h)", what, data));
+  endtask
+
+  // Resets
+  task automatic chip_reset();
+    checking = 0;
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    core_reset_active = 1;
+    rate_select = 0;
+    source_b = 0;
+    model.register_reset();
+    model.switch_pending = 0;
+    repeat (4) @(negedge clk_reg);
+    reg_rst_n = 1;
+    core_rst_n = 1;
+    core_reset_active = 0;
+    repeat (2) @(negedge clk_reg);
+    checking = 1;
+  endtask
+
+  // The model is cleared at once, since the reset clears the outputs before the next edge.
+  function automatic void assert_core_reset();
+    core_rst_n = 0;
+    core_reset_active = 1;
+    model.core_reset();
+  endfunction
+
+  task automatic pulse_core_reset(int cycles);
+    wait_ticks(1);
+    assert_core_reset();
+    markers_on = 0;
+    foreach (kind[c])
+      kind[c] = KIND_QUIET;
+    wait_ticks(cycles);
+  endtask
+
+  // Configuration
+  task automatic load_entries(int channel, int first, int count, int base, int slope, int noise);
+    reg_write(ADDR_CAL_ADDR, 16'(channel * 128 + first));
+    for (int n = first; n < first + count; n++)
+      reg_write(ADDR_CAL_DATA, 16'(base + (n - 64) * slope + int'($urandom_range(2 * noise)) - noise));
+  endtask
+
+  task automatic load_default_tables();
+    for (int c = 0; c < 4; c++)
+      load_entries(c, ENTRY_LOW, ENTRY_HIGH - ENTRY_LOW + 1, int'($urandom_range(8000)) - 4000, 37 + 5 * c, 20);
+  endtask
+
+  task automatic configure_channel(int c, int scale, int delay, int threshold);
+    reg_write(8'(ADDR_CFD_CFG0 + c), 16'(scale | ((delay - 1) << 4)));
+    reg_write(8'(ADDR_CFD_THRESH0 + c), 16'(threshold));
+  endtask
+
+  task automatic configure_front_ends();
+    configure_channel(0, 8, 1, 200);
+    configure_channel(1, 4, 2, 300);
+    configure_channel(2, 12, 3, 150);
+    configure_channel(3, 0, 4, 400);
+  endtask
+
+  task automatic traffic(int channel_kind);
+    foreach (kind[c])
+      kind[c] = channel_kind;
+  endtask
+
+  task automatic quiet();
+    markers_on = 0;
+    traffic(KIND_QUIET);
+  endtask
+
+  // A normal switch to the other source, with traffic stopped at the pause and restarted after the resume
+  task automatic rate_switch(bit select, bit [15:0] ctrl);
+    bit [15:0] gate_on;
+    reg_write(ADDR_RATE, 16'(select));
+    model.switch_pending = 1;
+    allow_drain_drop = 1;
+    expect_read(ADDR_CLK_STATUS, 16'h0004, 16'h0004, "switch pending after the RATE write");
+    while (!model.paused)
+      @(tick_done);
+    quiet();
+    gate_on = select ? 16'h0002 : 16'h0001;
+    poll_clk_status(16'h000F, gate_on | 16'h0008, "the new gate on and the core paused");
+    source_b = select;
+    model.switch_pending = 0;
+    wait_ticks(4);
+    expect_read(ADDR_STATUS, 16'h0010, 16'h0010, "STATUS paused");
+    if (rd_valid !== 0)
+      fail("rd_valid high during the pause");
+    reg_write(ADDR_CTRL, ctrl | 16'h0100);
+    allow_drain_drop = 0;
+    stim_slot = 512 - 40 - $urandom_range(100);
+    markers_on = 1;
+  endtask
+
+  task automatic finish_run();
+    bit [15:0] unused;
+    quiet();
+    wait_ticks(40);
+    if (model.unknown_lookups != 0)
+      fail($sformatf("the stimulus used %0d table entries that were never loaded", model.unknown_lookups));
+    if (model.ambiguous_swaps != 0)
+      $display("NOTE %0d swaps were decided within 24 cycles of the drain's end", model.ambiguous_swaps);
+    $display("checked %0d frames, %0d readout words, %0d correction strobes", frames_checked, words_checked,
+             strobes_seen);
+    if (errors != 0) begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $error("bench failed");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    chip_reset();
+    load_default_tables();
+    configure_front_ends();
+    reg_write(ADDR_TRACK_CH, 1);
+    reg_write(ADDR_TRACK_SETPOINT, 16'(-1200));
+    reg_write(ADDR_AVG_TURNS, 4);
+    reg_write(ADDR_CTRL, 16'h002F);
+    traffic(KIND_BUNCH);
+    wait_ticks(20);
+    markers_on = 1;
+    wait_slot(100);
+    reg_write(ADDR_CTRL, 16'h003F);
+    window_open = 1;
+    wait_frames(3);
+    window_open = 0;
+    expect_read(ADDR_STATUS, 16'h0005, 16'h0000, "no turn error or overrun");
+    for (int c = 0; c < 4; c++)
+      reg_check(8'(ADDR_MISSED0 + c));
+    reg_check(ADDR_FRAMES);
+    reg_check(ADDR_TRACK_DRIFT);
+    reg_check(ADDR_TRACK_CORR);
+    $display("FIGURE throughput %0.3f", real'(min_count()) / real'(window_cycles));
+    $display("FIGURE latency_cycles %0d", measured_latency);
+    if (measured_latency != LATENCY_CYCLES)
+      fail($sformatf("latency %0d cycles, expected %0d", measured_latency, LATENCY_CYCLES));
+  endtask
+
+  function automatic longint min_count();
+    longint least;
+    least = valid_count[0];
+    foreach (valid_count[c])
+      if (valid_count[c] < least)
+        least = valid_count[c];
+    return least;
+  endfunction
+
+  task automatic run_rate_b();
+    chip_reset();
+    load_default_tables();
+    configure_front_ends();
+    reg_write(ADDR_AVG_TURNS, 4);
+    reg_write(ADDR_CTRL, 16'h002F);
+    traffic(KIND_BUNCH);
+    wait_ticks(20);
+    markers_on = 1;
+    wait_slot(60);
+    reg_write(ADDR_CTRL, 16'h003F);
+
+    // Switch in the turn after a swap, so the pause stops a frame in mid-drain
+    while (model.frames == 0)
+      @(tick_done);
+    wait_slot(150);
+    rate_switch(1, 16'h003F);
+    traffic(KIND_BUNCH);
+    expect_read(ADDR_CLK_STATUS, 16'h002F, 16'h0022, "clk_b driving and running");
+
+    // Resume and same-source writes while running change nothing
+    wait_slot(200);
+    reg_write(ADDR_CTRL, 16'h013F);
+    reg_write(ADDR_RATE, 16'h0001);
+    expect_read(ADDR_CLK_STATUS, 16'h000C, 16'h0000, "nothing pending after a same-source RATE write");
+    wait_frames(3);
+    expect_read(ADDR_RATE, 16'hFFFF, 16'h0001, "RATE");
+  endtask
+
+  task automatic start_in_rate_b();
+    chip_reset();
+    load_default_tables();
+    configure_front_ends();
+    reg_write(ADDR_AVG_TURNS, 4);
+    reg_write(ADDR_CTRL, 16'h0020);
+    rate_switch(1, 16'h002F);
+    traffic(KIND_BUNCH);
+    wait_slot(60);
+    reg_write(ADDR_CTRL, 16'h003F);
+  endtask
+
+  task automatic run_reset_core();
+    bit [15:0] data;
+    start_in_rate_b();
+    while (model.frames == 0)
+      @(tick_done);
+    wait_slot(300);
+    pulse_core_reset(6);
+
+    // Access in the first cycle after the reset
+    @(negedge clk_reg);
+    core_rst_n = 1;
+    core_reset_active = 0;
+    drive_now = 1;
+    reg_write(ADDR_CFD_CFG0, 16'h0018);
+    expect_read(ADDR_CFD_CFG0, 16'hFFFF, 16'h0018, "CFD_CFG0 after the core reset");
+    expect_read(ADDR_STATUS, 16'hFFFF, 16'h0008, "STATUS after the core reset");
+    expect_read(ADDR_CLK_STATUS, 16'h0003, 16'h0002, "clk_b still driving after the core reset");
+    expect_read(ADDR_RATE, 16'hFFFF, 16'h0001, "RATE after the core reset");
+    expect_read(ADDR_TRACK_CORR, 16'hFFFF, 16'h0000, "TRACK_CORR after the core reset");
+    expect_read(ADDR_AVG_TURNS, 16'hFFFF, 16'h0007, "AVG_TURNS after the core reset");
+    reg_check(ADDR_CTRL);
+
+    // Traffic again, with no false turn error at the first marker
+    configure_front_ends();
+    reg_write(ADDR_AVG_TURNS, 4);
+    reg_write(ADDR_CTRL, 16'h002F);
+    traffic(KIND_BUNCH);
+    wait_ticks(20);
+    markers_on = 1;
+    wait_slot(60);
+    reg_write(ADDR_CTRL, 16'h003F);
+    wait_frames(frames_checked + 1);
+    expect_read(ADDR_STATUS, 16'h0001, 16'h0000, "no turn error after the core reset");
+  endtask
+
+  task automatic run_reset_reg();
+    bit [15:0] data;
+    start_in_rate_b();
+    reg_write(ADDR_CAL_ADDR, 16'h0155);
+    wait_slot(300);
+
+    // Reset alone, then an access in the first cycle after it
+    @(negedge clk_reg);
+    reg_rst_n = 0;
+    model.register_reset();
+    repeat (3) begin
+      @(negedge clk_reg);
+      if (reg_ack !== 0)
+        fail("reg_ack high during the register-port reset");
+    end
+    reg_rst_n = 1;
+    drive_now = 1;
+    reg_access(0, ADDR_RATE, 0, data);
+    if (data !== 16'h0001)
+      fail($sformatf("RATE read %h after the register-port reset, expected 0001", data));
+    expect_read(ADDR_CAL_ADDR, 16'hFFFF, 16'h0000, "CAL_ADDR after the register-port reset");
+    expect_read(ADDR_CLK_STATUS, 16'h0003, 16'h0002, "clk_b still driving after the register-port reset");
+
+    // Reset during a core read, then a core access in the first cycle after it
+    wait_slot(100);
+    @(negedge clk_reg);
+    reg_req = 1;
+    reg_we = 0;
+    reg_addr = ADDR_FRAMES;
+    repeat (2) @(negedge clk_reg);
+    reg_rst_n = 0;
+    reg_req = 0;
+    repeat (2) @(negedge clk_reg);
+    reg_rst_n = 1;
+    drive_now = 1;
+    reg_write(ADDR_AVG_TURNS, 16'd5);
+    expect_read(ADDR_AVG_TURNS, 16'hFFFF, 16'd5, "AVG_TURNS written after the reset");
+    wait_frames(frames_checked + 2);
+    expect_read(ADDR_STATUS, 16'h0005, 16'h0000, "no turn error or overrun");
+  endtask
+
+  task automatic run_table();
+    bit [15:0] data;
+    int values [512];
+    int entry;
+    chip_reset();
+    foreach (values[i])
+      values[i] = $urandom_range(65535);
+
+    // Whole load, with a core reset during one CAL_DATA write
+    reg_write(ADDR_CAL_ADDR, 0);
+    for (int i = 0; i < 512; i++) begin
+      if (i == 200) begin
+        @(negedge clk_reg);
+        reg_req = 1;
+        reg_we = 1;
+        reg_addr = ADDR_CAL_DATA;
+        reg_wdata = 16'(values[i]);
+        @(negedge clk_reg);
+        assert_core_reset();
+        repeat (3) @(negedge clk_reg);
+        core_rst_n = 1;
+        core_reset_active = 0;
+        wait_ack(1);
+        reg_req = 0;
+        model.write_register(ADDR_CAL_DATA, 16'(values[i]));
+        wait_ack(0);
+      end else begin
+        reg_write(ADDR_CAL_DATA, 16'(values[i]));
+      end
+    end
+    expect_read(ADDR_CAL_ADDR, 16'hFFFF, 16'h0000, "CAL_ADDR wrapped after 512 accesses");
+    for (int i = 0; i < 512; i++)
+      reg_check(ADDR_CAL_DATA);
+
+    // Reads of an enabled channel return zero and still advance
+    configure_front_ends();
+    reg_write(ADDR_CTRL, 16'h0002);
+    traffic(KIND_BUNCH);
+    wait_ticks(20);
+    markers_on = 1;
+    wait_slot(20);
+    reg_write(ADDR_CAL_ADDR, 16'd133);
+    for (int i = 0; i < 6; i++)
+      expect_read(ADDR_CAL_DATA, 16'hFFFF, 16'h0000, "CAL_DATA of an enabled channel");
+    expect_read(ADDR_CAL_ADDR, 16'hFFFF, 16'd139, "CAL_ADDR after reads of an enabled channel");
+    wait_slot(500);
+    quiet();
+    wait_ticks(20);
+    reg_write(ADDR_CTRL, 16'h0000);
+
+    // Register-port reset during a CAL_DATA write: the entry is written whole or not at all
+    entry = 300;
+    reg_write(ADDR_CAL_ADDR, 16'(entry));
+    @(negedge clk_reg);
+    reg_req = 1;
+    reg_we = 1;
+    reg_addr = ADDR_CAL_DATA;
+    reg_wdata = 16'h5A5A;
+    repeat (2) @(negedge clk_reg);
+    reg_rst_n = 0;
+    model.register_reset();
+    @(negedge clk_reg);
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    repeat (2) @(negedge clk_reg);
+    reg_rst_n = 1;
+    drive_now = 1;
+    expect_read(ADDR_CAL_ADDR, 16'hFFFF, 16'h0000, "CAL_ADDR after the register-port reset");
+    reg_write(ADDR_CAL_ADDR, 16'(entry));
+    reg_access(0, ADDR_CAL_DATA, 16'd0, data, 0);
+    if (data == 16'h5A5A)
+      model.calibration[2][entry - 256] = 16'sh5A5A;
+    else if (data !== 16'(values[entry]))
+      fail($sformatf("entry %0d read %h after the interrupted write, expected %h or 5a5a", entry, data, values[entry]));
+    if (data == 16'h5A5A)
+      $display("interrupted CAL_DATA write completed");
+    else
+      $display("interrupted CAL_DATA write dropped");
+    reg_write(ADDR_CAL_ADDR, 0);
+    for (int i = 0; i < 512; i++)
+      reg_check(ADDR_CAL_DATA);
+  endtask
+
+  task automatic run_overrun();
+    bit [15:0] data;
+    chip_reset();
+    load_default_tables();
+    configure_front_ends();
+    reg_write(ADDR_AVG_TURNS, 0);
+    reg_write(ADDR_CTRL, 16'h000F);
+    traffic(KIND_BUNCH);
+    ready_percent = 70;
+    wait_ticks(20);
+    markers_on = 1;
+    wait_slot(60);
+    reg_write(ADDR_CTRL, 16'h001F);
+    wait_frames(1);
+    wait_accumulating(200);
+    expect_read(ADDR_STATUS, 16'h0004, 16'h0004, "overrun after skipped turns");
+    reg_check(ADDR_SKIPPED);
+    reg_write(ADDR_AVG_TURNS, 2);
+
+    // Long stall, then a clear of the sticky bits and counters
+    ready_percent = 0;
+    wait_ticks(1500);
+    ready_percent = 90;
+    wait_frames(2);
+    wait_accumulating(100);
+    reg_write(ADDR_STATUS, 0);
+    reg_write(ADDR_SKIPPED, 0);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_SKIPPED);
+    reg_check(ADDR_FRAMES);
+    ready_percent = 100;
+    wait_frames(4);
+    wait_accumulating(100);
+    reg_check(ADDR_SKIPPED);
+    reg_check(ADDR_FRAMES);
+  endtask
+
+  // SKIPPED may count a lost turn at its start or at its end, so it is read only while a turn accumulates.
+  task automatic wait_accumulating(int target);
+    do
+      wait_slot(target);
+    while (!model.turn_accumulating && errors == 0);
+  endtask
+
+  task automatic run_turn_error();
+    chip_reset();
+    load_default_tables();
+    configure_front_ends();
+    reg_write(ADDR_AVG_TURNS, 2);
+    reg_write(ADDR_CTRL, 16'h002F);
+    traffic(KIND_BUNCH);
+    wait_ticks(20);
+    markers_on = 1;
+    wait_slot(60);
+    reg_write(ADDR_CTRL, 16'h003F);
+
+    // Early marker in a period's first turn
+    wait_slot(0);
+    if (!model.first_turn)
+      fail("bench expected a first turn");
+    wait_slot(200);
+    inject_marker = 1;
+    wait_ticks(2);
+    expect_read(ADDR_STATUS, 16'h0001, 16'h0001, "turn error");
+    reg_write(ADDR_STATUS, 0);
+    expect_read(ADDR_STATUS, 16'h0001, 16'h0000, "turn error cleared");
+
+    // Markers one and two slots after slot 0 in later turns
+    wait_slot(511);
+    wait_slot(0);
+    inject_marker = 1;
+    wait_slot(1);
+    inject_marker = 1;
+    wait_ticks(2);
+    wait_slot(350);
+    inject_marker = 1;
+    wait_frames(1);
+
+    // Late marker in a later turn of the next period
+    while (model.turns_done != 1)
+      @(tick_done);
+    wait_slot(5);
+    markers_on = 0;
+    wait_slot(0);
+    wait_slot(40);
+    inject_marker = 1;
+    markers_on = 1;
+    wait_frames(2);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_TRACK_DRIFT);
+  endtask
+
+  task automatic run_missed();
+    chip_reset();
+    load_default_tables();
+    configure_front_ends();
+    reg_write(ADDR_AVG_TURNS, 2);
+    reg_write(ADDR_CTRL, 16'h000B);
+    traffic(KIND_BUNCH);
+    miss_percent = 2;
+    wait_ticks(20);
+    markers_on = 1;
+    wait_slot(60);
+    reg_write(ADDR_CTRL, 16'h001B);
+    wait_frames(1);
+    miss_percent = 0;
+    wait_ticks(40);
+    for (int c = 0; c < 4; c++)
+      reg_check(8'(ADDR_MISSED0 + c));
+    reg_write(ADDR_MISSED0 + 1, 0);
+    reg_check(ADDR_MISSED0 + 1);
+    miss_percent = 2;
+    wait_frames(2);
+    miss_percent = 0;
+    wait_ticks(40);
+    for (int c = 0; c < 4; c++)
+      reg_check(8'(ADDR_MISSED0 + c));
+  endtask
+
+  // Loop off for one turn, so both drift values agree while TRACK_SLOT moves
+  task automatic move_track_slot(int value, int gain);
+    wait_slot(100);
+    reg_write(ADDR_CTRL, 16'h000F);
+    wait_slot(0);
+    wait_slot(100);
+    reg_write(ADDR_TRACK_SLOT, 16'(value));
+    reg_write(ADDR_TRACK_GAIN, 16'(gain));
+    reg_write(ADDR_CTRL, 16'h002F);
+    expect_read(ADDR_TRACK_SLOT, 16'hFFFF, 16'(value), "TRACK_SLOT");
+  endtask
+
+  // The write lands at an edge the bench can't see, so a turn error then discards the mixed turn.
+  task automatic change_setpoint(int value);
+    wait_slot(100);
+    reg_write(ADDR_TRACK_SETPOINT, 16'(value));
+    wait_ticks(2);
+    inject_marker = 1;
+    wait_ticks(2);
+  endtask
+
+  task automatic run_tracking();
+    chip_reset();
+    load_default_tables();
+    load_entries(2, 32, 64, 0, 64, 0);
+    configure_front_ends();
+    reg_write(ADDR_TRACK_CH, 2);
+    reg_write(ADDR_TRACK_SETPOINT, 16'd300);
+    reg_write(ADDR_CTRL, 16'h000F);
+    traffic(KIND_BUNCH);
+    closed_loop = 1;
+    true_phase = 600;
+    wait_ticks(20);
+    markers_on = 1;
+
+    // Loop off after reset: drift is measured, nothing is sent
+    wait_slot(0);
+    wait_slot(0);
+    wait_slot(100);
+    expect_read(ADDR_TRACK_CORR, 16'hFFFF, 16'h0000, "TRACK_CORR with the loop off");
+    reg_check(ADDR_TRACK_DRIFT);
+    if (strobes_seen != 0)
+      fail("correction strobe with the loop off");
+    reg_write(ADDR_CTRL, 16'h002F);
+    repeat (4) wait_slot(0);
+
+    // Step of the reference phase, then other gains and TRACK_SLOT values
+    true_phase = 2100;
+    repeat (3) wait_slot(0);
+    move_track_slot(0, 0);
+    repeat (3) wait_slot(0);
+    true_phase = -900;
+    move_track_slot(511, 5);
+    repeat (3) wait_slot(0);
+    move_track_slot(300, 1);
+    repeat (3) wait_slot(0);
+    reg_check(ADDR_TRACK_DRIFT);
+    reg_check(ADDR_TRACK_CORR);
+
+    // Open loop far from the setpoint, so the correction saturates both ways
+    closed_loop = 0;
+    fixed_entry[2] = 36;
+    reg_write(ADDR_TRACK_GAIN, 0);
+    change_setpoint(20000);
+    repeat (3) wait_slot(0);
+    wait_slot(100);
+    expect_read(ADDR_TRACK_CORR, 16'hFFFF, 16'hF800, "correction saturated low");
+    fixed_entry[2] = 92;
+    change_setpoint(-20000);
+    repeat (4) wait_slot(0);
+    wait_slot(100);
+    expect_read(ADDR_TRACK_CORR, 16'hFFFF, 16'h07FF, "correction saturated high");
+    change_setpoint(-32000);
+    repeat (2) wait_slot(0);
+    fixed_entry[2] = -1;
+    change_setpoint(32000);
+    repeat (2) wait_slot(0);
+    if (strobes_seen < 10)
+      fail($sformatf("only %0d correction strobes", strobes_seen));
+  endtask
+
+  task automatic run_force();
+    chip_reset();
+    load_default_tables();
+    configure_front_ends();
+    reg_write(ADDR_CTRL, 16'h000F);
+    traffic(KIND_BUNCH);
+    wait_ticks(20);
+    markers_on = 1;
+    wait_slot(300);
+
+    // clk_a stops low; a normal switch hangs, the force recovers
+    checking = 0;
+    quiet();
+    clk_a_hold_level = 0;
+    clk_a_hold = 1;
+    reg_write(ADDR_RATE, 16'h0001);
+    poll_clk_status(16'h0034, 16'h0024, "clk_a stopped with the switch pending");
+    reg_write(ADDR_RATE, 16'h0003);
+    poll_clk_status(16'h0007, 16'h0002, "clk_b gate on after the force");
+    expect_read(ADDR_RATE, 16'hFFFF, 16'h0001, "RATE after the force");
+    recover_in_b();
+
+    // clk_a runs again, a normal switch back, then it stops high
+    clk_a_hold = 0;
+    poll_clk_status(16'h0030, 16'h0030, "both sources running");
+    wait_slot(200);
+    rate_switch(0, 16'h000F);
+    traffic(KIND_BUNCH);
+    wait_slot(0);
+    wait_slot(300);
+    checking = 0;
+    quiet();
+    clk_a_hold_level = 1;
+    clk_a_hold = 1;
+    poll_clk_status(16'h0030, 16'h0020, "clk_a stopped high");
+    reg_write(ADDR_RATE, 16'h0003);
+    poll_clk_status(16'h0007, 16'h0002, "clk_b gate on after the second force");
+    recover_in_b();
+  endtask
+
+  task automatic recover_in_b();
+    source_b = 1;
+    @(negedge clk_b);
+    assert_core_reset();
+    model.switch_pending = 0;
+    repeat (4) @(negedge clk_b);
+    core_rst_n = 1;
+    core_reset_active = 0;
+    wait_ticks(4);
+    checking = 1;
+    configure_front_ends();
+    reg_write(ADDR_CTRL, 16'h000F);
+    traffic(KIND_BUNCH);
+    wait_ticks(20);
+    markers_on = 1;
+    wait_slot(0);
+    wait_slot(511);
+    expect_read(ADDR_CLK_STATUS, 16'h0007, 16'h0002, "clk_b driving");
+  endtask
+
+  task automatic run_arming();
+    chip_reset();
+    for (int c = 0; c < 4; c++)
+      load_entries(c, ENTRY_LOW, ENTRY_HIGH - ENTRY_LOW + 1, -NOMINAL_TIME, 8, 0);
+    configure_channel(0, 8, 1, 200);
+    configure_channel(1, 0, 1, 256);
+    configure_channel(2, 15, 2, 0);
+    configure_channel(3, 15, 1, 4095);
+    reg_write(ADDR_CTRL, 16'h000F);
+    kind[0] = KIND_EXAMPLE;
+    kind[1] = KIND_INTERVALS;
+    kind[2] = KIND_RAW;
+    kind[3] = KIND_RAW;
+    wait_ticks(20);
+    markers_on = 1;
+    wait_slot(0);
+    wait_slot(511);
+
+    // Random configurations over raw samples
+    for (int round = 0; round < 4; round++) begin
+      quiet();
+      wait_ticks(12);
+      for (int c = 0; c < 4; c++)
+        configure_channel(c, $urandom_range(15), 1 + $urandom_range(3), $urandom_range(1200));
+      traffic(KIND_RAW);
+      kind[1] = KIND_INTERVALS;
+      stim_slot = 500;
+      markers_on = 1;
+      wait_slot(0);
+      wait_slot(300);
+    end
+
+    // Arrival times about zero, summed as signed values
+    quiet();
+    wait_ticks(12);
+    for (int c = 0; c < 4; c++)
+      configure_channel(c, 0, 1, 300);
+    reg_write(ADDR_AVG_TURNS, 3);
+    traffic(KIND_JITTER);
+    stim_slot = 500;
+    markers_on = 1;
+    wait_slot(50);
+    reg_write(ADDR_CTRL, 16'h001F);
+    wait_frames(1);
+  endtask
+
+  initial begin
+    errors = 0;
+    printed_errors = 0;
+    model = new(FRAC_BITS);
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    clk_scan = 0;
+    adc_data = 0;
+    adc_turn = 0;
+    tdc_code = 0;
+    rd_ready = 0;
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    source_b = 0;
+    checking = 0;
+    core_reset_active = 1;
+    allow_drain_drop = 0;
+    core_edge = 0;
+    stim_slot = 0;
+    markers_on = 0;
+    inject_marker = 0;
+    foreach (kind[c])
+      kind[c] = KIND_QUIET;
+    foreach (fixed_entry[c])
+      fixed_entry[c] = -1;
+    miss_percent = 0;
+    ready_percent = 100;
+    park_last_word = 1;
+    closed_loop = 0;
+    true_phase = 0;
+    applied_correction = 0;
+    pending_correction = 0;
+    correction_waiting = 0;
+    first_capture_edge = -1;
+    first_valid_edge = -1;
+    measured_latency = 0;
+    foreach (valid_count[c])
+      valid_count[c] = 0;
+    window_cycles = 0;
+    window_open = 0;
+    frames_checked = 0;
+    words_checked = 0;
+    strobes_seen = 0;
+    offer_pending = 0;
+    read_window = 0;
+    history_position = 0;
+    foreach (live_history[h, i])
+      live_history[h][i] = 0;
+    drive_now = 0;
+    rate_select = 0;
+    clk_a_hold = 0;
+    clk_a_hold_level = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (self_test() != 0)
+      fail("the model's hand-worked cases");
+
+    case (test_name)
+      "workload": run_workload();
+      "rate_b": run_rate_b();
+      "reset_core": run_reset_core();
+      "reset_reg": run_reset_reg();
+      "table": run_table();
+      "overrun": run_overrun();
+      "turn_error": run_turn_error();
+      "missed": run_missed();
+      "tracking": run_tracking();
+      "force": run_force();
+      "arming": run_arming();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    #3ms;
+    fail("watchdog");
+    $display("BENCH FAIL %s: watchdog", test_name);
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
