@@ -12,6 +12,7 @@ PNR_VERSION := laypnr --version
 # Simulation
 SIMULATOR := poppy
 SIMULATOR_VERSION := poppy --version
+SIMULATE = $(SIMULATOR) sim --threads 4 -nospecify -f $(1) --top $(2) --seed $(3)
 
 # Equivalence
 EQUIVALENCE_VERSION := eqcheck --version
