@@ -10,7 +10,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth eqcheck eqcheck-placed timing-synth timing-floorplan timing-placed signoff-early signoff-front views FORCE
+.PHONY: all synth eqcheck eqcheck-placed timing-synth timing-floorplan timing-placed check-placed signoff-early signoff-front views FORCE
 all: synth
 
 # Stamps
@@ -18,7 +18,7 @@ all: synth
 # redone when the content of its inputs changes, not their dates.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@{ sha256sum $(1) && echo '$(2)'; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -72,9 +72,9 @@ MACRO_LEFS := $(MEMORY_LEF)
 MACRO_LIBS := $(MEMORY_LIB)
 include flow/layout.mk
 
-PLACED_DB := $(LAYOUT_DIR)/7_global.odb
-PLACED_DEF := $(LAYOUT_DIR)/7_global.def
-PLACED_NETLIST := $(LAYOUT_DIR)/7_global.v
+PLACED_DB := $(LAYOUT_DIR)/8_detail.odb
+PLACED_DEF := $(LAYOUT_DIR)/8_detail.def
+PLACED_NETLIST := $(LAYOUT_DIR)/8_detail.v
 
 $(PLACED_DEF): $(PLACED_DB) ;
 
@@ -86,8 +86,11 @@ $(PLACED_NETLIST): $(PLACED_DB) scripts/write_netlist.tcl
 EQUIV_DIR := $(BUILD)/eqcheck
 EQUIV_INPUTS := $(RTL) tools/equivalence.tcl $(MEMORY_LIB)
 
-$(EQUIV_DIR)/%.stamp: FORCE
-	$(call stamp,$(EQUIV_INPUTS) $(if $(filter synth,$*),$(SYNTH_NETLIST),$(PLACED_NETLIST)),$(shell $(EQUIVALENCE_VERSION)))
+$(EQUIV_DIR)/synth.stamp: $(EQUIV_INPUTS) $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(EQUIV_INPUTS) $(SYNTH_NETLIST),$(shell $(EQUIVALENCE_VERSION)))
+
+$(EQUIV_DIR)/placed.stamp: $(EQUIV_INPUTS) $(PLACED_NETLIST) FORCE
+	$(call stamp,$(EQUIV_INPUTS) $(PLACED_NETLIST),$(shell $(EQUIVALENCE_VERSION)))
 
 $(EQUIV_DIR)/synth/proved: $(EQUIV_DIR)/synth.stamp
 	$(PROVE) $(@D) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(DESIGN) $(MEMORY_LIB) $(RTL) > $(@D).log 2>&1 \
@@ -109,8 +112,14 @@ TIMING_DIR := $(BUILD)/timing
 TIMING_INPUTS_OWN := constraints/environment.sdc constraints/report_modes.tcl $(MEMORY_LEF)
 timing_database = $(if $(filter synth,$(1)),$(SYNTH_NETLIST),$(if $(filter floorplan,$(1)),$(LAYOUT_DIR)/6_scan.odb,$(PLACED_DB)))
 
-$(TIMING_DIR)/%.stamp: FORCE
-	$(call stamp,$(TIMING_INPUTS_OWN) constraints/$(notdir $*).sdc $(call timing_database,$(patsubst %/,%,$(dir $*))),)
+$(TIMING_DIR)/synth/%.stamp: $(SYNTH_NETLIST) $(TIMING_INPUTS_OWN) FORCE
+	$(call stamp,$(TIMING_INPUTS_OWN) constraints/$*.sdc $(SYNTH_NETLIST),)
+
+$(TIMING_DIR)/floorplan/%.stamp: $(LAYOUT_DIR)/6_scan.odb $(TIMING_INPUTS_OWN) FORCE
+	$(call stamp,$(TIMING_INPUTS_OWN) constraints/$*.sdc $(LAYOUT_DIR)/6_scan.odb,)
+
+$(TIMING_DIR)/placed/%.stamp: $(PLACED_DB) $(TIMING_INPUTS_OWN) FORCE
+	$(call stamp,$(TIMING_INPUTS_OWN) constraints/$*.sdc $(PLACED_DB),)
 
 $(TIMING_DIR)/%.txt: $(TIMING_DIR)/%.stamp
 	DATABASE=$(call timing_database,$(patsubst %/,%,$(dir $*))) TOP=$(DESIGN) MODE=$(notdir $*) \
@@ -130,3 +139,9 @@ signoff-front:
 
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+
+# Placed design: legal macros and joined supplies
+check-placed: $(PLACED_DB) scripts/check_placed.tcl
+	DATABASE=$(PLACED_DB) $(PNR) -exit scripts/check_placed.tcl > $(LAYOUT_DIR)/check_placed.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/check_placed.log; exit 1; }
+	@grep "^check_placed:" $(LAYOUT_DIR)/check_placed.log

@@ -46,7 +46,7 @@
   "model": "model/bam_model.sv",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
   "platform": "sky130hd",
-  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/rate_a.sdc", "constraints/rate_b.sdc", "constraints/scan_shift.sdc"]},
+  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/rate_a.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
