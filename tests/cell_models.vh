@@ -1,0 +1,3 @@
+// Functional kit cell models without delays, for the project's own simulations
+`define FUNCTIONAL
+`define UNIT_DELAY

@@ -1,0 +1,106 @@
+# The project's own simulations: four-state reset, scan shift through every chain, and the rate switch
+# Each check has a target that must fail on a bad input from tests/cases.
+
+OWNSIM := $(BUILD)/ownsim
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+OWNSIM_CELLS := tests/cell_models.vh $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
+OWNSIM_SEED ?= 1
+RATE_SWITCHES ?= 50
+SCAN_CHAIN_COUNT ?= 16
+
+RESET_BENCH := tests/sram_model.sv tests/reset_x_tb.sv
+SCAN_BENCH := tests/sram_model.sv tests/scan_shift_tb.sv
+SWITCH_BENCH := tests/sram_model.sv model/bam_model.sv tests/rate_switch_tb.sv
+BENCH_INCLUDES := tests/bam_dut.svh
+
+.PHONY: ownsim ownsim-test reset-x reset-x-test scan-shift scan-shift-test rate-switch rate-switch-rtl \
+  rate-switch-test
+
+# One run: $(1) log, $(2) top, $(3) files, $(4) plusargs
+# The file list holds only paths, and the cell models take their defines from tests/cell_models.vh.
+define ownsim_run
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' $(3) > $(basename $(1)).f
+	$(call SIMULATE,$(basename $(1)).f,$(2),$(OWNSIM_SEED)) $(4) > $(1) 2>&1 \
+	  || { grep -v warning $(1) | tail -20; exit 1; }
+endef
+
+# The same run on a bad input, which must end in the bench's own failure line $(5)
+define ownsim_refused
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' $(3) > $(basename $(1)).f
+	if $(call SIMULATE,$(basename $(1)).f,$(2),$(OWNSIM_SEED)) $(4) > $(1) 2>&1; then \
+	  echo "$(1): the bad input passed"; exit 1; fi
+	grep -v warning $(1) | grep "^FAIL" | head -3
+	grep "^$(5)" $(1)
+endef
+
+# Four-state reset on the RTL and on the synthesized netlist
+$(OWNSIM)/reset_x/rtl.pass: $(RTL) $(RESET_BENCH) $(BENCH_INCLUDES) tests/cell_models.vh
+	$(call ownsim_run,$(OWNSIM)/reset_x/rtl.log,reset_x_tb,$(OWNSIM_CELLS) $(RTL) $(RESET_BENCH))
+	grep "^RESET_X PASS" $(OWNSIM)/reset_x/rtl.log
+	touch $@
+
+$(OWNSIM)/reset_x/synth.pass: $(SYNTH_NETLIST) $(RESET_BENCH) $(BENCH_INCLUDES) tests/cell_models.vh
+	$(call ownsim_run,$(OWNSIM)/reset_x/synth.log,reset_x_tb,$(OWNSIM_CELLS) $(SYNTH_NETLIST) $(RESET_BENCH))
+	grep "^RESET_X PASS" $(OWNSIM)/reset_x/synth.log
+	touch $@
+
+reset-x: $(OWNSIM)/reset_x/rtl.pass $(OWNSIM)/reset_x/synth.pass
+
+# A netlist with one bit of tdc_corr left without reset must fail.
+reset-x-test: $(SYNTH_NETLIST) $(RESET_BENCH) $(BENCH_INCLUDES)
+	@mkdir -p $(OWNSIM)/reset_x
+	sed -f tests/cases/lost_reset.sed $(SYNTH_NETLIST) > $(OWNSIM)/reset_x/lost_reset.v
+	! cmp -s $(SYNTH_NETLIST) $(OWNSIM)/reset_x/lost_reset.v
+	$(call ownsim_refused,$(OWNSIM)/reset_x/lost_reset.log,reset_x_tb,$(OWNSIM_CELLS) \
+	  $(OWNSIM)/reset_x/lost_reset.v $(RESET_BENCH),,RESET_X FAIL)
+
+# Scan shift on the placed netlist, whose chains are stitched after global placement
+$(OWNSIM)/scan/scan_chains_pkg.sv: $(PLACED_NETLIST) tests/scan_chains.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/scan_chains.py $< $@ $(SCAN_CHAIN_COUNT) > $(OWNSIM)/scan/chains.txt \
+	  || { cat $(OWNSIM)/scan/chains.txt; exit 1; }
+
+$(OWNSIM)/scan/placed.pass: $(PLACED_NETLIST) $(OWNSIM)/scan/scan_chains_pkg.sv $(SCAN_BENCH) $(BENCH_INCLUDES) \
+  tests/cell_models.vh
+	$(call ownsim_run,$(OWNSIM)/scan/placed.log,scan_shift_tb,$(OWNSIM_CELLS) $(PLACED_NETLIST) \
+	  $(OWNSIM)/scan/scan_chains_pkg.sv $(SCAN_BENCH))
+	grep "^scan chain\|^SCAN_SHIFT PASS" $(OWNSIM)/scan/placed.log
+	touch $@
+
+scan-shift: $(OWNSIM)/scan/placed.pass
+
+# A netlist with the scan enable of one flop tied low must fail.
+scan-shift-test: $(PLACED_NETLIST) $(OWNSIM)/scan/scan_chains_pkg.sv $(SCAN_BENCH) $(BENCH_INCLUDES)
+	sed -f tests/cases/scan_link_broken.sed $(PLACED_NETLIST) > $(OWNSIM)/scan/link_broken.v
+	! cmp -s $(PLACED_NETLIST) $(OWNSIM)/scan/link_broken.v
+	$(call ownsim_refused,$(OWNSIM)/scan/link_broken.log,scan_shift_tb,$(OWNSIM_CELLS) \
+	  $(OWNSIM)/scan/link_broken.v $(OWNSIM)/scan/scan_chains_pkg.sv $(SCAN_BENCH),,SCAN_SHIFT FAIL)
+
+# Rate switches on the synthesized netlist, zero delay; the RTL run is a quicker look at the same bench
+$(OWNSIM)/rate_switch/synth.pass: $(SYNTH_NETLIST) $(SWITCH_BENCH) $(BENCH_INCLUDES) tests/mux_probe_netlist.sv \
+  tests/cell_models.vh
+	$(call ownsim_run,$(OWNSIM)/rate_switch/synth.log,rate_switch_tb,$(OWNSIM_CELLS) $(SYNTH_NETLIST) \
+	  tests/mux_probe_netlist.sv $(SWITCH_BENCH),+switches=$(RATE_SWITCHES))
+	grep "^rate switch\|^RATE_SWITCH PASS" $(OWNSIM)/rate_switch/synth.log
+	touch $@
+
+rate-switch: $(OWNSIM)/rate_switch/synth.pass
+
+rate-switch-rtl: $(RTL) $(SWITCH_BENCH) $(BENCH_INCLUDES) tests/mux_probe_rtl.sv tests/cell_models.vh
+	$(call ownsim_run,$(OWNSIM)/rate_switch/rtl.log,rate_switch_tb,$(OWNSIM_CELLS) $(RTL) tests/mux_probe_rtl.sv \
+	  $(SWITCH_BENCH),+switches=$(RATE_SWITCHES))
+	grep "^rate switch\|^RATE_SWITCH PASS" $(OWNSIM)/rate_switch/rtl.log
+
+# A netlist whose clk_a gate is a plain AND must fail on a short pulse within four switches.
+rate-switch-test: $(SYNTH_NETLIST) $(SWITCH_BENCH) $(BENCH_INCLUDES) tests/mux_probe_netlist.sv
+	@mkdir -p $(OWNSIM)/rate_switch
+	sed -f tests/cases/ungated_mux.sed $(SYNTH_NETLIST) > $(OWNSIM)/rate_switch/ungated_mux.v
+	! cmp -s $(SYNTH_NETLIST) $(OWNSIM)/rate_switch/ungated_mux.v
+	$(call ownsim_refused,$(OWNSIM)/rate_switch/ungated_mux.log,rate_switch_tb,$(OWNSIM_CELLS) \
+	  $(OWNSIM)/rate_switch/ungated_mux.v tests/mux_probe_netlist.sv $(SWITCH_BENCH),+switches=4,RATE_SWITCH FAIL)
+	grep "phase of .* ns at the mux output\|glitched" $(OWNSIM)/rate_switch/ungated_mux.log
+
+ownsim: reset-x scan-shift rate-switch
+ownsim-test: reset-x-test scan-shift-test rate-switch-test
