@@ -657,12 +657,20 @@ module isere_bam_tb;
   // A normal switch to the other source, with traffic stopped at the pause and restarted after the resume
   task automatic rate_switch(bit select, bit [15:0] ctrl);
     bit [15:0] gate_on;
+    int saved_ready;
     reg_write(ADDR_RATE, 16'(select));
     model.switch_pending = 1;
     allow_drain_drop = 1;
     expect_read(ADDR_CLK_STATUS, 16'h0004, 16'h0004, "switch pending after the RATE write");
-    while (!model.paused)
+
+    // Consumer stalls into the boundary, so the pause meets a word that has not moved
+    saved_ready = ready_percent;
+    while (!model.paused) begin
       @(tick_done);
+      if (model.slot >= 480)
+        ready_percent = 0;
+    end
+    ready_percent = saved_ready;
     quiet();
     gate_on = select ? 16'h0002 : 16'h0001;
     poll_clk_status(16'h000F, gate_on | 16'h0008, "the new gate on and the core paused");
@@ -750,6 +758,7 @@ module isere_bam_tb;
     // Switch in the turn after a swap, so the pause stops a frame in mid-drain
     while (model.frames == 0)
       @(tick_done);
+    ready_percent = 85;
     wait_slot(150);
     rate_switch(1, 16'h003F);
     traffic(KIND_BUNCH);
