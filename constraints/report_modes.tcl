@@ -35,12 +35,18 @@ if {[string match *WARNING* $messages]} {
 # A placed design gets wires estimated from its placement. Before placement the high-fanout nets (resets, scan
 # enable, table write data) are buffered in memory, or their slews would hide every other path.
 set placed 0
+set logic 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getMTermCount] <= 4} {
+        continue
+    }
+    incr logic
+    if {[$inst isPlaced]} {
         incr placed
     }
 }
-if {$placed} {
+if {$placed > $logic / 2} {
     source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
     estimate_parasitics -placement
     set wires "wires estimated from placement"
@@ -54,11 +60,32 @@ utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set problems [utl::teeStringEnd]
 
+# Scan inputs stay open from the scan swap until the chains are stitched after global placement, so an endpoint on
+# a pin without a net is set aside and counted.
+set open_pins 0
+set kept {}
+set block [ord::get_db_block]
+foreach line [split $problems "\n"] {
+    set name [string trim $line]
+    set inst [$block findInst [string range $name 0 [string last / $name]-1]]
+    set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [string last / $name]+1 end]]}]
+    if {[string match "  *" $line] && $term ne "NULL" && [$term getNet] eq "NULL"} {
+        incr open_pins
+    } else {
+        lappend kept $line
+    }
+}
+if {$open_pins} {
+    set kept [lsearch -all -inline -not -regexp $kept {unconstrained endpoints\.$}]
+}
+set problems [string trim [join $kept "\n"]]
+
 # Report
 set file [open $report w]
 puts $file "mode $::env(MODE) on $database, $wires"
 puts $file "setup wns [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]]"
 puts $file "hold wns [format %.3f [sta::worst_slack -min]] tns [format %.3f [sta::total_negative_slack -min]]"
+puts $file "open pins set aside: $open_pins"
 puts $file "setup checks:\n$problems"
 close $file
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
