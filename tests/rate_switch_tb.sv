@@ -66,6 +66,8 @@ module rate_switch_tb;
   realtime mux_edge_time = -1.0;
   realtime shortest_high = 1.0e9;
   realtime shortest_low = 1.0e9;
+  realtime shortest_gap = 1.0e9;
+  realtime longest_gap = 0.0;
   longint pulses = 0;
 
   always @(mux_out) begin
@@ -81,8 +83,17 @@ module rate_switch_tb;
           pulses++;
           if (phase < shortest_high)
             shortest_high = phase;
-        end else if (phase < shortest_low) begin
-          shortest_low = phase;
+        end else begin
+          if (phase < shortest_low)
+            shortest_low = phase;
+
+          // A low phase longer than any source period is the gap of a switch.
+          if (phase > PERIOD_B) begin
+            if (phase < shortest_gap)
+              shortest_gap = phase;
+            if (phase > longest_gap)
+              longest_gap = phase;
+          end
         end
         if (phase < SHORTEST_PHASE)
           fail($sformatf("%s phase of %0.4f ns at the mux output", mux_out ? "low" : "high", phase));
@@ -348,6 +359,7 @@ module rate_switch_tb;
 
     $display("rate switch: %0d switches, %0d clk_core pulses, shortest high %0.4f ns, shortest low %0.4f ns",
              switches, pulses, shortest_high, shortest_low);
+    $display("rate switch: clk_core low for %0.3f to %0.3f ns across a switch", shortest_gap, longest_gap);
     $display("rate switch: %0d frames compared (%0d flagged with a switch), %0d words", frames_compared,
              switch_frames, words_compared);
     if (failures == 0 && frames_compared >= switches) begin
