@@ -805,7 +805,9 @@ module isere_bam_tb;
     expect_read(ADDR_RATE, 16'hFFFF, 16'h0001, "RATE after the core reset");
     expect_read(ADDR_TRACK_CORR, 16'hFFFF, 16'h0000, "TRACK_CORR after the core reset");
     expect_read(ADDR_AVG_TURNS, 16'hFFFF, 16'h0007, "AVG_TURNS after the core reset");
-    reg_check(ADDR_CTRL);
+    for (int addr = ADDR_CTRL; addr <= ADDR_FRAMES; addr++)
+      if (addr != ADDR_CAL_DATA && addr != ADDR_CFD_CFG0)
+        reg_check(8'(addr));
 
     // Traffic again, with no false turn error at the first marker
     configure_front_ends();
@@ -822,6 +824,8 @@ module isere_bam_tb;
 
   task automatic run_reset_reg();
     bit [15:0] data;
+    chip_reset();
+    poll_clk_status(16'h003F, 16'h0031, "clk_a driving after the chip reset, both sources running");
     start_in_rate_b();
     reg_write(ADDR_CAL_ADDR, 16'h0155);
     wait_slot(300);
@@ -842,6 +846,16 @@ module isere_bam_tb;
       fail($sformatf("RATE read %h after the register-port reset, expected 0001", data));
     expect_read(ADDR_CAL_ADDR, 16'hFFFF, 16'h0000, "CAL_ADDR after the register-port reset");
     expect_read(ADDR_CLK_STATUS, 16'h0003, 16'h0002, "clk_b still driving after the register-port reset");
+    expect_read(ADDR_ID, 16'hFFFF, ID_VALUE, "ID");
+    reg_write(8'h05, 16'hFFFF);
+    reg_write(8'h30, 16'hFFFF);
+    reg_write(8'hFF, 16'hFFFF);
+    expect_read(8'h05, 16'hFFFF, 16'h0000, "unmapped address 05");
+    expect_read(8'h30, 16'hFFFF, 16'h0000, "unmapped address 30");
+    expect_read(8'hFF, 16'hFFFF, 16'h0000, "unmapped address ff");
+    expect_read(ADDR_RATE, 16'hFFFF, 16'h0001, "RATE after writes to unmapped addresses");
+    reg_check(ADDR_CTRL);
+    reg_check(ADDR_AVG_TURNS);
 
     // Reset during a core read, then a core access in the first cycle after it
     wait_slot(100);
@@ -1063,6 +1077,17 @@ module isere_bam_tb;
     wait_ticks(40);
     for (int c = 0; c < 4; c++)
       reg_check(8'(ADDR_MISSED0 + c));
+
+    // Abandoned period: no frame, and a new period after the next boundary
+    miss_percent = 2;
+    wait_accumulating(150);
+    if (!model.first_turn)
+      wait_accumulating(150);
+    reg_write(ADDR_CTRL, 16'h000B);
+    wait_slot(100);
+    reg_write(ADDR_CTRL, 16'h001B);
+    wait_frames(3);
+    reg_check(ADDR_FRAMES);
   endtask
 
   // Loop off for one turn, so both drift values agree while TRACK_SLOT moves
