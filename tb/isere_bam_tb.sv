@@ -8,6 +8,7 @@ module isere_bam_tb;
   localparam int ENTRY_LOW = 56;
   localparam int ENTRY_HIGH = 71;
   localparam int NOMINAL_TIME = 24576;
+  localparam int FULL_RANGE = -2;
 
   // Stimulus kinds of one channel
   localparam int KIND_QUIET = 0;
@@ -396,6 +397,8 @@ module isere_bam_tb;
         data[48*c + 12*s +: 12] = samples[s][11:0];
       if (fixed_entry[c] >= 0)
         entry = fixed_entry[c];
+      else if (fixed_entry[c] == FULL_RANGE)
+        entry = ($urandom_range(3) == 0) ? 128 : int'($urandom_range(127));
       else
         entry = ENTRY_LOW + 2 + $urandom_range(ENTRY_HIGH - ENTRY_LOW - 4);
       if (closed_loop && c == model.track_channel)
@@ -913,6 +916,8 @@ module isere_bam_tb;
     configure_front_ends();
     reg_write(ADDR_CTRL, 16'h0002);
     traffic(KIND_BUNCH);
+    foreach (fixed_entry[c])
+      fixed_entry[c] = FULL_RANGE;
     wait_ticks(20);
     markers_on = 1;
     wait_slot(20);
@@ -995,6 +1000,8 @@ module isere_bam_tb;
     wait_accumulating(100);
     reg_check(ADDR_SKIPPED);
     reg_check(ADDR_FRAMES);
+    reg_write(ADDR_FRAMES, 0);
+    expect_read(ADDR_FRAMES, 16'hFFFF, 16'h0000, "FRAMES cleared");
   endtask
 
   // SKIPPED may count a lost turn at its start or at its end, so it is read only while a turn accumulates.
@@ -1008,7 +1015,7 @@ module isere_bam_tb;
     chip_reset();
     load_default_tables();
     configure_front_ends();
-    reg_write(ADDR_AVG_TURNS, 2);
+    reg_write(ADDR_AVG_TURNS, 5);
     reg_write(ADDR_CTRL, 16'h002F);
     traffic(KIND_BUNCH);
     wait_ticks(20);
@@ -1027,11 +1034,13 @@ module isere_bam_tb;
     reg_write(ADDR_STATUS, 0);
     expect_read(ADDR_STATUS, 16'h0001, 16'h0000, "turn error cleared");
 
-    // Markers one and two slots after slot 0 in later turns
+    // Markers one, two and three slots after slot 0 in later turns, so slot 0 meets its own sum in flight
     wait_slot(511);
     wait_slot(0);
     inject_marker = 1;
     wait_slot(1);
+    inject_marker = 1;
+    wait_slot(2);
     inject_marker = 1;
     wait_ticks(2);
     wait_slot(350);
