@@ -6,7 +6,7 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 OWNSIM_CELLS := tests/cell_models.vh $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
 OWNSIM_SEED ?= 1
 RATE_SWITCHES ?= 50
-SCAN_CHAIN_COUNT ?= 16
+SCAN_CHAIN_COUNT ?= $(SCAN_CHAINS)
 
 RESET_BENCH := tests/sram_model.sv tests/reset_x_tb.sv
 SCAN_BENCH := tests/sram_model.sv tests/scan_shift_tb.sv
