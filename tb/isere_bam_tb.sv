@@ -1059,6 +1059,12 @@ module isere_bam_tb;
     wait_frames(2);
     reg_check(ADDR_STATUS);
     reg_check(ADDR_TRACK_DRIFT);
+
+    // A period whose only turn error falls in its first turn
+    while (!(model.first_turn && model.turn_accumulating && model.slot == 100))
+      @(tick_done);
+    inject_marker = 1;
+    wait_frames(3);
   endtask
 
   task automatic run_missed();
