@@ -79,7 +79,7 @@ before any logic, except the clocks, resets and ``test_mode``.
      - out
      - 16
      - clk_scan
-     - chain outputs, low until the chains are stitched
+     - chain outputs, defined only while ``test_mode`` is high
    * - Sample bus
      - ``adc_data``
      - in
@@ -345,7 +345,7 @@ high, so a frame takes 2,049 cycles at best.
    * - 25
      - turns were skipped before the swap that made this frame
    * - 26
-     - a rate switch paused the core during the period
+     - a rate switch paused the core after the period's first turn began and before its last turn ended
    * - 31:27
      - zero
 
@@ -608,4 +608,5 @@ Test mode
 
 With ``test_mode`` high, clk_scan drives both the clk_core and the clk_reg trees, and both resets come straight from
 their pins. Flops clocked straight by clk_a or clk_b (the mux control and the activity detectors) are not scanned.
-Scan is full, with 16 chains; ``scan_out`` is low until the chains are stitched in the layout.
+Scan is full, with 16 chains stitched in the layout. The RTL ties ``scan_out`` low. In the stitched netlist each
+``scan_out`` follows the last flop of its chain, which may have no reset, so it is defined only in test mode.
