@@ -33,3 +33,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and the chains are stitched after global placement"
+
+# Crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocking.divider_a[3]", "u_clocking.divider_b[3]", "u_regport.core_req", "u_regport.pause_request", "u_regs.core_ack"]
+reason = "single-bit levels into two-flop synchronizers: each source's divided toggle, the register handshake's request and acknowledge, and the pause request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocking.u_enable_sync_a.q", "u_clocking.u_enable_sync_b.q"]
+gated_by = ["u_regport.mux_select"]
+reason = "glitch-free mux: each side's enable synchronizer takes the other side's enable, masked by the source select"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.mux_select"]
+gated_by = ["u_clocking.u_enable_sync_a.q", "u_clocking.u_enable_sync_b.q"]
+reason = "glitch-free mux: the source select reaches each side's enable synchronizer, masked by the other side's enable"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n", "u_clocking.kill_a", "u_clocking.kill_b"]
+reason = "reset pins and the forced-switch kills assert at once and are released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.core_we", "u_regport.core_addr", "u_regport.core_wdata", "u_regport.core_cal_addr"]
+reason = "a core register access is held by the clk_reg side while its request is up, and taken in the core once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "read data is held by the core while its acknowledge is up, and taken on clk_reg once the synchronized acknowledge arrives"
