@@ -140,6 +140,8 @@ module isere_bam_tb;
   real period_a_ns;
   bit clk_a_hold;
   bit clk_a_hold_level;
+  bit clk_b_hold;
+  bit clk_b_hold_level;
 
   initial begin
     period_a_ns = 13.3333;
@@ -155,7 +157,11 @@ module isere_bam_tb;
   initial begin
     clk_b = 0;
     #3.1;
-    forever #10.0 clk_b = !clk_b;
+    forever begin
+      #10.0;
+      if (!(clk_b_hold && clk_b == clk_b_hold_level))
+        clk_b = !clk_b;
+    end
   end
 
   initial begin
@@ -630,9 +636,11 @@ module isere_bam_tb;
       reg_write(ADDR_CAL_DATA, 16'(base + (n - 64) * slope + int'($urandom_range(2 * noise)) - noise));
   endtask
 
+  // Channel 1's phases straddle zero, since it is the workload's tracking reference.
   task automatic load_default_tables();
     for (int c = 0; c < 4; c++)
-      load_entries(c, ENTRY_LOW, ENTRY_HIGH - ENTRY_LOW + 1, int'($urandom_range(8000)) - 4000, 37 + 5 * c, 20);
+      load_entries(c, ENTRY_LOW, ENTRY_HIGH - ENTRY_LOW + 1, (c == 1) ? 0 : int'($urandom_range(8000)) - 4000,
+                   37 + 5 * c, 20);
   endtask
 
   task automatic configure_channel(int c, int scale, int delay, int threshold);
@@ -794,7 +802,10 @@ module isere_bam_tb;
     while (model.frames == 0)
       @(tick_done);
     wait_slot(300);
+    miss_percent = 40;
+    wait_ticks(30);
     pulse_core_reset(6);
+    miss_percent = 0;
 
     // Access in the first cycle after the reset
     @(negedge clk_reg);
@@ -1224,14 +1235,35 @@ module isere_bam_tb;
     reg_write(ADDR_RATE, 16'h0003);
     poll_clk_status(16'h0007, 16'h0002, "clk_b gate on after the second force");
     recover_in_b();
+
+    // clk_a runs again, then clk_b stops high and the force returns to clk_a
+    clk_a_hold = 0;
+    poll_clk_status(16'h0030, 16'h0030, "both sources running again");
+    wait_slot(300);
+    checking = 0;
+    quiet();
+    clk_b_hold_level = 1;
+    clk_b_hold = 1;
+    poll_clk_status(16'h0030, 16'h0010, "clk_b stopped high");
+    reg_write(ADDR_RATE, 16'h0002);
+    poll_clk_status(16'h0007, 16'h0001, "clk_a gate on after the third force");
+    expect_read(ADDR_RATE, 16'hFFFF, 16'h0000, "RATE after the third force");
+    recover(0);
   endtask
 
   task automatic recover_in_b();
-    source_b = 1;
-    @(negedge clk_b);
+    recover(1);
+  endtask
+
+  task automatic recover(bit select);
+    source_b = select;
+    if (select)
+      @(negedge clk_b);
+    else
+      @(negedge clk_a);
     assert_core_reset();
     model.switch_pending = 0;
-    repeat (4) @(negedge clk_b);
+    repeat (16) @(negedge clk_reg);
     core_rst_n = 1;
     core_reset_active = 0;
     wait_ticks(4);
@@ -1243,7 +1275,7 @@ module isere_bam_tb;
     markers_on = 1;
     wait_slot(0);
     wait_slot(511);
-    expect_read(ADDR_CLK_STATUS, 16'h0007, 16'h0002, "clk_b driving");
+    expect_read(ADDR_CLK_STATUS, 16'h0007, select ? 16'h0002 : 16'h0001, "the new source driving");
   endtask
 
   task automatic run_arming();
@@ -1349,6 +1381,8 @@ module isere_bam_tb;
     rate_select = 0;
     clk_a_hold = 0;
     clk_a_hold_level = 0;
+    clk_b_hold = 0;
+    clk_b_hold_level = 0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
