@@ -681,7 +681,6 @@ module isere_bam_tb;
       if (model.slot >= 480)
         ready_percent = 0;
     end
-    ready_percent = saved_ready;
     quiet();
     gate_on = select ? 16'h0002 : 16'h0001;
     poll_clk_status(16'h000F, gate_on | 16'h0008, "the new gate on and the core paused");
@@ -692,6 +691,7 @@ module isere_bam_tb;
     if (rd_valid !== 0)
       fail("rd_valid high during the pause");
     reg_write(ADDR_CTRL, ctrl | 16'h0100);
+    ready_percent = saved_ready;
     allow_drain_drop = 0;
     stim_slot = 512 - 40 - $urandom_range(100);
     markers_on = 1;
