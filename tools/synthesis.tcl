@@ -39,9 +39,9 @@ if {$build eq "units"} {
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-# Synthesis aims 2 ns short of every clock. The first placement took about 1.6 ns of the netlist's slack for wires,
-# scan flops and buffers, and the divider's carry chains then missed rate A.
-set_clock_uncertainty -setup 2.4 [all_clocks]
+# Synthesis aims 3 ns short of every clock. Placement takes about 1.6 ns of the netlist's slack for wires, scan
+# flops and buffers, and with no margin the divider's carry chains missed rate A, with 2 ns the accumulators.
+set_clock_uncertainty -setup 3.4 [all_clocks]
 
 synthesize -stages $out/stages
 
