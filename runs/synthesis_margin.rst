@@ -12,25 +12,26 @@ adders at about 0.92 ns each at the slow corner, followed by the scan flop's set
     library setup time                                               -0.691
     slack (VIOLATED)                                                 -0.678
 
-Placement, scan and buffering took about 1.6 ns from the netlist's slack. Synthesis now aims 2 ns short of every
-clock (a setup uncertainty of 2.4 ns in rate A, set in the synthesis script only), so that the adders on the
-longest paths are built for speed. A build for speed throughout reached 3.7 ns of slack but added 4,800 cells,
-against 1,250 for the margin.
+Placement, scan and buffering took about 1.6 ns from the netlist's slack, so synthesis now aims short of every
+clock by a setup uncertainty that is set in the synthesis script only. With 2 ns the divider passed, and the
+averaging unit's forwarding path missed by 0.58 ns instead: its select (``g_channel[0].u_average.forward_q[0]``)
+drives 0.2 pF of wire into the accumulator region ahead of a 32-bit add to ``sum_q[31]``. With 3 ns every mode
+placed with slack to spare, for 1,670 more cells than with no margin. A build for speed throughout reached 3.7 ns
+of slack before placement but added 4,800 cells.
 
-=======================================  ===========  ===========
-Figure (rate A, slow corner)             No margin    2 ns margin
-=======================================  ===========  ===========
-Cells after synthesis (flat)             31,880       33,131
-Setup slack, netlist, no wires (ns)      0.94         3.08
-Setup slack, scanned floorplan (ns)                   2.79
-Setup slack, detailed placement (ns)     -0.68        -0.58
-Total negative slack, placement (ns)     -10.49       -1.25
-=======================================  ===========  ===========
+=======================================  ===========  ===========  ===========
+Figure (rate A, slow corner)             No margin    2 ns margin  3 ns margin
+=======================================  ===========  ===========  ===========
+Cells after synthesis (flat)             31,880       33,131       33,554
+Setup slack, netlist, no wires (ns)      0.94         3.08         3.31
+Setup slack, scanned floorplan (ns)                   2.79         3.00
+Setup slack, detailed placement (ns)     -0.68        -0.58        1.11
+Total negative slack, placement (ns)     -10.49       -1.25        0
+=======================================  ===========  ===========  ===========
 
-The divider no longer limits rate A. With the margin, the worst placed path runs in the averaging unit, from the
-forwarding select (``g_channel[0].u_average.forward_q[0]``) through a 32-bit add to ``sum_q[31]``. Its select net
-drives 0.2 pF of wire into the accumulator region, and that path is left to the placement of the accumulators.
-Rate B placed with 4.0 ns and scan shift with 2.9 ns to spare.
+With the 3 ns margin the worst placed path in rate A runs from the scale setting ``u_regs.scale[2]`` to
+``g_channel[0].u_channel.u_cfd.lane[1][11]``. Rate B placed with 4.7 ns and scan shift with 4.9 ns to spare, and
+hold with 0.14 ns in every mode.
 
-Clocks were ideal in every figure above, and no clock tree was built. The two placements ran on different versions
-of the layout scripts, so the placed figures are not strictly comparable. Hold was not judged at the fast corner.
+Clocks were ideal in every figure above, and no clock tree was built. The first placement ran on an earlier version
+of the layout scripts than the other two. Hold was not judged at the fast corner.
