@@ -67,3 +67,10 @@ reason = "a core register access is held by the clk_reg side while its request i
 scheme = "qualified"
 from = ["u_regs.core_rdata"]
 reason = "read data is held by the core while its acknowledge is up, and taken on clk_reg once the synchronized acknowledge arrives"
+
+# Structure
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where the scan chain passes from clk_reg's tree to clk_core's, added when the chains are stitched"
