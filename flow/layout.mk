@@ -1,4 +1,4 @@
-# Layout stages from the synthesized netlist to detailed placement
+# Layout stages from the synthesized netlist to global routing
 # Each stage restarts only when the content of its inputs or settings changes: a stamp holds their hashes, and is
 # rewritten only when they differ.
 
@@ -26,6 +26,10 @@ THREADS ?= 4
 CELL_AREA_UM2 ?= 600000
 UTILIZATION ?= 0.45
 MACRO_HALO ?= 10
+# Vertical channels between macro columns carry one read-modify-write loop and the end pins in each row.
+MACRO_CHANNEL ?= 45
+# Density cap, in percent, in the horizontal channels above and below the macros
+CHANNEL_DENSITY ?= 40
 TAP_CELL ?= sky130_fd_sc_hd__tapvpwrvgnd_1
 STRAP_PITCH ?= 54.4
 
@@ -45,9 +49,10 @@ UTILIZATION_TOLERANCE ?= 6
 # Picture
 PICTURE_PNG ?= doc/placement.png
 PICTURE_WIDTH ?= 1400
+PYTHON ?= python3
 
 export DESIGN NETLIST SDC_DIR PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB MACRO_LIBS PLACE_SITE THREADS
-export CELL_AREA_UM2 UTILIZATION MACRO_HALO TAP_CELL STRAP_PITCH
+export CELL_AREA_UM2 UTILIZATION MACRO_HALO MACRO_CHANNEL CHANNEL_DENSITY TAP_CELL STRAP_PITCH
 export SCAN_CHAINS SCAN_CHAIN_MAX SCAN_LOCKUP_CELL MODES SIGNAL_LAYERS PLACE_DENSITY UTILIZATION_TOLERANCE
 export FLOW_DIR := flow
 export RESULTS := $(LAYOUT_DIR)
@@ -69,8 +74,9 @@ endef
 
 $(eval $(call layout_stage,floorplan,1_floorplan.odb,flow/floorplan.tcl flow/libraries.tcl $(NETLIST) \
   $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),$(CELL_AREA_UM2) $(UTILIZATION) $(PLACE_SITE)))
-$(eval $(call layout_stage,macros,2_macros.odb,flow/macros.tcl $(LAYOUT_DIR)/1_floorplan.odb,$(MACRO_HALO)))
-$(eval $(call layout_stage,taps,3_taps.odb,flow/taps.tcl $(LAYOUT_DIR)/2_macros.odb,$(MACRO_HALO) $(TAP_CELL)))
+$(eval $(call layout_stage,macros,2_macros.odb,flow/macros.tcl $(LAYOUT_DIR)/1_floorplan.odb,$(MACRO_HALO) $(MACRO_CHANNEL) \
+  $(CHANNEL_DENSITY)))
+$(eval $(call layout_stage,taps,3_taps.odb,flow/taps.tcl $(LAYOUT_DIR)/2_macros.odb,$(MACRO_HALO) $(MACRO_CHANNEL) $(TAP_CELL)))
 $(eval $(call layout_stage,pins,4_pins.odb,flow/pins.tcl $(LAYOUT_DIR)/3_taps.odb,$(MACRO_HALO)))
 $(eval $(call layout_stage,grid,5_grid.odb,flow/grid.tcl $(LAYOUT_DIR)/4_pins.odb,$(MACRO_HALO) $(STRAP_PITCH)))
 $(eval $(call layout_stage,scan_swap,6_scan.odb,flow/scan_swap.tcl $(LAYOUT_DIR)/5_grid.odb,))
@@ -79,18 +85,26 @@ $(eval $(call layout_stage,place_global,7_global.odb,flow/place_global.tcl flow/
   $(SCAN_CHAIN_MAX) $(SCAN_LOCKUP_CELL)))
 $(eval $(call layout_stage,place_detail,8_detail.odb,flow/place_detail.tcl $(LAYOUT_DIR)/7_global.odb \
   $(TIMING_INPUTS),$(MODES) $(SIGNAL_LAYERS)))
+$(eval $(call layout_stage,route_global,9_route_global.odb,flow/route_global.tcl $(LAYOUT_DIR)/8_detail.odb \
+  $(TIMING_INPUTS),$(MODES) $(SIGNAL_LAYERS)))
 
-.PHONY: floorplan place layout-picture check-floorplan check-floorplan-test FORCE
+.PHONY: floorplan place route-global layout-picture congestion-picture check-floorplan check-floorplan-test FORCE
 FORCE:
 
 floorplan: $(LAYOUT_DIR)/6_scan.odb
 place: $(LAYOUT_DIR)/8_detail.odb
+route-global: $(LAYOUT_DIR)/9_route_global.odb
 
 # Small picture of the placed layout, to be committed with the run that made it
 layout-picture: $(LAYOUT_DIR)/8_detail.odb
 	PICTURE_DEF=$(LAYOUT_DIR)/8_detail.def PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture.tcl \
 	  > $(LAYOUT_DIR)/picture.log 2>&1
+
+# Overflowing gcells of the last global route over the placed macros, also after a route that failed
+congestion-picture:
+	$(PYTHON) scripts/congestion_picture.py $(LAYOUT_DIR)/8_detail.def $(LAYOUT_DIR)/congestion.rpt \
+	  $(LAYOUT_DIR)/congestion.png $(CELL_LEF) $(MACRO_LEFS)
 
 # Placed design against the floorplan and scan targets
 check-floorplan: $(LAYOUT_DIR)/8_detail.odb

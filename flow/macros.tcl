@@ -21,26 +21,37 @@ set macro_width [ord::dbu_to_microns [$master getWidth]]
 set macro_height [ord::dbu_to_microns [$master getHeight]]
 
 # Grid pitches
-# Columns sit one halo east of the notch line and two halos apart, so the vertical channels carry only the wires to
-# the macros' end pins; the rest of the width is the east strip. Rows share the remaining height between four
-# horizontal channels.
+# Columns start one halo east of the notch line. Each macro's read-modify-write loop turns round one end of it, so
+# the two vertical channels are wide enough for a loop and the end pins beside it. The east strip keeps only a halo
+# and the pins, which sit at the mouths of the horizontal channels. The two inner horizontal channels meet the data
+# edges of two macro rows and the outer ones of one, so the inner ones take 3/10 of the remaining height each and
+# the outer ones 2/10.
 set halo $::env(MACRO_HALO)
-set column_pitch [expr {$macro_width + 2 * $halo}]
-set channel_height [expr {($height - 3 * $macro_height) / 4}]
-set row_pitch [expr {$macro_height + $channel_height}]
+set column_pitch [expr {$macro_width + $::env(MACRO_CHANNEL)}]
+set outer_height [expr {0.2 * ($height - 3 * $macro_height)}]
+set inner_height [expr {0.3 * ($height - 3 * $macro_height)}]
+set row_pitch [expr {$macro_height + $inner_height}]
 
 # Grid cells of banks 0 and 1 of channels 0 to 3, as {column row} counted from the southwest
-# The centre cell of the west column stays free for the front ends of channels 2 and 3.
+# The centre cell of the west column stays free for the front ends of channels 2 and 3. Each bank in the east
+# column shares a channel with a neighbour in the east part, so that its accumulator can sit there, and the two
+# banks that touch the free cell share the other diagonal.
 set grid_cells {
   {1 3} {2 3}
   {3 3} {3 2}
-  {2 2} {3 1}
-  {1 1} {2 1}
+  {2 1} {3 1}
+  {1 1} {2 2}
 }
 
+# Orientation by row
+# Rows 2 and 3 are mirrored, so that every macro's port 1 data faces an inner channel, next to the accumulators at
+# the east side of the free grid cell. Read data arrives half a cycle late, while the write side has a whole cycle
+# for the trip round the macro's end. MX keeps the supply strips on the short ends, across the met5 straps.
+set row_orient {R0 MX MX}
+
 # Placement
-# x is on the site grid. y puts the end pins, which lie on a 0.68 um step at 0.19 um above the macro's edge, on the
-# met3 tracks.
+# x is on the site grid. y puts the end pins, which lie on a 0.68 um step at 0.19 um from the macro's lower edge in
+# either orientation, on the met3 tracks.
 set site_width 0.46
 set track_pitch 0.68
 set track_offset 0.15
@@ -48,17 +59,19 @@ foreach entry $macros cell $grid_cells {
   lassign $entry name inst
   lassign $cell column row
   set x [expr {$notch_x + $halo + ($column - 1) * $column_pitch}]
-  set x [expr {$site_width * round($x / $site_width)}]
-  set y [expr {$channel_height + ($row - 1) * $row_pitch}]
+  set x [expr {$site_width * ceil($x / $site_width)}]
+  set y [expr {$outer_height + ($row - 1) * $row_pitch}]
   set y [expr {$track_offset + $track_pitch * round(($y - $track_offset) / $track_pitch)}]
-  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+  set orient [lindex $row_orient [expr {$row - 1}]]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
-  puts [format "%-50s column %d row %d at %.2f %.2f" $name $column $row $x $y]
+  puts [format "%-50s column %d row %d at %.2f %.2f %s" $name $column $row $x $y $orient]
 }
 
-# Narrow channels
-# A gap between macros, or between a macro and the notch, that leaves less than a tapped row beside the halos is a
-# hard placement blockage. That takes in the vertical channels, which then carry end-pin wires only.
+# Channels kept for wires
+# The gaps beside the macros' ends, between two macros of a row or between a macro and the notch, are hard placement
+# blockages, so the vertical channels carry the loops and end-pin wires only. A gap between rows is blocked only when
+# it leaves less than a tapped row beside the halos.
 set tapped_row_min 14.0
 set boxes {}
 foreach entry $macros {
@@ -75,7 +88,7 @@ foreach a $obstacles {
     set gap_x [expr {$bx1 - $ax2}]
     set low [expr {max($ay1, $by1)}]
     set high [expr {min($ay2, $by2)}]
-    if {$gap_x > 0 && $gap_x < 2 * $halo + $tapped_row_min && $high > $low} {
+    if {$gap_x > 0 && $gap_x < $macro_width && $high > $low} {
       create_blockage -region [list $ax2 $low $bx1 $high]
     }
     set gap_y [expr {$by1 - $ay2}]
@@ -111,6 +124,12 @@ foreach row {0 1 2 3 4} {
   }
   lappend row_spans [list $x1 $y1 $x2 $y2]
 }
+set column_edges {}
+foreach box $boxes cell $grid_cells {
+  dict set column_edges [lindex $cell 0] [list [lindex $box 0] [lindex $box 2]]
+}
+set vertical_channels [list [lindex [dict get $column_edges 1] 1] [lindex [dict get $column_edges 2] 0] \
+  [lindex [dict get $column_edges 2] 1] [lindex [dict get $column_edges 3] 0]]
 foreach below [lrange $row_spans 0 3] above [lrange $row_spans 1 4] {
   set y1 [lindex $below 3]
   set y2 [lindex $above 1]
@@ -124,11 +143,31 @@ foreach below [lrange $row_spans 0 3] above [lrange $row_spans 1 4] {
   if {$x2 < $width} {
     create_blockage -soft -region [list $x2 $y1 [expr {min($x2 + $depth, $width)}] $y2]
   }
-  for {set column 1} {$column < 3} {incr column} {
-    set gap_x [expr {$notch_x + $column * $column_pitch}]
-    if {$gap_x > $x1 && $gap_x < $x2} {
-      create_blockage -soft -region [list [expr {$gap_x - 2 * $halo}] $y1 [expr {$gap_x + 2 * $halo}] $y2]
+  foreach {west_edge east_edge} $vertical_channels {
+    if {$west_edge > $x1 && $east_edge < $x2} {
+      create_blockage -soft -region [list [expr {$west_edge - $halo}] $y1 [expr {$east_edge + $halo}] $y2]
     }
+  }
+}
+
+# Channel segments above and below the macros
+# Left alone, the global placer fills these to the density target with front-end logic, whose wires then run back
+# west through the channels. A cap on their density keeps them for the read-modify-write logic, the drain and the
+# buses that pass along them. The segments beside the free grid cell belong to the front ends and stay uncapped.
+foreach lower $boxes {
+  lassign $lower x1 y1 x2 y2
+  set top $height
+  foreach upper $boxes {
+    if {[lindex $upper 0] == $x1 && [lindex $upper 1] > $y2} {
+      set top [expr {min($top, [lindex $upper 1])}]
+    }
+  }
+  if {$top - $y2 < 2 * $outer_height} {
+    create_blockage -region [list [expr {$x1 - $halo}] $y2 [expr {$x2 + $halo}] $top] \
+      -max_density $::env(CHANNEL_DENSITY)
+  }
+  if {$y1 < 2 * $outer_height} {
+    create_blockage -region [list [expr {$x1 - $halo}] 0 [expr {$x2 + $halo}] $y1] -max_density $::env(CHANNEL_DENSITY)
   }
 }
 

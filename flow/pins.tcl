@@ -79,11 +79,34 @@ foreach inst [$block getInsts] {
 spread_pins [lrange [ordered_ports tdc_code*] 256 511] $horizontal_layer 1 \
   $notch_x $start $notch_x [expr {$notch_y - 2.0}]
 
-# Arrival time on the upper half of the east edge, readout on the lower half
-spread_pins [ordered_ports {at_time* at_valid* at_slot*}] $horizontal_layer -1 \
-  $width [expr {$notch_y + $corner_margin}] $width [expr {$height - $corner_margin}]
-spread_pins [ordered_ports {rd_data* rd_last rd_valid rd_ready}] $horizontal_layer -1 \
-  $width $corner_margin $width [expr {$notch_y - $corner_margin}]
+# East pins at the mouths of the horizontal channels, where their wires leave the die
+# The east strip beside the macros' ends is only a halo wide, so each bus enters a channel of its own. The inner
+# channels already carry the data buses of two macro rows, so the readout takes the bottom channel, and the arrival
+# times and slot the top one and the channel below it.
+set mouths {}
+set east_macros {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [ord::dbu_to_microns [$box xMax]] > $width - 3 * $::env(MACRO_HALO)} {
+    lappend east_macros [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+  }
+}
+set low 0.0
+foreach span [lsort -real -index 0 $east_macros] {
+  lappend mouths [list $low [lindex $span 0]]
+  set low [lindex $span 1]
+}
+lappend mouths [list $low $height]
+set pin_margin 2.0
+proc mouth_pins {names mouth} {
+  global width pin_margin horizontal_layer
+  lassign $mouth low high
+  spread_pins $names $horizontal_layer -1 $width [expr {$low + $pin_margin}] $width [expr {$high - $pin_margin}]
+}
+set at_ports [ordered_ports at_time*]
+mouth_pins [concat [lrange $at_ports 0 31] [ordered_ports {at_valid[0] at_valid[1] at_slot*}]] [lindex $mouths 3]
+mouth_pins [concat [lrange $at_ports 32 63] [ordered_ports {at_valid[2] at_valid[3]}]] [lindex $mouths 2]
+mouth_pins [ordered_ports {rd_data* rd_last rd_valid rd_ready}] [lindex $mouths 0]
 
 # Clocks together over the east side of the northwest square
 set clock_east [expr {$notch_x - 40.0}]

@@ -1,4 +1,4 @@
-# Detailed placement, timing in every mode and a global route for congestion
+# Detailed placement and timing in every mode
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(RESULTS)/7_global.odb
 source $::env(FLOW_DIR)/timing.tcl
@@ -21,6 +21,3 @@ report_design_area
 
 write_db $::env(RESULTS)/8_detail.odb
 write_def $::env(RESULTS)/8_detail.def
-
-# Congestion
-global_route -allow_congestion -congestion_report_file $::env(RESULTS)/congestion.rpt
