@@ -1,0 +1,189 @@
+Layout runs
+===========
+
+Each row is one run of the layout flow (``make -f flow/layout.mk route-global``, with the place-and-route tool
+named in ``tools/tools.mk``) to global routing, with 4 threads. Runs 01 to 12 and 14 to 16 used the trial netlist
+of the first full synthesis, and run 13 the netlist of the RTL at the time of the run. A record of each run that
+decided something lies beside this file.
+
+Timing is the placement estimate before the clock tree (ideal clocks, slow corner ss_100C_1v60, 5% on-chip
+variation): WNS is the worst setup slack in rate_a, TNS the total over all modes, hold the worst hold slack in any
+mode. Overflow is the share of the die over global-routing capacity and the total overflow of the router's
+congestion table, with met1 to met4 cut by 45%, 35%, 10% and 10%. Area is the placed standard-cell area with taps
+and its utilization of the core less the macros. No run reached detailed routing, so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Commit
+   * - 01
+     - first grid, 20 um vertical channels
+     - global route
+     - -0.20
+     - -0.40
+     - 0.16
+     - 20.5%, 81,433
+     - not run
+     - 611,667 (45.7%)
+     - cf58169
+   * - 02
+     - 45 um vertical channels, rows 2 and 3 mirrored, pins at channel mouths
+     - global route
+     - -2.68
+     - -10.55
+     - 0.16
+     - 18.5%, 77,372
+     - not run
+     - 616,701 (46.1%)
+     - not committed
+   * - 03
+     - density cap of 40% in the channels
+     - global route
+     - -0.27
+     - -0.58
+     - 0.16
+     - 6.8%, 30,001
+     - not run
+     - 609,453 (45.6%)
+     - not committed
+   * - 04
+     - accumulator registers held to their channels
+     - global route
+     - -7.72
+     - -350.73
+     - 0.15
+     - 36.1%, 123,382
+     - not run
+     - 626,271 (46.8%)
+     - not committed
+   * - 05
+     - accumulator registers and gates held to their channels, cap 55%
+     - global route
+     - -4.26
+     - -137.68
+     - 0.16
+     - 27.5%, 87,152
+     - not run
+     - 616,387 (46.1%)
+     - not committed
+   * - 06
+     - only the east column's accumulators held, cap 50%
+     - global route
+     - -11.14
+     - -309.92
+     - 0.14
+     - 37.2%, 190,166
+     - not run
+     - 622,840 (46.6%)
+     - not committed
+   * - 07
+     - as 06, short stretches with the cap lifted
+     - global route
+     - -13.84
+     - -638.77
+     - 0.16
+     - 40.8%, 230,294
+     - not run
+     - 625,300 (46.8%)
+     - not committed
+   * - 08
+     - inner channels 3/10 of the spare height, readout at the bottom mouth
+     - global route
+     - -0.43
+     - -3.68
+     - 0.15
+     - 5.7%, 31,729
+     - not run
+     - 608,342 (45.5%)
+     - not committed
+   * - 09
+     - east-column banks paired with east neighbours
+     - global route
+     - -0.61
+     - -0.83
+     - 0.16
+     - 5.6%, 31,273
+     - not run
+     - 608,469 (45.5%)
+     - e8964a0
+   * - 10
+     - as 09, cap 55%
+     - global route
+     - -1.09
+     - -4.35
+     - 0.14
+     - 11.4%, 52,217
+     - not run
+     - 613,980 (45.9%)
+     - not committed
+   * - 11
+     - as 09, drain held beside the accumulators
+     - global route
+     - -2.08
+     - -11.53
+     - 0.13
+     - 6.8%, 32,369
+     - not run
+     - 611,116 (45.7%)
+     - not committed
+   * - 12
+     - as 09, inner channels 0.34 and outer 0.16 of the spare height
+     - global route
+     - 0.39
+     - 0.00
+     - 0.16
+     - 12.0%, 52,600
+     - not run
+     - 601,514 (45.0%)
+     - not committed
+   * - 13
+     - as 09, netlist of the current RTL
+     - global route
+     - 0.90
+     - 0.00
+     - 0.16
+     - 6.0%, 30,338
+     - not run
+     - 608,605 (45.5%)
+     - e8964a0
+   * - 14
+     - as 09, macro edges set against the router's cells
+     - global route
+     - -0.41
+     - -3.61
+     - 0.16
+     - 6.7%, 31,980
+     - not run
+     - 607,737 (45.5%)
+     - not committed
+   * - 15
+     - as 09, channel 2's accumulator guided to column 2 and 3
+     - global route
+     - -8.99
+     - -266.60
+     - 0.13
+     - 27.7%, 136,430
+     - not run
+     - 621,137 (46.5%)
+     - not committed
+   * - 16
+     - as 15, without buffering inside global placement
+     - global route
+     - -3.16
+     - -33.10
+     - 0.16
+     - 17.7%, 72,379
+     - not run
+     - 583,934 (43.7%)
+     - not committed
+
+The flow at commit e8964a0 is the arrangement of runs 09 and 13.
