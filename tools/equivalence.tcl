@@ -16,7 +16,7 @@ file delete -force in report.json eqcheck.log
 file mkdir in
 
 # Reference from the RTL, without the scan outputs, which the chains rewire after synthesis
-exec gatesyn ref --top $top --lib $slow_liberty --lib $memory_liberty --remove-port scan_out \
+exec gatesyn ref --top $top --lib $slow_liberty --lib $memory_liberty --remove-port scan_out --names slang \
     --findings in/findings.txt --threads 4 -o in/ref.v {*}$sources >@ stdout 2>@ stderr
 
 # The netlist with its scan outputs turned into plain wires

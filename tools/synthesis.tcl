@@ -36,7 +36,9 @@ if {$build eq "units"} {
 }
 
 # Design and constraints
-read_rtl -top $top {*}$sources
+# Bits of unpacked arrays are named as the sign-off's own reading of the RTL names them, so that its register
+# check pairs them (accumulate_line[2:7] is otherwise named by element).
+read_rtl -top $top -arrays bits {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # Synthesis aims 3 ns short of every clock. Placement takes about 1.6 ns of the netlist's slack for wires, scan
