@@ -29,9 +29,15 @@ Setup slack, detailed placement (ns)     -0.68        -0.58        1.11
 Total negative slack, placement (ns)     -10.49       -1.25        0
 =======================================  ===========  ===========  ===========
 
-With the 3 ns margin the worst placed path in rate A runs from the scale setting ``u_regs.scale[2]`` to
+With the 3 ns margin the worst placed path in rate A ran from the scale setting ``u_regs.scale[2]`` to
 ``g_channel[0].u_channel.u_cfd.lane[1][11]``. Rate B placed with 4.7 ns and scan shift with 4.9 ns to spare, and
 hold with 0.14 ns in every mode.
 
+That placement was fortunate. The next netlist differed mainly in the names of array bits (33,518 cells), yet its
+placement missed rate A by 0.73 ns (total -0.90 ns) on the forwarding path again, from ``forward_q[0]`` to
+``sum_q[24]``. About 3.3 ns of that path are buffers on 0.10 to 0.16 pF of wire, which synthesis does not see, so
+more margin would not mend it. The path needs the accumulator's cells held closer together, or the forwarding
+select registered a cycle earlier in the RTL.
+
 Clocks were ideal in every figure above, and no clock tree was built. The first placement ran on an earlier version
-of the layout scripts than the other two. Hold was not judged at the fast corner.
+of the layout scripts than the others. Hold was not judged at the fast corner.
