@@ -156,3 +156,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   puts "scan: chain $chain has [expr {[llength $order] + ($chain == 0 ? [llength $reg_flops] : 0)}] flops"
 }
+
+# The lockup latch is new, so its supply pins join the grid here
+global_connect

@@ -70,11 +70,13 @@ module bam_turn (
   end
 
   // Counter and pause sequence
+  // paused comes straight from a flop of its own, because the register port synchronizes it into clk_reg.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= WAITING;
       count <= 9'd0;
       stop_count <= 4'd0;
+      paused <= 1'b0;
     end else begin
       case (state)
         WAITING: begin
@@ -95,11 +97,13 @@ module bam_turn (
           stop_count <= stop_count + 4'd1;
           if (stop_count == 4'd15) begin
             state <= PAUSED;
+            paused <= 1'b1;
           end
         end
         PAUSED: begin
           if (resume && !pause_request) begin
             state <= WAITING;
+            paused <= 1'b0;
           end
         end
       endcase
@@ -107,7 +111,6 @@ module bam_turn (
   end
 
   assign running = (state == RUNNING);
-  assign paused = (state == PAUSED);
   assign waiting_marker = (state == WAITING);
 
   always_ff @(posedge clk or negedge rst_n) begin
