@@ -71,6 +71,7 @@ NETLIST := $(SYNTH_NETLIST)
 MACRO_LEFS := $(MEMORY_LEF)
 MACRO_LIBS := $(MEMORY_LIB)
 include flow/layout.mk
+include flow/backend.mk
 
 PLACED_DB := $(LAYOUT_DIR)/8_detail.odb
 PLACED_DEF := $(LAYOUT_DIR)/8_detail.def

@@ -10,7 +10,8 @@ Timing is the placement estimate before the clock tree (ideal clocks, slow corne
 variation): WNS is the worst setup slack in rate_a, TNS the total over all modes, hold the worst hold slack in any
 mode. Overflow is the share of the die over global-routing capacity and the total overflow of the router's
 congestion table, with met1 to met4 cut by 45%, 35%, 10% and 10%. Area is the placed standard-cell area with taps
-and its utilization of the core less the macros. No run reached detailed routing, so there is no DRC count yet.
+and its utilization of the core less the macros. Runs 30 and 31 reach the clock tree and the GDS. Their timing is
+with the built tree at the slow and fast corners, and run 31's on extracted wires.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +185,26 @@ and its utilization of the core less the macros. No run reached detailed routing
      - 17.7%, 72,379
      - not run
      - 583,934 (43.7%)
+     - not committed
+   * - 30
+     - clock tree of run 13's placement, own levels, timing repaired at ss and ff
+     - clock tree
+     - 1.07
+     - 0.00
+     - 0.09
+     - not run
+     - not run
+     - 635,712 (47.5%)
+     - a6e08d8
+   * - 31
+     - run 30's tree (leaves of 28) routed on met1 to met4, antennas repaired, fill, GDS
+     - GDS
+     - 0.00 (extracted)
+     - 0.00
+     - -0.09
+     - 6.1%, 30,809
+     - 525 (notch pins)
+     - 633,898 (47.4%)
      - not committed
 
 The flow at commit e8964a0 is the arrangement of runs 09 and 13.

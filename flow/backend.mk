@@ -1,0 +1,68 @@
+# Layout stages from the placed design to the GDS: clock tree, routing, ECO, fill and stream-out
+# Included after flow/layout.mk, whose stage rule, settings and tools these stages share.
+
+FAST_LIB ?= $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TYPICAL_LIB ?= $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+# Routing
+# The detailed router runs on more threads than the other stages, and each route stops after the time limit with
+# its markers left, so that a route that does not close still ends.
+ROUTE_THREADS ?= 8
+ROUTE_TIME_LIMIT ?= 3600
+WRITE_SPEF ?= 1
+
+# Stream-out
+KLAYOUT ?= klayout
+CELL_GDS ?= $(KIT_DIR)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+MACRO_GDS ?= $(KIT_DIR)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+export FAST_LIB ROUTE_THREADS ROUTE_TIME_LIMIT WRITE_SPEF
+export FINISH_FROM := 12_eco.odb
+
+FAST_INPUTS := $(TIMING_INPUTS) $(FAST_LIB)
+
+$(eval $(call layout_stage,cts,9_clock.odb,flow/cts.tcl $(LAYOUT_DIR)/8_detail.odb $(FAST_INPUTS) $(PLATFORM_DIR)/setRC.tcl,\
+  $(MODES)))
+$(eval $(call layout_stage,route,11_route.odb,flow/route.tcl $(LAYOUT_DIR)/9_clock.odb $(TIMING_INPUTS),\
+  $(MODES) $(SIGNAL_LAYERS) $(ROUTE_THREADS) $(ROUTE_TIME_LIMIT)))
+$(eval $(call layout_stage,eco,12_eco.odb,flow/eco.tcl $(LAYOUT_DIR)/11_route.odb $(FAST_INPUTS),\
+  $(MODES) $(SIGNAL_LAYERS) $(ROUTE_THREADS) $(ROUTE_TIME_LIMIT)))
+$(eval $(call layout_stage,finish,final.odb,flow/finish.tcl $(LAYOUT_DIR)/12_eco.odb,$(WRITE_SPEF)))
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;
+
+# Technology for the stream-out
+# The platform's file names its LEF relative to the DEF, so a copy beside the DEF names every LEF by its full path.
+$(LAYOUT_DIR)/$(DESIGN).lyt: $(PLATFORM_DIR)/sky130hd.lyt
+	sed -e 's|<base-path>.*</base-path>|<base-path>$(PLATFORM_DIR)</base-path>|' \
+	  -e 's|<lef-files>merged.lef</lef-files>|$(foreach lef,$(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)),<lef-files>$(lef)</lef-files>)|' \
+	  $< > $@
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(DESIGN).lyt flow/stream.py $(CELL_GDS) $(MACRO_GDS)
+	$(KLAYOUT) -zz -r flow/stream.py -rd lyt=$(LAYOUT_DIR)/$(DESIGN).lyt -rd def_file=$(LAYOUT_DIR)/final.def \
+	  -rd gds_files="$(CELL_GDS) $(MACRO_GDS)" -rd out=$@ > $(LAYOUT_DIR)/stream.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/stream.log; exit 1; }
+
+.PHONY: cts route eco gds clock-report clock-report-test
+cts: $(LAYOUT_DIR)/9_clock.odb
+route: $(LAYOUT_DIR)/11_route.odb
+eco: $(LAYOUT_DIR)/12_eco.odb
+gds: $(LAYOUT_DIR)/final.gds
+
+# Clock tree against the specification's insertion, source-match and skew limits at every corner
+CLOCK_DEF ?= $(LAYOUT_DIR)/final.def
+clock_report = CLOCK_DEF=$(1) REPORT=$(2) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+  SLOW_LIB=$(SLOW_LIB) TYPICAL_LIB=$(TYPICAL_LIB) FAST_LIB=$(FAST_LIB) MACRO_LIBS="$(MACRO_LIBS)" \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -exit scripts/clock_report.tcl
+
+clock-report: $(CLOCK_DEF)
+	$(call clock_report,$(CLOCK_DEF),$(LAYOUT_DIR)/clock_report.txt) > $(LAYOUT_DIR)/clock_report.log 2>&1 \
+	  || { cat $(LAYOUT_DIR)/clock_report.txt; tail -3 $(LAYOUT_DIR)/clock_report.log; exit 1; }
+	@cat $(LAYOUT_DIR)/clock_report.txt
+
+# The report must refuse a tree whose B-side gate stands far from its pin
+clock-report-test: $(CLOCK_DEF)
+	sed -f tests/cases/clock_source_mismatch.sed $(CLOCK_DEF) > $(LAYOUT_DIR)/clock_mismatch.def
+	if $(call clock_report,$(LAYOUT_DIR)/clock_mismatch.def,$(LAYOUT_DIR)/clock_mismatch.txt) \
+	  > $(LAYOUT_DIR)/clock_mismatch.log 2>&1; then exit 1; fi
+	grep "source paths differ" $(LAYOUT_DIR)/clock_mismatch.txt

@@ -1,0 +1,93 @@
+# Incremental repair of setup, hold and slew on the routed design
+source $::env(FLOW_DIR)/libraries.tcl
+read_liberty $::env(FAST_LIB)
+read_db $::env(RESULTS)/11_route.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/timing.tcl
+foreach mode $::env(MODES) {
+  define_scene ${mode}_fast -mode $mode -liberty [concat $::env(FAST_LIB) $::env(MACRO_LIBS)]
+  set_propagated_clock [all_clocks]
+}
+set_mode [lindex $::env(MODES) 0]
+set_thread_count $::env(ROUTE_THREADS)
+set block [ord::get_db_block]
+
+proc report_round {label} {
+  puts "$label"
+  foreach mode $::env(MODES) {
+    report_checks -scenes [list $mode ${mode}_fast] -path_delay min_max -format end -group_path_count 1
+  }
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Wires as routed
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+report_round "before the repair"
+
+# Cells as they stand, to find what the repair changes
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# Repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+repair_timing -hold -hold_margin 0.05 -skip_pin_swap
+
+# Only new and resized cells move: every other cell is locked while they are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets of changed cells are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getPlacementStatus]]} {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets of changed cells routed again"
+global_route -end_incremental
+
+lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
+  -output_drc $::env(RESULTS)/eco_drc.rpt -verbose 1
+
+# Long nets routed again can break the antenna rules anew.
+if {[check_antennas -report_file $::env(RESULTS)/eco_antenna.rpt] > 0} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
+    -output_drc $::env(RESULTS)/eco_drc.rpt -verbose 1
+  check_antennas -report_file $::env(RESULTS)/eco_antenna.rpt
+}
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+report_round "after the repair"
+
+write_db $::env(RESULTS)/12_eco.odb

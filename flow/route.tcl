@@ -1,0 +1,37 @@
+# Global route, antenna repair and detailed route of the clocked design
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(RESULTS)/9_clock.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/timing.tcl
+foreach mode $::env(MODES) {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode [lindex $::env(MODES) 0]
+set_thread_count $::env(ROUTE_THREADS)
+
+# Capacity held back for detailed routing, as in the placement's trial route
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3-met4 0.1
+
+# The placement still overflows in places, so the route goes on with what is left and the detailed router takes
+# up the rest.
+global_route -congestion_report_file $::env(RESULTS)/congestion_clocked.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_tns -digits 3
+
+# Antennas
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left 1 -right 1
+check_placement
+write_db $::env(RESULTS)/10_global.odb
+
+# Detailed route on the signal layers
+# A time limit ends a route that does not close, so that its markers can still be read.
+lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
+  -output_drc $::env(RESULTS)/route_drc.rpt -verbose 1
+check_antennas -report_file $::env(RESULTS)/antenna.rpt
+
+write_db $::env(RESULTS)/11_route.odb
