@@ -58,3 +58,22 @@ Fill, the final DEF, the netlist and one SPEF from the platform's extraction rul
 The slew miss is a table gate (``g_entry[44]`` of channel 2) whose 16 flops lie far apart. Table gates drive their
 flops without a buffer, so the tree stage should check the spread of each gate's flops and place the gate at their
 centroid. The whole sign-off run on this layout is recorded in the table of runs.
+
+The whole sign-off run on this layout (``signoff run signoff/isere_bam.toml --out build/signoff_full``, with the
+final DEF and GDS linked into ``build/pd/main``) had reached the timing checks when this record was written, and
+drc, lvs, power and ir had not yet reported:
+
+.. code-block:: text
+
+   PASS  lock design size bench structure grid macros coverage placement parasitics corners
+   FAIL  antenna      25 nets break an antenna rule: _01550_ on met3 at g_channel[2].u_average.u_bank0.u_macro/csb0
+                      (ratio 676.53, at most 400.00)
+   FAIL  crossings    u_turn.state[1] (clk_a) to u_regport.u_paused_sync.meta (clk_reg), no [[crossing]] entry
+   FAIL  electrical   slew/rate_a/ss_100C_1v60: 824 pins over; worst u_drain.entry_data[3][2]$_DFFE_PP_/SCE 4.251 ns
+   FAIL  slack        hold/rate_a/ff_n40C_1v95: -0.033 ns, slot_q[4] to write_slot_q[4] of channel 1; 7 endpoints
+   PASS  setup in every mode at every corner
+
+The antenna misses are the macro pins that the kit's LEF hides, as expected above. The slew misses lie mostly on the
+scan enable tree and its repair buffers in the drain, which the repair after the tree left over-long. The crossing
+comes from the netlist of run 13, which predates the registered paused flag. The ECO stage was started on this
+routed database and had not finished either.
