@@ -1,0 +1,59 @@
+# Scan capture: clk_scan drives the clk_core and clk_reg trees as one clock, with every scan flop on its data input
+
+# Clocks
+# clk_scan is created on its port alone and reaches both trees through the test muxes, so paths between the trees
+# are timed on one edge with the real latency of each tree. clk_a and clk_b still run the glitch-free mux and the
+# activity detectors, which are not scanned.
+create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
+create_clock -name clk_a -period 13.3333 [get_ports clk_a]
+create_clock -name clk_b -period 20.0 [get_ports clk_b]
+
+set_clock_uncertainty -setup 1.0 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Mode
+# Test mode selects clk_scan at both test muxes. Scan enable is low for the capture cycle, so every scan flop takes
+# its data input and the register port, CAL_ADDR and the synchronizers talk to the core as in operation.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] environment.sdc]
+source /opt/signoff/sdc.tcl
+
+# Scan chains
+set tester [at_mean_arrival clk_scan]
+set_input_delay {*}$tester -max 12.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$tester -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$tester -max 12.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$tester -min 0.0 [get_ports {scan_out[*]}]
+
+# Functional ports, driven and watched by the tester
+set inputs [get_ports {adc_data[*] adc_turn tdc_code[*] rd_ready reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$tester -max 12.0 $inputs
+set_input_delay {*}$tester -min 0.0 $inputs
+set outputs [get_ports {tdc_corr[*] tdc_corr_valid at_time[*] at_valid[*] at_slot[*] rd_data[*] rd_last rd_valid reg_ack reg_rdata[*]}]
+set_output_delay {*}$tester -max 12.0 $outputs
+set_output_delay {*}$tester -min 0.0 $outputs
+
+# Scan inputs
+# With scan enable held at 0 every scan flop loads its data input, since the cell's next state is
+# (D & !SCE) | (SCD & SCE), so a path into a scan input carries nothing that is captured. The capture timing run
+# checks that the case analysis holds every scan enable at 0.
+set_false_path -to [get_pins */SCD]
+
+# Resets
+# In test mode the reset pins reach every flop straight, but they stay asynchronous to the tester's clock, so they
+# are bounded to one clk_a period and have no removal check.
+set_max_delay 13.3333 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# Crossings
+# clk_scan, clk_a and clk_b are asynchronous. Every path between them ends on a synchronizer, so each is bounded by
+# the capturing clock's period and has no hold check. Paths between the clk_reg and clk_core trees are all on
+# clk_scan and keep both checks.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks {clk_a clk_b}] -to [get_clocks clk_scan]
+set_max_delay 13.3333 -ignore_clock_latency -from [get_clocks {clk_b clk_scan}] -to [get_clocks clk_a]
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks {clk_a clk_scan}] -to [get_clocks clk_b]
+set_false_path -hold -from [get_clocks {clk_a clk_b}] -to [get_clocks clk_scan]
+set_false_path -hold -from [get_clocks {clk_b clk_scan}] -to [get_clocks clk_a]
+set_false_path -hold -from [get_clocks {clk_a clk_scan}] -to [get_clocks clk_b]
