@@ -11,7 +11,8 @@ variation): WNS is the worst setup slack in rate_a, TNS the total over all modes
 mode. Overflow is the share of the die over global-routing capacity and the total overflow of the router's
 congestion table, with met1 to met4 cut by 45%, 35%, 10% and 10%. Area is the placed standard-cell area with taps
 and its utilization of the core less the macros. Runs 30 and 31 reach the clock tree and the GDS. Their timing is
-with the built tree at the slow and fast corners, and run 31's on extracted wires.
+with the built tree at the slow and fast corners, and run 31's on extracted wires. Run 60 times run 31's layout
+in scan capture alone, and its figures are that mode's.
 
 .. list-table::
    :header-rows: 1
@@ -206,5 +207,16 @@ with the built tree at the slow and fast corners, and run 31's on extracted wire
      - 525 (notch pins)
      - 633,898 (47.4%)
      - not committed
+   * - 60
+     - scan capture timing of run 31's layout, clk_scan on both trees with scan_en 0 (ss setup and hold, tt and ff
+       hold)
+     - routed, before the ECO
+     - 3.69 (capture, ss), 36.16 across the trees
+     - 0.00
+     - -0.05 (ff, inside clk_core's tree), 0.17 across the trees
+     - not run
+     - not run
+     - 633,898 (47.4%)
+     - 5ed2d4f
 
 The flow at commit e8964a0 is the arrangement of runs 09 and 13.
