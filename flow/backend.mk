@@ -1,4 +1,4 @@
-# Layout stages from the placed design to the GDS: clock tree, routing, ECO, fill and stream-out
+# Layout stages from the placed design to the GDS: clock tree, scan enable tree, routing, ECO, fill and stream-out
 # Included after flow/layout.mk, whose stage rule, settings and tools these stages share.
 
 FAST_LIB ?= $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -23,7 +23,9 @@ FAST_INPUTS := $(TIMING_INPUTS) $(FAST_LIB)
 
 $(eval $(call layout_stage,cts,9_clock.odb,flow/cts.tcl $(LAYOUT_DIR)/8_detail.odb $(FAST_INPUTS) $(PLATFORM_DIR)/setRC.tcl,\
   $(MODES)))
-$(eval $(call layout_stage,route,11_route.odb,flow/route.tcl $(LAYOUT_DIR)/9_clock.odb $(TIMING_INPUTS),\
+$(eval $(call layout_stage,scan_enable,9_scan_enable.odb,flow/scan_enable.tcl $(LAYOUT_DIR)/9_clock.odb $(FAST_INPUTS),\
+  $(MODES)))
+$(eval $(call layout_stage,route,11_route.odb,flow/route.tcl $(LAYOUT_DIR)/9_scan_enable.odb $(TIMING_INPUTS),\
   $(MODES) $(SIGNAL_LAYERS) $(ROUTE_THREADS) $(ROUTE_TIME_LIMIT)))
 $(eval $(call layout_stage,eco,12_eco.odb,flow/eco.tcl $(LAYOUT_DIR)/11_route.odb $(FAST_INPUTS),\
   $(MODES) $(SIGNAL_LAYERS) $(ROUTE_THREADS) $(ROUTE_TIME_LIMIT)))
@@ -43,8 +45,9 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(DESIGN).lyt flo
 	  -rd gds_files="$(CELL_GDS) $(MACRO_GDS)" -rd out=$@ > $(LAYOUT_DIR)/stream.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/stream.log; exit 1; }
 
-.PHONY: cts route eco gds clock-report clock-report-test
+.PHONY: cts scan-enable route eco gds clock-report clock-report-test
 cts: $(LAYOUT_DIR)/9_clock.odb
+scan-enable: $(LAYOUT_DIR)/9_scan_enable.odb
 route: $(LAYOUT_DIR)/11_route.odb
 eco: $(LAYOUT_DIR)/12_eco.odb
 gds: $(LAYOUT_DIR)/final.gds

@@ -18,6 +18,11 @@ proc report_round {label} {
     report_checks -scenes [list $mode ${mode}_fast] -path_delay min_max -format end -group_path_count 1
   }
   report_tns -digits 3
+  foreach mode $::env(MODES) {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+  set_mode [lindex $::env(MODES) 0]
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
@@ -32,10 +37,27 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# repair_design passes over nets held by case analysis, so the scan enable's case is lifted while it runs, as in
+# the stage of the enable tree.
 global_route -start_incremental
-repair_design
+foreach mode $::env(MODES) {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+set_mode [lindex $::env(MODES) 0]
+repair_design -slew_margin 5 -cap_margin 5
+foreach mode $::env(MODES) {
+  read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode [lindex $::env(MODES) 0]
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
-repair_timing -hold -hold_margin 0.05 -skip_pin_swap
+
+# The platform's extraction rules have one process corner, while sign-off times the fast corner on minimum wires
+# and typical on nominal ones. The hold margin is kept at the fast corner, where hold is tightest, and so covers
+# typical too.
+repair_timing -hold -hold_margin 0.08 -skip_pin_swap
 
 # Only new and resized cells move: every other cell is locked while they are legalized.
 set locked {}
@@ -80,11 +102,10 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_tim
   -output_drc $::env(RESULTS)/eco_drc.rpt -verbose 1
 
 # Long nets routed again can break the antenna rules anew.
-if {[check_antennas -report_file $::env(RESULTS)/eco_antenna.rpt] > 0} {
+for {set round 0} {[check_antennas -report_file $::env(RESULTS)/eco_antenna.rpt] > 0 && $round < 3} {incr round} {
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
     -output_drc $::env(RESULTS)/eco_drc.rpt -verbose 1
-  check_antennas -report_file $::env(RESULTS)/eco_antenna.rpt
 }
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing

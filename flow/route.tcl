@@ -1,6 +1,6 @@
 # Global route, antenna repair and detailed route of the clocked design
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(RESULTS)/9_clock.odb
+read_db $::env(RESULTS)/9_scan_enable.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
 foreach mode $::env(MODES) {
@@ -22,6 +22,17 @@ estimate_parasitics -global_routing
 report_tns -digits 3
 
 # Antennas
+# The kit's SRAM view gives its inputs no gate area, so that their nets would go unchecked. The floorplan must have
+# read the run-time view, which gives every input one.
+foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] }]] {
+  if {![$master isBlock]} continue
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"
+        && ![$mterm hasDefaultAntennaModel]} {
+      error "[$master getName]/[$mterm getName] has no gate area: the floorplan read a LEF without antenna values"
+    }
+  }
+}
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left 1 -right 1
 check_placement
@@ -32,6 +43,12 @@ write_db $::env(RESULTS)/10_global.odb
 lassign [split $::env(SIGNAL_LAYERS) -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
   -output_drc $::env(RESULTS)/route_drc.rpt -verbose 1
-check_antennas -report_file $::env(RESULTS)/antenna.rpt
+
+# Nets that the detailed router led another way can break the rule anew, so repair and route again while any do.
+for {set round 0} {[check_antennas -report_file $::env(RESULTS)/antenna.rpt] > 0 && $round < 3} {incr round} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
+    -output_drc $::env(RESULTS)/route_drc.rpt -verbose 1
+}
 
 write_db $::env(RESULTS)/11_route.odb

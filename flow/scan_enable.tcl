@@ -1,0 +1,179 @@
+# Scan enable tree, buffers at the SRAM read pins, and repair after the clock tree
+source $::env(FLOW_DIR)/libraries.tcl
+read_liberty $::env(FAST_LIB)
+read_db $::env(RESULTS)/9_clock.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/timing.tcl
+foreach mode $::env(MODES) {
+  define_scene ${mode}_fast -mode $mode -liberty [concat $::env(FAST_LIB) $::env(MACRO_LIBS)]
+  set_propagated_clock [all_clocks]
+}
+set_mode [lindex $::env(MODES) 0]
+set block [ord::get_db_block]
+
+# Old enable buffers
+# Every mode holds scan_en by case analysis, so the repairs so far took its net for a constant: they left long
+# chains of small buffers and sized them down for area. These go, and every scan enable pin joins the port's net.
+set enable [$block findNet scan_en]
+set pending [list $enable 0]
+set old_cells {}
+set enable_pins {}
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net inverted]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(clk)?(buf|inv)_} $master -> clock kind]} {
+      lappend old_cells $inst
+      set output [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+      lappend pending [$output getNet] [expr {$inverted ^ ($kind eq "inv")}]
+    } elseif {$inverted} {
+      error "[$inst getName]/[[$term getMTerm] getName] takes the scan enable inverted"
+    } else {
+      lappend enable_pins $term
+    }
+  }
+}
+set old_nets {}
+foreach inst $old_cells {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      lappend old_nets [$term getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+foreach net $old_nets {
+  odb::dbNet_destroy $net
+}
+foreach term $enable_pins {
+  $term connect $enable
+}
+puts "scan enable: [llength $old_cells] old buffers removed, [llength $enable_pins] enable pins"
+
+# Tree levels
+# The loads of a level are cut into vertical strips and each strip into groups of equal count from south to north.
+# Each group gets one buffer at its centroid.
+proc location {term} {
+  set box [$term getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc buffer_level {terms size cell prefix} {
+  set points [lmap term $terms { list $term {*}[location $term] }]
+  set groups [expr {int(ceil([llength $points] / double($size)))}]
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set width [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set strips [expr {max(1, min($groups, round(sqrt($groups * $width / $height))))}]
+  set per_strip [expr {$size * int(ceil(double($groups) / $strips))}]
+  set points [lsort -real -index 1 $points]
+  set inputs {}
+  set index 0
+  for {set start 0} {$start < [llength $points]} {incr start $per_strip} {
+    set strip [lsort -real -index 2 [lrange $points $start [expr {$start + $per_strip - 1}]]]
+    for {set first 0} {$first < [llength $strip]} {incr first $size} {
+      set group [lrange $strip $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / [llength $group]}]
+      set pins [lmap point $group {
+        set term [lindex $point 0]
+        get_pins [[$term getInst] getName]/[[$term getMTerm] getName]
+      }]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
+        -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+        -buffer_name ${prefix}_$index -net_name ${prefix}_$index]
+      lappend inputs [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A]
+      incr index
+    }
+  }
+  return $inputs
+}
+
+# Scan enable tree
+# About 24 enable pins share a leaf, so that a leaf net stays within a few rows of flops. The root stands by the
+# scan_en pin and drives the two halves of the die.
+set loads $enable_pins
+foreach {size cell level} {24 sky130_fd_sc_hd__buf_4 leaf 12 sky130_fd_sc_hd__buf_8 branch
+    6 sky130_fd_sc_hd__buf_16 region 4 sky130_fd_sc_hd__buf_16 trunk} {
+  set loads [buffer_level $loads $size $cell scan_enable_$level]
+  puts "scan enable: [llength $loads] ${level} buffers"
+}
+set pin_box [lindex [[lindex [[$block findBTerm scan_en] getBPins] 0] getBoxes] 0]
+set root [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 \
+  -load_pins [lmap term $loads { get_pins [[$term getInst] getName]/A }] \
+  -location [list [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
+    [expr {[ord::dbu_to_microns [$pin_box yMin]] - 10.0}]] \
+  -buffer_name scan_enable_root -net_name scan_enable_root]
+
+# The tree keeps its cells through timing repair, which would size them down again on the constant net.
+set_dont_touch [get_cells scan_enable_*]
+
+# SRAM read pins
+# The memory's outputs drive little: a buffer by each read pin takes the long wire to the read register.
+set read_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL" || [llength [[$term getNet] getITerms]] < 2} continue
+    lassign [location $term] x y
+    set pins [lmap load [[$term getNet] getITerms] {
+      if {$load eq $term} continue
+      get_pins [[$load getInst] getName]/[[$load getMTerm] getName]
+    }]
+    set name [string map {\\ {} . _ [ _ ] _} [$inst getName]_[[$term getMTerm] getName]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $pins \
+      -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+      -buffer_name read_$name -net_name read_$name
+    incr read_buffers
+  }
+}
+puts "read pins: $read_buffers buffers"
+set_dont_touch [get_cells read_*]
+
+set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left 1 -right 1
+detailed_placement
+
+# Slew and capacitance with the enable free
+# repair_design passes over nets held by case analysis, so the enable's case is lifted in every mode while it runs.
+# The constraints are read again afterwards.
+foreach mode $::env(MODES) {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+set_mode [lindex $::env(MODES) 0]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+foreach mode $::env(MODES) {
+  read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode [lindex $::env(MODES) 0]
+
+# Hold at the slow and fast corners
+# Setup was repaired with the tree, and a second setup repair here would size the whole design again. The hold
+# margin covers the step from the placement's wire estimate to extracted wires at the fast corner, where hold is
+# tightest.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.12 -skip_pin_swap
+set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+foreach mode $::env(MODES) {
+  puts "mode $mode"
+  report_checks -scenes [list $mode ${mode}_fast] -path_delay min_max -format end -group_path_count 1
+}
+report_tns -digits 3
+foreach mode $::env(MODES) {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $::env(RESULTS)/9_scan_enable.odb
