@@ -15,9 +15,11 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 KIT_DIR ?= $(PDK_ROOT)/sky130A/libs.ref
 TECH_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
-MACRO_LEFS ?= $(KIT_DIR)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+# The SRAM's run-time views, which the top Makefile builds (make views): the LEF gives every input a gate area for
+# antenna repair, and the Liberty drops the pin limit that stops repair at the slow corner.
+MACRO_LEFS ?= build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SLOW_LIB ?= $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-MACRO_LIBS ?= $(KIT_DIR)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+MACRO_LIBS ?= build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 PLACE_SITE ?= unithd
 THREADS ?= 4
 
