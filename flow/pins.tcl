@@ -59,11 +59,15 @@ spread_pins [ordered_ports {adc_data* adc_turn}] $horizontal_layer 1 \
   0 [expr {$notch_y + $corner_margin}] 0 [expr {$height - $corner_margin}]
 
 # TDC channels 0 and 1 along the notch's north edge, the phase correction at its corner
+# The router takes the notch for an obstruction and marks every pin that touches it, so pins on the notch's edges
+# start one met3 spacing inside the die.
+set notch_inset 0.3
 set corr_span 30.0
+set notch_edge [expr {$notch_y + $notch_inset}]
 spread_pins [lrange [ordered_ports tdc_code*] 0 255] $vertical_layer 1 \
-  $corner_margin $notch_y [expr {$notch_x - $corr_span - $corner_margin}] $notch_y
+  $corner_margin $notch_edge [expr {$notch_x - $corr_span - $corner_margin}] $notch_edge
 spread_pins [ordered_ports {tdc_corr_valid tdc_corr[*]}] $vertical_layer 1 \
-  [expr {$notch_x - $corr_span}] $notch_y [expr {$notch_x - 2.0}] $notch_y
+  [expr {$notch_x - $corr_span}] $notch_edge [expr {$notch_x - 2.0}] $notch_edge
 
 # TDC channels 2 and 3 on the upper half of the notch's east edge
 # The part of that edge that faces the west column's lower macro is left free, since its halo has no room for the
@@ -76,8 +80,9 @@ foreach inst [$block getInsts] {
     set start [expr {max($start, [ord::dbu_to_microns [$box yMax]] + 2 * $::env(MACRO_HALO))}]
   }
 }
+set notch_edge [expr {$notch_x + $notch_inset}]
 spread_pins [lrange [ordered_ports tdc_code*] 256 511] $horizontal_layer 1 \
-  $notch_x $start $notch_x [expr {$notch_y - 2.0}]
+  $notch_edge $start $notch_edge [expr {$notch_y - 2.0}]
 
 # East pins at the mouths of the horizontal channels, where their wires leave the die
 # The east strip beside the macros' ends is only a halo wide, so each bus enters a channel of its own. The inner
