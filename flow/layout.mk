@@ -31,7 +31,9 @@ MACRO_HALO ?= 10
 # Vertical channels between macro columns carry one read-modify-write loop and the end pins in each row.
 MACRO_CHANNEL ?= 45
 # Density cap, in percent, in the horizontal channels above and below the macros
-CHANNEL_DENSITY ?= 40
+# The inner channels have 47 um of rows between the halos, so 32% leaves them the cell room that 40% gave the 37 um
+# of the first grid, and their extra height goes to wires.
+CHANNEL_DENSITY ?= 32
 TAP_CELL ?= sky130_fd_sc_hd__tapvpwrvgnd_1
 STRAP_PITCH ?= 54.4
 

@@ -24,29 +24,32 @@ set macro_height [ord::dbu_to_microns [$master getHeight]]
 # Columns start one halo east of the notch line. Each macro's read-modify-write loop turns round one end of it, so
 # the two vertical channels are wide enough for a loop and the end pins beside it. The east strip keeps only a halo
 # and the pins, which sit at the mouths of the horizontal channels. The two inner horizontal channels meet the data
-# edges of two macro rows and the outer ones of one, so the inner ones take 3/10 of the remaining height each and
-# the outer ones 2/10.
+# edges of two macro rows and carry the buses east, so each takes 0.35 of the remaining height. The top channel
+# needs room for the 43 arrival-time and slot pins at its mouth (0.19). The bottom channel carries only the write
+# buses of row 1 round the macros' west ends, so it gets 0.11, too little for a tapped row, and holds no cells.
 set halo $::env(MACRO_HALO)
 set column_pitch [expr {$macro_width + $::env(MACRO_CHANNEL)}]
-set outer_height [expr {0.2 * ($height - 3 * $macro_height)}]
-set inner_height [expr {0.3 * ($height - 3 * $macro_height)}]
+set bottom_height [expr {0.11 * ($height - 3 * $macro_height)}]
+set inner_height [expr {0.35 * ($height - 3 * $macro_height)}]
 set row_pitch [expr {$macro_height + $inner_height}]
 
 # Grid cells of banks 0 and 1 of channels 0 to 3, as {column row} counted from the southwest
-# The centre cell of the west column stays free for the front ends of channels 2 and 3. Each bank in the east
-# column shares a channel with a neighbour in the east part, so that its accumulator can sit there, and the two
-# banks that touch the free cell share the other diagonal.
+# The two banks of a channel face each other across one stretch of channel with their read edges, so that their
+# read buses meet there. Channels 2 and 3 stack their banks in the centre and east columns around the channel
+# between rows 1 and 2, channel 1 has the centre and east cells of row 3, and channel 0 the two west macros, which
+# face the free grid cell from above and below.
 set grid_cells {
-  {1 3} {2 3}
-  {3 3} {3 2}
-  {2 1} {3 1}
-  {1 1} {2 2}
+  {1 3} {1 1}
+  {2 3} {3 3}
+  {2 1} {2 2}
+  {3 1} {3 2}
 }
 
 # Orientation by row
-# Rows 2 and 3 are mirrored, so that every macro's port 1 data faces an inner channel, next to the accumulators at
-# the east side of the free grid cell. Read data arrives half a cycle late, while the write side has a whole cycle
-# for the trip round the macro's end. MX keeps the supply strips on the short ends, across the met5 straps.
+# Rows 2 and 3 are mirrored (MX), so that the read edges (port 1 data) of rows 1 and 2 face each other across the
+# channel between them, and those of row 3 face the channel below it. Read data arrives half a cycle after the
+# falling edge and is registered at its edge, while the write side has a whole cycle for the trip round the macro's
+# west end. MX keeps the supply strips on the short ends, across the met5 straps.
 set row_orient {R0 MX MX}
 
 # Placement
@@ -60,7 +63,7 @@ foreach entry $macros cell $grid_cells {
   lassign $cell column row
   set x [expr {$notch_x + $halo + ($column - 1) * $column_pitch}]
   set x [expr {$site_width * ceil($x / $site_width)}]
-  set y [expr {$outer_height + ($row - 1) * $row_pitch}]
+  set y [expr {$bottom_height + ($row - 1) * $row_pitch}]
   set y [expr {$track_offset + $track_pitch * round(($y - $track_offset) / $track_pitch)}]
   set orient [lindex $row_orient [expr {$row - 1}]]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
@@ -70,8 +73,8 @@ foreach entry $macros cell $grid_cells {
 
 # Channels kept for wires
 # The gaps beside the macros' ends, between two macros of a row or between a macro and the notch, are hard placement
-# blockages, so the vertical channels carry the loops and end-pin wires only. A gap between rows is blocked only when
-# it leaves less than a tapped row beside the halos.
+# blockages, so the vertical channels carry the loops and end-pin wires only. A gap between rows, or between row 1
+# and the south edge, is blocked only when it leaves less than a tapped row beside the halos.
 set tapped_row_min 14.0
 set boxes {}
 foreach entry $macros {
@@ -80,7 +83,7 @@ foreach entry $macros {
     [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 }
 set notch_y [expr {$height / 2}]
-set obstacles [concat $boxes [list [list 0 0 $notch_x $notch_y]]]
+set obstacles [concat $boxes [list [list 0 0 $notch_x $notch_y] [list $notch_x -1 $width 0]]]
 foreach a $obstacles {
   lassign $a ax1 ay1 ax2 ay2
   foreach b $obstacles {
@@ -162,11 +165,11 @@ foreach lower $boxes {
       set top [expr {min($top, [lindex $upper 1])}]
     }
   }
-  if {$top - $y2 < 2 * $outer_height} {
+  if {$top - $y2 < $macro_height} {
     create_blockage -region [list [expr {$x1 - $halo}] $y2 [expr {$x2 + $halo}] $top] \
       -max_density $::env(CHANNEL_DENSITY)
   }
-  if {$y1 < 2 * $outer_height} {
+  if {$y1 < $macro_height} {
     create_blockage -region [list [expr {$x1 - $halo}] 0 [expr {$x2 + $halo}] $y1] -max_density $::env(CHANNEL_DENSITY)
   }
 }

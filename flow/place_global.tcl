@@ -3,8 +3,93 @@ source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(RESULTS)/6_scan.odb
 source $::env(FLOW_DIR)/timing.tcl
 
+# Memory-side registers at their macros' data pins
+# Each SRAM's registered read data is held one row beyond the halo in front of its dout1 pin while the cells spread.
+# Left free, the timing-driven placer pulls these flops and the accumulator behind them west towards the front ends,
+# and the read buses then run the length of the inner channels.
+set block [ord::get_db_block]
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set held {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set is_read [regexp {^dout1\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit]
+    if {!$is_read || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set flop NULL
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D"} {
+        set flop [$load getInst]
+      }
+    }
+    if {$flop eq "NULL"} {
+      error "no read register on [[$iterm getNet] getName]"
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$flop getMaster] getWidth]) / 2}]
+    if {[$pin_box yMin] > ([$macro_box yMin] + [$macro_box yMax]) / 2} {
+      set y [expr {[$macro_box yMax] + $halo + $row_height / 2}]
+      set inward 1
+    } else {
+      set y [expr {[$macro_box yMin] - $halo - $row_height / 2 - $row_height}]
+      set inward -1
+    }
+    $flop setLocation $x $y
+    $flop setPlacementStatus FIRM
+    lappend held $flop
+    lappend read_registers([$inst getName]) [list $x $y $inward]
+  }
+}
+
+# Drain beside the accumulators
+# The drain's registers are held as one block at the east side of the free grid cell, beside the accumulators that
+# the placer gathers there, so that of the drain only its 35 readout wires run east. Left free, the drain's FIFO
+# spread along the channel between rows 1 and 2 and took its four 32-bit read buses with it.
+set drain_flops {}
+foreach inst [$block getInsts] {
+  if {[string match {u_drain.*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend drain_flops $inst
+  }
+}
+if {[llength $drain_flops] == 0} {
+  error "no drain registers"
+}
+set die [$block getDieArea]
+set middle_y [expr {[$die yMax] / 2}]
+set east_x [$die xMax]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] < $middle_y && [$box yMax] > $middle_y} {
+    set east_x [expr {min($east_x, [$box xMin])}]
+  }
+}
+set east_x [expr {$east_x - $halo - [ord::microns_to_dbu $::env(MACRO_CHANNEL)]}]
+set per_row 16
+set rows [expr {([llength $drain_flops] + $per_row - 1) / $per_row}]
+set pitch [[[lindex $drain_flops 0] getMaster] getWidth]
+set index 0
+foreach flop $drain_flops {
+  set x [expr {$east_x - ($per_row - $index % $per_row) * $pitch}]
+  set y [expr {$middle_y + ($index / $per_row - $rows / 2) * $row_height}]
+  $flop setLocation $x $y
+  $flop setPlacementStatus FIRM
+  lappend held $flop
+  incr index
+}
+puts "held [llength $held] registers: read data at the macros' pins, the drain beside the free grid cell"
+
 # Every cell of the floorplan's design is placed once, timed in all modes before the clock tree.
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed 1
+
+# The held registers move again from here on, so that legalization puts them on rows.
+foreach flop $held {
+  $flop setPlacementStatus PLACED
+}
 
 # The channels' density caps only guide the global placer. The legalizer would take them as hard blockages and
 # push the channel logic out, so they go once the cells are spread.
