@@ -78,10 +78,11 @@ foreach blockage [$block getBlockages] {
 set cell_area 0.0
 set margin_x $width
 set margin_y $height
+# The rows under a blocked outer channel are cut away, so the margin in y is read at the top edge.
 foreach row [$block getRows] {
-  lassign [$row getOrigin] x y
-  set margin_x [expr {min($margin_x, [um $x])}]
-  set margin_y [expr {min($margin_y, [um $y])}]
+  set box [$row getBBox]
+  set margin_x [expr {min($margin_x, [um [$box xMin]])}]
+  set margin_y [expr {min($margin_y, $height - [um [$box yMax]])}]
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -202,7 +203,15 @@ foreach bterm [$block getBTerms] {
         if {$pin eq "SCD" || ($pin eq "D" && [$master getName] eq $lockup)} {
           set next [$iterm getInst]
         } elseif {[$iterm isInputSignal] && [regexp {__(clk)?(buf|dlygate|dlymetal)} [$master getName]]} {
-          set output [[$iterm getInst] findITerm X]
+          set output NULL
+          foreach pin_iterm [[$iterm getInst] getITerms] {
+            if {[$pin_iterm isOutputSignal] && [$pin_iterm getNet] ne "NULL"} {
+              set output $pin_iterm
+            }
+          }
+          if {$output eq "NULL"} {
+            continue
+          }
           lappend reached [$output getNet]
           foreach port [[$output getNet] getBTerms] {
             if {[regexp {^scan_out} [$port getName]]} {
