@@ -24,7 +24,7 @@ report_tns -digits 3
 # Antennas
 # The kit's SRAM view gives its inputs no gate area, so that their nets would go unchecked. The floorplan must have
 # read the run-time view, which gives every input one.
-foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] }]] {
+foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { $inst getMaster }]] {
   if {![$master isBlock]} continue
   foreach mterm [$master getMTerms] {
     if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"
