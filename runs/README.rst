@@ -3,8 +3,8 @@ Layout runs
 
 Each row is one run of the layout flow (``make -f flow/layout.mk route-global``, with the place-and-route tool
 named in ``tools/tools.mk``) to global routing, with 4 threads. Runs 01 to 12 and 14 to 16 used the trial netlist
-of the first full synthesis, and run 13 the netlist of the RTL at the time of the run. A record of each run that
-decided something lies beside this file.
+of the first full synthesis, run 13 the netlist of the RTL at the time of the run, and runs 17 to 28, 32 and 33 one
+later snapshot of it. A record of each run that decided something lies beside this file.
 
 Timing is the placement estimate before the clock tree (ideal clocks, slow corner ss_100C_1v60, 5% on-chip
 variation): WNS is the worst setup slack in rate_a, TNS the total over all modes, hold the worst hold slack in any
@@ -187,6 +187,137 @@ in scan capture alone, and its figures are that mode's.
      - not run
      - 583,934 (43.7%)
      - not committed
+   * - 17
+     - run 13's flow, netlist snapshot of the current RTL
+     - global route
+     - 0.69
+     - 0.00
+     - 0.16
+     - 6.1%, 28,088
+     - not run
+     - 606,723 (45.4%)
+     - e8964a0
+   * - 18
+     - banks of a channel face each other across one channel, read registers and drain held, readout at the mouth
+       between rows 1 and 2
+     - global route
+     - 0.58
+     - 0.00
+     - 0.16
+     - 4.9%, 24,016
+     - not run
+     - 608,888 (45.5%)
+     - not committed
+   * - 19
+     - as 18, channel heights 0.11, 0.35, 0.35 and 0.19 of the spare height, bottom channel without cells
+     - global route
+     - 1.27
+     - 0.00
+     - 0.16
+     - 4.5%, 19,293
+     - not run
+     - 598,717 (44.8%)
+     - not committed
+   * - 20
+     - as 19, channel cap 32%
+     - global route
+     - 1.35
+     - 0.00
+     - 0.15
+     - 2.7%, 12,132
+     - not run
+     - 601,144 (45.0%)
+     - c613925
+   * - 21
+     - as 18 without the drain block, cap lifted where a read edge meets a channel
+     - global route
+     - 1.29
+     - 0.00
+     - 0.14
+     - 12.6%, 51,398
+     - not run
+     - 610,761 (45.7%)
+     - not committed
+   * - 22
+     - as 21, rows MX, R0, R0 with the write edges facing each other
+     - global route
+     - 0.84
+     - 0.00
+     - 0.16
+     - 13.2%, 58,373
+     - not run
+     - 604,970 (45.2%)
+     - not committed
+   * - 23
+     - as 21, write data held bit by bit between the read registers
+     - global route
+     - 0.79
+     - 0.00
+     - 0.16
+     - 9.2%, 44,963
+     - not run
+     - 605,573 (45.3%)
+     - not committed
+   * - 24
+     - as 18, write data of the two east pairs held as blocks
+     - global route
+     - -1.01
+     - -3.02
+     - 0.16
+     - 7.9%, 38,464
+     - not run
+     - 611,735 (45.8%)
+     - not committed
+   * - 25
+     - as 18, cap lifted over channel 3's pair
+     - global route
+     - 0.18
+     - 0.00
+     - 0.16
+     - 6.8%, 31,314
+     - not run
+     - 607,185 (45.4%)
+     - not committed
+   * - 26
+     - as 19, drain not held
+     - global route
+     - 0.88
+     - 0.00
+     - 0.15
+     - 5.0%, 21,617
+     - not run
+     - 600,042 (44.9%)
+     - not committed
+   * - 27
+     - as 19, bank pairing of run 13
+     - global route
+     - 1.25
+     - 0.00
+     - 0.15
+     - 4.8%, 21,098
+     - not run
+     - 600,817 (44.9%)
+     - not committed
+   * - 28
+     - as 19, every east pin at the inner mouths, inner channels 0.39
+     - global route
+     - 1.27
+     - 0.00
+     - 0.14
+     - 5.5%, 24,911
+     - not run
+     - 595,108 (44.5%)
+     - not committed
+   * - 29
+     - as 20, netlist with the drain's read data kept as a net
+     - global route
+     - 0.66
+     - 0.00
+     - 0.16
+     - 3.2%, 12,032
+     - not run
+     - 600,278 (44.9%)
+     - not committed
    * - 30
      - clock tree of run 13's placement, own levels, timing repaired at ss and ff
      - clock tree
@@ -207,6 +338,26 @@ in scan capture alone, and its figures are that mode's.
      - 525 (notch pins)
      - 633,898 (47.4%)
      - not committed
+   * - 32
+     - run 17 with the SRAM's run-time views and the notch pins 0.3 um inside
+     - global route
+     - 0.95
+     - 0.00
+     - 0.16
+     - 7.3%, 37,727
+     - not run
+     - 601,370 (45.0%)
+     - e70baa5
+   * - 33
+     - run 20 with the SRAM's run-time views and the notch pins 0.3 um inside
+     - global route
+     - -0.53
+     - -0.60
+     - 0.16
+     - 3.2%, 14,452
+     - not run
+     - 593,538 (44.4%)
+     - c613925
    * - 60
      - scan capture timing of run 31's layout, clk_scan on both trees with scan_en 0 (ss setup and hold, tt and ff
        hold)
@@ -219,4 +370,4 @@ in scan capture alone, and its figures are that mode's.
      - 633,898 (47.4%)
      - 5ed2d4f
 
-The flow at commit e8964a0 is the arrangement of runs 09 and 13.
+The flow at commit e8964a0 is the arrangement of runs 09 and 13. The flow at commit c613925 is the arrangement of runs 20 and 33.
