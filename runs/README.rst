@@ -3,7 +3,7 @@ Layout runs
 
 Each row is one run of the layout flow (``make -f flow/layout.mk route-global``, with the place-and-route tool
 named in ``tools/tools.mk``) to global routing, with 4 threads. Runs 01 to 12 and 14 to 16 used the trial netlist
-of the first full synthesis, run 13 the netlist of the RTL at the time of the run, and runs 17 to 28, 32 and 33 one
+of the first full synthesis, run 13 the netlist of the RTL at the time of the run, and runs 17 to 28 and 32 to 34 one
 later snapshot of it. A record of each run that decided something lies beside this file.
 
 Timing is the placement estimate before the clock tree (ideal clocks, slow corner ss_100C_1v60, 5% on-chip
@@ -358,6 +358,16 @@ in scan capture alone, and its figures are that mode's.
      - not run
      - 593,538 (44.4%)
      - c613925
+   * - 34
+     - as 33, every east pin at the inner mouths, outer channels 0.11, inner 0.39, cap 27%
+     - global route
+     - 1.19
+     - 0.00
+     - 0.15
+     - 4.5%, 18,844
+     - not run
+     - 588,106 (44.0%)
+     - not committed
    * - 60
      - scan capture timing of run 31's layout, clk_scan on both trees with scan_en 0 (ss setup and hold, tt and ff
        hold)
