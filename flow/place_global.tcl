@@ -34,22 +34,19 @@ foreach inst [$block getInsts] {
     set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$flop getMaster] getWidth]) / 2}]
     if {[$pin_box yMin] > ([$macro_box yMin] + [$macro_box yMax]) / 2} {
       set y [expr {[$macro_box yMax] + $halo + $row_height / 2}]
-      set inward 1
     } else {
       set y [expr {[$macro_box yMin] - $halo - $row_height / 2 - $row_height}]
-      set inward -1
     }
     $flop setLocation $x $y
     $flop setPlacementStatus FIRM
     lappend held $flop
-    lappend read_registers([$inst getName]) [list $x $y $inward]
   }
 }
 
 # Drain beside the accumulators
 # The drain's registers are held as one block at the east side of the free grid cell, beside the accumulators that
 # the placer gathers there, so that of the drain only its 35 readout wires run east. Left free, the drain's FIFO
-# spread along the channel between rows 1 and 2 and took its four 32-bit read buses with it.
+# spread along the channel between rows 1 and 2 and took the accumulators' read buses with it.
 set drain_flops {}
 foreach inst [$block getInsts] {
   if {[string match {u_drain.*} [$inst getName]] && [[$inst getMaster] isSequential]} {
