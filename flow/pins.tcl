@@ -85,9 +85,9 @@ spread_pins [lrange [ordered_ports tdc_code*] 256 511] $horizontal_layer 1 \
   $notch_edge $start $notch_edge [expr {$notch_y - 2.0}]
 
 # East pins at the mouths of the horizontal channels, where their wires leave the die
-# The east strip beside the macros' ends is only a halo wide, so each bus enters a channel of its own. The inner
-# channels already carry the data buses of two macro rows, so the readout takes the bottom channel, and the arrival
-# times and slot the top one and the channel below it.
+# The east strip beside the macros' ends is only a halo wide, so each bus enters a channel of its own. The readout
+# takes the channel between rows 1 and 2, beside the accumulators of channels 2 and 3, and the arrival times and slot
+# the top one and the channel below it.
 set mouths {}
 set east_macros {}
 foreach inst [$block getInsts] {
@@ -111,7 +111,7 @@ proc mouth_pins {names mouth} {
 set at_ports [ordered_ports at_time*]
 mouth_pins [concat [lrange $at_ports 0 31] [ordered_ports {at_valid[0] at_valid[1] at_slot*}]] [lindex $mouths 3]
 mouth_pins [concat [lrange $at_ports 32 63] [ordered_ports {at_valid[2] at_valid[3]}]] [lindex $mouths 2]
-mouth_pins [ordered_ports {rd_data* rd_last rd_valid rd_ready}] [lindex $mouths 0]
+mouth_pins [ordered_ports {rd_data* rd_last rd_valid rd_ready}] [lindex $mouths 1]
 
 # Clocks together over the east side of the northwest square
 set clock_east [expr {$notch_x - 40.0}]
