@@ -368,6 +368,16 @@ in scan capture alone, and its figures are that mode's.
      - not run
      - 588,106 (44.0%)
      - not committed
+   * - 50
+     - scan enable tree, SRAM read buffers and hold margin of 0.12 ns on run 30's tree, notch pins 0.3 um inside
+     - detailed route (not finished)
+     - 1.36
+     - 0.00
+     - 0.12
+     - not read
+     - 256 notch pins, 1,797 in all after the first call
+     - 2,911,994 with macros (70%)
+     - 70fbc33
    * - 60
      - scan capture timing of run 31's layout, clk_scan on both trees with scan_en 0 (ss setup and hold, tt and ff
        hold)
