@@ -120,6 +120,9 @@ if {abs($utilization - $target) > $::env(UTILIZATION_TOLERANCE)} {
 
 # Pin sides
 set corner_reach 50.0
+
+# Notch pins start a spacing inside the die, so that their shapes clear the notch's outline.
+set notch_inset 0.5
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] ne "SIGNAL"} {
@@ -139,8 +142,8 @@ foreach bterm [$block getBTerms] {
   set west [expr {$x1 == 0 && $y1 >= $notch_y}]
   set east [expr {$x2 == $width}]
   set north [expr {$y2 == $height}]
-  set notch_north [expr {$y1 == $notch_y && $x2 <= $notch_x}]
-  set notch_east [expr {$x1 == $notch_x && $y1 >= $notch_y / 2 && $y2 <= $notch_y}]
+  set notch_north [expr {$y1 >= $notch_y && $y1 - $notch_y <= $notch_inset && $x2 <= $notch_x}]
+  set notch_east [expr {$x1 >= $notch_x && $x1 - $notch_x <= $notch_inset && $y1 >= $notch_y / 2 && $y2 <= $notch_y}]
   set at_corner [expr {hypot(($x1 + $x2) / 2 - $notch_x, ($y1 + $y2) / 2 - $notch_y) < $corner_reach}]
   if {[regexp {^tdc_code\[(\d+)\]$} $name -> bit]} {
     set side [expr {$bit < 256 ? $notch_north : $notch_east}]
