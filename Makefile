@@ -10,7 +10,8 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth eqcheck eqcheck-placed timing-synth timing-floorplan timing-placed check-placed signoff-early signoff-front views FORCE
+.PHONY: all synth eqcheck eqcheck-placed timing-synth timing-floorplan timing-placed check-placed signoff-early signoff-front signoff \
+  views FORCE
 all: synth
 
 # Stamps
@@ -136,8 +137,20 @@ timing-placed: $(foreach mode,$(MODES),$(TIMING_DIR)/placed/$(mode).txt)
 	@head -q -n 3 $^
 
 # Sign-off
+# The front end adds coverage and mutants to the bench, as CI runs them on every landing.
 signoff-front:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+
+# The whole sign-off builds every stage to the GDS, ECO included, runs the sign-off command, then our own checks of
+# the targets that the command doesn't measure. Every step runs even after a failure, and the target fails at the end.
+OWN_CHECKS := check-floorplan check-floorplan-test clock-report clock-report-test capture-timing capture-timing-test \
+  ownsim ownsim-test
+
+signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.spef
+	status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; done; \
+	exit $$status
 
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
@@ -147,3 +160,5 @@ check-placed: $(PLACED_DB) scripts/check_placed.tcl
 	DATABASE=$(PLACED_DB) $(PNR) -exit scripts/check_placed.tcl > $(LAYOUT_DIR)/check_placed.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/check_placed.log; exit 1; }
 	@grep "^check_placed:" $(LAYOUT_DIR)/check_placed.log
+
+include tests/tests.mk

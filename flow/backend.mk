@@ -31,7 +31,7 @@ $(eval $(call layout_stage,eco,12_eco.odb,flow/eco.tcl $(LAYOUT_DIR)/11_route.od
   $(MODES) $(SIGNAL_LAYERS) $(ROUTE_THREADS) $(ROUTE_TIME_LIMIT)))
 $(eval $(call layout_stage,finish,final.odb,flow/finish.tcl $(LAYOUT_DIR)/12_eco.odb,$(WRITE_SPEF)))
 
-$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.odb ;
 
 # Technology for the stream-out
 # The platform's file names its LEF relative to the DEF, so a copy beside the DEF names every LEF by its full path.
