@@ -30,7 +30,7 @@
     {"port": "clk_a", "period_ns": 13.3333, "target_ns": 13.3333},
     {"port": "clk_b", "period_ns": 20.0, "target_ns": 20.0},
     {"port": "clk_reg", "period_ns": 50.0, "target_ns": 50.0},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 40.0}
+    {"port": "clk_scan", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
@@ -40,7 +40,7 @@
     "inc": [],
     "data": [],
     "seconds": 20,
-    "plusargs": ["+test=workload", "+test=rate_b", "+test=reset_core", "+test=reset_reg", "+test=table", "+test=overrun", "+test=turn_error", "+test=missed", "+test=tracking", "+test=force", "+test=arming"]
+    "plusargs": ["+test=workload", "+test=rate_b", "+test=reset_core", "+test=reset_reg", "+test=table", "+test=overrun", "+test=turn_error", "+test=missed", "+test=tracking", "+test=force", "+test=arming", "+test=long_period"]
   },
   "spec": "doc/spec.rst",
   "model": "model/bam_model.sv",

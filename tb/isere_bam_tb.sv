@@ -142,6 +142,8 @@ module isere_bam_tb;
   bit clk_a_hold_level;
   bit clk_b_hold;
   bit clk_b_hold_level;
+  bit clk_reg_hold;
+  bit scan_clock_on;
 
   initial begin
     period_a_ns = 13.3333;
@@ -167,7 +169,21 @@ module isere_bam_tb;
   initial begin
     clk_reg = 0;
     #7.7;
-    forever #25.0 clk_reg = !clk_reg;
+    forever begin
+      #25.0;
+      if (!(clk_reg_hold && clk_reg == 0))
+        clk_reg = !clk_reg;
+    end
+  end
+
+  // Scan clock, 25 MHz, only while a run asks for it
+  initial begin
+    clk_scan = 0;
+    forever begin
+      wait (scan_clock_on);
+      #20.0 clk_scan = 1;
+      #20.0 clk_scan = 0;
+    end
   end
 
   // Reporting
@@ -617,6 +633,7 @@ module isere_bam_tb;
   function automatic void assert_core_reset();
     core_rst_n = 0;
     core_reset_active = 1;
+    offer_pending = 0;
     model.core_reset();
   endfunction
 
@@ -834,6 +851,43 @@ module isere_bam_tb;
     reg_write(ADDR_CTRL, 16'h003F);
     wait_frames(frames_checked + 1);
     expect_read(ADDR_STATUS, 16'h0001, 16'h0000, "no turn error after the core reset");
+
+    // Reset pulse between two edges with a miss in every stage, then no traffic
+    miss_percent = 100;
+    wait_ticks(30);
+    short_core_reset();
+    miss_percent = 0;
+    wait_ticks(40);
+    for (int c = 0; c < 4; c++)
+      expect_read(8'(ADDR_MISSED0 + c), 16'hFFFF, 16'h0000, "MISSED after a short core reset");
+
+    // Only the misses after the reset count
+    configure_front_ends();
+    reg_write(ADDR_CTRL, 16'h000F);
+    traffic(KIND_BUNCH);
+    miss_percent = 5;
+    wait_ticks(20);
+    markers_on = 1;
+    wait_slot(0);
+    wait_slot(400);
+    quiet();
+    wait_ticks(40);
+    for (int c = 0; c < 4; c++)
+      reg_check(8'(ADDR_MISSED0 + c));
+  endtask
+
+  // The pulse lies in the low phase of clk_core, so no rising edge sees core_rst_n low.
+  task automatic short_core_reset();
+    real low_phase_ns;
+    low_phase_ns = source_b ? 10.0 : period_a_ns / 2.0;
+    @(tick_done);
+    markers_on = 0;
+    traffic(KIND_QUIET);
+    #(0.25 * low_phase_ns);
+    assert_core_reset();
+    #(0.5 * low_phase_ns);
+    core_rst_n = 1;
+    core_reset_active = 0;
   endtask
 
   task automatic run_reset_reg();
@@ -887,6 +941,86 @@ module isere_bam_tb;
     expect_read(ADDR_AVG_TURNS, 16'hFFFF, 16'd5, "AVG_TURNS written after the reset");
     wait_frames(frames_checked + 2);
     expect_read(ADDR_STATUS, 16'h0005, 16'h0000, "no turn error or overrun");
+    check_test_mode();
+  endtask
+
+  // Register access timed by clk_scan, for test mode
+  task automatic scan_access(bit write, bit [7:0] addr, bit [15:0] wdata, output bit [15:0] rdata);
+    int cycles;
+    @(negedge clk_scan);
+    reg_req = 1;
+    reg_we = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    cycles = 0;
+    do begin
+      @(negedge clk_scan);
+      cycles++;
+    end while (reg_ack !== 1'b1 && cycles < 100);
+    rdata = reg_rdata;
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    if (cycles >= 100) begin
+      fail($sformatf("no acknowledge from register %h in test mode", addr));
+      return;
+    end
+    do
+      @(negedge clk_scan);
+    while (reg_ack !== 1'b0);
+  endtask
+
+  task automatic expect_scan_read(bit [7:0] addr, bit [15:0] value, string what);
+    bit [15:0] data;
+    scan_access(0, addr, 16'd0, data);
+    if (data !== value)
+      fail($sformatf("%s: register %h read %h in test mode, expected %h", what, addr, data, value));
+  endtask
+
+  // Test mode with scan_en low. Every other clock is stopped, so an acknowledged core access shows that clk_scan
+  // drives both trees.
+  task automatic check_test_mode();
+    bit [15:0] unused;
+    checking = 0;
+    quiet();
+    wait_ticks(40);
+    clk_a_hold_level = 0;
+    clk_b_hold_level = 0;
+    clk_a_hold = 1;
+    clk_b_hold = 1;
+    clk_reg_hold = 1;
+    #100;
+    test_mode = 1;
+    scan_en = 0;
+    scan_clock_on = 1;
+
+    expect_scan_read(ADDR_ID, ID_VALUE, "ID");
+    scan_access(1, ADDR_TRACK_SETPOINT, 16'h1234, unused);
+    expect_scan_read(ADDR_TRACK_SETPOINT, 16'h1234, "TRACK_SETPOINT written");
+    expect_scan_read(ADDR_CTRL, model.read_register(ADDR_CTRL), "CTRL");
+
+    // Core reset from its pin, between two edges, while every slot is a miss. The reset synchronizer is bypassed
+    // here, so this is the one pulse that no clock edge sees.
+    @(negedge clk_scan);
+    #5.0;
+    core_rst_n = 0;
+    #10.0;
+    core_rst_n = 1;
+    expect_scan_read(ADDR_TRACK_SETPOINT, 16'h0000, "TRACK_SETPOINT after a core reset");
+    expect_scan_read(ADDR_CTRL, 16'h0000, "CTRL after a core reset");
+    for (int c = 0; c < 4; c++)
+      expect_scan_read(8'(ADDR_MISSED0 + c), 16'h0000, "MISSED after a core reset");
+
+    // Back to clk_b with a quiet core
+    scan_clock_on = 0;
+    @(negedge clk_scan);
+    #100;
+    test_mode = 0;
+    clk_a_hold = 0;
+    clk_b_hold = 0;
+    clk_reg_hold = 0;
+    model.core_reset();
   endtask
 
   task automatic run_table();
@@ -1278,6 +1412,32 @@ module isere_bam_tb;
     expect_read(ADDR_CLK_STATUS, 16'h0007, select ? 16'h0002 : 16'h0001, "the new source driving");
   endtask
 
+  // AVG_TURNS above 511, so the period's turn count needs its tenth bit. Channel 3 stays disabled and gives marked
+  // words. clk_b, and clk_reg while the period runs, are stopped to save simulation time, since neither is used then.
+  task automatic run_long_period();
+    chip_reset();
+    clk_b_hold = 1;
+    foreach (fixed_entry[c])
+      fixed_entry[c] = 64;
+    for (int c = 0; c < 4; c++)
+      load_entries(c, 64, 1, 0, 0, 0);
+    configure_front_ends();
+    reg_write(ADDR_AVG_TURNS, 16'd512);
+    reg_write(ADDR_CTRL, 16'h0017);
+    traffic(KIND_BUNCH);
+    wait_ticks(20);
+    markers_on = 1;
+    wait_slot(100);
+    expect_read(ADDR_CLK_STATUS, 16'h0031, 16'h0011, "clk_a driving, clk_b stopped");
+    clk_reg_hold = 1;
+    while (model.turns_done < 512)
+      wait_slot(0);
+    clk_reg_hold = 0;
+    wait_frames(1);
+    expect_read(ADDR_FRAMES, 16'hFFFF, 16'h0001, "one frame of 513 turns");
+    clk_b_hold = 0;
+  endtask
+
   task automatic run_arming();
     chip_reset();
     for (int c = 0; c < 4; c++)
@@ -1333,7 +1493,6 @@ module isere_bam_tb;
     test_mode = 0;
     scan_en = 0;
     scan_in = 0;
-    clk_scan = 0;
     adc_data = 0;
     adc_turn = 0;
     tdc_code = 0;
@@ -1383,6 +1542,8 @@ module isere_bam_tb;
     clk_a_hold_level = 0;
     clk_b_hold = 0;
     clk_b_hold_level = 0;
+    clk_reg_hold = 0;
+    scan_clock_on = 0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1401,6 +1562,7 @@ module isere_bam_tb;
       "tracking": run_tracking();
       "force": run_force();
       "arming": run_arming();
+      "long_period": run_long_period();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
@@ -1408,7 +1570,10 @@ module isere_bam_tb;
 
   // Watchdog
   initial begin
-    #3ms;
+    if ($test$plusargs("test=long_period"))
+      #5ms;
+    else
+      #3ms;
     fail("watchdog");
     $display("BENCH FAIL %s: watchdog", test_name);
     $error("watchdog");
