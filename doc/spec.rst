@@ -108,7 +108,7 @@ FRAC_BITS  S     Latency (cycles)          Against the limit
 12         6     10                        at the limit of 10
 =========  ====  ========================  ===================
 
-Any F from 8 to 12 meets the limit, so F is chosen for area and timing after the first synthesis.
+Any F from 8 to 12 meets the limit. The design uses F = 10 (see `Fraction width`_).
 
 Averaging and drain
 -------------------
@@ -246,20 +246,22 @@ hold check. Setup is checked at the slow corner (ss, 1.60 V, 100 C) and hold at 
 Scan and clock gating
 ---------------------
 
-Scan is full, with mux-D flops, in 16 chains that are stitched by location after a first placement. We estimate
-about 12,400 flops (the four tables hold 8,192, the rest of the front ends about 2,500, and averaging, drain,
-tracking and registers about 1,700), which gives about 775 per chain against the limit of 850. Chains are kept
-within one tree. Where a chain must pass from the clk_reg tree to the clk_core tree it goes through a lockup latch
-(``sky130_fd_sc_hd__dlxtn``). No chain ends on a synchronizer's first stage. The scan ports exist in the RTL, and
-``scan_out`` is tied low until the chains are stitched.
+Scan is full, with mux-D flops, in 16 chains that are stitched by location after global placement. Every flop but
+the few that clk_a or clk_b clock directly is scanned. The plan estimated about 12,400 flops (the four tables hold
+8,192, the rest of the front ends about 2,500, and averaging, drain, tracking and registers about 1,700), about 775
+per chain against the limit of 850. On the placed netlist that the scan shift simulation (``make scan-shift``) ran
+on, 12,874 scan flops form 16 chains of 799 to 805, and a walking one left every chain after exactly its length.
+Chains are kept within one tree. Where a chain must pass from the clk_reg tree to the clk_core tree it goes through
+a lockup latch (``sky130_fd_sc_hd__dlxtn``). No chain ends on a synchronizer's first stage.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells with their test enable on ``scan_en``. Every calibration table
 entry has its own gate, 512 in all, and each gate replaces the load-enable muxes of the entry's 16 flops. The gates
 are leaves of the tree and set its depth, so their drive strength matters (see `Clock tree budget`_).
 
 In scan capture (``test_mode`` 1, ``scan_en`` 0) clk_scan drives both trees, and paths between the clk_reg and
-clk_core trees are then timed on one clock. Their hold check needs its own capture-mode timing run at every corner,
-which is planned together with the clock tree and the scan stitching.
+clk_core trees are then timed on one clock. A capture-mode timing run checks them at every corner
+(``make capture-timing``). On run 31's routed layout the paths across the trees met setup and hold at every corner,
+with a worst hold slack of 0.173 ns at the fast corner (run 60).
 
 Floorplan
 ---------
@@ -268,11 +270,75 @@ Outline
 ~~~~~~~
 
 The outline is an L, a bounding box of width W and height H with W = 2H less a notch at the southwest corner that is
-W/4 wide and H/2 tall, so the L covers 7/8 of the box. Utilization is the placed standard-cell area (taps, tree and repair
-buffers included, fill and decap excluded) over the core area less the macro footprints, and it is 45%.
+W/4 wide and H/2 tall, so the L covers 1.75 H^2. The core is the same L set in by one row on every edge (2.72 um in y,
+six sites or 2.76 um in x), so that the rails along the die edges and the notch stay inside the die. With the mean
+margin m = 2.74 um the core area is 1.75 H^2 - 6 H m + 4 m^2. Utilization is the placed standard-cell area (taps, tree
+and repair buffers included, fill and decap excluded) over the core area less the macro footprints, and it is 45%.
 
-With the planning figure of 0.6 mm2 of placed cells and eight macros of 683.1 by 416.54 um (2.276 mm2), the sizes
-follow:
+The floorplan script computes the outline from two settings, the cell area (``CELL_AREA_UM2``) and the utilization,
+and from the macro area that it reads. H is rounded to whole row pairs and W to four-site steps (1.84 um), so the
+notch corner falls on both grids. Until RTL freeze the cell area is the planning figure of 0.6 mm2. At RTL freeze it
+is set to the placed area of the run that the freeze names, and the outline is fixed from then on. The right column
+below is filled from that run's floorplan report, and every other size in this section follows from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Planning value
+     - At RTL freeze (run to be named)
+   * - Placed standard-cell area
+     - setting
+     - 600,000 um2
+     - open
+   * - Eight SRAMs
+     - 8 x 683.1 x 416.54 um
+     - 2,276,308 um2
+     - 2,276,308 um2
+   * - Core area needed
+     - cell area / 0.45 + SRAMs
+     - 3,609,641 um2
+     - open
+   * - Height H
+     - root of 1.75 H^2 - 6 H m + 4 m^2 = core area
+     - 1,440.9 um, rounded to 1,441.60 um (265 row pairs)
+     - open
+   * - Width W
+     - 2 H on four-site steps
+     - 2,883.28 um
+     - open
+   * - Notch
+     - W/4 by H/2
+     - 720.82 by 720.80 um
+     - open
+   * - Core area as built
+     - L less the one-row margin
+     - 3,613,357 um2
+     - open
+   * - Free core at 45%
+     - core area less the SRAMs
+     - 1,337,049 um2
+     - open
+
+The planning figure has held so far. Before the tree the placed area was 611,667 um2 (45.7%) in run 01 and
+601,144 um2 (45.0%) in run 20, and after the tree, repair and routing it was 633,898 um2 (47.4%) in run 31. The runs
+are recorded in the table of layout runs.
+
+Macro grid and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros are not turned. Their supply strips run on met4 along their short ends and must cross the met5 straps,
+which a turned macro's strips would run beside instead. In R0 a macro has port 0 data (write) on its south edge and
+port 1 data (read) on its north edge. Port 0's clock and controls are on its west end, and port 1's near its east
+end. The macros obstruct met1 to met4, and signals route on met1 to met4 only, so no wire crosses a macro.
+
+Each bank's read-modify-write loop therefore goes round one end of its macro, from the read edge to the write edge.
+That loop (32 data wires and about 10 controls) and the end pins set the width of the vertical channels. With 20 um
+channels the first grid overflowed on 20.5% of the die (run 01), mostly at the top of the vertical channels.
+
+The eight macros stand in the east part of the L as three columns and three rows, counted from the southwest, with
+the centre cell of the west column left free for the front ends. The sizes below are those of the planning outline.
 
 .. list-table::
    :header-rows: 1
@@ -280,118 +346,210 @@ follow:
    * - Quantity
      - Derivation
      - Value
-   * - Core area
-     - 0.6 / 0.45 + 2.276
-     - 3.610 mm2
-   * - Height H
-     - sqrt(3.610 mm2 / 1.75)
-     - 1,436 um
-   * - Width W
-     - 2 H
-     - 2,872 um
-   * - Notch
-     - W/4 by H/2
-     - 718 by 718 um
-   * - Die with a one-row margin
-     - H on whole row pairs, W on four-site steps
-     - 2,883.3 by 1,441.6 um, notch 720.8 um
-
-The floorplan script computes the die from the cell area and the macro area that it reads, so the figures above are
-provisional. They become fixed when the first full pass gives the real cell area at RTL freeze.
-
-Macro grid and channels
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The macros are not turned. Their supply strips run on met4 along their short ends and must cross the met5 straps,
-which a turned macro's strips would run beside instead. Each macro has port 0 data on its south edge and port 1
-data on its north edge. Port 0's clock and controls are on its west end, and port 1's near its east end, so it needs
-logic on both long edges and routing at both ends. The macros obstruct met1 to met4, and signals route on met1 to
-met4 only, so no wire crosses a macro.
-
-The eight macros fill the east part of the L as a grid of three columns and three rows, with the centre cell of the
-west column left free for the front ends of channels 2 and 3. Rows are numbered from the south.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Quantity
-     - Derivation
-     - Value (die of 2,883.3 by 1,441.6 um)
    * - East part width
      - W - W/4
-     - 2,162.5 um
-   * - Column pitch
-     - 683.1 + 2 halos of 10 um
-     - 703.1 um
-   * - Vertical channels
-     - two halos between columns, placement blockage, end-pin wires only
-     - 20 um
+     - 2,162.46 um
+   * - Three columns
+     - 3 x 683.1 um
+     - 2,049.30 um
+   * - Gap from the notch line to the west column
+     - one halo, on the site grid
+     - 10.12 um
+   * - Vertical channels (two)
+     - ``MACRO_CHANNEL`` of 45 um, on the site grid
+     - 45.08 um each
    * - East strip
-     - what the columns leave at the east edge
-     - 63 um, 53 um of it placeable
-   * - Horizontal channels (four)
-     - (1,441.6 - 3 x 416.54) / 4
-     - 48.0 um, 28 um between halos
-   * - Horizontal tracks per channel
-     - 48 um on met3 at 0.68 um, met1 at 0.34 um
-     - 70 on met3, about 140 on met1
+     - what is left, one halo and the pins
+     - 12.88 um
+   * - Spare height
+     - H - 3 x 416.54 um
+     - 191.98 um
+   * - Bottom channel
+     - 0.11 of the spare height, on the met3 track grid
+     - 21.23 um
+   * - Channel between rows 1 and 2
+     - 0.35 of the spare height
+     - 66.94 um
+   * - Channel between rows 2 and 3
+     - 0.35 of the spare height
+     - 67.62 um
+   * - Top channel
+     - the rest (0.19)
+     - 36.19 um
+   * - Column x
+     - from the notch line by the column pitch of 728.1 um
+     - 730.94, 1,459.12 and 2,187.30 um
+   * - Row y
+     - from the bottom channel by the row pitch of 483.7 um
+     - 21.23, 504.71 and 988.87 um
 
-The horizontal channels hold each macro's read-modify-write logic, about 10 rows of cells between the halos. They
-are also the only east-west paths. About 300 wires run east in them: the add's operands or results with the valid
-bits and slot (77 to 141 wires), 128 bits of drain data and about 40 control wires. The top channel and the channel
-between rows 2 and 3 are nearest the front ends and take most of it. The bank of each channel sits as follows.
+Row 1 is R0 and rows 2 and 3 are mirrored (MX). The read edges of rows 1 and 2 then face each other across the
+channel between them, and those of row 3 face the channel between rows 2 and 3. MX keeps the supply strips on the
+short ends, and the end pins keep their offset from the macro's lower edge, so every macro still sits on the met3
+tracks. Read data comes half a cycle after the falling edge and is registered at the next rising edge, while the
+write side has a whole cycle for its trip round the macro's west end, so it is the read edges that face the inner
+channels.
 
-==========  ======================  ======================
-Channel     Bank 0 (column, row)    Bank 1 (column, row)
-==========  ======================  ======================
-0           west, 3                 centre, 3
-1           east, 3                 east, 2
-2           centre, 2               east, 1
-3           west, 1                 centre, 1
-==========  ======================  ======================
+The two banks of each channel face each other with their read edges, so that their read buses meet in one stretch
+of channel.
+
+=======  =====================  =====================  ====================================================
+Channel  Bank 0 (column, row)   Bank 1 (column, row)   Read edges face
+=======  =====================  =====================  ====================================================
+0        west, 3                west, 1                the free grid cell, from above and below
+1        centre, 3              east, 3                the channel between rows 2 and 3
+2        centre, 1              centre, 2              each other, across the channel between rows 1 and 2
+3        east, 1                east, 2                each other, across the channel between rows 1 and 2
+=======  =====================  =====================  ====================================================
+
+The inner channels meet the data edges of two macro rows and carry everything that runs east, so they take 0.35 of
+the spare height each. An inner channel holds about 98 tracks on met3 and 197 on met1, and about 190 horizontal
+tracks after the global router's capacity cuts (about 20 in each 6.9 um of height). The outer channels meet one row
+each. The bottom channel carries only row 1's write buses round the west ends, and at 0.11 it is too low for a
+tapped row, so it is a hard placement blockage without rows. The top channel keeps 0.19 for the 43 arrival-time and
+slot pins at its mouth and for row 3's write buses, and it holds cells.
+
+The vertical channels, the bottom channel and the gap between the notch line and the west column's lower macro are
+hard placement blockages, so they carry wires only. Soft blockages keep the channel mouths and the crossings of the
+vertical and horizontal channels free for wires during global placement, and the legalizer may still use them. The
+east strip is one halo wide, so the east pins stand at the mouths of the horizontal channels.
+
+Three placement guides hold only during global placement and are lifted before legalization:
+
+* Each SRAM's read register is held one row beyond the halo in front of its ``dout1`` pin. Left free, the
+  timing-driven placer pulled these registers and the accumulator behind them west to the front ends, and the raw
+  read buses ran the length of the inner channels (run 17).
+* The drain's registers (213 in the netlist of runs 17 to 20) are held as one block, 16 to a row, at the east side of
+  the free grid cell at mid height, beside the accumulators that the placer gathers there. Only the 35 readout wires
+  then run east. Left free, the drain's FIFO spread along the channel between rows 1 and 2 (runs 17 and 26).
+* Every channel segment above or below a macro has a density cap of 32% (``CHANNEL_DENSITY``), except the segments
+  beside the free grid cell, which belong to the front ends. Without a cap the placer filled the channels to the 60%
+  target with front-end logic whose wires ran back west (runs 01 and 02). At 32% an inner channel's 47 um of rows
+  gives the cells the room that 40% gave the 37 um of the earlier grid, so the added height goes to wires. The
+  legalizer would take a capped blockage as a hard one, which is why the caps go first.
+
+Record of the arrangement
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs 01 to 34 took the arrangement to global routing on a few snapshots of the netlist. The steps that stayed in the
+flow are these (seed 1, total overflow in tracks).
+
+=====  ========================================================================  ===========  ==============
+Run    Arrangement                                                               Over cap     Total overflow
+=====  ========================================================================  ===========  ==============
+01     first grid, 20 um vertical channels, 63 um east strip, equal channels     20.5%        81,433
+02     45 um vertical channels, rows 2 and 3 mirrored, pins at channel mouths    18.5%        77,372
+03     channel density cap of 40%                                                6.8%         30,001
+17     run 09's bank pairing on a later netlist                                  6.1%         28,088
+18     banks facing across one channel, read registers and drain held,           4.9%         24,016
+       readout at the mouth between rows 1 and 2
+19     channel heights 0.11, 0.35, 0.35 and 0.19, bottom channel without cells   4.5%         19,293
+20     channel cap 32%                                                           2.7%         12,132
+33     run 20 with the SRAM's run-time views and the notch pins inset            3.2%         14,452
+=====  ========================================================================  ===========  ==============
+
+Other runs were kept out of the flow. Accumulators held or guided into their channels (runs 04 to 07, 15, 16 and 21
+to 25) made the route worse every time, up to 7.7 times the overflow in run 07, because an accumulator cannot be
+compact in a channel and every cell there takes met1 from the passing wires. A higher or lifted cap (runs 10 and 25),
+the older pairing (run 27), a free drain (run 26) and all east pins at the inner mouths (runs 28 and 34) were worse
+too.
+
+The present flow is run 33's. Its route still overflows on 3.2% of the die, mostly in the inner channels of the
+centre column, where the drain gathers the read data of both banks of every channel (256 wires) and channel 1's
+accumulator still sits in the free grid cell. Run 33 also misses rate A by 0.53 ns at channel 3's sum register
+(placement estimate). On run 13's placement the detailed router left markers only at the notch pins (run 31), and
+the notch pins are now set inside the die (see `Pin sides`_).
 
 Front-end region
 ~~~~~~~~~~~~~~~~
 
-The front ends take about 25,000 of the 29,000 synthesized cells. They fill the northwest square (0.52 mm2) and the
-free grid cell beside the notch corner (0.28 mm2). That is 0.80 mm2 for about 0.52 mm2 of cells, a local density of
-65% before the tree, which is the floorplan's main risk. If trial placement shows that the grid can't route, we keep
-the front ends where they are and move macros rather than lower the density target.
+The front ends (constant fraction, divider, phase unit, combiner and channel wrapper of all four channels) take 27,432
+of the 33,786 synthesized cells (see `Size`_), 0.37 mm2 before the scan swap and repair. They fill the northwest
+square (0.52 mm2) and the free grid cell between the west column's halos (about 0.37 mm2). Run 02 measured 49% to
+57% local density in this region after global placement, and the route's overflow lies in the inner channels, not
+here. If the grid can't route, we keep the front ends where they are and move logic or macros rather than lower the
+density target.
 
 Pin sides
 ~~~~~~~~~
+
+The pins are placed by interface, each group in bit order and spread evenly along its span. Every pin is centred on
+a track of its layer and reaches 1 um into the die. Vertical edges carry met3 pins and horizontal edges met2 pins.
+The spans below are those of the planning outline, in um from the die's origin at the southwest corner of the
+bounding box.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Ports
+     - Ports, in order
      - Pins
-     - Span and pitch
-   * - West
-     - sample bus and ``adc_turn``, channel 0 at the south
+     - Span (um)
+     - Pitch (um)
+   * - West, met3
+     - ``adc_data`` (channel 0 at the south), then ``adc_turn``
      - 193
-     - northwest square's west edge, about 3.5 um
-   * - Notch, north edge
-     - ``tdc_code`` channels 0 and 1, then ``tdc_corr`` and ``tdc_corr_valid`` at the corner
-     - 256 + 13
-     - about 2.6 um on met2
-   * - Notch, east edge
-     - ``tdc_code`` channels 2 and 3
+     - y 740.8 to 1,421.6 (20 um above the notch to 20 um below the top)
+     - 3.5
+   * - Notch north edge, met2, 0.4 um inside
+     - ``tdc_code[255:0]`` (channels 0 and 1)
      - 256
-     - from 20 um above the lower west macro to the corner, about 0.9 um on met3
-   * - East
-     - arrival time, valid and slot on the upper half, readout on the lower half
-     - 77 + 35
-     - about 9 um and 20 um
-   * - North
-     - clocks over the east side of the northwest square, resets and register port to their west, scan further west
-     - 83
-     -
+     - x 20.0 to 670.8
+     - 2.55
+   * - Notch north edge, met2, 0.4 um inside
+     - ``tdc_corr_valid``, then ``tdc_corr[11:0]``
+     - 13
+     - x 690.8 to 718.8 (the last 30 um before the corner)
+     - 2.3
+   * - Notch east edge, met3, 0.4 um inside
+     - ``tdc_code[511:256]`` (channels 2 and 3)
+     - 256
+     - y 457.8 to 718.8 (20 um above the west column's lower macro to 2 um below the corner)
+     - 1.0
+   * - East, met3, top mouth
+     - ``at_time[31:0]``, ``at_valid[1:0]``, ``at_slot``
+     - 43
+     - y 1,407.4 to 1,439.6
+     - 0.75
+   * - East, met3, mouth between rows 2 and 3
+     - ``at_time[63:32]``, ``at_valid[3:2]``
+     - 34
+     - y 923.3 to 986.9
+     - 1.9
+   * - East, met3, mouth between rows 1 and 2
+     - ``rd_data``, ``rd_last``, ``rd_valid``, ``rd_ready``
+     - 35
+     - y 439.8 to 502.7
+     - 1.85
+   * - North, met2
+     - ``clk_reg``, ``clk_a``, ``clk_b``, ``clk_scan``
+     - 4
+     - x 650.8 to 680.8 (70 to 40 um west of the notch line)
+     - 10
+   * - North, met2
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``core_rst_n``,
+       ``reg_rst_n``
+     - 45
+     - x 330.8 to 630.8
+     - 6.8
+   * - North, met2
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 34
+     - x 20.0 to 310.8
+     - 8.8
 
-The part of the notch's east edge that faces the lower west macro is left free, because its halo leaves no room for
-the wires to turn north. The TDC's taps need short, matched wires, so its code enters on the notch's inner edges,
-right at the input registers of the phase units.
+The TDC's taps need short, matched wires, so its code enters on the notch's inner edges, right at the input
+registers of the phase units. The part of the notch's east edge that faces the west column's lower macro is left
+free, because that macro's halo leaves no room for 256 wires to turn north. The router takes the notch for a wide
+obstruction and flags any pin closer to it than the wide-metal spacing, which is why the notch pins start 0.4 um
+inside the die. Run 31 had 525 markers at pins that touched the notch. At 0.3 um the 269 met2 pins of the north
+edge were clean and the 256 met3 pins of the east edge were not (run 50). The 0.4 um inset has not been routed yet.
+
+Each east bus enters a channel of its own, because the east strip has no room to turn pins along it. The readout
+takes the mouth of the channel between rows 1 and 2, beside the banks of channels 2 and 3. The arrival times take
+the top mouth (channels 0 and 1, with the slot) and the mouth between rows 2 and 3 (channels 2 and 3). The bottom
+mouth carries no pins. Moving every east pin to the two inner mouths, so that the top channel could shrink,
+overflowed more (runs 28 and 34).
 
 Power grid
 ----------
@@ -562,6 +720,50 @@ reaches the sinks 0.70 to 0.85 ns later than the rising edge does. In rate_a the
 about 5.8 ns instead of 6.67 ns. No flop minds, and the SRAM's minimum pulse width is 0.98 ns in its model, but the
 read data of an SRAM comes after the falling edge, so its budget below includes this delay.
 
+Measured tree
+~~~~~~~~~~~~~
+
+The first tree (run 30) was built with our own levels on run 13's placement, and the clock report measured it at
+every corner on wires estimated from placement. The insertion delay is the latest sink, midway between its early and
+late arrival. The figures are those of the committed setting (leaves of 16, delay targets on two levels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - ss (ns)
+     - tt (ns)
+     - ff (ns)
+     - Result
+   * - Insertion delay, from clk_a
+     - at most 3.5
+     - 5.19
+     - 3.07
+     - 2.17
+     - missed at ss, met at tt and ff
+   * - Source paths, clk_a against clk_b
+     - within 0.15
+     - 0.005
+     - 0.004
+     - 0.003
+     - met
+   * - clk_core skew
+     - at most 0.6
+     - 1.21
+     - 0.82
+     - 0.68
+     - missed at every corner
+
+The mirrored sources match, and both reach the test mux output at 1.28 ns at the slow corner, close to the budget's
+1.22 ns. The levels below the mux take about 3.9 ns where the budget has 2.1 ns. The root's wire to the far column
+runs round the macros and arrives with a slew of over 1 ns, which costs the column buffer 0.9 ns, and leaves of 28
+flops took 0.7 ns. The skew that is left sits inside the subtrees. The other setting of run 30 (leaves of 28), which
+run 31 routed, measured 5.00, 2.99 and 2.14 ns and a skew of 1.41, 0.92 and 0.70 ns. Neither tree has been measured
+on extracted wires, and the sign-off pulse-width check has not been run. Setup still closed with these trees, with
+1.07 ns of slack in rate_a after repair in run 30 and no miss on extracted wires in run 31. Hold closed at 0.09 ns in
+run 30 and missed by 0.09 ns on extracted wires in run 31. The insertion and skew targets stay open.
+
 Long paths
 ----------
 
@@ -650,53 +852,132 @@ registers that sit later than the mean clock arrival.
 Size
 ----
 
-The figures below are planning estimates at F = 10. They stand until the first synthesis, which will replace them
-with counted cells and fix F.
+The count below is from synthesis at the slow corner against rate_a, with the 3 ns margin that "Synthesis margin for
+rate A" derives. ``make synth`` runs synthesis twice with these settings. The flat netlist goes to the layout, and a
+second build keeps every module border so that cells can be counted by unit. The table is that second build. It was
+made before the paused flag that crosses to clk_reg was registered, and the flat netlist of the present RTL has
+33,526 cells, 12,897 of them registers, so the two differ by under 1%.
 
-.. list-table:: Planning estimates, to be replaced after the first synthesis
+.. list-table:: Cells by unit after synthesis, F = 10
    :header-rows: 1
 
    * - Unit
      - Copies
      - Cells each
-     - Content
+     - Cells
+     - Planned each
    * - ``bam_phase``
      - 4
+     - 4,560
+     - 18,240
      - 3,500
-     - 2,048 table flops, 128 gates, 16-bit 128:1 read mux, filter, ones count
-   * - ``bam_divider``
-     - 4
-     - 1,300
-     - five stages of two 14-bit iterations
    * - ``bam_cfd``
      - 4
+     - 1,141
+     - 4,564
      - 1,200
-     - four scale-and-subtract lanes, crossing search
-   * - ``bam_combiner``
+   * - ``bam_divider``
      - 4
-     - 250
-     - phase minus drift, alignment registers, final add
+     - 906
+     - 3,624
+     - 1,300
    * - ``bam_average``
      - 4
+     - 581
+     - 2,325
      - 400
-     - read-modify-write, forwarding, marker, bank control
-   * - ``bam_drain``, ``bam_tracking``, ``bam_turn``
-     - 1 each
-     - 1,300 together
-     - stream, loop, slot counter and pause
-   * - register port, clocking, resets
-     - 1
-     - 1,500
+   * - ``bam_combiner``
+     - 4
+     - 211
+     - 844
+     - 250
+   * - ``bam_channel`` (wrapper)
+     - 4
+     - 40
+     - 160
      -
+   * - ``bam_drain``
+     - 1
+     - 1,104
+     - 1,104
+     - 1,300 with tracking and turn
+   * - ``bam_tracking``
+     - 1
+     - 593
+     - 593
+     -
+   * - ``bam_turn``
+     - 1
+     - 93
+     - 93
+     -
+   * - ``bam_period``
+     - 1
+     - 421
+     - 421
+     -
+   * - ``bam_regs``
+     - 1
+     - 1,234
+     - 1,234
+     - 1,500 with register port and clocking
+   * - ``bam_regport``
+     - 1
+     - 272
+     - 272
+     -
+   * - ``bam_clocking``
+     - 1
+     - 116
+     - 116
+     -
+   * - ``isere_bam`` (top level)
+     - 1
+     - 196
+     - 196
+     -
+   * - All units
+     -
+     -
+     - 33,786
+     - about 29,400
 
-That adds up to about 29,000 cells after synthesis and 35,000 to 38,000 placed with buffers, tree and hold repair
-(taps not counted), against the specification's estimate of 37,000. The placed standard-cell area is about
-0.6 mm2, and the eight SRAMs take 2.276 mm2.
+The eight SRAMs add 2.276 mm2 and are not counted as cells.
 
-=============================  ======================  =========================
-Item                           Planning figure         After first synthesis
-=============================  ======================  =========================
-``FRAC_BITS``                  10 (8 to 12 allowed)    not yet run
-Cells after synthesis          about 29,000            not yet run
-Placed standard-cell area      about 0.6 mm2           not yet run
-=============================  ======================  =========================
+Fraction width
+~~~~~~~~~~~~~~
+
+``FRAC_BITS`` is 10. The latency is then 9 cycles against the limit of 10, as the ``workload`` run measures
+(:doc:`Isere-BAM verification <verification>`, "Results"), so one cycle is left for a later change. F = 12 would sit
+at the limit, and F = 8 would give up two bits of the interpolated fraction that the specification plans at 10.
+Throughput is one result per channel per cycle at any F, because the divider is pipelined. The cell count at F = 8
+and F = 12 has not been measured: synthesis is run only at the RTL's own F, and the testbench simulates only F = 10.
+Each divider stage costs about 180 cells at F = 10, so a stage more or less would move the count by roughly 700
+cells, about 2%. That is a scaling of the F = 10 count, not a measurement.
+
+Against the estimate
+~~~~~~~~~~~~~~~~~~~~
+
+The plan expected about 29,400 cells after synthesis and 35,000 to 38,000 placed, against the specification's
+estimate of about 37,000 placed cells. Synthesis gives 4,400 cells more than planned, and 4,240 of them are in the
+phase units. Each phase unit holds the 2,048 table flops and 128 table gates as planned, but also 234 further
+registers (the 128-bit code register among them) and about 2,150 gates, most of them the 16-bit 128:1 read mux
+(1,026 ``a22oi`` and 264 ``nand4`` cells). The accumulators add about 700 more than planned, and the dividers come
+in 1,600 below.
+
+The only placed count so far is that of run 31, whose routed netlist holds 46,479 cells without taps and fill. About
+33,400 of them come from synthesis (an earlier netlist than the one above) and about 13,100 from the layout:
+
+========================================================  ========
+Cells added by the layout (run 31)                        Count
+========================================================  ========
+Timing and electrical repair buffers                      11,283
+Hold buffers                                              1,295
+Clock tree cells, both trees                              276
+Antenna diodes and repeaters                              225
+========================================================  ========
+
+The design is therefore about 3,200 cells (9%) under 37,000 after synthesis and about 9,500 cells (26%) over it when
+placed and routed. The logic is larger than planned mainly in the phase units, and the layout adds about 13,100
+cells where the plan allowed 6,000 to 9,000. Nothing was padded to meet the estimate, and no function was cut. The
+placed area of run 31 is 633,898 um2, 47.4% of the free core.
