@@ -3,7 +3,8 @@ Isere-BAM integration notes
 
 The chip carries one ``isere_bam``. It is an L-shaped block whose notch, at its southwest corner, holds the
 delay-line TDC, and it takes its samples from the ADC receiver on its west edge. The outline is provisional until
-RTL freeze, at about 2,883 by 1,442 um with a notch of 721 by 721 um (see the specification, "Floorplan").
+RTL freeze, now 2,883.28 by 1,441.60 um with a notch of 720.82 by 720.80 um at the southwest corner (see the
+specification, "Outline"). Every position below is in um from the southwest corner of the bounding box.
 Ports, registers, resets and the rate-switch sequence are specified in :doc:`Isere-BAM interface <interface>`.
 
 Neighbours
@@ -17,8 +18,9 @@ is clk_a in rate mode A and clk_b in rate mode B.
 
 Our port budgets count from the mean clock arrival at our port registers. The chip's clock tree must therefore give
 each neighbour's clock the same arrival as our port registers, which is the source pin plus our insertion delay. The
-delivered timing model gives that delay, at most 3.5 ns, and the two source paths match within 0.15 ns, so one
-alignment serves both rates.
+delivered timing model will give that delay. The target is at most 3.5 ns, but the first tree measured 5.19 ns at
+the slow corner (see the specification, "Measured tree"), so the chip team should not plan on 3.5 ns yet. The two
+source paths match within 0.005 ns against a limit of 0.15 ns, so one alignment serves both rates.
 
 .. list-table:: Port budgets (maximum delays, the minimum is 0 ns)
    :header-rows: 1
@@ -55,19 +57,74 @@ these.
 Pin sides
 ---------
 
-==============  =============================================================================
-Edge            Pins
-==============  =============================================================================
-West            ``adc_data``, ``adc_turn`` (channel 0 at the south)
-Notch north     ``tdc_code`` channels 0 and 1, then ``tdc_corr`` and ``tdc_corr_valid`` at the corner
-Notch east      ``tdc_code`` channels 2 and 3, above the lower west macro
-East            ``at_time``, ``at_valid``, ``at_slot`` on the upper half, ``rd_*`` on the lower half
-North           clocks over the east side of the northwest square, resets and register port to
-                their west, then the scan ports
-==============  =============================================================================
+The pins are grouped by interface. Within a group they follow bit order, low bits first along the span, and they are
+spread evenly. Every pin is centred on a routing track of its layer and reaches 1 um into the die. Pins on vertical
+edges are met3 (1.0 by 0.3 um) and pins on horizontal edges are met2 (0.28 by 1.0 um). The pins on the notch's edges
+start 0.4 um inside the die, so the chip's router can reach them without a spacing error against the notch.
 
-Vertical edges carry their pins on met3 and horizontal edges on met2. The exact order is in the pin-order file that
-comes with the hand-off.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge and layer
+     - Ports, in order along the span
+     - Pins
+     - Span (um)
+     - Pitch (um)
+   * - West, met3, x = 0
+     - ``adc_data[191:0]`` from the south, then ``adc_turn``
+     - 193
+     - y 740.8 to 1,421.6
+     - 3.5
+   * - Notch north edge, met2, y = 721.2
+     - ``tdc_code[255:0]`` from the west
+     - 256
+     - x 20.0 to 670.8
+     - 2.55
+   * - Notch north edge, met2, y = 721.2
+     - ``tdc_corr_valid``, then ``tdc_corr[11:0]``
+     - 13
+     - x 690.8 to 718.8
+     - 2.3
+   * - Notch east edge, met3, x = 721.2
+     - ``tdc_code[511:256]`` from the south
+     - 256
+     - y 457.8 to 718.8
+     - 1.0
+   * - East, met3, x = 2,883.28
+     - ``at_time[31:0]``, ``at_valid[1:0]``, ``at_slot[8:0]`` from the south
+     - 43
+     - y 1,407.4 to 1,439.6
+     - 0.75
+   * - East, met3, x = 2,883.28
+     - ``at_time[63:32]``, ``at_valid[3:2]`` from the south
+     - 34
+     - y 923.3 to 986.9
+     - 1.9
+   * - East, met3, x = 2,883.28
+     - ``rd_data[31:0]``, ``rd_last``, ``rd_valid``, ``rd_ready`` from the south
+     - 35
+     - y 439.8 to 502.7
+     - 1.85
+   * - North, met2, y = 1,441.6
+     - ``clk_reg``, ``clk_a``, ``clk_b``, ``clk_scan`` from the west
+     - 4
+     - x 650.8 to 680.8
+     - 10
+   * - North, met2, y = 1,441.6
+     - ``reg_req``, ``reg_we``, ``reg_addr[7:0]``, ``reg_wdata[15:0]``, ``reg_ack``, ``reg_rdata[15:0]``,
+       ``core_rst_n``, ``reg_rst_n`` from the west
+     - 45
+     - x 330.8 to 630.8
+     - 6.8
+   * - North, met2, y = 1,441.6
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]`` from the west
+     - 34
+     - x 20.0 to 310.8
+     - 8.8
+
+The east pins stand at the mouths of the block's horizontal channels, because the strip beside the east macros is
+only 12.9 um wide. The spans follow the outline, so they move with it until RTL freeze. Each pin's position divides
+its span evenly and is then moved to the nearest track (0.68 um apart on met3, 0.46 um on met2).
 
 Clocks
 ------
@@ -110,7 +167,8 @@ Phase shifter delay and TRACK_SLOT
 
 The correction strobe ``tdc_corr_valid`` is high in the cycle in which the ports present slot 5 of a new turn. If the
 first code that the TDC presents with the new setting comes k cycles after that strobe cycle, it belongs to slot
-5 + k, and that is the value to write into TRACK_SLOT. The reset value 8 suits a shifter that takes three cycles.
+5 + k, and that is the value to write into TRACK_SLOT (register 0x1D, bits 8:0). The reset value 8 suits a shifter
+that takes three cycles.
 Slots before TRACK_SLOT subtract the full drift, since their codes still carry the old setting. The chip team must
 give us k for the TDC as built, and the host must write TRACK_SLOT before it enables tracking.
 
@@ -130,32 +188,49 @@ keep its own share apart from ours.
 Hand-off views
 --------------
 
-None of these views has been produced yet. The Makefile will build them from the routed database.
+The finish stage of the layout writes the final DEF, the netlist and the parasitics from the routed database, and
+``make gds`` merges the cells' and the SRAMs' layouts into the GDS. The other views have no target yet. Run 31 made
+the first four once, on a layout that still leaves 525 router markers at the notch pins, so none of them is ready
+for hand-off.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Content
+     - Target
      - Status
    * - GDS
      - layout with pins on the layers the chip's router reads
-     - not yet produced
+     - ``make gds`` (``build/pd/main/final.gds``)
+     - made once in run 31, not for hand-off
+   * - DEF
+     - routed layout with fill
+     - finish stage (``build/pd/main/final.def``)
+     - made once in run 31, not for hand-off
+   * - Netlist
+     - routed Verilog netlist with the scan chains stitched, without taps and fill
+     - finish stage (``build/pd/main/final.v``)
+     - made once in run 31, not for hand-off
+   * - SPEF
+     - extracted parasitics of the routed block, from the platform's one set of extraction rules
+     - finish stage (``build/pd/main/final.spef``)
+     - made once in run 31, not for hand-off
    * - LEF
      - abstract with the L outline, pins and blockages on met1 to met5
+     - none
      - not yet produced
    * - Liberty
      - timing model at the slow, typical and fast corners
-     - not yet produced
-   * - Netlist
-     - routed Verilog netlist with the scan chains stitched
-     - not yet produced
-   * - SPEF
-     - extracted parasitics of the routed block
+     - none
      - not yet produced
    * - SDC
-     - one file per mode, rate_a, rate_b and scan_shift
+     - one file per mode for the chip (rate_a, rate_b, scan_shift)
+     - none
      - not yet produced
    * - Pin order
      - every pin with its edge, layer and position
+     - none
      - not yet produced
+
+Until the pin-order file exists, the table in `Pin sides`_ gives the order and the spans.
