@@ -80,6 +80,11 @@ foreach flop $drain_flops {
 }
 puts "held [llength $held] registers: read data at the macros' pins, the drain beside the free grid cell"
 
+# Port buffers
+# Every switching port gets a buffer of its own, so that a port never drives or loads inner logic straight. Some
+# outputs (at_slot, tdc_corr) also feed logic inside, and synthesis had merged their last gate into that logic.
+buffer_ports -inputs -outputs
+
 # Every cell of the floorplan's design is placed once, timed in all modes before the clock tree.
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed 1
 

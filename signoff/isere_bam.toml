@@ -38,8 +38,8 @@ reason = "the flops become scan flops after the floorplan and the chains are sti
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clocking.divider_a[3]", "u_clocking.divider_b[3]", "u_regport.core_req", "u_regport.pause_request", "u_regs.core_ack"]
-reason = "single-bit levels into two-flop synchronizers: each source's divided toggle, the register handshake's request and acknowledge, and the pause request"
+from = ["u_clocking.divider_a[3]", "u_clocking.divider_b[3]", "u_regport.core_req", "u_regport.pause_request", "u_regs.core_ack", "u_turn.paused"]
+reason = "single-bit levels into two-flop synchronizers: each source's divided toggle, the register handshake's request and acknowledge, the pause request and the core's paused flag"
 
 [[crossing]]
 scheme = "synchroniser"
