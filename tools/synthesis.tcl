@@ -16,11 +16,13 @@ read_lef -library $kit/lef/sky130_fd_sc_hd.lef $memory_lef
 # Cells kept out
 # Flops are only those that scan insertion swaps one for one (dfxtp, dfrtp, dfstp and their scan twins), so the
 # scan flops, enable flops, flops with two outputs and latches stay out, as do probes and power-domain cells.
+# and2_0 stays out because it broke the poly spacing rule npc.2 against several neighbours in the routed layout.
 set_dont_use {
     sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
     sky130_fd_sc_hd__dfxbp* sky130_fd_sc_hd__dfrbp* sky130_fd_sc_hd__dfsbp* sky130_fd_sc_hd__dfbb*
     sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
     sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*
+    sky130_fd_sc_hd__and2_0
 }
 
 # Registers
