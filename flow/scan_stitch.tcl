@@ -136,23 +136,31 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [output_net $inst Q]
   }
 
-  # The scan output port leaves its tie cell for the chain's last flop.
+  # The scan output port leaves its tie cell for the chain's last flop. Synthesis may have put a buffer between the
+  # tie and the port, so every driver left with no load goes, back to the tie.
   set port [$block findBTerm "scan_out\[$chain\]"]
-  set tie_net [$port getNet]
+  set dead_net [$port getNet]
   $port disconnect
   $port connect $previous
-  if {[$tie_net getBTermCount] == 0 && [llength [$tie_net getITerms]] == 1} {
-    set tie [[lindex [$tie_net getITerms] 0] getInst]
-    odb::dbNet_destroy $tie_net
+  while {$dead_net ne "NULL" && [$dead_net getBTermCount] == 0 && [llength [$dead_net getITerms]] == 1} {
+    set driver [[lindex [$dead_net getITerms] 0] getInst]
+    odb::dbNet_destroy $dead_net
+    set dead_net NULL
     set in_use 0
-    foreach iterm [$tie getITerms] {
-      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
         set in_use 1
+      } else {
+        set dead_net [$iterm getNet]
       }
     }
-    if {!$in_use} {
-      odb::dbInst_destroy $tie
+    if {$in_use} {
+      break
     }
+    odb::dbInst_destroy $driver
   }
   puts "scan: chain $chain has [expr {[llength $order] + ($chain == 0 ? [llength $reg_flops] : 0)}] flops"
 }
