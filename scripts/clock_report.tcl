@@ -59,7 +59,11 @@ proc sinks_below {net} {
     set cell [lindex [get_lib_cells */[$master getName]] 0]
     if {[llength $outputs] == 1 && ([get_property $cell is_buffer] || [get_property $cell is_inverter]
         || [string match *dlclkp* [$master getName]])} {
-      lappend found {*}[sinks_below [[lindex $outputs 0] getNet]]
+      # The router's antenna load cells hang on a net with their output open, and clock nothing.
+      set below [[lindex $outputs 0] getNet]
+      if {$below ne "NULL"} {
+        lappend found {*}[sinks_below $below]
+      }
     } else {
       lappend found $term
     }
