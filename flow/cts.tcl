@@ -28,6 +28,10 @@ foreach gate [get_cells -hierarchical *.u_phase.g_entry*.u_gate.u_gate] {
   replace_cell $gate sky130_fd_sc_hd__sdlclkp_4
 }
 
+# Core test mux
+# The test mux drives both roots, and drive 8 takes 0.1 ns less than drive 2 even at the roots' smallest load.
+replace_cell [get_cells u_clocking.u_core_test_mux.u_cell] sky130_fd_sc_hd__mux2_8
+
 # Glitch-free mux under the clock pins
 # The A and B sides ahead of the OR are mirror images about the axis between the two pins: the gate, the mask and
 # every flop on the pin's net, so that both source nets have the same cells and the same wire lengths.
@@ -132,6 +136,22 @@ foreach cell_a $side_a cell_b $side_b {
 set_dont_touch [get_cells {u_clocking.u_gate_a.u_cell u_clocking.u_gate_b.u_cell u_clocking.u_mask_a.u_cell
   u_clocking.u_mask_b.u_cell u_clocking.u_clock_or.u_cell u_clocking.u_core_test_mux.u_cell}]
 
+# Table gates at their flops
+# A table gate drives its entry's 16 flops without a buffer, so it is moved to their centroid before the levels
+# are built, and the legalizer then finds it a free site nearby.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_bottom [[$block getCoreArea] yMin]
+foreach gate [get_cells -hierarchical *.u_phase.g_entry*.u_gate.u_gate] {
+  set inst [$block findInst [get_full_name $gate]]
+  set flops [lmap term [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$term isInputSignal]} { set term } else continue
+  }]
+  set x [expr {[tcl::mathop::+ {*}[lmap term $flops { [$term getBBox] xMin }]] / [llength $flops]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap term $flops { [$term getBBox] yMin }]] / [llength $flops]}]
+  $inst setLocation [on_site [expr {$x - [[$inst getMaster] getWidth] / 2}]] \
+    [expr {$core_bottom + $row_height * int(($y - $core_bottom) / $row_height)}]
+}
+
 set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left 1 -right 1
 detailed_placement
 
@@ -144,9 +164,11 @@ proc location {term} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
+# Each cluster may take a fifth more than the mean, so that a stray load joins the nearest cluster and no cluster
+# has to reach across the block for its last members.
 proc clusters {terms size} {
   set count [expr {int(ceil([llength $terms] / double($size)))}]
-  set size [expr {int(ceil([llength $terms] / double($count)))}]
+  set size [expr {int(ceil(1.2 * [llength $terms] / double($count)))}]
   set points [lsort -real -index 1 [lmap term $terms { list $term {*}[location $term] }]]
   set centres {}
   for {set index 0} {$index < $count} {incr index} {
@@ -170,19 +192,54 @@ proc clusters {terms size} {
         }
       }
     }
-    set centres [lmap group $members {
-      list [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}] \
-        [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / [llength $group]}]
+    # A centre that drew no point stays where it is.
+    set centres [lmap group $members centre $centres {
+      if {![llength $group]} {
+        set centre
+      } else {
+        list [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}] \
+          [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / [llength $group]}]
+      }
     }]
   }
-  lmap group $members centre $centres { list $centre [lmap point $group { lindex $point 0 }] }
+  lmap group $members centre $centres {
+    if {![llength $group]} continue
+    list $centre [lmap point $group { lindex $point 0 }]
+  }
 }
 
-# Puts one buffer of the given cell in front of each cluster of the loads, and returns the new buffers' inputs.
-proc build_level {terms size cell prefix} {
+# Upper levels split their loads top down instead, each time at the median across the wider side, so that every
+# group covers a compact part of its branch.
+proc bisect {terms size} {
+  split_at_median [lmap term $terms { list $term {*}[location $term] }] \
+    [expr {int(ceil([llength $terms] / double($size)))}]
+}
+
+proc split_at_median {points count} {
+  if {$count <= 1} {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 2 }]] / [llength $points]}]
+    return [list [list [list $x $y] [lmap point $points { lindex $point 0 }]]]
+  }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set first [expr {$count / 2}]
+  set split [expr {round([llength $sorted] * $first / double($count))}]
+  concat [split_at_median [lrange $sorted 0 [expr {$split - 1}]] $first] \
+    [split_at_median [lrange $sorted $split end] [expr {$count - $first}]]
+}
+
+# Puts one buffer of the given cell in front of each group of the loads, and returns the new buffers' inputs.
+proc build_level {terms size cell prefix {grouping clusters}} {
   set inputs {}
+  if {![llength $terms]} {
+    return $inputs
+  }
   set index 0
-  foreach cluster [clusters $terms $size] {
+  foreach cluster [$grouping $terms $size] {
     lassign $cluster centre group
     set pins [lmap term $group { get_pins [[$term getInst] getName]/[[$term getMTerm] getName] }]
     set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -load_pins_on_diff_nets \
@@ -218,6 +275,24 @@ foreach term [[[$core_mux findITerm X] getNet] getITerms] {
 puts "clk_core sinks: [llength [concat {*}$table_gates]] table gates, [llength $front_flops] front-end flops,\
   [llength $east_flops] east flops, [llength $memories] memory clock pins"
 
+# Table leaves
+# The gate's own output stage gives its 16 flops a slew of about 0.2 ns at the typical corner, over the 0.15 ns that
+# clock pins may see there, so a buffer beside each gate drives the flops. An entry whose flops lie far apart gets
+# two strong buffers, one for each half.
+foreach channel {0 1 2 3} {
+  foreach gate [lindex $table_gates $channel] {
+    set flops [lmap term [[[[$gate getInst] findITerm GCLK] getNet] getITerms] {
+      if {[$term isInputSignal]} { set term } else continue
+    }]
+    set xs [lmap term $flops { lindex [location $term] 0 }]
+    set ys [lmap term $flops { lindex [location $term] 1 }]
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
+      [tcl::mathfunc::min {*}$ys]}]
+    build_level $flops [expr {$spread > 200000 ? 8 : 16}] \
+      [expr {$spread > 200000 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}] clock_table_leaf
+  }
+}
+
 # Front end
 # Table gates hang straight off cluster buffers, at the level of the leaf buffers of the plain flops.
 set front_leaves [build_level $front_flops 16 sky130_fd_sc_hd__clkbuf_8 clock_front_leaf]
@@ -230,23 +305,123 @@ set front_mains [build_level $front_clusters 9 sky130_fd_sc_hd__clkbuf_16 clock_
 
 # East
 # Each SRAM clock pin gets a buffer of its own beside it, in place of a leaf buffer, since the two pins of a macro
-# lie at opposite corners.
-set east_leaves [build_level $east_flops 16 sky130_fd_sc_hd__clkbuf_8 clock_east_leaf]
-lappend east_leaves {*}[build_level $memories 1 sky130_fd_sc_hd__clkbuf_4 clock_memory]
-set east_channels [build_level $east_leaves 6 sky130_fd_sc_hd__clkbuf_16 clock_east_channel]
-set east_columns [build_level $east_channels 4 sky130_fd_sc_hd__clkbuf_16 clock_east_column]
-
-# Roots beside the core test mux
-lassign [$core_mux getLocation] mux_x mux_y
-foreach {branch loads offset} [list front $front_mains -8.0 east $east_columns 8.0] {
-  set root($branch) [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins_on_diff_nets \
-    -load_pins [lmap term $loads { get_pins [[$term getInst] getName]/A }] \
-    -location [list [expr {[ord::dbu_to_microns $mux_x] + $offset}] [expr {[ord::dbu_to_microns $mux_y] - 3.0}]] \
-    -buffer_name clock_${branch}_root -net_name clock_$branch]
+# lie at opposite corners. The east flops lie thinly along the channels, so their leaves are smaller.
+set east_leaves [build_level $east_flops 12 sky130_fd_sc_hd__clkbuf_8 clock_east_leaf]
+foreach term $memories {
+  # In the horizontal channel beside the pin, just outside the halo, since the vertical channels and the notch
+  # hold no rows
+  lassign [location $term] x y
+  set box [[$term getInst] getBBox]
+  set reach [expr {$::env(MACRO_HALO) * 1000 + 5000}]
+  set place [expr {$y - [$box yMin] < [$box yMax] - $y ? [list $x [expr {[$box yMin] - $reach}]] :
+    [list $x [expr {[$box yMax] + $reach}]]}]
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
+    -load_pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] \
+    -location [lmap value $place { ord::dbu_to_microns [expr {round($value)}] }] -buffer_name clock_memory \
+    -net_name clock_memory]
+  lappend east_leaves [[$block findInst [get_full_name $buffer]] findITerm A]
 }
 
-# The tree's cells keep their sizes and places through timing repair.
-set_dont_touch [get_cells {clock_front_* clock_table* clock_east_* clock_memory*}]
+# Spine and ribs
+# The root drives a spine driver at the top of the vertical channel west of the second macro column. Its wire runs
+# down that channel, and each horizontal channel gets a rib driver at the spine. A rib drives segment buffers along its channel, which drive the leaves. Leaves in
+# the free grid cell west of the spine form clusters of their own.
+set macro_boxes [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst getBBox } else continue }]
+set columns_west [lsort -integer -unique [lmap box $macro_boxes { $box xMin }]]
+set first_column_east [tcl::mathfunc::max {*}[lmap box $macro_boxes {
+  if {[$box xMin] == [lindex $columns_west 0]} { $box xMax } else continue
+}]]
+set spine_x [expr {($first_column_east + [lindex $columns_west 1]) / 2}]
+set row_bottoms [lsort -integer -unique [lmap box $macro_boxes { $box yMin }]]
+set row_tops [lsort -integer -unique [lmap box $macro_boxes { $box yMax }]]
+set core_area [$block getCoreArea]
+set channel_lines {}
+set channel_reach {}
+foreach bottom [concat $row_bottoms [$core_area yMax]] top [concat [$core_area yMin] $row_tops] {
+  lappend channel_lines [expr {($bottom + $top) / 2}]
+  lappend channel_reach [expr {($bottom - $top) / 2 + 40000}]
+}
+
+set west_leaves {}
+set rib_leaves [lrepeat [llength $channel_lines] {}]
+foreach term $east_leaves {
+  lassign [location $term] x y
+  set distances [lmap line $channel_lines { expr {abs($y - $line)} }]
+  set channel [lindex [lsort -real -indices $distances] 0]
+  if {$x < $spine_x && [lindex $distances $channel] > [lindex $channel_reach $channel]} {
+    lappend west_leaves $term
+  } else {
+    lset rib_leaves $channel end+1 $term
+  }
+}
+
+set east_tops [build_level [build_level $west_leaves 6 sky130_fd_sc_hd__clkbuf_16 clock_east_cluster bisect] 100 \
+  sky130_fd_sc_hd__clkbuf_16 clock_east_west bisect]
+set rib_x [ord::dbu_to_microns [expr {[lindex $columns_west 1] + 20000}]]
+foreach line $channel_lines leaves $rib_leaves {
+  if {![llength $leaves]} continue
+  set segments [build_level $leaves 4 sky130_fd_sc_hd__clkbuf_16 clock_east_segment bisect]
+  set rib [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins_on_diff_nets \
+    -load_pins [lmap term $segments { get_pins [[$term getInst] getName]/A }] \
+    -location [list $rib_x [ord::dbu_to_microns $line]] -buffer_name clock_east_rib -net_name clock_east_rib]
+  lappend east_tops [[$block findInst [get_full_name $rib]] findITerm A]
+}
+set spine [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins_on_diff_nets \
+  -load_pins [lmap term $east_tops { get_pins [[$term getInst] getName]/A }] \
+  -location [list $rib_x [ord::dbu_to_microns [lindex $channel_lines end]]] -buffer_name clock_east_spine \
+  -net_name clock_east_spine]
+set east_tops [list [[$block findInst [get_full_name $spine]] findITerm A]]
+
+# Roots beside the core test mux
+# The front ends get two roots, each for one half of the mains, since one root's wire over the whole front-end area
+# was the slowest step of their paths.
+lassign [$core_mux getLocation] mux_x mux_y
+set front_halves [lmap half [bisect $front_mains [expr {[llength $front_mains] / 2.0}]] { lindex $half 1 }]
+foreach branch {front front east} loads [concat $front_halves [list $east_tops]] offset {-16.0 -8.0 8.0} {
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins_on_diff_nets \
+    -load_pins [lmap term $loads { get_pins [[$term getInst] getName]/A }] \
+    -location [list [expr {[ord::dbu_to_microns $mux_x] + $offset}] [expr {[ord::dbu_to_microns $mux_y] - 3.0}]] \
+    -buffer_name clock_${branch}_root -net_name clock_$branch
+}
+
+# Inverting upper levels
+# A clock inverter drives a long wire in about half the time of a clock buffer of the same size. The front ends'
+# roots and mains carry their longest wires. In the east every level below the spine inverts too, since the far
+# corner needs the most levels. Each branch has an even count of inverters, so every sink sees the source's rising
+# edge.
+proc to_inverter {name cell} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst $name]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  lassign [$buffer getLocation] x y
+  odb::dbInst_destroy $buffer
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $inverter setLocation $x $y
+  $inverter setPlacementStatus PLACED
+  [$inverter findITerm A] connect $input
+  [$inverter findITerm Y] connect $output
+}
+
+foreach cell [get_cells {clock_front_main_* clock_east_spine* clock_east_rib* clock_east_west*}] {
+  to_inverter [get_full_name $cell] sky130_fd_sc_hd__clkinv_16
+}
+foreach cell [get_cells {clock_front_root*}] {
+  to_inverter [get_full_name $cell] sky130_fd_sc_hd__clkinv_8
+}
+foreach cell [get_cells {clock_east_segment_* clock_east_cluster_* clock_east_leaf_*}] {
+  to_inverter [get_full_name $cell] sky130_fd_sc_hd__clkinv_8
+}
+foreach cell [get_cells clock_memory*] {
+  to_inverter [get_full_name $cell] sky130_fd_sc_hd__clkinv_4
+}
+global_connect
+
+# The tree's cells keep their sizes and places through timing repair, and its nets get no repair buffers.
+set tree_cells [get_cells {clock_front_* clock_table* clock_east_* clock_memory*}]
+set_dont_touch $tree_cells
+set_dont_touch [get_nets -of_objects [concat [get_pins u_clocking.u_core_test_mux.u_cell/X] \
+  [get_pins -of_objects $tree_cells -filter "direction == output"]]]
 
 set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left 1 -right 1
 detailed_placement
@@ -265,13 +440,15 @@ estimate_parasitics -placement
 
 # Delay targets
 # As in section 3.3 of the same paper, the latest arrival is the target, and nets are adjusted from the upper levels
-# down: a driver whose loads all arrive early by more than a step gets a weaker cell, which moves its whole subtree.
+# down: a driver whose loads all arrive early gets a delay cell in front of it, which moves its whole subtree. The
+# cell is the slowest that stays a tenth of a nanosecond short of the target, so no subtree passes it.
 proc latest_below {output} {
   set latest 0.0
   foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_buffer]} {
-      set latest [expr {max($latest, [latest_below [get_pins [get_full_name $cell]/X]])}]
+    set master [get_lib_cells -of_objects $cell]
+    if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+      set latest [expr {max($latest, [latest_below [get_pins -of_objects $cell -filter "direction == output"]])}]
     } elseif {[string match *dlclkp* [get_property $cell ref_name]]} {
       set latest [expr {max($latest, [latest_below [get_pins [get_full_name $cell]/GCLK]])}]
     } else {
@@ -281,31 +458,43 @@ proc latest_below {output} {
   return $latest
 }
 
-set weaker {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
-foreach level {{clock_front_main_* clock_east_column_*} {clock_front_cluster_* clock_table* clock_east_channel_*}} {
-  set drivers [get_cells $level]
-  for {set round 0} {$round < 3} {incr round} {
-    set arrivals [lmap cell $drivers { latest_below [get_pins [get_full_name $cell]/X] }]
-    set target [latest_below [get_pins u_clocking.u_core_test_mux.u_cell/X]]
-    set changed 0
-    foreach cell $drivers arrival $arrivals {
-      set master [get_property $cell ref_name]
-      if {$target - $arrival < 0.1 || ![dict exists $weaker $master]} continue
-      unset_dont_touch $cell
-      replace_cell $cell [dict get $weaker $master]
-      estimate_parasitics -placement
-      if {[latest_below [get_pins [get_full_name $cell]/X]] > $target} {
-        replace_cell $cell $master
-      } else {
-        incr changed
+set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 1.07 sky130_fd_sc_hd__clkdlybuf4s25_1 0.75
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.60 sky130_fd_sc_hd__clkbuf_2 0.37}
+foreach level {{clock_front_main_* clock_east_rib* clock_east_west_*}
+    {clock_front_cluster_* clock_table?_cluster_* clock_east_segment_* clock_east_cluster_*}
+    {clock_front_leaf_* clock_table_leaf_* clock_east_leaf_* clock_memory*}} {
+  set target [latest_below [get_pins u_clocking.u_core_test_mux.u_cell/X]]
+  set padded 0
+  foreach cell [get_cells $level] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set early [expr {$target - [latest_below $output]}]
+    set fitting [lmap {delay_cell delay} $delay_cells { if {$delay <= $early - 0.1} { set delay_cell } else continue }]
+    if {![llength $fitting]} continue
+    set inst [$block findInst [get_full_name $cell]]
+    set input_net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+    unset_dont_touch [list $cell $input_net]
+    set pad [insert_buffer -buffer_cell [lindex $fitting 0] -load_pins [get_pins [get_full_name $cell]/A] \
+      -location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }] -buffer_name clock_pad \
+      -net_name clock_pad]
+    incr padded
+
+    # A delay cell in front of a large driver slows that driver too, so each one in the upper levels is checked
+    # and made smaller while its subtree passes the target.
+    if {![string match clock_*_leaf_* [get_full_name $cell]] && ![string match clock_memory* [get_full_name $cell]]} {
+      foreach smaller [lrange $fitting 1 end] {
+        estimate_parasitics -placement
+        if {[latest_below $output] <= $target - 0.05} break
+        replace_cell $pad $smaller
       }
-      set_dont_touch $cell
     }
-    estimate_parasitics -placement
-    puts "delay targets on $level, round $round: target [format %.3f $target] ns, $changed nets changed"
-    if {!$changed} break
+    set_dont_touch [list $cell $input_net $pad [get_nets -of_objects [get_pins [get_full_name $cell]/A]]]
   }
+  estimate_parasitics -placement
+  puts "delay targets on $level: target [format %.3f $target] ns, $padded delay cells"
 }
+set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
 
 # Source paths
 # The A and B sides are mirror images, so they differ only by the OR's two input pins. Should they still differ by

@@ -98,9 +98,13 @@ foreach {corner lib} $corners {
   set earliest_b 1e9
   set difference 0.0
   set worst_pin ""
+  set latest_pin ""
   foreach pin $sinks {
     set a [insertion $pin rate_a_$corner clk_a]
     set b [insertion $pin rate_b_$corner clk_b]
+    if {max($a, $b) > max($latest_a, $latest_b)} {
+      set latest_pin [get_full_name $pin]
+    }
     set latest_a [expr {max($latest_a, $a)}]
     set latest_b [expr {max($latest_b, $b)}]
     set earliest_a [expr {min($earliest_a, $a)}]
@@ -118,8 +122,9 @@ foreach {corner lib} $corners {
   if {max($skew_a, $skew_b) > $skew_limit} { lappend missed "skew over $skew_limit" }
   puts $report [format "%-8s %10.3f %10.3f %12.3f %10.3f %10.3f   %s" $corner $latest_a $latest_b $difference $skew_a \
     $skew_b [expr {[llength $missed] ? "MISSED: [join $missed {, }]" : "met"}]]
-  puts $report [format "%-8s earliest %.3f from clk_a, %.3f from clk_b; largest difference at %s" "" $earliest_a \
-    $earliest_b $worst_pin]
+  puts $report [format "%-8s earliest %.3f from clk_a, %.3f from clk_b; latest at %s" "" $earliest_a $earliest_b \
+    $latest_pin]
+  puts $report [format "%-8s largest difference at %s" "" $worst_pin]
   foreach miss $missed {
     lappend failures "$corner: $miss"
   }
