@@ -368,6 +368,27 @@ in scan capture alone, and its figures are that mode's.
      - not run
      - 588,106 (44.0%)
      - not committed
+   * - 40
+     - clock tree with inverting trunks, east spine and ribs, table leaf buffers and delay cells, run 13's
+       placement
+     - clock tree
+     - 1.44
+     - 0.00
+     - 0.10
+     - not run
+     - not run
+     - 2,915,154 with macros (71%)
+     - not committed
+   * - 41
+     - as 40 with mains clustered by place and SRAM buffers in the channels, run 33's placement
+     - clock tree
+     - 1.81
+     - 0.00
+     - 0.10
+     - not run
+     - not run
+     - 2,896,027 with macros (70%)
+     - d319fbe
    * - 50
      - scan enable tree, SRAM read buffers and hold margin of 0.12 ns on run 30's tree, notch pins 0.3 um inside
      - detailed route (not finished)
