@@ -69,3 +69,16 @@ clock-report-test: $(CLOCK_DEF)
 	if $(call clock_report,$(LAYOUT_DIR)/clock_mismatch.def,$(LAYOUT_DIR)/clock_mismatch.txt) \
 	  > $(LAYOUT_DIR)/clock_mismatch.log 2>&1; then exit 1; fi
 	grep "source paths differ" $(LAYOUT_DIR)/clock_mismatch.txt
+
+# Small picture of the routed layout for the README, generated here and committed with the run that made it. The
+# viewer draws no cells below about 1,400 pixels, so the picture is drawn at that width and then scaled down.
+ROUTED_PICTURE ?= doc/layout.png
+
+routed-picture: $(LAYOUT_DIR)/final.def
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" PICTURE_DEF=$< \
+	  PICTURE_PNG=$(LAYOUT_DIR)/routed_full.png PICTURE_WIDTH=1400 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture.tcl \
+	  > $(LAYOUT_DIR)/routed_picture.log 2>&1
+	convert $(LAYOUT_DIR)/routed_full.png -resize 800x -colors 64 $(ROUTED_PICTURE)
+
+.PHONY: routed-picture

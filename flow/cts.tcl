@@ -133,8 +133,25 @@ foreach cell_a $side_a cell_b $side_b {
   set used [place_pair $cell_a $cell_b [lindex $offsets $row] [expr {$row + 1}]]
   lset offsets $row [expr {$used + [[$cell_a getMaster] getWidth]}]
 }
+
+# Each side's flops (synchronizers, enable and activity detector) hang off a buffer of their own, so that no register
+# is clocked straight from a pin, while the gate stays on the pin's net. The two buffers are a mirror pair as well, in
+# the row under the flops, next to the axis.
+foreach side {a b} {
+  set gate [$block findInst u_clocking.u_gate_$side.u_cell]
+  set pins {}
+  foreach term [[[$block findBTerm clk_$side] getNet] getITerms] {
+    if {[$term getInst] ne $gate && [$term isInputSignal]} {
+      lappend pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+    }
+  }
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $pins -load_pins_on_diff_nets \
+    -buffer_name clock_side_$side -net_name clock_side_$side
+}
+place_pair [$block findInst clock_side_a] [$block findInst clock_side_b] $site_width 4
 set_dont_touch [get_cells {u_clocking.u_gate_a.u_cell u_clocking.u_gate_b.u_cell u_clocking.u_mask_a.u_cell
-  u_clocking.u_mask_b.u_cell u_clocking.u_clock_or.u_cell u_clocking.u_core_test_mux.u_cell}]
+  u_clocking.u_mask_b.u_cell u_clocking.u_clock_or.u_cell u_clocking.u_core_test_mux.u_cell clock_side_a
+  clock_side_b}]
 
 # Table gates at their flops
 # A table gate drives its entry's 16 flops without a buffer, so it is moved to their centroid before the levels
@@ -277,8 +294,8 @@ puts "clk_core sinks: [llength [concat {*}$table_gates]] table gates, [llength $
 
 # Table leaves
 # The gate's own output stage gives its 16 flops a slew of about 0.2 ns at the typical corner, over the 0.15 ns that
-# clock pins may see there, so a buffer beside each gate drives the flops. An entry whose flops lie far apart gets
-# two strong buffers, one for each half.
+# clock pins may see there, so a drive-16 buffer beside each gate drives the flops (drive 8 still left some pins
+# at 0.16 ns). An entry whose flops lie far apart gets two, one for each half.
 foreach channel {0 1 2 3} {
   foreach gate [lindex $table_gates $channel] {
     set flops [lmap term [[[[$gate getInst] findITerm GCLK] getNet] getITerms] {
@@ -289,13 +306,13 @@ foreach channel {0 1 2 3} {
     set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
       [tcl::mathfunc::min {*}$ys]}]
     build_level $flops [expr {$spread > 200000 ? 8 : 16}] \
-      [expr {$spread > 200000 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}] clock_table_leaf
+      sky130_fd_sc_hd__clkbuf_16 clock_table_leaf
   }
 }
 
 # Front end
 # Table gates hang straight off cluster buffers, at the level of the leaf buffers of the plain flops.
-set front_leaves [build_level $front_flops 16 sky130_fd_sc_hd__clkbuf_8 clock_front_leaf]
+set front_leaves [build_level $front_flops 16 sky130_fd_sc_hd__clkbuf_16 clock_front_leaf]
 set front_clusters [build_level $front_leaves 12 sky130_fd_sc_hd__clkbuf_16 clock_front_cluster]
 foreach channel {0 1 2 3} {
   set gates [lindex $table_gates $channel]
