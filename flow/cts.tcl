@@ -145,13 +145,13 @@ foreach side {a b} {
       lappend pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
     }
   }
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $pins -load_pins_on_diff_nets \
-    -buffer_name clock_side_$side -net_name clock_side_$side
+  set side_buffer($side) [get_full_name [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $pins \
+    -load_pins_on_diff_nets -buffer_name clock_side_$side -net_name clock_side_$side]]
 }
-place_pair [$block findInst clock_side_a] [$block findInst clock_side_b] $site_width 4
-set_dont_touch [get_cells {u_clocking.u_gate_a.u_cell u_clocking.u_gate_b.u_cell u_clocking.u_mask_a.u_cell
-  u_clocking.u_mask_b.u_cell u_clocking.u_clock_or.u_cell u_clocking.u_core_test_mux.u_cell clock_side_a
-  clock_side_b}]
+place_pair [$block findInst $side_buffer(a)] [$block findInst $side_buffer(b)] $site_width 4
+set_dont_touch [get_cells [list u_clocking.u_gate_a.u_cell u_clocking.u_gate_b.u_cell u_clocking.u_mask_a.u_cell \
+  u_clocking.u_mask_b.u_cell u_clocking.u_clock_or.u_cell u_clocking.u_core_test_mux.u_cell $side_buffer(a) \
+  $side_buffer(b)]]
 
 # Table gates at their flops
 # A table gate drives its entry's 16 flops without a buffer, so it is moved to their centroid before the levels
