@@ -24,10 +24,14 @@ while {[llength $pending] > 0} {
     if {![$term isInputSignal]} continue
     set inst [$term getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {__(clk)?(buf|inv)_} $master -> clock kind]} {
+    if {[regexp {__(clk)?(buf|bufbuf|inv|invlp|bufinv|dlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} \
+        $master -> clock kind]} {
+      # Repair also uses bufinv (an inverter with a buffer stage) and clkinvlp, which invert like inv, and delay
+      # cells, which don't.
+      set inverting [expr {$kind in {inv invlp bufinv}}]
       lappend old_cells $inst
-      set output [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
-      lappend pending [$output getNet] [expr {$inverted ^ ($kind eq "inv")}]
+      set output [$inst findITerm [expr {$inverting ? "Y" : "X"}]]
+      lappend pending [$output getNet] [expr {$inverted ^ $inverting}]
     } elseif {$inverted} {
       error "[$inst getName]/[[$term getMTerm] getName] takes the scan enable inverted"
     } else {
