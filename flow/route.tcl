@@ -33,8 +33,9 @@ foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { $inst 
     }
   }
 }
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+# The tie cells' padding is set first, so that the repeaters that the repair places keep clear of them too.
 set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left 1 -right 1
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_placement
 write_db $::env(RESULTS)/10_global.odb
 
