@@ -149,9 +149,16 @@ foreach side {a b} {
     -load_pins_on_diff_nets -buffer_name clock_side_$side -net_name clock_side_$side]]
 }
 place_pair [$block findInst $side_buffer(a)] [$block findInst $side_buffer(b)] $site_width 4
+
+# Scan clock port buffer
+# clk_scan feeds both test muxes, so a buffer under the mux takes the port's net to them.
+set scan_buffer [get_full_name [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+  -load_pins [get_pins {u_clocking.u_core_test_mux.u_cell/A1 u_clocking.u_reg_test_mux.u_cell/A1}] \
+  -buffer_name clock_scan_port -net_name clock_scan_port]]
+place_centred [$block findInst $scan_buffer] 4
 set_dont_touch [get_cells [list u_clocking.u_gate_a.u_cell u_clocking.u_gate_b.u_cell u_clocking.u_mask_a.u_cell \
   u_clocking.u_mask_b.u_cell u_clocking.u_clock_or.u_cell u_clocking.u_core_test_mux.u_cell $side_buffer(a) \
-  $side_buffer(b)]]
+  $side_buffer(b) $scan_buffer]]
 
 # Table gates at their flops
 # A table gate drives its entry's 16 flops without a buffer, so it is moved to their centroid before the levels

@@ -45,7 +45,9 @@ foreach mode $::env(MODES) {
   unset_case_analysis [get_ports scan_en]
 }
 set_mode [lindex $::env(MODES) 0]
-repair_design -slew_margin 5 -cap_margin 5
+# Sign-off extracts the slow corner with maximum RC, above the platform's rules used here, and 1.8 mm data nets into
+# an SRAM read 0.88 ns of slew there while they passed here with a 5% margin. The margins are therefore 20%.
+repair_design -slew_margin 20 -cap_margin 20
 foreach mode $::env(MODES) {
   read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
   set_mode $mode
