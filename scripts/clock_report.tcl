@@ -36,7 +36,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set core_net [[[$block findInst u_clocking.u_core_test_mux.u_cell] findITerm X] getNet]
 if {[$core_net getWire] ne "NULL"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
   set wires "extracted wires"
 } else {
   estimate_parasitics -placement
