@@ -16,7 +16,10 @@ KLAYOUT ?= klayout
 CELL_GDS ?= $(KIT_DIR)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 MACRO_GDS ?= $(KIT_DIR)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
-export FAST_LIB ROUTE_THREADS ROUTE_TIME_LIMIT WRITE_SPEF
+# Slew and capacitance repair on the routed design uses the kit's maximum RC rules, as sign-off's slow corner does.
+SLOW_RC_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+export FAST_LIB ROUTE_THREADS ROUTE_TIME_LIMIT WRITE_SPEF SLOW_RC_RULES
 export FINISH_FROM := 12_eco.odb
 
 FAST_INPUTS := $(TIMING_INPUTS) $(FAST_LIB)
@@ -24,10 +27,10 @@ FAST_INPUTS := $(TIMING_INPUTS) $(FAST_LIB)
 $(eval $(call layout_stage,cts,9_clock.odb,flow/cts.tcl $(LAYOUT_DIR)/8_detail.odb $(FAST_INPUTS) $(PLATFORM_DIR)/setRC.tcl,\
   $(MODES)))
 $(eval $(call layout_stage,scan_enable,9_scan_enable.odb,flow/scan_enable.tcl $(LAYOUT_DIR)/9_clock.odb $(FAST_INPUTS),\
-  $(MODES)))
+  $(MODES) $(MACRO_HALO) $(MACRO_CHANNEL)))
 $(eval $(call layout_stage,route,11_route.odb,flow/route.tcl $(LAYOUT_DIR)/9_scan_enable.odb $(TIMING_INPUTS),\
   $(MODES) $(SIGNAL_LAYERS) $(ROUTE_THREADS) $(ROUTE_TIME_LIMIT)))
-$(eval $(call layout_stage,eco,12_eco.odb,flow/eco.tcl $(LAYOUT_DIR)/11_route.odb $(FAST_INPUTS),\
+$(eval $(call layout_stage,eco,12_eco.odb,flow/eco.tcl $(LAYOUT_DIR)/11_route.odb $(FAST_INPUTS) $(SLOW_RC_RULES),\
   $(MODES) $(SIGNAL_LAYERS) $(ROUTE_THREADS) $(ROUTE_TIME_LIMIT)))
 $(eval $(call layout_stage,finish,final.odb,flow/finish.tcl $(LAYOUT_DIR)/12_eco.odb,$(WRITE_SPEF)))
 

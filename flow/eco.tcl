@@ -12,102 +12,125 @@ set_mode [lindex $::env(MODES) 0]
 set_thread_count $::env(ROUTE_THREADS)
 set block [ord::get_db_block]
 
+# repair_design and the slew report pass over nets held by case analysis, so the scan enable's case is lifted while
+# they run, as in the stage of the enable tree, and the constraints are read again afterwards.
+proc lift_scan_case {} {
+  foreach mode $::env(MODES) {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+  set_mode [lindex $::env(MODES) 0]
+}
+
+proc restore_constraints {} {
+  foreach mode $::env(MODES) {
+    read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode [lindex $::env(MODES) 0]
+}
+
 proc report_round {label} {
   puts "$label"
   foreach mode $::env(MODES) {
     report_checks -scenes [list $mode ${mode}_fast] -path_delay min_max -format end -group_path_count 1
   }
   report_tns -digits 3
-  foreach mode $::env(MODES) {
-    set_mode $mode
-    unset_case_analysis [get_ports scan_en]
-  }
-  set_mode [lindex $::env(MODES) 0]
+  lift_scan_case
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+  restore_constraints
 }
 
-# Wires as routed
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-report_round "before the repair"
-
-# Cells as they stand, to find what the repair changes
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-
-# Repair
-# repair_design passes over nets held by case analysis, so the scan enable's case is lifted while it runs, as in
-# the stage of the enable tree.
-global_route -start_incremental
-foreach mode $::env(MODES) {
-  set_mode $mode
-  unset_case_analysis [get_ports scan_en]
-}
-set_mode [lindex $::env(MODES) 0]
-# Sign-off extracts the slow corner with maximum RC, above the platform's rules used here, and 1.8 mm data nets into
-# an SRAM read 0.88 ns of slew there while they passed here with a 5% margin. The margins are therefore 20%.
-repair_design -slew_margin 20 -cap_margin 20
-foreach mode $::env(MODES) {
-  read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set_mode [lindex $::env(MODES) 0]
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap
-
-# The platform's extraction rules have one process corner, while sign-off times the fast corner on minimum wires
-# and typical on nominal ones. The hold margin is kept at the fast corner, where hold is tightest, and so covers
-# typical too.
-repair_timing -hold -hold_margin 0.08 -skip_pin_swap
-
-# Only new and resized cells move: every other cell is locked while they are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Legalizes new and resized cells, every other cell locked, routes the nets of changed cells again and repairs
+# antennas
+proc reroute_changes {before} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Nets of changed cells are routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getPlacementStatus]]} {
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+  set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getPlacementStatus]]} {
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
       }
     }
   }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-}
-puts "eco: [dict size $touched] nets of changed cells routed again"
-global_route -end_incremental
-
-lassign [split $::env(SIGNAL_LAYERS) -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
-  -output_drc $::env(RESULTS)/eco_drc.rpt -verbose 1
-
-# Long nets routed again can break the antenna rules anew.
-for {set round 0} {[check_antennas -report_file $::env(RESULTS)/eco_antenna.rpt] > 0 && $round < 3} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  puts "eco: [dict size $touched] nets of changed cells routed again"
+  global_route -end_incremental
+  lassign [split $::env(SIGNAL_LAYERS) -] bottom top
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
     -output_drc $::env(RESULTS)/eco_drc.rpt -verbose 1
+
+  # Long nets routed again can break the antenna rules anew.
+  for {set pass 0} {[check_antennas -report_file $::env(RESULTS)/eco_antenna.rpt] > 0 && $pass < 3} {incr pass} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
+      -output_drc $::env(RESULTS)/eco_drc.rpt -verbose 1
+  }
+}
+
+proc cells_now {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  return $cells
+}
+
+# Setup and hold on the platform's wires
+# The platform's extraction rules have one process corner, while sign-off times the fast corner on minimum wires
+# and typical on nominal ones. The hold margin is kept at the fast corner, where hold is tightest, and so covers
+# typical too.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+report_round "before the repair"
+set before [cells_now]
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+repair_timing -hold -hold_margin 0.08 -skip_pin_swap
+reroute_changes $before
+
+# Slew and capacitance on the slow corner's wires
+# Sign-off extracts the slow corner with the kit's maximum RC rules, which put up to a quarter more on long nets in
+# crowded channels than the platform's rules, so slew and capacitance are repaired on those. A round's routing and
+# antenna repair can lead a net another way, so the rounds go on while any pin is over, three at most. Sign-off
+# still read one pin 0.76 ns that this extraction put under 0.75, so the margins are 15%.
+for {set round 1} {$round <= 3} {incr round} {
+  extract_parasitics -ext_model_file $::env(SLOW_RC_RULES) -for_timing
+  lift_scan_case
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "eco: slew round $round, $misses slew and capacitance misses on maximum RC"
+  if {$misses == 0} {
+    restore_constraints
+    break
+  }
+  set before [cells_now]
+  global_route -start_incremental
+  repair_design -slew_margin 15 -cap_margin 15
+  restore_constraints
+  reroute_changes $before
 }
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing

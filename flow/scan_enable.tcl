@@ -137,6 +137,40 @@ foreach inst [$block getInsts] {
 puts "read pins: $read_buffers buffers"
 set_dont_touch [get_cells read_*]
 
+# SRAM write pins by the notch
+# A macro of the lowest row whose west end stands closer to the notch than a channel's width has only its halo
+# there, which can't carry all the write buses to its south edge, so most of them run round its east end, up to
+# 1.8 mm. A buffer at the top of either end drives each of those pins: the data pins go through the vertical
+# channel at the east end, and the address and mask pins round the nearer end, which for port 0 is the halo.
+set die_width [[$block getDieArea] xMax]
+set channel [ord::microns_to_dbu $::env(MACRO_CHANNEL)]
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set write_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] - $die_width / 4 >= $channel || [$box yMin] > [$box dy]} continue
+  set west_mouth [list [ord::dbu_to_microns [expr {[$box xMin] - $halo / 2}]] \
+    [ord::dbu_to_microns [expr {[$box yMax] + $halo}]]]
+  set east_mouth [list [ord::dbu_to_microns [expr {[$box xMax] + $channel / 2}]] \
+    [ord::dbu_to_microns [expr {[$box yMax] + $halo}]]]
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] || [$term getNet] eq "NULL" || [[$term getBBox] yMax] > [$box yMin] + 2000} continue
+    set pin [[$term getMTerm] getName]
+    set west_distance [expr {[[$term getBBox] xMin] - [$box xMin]}]
+    set name [string map {\\ {} . _ [ _ ] _} [$inst getName]_$pin]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins [$inst getName]/$pin] \
+      -location [expr {[string match din* $pin] || $west_distance > [$box dx] / 2 ? $east_mouth : $west_mouth}] \
+      -buffer_name write_$name -net_name write_$name
+    incr write_buffers
+  }
+}
+puts "write pins by the notch: $write_buffers buffers"
+if {$write_buffers == 0} {
+  error "no macro of the lowest row stands by the notch"
+}
+set_dont_touch [get_cells write_*]
+
 set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left 1 -right 1
 detailed_placement
 
