@@ -10,7 +10,8 @@ Timing is the placement estimate before the clock tree (ideal clocks, slow corne
 variation): WNS is the worst setup slack in rate_a, TNS the total over all modes, hold the worst hold slack in any
 mode. Overflow is the share of the die over global-routing capacity and the total overflow of the router's
 congestion table, with met1 to met4 cut by 45%, 35%, 10% and 10%. Area is the placed standard-cell area with taps
-and its utilization of the core less the macros. Runs 30 and 31 reach the clock tree and the GDS. Their timing is
+and its utilization of the core less the macros. Runs 30, 31 and 70 to 76 reach the clock tree and the GDS; for runs 70 to 76 WNS and hold are sign-off's worst
+slack on extracted wires and DRC is sign-off's marker count (record: ``70_whole_signoff.rst``). Their timing is
 with the built tree at the slow and fast corners, and run 31's on extracted wires. Run 60 times run 31's layout
 in scan capture alone, and its figures are that mode's.
 
@@ -410,5 +411,75 @@ in scan capture alone, and its figures are that mode's.
      - not run
      - 633,898 (47.4%)
      - 5ed2d4f
+   * - 70
+     - release 1: whole flow and sign-off (25 checks passed)
+     - GDS, sign-off
+     - 1.65
+     - 0.00
+     - 0.11
+     - not kept
+     - not kept
+     - not kept
+     - 4d9ee7b
+   * - 71
+     - release 2: whole flow and sign-off on run 30's tree (26 passed; clocks, electrical, drc failed)
+     - GDS, sign-off
+     - 0.889
+     - 0.00
+     - 0.106
+     - not kept
+     - 3 npc.2
+     - not kept
+     - 9b474eb
+   * - 72
+     - run 41's tree with drive-16 leaves and mirrored mux-side buffers (28 passed; electrical failed)
+     - GDS, sign-off
+     - 1.103
+     - 0.00
+     - 0.131
+     - 2.9% of the die, 10,693
+     - 0
+     - 634,962 (47.5%)
+     - e728899
+   * - 73
+     - clk_scan port buffer, ECO slew margin 20% (sign-off with run 71's pending rows)
+     - GDS, sign-off
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not kept
+     - e1688f7
+   * - 74
+     - write pins of the SRAM by the notch buffered at the channel tops, one slew round on maximum RC
+     - GDS, sign-off of electrical, slack and clocks
+     - 1.68
+     - 0.00
+     - 0.106
+     - not kept
+     - not run
+     - not kept
+     - not committed
+   * - 75
+     - slew rounds on maximum RC with 5% margin
+     - GDS, sign-off of electrical and slack
+     - 1.68
+     - 0.00
+     - 0.106
+     - not kept
+     - not run
+     - not kept
+     - not committed
+   * - 76
+     - release 4: slew rounds with 15% margin (29 passed, SIGNOFF PASS)
+     - GDS, sign-off
+     - 1.442
+     - 0.00
+     - 0.106
+     - 2.7% of the die, 10,069
+     - 0
+     - 636,377 (47.6%)
+     - 482291d
 
 The flow at commit e8964a0 is the arrangement of runs 09 and 13. The flow at commit c613925 is the arrangement of runs 20 and 33.
