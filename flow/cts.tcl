@@ -463,55 +463,30 @@ set_mode [lindex $::env(MODES) 0]
 estimate_parasitics -placement
 
 # Delay targets
-# As in section 3.3 of the same paper, the latest arrival is the target, and nets are adjusted from the upper levels
-# down: a driver whose loads all arrive early gets a delay cell in front of it, which moves its whole subtree. The
-# cell is the slowest that stays a tenth of a nanosecond short of the target, so no subtree passes it.
-proc latest_below {output} {
-  set latest 0.0
-  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    set master [get_lib_cells -of_objects $cell]
-    if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
-      set latest [expr {max($latest, [latest_below [get_pins -of_objects $cell -filter "direction == output"]])}]
-    } elseif {[string match *dlclkp* [get_property $cell ref_name]]} {
-      set latest [expr {max($latest, [latest_below [get_pins [get_full_name $cell]/GCLK]])}]
-    } else {
-      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-    }
-  }
-  return $latest
-}
-
-set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 1.07 sky130_fd_sc_hd__clkdlybuf4s25_1 0.75
-  sky130_fd_sc_hd__clkdlybuf4s15_1 0.60 sky130_fd_sc_hd__clkbuf_2 0.37}
+# Nets are adjusted from the upper levels down.
+source $::env(FLOW_DIR)/clock_targets.tcl
 foreach level {{clock_front_main_* clock_east_rib* clock_east_west_*}
     {clock_front_cluster_* clock_table?_cluster_* clock_east_segment_* clock_east_cluster_*}
     {clock_front_leaf_* clock_table_leaf_* clock_east_leaf_* clock_memory*}} {
   set target [latest_below [get_pins u_clocking.u_core_test_mux.u_cell/X]]
   set padded 0
   foreach cell [get_cells $level] {
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    set early [expr {$target - [latest_below $output]}]
-    set fitting [lmap {delay_cell delay} $delay_cells { if {$delay <= $early - 0.1} { set delay_cell } else continue }]
-    if {![llength $fitting]} continue
-    set inst [$block findInst [get_full_name $cell]]
-    set input_net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
-    unset_dont_touch [list $cell $input_net]
-    set pad [insert_buffer -buffer_cell [lindex $fitting 0] -load_pins [get_pins [get_full_name $cell]/A] \
-      -location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }] -buffer_name clock_pad \
-      -net_name clock_pad]
+    set fitting [lassign [pad_driver $cell $target] pad]
+    if {$pad eq ""} continue
     incr padded
 
     # A delay cell in front of a large driver slows that driver too, so each one in the upper levels is checked
     # and made smaller while its subtree passes the target.
     if {![string match clock_*_leaf_* [get_full_name $cell]] && ![string match clock_memory* [get_full_name $cell]]} {
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      unset_dont_touch $pad
       foreach smaller [lrange $fitting 1 end] {
         estimate_parasitics -placement
         if {[latest_below $output] <= $target - 0.05} break
         replace_cell $pad $smaller
       }
+      set_dont_touch $pad
     }
-    set_dont_touch [list $cell $input_net $pad [get_nets -of_objects [get_pins [get_full_name $cell]/A]]]
   }
   estimate_parasitics -placement
   puts "delay targets on $level: target [format %.3f $target] ns, $padded delay cells"

@@ -100,6 +100,24 @@ proc cells_now {} {
   return $cells
 }
 
+# Clock leaves on the routed wires
+# The tree's delay targets were met on the placement's wire estimates, and routing spreads the leaves again (0.74 ns
+# of skew at ss in run 77). Each leaf whose sinks now arrive early gets a delay cell as in the clock tree stage,
+# before setup and hold are repaired round it.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+source $::env(FLOW_DIR)/clock_targets.tcl
+set target [latest_below [get_pins u_clocking.u_core_test_mux.u_cell/X]]
+set before [cells_now]
+global_route -start_incremental
+set padded 0
+foreach cell [get_cells {clock_front_leaf_* clock_table_leaf_* clock_east_leaf_* clock_memory*}] {
+  if {[llength [pad_driver $cell $target]]} {
+    incr padded
+  }
+}
+puts "eco: target [format %.3f $target] ns, $padded clock leaves padded"
+reroute_changes $before
+
 # Setup and hold on the platform's wires
 # The platform's extraction rules have one process corner, while sign-off times the fast corner on minimum wires
 # and typical on nominal ones. The hold margin is kept at the fast corner, where hold is tightest, and so covers

@@ -24,8 +24,9 @@ PLACE_SITE ?= unithd
 THREADS ?= 4
 
 # Floorplan
-# The placed cell area is the plan's estimate until the RTL is frozen.
-CELL_AREA_UM2 ?= 600000
+# The placed cell area is the routed area of the run that RTL freeze names (run 76: taps, tree, repair and antenna
+# cells, without fill), so that the core is 45% utilized once routed.
+CELL_AREA_UM2 ?= 636377
 UTILIZATION ?= 0.45
 MACRO_HALO ?= 10
 # Vertical channels between macro columns carry one read-modify-write loop and the end pins in each row.

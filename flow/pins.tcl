@@ -89,10 +89,16 @@ spread_pins [lrange [ordered_ports tdc_code*] 256 511] $horizontal_layer 1 \
 # takes the channel between rows 1 and 2, beside the accumulators of channels 2 and 3, and the arrival times and slot
 # the top one and the channel below it.
 set mouths {}
+set east_edge 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set east_edge [expr {max($east_edge, [ord::dbu_to_microns [[$inst getBBox] xMax]])}]
+  }
+}
 set east_macros {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] && [ord::dbu_to_microns [$box xMax]] > $width - 3 * $::env(MACRO_HALO)} {
+  if {[[$inst getMaster] isBlock] && [ord::dbu_to_microns [$box xMax]] > $east_edge - 3 * $::env(MACRO_HALO)} {
     lappend east_macros [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
   }
 }
