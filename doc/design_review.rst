@@ -48,7 +48,7 @@ First review
      - The combiner's add moved into the output register's cycle, which gives 4+S registers (8, 9 and 10 cycles at
        F = 8, 10 and 12).
      - ``workload`` passes and measures 9 cycles at F = 10. Setup, the add and the trip east included, is met in
-       every mode at every corner in the whole sign-off of run 76 (+1.442 ns at ss in rate A).
+       every mode at every corner in the whole sign-off of run 78 (+0.606 ns at ss in rate A).
    * - The crossing search looked only inside a slot, so a crossing between sample 3 and the next slot's sample 0
        was never found, about a quarter of the bunch period.
      - serious
@@ -126,21 +126,21 @@ First review
      - serious
      - Macros stay unturned in a 3 by 3 grid less one cell, with four horizontal channels and two routing-only
        vertical ones.
-     - Met in run 76: the detailed router ends with no violation, and sign-off's routing and DRC checks pass. Global
-       routing with the flow's capacity cuts still reports 2.7% of the die over capacity. Run 76 also showed that
-       the macro by the notch, with only its halo at its west end, needs buffers at the channel tops for the write
-       pins on its south edge (``flow/scan_enable.tcl``).
+     - Met in run 78: the detailed router ends with no violation, and sign-off's routing and DRC checks pass. Global
+       routing with the flow's capacity cuts still reports 2.6% of the die over capacity. Runs 72 to 76 also showed
+       that the macro by the notch, with only its halo at its west end, needs buffers at the channel tops for the
+       write pins on its south edge (``flow/scan_enable.tcl``).
    * - Turned SRAMs could not reach the grid, because their met4 strips ran beside the met5 straps.
      - serious
      - Macros are not turned, so their strips cross the straps.
-     - The sign-off grid and macro checks pass on run 76's layout.
+     - The sign-off grid and macro checks pass on run 78's layout.
    * - 3.5 ns of insertion delay was out of reach, with about 0.9 ns in the mux cells and 4.0 to 4.5 ns to table
        flops from clock pins at mid-edge.
      - serious
      - Clock pins and mux over the front ends, a level-by-level budget from the slow Liberty, table gates off cluster
        buffers and a separate branch for the east.
-     - Met in run 76. The clock report on extracted wires gives 3.371, 1.924 and 1.335 ns at ss, tt and ff against
-       3.5 ns, a skew of 0.518, 0.346 and 0.255 ns against 0.6 ns, and the two sources within 0.008 ns. Run 30's
+     - Met in run 78. The clock report on extracted wires gives 3.484, 1.900 and 1.298 ns at ss, tt and ff against
+       3.5 ns, a skew of 0.534, 0.260 and 0.174 ns against 0.6 ns, and the two sources within 0.006 ns. Run 30's
        tree had missed with 5.19 ns and 1.21 ns at ss.
    * - The front-end region ran at about 63% local density under a 45% headline.
      - minor
@@ -204,6 +204,6 @@ Second review
        paths with clk_scan on both trees and ``scan_en`` low.
      - serious
      - A capture-mode timing run with ``test_mode`` 1, ``scan_en`` 0 and clk_scan on both trees, at every corner.
-     - ``make capture-timing`` on run 76's layout, after the ECO: setup +4.045 ns at ss, hold +0.137 ns at ff and
-       +0.184 ns across the trees. Run 60, on an earlier layout before its ECO, had one path inside clk_core's tree
+     - ``make capture-timing`` on run 78's layout, after the ECO: setup +2.880 ns at ss, hold +0.139 ns at ff and
+       +0.191 ns across the trees. Run 60, on an earlier layout before its ECO, had one path inside clk_core's tree
        0.054 ns short of hold at ff.

@@ -2,9 +2,9 @@ Isere-BAM integration notes
 ===========================
 
 The chip carries one ``isere_bam``. It is an L-shaped block whose notch, at its southwest corner, holds the
-delay-line TDC, and it takes its samples from the ADC receiver on its west edge. The outline is provisional until
-RTL freeze, now 2,883.28 by 1,441.60 um with a notch of 720.82 by 720.80 um at the southwest corner (see the
-specification, "Outline"). Every position below is in um from the southwest corner of the bounding box.
+delay-line TDC, and it takes its samples from the ADC receiver on its west edge. The outline is fixed at RTL freeze:
+2,916.40 by 1,457.92 um with a notch of 729.10 by 728.96 um at the southwest corner (see the specification,
+"Outline"). Every position below is in um from the southwest corner of the bounding box.
 Ports, registers, resets and the rate-switch sequence are specified in :doc:`Isere-BAM interface <interface>`.
 
 Neighbours
@@ -18,9 +18,10 @@ is clk_a in rate mode A and clk_b in rate mode B.
 
 Our port budgets count from the mean clock arrival at our port registers. The chip's clock tree must therefore give
 each neighbour's clock the same arrival as our port registers, which is the source pin plus our insertion delay. The
-delivered timing model will give that delay. The target is at most 3.5 ns, but the first tree measured 5.19 ns at
-the slow corner (see the specification, "Measured tree"), so the chip team should not plan on 3.5 ns yet. The two
-source paths match within 0.005 ns against a limit of 0.15 ns, so one alignment serves both rates.
+delivered timing model will give that delay. The target is at most 3.5 ns, and the signed-off layout (run 78) measures
+3.484 ns at the slow corner, 1.900 ns at typical and 1.298 ns at fast on extracted wires (see the specification,
+"Measured tree"). The two source paths match within 0.006 ns against a limit of 0.15 ns, so one alignment serves
+both rates.
 
 .. list-table:: Port budgets (maximum delays, the minimum is 0 ns)
    :header-rows: 1
@@ -73,57 +74,57 @@ start 0.4 um inside the die, so the chip's router can reach them without a spaci
    * - West, met3, x = 0
      - ``adc_data[191:0]`` from the south, then ``adc_turn``
      - 193
-     - y 740.8 to 1,421.6
-     - 3.5
-   * - Notch north edge, met2, y = 721.2
+     - y 749.0 to 1,437.9
+     - 3.6
+   * - Notch north edge, met2, y = 729.36
      - ``tdc_code[255:0]`` from the west
      - 256
-     - x 20.0 to 670.8
-     - 2.55
-   * - Notch north edge, met2, y = 721.2
+     - x 20.0 to 679.2
+     - 2.6
+   * - Notch north edge, met2, y = 729.36
      - ``tdc_corr_valid``, then ``tdc_corr[11:0]``
      - 13
-     - x 690.8 to 718.8
+     - x 699.0 to 727.0
      - 2.3
-   * - Notch east edge, met3, x = 721.2
+   * - Notch east edge, met3, x = 729.5
      - ``tdc_code[511:256]`` from the south
      - 256
-     - y 457.8 to 718.8
-     - 1.0
-   * - East, met3, x = 2,883.28
+     - y 459.3 to 727.3
+     - 1.05
+   * - East, met3, x = 2,916.40
      - ``at_time[31:0]``, ``at_valid[1:0]``, ``at_slot[8:0]`` from the south
      - 43
-     - y 1,407.4 to 1,439.6
-     - 0.75
-   * - East, met3, x = 2,883.28
+     - y 1,420.2 to 1,456.2
+     - 0.86
+   * - East, met3, x = 2,916.40
      - ``at_time[63:32]``, ``at_valid[3:2]`` from the south
      - 34
-     - y 923.3 to 986.9
-     - 1.9
-   * - East, met3, x = 2,883.28
+     - y 930.6 to 999.9
+     - 2.1
+   * - East, met3, x = 2,916.40
      - ``rd_data[31:0]``, ``rd_last``, ``rd_valid``, ``rd_ready`` from the south
      - 35
-     - y 439.8 to 502.7
-     - 1.85
-   * - North, met2, y = 1,441.6
+     - y 441.0 to 510.3
+     - 2.0
+   * - North, met2, y = 1,457.92
      - ``clk_reg``, ``clk_a``, ``clk_b``, ``clk_scan`` from the west
      - 4
-     - x 650.8 to 680.8
-     - 10
-   * - North, met2, y = 1,441.6
+     - x 659.0 to 689.3
+     - 10.1
+   * - North, met2, y = 1,457.92
      - ``reg_req``, ``reg_we``, ``reg_addr[7:0]``, ``reg_wdata[15:0]``, ``reg_ack``, ``reg_rdata[15:0]``,
        ``core_rst_n``, ``reg_rst_n`` from the west
      - 45
-     - x 330.8 to 630.8
+     - x 339.3 to 639.2
      - 6.8
-   * - North, met2, y = 1,441.6
+   * - North, met2, y = 1,457.92
      - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]`` from the west
      - 34
-     - x 20.0 to 310.8
-     - 8.8
+     - x 20.0 to 319.0
+     - 9.1
 
-The east pins stand at the mouths of the block's horizontal channels, because the strip beside the east macros is
-only 12.9 um wide. The spans follow the outline, so they move with it until RTL freeze. Each pin's position divides
+The east pins stand at the mouths of the block's horizontal channels, where the buses run east between the macros;
+the strip beside the east macros is 37.7 um wide. Positions are pin centres in the final DEF of run 78. Each pin's position divides
 its span evenly and is then moved to the nearest track (0.68 um apart on met3, 0.46 um on met2).
 
 Clocks

@@ -277,9 +277,9 @@ and repair buffers included, fill and decap excluded) over the core area less th
 
 The floorplan script computes the outline from two settings, the cell area (``CELL_AREA_UM2``) and the utilization,
 and from the macro area that it reads. H is rounded to whole row pairs and W to four-site steps (1.84 um), so the
-notch corner falls on both grids. Until RTL freeze the cell area is the planning figure of 0.6 mm2. At RTL freeze it
-is set to the placed area of the run that the freeze names, and the outline is fixed from then on. The right column
-below is filled from that run's floorplan report, and every other size in this section follows from it.
+notch corner falls on both grids. Until RTL freeze the cell area was the planning figure of 0.6 mm2. At RTL freeze
+it was set to the routed cell area of run 76, the first signed-off run, and the outline is fixed from then on. The
+right column below follows from that area.
 
 .. list-table::
    :header-rows: 1
@@ -287,11 +287,11 @@ below is filled from that run's floorplan report, and every other size in this s
    * - Quantity
      - Derivation
      - Planning value
-     - At RTL freeze (run to be named)
+     - At RTL freeze (run 76's area)
    * - Placed standard-cell area
      - setting
      - 600,000 um2
-     - open
+     - 636,377 um2
    * - Eight SRAMs
      - 8 x 683.1 x 416.54 um
      - 2,276,308 um2
@@ -299,31 +299,32 @@ below is filled from that run's floorplan report, and every other size in this s
    * - Core area needed
      - cell area / 0.45 + SRAMs
      - 3,609,641 um2
-     - open
+     - 3,690,479 um2
    * - Height H
      - root of 1.75 H^2 - 6 H m + 4 m^2 = core area
      - 1,440.9 um, rounded to 1,441.60 um (265 row pairs)
-     - open
+     - 1,456.9 um, rounded to 1,457.92 um (268 row pairs)
    * - Width W
      - 2 H on four-site steps
      - 2,883.28 um
-     - open
+     - 2,916.40 um
    * - Notch
      - W/4 by H/2
      - 720.82 by 720.80 um
-     - open
+     - 729.10 by 728.96 um
    * - Core area as built
      - L less the one-row margin
      - 3,613,357 um2
-     - open
+     - 3,696,510 um2
    * - Free core at 45%
      - core area less the SRAMs
      - 1,337,049 um2
-     - open
+     - 1,420,202 um2
 
-The planning figure has held so far. Before the tree the placed area was 611,667 um2 (45.7%) in run 01 and
-601,144 um2 (45.0%) in run 20, and after the tree, repair and routing it was 633,898 um2 (47.4%) in run 31. The runs
-are recorded in the table of layout runs.
+On the planning outline the placed area was 611,667 um2 (45.7%) in run 01 and 601,144 um2 (45.0%) in run 20 before
+the tree, and after the tree, repair and routing it was 636,377 um2 (47.6%) in run 76. On the frozen outline run 78
+places 601,366 um2 (42.3%) before the tree and routes 635,967 um2 (44.8%). The runs are recorded in the table of
+layout runs.
 
 Macro grid and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -723,9 +724,9 @@ read data of an SRAM comes after the falling edge, so its budget below includes 
 Measured tree
 ~~~~~~~~~~~~~
 
-The first tree (run 30) was built with our own levels on run 13's placement, and the clock report measured it at
-every corner on wires estimated from placement. The insertion delay is the latest sink, midway between its early and
-late arrival. The figures are those of the committed setting (leaves of 16, delay targets on two levels).
+The clock report measures the tree at every corner on the routed layout's extracted wires. The insertion delay is
+the latest sink, midway between its early and late arrival. The figures are those of run 78, the signed-off layout
+on the frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -738,31 +739,30 @@ late arrival. The figures are those of the committed setting (leaves of 16, dela
      - Result
    * - Insertion delay, from clk_a
      - at most 3.5
-     - 5.19
-     - 3.07
-     - 2.17
-     - missed at ss, met at tt and ff
+     - 3.484
+     - 1.900
+     - 1.298
+     - met
    * - Source paths, clk_a against clk_b
      - within 0.15
+     - 0.006
      - 0.005
-     - 0.004
      - 0.003
      - met
    * - clk_core skew
      - at most 0.6
-     - 1.21
-     - 0.82
-     - 0.68
-     - missed at every corner
+     - 0.534
+     - 0.260
+     - 0.174
+     - met
 
-The mirrored sources match, and both reach the test mux output at 1.28 ns at the slow corner, close to the budget's
-1.22 ns. The levels below the mux take about 3.9 ns where the budget has 2.1 ns. The root's wire to the far column
-runs round the macros and arrives with a slew of over 1 ns, which costs the column buffer 0.9 ns, and leaves of 28
-flops took 0.7 ns. The skew that is left sits inside the subtrees. The other setting of run 30 (leaves of 28), which
-run 31 routed, measured 5.00, 2.99 and 2.14 ns and a skew of 1.41, 0.92 and 0.70 ns. Neither tree has been measured
-on extracted wires, and the sign-off pulse-width check has not been run. Setup still closed with these trees, with
-1.07 ns of slack in rate_a after repair in run 30 and no miss on extracted wires in run 31. Hold closed at 0.09 ns in
-run 30 and missed by 0.09 ns on extracted wires in run 31. The insertion and skew targets stay open.
+The insertion delay at ss is 16 ps inside its limit, so a change to the tree or the outline needs the report again.
+The first tree (run 30) measured 5.19 ns and a skew of 1.21 ns at ss on placement estimates. The rebuilt levels of
+run 41 (inverting trunks, an east spine and ribs, table leaf buffers, delay targets) brought that to 3.74 and 0.53 ns
+on placement estimates. Routing spreads the leaves again (0.738 ns of skew at ss in run 77), so the ECO puts a delay
+cell in front of each leaf whose sinks arrive early on the extracted wires (81 leaves in run 78) before it repairs
+setup and hold. Sign-off's clock checks (clock-pin slew 124 ps at typical, port registers within 0.25 ns of the mean
+arrival) pass in run 78.
 
 Long paths
 ----------
@@ -965,8 +965,10 @@ registers (the 128-bit code register among them) and about 2,150 gates, most of 
 (1,026 ``a22oi`` and 264 ``nand4`` cells). The accumulators add about 700 more than planned, and the dividers come
 in 1,600 below.
 
-The only placed count so far is that of run 31, whose routed netlist holds 46,479 cells without taps and fill. About
-33,400 of them come from synthesis (an earlier netlist than the one above) and about 13,100 from the layout:
+The signed-off layout (run 78) holds 44,782 placed cells without taps and fill, 7,800 (21%) over the estimate, of
+which 33,420 come from synthesis. The breakdown below is that of run 31, the first routed layout, whose netlist held
+46,479 cells; about 33,400 came from synthesis (an earlier netlist than the one above) and about 13,100 from the
+layout:
 
 ========================================================  ========
 Cells added by the layout (run 31)                        Count

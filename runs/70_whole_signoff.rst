@@ -1,4 +1,4 @@
-Runs 70 to 76: whole sign-off runs
+Runs 70 to 78: whole sign-off runs
 ==================================
 
 Each of these runs built the flow from synthesis to the GDS in a checkout of the named commit (4 threads, 8 for
@@ -50,6 +50,16 @@ own output folder. Figures are from the sign-off report of each run.
      - whole, SIGNOFF PASS
      - none
      - +1.442, +0.106
+   * - 77
+     - 8e70310 with the frozen outline
+     - whole, SIGNOFF PASS
+     - none; our clock report missed skew at ss (0.738 ns)
+     - +0.612, +0.123
+   * - 78 (release 5)
+     - 2fdcd5f
+     - whole, SIGNOFF PASS
+     - none
+     - +0.606, +0.123
 
 Run 71 and the tree
 -------------------
@@ -132,7 +142,7 @@ report ends:
    power_mw=125.68 period_ns=13.333 setup_slack_ns=1.4421 hold_slack_ns=0.1061
    SIGNOFF PASS isere_bam: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in this run (generated). Our own checks on the same layout all passed:
+``signoff run --record`` wrote this run's figures to ``runs/signoff.csv`` (generated), which run 78 has since replaced. Our own checks on the same layout all passed:
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +175,39 @@ registers within 0.307 ns of the mean arrival, 0 router violations and 0 DRC mar
 What was not checked: the SRAMs have typical timing views only, so paths that touch them are estimates at ss and
 ff. Power and IR drop rest on 5 mW for each SRAM and an activity without cell delays. The IR drop is fed at the
 block's met5 pins, not at bumps.
+
+The frozen outline
+------------------
+
+Run 76's routed cell area by the specification's definition is 636,377 um2 (taps, tree, repair and antenna cells,
+without fill), 47.6% of the planning outline's free core. At 45% that area gives a die of 2,916.40 x 1,457.92 um
+with a notch of 729.10 x 728.96 um, and the floorplan's cell area setting now holds it. The pin stage had found the
+east macro column by its distance from the die edge, which the wider east strip (37.7 um) broke, and now finds it by
+the macros' own extent.
+
+Run 77 built that outline with the flow of run 76. Sign-off passed, but our clock report missed skew at ss:
+
+.. code-block:: text
+
+   ss            3.484      3.477        0.006      0.738      0.738   MISSED: skew over 0.6
+            earliest 2.745 from clk_a, 2.739 from clk_b; latest at g_channel[0].u_channel.u_phase.g_entry[38].value[10]
+
+The drain's early flops (``u_drain.entry_data``, behind ``clock_east_west_0``) reached 2.745 ns while the table
+flops of channel 0 reached 3.484 ns. The tree stage had balanced both within 0.1 ns on placement estimates, so the
+spread comes from the routed wires. The ECO now extracts the routed layout first and puts a delay cell in front of
+each leaf whose sinks arrive early, with the same procedure as the tree stage (``flow/clock_targets.tcl``), then
+repairs setup and hold. In run 78 it padded 81 leaves, and the report reads:
+
+.. code-block:: text
+
+   ss            3.484      3.477        0.006      0.534      0.534   met
+   tt            1.900      1.896        0.005      0.260      0.260   met
+   ff            1.298      1.294        0.003      0.174      0.174   met
+
+Run 78 passes the whole sign-off (29 checks) and every own check. Setup slack in rate A fell from +1.442 to
++0.606 ns with the larger outline and the padded leaves, and hold is +0.123 ns at ff. Other figures: 44,782 placed
+cells, 635,967 um2 routed by the specification's definition (44.8%), power 125.4 mW, IR drop 0.07% (1.3 mV),
+clock-pin slew 124 ps at tt, port registers within 0.25 ns of the mean arrival, scan capture setup +2.880 ns at ss
+and hold +0.139 ns at ff, global routing 2.6% of the die over capacity, 0 router violations and 0 DRC markers.
+``runs/signoff.csv`` now holds run 78's recorded figures. The insertion delay at ss is 16 ps inside its limit, the
+smallest margin of any target.
