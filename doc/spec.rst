@@ -339,50 +339,64 @@ That loop (32 data wires and about 10 controls) and the end pins set the width o
 channels the first grid overflowed on 20.5% of the die (run 01), mostly at the top of the vertical channels.
 
 The eight macros stand in the east part of the L as three columns and three rows, counted from the southwest, with
-the centre cell of the west column left free for the front ends. The sizes below are those of the planning outline.
+the centre cell of the west column left free for the front ends. The sizes below are those of the planning outline
+and of the outline fixed at RTL freeze (run 78).
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Derivation
-     - Value
+     - Planning
+     - RTL freeze
    * - East part width
      - W - W/4
      - 2,162.46 um
+     - 2,187.30 um
    * - Three columns
      - 3 x 683.1 um
+     - 2,049.30 um
      - 2,049.30 um
    * - Gap from the notch line to the west column
      - one halo, on the site grid
      - 10.12 um
+     - 10.12 um
    * - Vertical channels (two)
      - ``MACRO_CHANNEL`` of 45 um, on the site grid
      - 45.08 um each
+     - 45.08 um each
    * - East strip
-     - what is left, one halo and the pins
+     - what is left, for the pins
      - 12.88 um
+     - 37.72 um
    * - Spare height
      - H - 3 x 416.54 um
      - 191.98 um
+     - 208.30 um
    * - Bottom channel
      - 0.11 of the spare height, on the met3 track grid
      - 21.23 um
+     - 22.59 um
    * - Channel between rows 1 and 2
      - 0.35 of the spare height
      - 66.94 um
+     - 73.06 um
    * - Channel between rows 2 and 3
      - 0.35 of the spare height
      - 67.62 um
+     - 73.06 um
    * - Top channel
      - the rest (0.19)
      - 36.19 um
+     - 39.59 um
    * - Column x
      - from the notch line by the column pitch of 728.1 um
      - 730.94, 1,459.12 and 2,187.30 um
+     - 739.22, 1,467.40 and 2,195.58 um
    * - Row y
-     - from the bottom channel by the row pitch of 483.7 um
+     - from the bottom channel by the row pitch (483.7 and 489.6 um)
      - 21.23, 504.71 and 988.87 um
+     - 22.59, 512.19 and 1,001.79 um
 
 Row 1 is R0 and rows 2 and 3 are mirrored (MX). The read edges of rows 1 and 2 then face each other across the
 channel between them, and those of row 3 face the channel between rows 2 and 3. MX keeps the supply strips on the
@@ -413,7 +427,13 @@ slot pins at its mouth and for row 3's write buses, and it holds cells.
 The vertical channels, the bottom channel and the gap between the notch line and the west column's lower macro are
 hard placement blockages, so they carry wires only. Soft blockages keep the channel mouths and the crossings of the
 vertical and horizontal channels free for wires during global placement, and the legalizer may still use them. The
-east strip is one halo wide, so the east pins stand at the mouths of the horizontal channels.
+east strip is narrow (12.9 um on the planning outline, 37.7 um on the frozen one), so the east pins stand at the
+mouths of the horizontal channels.
+
+The west column's lower macro has only its halo between its west end and the notch, and the bottom channel under it
+holds no cells, so the write buses to its south edge run round its east end, up to 1.8 mm. Each of those pins gets
+a buffer at the top of the east vertical channel (data) or of the halo (address and mask), placed with the scan
+enable tree, which brought their slew at ss under the 0.75 ns limit (runs 72 to 76).
 
 Three placement guides hold only during global placement and are lifted before legalization:
 

@@ -22,8 +22,8 @@ set macro_height [ord::dbu_to_microns [$master getHeight]]
 
 # Grid pitches
 # Columns start one halo east of the notch line. Each macro's read-modify-write loop turns round one end of it, so
-# the two vertical channels are wide enough for a loop and the end pins beside it. The east strip keeps only a halo
-# and the pins, which sit at the mouths of the horizontal channels. The two inner horizontal channels meet the data
+# the two vertical channels are wide enough for a loop and the end pins beside it. The east strip keeps what is left
+# of the width, and the east pins sit at the mouths of the horizontal channels. The two inner horizontal channels meet the data
 # edges of two macro rows and carry the buses east, so each takes 0.35 of the remaining height. The top channel
 # needs room for the 43 arrival-time and slot pins at its mouth (0.19). The bottom channel carries only the write
 # buses of row 1 round the macros' west ends, so it gets 0.11, too little for a tapped row, and holds no cells.

@@ -85,7 +85,7 @@ spread_pins [lrange [ordered_ports tdc_code*] 256 511] $horizontal_layer 1 \
   $notch_edge $start $notch_edge [expr {$notch_y - 2.0}]
 
 # East pins at the mouths of the horizontal channels, where their wires leave the die
-# The east strip beside the macros' ends is only a halo wide, so each bus enters a channel of its own. The readout
+# The east strip beside the macros' ends is narrow, so each bus enters a channel of its own. The readout
 # takes the channel between rows 1 and 2, beside the accumulators of channels 2 and 3, and the arrival times and slot
 # the top one and the channel below it.
 set mouths {}
