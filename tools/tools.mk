@@ -18,5 +18,8 @@ SIMULATE = $(SIMULATOR) sim --threads 4 -nospecify -f $(1) --top $(2) --seed $(3
 EQUIVALENCE_VERSION := eqcheck --version
 PROVE := tclsh tools/equivalence.tcl
 
+# Commands that the build needs on the path
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
 # Cell count by unit, from the synthesis report of the build that keeps module borders
 COUNT_UNITS := tclsh tools/cells_by_unit.tcl
