@@ -10,7 +10,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth eqcheck eqcheck-placed timing-synth timing-floorplan timing-placed check-placed signoff-early signoff-front signoff \
+.PHONY: all synth equivalence equivalence-placed installed-tools timing-synth timing-floorplan timing-placed check-placed signoff-early signoff-front signoff \
   views FORCE
 all: synth
 
@@ -86,7 +86,7 @@ $(PLACED_NETLIST): $(PLACED_DB) scripts/write_netlist.tcl
 
 # Equivalence
 # The synthesized netlist, and the last netlist of the flow, each against the RTL
-EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(BUILD)/equivalence
 EQUIV_INPUTS := $(RTL) tools/equivalence.tcl $(MEMORY_LIB)
 
 $(EQUIV_DIR)/synth.stamp: $(EQUIV_INPUTS) $(SYNTH_NETLIST) FORCE
@@ -105,8 +105,14 @@ $(EQUIV_DIR)/placed/proved: $(EQUIV_DIR)/placed.stamp
 	  || { tail -20 $(@D).log; exit 1; }
 	touch $@
 
-eqcheck: $(EQUIV_DIR)/synth/proved
-eqcheck-placed: $(EQUIV_DIR)/placed/proved
+equivalence: $(EQUIV_DIR)/synth/proved
+equivalence-placed: $(EQUIV_DIR)/placed/proved
+
+# Every tool that the build runs, with the sign-off command
+installed-tools:
+	@for tool in $(TOOL_COMMANDS) signoff; do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
 
 # Timing of each mode
 # On the synthesized netlist, the scanned floorplan and the placed design. The reports fail on a constraint that
