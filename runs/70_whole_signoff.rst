@@ -1,4 +1,4 @@
-Runs 70 to 78: whole sign-off runs
+Runs 70 to 79: whole sign-off runs
 ==================================
 
 Each of these runs built the flow from synthesis to the GDS in a checkout of the named commit (4 threads, 8 for
@@ -58,6 +58,11 @@ own output folder. Figures are from the sign-off report of each run.
    * - 78 (release 5)
      - 2fdcd5f
      - whole, SIGNOFF PASS
+     - none
+     - +0.606, +0.123
+   * - 79
+     - 32a453f
+     - whole, SIGNOFF PASS, record compared
      - none
      - +0.606, +0.123
 
@@ -211,3 +216,13 @@ clock-pin slew 124 ps at tt, port registers within 0.25 ns of the mean arrival, 
 and hold +0.139 ns at ff, global routing 2.6% of the die over capacity, 0 router violations and 0 DRC markers.
 ``runs/signoff.csv`` now holds run 78's recorded figures. The insertion delay at ss is 16 ps inside its limit, the
 smallest margin of any target.
+
+Run 79 repeats the whole sign-off and every own check on commit 32a453f, which changes only comments, documents, the
+equivalence targets' names and CI's tool check after run 78. Its final DEF is the same to the byte as run 78's, and
+a build of commit 716447a from an empty build folder gave that DEF too. With ``runs/signoff.csv`` committed, the
+record check now compares the figures and passes:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS isere_bam: 30 passed; not applicable: frozen, rebuilt, levels, faults
