@@ -195,3 +195,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze from 45% utilization: an L in a 2,916.40 x 1,457.92 um bounding box.
+[[goal]]
+figure = "die_area_um2"
+min = 4251000
+max = 4252800
