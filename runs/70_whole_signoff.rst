@@ -14,12 +14,12 @@ own output folder. Figures are from the sign-off report of each run.
      - Sign-off
      - Failed
      - Setup, hold (ns)
-   * - 70 (release 1)
+   * - 70
      - 4d9ee7b
      - whole, 25 passed
      - not kept in a record
      - +1.65, +0.11
-   * - 71 (release 2)
+   * - 71
      - 9b474eb
      - whole, 26 passed
      - clocks (tree, slew 1,018 ps at tt, port skew 1.08 ns), electrical (92 pins up to 1.74 ns, one leaf at
@@ -45,7 +45,7 @@ own output folder. Figures are from the sign-off report of each run.
      - electrical, slack
      - electrical: ``antbuf18244/A`` 0.760 ns
      - +1.68, +0.106
-   * - 76 (release 4)
+   * - 76
      - 482291d
      - whole, SIGNOFF PASS
      - none
@@ -55,7 +55,7 @@ own output folder. Figures are from the sign-off report of each run.
      - whole, SIGNOFF PASS
      - none; our clock report missed skew at ss (0.738 ns)
      - +0.612, +0.123
-   * - 78 (release 5)
+   * - 78
      - 2fdcd5f
      - whole, SIGNOFF PASS
      - none
@@ -130,8 +130,8 @@ and 0.95 ns of skew at ss) and run 72's (2.44 and 0.62) are therefore not valid;
 layout (extraction refused the moved gate), and now drops the signal routing so that the report itself refuses
 the mismatch.
 
-Release 4
----------
+Run 76 on 482291d
+-----------------
 
 Run 76 is the whole sign-off on commit 482291d. A second build of the same commit from an empty build folder gave
 a final DEF identical to the byte (sha256 ebd6cfd1...), so the result rebuilds from the committed files. Its

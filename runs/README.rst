@@ -412,7 +412,7 @@ in scan capture alone, and its figures are that mode's.
      - 633,898 (47.4%)
      - 5ed2d4f
    * - 70
-     - release 1: whole flow and sign-off (25 checks passed)
+     - whole flow and sign-off (25 checks passed)
      - GDS, sign-off
      - 1.65
      - 0.00
@@ -422,7 +422,7 @@ in scan capture alone, and its figures are that mode's.
      - not kept
      - 4d9ee7b
    * - 71
-     - release 2: whole flow and sign-off on run 30's tree (26 passed; clocks, electrical, drc failed)
+     - whole flow and sign-off on run 30's tree (26 passed; clocks, electrical, drc failed)
      - GDS, sign-off
      - 0.889
      - 0.00
@@ -472,7 +472,7 @@ in scan capture alone, and its figures are that mode's.
      - not kept
      - not committed
    * - 76
-     - release 4: slew rounds with 15% margin (29 passed, SIGNOFF PASS)
+     - slew rounds with 15% margin (29 passed, SIGNOFF PASS)
      - GDS, sign-off
      - 1.442
      - 0.00
@@ -492,7 +492,7 @@ in scan capture alone, and its figures are that mode's.
      - not kept
      - not committed
    * - 78
-     - release 5: frozen outline, clock leaves padded on routed wires in the ECO (SIGNOFF PASS)
+     - frozen outline, clock leaves padded on routed wires in the ECO (SIGNOFF PASS)
      - GDS, sign-off
      - 0.606
      - 0.00
