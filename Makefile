@@ -74,6 +74,7 @@ MACRO_LIBS := $(MEMORY_LIB)
 include flow/layout.mk
 include flow/backend.mk
 include flow/capture.mk
+include flow/handoff.mk
 
 PLACED_DB := $(LAYOUT_DIR)/8_detail.odb
 PLACED_DEF := $(LAYOUT_DIR)/8_detail.def
