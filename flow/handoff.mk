@@ -1,4 +1,4 @@
-# Hand-off views of the final layout for chip integration
+# Hand-off views of the final layout for chip integration, and their check against the layout
 # Included after flow/backend.mk, whose libraries, LEFs and stream-out technology these rules share.
 
 HANDOFF_DIR := $(BUILD)/handoff
@@ -28,7 +28,7 @@ HANDOFF_LIBS := $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/lib/$(DESIGN).$
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).pins \
   $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).pg.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS)
 
-.PHONY: handoff
+.PHONY: handoff check-handoff check-handoff-test
 
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 	@cat $<
@@ -92,3 +92,105 @@ $(HANDOFF_DIR)/lib/$(DESIGN).$(1).$(2).lib: $(HANDOFF_DIR)/sdc/$(DESIGN).$(1).sd
 	  > $(HANDOFF_WORK)/model.$(1).$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/model.$(1).$(2).log; exit 1; }
 endef
 $(foreach model,$(HANDOFF_MODELS),$(eval $(call handoff_model,$(word 1,$(subst /, ,$(model))),$(word 2,$(subst /, ,$(model))))))
+
+# Check of the models and the LEF against the layout
+# Each model is timed at its ports in a small top that holds the block as one instance, and the same ports are
+# timed flat on the routed layout with the parasitics of the same corner. The tolerance is derived in the
+# integration notes, section "Timing models".
+HANDOFF_CHECK := $(HANDOFF_DIR)/check
+HANDOFF_TOLERANCE ?= 0.06
+HANDOFF_OPTIMISM ?= 0.005
+
+$(HANDOFF_CHECK)/top.v: $(FINAL).def scripts/check_handoff.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_handoff.py top $< $@
+
+# One flat session: $(1) mode, $(2) corner
+define handoff_flat
+$(HANDOFF_CHECK)/flat.$(1).$(2).txt: $(HANDOFF_DIR)/sdc/$(DESIGN).$(1).sdc $(HANDOFF_DIR)/spef/$(DESIGN).$(2).spef \
+  $(FINAL).odb scripts/port_timing.tcl $(MACRO_LIBS)
+	@mkdir -p $$(@D)
+	SESSION=flat MODE=$(1) CORNER=$(2) SDC=$$< LIBERTY=$(KIT_LIB_DIR)/sky130_fd_sc_hd__$(2).lib \
+	  MACRO_LIBS="$(MACRO_LIBS)" DATABASE=$(FINAL).odb SPEF=$(HANDOFF_DIR)/spef/$(DESIGN).$(2).spef OUT=$$@ \
+	  $(PNR) -exit scripts/port_timing.tcl > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; exit 1; }
+endef
+$(foreach model,$(HANDOFF_MODELS),$(eval $(call handoff_flat,$(word 1,$(subst /, ,$(model))),$(word 2,$(subst /, ,$(model))))))
+
+# The layout timed with the project's constraints and with the hand-off SDC: $(1) mode, $(2) corner
+define handoff_sdc_timing
+$(HANDOFF_CHECK)/sdc.$(1).$(2).txt: constraints/$(1).sdc constraints/environment.sdc \
+  $(HANDOFF_DIR)/spef/$(DESIGN).$(2).spef $(FINAL).odb scripts/sdc_timing.tcl $(MACRO_LIBS)
+	@mkdir -p $$(@D)
+	LIBERTY=$(KIT_LIB_DIR)/sky130_fd_sc_hd__$(2).lib MACRO_LIBS="$(MACRO_LIBS)" DATABASE=$(FINAL).odb \
+	  SPEF=$(HANDOFF_DIR)/spef/$(DESIGN).$(2).spef SDC=$$< OUT=$$@ \
+	  $(PNR) -exit scripts/sdc_timing.tcl > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; exit 1; }
+
+$(HANDOFF_CHECK)/sdc.handoff.$(1).$(2).txt: $(HANDOFF_DIR)/sdc/$(DESIGN).$(1).sdc \
+  $(HANDOFF_DIR)/spef/$(DESIGN).$(2).spef $(FINAL).odb scripts/sdc_timing.tcl $(MACRO_LIBS)
+	@mkdir -p $$(@D)
+	LIBERTY=$(KIT_LIB_DIR)/sky130_fd_sc_hd__$(2).lib MACRO_LIBS="$(MACRO_LIBS)" DATABASE=$(FINAL).odb \
+	  SPEF=$(HANDOFF_DIR)/spef/$(DESIGN).$(2).spef SDC=$$< OUT=$$@ \
+	  $(PNR) -exit scripts/sdc_timing.tcl > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_timing,$(mode),$(corner)))))
+
+HANDOFF_SDC_CHECKS := $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)/$(corner)))
+handoff_sdc_pair = $(HANDOFF_CHECK)/sdc.$(subst /,.,$(1)).txt $(HANDOFF_CHECK)/sdc.handoff.$(subst /,.,$(1)).txt
+
+# One session of a model in the small top: $(1) mode, $(2) corner, $(3) model, $(4) table
+handoff_model_timing = SESSION=model MODE=$(1) CORNER=$(2) SDC=$(HANDOFF_DIR)/sdc/$(DESIGN).$(1).sdc MODEL=$(3) \
+  TOP_NETLIST=$(HANDOFF_CHECK)/top.v OUT=$(4) $(PNR) -exit scripts/port_timing.tcl > $(basename $(4)).log 2>&1 \
+  || { tail -20 $(basename $(4)).log; exit 1; }
+
+$(HANDOFF_CHECK)/model.%.txt: $(HANDOFF_DIR)/lib/$(DESIGN).%.lib $(HANDOFF_CHECK)/top.v scripts/port_timing.tcl $(HANDOFF_SDCS)
+	$(call handoff_model_timing,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$<,$@)
+
+# A set_max_delay with -ignore_clock_latency bounds the reset pins, and in the rate modes also scan_in[0], whose
+# first flop is on the clk_reg tree. A model folds the clock latency into its arcs and cannot leave it out, so it
+# reads that latency as extra slack on these ports. They are left out of the comparison, and the integration notes
+# give their flat figures.
+HANDOFF_UNCOMPARED ?= core_rst_n reg_rst_n rate_a:scan_in[0] rate_b:scan_in[0]
+
+handoff_compare = $(PYTHON) scripts/check_handoff.py compare --tolerance $(HANDOFF_TOLERANCE) \
+  --optimism $(HANDOFF_OPTIMISM) --skip "$(HANDOFF_UNCOMPARED)"
+
+check-handoff: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_CHECK)/flat.$(subst /,.,$(model)).txt \
+  $(HANDOFF_CHECK)/model.$(subst /,.,$(model)).txt) $(foreach check,$(HANDOFF_SDC_CHECKS),$(call handoff_sdc_pair,$(check))) \
+  $(HANDOFF_DIR)/$(DESIGN).lef
+	$(handoff_compare) \
+	  $(foreach model,$(HANDOFF_MODELS),--timing $(model) $(HANDOFF_CHECK)/flat.$(subst /,.,$(model)).txt \
+	    $(HANDOFF_CHECK)/model.$(subst /,.,$(model)).txt $(HANDOFF_DIR)/lib/$(DESIGN).$(subst /,.,$(model)).lib) \
+	  $(foreach check,$(HANDOFF_SDC_CHECKS),--constraints $(check) $(call handoff_sdc_pair,$(check)) \
+	    $(HANDOFF_DIR)/sdc/$(DESIGN).$(word 1,$(subst /, ,$(check))).sdc) \
+	  --pins $(FINAL).def $(HANDOFF_DIR)/$(DESIGN).lef
+
+# The check must refuse a slow-corner model handed over as the fast one, a rate_a SDC with rate B's budget on the
+# sample bus, and a LEF with one pin moved along the notch's east edge.
+HANDOFF_BAD := $(HANDOFF_CHECK)/bad
+WRONG_CORNER_MODEL := $(HANDOFF_BAD)/$(DESIGN).rate_a.ff_n40C_1v95.lib
+WRONG_BUDGET_SDC := $(HANDOFF_BAD)/$(DESIGN).rate_a.sdc
+
+check-handoff-test: $(HANDOFF_CHECK)/flat.rate_a.ff_n40C_1v95.txt $(HANDOFF_DIR)/lib/$(DESIGN).rate_a.ss_100C_1v60.lib \
+  $(HANDOFF_CHECK)/top.v $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_CHECK)/sdc.rate_a.ss_100C_1v60.txt
+	@mkdir -p $(HANDOFF_BAD)
+	sed -f tests/cases/wrong_corner_model.sed $(HANDOFF_DIR)/lib/$(DESIGN).rate_a.ss_100C_1v60.lib > $(WRONG_CORNER_MODEL)
+	! cmp -s $(HANDOFF_DIR)/lib/$(DESIGN).rate_a.ss_100C_1v60.lib $(WRONG_CORNER_MODEL)
+	$(call handoff_model_timing,rate_a,ff_n40C_1v95,$(WRONG_CORNER_MODEL),$(HANDOFF_BAD)/model.rate_a.ff_n40C_1v95.txt)
+	if $(handoff_compare) --timing rate_a/ff_n40C_1v95 $(HANDOFF_CHECK)/flat.rate_a.ff_n40C_1v95.txt \
+	  $(HANDOFF_BAD)/model.rate_a.ff_n40C_1v95.txt $(WRONG_CORNER_MODEL) > $(HANDOFF_BAD)/wrong_corner.log 2>&1; then \
+	  cat $(HANDOFF_BAD)/wrong_corner.log; echo "the wrong-corner model passed"; exit 1; fi
+	grep "^FAIL rate_a/ff_n40C_1v95: the model differs from the flat timing" $(HANDOFF_BAD)/wrong_corner.log
+	sed -f tests/cases/rate_b_budget.sed $(HANDOFF_DIR)/sdc/$(DESIGN).rate_a.sdc > $(WRONG_BUDGET_SDC)
+	! cmp -s $(HANDOFF_DIR)/sdc/$(DESIGN).rate_a.sdc $(WRONG_BUDGET_SDC)
+	LIBERTY=$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib MACRO_LIBS="$(MACRO_LIBS)" DATABASE=$(FINAL).odb \
+	  SPEF=$(HANDOFF_DIR)/spef/$(DESIGN).ss_100C_1v60.spef SDC=$(WRONG_BUDGET_SDC) OUT=$(HANDOFF_BAD)/sdc.rate_a.txt \
+	  $(PNR) -exit scripts/sdc_timing.tcl > $(HANDOFF_BAD)/sdc.rate_a.log 2>&1 || { tail -20 $(HANDOFF_BAD)/sdc.rate_a.log; exit 1; }
+	if $(handoff_compare) --constraints rate_a/ss_100C_1v60 $(HANDOFF_CHECK)/sdc.rate_a.ss_100C_1v60.txt \
+	  $(HANDOFF_BAD)/sdc.rate_a.txt $(WRONG_BUDGET_SDC) > $(HANDOFF_BAD)/wrong_budget.log 2>&1; then \
+	  cat $(HANDOFF_BAD)/wrong_budget.log; echo "the SDC with a wrong budget passed"; exit 1; fi
+	grep "^FAIL rate_a/ss_100C_1v60: adc_data\[0\] setup slack without derates" $(HANDOFF_BAD)/wrong_budget.log
+	sed -f tests/cases/moved_pin.sed $(HANDOFF_DIR)/$(DESIGN).lef > $(HANDOFF_BAD)/moved_pin.lef
+	! cmp -s $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_BAD)/moved_pin.lef
+	if $(handoff_compare) --pins $(FINAL).def $(HANDOFF_BAD)/moved_pin.lef > $(HANDOFF_BAD)/moved_pin.log 2>&1; then \
+	  cat $(HANDOFF_BAD)/moved_pin.log; echo "the LEF with a moved pin passed"; exit 1; fi
+	grep "^FAIL pin tdc_code\[300\]: moved" $(HANDOFF_BAD)/moved_pin.log

@@ -28,9 +28,9 @@ set_mode $mode
 set_propagated_clock [all_clocks]
 
 # Reference pins
-# The constraints count port budgets from the mean clock arrival at the registers. With every corner loaded, the
-# budget procedure at_mean_arrival picks the register whose arrival stays closest to the mean at all of them, so one plain SDC serves every
-# corner. The mean and the pin's own arrival at each corner go into the file's header.
+# The constraints count port budgets from the mean clock arrival at the registers. With every corner loaded,
+# at_mean_arrival picks the register whose arrival stays closest to the mean at all of them, so one plain SDC serves
+# every corner. The mean and the pin's own arrival at each corner go into the file's header.
 set arrivals {}
 proc pin_arrival {pin scene clock} {
   with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
