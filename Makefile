@@ -151,7 +151,7 @@ signoff-front:
 # The whole sign-off builds every stage to the GDS, ECO included, runs the sign-off command, then our own checks of
 # the targets that the command doesn't measure. Every step runs even after a failure, and the target fails at the end.
 OWN_CHECKS := check-floorplan check-floorplan-test clock-report clock-report-test capture-timing capture-timing-test \
-  ownsim ownsim-test
+  ownsim ownsim-test check-handoff check-handoff-test
 
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.spef
 	status=0; \

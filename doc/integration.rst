@@ -3,9 +3,245 @@ Isere-BAM integration notes
 
 The chip carries one ``isere_bam``. It is an L-shaped block whose notch, at its southwest corner, holds the
 delay-line TDC, and it takes its samples from the ADC receiver on its west edge. The outline is fixed at RTL freeze:
-2,916.40 by 1,457.92 um with a notch of 729.10 by 728.96 um at the southwest corner (see the specification,
-"Outline"). Every position below is in um from the southwest corner of the bounding box.
+a bounding box of 2,916.40 by 1,457.92 um less a notch of 729.10 by 728.96 um at the southwest corner (see the
+specification, "Outline"). Every position below is in um from the southwest corner of the bounding box.
 Ports, registers, resets and the rate-switch sequence are specified in :doc:`Isere-BAM interface <interface>`.
+
+Figures in these notes come from the layout of run 79 (commit 32a453f, the same final DEF as the signed-off run 78),
+either from that run's records or from ``make handoff`` and ``make check-handoff`` on it. Where a figure comes from
+another run, the text says so. A rebuilt layout needs them measured again (see `When the layout changes`_).
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view into ``build/handoff/`` from the final database of the layout
+(``build/pd/main/final.*``), together with ``SHA256SUMS``, which lists each file with its hash. None of the views is
+committed. ``make check-handoff`` then checks the timing models, the SDCs and the LEF against the routed layout
+(see `Timing models`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under ``build/handoff/``
+     - Content
+   * - GDS
+     - ``isere_bam.gds``
+     - The final GDS with the cells' and SRAMs' layouts merged in, as sign-off checks it. Every pin shape
+       (datatype 16) is also drawn on the metal's drawing datatype 20, so the chip's wires join it. The library
+       cells that the block does not use, and the DEF's 23 placement blockages on a layer outside the kit's map,
+       are left out.
+   * - LEF
+     - ``isere_bam.lef``
+     - Class BLOCK, size 2,916.4 by 1,457.92 um, 913 signal pins and the two supply pins with their layers and
+       shapes, antenna figures for each pin, and obstructions over the L alone (see `Notch and the TDC's wires`_).
+   * - Pin order
+     - ``isere_bam.pins``
+     - Every pin with its direction, edge, layer, centre and distance along its edge, in order along each edge,
+       followed by the supply straps.
+   * - Netlist
+     - ``isere_bam.v``, ``isere_bam.pg.v``
+     - The routed netlist without and with supply connections (``VDD``, ``VSS``). Tap and fill cells are left out of
+       both.
+   * - Parasitics
+     - ``spef/isere_bam.CORNER.spef``
+     - One SPEF for each of ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, extracted with the kit's
+       maximum, nominal and minimum RC rules and the kit's cut resistances, as sign-off extracts them. The files
+       equal sign-off's own parasitics of run 79.
+   * - Constraints
+     - ``sdc/isere_bam.MODE.sdc``
+     - One plain SDC for each of ``rate_a``, ``rate_b``, ``scan_shift`` and ``scan_capture`` (see `Constraints`_).
+   * - Timing models
+     - ``lib/isere_bam.MODE.CORNER.lib``
+     - Liberty for ``rate_a`` and ``rate_b`` at ss, tt and ff, and for ``scan_shift`` at ss and ff. Each was written
+       in a session with its one corner loaded.
+
+The run records are in ``runs/`` (table in ``runs/README.rst``). The hand-off GDS was not run through DRC and LVS
+again, since it differs from the signed-off GDS only by the unused cells and the blockage layer. The netlist with
+supply connections is written from the final database and is not the file that sign-off's LVS compared, though it
+lists the same cells.
+
+Constraints
+-----------
+
+Each hand-off SDC is the mode's constraint file from ``constraints/`` resolved on the final layout: variables,
+conditions and sourced files are expanded, and every comment is kept, so each exception carries its reason. The
+clocks are created on the block's ports (``clk_a``, ``clk_b``, ``clk_reg``, ``clk_scan``). In the rate modes,
+``clk_core`` is a generated clock of the selected source at the test mux output
+(``u_clocking.u_core_test_mux.u_cell/X``), and the case analysis on the other side's clock gate stays in.
+
+Our port budgets count from the mean clock arrival at the block's own rising-edge registers, which is where the
+neighbours' clocks arrive when the chip aligns them (see `Clock alignment`_). The SDC gives that arrival as a
+``-reference_pin`` on one register whose arrival lies closest to the mean at all three corners. Its header names the
+register and gives, for each corner, the mean and the register's own arrival, which differ by at most 5 ps. A chip
+that times the block flat can use the file as it stands. A chip that times the block through its Liberty model has
+no such pin, and should state each budget against the clock at our port instead, adding the mean arrival of the
+corner in question. For example, the sample bus in rate A at ss becomes 6.0 + 3.331 = 9.331 ns against ``clk_a``.
+
+``make check-handoff`` times the layout once under each hand-off SDC and once under the project's own constraints,
+at every corner, and compares every port's setup and hold slack and the worst slack, with the global derates at 1
+so that the choice of reference register does not move the reconvergence credit. They agree within the reference
+register's distance from the mean plus 1 ps, which is at most 6 ps.
+
+Timing models
+-------------
+
+Each model holds setup and hold arcs from every input to the clock port that captures it, clock-to-output arcs to
+every output, and the clock tree's delay inside those arcs. The setup and hold arcs already include our 5% on-chip
+variation and the 10% on the SRAMs. The delay arcs do not, so the chip must derate the model like any cell
+(``set_timing_derate -cell_delay``). A derate of that kind does not act on the check arcs, so nothing is counted
+twice. Without a derate our outputs read up to 0.37 ns more slack at ss than in sign-off.
+
+``make check-handoff`` puts each model as the only instance of a small top, with the block's ports as the top's own,
+and times every port there under the mode's hand-off SDC with the budgets moved to the port clocks and no external
+delay. It times the same ports flat on the routed database with the SPEF of the same corner and the same
+constraints. Inputs are driven without a driving cell, so that their slew is zero, and outputs carry the SDC's
+20 fF. The tolerance is one-sided:
+
+* A model may read at most 5 ps more slack than flat timing. More slack could let the chip pass a path that fails
+  on the layout, so this side gets a tenth of the 50 ps hold uncertainty. The inputs' arcs are taken at a table
+  point (zero slew) and agree within 0.1 ps. The outputs' delay arcs are rebuilt from merged paths and came within
+  3.3 ps.
+* A model may read at most 60 ps less slack than flat timing. Less slack costs the chip margin and hides no
+  failure. We allow 15% of rate A's 0.4 ns setup uncertainty, so a chip that times our ports through the model
+  keeps at least 85% of its setup margin against the layout.
+
+The check also compares each model's temperature and voltage with its corner's name. On run 79's layout it reads:
+
+.. list-table:: Model against flat timing, make check-handoff on run 79's layout
+   :header-rows: 1
+
+   * - Mode and corner
+     - Slacks compared
+     - Model against flat (ns)
+     - Largest difference at
+   * - rate_a, ss
+     - 3,616 at 907 ports
+     - -0.052 to +0.000
+     - ``rd_data[7]`` setup
+   * - rate_a, tt
+     - 3,616 at 907 ports
+     - -0.030 to +0.003
+     - ``rd_data[2]`` setup
+   * - rate_a, ff
+     - 3,616 at 907 ports
+     - -0.020 to +0.002
+     - ``rd_data[7]`` setup
+   * - rate_b, ss / tt / ff
+     - 3,616 at 907 ports
+     - as rate_a within 0.1 ps
+     - ``rd_data`` setup
+   * - scan_shift, ss
+     - 3,620 at 908 ports
+     - -0.010 to +0.001
+     - ``at_slot[0]`` setup
+   * - scan_shift, ff
+     - 3,620 at 908 ports
+     - -0.003 to +0.003
+     - ``scan_out[13]``
+
+The readout outputs (``rd_data``, ``rd_last``, ``rd_valid``) come out up to 52 ps long at ss. They did so with
+no external load, with a load at one of the model's own table points and with 20 fF, and with or without derates,
+so the difference is the model writer's own and not an interpolation between load points. The other outputs are
+within 12 ps at every corner.
+
+Three ports are left out of the comparison, and the chip must not time them through the model. The reset pins and,
+in the rate modes, ``scan_in[0]`` are bounded by a ``set_max_delay -ignore_clock_latency`` (``scan_in[0]`` feeds
+the first flop of a chain on the ``clk_reg`` tree, so it is a crossing there). A model folds the clock latency into
+its arcs and cannot leave it out, and the model writer also drops exceptions with ``-to``. The model therefore reads
+too much slack on them:
+
+.. list-table:: Ports not timed through the model, setup slack (ns), make check-handoff on run 79's layout
+   :header-rows: 1
+
+   * - Port and mode
+     - Bound
+     - Flat, ss
+     - Model, ss
+     - Flat, ff
+   * - ``core_rst_n``, rate modes
+     - 13.33 from the pin
+     - 12.14 (release), 11.72 (assertion)
+     - 13.18, no assertion arc
+     - 12.90, 12.78
+   * - ``reg_rst_n``, rate modes
+     - 13.33 from the pin
+     - 12.15, 11.78
+     - 13.19, no assertion arc
+     - 12.90, 12.79
+   * - ``core_rst_n``, scan_shift
+     - 13.33 from the pin
+     - 2.93
+     - 5.68
+     - 9.63
+   * - ``reg_rst_n``, scan_shift
+     - 13.33 from the pin
+     - 10.73
+     - 11.02
+     - 12.40
+   * - ``scan_in[0]``, rate modes
+     - 50.0 to ``clk_reg``
+     - 49.30
+     - 51.51
+     - 49.79
+
+In scan shift, ``core_rst_n`` reaches every core flop straight and takes up to 10.4 ns of its 13.33 ns bound
+inside the block at ss.
+
+Clock alignment
+---------------
+
+The chip must give each neighbour's clock the same arrival as our port registers, which is the source pin plus our
+insertion delay. Both sources share the tree below the glitch-free mux, and their paths to it match within 6 ps, so
+one alignment serves both rates. The mean arrival is what the budgets count from. The latest sink and the match come
+from the clock report of run 78 (``runs/70_whole_signoff.rst``), whose final DEF run 79 repeats to the byte.
+
+.. list-table:: Clock arrival at the block's registers (ns)
+   :header-rows: 1
+
+   * - Figure
+     - ss
+     - tt
+     - ff
+     - Source
+   * - Mean arrival, ``clk_core`` from ``clk_a``
+     - 3.331
+     - 1.792
+     - 1.176
+     - header of ``sdc/isere_bam.rate_a.sdc``
+   * - Mean arrival, ``clk_core`` from ``clk_b``
+     - 3.326
+     - 1.789
+     - 1.173
+     - header of ``sdc/isere_bam.rate_b.sdc``
+   * - Mean arrival, ``clk_reg``
+     - 2.426
+     - 1.305
+     - 0.848
+     - header of ``sdc/isere_bam.rate_a.sdc``
+   * - Mean arrival, ``clk_scan`` (both trees)
+     - 2.854
+     - 1.562
+     - 1.034
+     - header of ``sdc/isere_bam.scan_shift.sdc``
+   * - Latest sink, from ``clk_a`` (limit 3.5)
+     - 3.484
+     - 1.900
+     - 1.298
+     - ``make clock-report``, run 78
+   * - ``clk_a`` against ``clk_b`` source paths (limit 0.15)
+     - 0.006
+     - 0.005
+     - 0.003
+     - ``make clock-report``, run 78
+   * - ``clk_core`` skew (limit 0.6)
+     - 0.534
+     - 0.260
+     - 0.174
+     - ``make clock-report``, run 78
+
+The timing models carry the same delays in their arcs, so a chip that times through them needs no latency of its
+own for our clock pins.
 
 Neighbours
 ----------
@@ -15,13 +251,6 @@ enters on the notch's north edge and for channels 2 and 3 on the upper part of t
 correction (``tdc_corr``, ``tdc_corr_valid``) leaves at the notch corner. The ADC receiver drives the sample bus and
 ``adc_turn`` into the west edge. Both neighbours launch and capture on the same source that drives clk_core, which
 is clk_a in rate mode A and clk_b in rate mode B.
-
-Our port budgets count from the mean clock arrival at our port registers. The chip's clock tree must therefore give
-each neighbour's clock the same arrival as our port registers, which is the source pin plus our insertion delay. The
-delivered timing model will give that delay. The target is at most 3.5 ns, and the signed-off layout (run 78) measures
-3.484 ns at the slow corner, 1.900 ns at typical and 1.298 ns at fast on extracted wires (see the specification,
-"Measured tree"). The two source paths match within 0.006 ns against a limit of 0.15 ns, so one alignment serves
-both rates.
 
 .. list-table:: Port budgets (maximum delays, the minimum is 0 ns)
    :header-rows: 1
@@ -53,7 +282,7 @@ both rates.
 
 In scan_shift every functional port and the scan ports are budgeted at 12.0 ns against clk_scan. Each input is
 modelled as driven by ``sky130_fd_sc_hd__buf_4`` and each output as loaded with 20 fF, and the chip must stay within
-these.
+these. The budgets count from the mean arrivals of `Clock alignment`_.
 
 Pin sides
 ---------
@@ -61,7 +290,8 @@ Pin sides
 The pins are grouped by interface. Within a group they follow bit order, low bits first along the span, and they are
 spread evenly. Every pin is centred on a routing track of its layer and reaches 1 um into the die. Pins on vertical
 edges are met3 (1.0 by 0.3 um) and pins on horizontal edges are met2 (0.28 by 1.0 um). The pins on the notch's edges
-start 0.4 um inside the die, so the chip's router can reach them without a spacing error against the notch.
+start 0.4 um inside the die, so the chip's router can reach them without a spacing error against the notch. The
+pin order file gives every pin's exact position. Here are the spans, as pin centres in the final DEF of run 79.
 
 .. list-table::
    :header-rows: 1
@@ -124,22 +354,57 @@ start 0.4 um inside the die, so the chip's router can reach them without a spaci
      - 9.1
 
 The east pins stand at the mouths of the block's horizontal channels, where the buses run east between the macros;
-the strip beside the east macros is 37.7 um wide. Positions are pin centres in the final DEF of run 78. Each pin's position divides
-its span evenly and is then moved to the nearest track (0.68 um apart on met3, 0.46 um on met2).
+the strip beside the east macros is 37.7 um wide. Each pin's position divides its span evenly and is then moved to
+the nearest track (0.68 um apart on met3, 0.46 um on met2). ``make check-handoff`` compares every pin of the LEF
+with the final DEF by name, direction, layer, edge and shape.
 
-Clocks
-------
+Notch and the TDC's wires
+-------------------------
 
-The chip must provide four clocks at the north pins:
+The kit's technology LEF defines no overlap layer, so the LEF cannot give the L as a polygon. Its SIZE is the
+bounding box, and the notch is the rectangle with corners (0, 0), (729.10, 0), (729.10, 728.96) and (0, 728.96),
+which the TDC and its wires may use on every layer. The LEF obstructs every layer of the technology (wells, li1,
+met1 to met5 and their cuts) over the L alone and leaves the notch free. ``make check-handoff`` fails on any
+obstruction that reaches into that rectangle.
 
-* clk_a at 75.0 MHz and clk_b at 50.0 MHz from the bunch-clock synthesizer, asynchronous to each other,
-* clk_reg at 20 MHz for the register port, asynchronous to both,
-* clk_scan at 25 MHz from a test pin, used only while ``test_mode`` is high.
+On each pin's own layer the obstruction opens from the pin out to the outline and by the layer's widest spacing
+round it (0.28 um on met2, 0.4 um on met3), because the technology LEF spaces obstructions by their real width.
+For the notch pins the opening also covers the 0.4 um between the pin and the notch. The TDC's code wires therefore
+come up to the notch's north edge on met2, between x = 20.0 and 679.2, and to its east edge on met3, between
+y = 459.3 and 727.3. The correction leaves on met2 between x = 699.0 and 727.0. The wires must stay matched in
+length on the TDC's side, since the block registers the code at the pins. The chip's own met1 to met4 must not
+cross the L, and its met5 may only join our straps. The LEF has not yet been tried in a chip-level route.
 
-Both sources may run together, and a stopped source is tolerated (the host recovers with the force bit). clk_a must
-run while the chip reset is released, because clk_core starts on clk_a and the core leaves reset on clk_core edges.
-``test_mode`` is static, high for the whole of a scan test and low otherwise. In test mode clk_scan drives the
-clk_core and clk_reg trees, and ``scan_en`` selects shift. There are 16 chains on ``scan_in`` and ``scan_out``.
+Power
+-----
+
+The block has one supply pair. Inside it the nets are VDD and VSS, and they join the SRAMs' own pins vccd1 and
+vssd1, so the chip connects them to its vccd1 and vssd1. The grid is met1 rails under every row, met4 straps and
+met5 straps. The supply pins are the met5 straps, 1.6 um wide and running east-west, which the LEF and the pin
+order file list one by one.
+
+.. list-table:: Supply straps on met5, final DEF of run 79
+   :header-rows: 1
+
+   * - Net
+     - Centres (y, um)
+     - Extent (x, um)
+   * - VDD
+     - 16.32 + 54.4 k, k = 0 to 26
+     - 730.70 to 2,913.64 below the notch's top (14 straps), 2.76 to 2,913.64 above it (13)
+   * - VSS
+     - 43.52 + 54.4 k, k = 0 to 25, and 1,439.90
+     - 730.70 to 2,913.64 below the notch's top (13), 2.76 to 2,913.64 above it (13), 695.56 to 2,913.64 at
+       1,439.90
+
+Straps of the two nets alternate at half the pitch, counted from the block's origin, so they line up with the
+chip's straps when the block sits on a whole pitch. The pitch is one variable of the layout settings, now 54.4 um,
+and the chip team must give us its own value before the final run.
+
+Static IR drop inside the block is held to 2% on each rail, with 5 mW for each SRAM and the logic's power from the
+sustained-workload run. Sign-off measured 0.07% (1.3 mV) in run 78, with the supply fed at the block's met5 pins.
+The chip's drop down to our straps adds to that, so the chip's grid must keep its own share apart from ours, and the
+drop with the chip's real bumps has not been measured.
 
 Resets
 ------
@@ -147,8 +412,17 @@ Resets
 ``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous, and each is released inside the block through a
 synchronizer in its own domain. The chip reset is both pins low together. Only the chip reset clears RATE and
 returns the mux to clk_a, so the chip's power-on reset must drive both pins. A reset of one domain alone leaves the
-clock source as it is (see the interface document, "Resets"). The reset pins are timed as paths of at most one clk_a
-period (13.33 ns) from the pin, without a removal check, and the chip's reset distribution must meet that.
+clock source as it is (see the interface document, "Resets").
+
+At power-on the chip should hold both pins low until clk_a and clk_reg run, and then release them in either
+order. clk_a must run while the chip reset is released, because clk_core starts on clk_a and the core leaves reset
+on clk_core edges. Each pin is released through a two-flop synchronizer, so its domain leaves reset on the second
+edge of its own clock after the pin rises. A core register access made before then waits, as the interface
+document describes, and the host should start register-port accesses only once ``reg_rst_n`` has been high for two
+clk_reg cycles.
+
+The reset pins are timed as paths of at most one clk_a period (13.33 ns) from the pin, without a removal check,
+and the chip's reset distribution must meet that. The block's own share of the bound is in `Timing models`_.
 
 Rate switch
 -----------
@@ -163,6 +437,19 @@ switch") and has these duties:
 If a source has stopped, the host writes RATE with the force bit, which moves clk_core without waiting for the
 core, and then applies a core reset, because results after a forced switch are not defined until one.
 
+Clocks
+------
+
+The chip must provide four clocks at the north pins:
+
+* clk_a at 75.0 MHz and clk_b at 50.0 MHz from the bunch-clock synthesizer, asynchronous to each other,
+* clk_reg at 20 MHz for the register port, asynchronous to both,
+* clk_scan at 25 MHz from a test pin, used only while ``test_mode`` is high.
+
+Both sources may run together, and a stopped source is tolerated (the host recovers with the force bit).
+``test_mode`` is static, high for the whole of a scan test and low otherwise. In test mode clk_scan drives the
+clk_core and clk_reg trees, and ``scan_en`` selects shift. There are 16 chains on ``scan_in`` and ``scan_out``.
+
 Phase shifter delay and TRACK_SLOT
 ----------------------------------
 
@@ -173,65 +460,27 @@ that takes three cycles.
 Slots before TRACK_SLOT subtract the full drift, since their codes still carry the old setting. The chip team must
 give us k for the TDC as built, and the host must write TRACK_SLOT before it enables tracking.
 
-Power
------
+Estimates on the SRAMs' typical view
+------------------------------------
 
-The block has one supply pair. Inside it the nets are VDD and VSS, and they join the SRAMs' own pins vccd1 and
-vssd1, so the chip connects them to its vccd1 and vssd1. The block's grid is met1 rails, met4 straps and met5
-straps. Straps of the two nets alternate at half the strap pitch, counted from the block's origin, so they line up
-with the chip's straps when the block sits on a whole pitch. The pitch is one variable of the layout settings, now
-54.4 um, and the chip team must give us its own value before the final run.
+The SRAMs have a typical timing view only, which every corner's model and sign-off use with a 10% derate, so every
+path that starts or ends at an SRAM is an estimate at ss and ff. No port path passes an SRAM: each port is
+registered inside the block, so the models' port arcs do not rest on that view. The paths that do are inside the
+block, and the chip sees them only through our sign-off:
 
-Signals inside the block use met1 to met4, and met5 carries only our straps. Static IR drop inside the block is held
-to 2% on each rail with 5 mW for each SRAM. The chip's drop down to our straps adds to that, so the chip's grid must
-keep its own share apart from ours.
+* the read, from the SRAM's falling clock edge to the read-data register, +4.12 ns of setup slack at ss in rate A
+  (the specification's budget, "SRAM read", expects 4.16),
+* every path into an SRAM's pins (address, data, mask and enables), worst +6.67 ns at ss in rate A, at an address
+  pin of a read port,
+* the SRAMs' 73.3 mW of the workload's 125.4 mW (run 78), which also comes from their typical view. The IR drop
+  takes 5 mW for each SRAM instead.
 
-Hand-off views
---------------
+The two slacks were timed on run 79's layout with the hand-off SDC of rate_a at ss.
 
-The finish stage of the layout writes the final DEF, the netlist and the parasitics from the routed database, and
-``make gds`` merges the cells' and the SRAMs' layouts into the GDS. The other views have no target yet. Run 31 made
-the first four once, on a layout that still leaves 525 router markers at the notch pins, so none of them is ready
-for hand-off.
+When the layout changes
+-----------------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Content
-     - Target
-     - Status
-   * - GDS
-     - layout with pins on the layers the chip's router reads
-     - ``make gds`` (``build/pd/main/final.gds``)
-     - made once in run 31, not for hand-off
-   * - DEF
-     - routed layout with fill
-     - finish stage (``build/pd/main/final.def``)
-     - made once in run 31, not for hand-off
-   * - Netlist
-     - routed Verilog netlist with the scan chains stitched, without taps and fill
-     - finish stage (``build/pd/main/final.v``)
-     - made once in run 31, not for hand-off
-   * - SPEF
-     - extracted parasitics of the routed block, from the platform's one set of extraction rules
-     - finish stage (``build/pd/main/final.spef``)
-     - made once in run 31, not for hand-off
-   * - LEF
-     - abstract with the L outline, pins and blockages on met1 to met5
-     - none
-     - not yet produced
-   * - Liberty
-     - timing model at the slow, typical and fast corners
-     - none
-     - not yet produced
-   * - SDC
-     - one file per mode for the chip (rate_a, rate_b, scan_shift)
-     - none
-     - not yet produced
-   * - Pin order
-     - every pin with its edge, layer and position
-     - none
-     - not yet produced
-
-Until the pin-order file exists, the table in `Pin sides`_ gives the order and the spans.
+A new layout needs ``make handoff`` and ``make check-handoff`` again, and these figures then need refreshing from
+its run: the mean arrivals and the clock report's rows in `Clock alignment`_, the model-against-flat table and the
+flat figures of the ports not timed through the model, the pin spans, the straps if the grid moves, the IR drop,
+and the two SRAM slacks.
