@@ -74,6 +74,7 @@ MACRO_LIBS := $(MEMORY_LIB)
 include flow/layout.mk
 include flow/backend.mk
 include flow/capture.mk
+include flow/handoff.mk
 
 PLACED_DB := $(LAYOUT_DIR)/8_detail.odb
 PLACED_DEF := $(LAYOUT_DIR)/8_detail.def
@@ -150,7 +151,7 @@ signoff-front:
 # The whole sign-off builds every stage to the GDS, ECO included, runs the sign-off command, then our own checks of
 # the targets that the command doesn't measure. Every step runs even after a failure, and the target fails at the end.
 OWN_CHECKS := check-floorplan check-floorplan-test clock-report clock-report-test capture-timing capture-timing-test \
-  ownsim ownsim-test
+  ownsim ownsim-test check-handoff check-handoff-test
 
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.spef
 	status=0; \
