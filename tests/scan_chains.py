@@ -5,8 +5,9 @@ import sys
 
 FLOP = re.compile(r"__sdf|__sedf")
 LATCH = re.compile(r"__dlx")
-BUFFER = re.compile(r"__(clk)?buf")
-INVERTER = re.compile(r"__(clk)?inv")
+# Hold repair puts delay cells on scan links, and bufinv is an inverter despite its name.
+BUFFER = re.compile(r"__((clk)?buf(?!inv)|clkdlybuf|dlygate|dlymetal)")
+INVERTER = re.compile(r"__(bufinv|(clk)?inv)")
 
 
 def read_netlist(path):
@@ -62,7 +63,7 @@ def main():
                 found.append(("port", 0, current, polarity, outputs[current]))
             for name, flops, output in scan_loads.get(current, []):
                 found.append((name, flops, output, polarity, None))
-            if depth < 8:
+            if depth < 32:
                 for inverts, output in passes.get(current, []):
                     pending.append((output, polarity ^ inverts, depth + 1))
         return found
