@@ -52,9 +52,15 @@ module reset_x_tb;
   bit reg_reset_on = 1'b0;
   longint samples = 0;
 
+  // A stitched netlist drives each scan_out from the last flop of its chain, which may have no reset, so scan_out
+  // is left out there (+scan_stitched), as the interface defines it only in test mode.
+  bit scan_stitched = 1'b0;
+
   function automatic void check_outputs(string where);
+    logic [15:0] scan_checked;
     samples++;
-    if ($isunknown({reg_ack, at_valid, rd_valid, rd_last, tdc_corr_valid, scan_out, at_slot, tdc_corr}))
+    scan_checked = scan_stitched ? 16'd0 : scan_out;
+    if ($isunknown({reg_ack, at_valid, rd_valid, rd_last, tdc_corr_valid, scan_checked, at_slot, tdc_corr}))
       fail($sformatf({"%s: unknown control output: reg_ack %b at_valid %b rd_valid %b rd_last %b",
                       " tdc_corr_valid %b scan_out %h at_slot %h tdc_corr %h"},
                      where, reg_ack, at_valid, rd_valid, rd_last, tdc_corr_valid, scan_out, at_slot, tdc_corr));
@@ -106,6 +112,7 @@ module reset_x_tb;
     int timeout;
     bit [15:0] unused;
     $timeformat(-9, 1, " ns", 12);
+    scan_stitched = $test$plusargs("scan_stitched");
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;

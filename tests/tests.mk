@@ -1,5 +1,6 @@
 # The project's own simulations: four-state reset, scan shift through every chain, and the rate switch
-# Each check has a target that must fail on a bad input from tests/cases.
+# Each check has a target that must fail on a bad input from tests/cases. Every check also runs on the final routed
+# netlist, which adds the clock tree, repair and hold buffers and the antenna diodes.
 
 OWNSIM := $(BUILD)/ownsim
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -14,7 +15,10 @@ SWITCH_BENCH := tests/sram_model.sv model/bam_model.sv tests/rate_switch_tb.sv
 BENCH_INCLUDES := tests/bam_dut.svh
 
 .PHONY: ownsim ownsim-test reset-x reset-x-test scan-shift scan-shift-test rate-switch rate-switch-rtl \
-  rate-switch-test
+  rate-switch-test reset-x-final reset-x-final-test scan-shift-final scan-shift-final-test rate-switch-final \
+  rate-switch-final-test
+
+FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 
 # One run: $(1) log, $(2) top, $(3) files, $(4) plusargs
 # The file list holds only paths, and the cell models take their defines from tests/cell_models.vh.
@@ -102,5 +106,60 @@ rate-switch-test: $(SYNTH_NETLIST) $(SWITCH_BENCH) $(BENCH_INCLUDES) tests/mux_p
 	  $(OWNSIM)/rate_switch/ungated_mux.v tests/mux_probe_netlist.sv $(SWITCH_BENCH),+switches=4,RATE_SWITCH FAIL)
 	grep "phase of .* ns at the mux output\|glitched" $(OWNSIM)/rate_switch/ungated_mux.log
 
-ownsim: reset-x scan-shift rate-switch
-ownsim-test: reset-x-test scan-shift-test rate-switch-test
+# Final routed netlist
+$(OWNSIM)/reset_x/final.pass: $(FINAL_NETLIST) $(RESET_BENCH) $(BENCH_INCLUDES) tests/cell_models.vh
+	$(call ownsim_run,$(OWNSIM)/reset_x/final.log,reset_x_tb,$(OWNSIM_CELLS) $(FINAL_NETLIST) $(RESET_BENCH), \
+	  +scan_stitched)
+	grep "^RESET_X PASS" $(OWNSIM)/reset_x/final.log
+	touch $@
+
+reset-x-final: $(OWNSIM)/reset_x/final.pass
+
+reset-x-final-test: $(FINAL_NETLIST) $(RESET_BENCH) $(BENCH_INCLUDES)
+	@mkdir -p $(OWNSIM)/reset_x
+	sed -f tests/cases/lost_reset.sed $(FINAL_NETLIST) > $(OWNSIM)/reset_x/lost_reset_final.v
+	! cmp -s $(FINAL_NETLIST) $(OWNSIM)/reset_x/lost_reset_final.v
+	$(call ownsim_refused,$(OWNSIM)/reset_x/lost_reset_final.log,reset_x_tb,$(OWNSIM_CELLS) \
+	  $(OWNSIM)/reset_x/lost_reset_final.v $(RESET_BENCH),+scan_stitched,RESET_X FAIL)
+
+# The chains are traced again, because routing adds hold buffers on the scan links.
+$(OWNSIM)/scan_final/scan_chains_pkg.sv: $(FINAL_NETLIST) tests/scan_chains.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/scan_chains.py $< $@ $(SCAN_CHAIN_COUNT) > $(OWNSIM)/scan_final/chains.txt \
+	  || { cat $(OWNSIM)/scan_final/chains.txt; exit 1; }
+
+$(OWNSIM)/scan_final/final.pass: $(FINAL_NETLIST) $(OWNSIM)/scan_final/scan_chains_pkg.sv $(SCAN_BENCH) \
+  $(BENCH_INCLUDES) tests/cell_models.vh
+	$(call ownsim_run,$(OWNSIM)/scan_final/final.log,scan_shift_tb,$(OWNSIM_CELLS) $(FINAL_NETLIST) \
+	  $(OWNSIM)/scan_final/scan_chains_pkg.sv $(SCAN_BENCH))
+	grep "^scan chain\|^SCAN_SHIFT PASS" $(OWNSIM)/scan_final/final.log
+	touch $@
+
+scan-shift-final: $(OWNSIM)/scan_final/final.pass
+
+scan-shift-final-test: $(FINAL_NETLIST) $(OWNSIM)/scan_final/scan_chains_pkg.sv $(SCAN_BENCH) $(BENCH_INCLUDES)
+	sed -f tests/cases/scan_link_broken.sed $(FINAL_NETLIST) > $(OWNSIM)/scan_final/link_broken.v
+	! cmp -s $(FINAL_NETLIST) $(OWNSIM)/scan_final/link_broken.v
+	$(call ownsim_refused,$(OWNSIM)/scan_final/link_broken.log,scan_shift_tb,$(OWNSIM_CELLS) \
+	  $(OWNSIM)/scan_final/link_broken.v $(OWNSIM)/scan_final/scan_chains_pkg.sv $(SCAN_BENCH),,SCAN_SHIFT FAIL)
+
+$(OWNSIM)/rate_switch/final.pass: $(FINAL_NETLIST) $(SWITCH_BENCH) $(BENCH_INCLUDES) tests/mux_probe_netlist.sv \
+  tests/cell_models.vh
+	$(call ownsim_run,$(OWNSIM)/rate_switch/final.log,rate_switch_tb,$(OWNSIM_CELLS) $(FINAL_NETLIST) \
+	  tests/mux_probe_netlist.sv $(SWITCH_BENCH),+switches=$(RATE_SWITCHES))
+	grep "^rate switch\|^RATE_SWITCH PASS" $(OWNSIM)/rate_switch/final.log
+	touch $@
+
+rate-switch-final: $(OWNSIM)/rate_switch/final.pass
+
+rate-switch-final-test: $(FINAL_NETLIST) $(SWITCH_BENCH) $(BENCH_INCLUDES) tests/mux_probe_netlist.sv
+	@mkdir -p $(OWNSIM)/rate_switch
+	sed -f tests/cases/ungated_mux.sed $(FINAL_NETLIST) > $(OWNSIM)/rate_switch/ungated_mux_final.v
+	! cmp -s $(FINAL_NETLIST) $(OWNSIM)/rate_switch/ungated_mux_final.v
+	$(call ownsim_refused,$(OWNSIM)/rate_switch/ungated_mux_final.log,rate_switch_tb,$(OWNSIM_CELLS) \
+	  $(OWNSIM)/rate_switch/ungated_mux_final.v tests/mux_probe_netlist.sv $(SWITCH_BENCH),+switches=4,RATE_SWITCH FAIL)
+	grep "phase of .* ns at the mux output\|glitched" $(OWNSIM)/rate_switch/ungated_mux_final.log
+
+ownsim: reset-x scan-shift rate-switch reset-x-final scan-shift-final rate-switch-final
+ownsim-test: reset-x-test scan-shift-test rate-switch-test reset-x-final-test scan-shift-final-test \
+  rate-switch-final-test
