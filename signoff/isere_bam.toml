@@ -74,3 +74,93 @@ reason = "read data is held by the core while its acknowledge is up, and taken o
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch where the scan chain passes from clk_reg's tree to clk_core's, added when the chains are stitched"
+
+# Faults
+# Each damages a built file of the copy, or a constraint, and the project's own check must refuse it. The files
+# listed under needs are those that the check reads and the databases that make checks on its way there, so that
+# the copy has them and nothing is rebuilt.
+
+[[fault]]
+name = "turned_macro"
+build = "sed -i -f tests/cases/turned_macro.sed build/pd/main/8_detail.def"
+command = "make check-floorplan"
+says = "is turned"
+needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
+  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb", "build/pd/main/6_scan.odb",
+  "build/pd/main/7_global.odb", "build/pd/main/8_detail.odb", "build/pd/main/8_detail.def"]
+
+[[fault]]
+name = "clock_source_mismatch"
+build = "sed -i -f tests/cases/clock_source_mismatch.sed build/pd/main/final.def"
+command = "make clock-report"
+says = "source paths differ"
+needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
+  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb", "build/pd/main/6_scan.odb",
+  "build/pd/main/7_global.odb", "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb",
+  "build/pd/main/9_scan_enable.odb", "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb",
+  "build/pd/main/final.odb", "build/pd/main/final.def"]
+
+[[fault]]
+name = "late_core_tree"
+build = "cat tests/cases/late_core_tree.sdc >> constraints/scan_capture.sdc"
+command = "make capture-timing"
+says = "clk_reg tree to clk_core tree: slack -"
+needs = ["build/pd/main/final.def", "build/pd/main/final.spef"]
+
+[[fault]]
+name = "lost_reset"
+build = "sed -i -f tests/cases/lost_reset.sed build/synth/isere_bam.v"
+command = "make reset-x"
+says = "RESET_X FAIL"
+needs = ["build/synth/isere_bam.v"]
+
+[[fault]]
+name = "scan_link_broken"
+build = "sed -i -f tests/cases/scan_link_broken.sed build/pd/main/8_detail.v"
+command = "make scan-shift"
+says = "SCAN_SHIFT FAIL"
+needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
+  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb", "build/pd/main/6_scan.odb",
+  "build/pd/main/7_global.odb", "build/pd/main/8_detail.odb", "build/pd/main/8_detail.v"]
+
+[[fault]]
+name = "ungated_mux"
+build = "sed -i -f tests/cases/ungated_mux.sed build/synth/isere_bam.v"
+command = "make rate-switch"
+says = "RATE_SWITCH FAIL"
+needs = ["build/synth/isere_bam.v"]
+release = true
+
+[[fault]]
+name = "lost_reset_final"
+build = "sed -i -f tests/cases/lost_reset.sed build/pd/main/final.v"
+command = "make reset-x-final"
+says = "RESET_X FAIL"
+needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
+  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb", "build/pd/main/6_scan.odb",
+  "build/pd/main/7_global.odb", "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb",
+  "build/pd/main/9_scan_enable.odb", "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb",
+  "build/pd/main/final.odb", "build/pd/main/final.v"]
+
+[[fault]]
+name = "scan_link_broken_final"
+build = "sed -i -f tests/cases/scan_link_broken.sed build/pd/main/final.v"
+command = "make scan-shift-final"
+says = "SCAN_SHIFT FAIL"
+needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
+  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb", "build/pd/main/6_scan.odb",
+  "build/pd/main/7_global.odb", "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb",
+  "build/pd/main/9_scan_enable.odb", "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb",
+  "build/pd/main/final.odb", "build/pd/main/final.v"]
+
+[[fault]]
+name = "ungated_mux_final"
+build = "sed -i -f tests/cases/ungated_mux.sed build/pd/main/final.v"
+command = "make rate-switch-final"
+says = "RATE_SWITCH FAIL"
+needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
+  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb", "build/pd/main/6_scan.odb",
+  "build/pd/main/7_global.odb", "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb",
+  "build/pd/main/9_scan_enable.odb", "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb",
+  "build/pd/main/final.odb", "build/pd/main/final.v"]
+release = true
