@@ -16,7 +16,7 @@ BENCH_INCLUDES := tests/bam_dut.svh
 
 .PHONY: ownsim ownsim-test reset-x reset-x-test scan-shift scan-shift-test rate-switch rate-switch-rtl \
   rate-switch-test reset-x-final reset-x-final-test scan-shift-final scan-shift-final-test rate-switch-final \
-  rate-switch-final-test
+  rate-switch-final-test rate-switch-timed rate-switch-timed-test
 
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 
@@ -159,6 +159,64 @@ rate-switch-final-test: $(FINAL_NETLIST) $(SWITCH_BENCH) $(BENCH_INCLUDES) tests
 	$(call ownsim_refused,$(OWNSIM)/rate_switch/ungated_mux_final.log,rate_switch_tb,$(OWNSIM_CELLS) \
 	  $(OWNSIM)/rate_switch/ungated_mux_final.v tests/mux_probe_netlist.sv $(SWITCH_BENCH),+switches=4,RATE_SWITCH FAIL)
 	grep "phase of .* ns at the mux output\|glitched" $(OWNSIM)/rate_switch/ungated_mux_final.log
+
+# Rate switches on the final netlist with the routed delays of one corner
+# The delays come from sign-off's extracted parasitics, so sign-off must have run on this layout. A timing check
+# violation fails the run, except at the first stage of a synchronizer, whose data is asynchronous to its clock.
+TIMED_CORNERS := ss_100C_1v60 ff_n40C_1v95
+TIMED_PARASITICS := $(BUILD)/signoff/$(DESIGN)/parasitics
+TIMED_SCOPE := rate_switch_tb.dut
+TIMED_CELLS := tests/cell_models_timed.vh $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
+
+$(OWNSIM)/timed/%.sdf: $(LAYOUT_DIR)/final.def $(TIMED_PARASITICS)/%.spef scripts/write_sdf.tcl $(MACRO_LEFS) \
+  $(MACRO_LIBS)
+	@mkdir -p $(@D)
+	SDF_DEF=$(LAYOUT_DIR)/final.def SDF_SPEF=$(TIMED_PARASITICS)/$*.spef \
+	  LIBERTY=$(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$*.lib TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	  MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" SDF_OUT=$@ $(PNR) -exit scripts/write_sdf.tcl \
+	  > $(OWNSIM)/timed/$*.sdf.log 2>&1 || { tail -20 $(OWNSIM)/timed/$*.sdf.log; exit 1; }
+
+# One run in two steps: the file list ($(1) netlist, $(2) name of the run), then the run ($(1) name, $(2) SDF,
+# $(3) plusargs), which ends with the simulator's status or fails on a violation outside a synchronizer.
+define timed_switch_files
+	@mkdir -p $(OWNSIM)/timed
+	@printf '%s\n' $(TIMED_CELLS) $(1) tests/mux_probe_netlist.sv $(SWITCH_BENCH) > $(OWNSIM)/timed/$(2).f
+	rm -f $(OWNSIM)/timed/$(2).violations
+endef
+
+timed_switch_check = $(call SIMULATE_TIMED,$(OWNSIM)/timed/$(1).f,rate_switch_tb,$(OWNSIM_SEED),$(2),$(TIMED_SCOPE),\
+  $(OWNSIM)/timed/$(1).violations) $(3) > $(OWNSIM)/timed/$(1).log 2>&1; \
+  status=$$?; \
+  grep -v warning $(OWNSIM)/timed/$(1).log | grep "^FAIL" | head -3; \
+  grep "^rate switch\|^RATE_SWITCH" $(OWNSIM)/timed/$(1).log; \
+  if ! $(call SDF_COMPLETE,$(OWNSIM)/timed/$(1).log); then \
+    echo "$(1): delays not annotated to every cell"; exit 1; fi; \
+  if [ ! -f $(OWNSIM)/timed/$(1).violations ]; then echo "$(1): no report of timing check violations"; exit 1; fi; \
+  $(call VIOLATING_INSTANCES,$(OWNSIM)/timed/$(1).violations) | sort | uniq -c | sort -rn \
+    > $(OWNSIM)/timed/$(1).instances; \
+  echo "timing check violations by instance:"; head -5 $(OWNSIM)/timed/$(1).instances; \
+  if grep -v '\.meta\(\[[0-9]*\]\)\?\$$_' $(OWNSIM)/timed/$(1).instances; then \
+    echo "$(1): timing check violations outside the first stage of a synchronizer"; exit 1; fi; \
+  exit $$status
+
+$(OWNSIM)/timed/rate_switch_%.pass: $(OWNSIM)/timed/%.sdf $(FINAL_NETLIST) $(SWITCH_BENCH) $(BENCH_INCLUDES) \
+  tests/mux_probe_netlist.sv tests/cell_models_timed.vh
+	$(call timed_switch_files,$(FINAL_NETLIST),rate_switch_$*)
+	$(call timed_switch_check,rate_switch_$*,$<,+switches=$(RATE_SWITCHES) +all_switches +timed)
+	touch $@
+
+# Every corner runs with make -k.
+rate-switch-timed: $(foreach corner,$(TIMED_CORNERS),$(OWNSIM)/timed/rate_switch_$(corner).pass)
+
+# The ungated mux must fail with the fast corner's delays too.
+rate-switch-timed-test: $(OWNSIM)/timed/ff_n40C_1v95.sdf $(FINAL_NETLIST) $(SWITCH_BENCH) $(BENCH_INCLUDES) \
+  tests/mux_probe_netlist.sv tests/cell_models_timed.vh
+	sed -f tests/cases/ungated_mux.sed $(FINAL_NETLIST) > $(OWNSIM)/timed/ungated_mux.v
+	! cmp -s $(FINAL_NETLIST) $(OWNSIM)/timed/ungated_mux.v
+	$(call timed_switch_files,$(OWNSIM)/timed/ungated_mux.v,ungated_mux)
+	if ( $(call timed_switch_check,ungated_mux,$<,+switches=4 +timed) ); then echo "the bad input passed"; exit 1; fi
+	grep "^RATE_SWITCH FAIL" $(OWNSIM)/timed/ungated_mux.log
+	grep "phase of .* ns at the mux output\|glitched" $(OWNSIM)/timed/ungated_mux.log
 
 ownsim: reset-x scan-shift rate-switch reset-x-final scan-shift-final rate-switch-final
 ownsim-test: reset-x-test scan-shift-test rate-switch-test reset-x-final-test scan-shift-final-test \
