@@ -101,6 +101,192 @@ Two of the new checks were added for mutants that the earlier bench let through.
 test-mode reset in ``reset_reg``. It is not caught by the short pulse in ``reset_core``: outside test mode the
 reset synchronizer holds the internal reset for two core edges, and these flush a single unreset flop with zeros.
 
+Netlist simulations
+-------------------
+
+Three simulations of our own run on netlists beside the bench (``make ownsim``). They run in four states with the
+kit's functional cell models and no delays, and each has a bad input in ``tests/cases`` that it must refuse
+(``make ownsim-test``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Simulation
+     - What it checks
+     - Netlists
+   * - Four-state reset (``make reset-x``, ``reset-x-final``)
+     - The chip reset from an unknown start, a core reset alone in mid-traffic and a register-port reset alone
+       during a core access, each followed at once by an access. No control or data output may be unknown, and
+       data outputs must be zero while their valid is low.
+     - RTL, synthesized, final
+   * - Scan shift (``make scan-shift``, ``scan-shift-final``)
+     - The chains are traced from ``scan_in`` to ``scan_out`` by ``tests/scan_chains.py``, and a pattern is
+       shifted through all 16. Each ``scan_out`` must stay unknown until its chain's length and then give the
+       pattern exactly.
+     - placed, final
+   * - Rate switch (``make rate-switch``, ``rate-switch-final``)
+     - 50 switches between clk_a and clk_b, each at a random slot of a turn and with random phases of the new
+       source and of clk_reg. Every clk_core phase at the mux output and at a far leaf is measured, and every
+       frame drained after a switch is compared with the model.
+     - synthesized, final (the RTL as a quick look)
+
+The final netlist is ``build/pd/main/final.v``, written after fill. Beside the placed netlist's cells it holds the
+clock tree, the repair and hold buffers, the antenna diodes and the tie cells. Tap and fill cells are left out,
+because they have no signal pins, and the layout has no decap cells. Every cell of it is in the kit's models. The
+chains are the placed netlist's, in the same order and with the one lockup latch (``scan_lockup_0``), but routing
+put hold delay cells (``clkdlybuf4s``, ``dlygate4sd``) on links of nine chains, so the tracer passes through delay
+cells and ``bufinv`` as well. In the stitched netlist each ``scan_out`` follows the last flop of its chain, which
+may have no reset. The interface defines ``scan_out`` only in test mode, so the reset run leaves it out on the final
+netlist (``+scan_stitched``). Run with it, the check failed in every sample on ``scan_out`` alone.
+
+The far leaf is the clock pin of ``g_channel[2].u_channel.u_combiner.at_time[5]``, an output register at the east
+edge. It is the latest clk_core sink that no clock gate stops, 3.558 ns from the clk_a pin at ss (timed by the
+place-and-route tool on sign-off's extraction, without derates). The latest sinks of all are table entries behind
+their clock gates, which run only while an entry is written, so they would see almost no pulses.
+
+The figures below come from our runs on the layout of run 79 (commit 32a453f) with the benches of commit a56e3e3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``reset-x`` (RTL, synthesized), ``reset-x-final``
+     - 13,417 samples of every output after three resets, none unknown, on each netlist
+     - 5 s, 1 s
+   * - ``scan-shift`` (placed), ``scan-shift-final``
+     - 16 chains (15 of 805 flops, one of 800), the pattern out after exactly each length, on both
+     - 2 s each
+   * - ``rate-switch`` (synthesized), ``rate-switch-final``
+     - 50 switches, shortest phase 6.667 ns at the mux output and at the far leaf, clk_core low for 20.8 to
+       51.9 ns across a switch, 52 frames (106,548 words) matched
+     - 73 s, 111 s
+   * - ``rate-switch-rtl``
+     - the same figures
+     - 10 s
+
+Every bad input fails on the final netlist as on the earlier one. The lost reset (one ``tdc_corr`` flop with its
+reset tied off) gives 13,512 failures, the broken scan link (one scan enable tied low) 65, and the ungated mux (the
+clk_a gate replaced by an AND) a high phase of 0 ns at the mux output within four switches.
+
+Rate switch with routed delays
+------------------------------
+
+The simulator annotates delays from SDF, so the rate switch also runs on the final netlist with the routed delays
+of the slow and the fast corner (``make -k rate-switch-timed``). ``scripts/write_sdf.tcl`` writes one SDF a corner,
+in a session of its own, from the final DEF and sign-off's extraction
+(``build/signoff/isere_bam/parasitics/CORNER.spef``), so it needs a sign-off run on the same layout. The session
+reads the port drivers and loads of ``constraints/environment.sdc`` with the derates taken off. It reads no mode,
+because case analysis would leave the arcs of the idle source without delays. The simulation takes the kit's
+timing models, and every one of the 44,685 cells and 129,332 wires of the SDF is annotated. The timer leaves the
+3,841 asynchronous set and reset arcs out, so these hold no delay. They act only in the chip reset at the start.
+
+Two things in the bench change with delays (``+timed``):
+
+* In rate A at ss the outputs settle up to 7.8 ns after the source edge (the same extraction timed by the
+  place-and-route tool), later than the falling edge where the zero-delay run reads them, because the port budgets
+  count from the tree's arrival. The timed run reads the outputs at the next rising edge of the source, before the
+  tree has carried it.
+* The gate, the mask, the OR, the test mux and the tree fall more slowly than they rise, so every pulse loses part
+  of its low phase. The specification leaves that loss to static timing, so a phase fails only when it is shorter
+  than every phase that clk_a gave alone before the first switch. A runt pulse from a switch would fail this.
+
+The inputs stay still while the core changes source, because the bench follows the new source only once
+CLK_STATUS shows it. In a first run they kept moving on the old source's edges, and the core's input flops
+(``u_phase.code`` and ``u_drain.ready_q``) showed 443 setup violations at ss, and none once the inputs were held.
+Timing checks report violations without changing a flop's value, and a violation fails the run unless it lies on
+the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss (1.60 V, 100 C)
+     - ff (1.95 V, -40 C)
+   * - clk_core phases at the mux output, shortest high and low
+     - 7.246 and 6.088 ns
+     - 6.799 and 6.535 ns
+   * - clk_core phases at the far leaf, shortest high and low
+     - 7.356 and 5.978 ns
+     - 6.823 and 6.511 ns
+   * - Shortest phase next to a switch (mux output, far leaf)
+     - 6.088 and 5.978 ns
+     - 6.535 and 6.511 ns
+   * - Rising edge from the mux output to the far leaf
+     - 2.821 ns
+     - 1.023 ns
+   * - clk_core low across a switch, at the mux output
+     - 20.2 to 54.3 ns
+     - 20.7 to 51.8 ns
+   * - Frames matched after 50 switches
+     - 52 (106,548 words)
+     - 52 (106,548 words)
+   * - Timing check violations, all on synchronizer first stages
+     - 178 setup (status, request and acknowledge synchronizers)
+     - 20 setup (status synchronizer)
+   * - Run time
+     - 833 s
+     - 766 s
+
+No switch gave a phase shorter than clk_a gives alone, so the mux adds no runt pulse with delays either. The bad
+input for the timed run is the ungated mux with the fast corner's delays (``make rate-switch-timed-test``), which
+gives a high phase of 0.533 ns at the mux output (0.557 ns at the far leaf) at the first switch and fails in 56 s.
+Its SDF names a clock gate where that netlist has the AND, so the run also reports the cell as not annotated.
+
+Faults
+------
+
+Each bad input above is registered as a fault in ``signoff/isere_bam.toml``. Sign-off plants it in a copy of the
+project and its build and runs the own check, which must pass on the clean copy and fail on the damaged one with
+the text given. The damage is done to the copy's built file or constraints by a relative path, and each fault lists
+under ``needs`` the databases that make checks on its way, so that nothing is rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Damage
+     - Check, and what it prints
+   * - ``turned_macro``
+     - the first SRAM of ``8_detail.def`` turned by 90 degrees
+     - ``make check-floorplan``: is turned
+   * - ``clock_source_mismatch``
+     - the B side's clock gate of ``final.def`` moved 0.5 mm west, with the signal routing removed
+     - ``make clock-report``: source paths differ
+   * - ``late_core_tree``
+     - 1.0 ns on the core test mux's clk_scan arc, added to ``constraints/scan_capture.sdc``
+     - ``make capture-timing``: clk_reg tree to clk_core tree: slack -
+   * - ``lost_reset``, ``lost_reset_final``
+     - one ``tdc_corr`` flop of the synthesized or final netlist with its reset tied off
+     - ``make reset-x``, ``make reset-x-final``: RESET_X FAIL
+   * - ``scan_link_broken``, ``scan_link_broken_final``
+     - one scan flop of the placed or final netlist with its scan enable tied low
+     - ``make scan-shift``, ``make scan-shift-final``: SCAN_SHIFT FAIL
+   * - ``ungated_mux``, ``ungated_mux_final``
+     - the clk_a gate of the synthesized or final netlist replaced by an AND
+     - ``make rate-switch``, ``make rate-switch-final``: RATE_SWITCH FAIL
+
+The two ungated-mux faults run only at a release, because their clean runs take one to two minutes.
+``signoff run signoff/isere_bam.toml --only faults`` on the layout of run 79 ran the other seven in 32 s:
+
+.. code-block:: text
+
+   PASS  faults       7 of 7 items passed, 32 s
+           pass turned_macro: the command exited with 2 and printed 'is turned'
+           pass lost_reset: the command exited with 2 and printed 'RESET_X FAIL'
+           pass scan_link_broken: the command exited with 2 and printed 'SCAN_SHIFT FAIL'
+           pass late_core_tree: the command exited with 2 and printed 'clk_reg tree to clk_core tree: slack -'
+           pass clock_source_mismatch: the command exited with 2 and printed 'source paths differ'
+           pass scan_link_broken_final: the command exited with 2 and printed 'SCAN_SHIFT FAIL'
+           pass lost_reset_final: the command exited with 2 and printed 'RESET_X FAIL'
+           note: 2 faults are planted only at a release
+
+A release run takes every check, so the two release faults were planted by hand in a copy of the worktree and its
+build. ``make rate-switch`` passed there in 71 s and failed in 6 s on the damaged netlist, and
+``make rate-switch-final`` passed in 118 s and failed in 13 s, both with RATE_SWITCH FAIL.
+
 Misses and weaknesses
 ---------------------
 
@@ -138,3 +324,19 @@ Other limits of the bench:
 * ``long_period`` takes about 17 s of the 40 s, and about four times that on a netlist. The sum of all runs was 31 s
   in the sign-off run and up to 33 s in our own runs while the machine was busy, so a new run needs time taken
   from an old one.
+
+Limits of the netlist simulations:
+
+* With routed delays the low phase of every clk_core pulse is shorter than half a clk_a period. At ss it is 0.579 ns
+  short at the mux output and 0.689 ns short at the far leaf in every cycle, switch or not, so the half-period rule
+  is judged in the zero-delay runs, as the specification states. What the lost duty cycle does to timing, for instance to the
+  SRAM read data that arrives after the falling edge, is left to sign-off's propagated clocks and pulse-width
+  checks.
+* The timed runs need sign-off's extracted parasitics of the same layout and take about 15 minutes a corner, so
+  they are run by hand after a sign-off run and are not part of ``make ownsim`` or ``make signoff``.
+* The asynchronous set and reset arcs hold no delay in the SDF, and the memory's read timing is its behavioural
+  model's with the typical view's pin delays, so the SRAM paths of the timed runs are estimates.
+* Timing checks only report. A setup miss away from a synchronizer fails the run, but its flop keeps the value
+  that the simulation gives, so the frames are not a second check of it.
+* The timed run reads the outputs at the next source edge rather than where the chip's receivers capture them,
+  which depends on the receivers' own clock arrival, and the port budgets themselves are left to sign-off.
