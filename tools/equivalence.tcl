@@ -16,8 +16,13 @@ file delete -force in report.json eqcheck.log
 file mkdir in
 
 # Reference from the RTL, without the scan outputs, which the chains rewire after synthesis
+# FRAC_BITS in the environment sets the top-level parameter, as it does for synthesis.
+set parameters {}
+if {[info exists ::env(FRAC_BITS)] && $::env(FRAC_BITS) ne ""} {
+    lappend parameters -G FRAC_BITS=$::env(FRAC_BITS)
+}
 exec gatesyn ref --top $top --lib $slow_liberty --lib $memory_liberty --remove-port scan_out --names slang \
-    --findings in/findings.txt --threads 4 -o in/ref.v {*}$sources >@ stdout 2>@ stderr
+    --findings in/findings.txt --threads 4 {*}$parameters -o in/ref.v {*}$sources >@ stdout 2>@ stderr
 
 # The netlist with its scan outputs turned into plain wires
 set file [open $netlist]

@@ -39,8 +39,13 @@ if {$build eq "units"} {
 
 # Design and constraints
 # Bits of unpacked arrays are named as the sign-off's own reading of the RTL names them, so that its register
-# check pairs them (accumulate_line[2:7] is otherwise named by element).
-read_rtl -top $top -arrays bits {*}$sources
+# check pairs them (accumulate_line[2:7] is otherwise named by element). FRAC_BITS in the environment overrides
+# the top-level parameter of that name for a trial at another fraction width.
+set parameters {}
+if {[info exists ::env(FRAC_BITS)] && $::env(FRAC_BITS) ne ""} {
+    lappend parameters -parameter FRAC_BITS=$::env(FRAC_BITS)
+}
+read_rtl -top $top -arrays bits {*}$parameters {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # Synthesis aims 3 ns short of every clock. Placement takes about 1.6 ns of the netlist's slack for wires, scan
