@@ -50,8 +50,14 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_SDC := constraints/rate_a.sdc
 SYNTH_INPUTS := $(RTL) $(SYNTH_SDC) constraints/environment.sdc tools/synthesis.tcl $(MEMORY_LIB) $(MEMORY_LEF)
 
+# Fraction width for a trial at another F (make BUILD=build/F8 FRAC_BITS=8). Left empty, synthesis and the
+# equivalence reference keep the RTL's own value, so the RTL stays the one place that sets it.
+FRAC_BITS ?=
+export FRAC_BITS
+PARAMETERS := $(if $(FRAC_BITS),FRAC_BITS=$(FRAC_BITS))
+
 $(SYNTH_DIR)/synth.stamp: $(SYNTH_INPUTS) FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(shell $(SYNTHESIS_VERSION)))
+	$(call stamp,$(SYNTH_INPUTS),$(shell $(SYNTHESIS_VERSION))$(if $(PARAMETERS), $(PARAMETERS)))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	$(SYNTHESIZE) $(SYNTH_DIR) $(DESIGN) $(SYNTH_SDC) $(MEMORY_LIB) $(MEMORY_LEF) flat $(RTL) \
@@ -90,10 +96,10 @@ EQUIV_DIR := $(BUILD)/equivalence
 EQUIV_INPUTS := $(RTL) tools/equivalence.tcl $(MEMORY_LIB)
 
 $(EQUIV_DIR)/synth.stamp: $(EQUIV_INPUTS) $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(EQUIV_INPUTS) $(SYNTH_NETLIST),$(shell $(EQUIVALENCE_VERSION)))
+	$(call stamp,$(EQUIV_INPUTS) $(SYNTH_NETLIST),$(shell $(EQUIVALENCE_VERSION))$(if $(PARAMETERS), $(PARAMETERS)))
 
 $(EQUIV_DIR)/placed.stamp: $(EQUIV_INPUTS) $(PLACED_NETLIST) FORCE
-	$(call stamp,$(EQUIV_INPUTS) $(PLACED_NETLIST),$(shell $(EQUIVALENCE_VERSION)))
+	$(call stamp,$(EQUIV_INPUTS) $(PLACED_NETLIST),$(shell $(EQUIVALENCE_VERSION))$(if $(PARAMETERS), $(PARAMETERS)))
 
 $(EQUIV_DIR)/synth/proved: $(EQUIV_DIR)/synth.stamp
 	$(PROVE) $(@D) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(DESIGN) $(MEMORY_LIB) $(RTL) > $(@D).log 2>&1 \
