@@ -93,7 +93,7 @@ $(eval $(call layout_stage,place_detail,8_detail.odb,flow/place_detail.tcl $(LAY
 $(eval $(call layout_stage,route_global,9_route_global.odb,flow/route_global.tcl $(LAYOUT_DIR)/8_detail.odb \
   $(TIMING_INPUTS),$(MODES) $(SIGNAL_LAYERS)))
 
-.PHONY: floorplan place route-global layout-picture congestion-picture check-floorplan check-floorplan-test FORCE
+.PHONY: floorplan place route-global layout-picture congestion-picture placed-cells check-floorplan check-floorplan-test FORCE
 FORCE:
 
 floorplan: $(LAYOUT_DIR)/6_scan.odb
@@ -110,6 +110,11 @@ layout-picture: $(LAYOUT_DIR)/8_detail.odb
 congestion-picture:
 	$(PYTHON) scripts/congestion_picture.py $(LAYOUT_DIR)/8_detail.def $(LAYOUT_DIR)/congestion.rpt \
 	  $(LAYOUT_DIR)/congestion.png $(CELL_LEF) $(MACRO_LEFS)
+
+# Placed cells without taps and fill, and their area, of a DEF as it stands
+COUNT_DEF ?= $(LAYOUT_DIR)/8_detail.def
+placed-cells:
+	COUNT_DEF=$(COUNT_DEF) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/placed_cells.tcl
 
 # Placed design against the floorplan and scan targets
 check-floorplan: $(LAYOUT_DIR)/8_detail.odb
