@@ -74,6 +74,8 @@ synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells_by_unit.txt
 	@cat $(SYNTH_DIR)/cells_by_unit.txt
 
 # Layout
+# A trial build folder (BUILD=build/F8) gets its own layout, so that it never replaces the main one.
+LAYOUT_DIR ?= $(BUILD)/pd/main
 NETLIST := $(SYNTH_NETLIST)
 MACRO_LEFS := $(MEMORY_LEF)
 MACRO_LIBS := $(MEMORY_LIB)
