@@ -969,11 +969,32 @@ Fraction width
 
 ``FRAC_BITS`` is 10. The latency is then 9 cycles against the limit of 10, as the ``workload`` run measures
 (:doc:`Isere-BAM verification <verification>`, "Results"), so one cycle is left for a later change. F = 12 would sit
-at the limit, and F = 8 would give up two bits of the interpolated fraction that the specification plans at 10.
-Throughput is one result per channel per cycle at any F, because the divider is pipelined. The cell count at F = 8
-and F = 12 has not been measured: synthesis is run only at the RTL's own F, and the testbench simulates only F = 10.
-Each divider stage costs about 180 cells at F = 10, so a stage more or less would move the count by roughly 700
-cells, about 2%. That is a scaling of the F = 10 count, not a measurement.
+at the limit. Throughput is one result per channel per cycle at any F, because the divider is pipelined.
+
+The fraction's LSB is one sample interval over 2^F. A sample interval is a quarter of the core period, so in rate A
+the LSB is 13.0 ps at F = 8, 3.26 ps at F = 10 and 0.81 ps at F = 12 (64, 16 and 4 units of ``at_time``).
+
+Run 83 synthesized the present RTL at each width (``make FRAC_BITS=8`` and so on, each in a build folder of its own)
+and placed it on the frozen outline through detailed placement. Placed cells are counted without taps and fill.
+
+====  ====  =========  ===========  ==========  ============  ===========  ================
+F     S     Latency    Synthesized  Dividers    Placed cells  Utilization  Setup, rate A
+                                    (4)                       (placed)     (placed, ns)
+====  ====  =========  ===========  ==========  ============  ===========  ================
+8     4     8          32,640       2,896       42,496        41.0%        +1.107
+10    5     9          33,420       3,640       43,688        42.3%        -0.096
+12    6     10         34,757       4,388       45,477        43.8%        -2.480
+====  ====  =========  ===========  ==========  ============  ===========  ================
+
+A divider stage costs about 186 cells a channel, but the combiners and the flat netlist grow with S too, and
+placement adds repair buffers roughly in proportion. One stage less therefore saves 1,192 placed cells (2.7%) and one
+stage more adds 1,789 (4.1%). F = 9 and F = 11 cost about what F = 10 and F = 12 do, because an odd F runs one
+divider bit more. The miss in rate A at F = 12 is on channel 3's accumulator, which F does not change: the added
+cells move part of its read-modify-write loop, and the divider itself keeps more than 1.2 ns.
+
+No width from 8 to 12 brings the design near the estimate of 37,000 placed cells. F = 8 comes nearest, at 14.9% over
+at placement and about 43,600 cells once routed (estimated from the 1,094 cells that the tree, hold and ECO stages
+added at F = 10). The latency at F = 8 and F = 12 was not simulated, because the testbench fixes F at 10.
 
 Against the estimate
 ~~~~~~~~~~~~~~~~~~~~

@@ -13,7 +13,8 @@ congestion table, with met1 to met4 cut by 45%, 35%, 10% and 10%. Area is the pl
 and its utilization of the core less the macros. Runs 30, 31 and 70 to 79 reach the clock tree and the GDS; for runs 70 to 79 WNS and hold are sign-off's worst
 slack on extracted wires and DRC is sign-off's marker count (record: ``70_whole_signoff.rst``). Their timing is
 with the built tree at the slow and fast corners, and run 31's on extracted wires. Run 60 times run 31's layout
-in scan capture alone, and its figures are that mode's.
+in scan capture alone, and its figures are that mode's. Run 83 stops at detailed placement, with timing from
+``make timing-placed``, and gives one figure for each fraction width.
 
 .. list-table::
    :header-rows: 1
@@ -511,5 +512,15 @@ in scan capture alone, and its figures are that mode's.
      - 0
      - 635,967 (44.8%)
      - 32a453f
+   * - 83
+     - fraction width measured at F = 8, 10 and 12 on the frozen outline (figures in that order)
+     - detailed placement
+     - 1.11, -0.10, -2.48
+     - 0.00, -0.10, -16.06
+     - 0.19, 0.29, 0.18
+     - not run
+     - not run
+     - 581,793 (41.0%), 601,366 (42.3%), 621,415 (43.8%)
+     - cc5b7e9
 
 The flow at commit e8964a0 is the arrangement of runs 09 and 13. The flow at commit c613925 is the arrangement of runs 20 and 33.
