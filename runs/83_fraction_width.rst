@@ -28,14 +28,15 @@ in run 78). The count by unit is that of the build that keeps module borders. Pl
 Timing is ``make timing-placed``: slow corner, ideal clocks, wires estimated from placement, 5% on-chip variation.
 
 The runs were made on commit cc5b7e9, whose ``flow/`` is that of commit 716447a, with the tool versions of
-``tools/README.rst``. The build at F = 10 gave the same detailed-placement DEF to the byte as the signed-off
-build of run 78, and a second build at F = 8 repeated the first one's figures exactly. The synthesized netlists at
-F = 8 and F = 12 were proved equal to the RTL at their own F by ``make equivalence``. As a check of the override,
-the F = 8 netlist was refused against the reference at the RTL's own F (357 registers without a partner).
+``tools/README.rst``. The build at F = 10 gave the same detailed-placement DEF to the byte as a kept build of the
+signed-off design (sha256 5e9a8127), whose final DEF passed the whole sign-off, and a second build at F = 8 repeated
+the first one's figures exactly. The synthesized netlists at F = 8 and F = 12 were proved equal to the RTL at their
+own F by ``make equivalence``. As a check of the override, the F = 8 netlist was refused against the reference at
+the RTL's own F (357 registers without a partner).
 
-Synthesis (both builds) and placement took 32 to 57 s a width, two widths at a time with 4 threads each, and each
-proof took 17 s. F = 9 and F = 11 were built too, because each takes under a minute. An odd F runs one divider bit more and drops
-it, so it costs the stages of the next even F.
+Synthesis (both builds) and placement took 32 to 57 s a width, with up to two widths at a time and 4 threads each,
+and each proof took 17 s. F = 9 and F = 11 were built too, because each takes under a minute. An odd F runs one
+divider bit more and drops it, so it costs the stages of the next even F.
 
 Results
 -------
