@@ -170,7 +170,8 @@ Timing at F = 11 and 12
 -----------------------
 
 The dividers keep their margin at every width (worst setup slack into a divider register +1.28, +1.21, +1.44,
-+0.65 and +1.42 ns at F = 8 to 12). What misses at F = 11 and 12 is channel 3's accumulator, which F does not
++0.65 and +1.42 ns at F = 8 to 12, in rate A). These unit slacks and the register locations below were read by hand
+from each placed database with the settings of ``make timing-placed``, and that query is not committed. What misses at F = 11 and 12 is channel 3's accumulator, which F does not
 change. Its path runs from the bank select through the read-data mux and the 32-bit add, and it is also the worst
 path at F = 10 at placement (-0.096 ns), which run 78's tree and repair stages took to a design-wide +0.606 ns.
 With about 1,800 more cells the placer moves part of that loop. At F = 12 ``sum_q[31]`` lands about 450 um further
