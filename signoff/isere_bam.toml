@@ -164,3 +164,15 @@ needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/m
   "build/pd/main/9_scan_enable.odb", "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb",
   "build/pd/main/final.odb", "build/pd/main/final.v"]
 release = true
+
+[[fault]]
+name = "moved_handoff_pin"
+build = "make handoff && sed -i -f tests/cases/moved_pin.sed build/handoff/isere_bam.lef"
+command = "make check-handoff"
+says = "FAIL pin tdc_code[300]: moved"
+needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
+  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb", "build/pd/main/6_scan.odb",
+  "build/pd/main/7_global.odb", "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb",
+  "build/pd/main/9_scan_enable.odb", "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb",
+  "build/pd/main/final.odb", "build/pd/main/final.def", "build/pd/main/final.v", "build/pd/main/final.gds"]
+release = true
