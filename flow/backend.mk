@@ -28,9 +28,9 @@ $(eval $(call layout_stage,cts,9_clock.odb,flow/cts.tcl flow/clock_targets.tcl $
   $(MODES)))
 $(eval $(call layout_stage,scan_enable,9_scan_enable.odb,flow/scan_enable.tcl $(LAYOUT_DIR)/9_clock.odb $(FAST_INPUTS),\
   $(MODES) $(MACRO_HALO) $(MACRO_CHANNEL)))
-$(eval $(call layout_stage,route,11_route.odb,flow/route.tcl $(LAYOUT_DIR)/9_scan_enable.odb $(TIMING_INPUTS),\
+$(eval $(call layout_stage,route,11_route.odb,flow/route.tcl flow/detail_route.tcl $(LAYOUT_DIR)/9_scan_enable.odb $(TIMING_INPUTS),\
   $(MODES) $(SIGNAL_LAYERS) $(ROUTE_THREADS) $(ROUTE_TIME_LIMIT)))
-$(eval $(call layout_stage,eco,12_eco.odb,flow/eco.tcl flow/clock_targets.tcl $(LAYOUT_DIR)/11_route.odb $(FAST_INPUTS) $(SLOW_RC_RULES),\
+$(eval $(call layout_stage,eco,12_eco.odb,flow/eco.tcl flow/detail_route.tcl flow/clock_targets.tcl $(LAYOUT_DIR)/11_route.odb $(FAST_INPUTS) $(SLOW_RC_RULES),\
   $(MODES) $(SIGNAL_LAYERS) $(ROUTE_THREADS) $(ROUTE_TIME_LIMIT)))
 $(eval $(call layout_stage,finish,final.odb,flow/finish.tcl $(LAYOUT_DIR)/12_eco.odb,$(WRITE_SPEF)))
 

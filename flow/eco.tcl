@@ -11,6 +11,7 @@ foreach mode $::env(MODES) {
 set_mode [lindex $::env(MODES) 0]
 set_thread_count $::env(ROUTE_THREADS)
 set block [ord::get_db_block]
+source $::env(FLOW_DIR)/detail_route.tcl
 
 # repair_design and the slew report pass over nets held by case analysis, so the scan enable's case is lifted while
 # they run, as in the stage of the enable tree, and the constraints are read again afterwards.
@@ -42,8 +43,7 @@ proc report_round {label} {
   restore_constraints
 }
 
-# Legalizes new and resized cells, every other cell locked, routes the nets of changed cells again and repairs
-# antennas
+# Legalizes new and resized cells, every other cell locked, and routes the nets of changed cells again
 proc reroute_changes {before} {
   set block [ord::get_db_block]
   set locked {}
@@ -80,16 +80,7 @@ proc reroute_changes {before} {
   }
   puts "eco: [dict size $touched] nets of changed cells routed again"
   global_route -end_incremental
-  lassign [split $::env(SIGNAL_LAYERS) -] bottom top
-  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
-    -output_drc $::env(RESULTS)/eco_drc.rpt -verbose 1
-
-  # Long nets routed again can break the antenna rules anew.
-  for {set pass 0} {[check_antennas -report_file $::env(RESULTS)/eco_antenna.rpt] > 0 && $pass < 3} {incr pass} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
-      -output_drc $::env(RESULTS)/eco_drc.rpt -verbose 1
-  }
+  route_details $::env(RESULTS)/eco_drc.rpt $::env(RESULTS)/eco_antenna.rpt
 }
 
 proc cells_now {} {

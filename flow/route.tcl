@@ -39,17 +39,8 @@ repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_placement
 write_db $::env(RESULTS)/10_global.odb
 
-# Detailed route on the signal layers
-# A time limit ends a route that does not close, so that its markers can still be read.
-lassign [split $::env(SIGNAL_LAYERS) -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
-  -output_drc $::env(RESULTS)/route_drc.rpt -verbose 1
-
-# Nets that the detailed router led another way can break the rule anew, so repair and route again while any do.
-for {set round 0} {[check_antennas -report_file $::env(RESULTS)/antenna.rpt] > 0 && $round < 3} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
-    -output_drc $::env(RESULTS)/route_drc.rpt -verbose 1
-}
+# Detailed route
+source $::env(FLOW_DIR)/detail_route.tcl
+route_details $::env(RESULTS)/route_drc.rpt $::env(RESULTS)/antenna.rpt
 
 write_db $::env(RESULTS)/11_route.odb
