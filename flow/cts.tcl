@@ -32,6 +32,14 @@ foreach gate [get_cells -hierarchical *.u_phase.g_entry*.u_gate.u_gate] {
 # The test mux drives both roots, and drive 8 takes 0.1 ns less than drive 2 even at the roots' smallest load.
 replace_cell [get_cells u_clocking.u_core_test_mux.u_cell] sky130_fd_sc_hd__mux2_8
 
+# Glitch-free mux cells
+# Each gate and mask drives only the next cell of its side, so the smallest sizes are the fastest: dlclkp_1 and
+# and2_1 took 0.06 ns off the source path at ss on run 79's wires, against dlclkp_2 and and2_2.
+foreach side {a b} {
+  replace_cell [get_cells u_clocking.u_gate_$side.u_cell] sky130_fd_sc_hd__dlclkp_1
+  replace_cell [get_cells u_clocking.u_mask_$side.u_cell] sky130_fd_sc_hd__and2_1
+}
+
 # Glitch-free mux under the clock pins
 # The A and B sides ahead of the OR are mirror images about the axis between the two pins: the gate, the mask and
 # every flop on the pin's net, so that both source nets have the same cells and the same wire lengths.
@@ -397,11 +405,13 @@ set spine [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins_on_d
 set east_tops [list [[$block findInst [get_full_name $spine]] findITerm A]]
 
 # Roots beside the core test mux
-# The front ends get two roots, each for one half of the mains, since one root's wire over the whole front-end area
-# was the slowest step of their paths.
+# The front ends get three roots, each for a third of the mains. A root's wire to its mains is the slowest step of
+# their paths: with two roots, each drove 0.33 to 0.36 pF with a slew of 0.6 ns at ss (run 79).
 lassign [$core_mux getLocation] mux_x mux_y
-set front_halves [lmap half [bisect $front_mains [expr {[llength $front_mains] / 2.0}]] { lindex $half 1 }]
-foreach branch {front front east} loads [concat $front_halves [list $east_tops]] offset {-16.0 -8.0 8.0} {
+set front_parts [lmap part [split_at_median [lmap term $front_mains { list $term {*}[location $term] }] 3] {
+  lindex $part 1
+}]
+foreach branch {front front front east} loads [concat $front_parts [list $east_tops]] offset {-24.0 -16.0 -8.0 8.0} {
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins_on_diff_nets \
     -load_pins [lmap term $loads { get_pins [[$term getInst] getName]/A }] \
     -location [list [expr {[ord::dbu_to_microns $mux_x] + $offset}] [expr {[ord::dbu_to_microns $mux_y] - 3.0}]] \
@@ -468,24 +478,20 @@ source $::env(FLOW_DIR)/clock_targets.tcl
 foreach level {{clock_front_main_* clock_east_rib* clock_east_west_*}
     {clock_front_cluster_* clock_table?_cluster_* clock_east_segment_* clock_east_cluster_*}
     {clock_front_leaf_* clock_table_leaf_* clock_east_leaf_* clock_memory*}} {
-  set target [latest_below [get_pins u_clocking.u_core_test_mux.u_cell/X]]
+  set target [latest_below [get_pins u_clocking.u_core_test_mux.u_cell/X] 1]
   set padded 0
   foreach cell [get_cells $level] {
-    set fitting [lassign [pad_driver $cell $target] pad]
+    set pad [lindex [pad_driver $cell $target] 0]
     if {$pad eq ""} continue
     incr padded
 
     # A delay cell in front of a large driver slows that driver too, so each one in the upper levels is checked
-    # and made smaller while its subtree passes the target.
+    # again on the estimated wires, and made faster or taken out while its subtree passes the target.
     if {![string match clock_*_leaf_* [get_full_name $cell]] && ![string match clock_memory* [get_full_name $cell]]} {
-      set output [get_pins -of_objects $cell -filter "direction == output"]
-      unset_dont_touch $pad
-      foreach smaller [lrange $fitting 1 end] {
-        estimate_parasitics -placement
-        if {[latest_below $output] <= $target - 0.05} break
-        replace_cell $pad $smaller
+      estimate_parasitics -placement
+      if {[llength [trim_pad $pad [expr {$target - 0.05}]]]} {
+        incr padded -1
       }
-      set_dont_touch $pad
     }
   }
   estimate_parasitics -placement

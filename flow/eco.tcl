@@ -44,7 +44,7 @@ proc report_round {label} {
 }
 
 # Legalizes new and resized cells, every other cell locked, and routes the nets of changed cells again
-proc reroute_changes {before} {
+proc reroute_changes {before {rewired {}}} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
@@ -73,6 +73,9 @@ proc reroute_changes {before} {
       }
     }
   }
+  foreach net $rewired {
+    dict set touched [$net getName] $net
+  }
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -93,21 +96,40 @@ proc cells_now {} {
 
 # Clock leaves on the routed wires
 # The tree's delay targets were met on the placement's wire estimates, and routing spreads the leaves again (0.74 ns
-# of skew at ss in run 77). Each leaf whose sinks now arrive early gets a delay cell as in the clock tree stage,
-# before setup and hold are repaired round it.
+# of skew at ss in run 77). The target is now the latest sink behind no delay cell. A delay cell whose subtree has
+# moved past it is made faster or taken out, upper levels first, and then each leaf whose sinks arrive early gets a
+# delay cell as in the clock tree stage, before setup and hold are repaired round it.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 source $::env(FLOW_DIR)/clock_targets.tcl
-set target [latest_below [get_pins u_clocking.u_core_test_mux.u_cell/X]]
+set target [latest_below [get_pins u_clocking.u_core_test_mux.u_cell/X] 1]
 set before [cells_now]
 global_route -start_incremental
-set padded 0
-foreach cell [get_cells {clock_front_leaf_* clock_table_leaf_* clock_east_leaf_* clock_memory*}] {
-  if {[llength [pad_driver $cell $target]]} {
-    incr padded
-  }
+set pads [lmap pad [get_cells clock_pad*] {
+  set input [get_pins [get_full_name $pad]/A]
+  list [get_full_name $pad] [expr {min([get_property $input arrival_max_rise], [get_property $input arrival_max_fall])}]
+}]
+set rewired {}
+foreach entry [lsort -real -index 1 $pads] {
+  lappend rewired {*}[trim_pad [get_cells [lindex $entry 0]] $target]
 }
-puts "eco: target [format %.3f $target] ns, $padded clock leaves padded"
-reroute_changes $before
+puts "eco: target [format %.3f $target] ns, [llength $rewired] delay cells taken out"
+
+# A pad takes load off its parent, so the leaves beside it arrive earlier. The leaves are gone over again until none
+# is padded, three times at most. Only the nets of changed cells are routed again after this, so the leaves keep
+# half the margin of the tree stage.
+set padded 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set count 0
+  foreach cell [get_cells {clock_front_leaf_* clock_table_leaf_* clock_east_leaf_* clock_memory*}] {
+    if {[llength [pad_driver $cell $target 0.05]]} {
+      incr count
+    }
+  }
+  incr padded $count
+  if {!$count} break
+}
+puts "eco: $padded clock leaves padded"
+reroute_changes $before $rewired
 
 # Setup and hold on the platform's wires
 # The platform's extraction rules have one process corner, while sign-off times the fast corner on minimum wires
