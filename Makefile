@@ -10,7 +10,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth equivalence equivalence-placed installed-tools timing-synth timing-floorplan timing-placed check-placed signoff-early signoff-front signoff \
+.PHONY: all synth equivalence equivalence-placed installed-tools repair-census timing-synth timing-floorplan timing-placed check-placed signoff-early signoff-front signoff \
   views FORCE
 all: synth
 
@@ -166,5 +166,22 @@ check-placed: $(PLACED_DB) scripts/check_placed.tcl
 	DATABASE=$(PLACED_DB) $(PNR) -exit scripts/check_placed.tcl > $(LAYOUT_DIR)/check_placed.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/check_placed.log; exit 1; }
 	@grep "^check_placed:" $(LAYOUT_DIR)/check_placed.log
+
+# Repair census
+# Added buffers, inverters and delay cells of the final database, by the stage that added them, the net they split
+# and the reason that their names give
+CENSUS_DIR := $(LAYOUT_DIR)/census
+CENSUS_STAGES := 6_scan 7_global 8_detail 9_1_tree 9_clock 9_scan_enable 10_global 11_route 12_eco
+census_session = CENSUS_DB=$(LAYOUT_DIR)/$(1).odb CENSUS_LIST=$(CENSUS_DIR)/$(1).cells $(PNR) -exit scripts/repair_census.tcl
+
+repair-census: $(LAYOUT_DIR)/final.odb $(SYNTH_NETLIST) scripts/repair_census.tcl
+	@mkdir -p $(CENSUS_DIR)
+	for stage in $(CENSUS_STAGES); do \
+	  $(call census_session,$$stage) > $(CENSUS_DIR)/$$stage.log 2>&1 || { tail -5 $(CENSUS_DIR)/$$stage.log; exit 1; }; \
+	done
+	CENSUS_STAGES="$(foreach stage,$(CENSUS_STAGES),$(stage) $(CENSUS_DIR)/$(stage).cells)" CENSUS_STAGE=final \
+	  SYNTH_NETLIST=$(SYNTH_NETLIST) CENSUS_REPORT=$(CENSUS_DIR)/census.txt CENSUS_CELLS=$(CENSUS_DIR)/cells.csv \
+	  $(call census_session,final) > $(CENSUS_DIR)/final.log 2>&1 || { tail -5 $(CENSUS_DIR)/final.log; exit 1; }
+	@cat $(CENSUS_DIR)/census.txt
 
 include tests/tests.mk
