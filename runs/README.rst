@@ -511,5 +511,15 @@ in scan capture alone, and its figures are that mode's.
      - 0
      - 635,967 (44.8%)
      - 32a453f
+   * - 80
+     - census of the buffers that the layout added to run 79 (11,507), with scratch placements
+     - analysis
+     - as run 79
+     - as run 79
+     - as run 79
+     - as run 79
+     - as run 79
+     - as run 79
+     - 734d0e2
 
 The flow at commit e8964a0 is the arrangement of runs 09 and 13. The flow at commit c613925 is the arrangement of runs 20 and 33.
