@@ -145,6 +145,22 @@ Slew limit 1.5 ns                                  5,519     4,415    825       
 Placer's own buffering off                         6,292         0    877          5,415                 1,291
 =================================================  =====  ========  =====  =============  ====================
 
+The whole layout flow was then run in scratch from the same ``6_scan.odb`` with the limit at 1.5 ns and nothing
+else changed (4 threads, so the router's results may differ slightly from a run with 8), and counted the same
+way. The slacks are the ECO's own report on the platform's wire rules after its last repair, not sign-off's:
+
+============================================  ===========  ===============
+Figure                                        Run 79       Limit 1.5 ns
+============================================  ===========  ===============
+Added buffers, inverters and delay cells      11,507       7,390
+of them placed by the timing-driven placer    6,383        3,503
+Placed cells without taps and fill            44,782       40,706
+Worst setup slack, ECO report (ns)            0.45         1.67
+Worst hold slack of clk_core, ECO report (ns) 0.13         0.13
+ECO slew rounds on maximum RC                 3            2
+Detailed route violations                     0            0
+============================================  ===========  ===============
+
 Suggested changes
 -----------------
 
@@ -166,8 +182,8 @@ Suggested changes
 Not checked
 -----------
 
-The census was run on run 79's databases alone. No variant above went through the routed stages and sign-off
-here, so their setup, hold and slew on extracted wires are not known, and nor is whether the ECO's slew rounds
-then add back some of what the placement saved. The crosstalk cures were measured in the placement stage and in
+Only the 1.5 ns variant went through the routed stages, and no variant went through sign-off, so sign-off's
+slack, slew and capacitance on the kit's extraction are not known for any of them. The 1.5 ns layout has no
+buffers at the SRAM address and mask pins beyond those by the notch, so the suggested pin buffers were not tried. The crosstalk cures were measured in the placement stage and in
 the tree stage's ``repair_design``, not in the ECO. The split of ``rebuffer`` cells between setup and limits in
 the tree stage rests on the log's counts, not on each cell.
