@@ -512,6 +512,16 @@ in scan capture alone, and its figures are that mode's. Run 83 stops at detailed
      - 0
      - 635,967 (44.8%)
      - 32a453f
+   * - 80
+     - census of the buffers that the layout added to run 79 (11,507), with scratch placements
+     - analysis
+     - as run 79
+     - as run 79
+     - as run 79
+     - as run 79
+     - as run 79
+     - as run 79
+     - 734d0e2
    * - 83
      - fraction width measured at F = 8, 10 and 12 on the frozen outline (figures in that order)
      - detailed placement
