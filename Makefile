@@ -24,18 +24,18 @@ define stamp
 endef
 
 # Memory views for the flow
-# The run-time Liberty leaves out the 0.04 ns limit on the address and mask pins, which no cell meets (the
-# constraints set the design's limit instead). The run-time LEF gives every input a gate area, so that antenna
-# repair sees the macro's pins.
+# The run-time Liberty gives the address and mask pins 0.75 ns in place of the 0.04 ns limit, which no cell meets,
+# so that repair keeps the macro's inputs sharper than the design's limit. The run-time LEF gives every input a
+# gate area, so that antenna repair sees the macro's pins.
 VIEWS := $(BUILD)/views
 MEMORY_LIB := $(VIEWS)/$(MEMORY)_TT_1p8V_25C.lib
 MEMORY_LEF := $(VIEWS)/$(MEMORY).lef
 
 $(VIEWS)/views.stamp: FORCE
-	$(call stamp,$(MEMORY_KIT)/lib/$(MEMORY)_TT_1p8V_25C.lib $(MEMORY_KIT)/lef/$(MEMORY).lef,max_transition ANTENNAGATEAREA 0.06)
+	$(call stamp,$(MEMORY_KIT)/lib/$(MEMORY)_TT_1p8V_25C.lib $(MEMORY_KIT)/lef/$(MEMORY).lef,max_transition 0.75 ANTENNAGATEAREA 0.06)
 
 $(MEMORY_LIB): $(VIEWS)/views.stamp
-	sed '/max_transition *: *0\.04 *;/d' $(MEMORY_KIT)/lib/$(MEMORY)_TT_1p8V_25C.lib > $@
+	sed 's/max_transition *: *0\.04 *;/max_transition : 0.75 ;/' $(MEMORY_KIT)/lib/$(MEMORY)_TT_1p8V_25C.lib > $@
 
 $(MEMORY_LEF): $(VIEWS)/views.stamp
 	sed '/^ *DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $(MEMORY_KIT)/lef/$(MEMORY).lef > $@

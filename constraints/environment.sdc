@@ -4,9 +4,10 @@
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# The memory view limits its address and mask pins to 0.04 ns, which no cell of the kit can drive. The whole
-# design gets a limit of 0.75 ns instead, and sign-off holds those pins to it.
-set_max_transition 0.75 [current_design]
+# The slow Liberty's own limit. The memory view limits its address and mask pins to 0.04 ns, which no cell of the
+# kit can drive, so sign-off holds those pins to this limit, and the flow's run-time view of the memory gives them
+# 0.75 ns. A design-wide 0.75 ns had cost about 4,900 buffers at placement (run 80).
+set_max_transition 1.5 [current_design]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

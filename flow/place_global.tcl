@@ -103,6 +103,41 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# Scan port buffers
+# The chains reach the scan ports only after the port buffers were placed, and a chain's last flop also drives
+# logic, so a scan port whose net meets anything but one buffer gets a buffer of its own beside its pin. Before
+# run 92 the repair for a design-wide 0.75 ns slew limit happened to put buffers there.
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+foreach port [$block getBTerms] {
+  if {![string match scan_in* [$port getName]] && ![string match scan_out* [$port getName]]} continue
+  set net [$port getNet]
+  set terms [$net getITerms]
+  if {[llength $terms] == 1 && [string match *__buf_* [[[[lindex $terms 0] getInst] getMaster] getName]]} continue
+  set name [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block $buffer_master port_$name]
+  set inner [odb::dbNet_create $block port_$name]
+  if {[$port getIoType] eq "INPUT"} {
+    foreach term [$net getITerms] {
+      $term disconnect
+      $term connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $port disconnect
+    $port connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 10000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+
 # Slew, capacitance and fanout, which also gives scan_en and the table write data their buffer trees
 estimate_parasitics -placement
 repair_design

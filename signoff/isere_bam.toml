@@ -26,7 +26,7 @@ lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the memory's view limits these pins to a 0.04 ns transition, which no cell of the kit drives; the constraints set 0.75 ns for the design"
+reason = "the memory's view limits these pins to a 0.04 ns transition, which no cell of the kit drives; they are held to the constraints' 1.5 ns, and the flow's run-time view of the memory holds them to 0.75 ns"
 
 [[inserted]]
 hold = { scan_en = 0 }
