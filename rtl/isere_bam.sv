@@ -1,6 +1,6 @@
 // Isere-BAM bunch arrival timing digitizer
 module isere_bam #(
-  parameter int FRAC_BITS = 10
+  parameter int FRAC_BITS = 8
 ) (
   input  logic         clk_a,
   input  logic         clk_b,

@@ -3,7 +3,7 @@
 module isere_bam_tb;
   import bam_model_pkg::*;
 
-  localparam int FRAC_BITS = 10;
+  localparam int FRAC_BITS = 8;
   localparam int LATENCY_CYCLES = 4 + stages_of(FRAC_BITS);
   localparam int ENTRY_LOW = 56;
   localparam int ENTRY_HIGH = 71;

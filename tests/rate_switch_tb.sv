@@ -5,7 +5,7 @@ module rate_switch_tb;
 
   `include "bam_dut.svh"
 
-  localparam int FRAC_BITS = 10;
+  localparam int FRAC_BITS = 8;
   localparam realtime PERIOD_A = 13.3333;
   localparam realtime PERIOD_B = 20.0;
   localparam realtime PERIOD_REG = 50.0;
