@@ -521,5 +521,26 @@ in scan capture alone, and its figures are that mode's.
      - as run 79
      - as run 79
      - 734d0e2
+   * - 81
+     - slew at the slow corner, the ECO's extraction against sign-off's on run 79's final layout (worst pin 1.33
+       times, worst net 1.44 times)
+     - analysis
+     - as run 79
+     - as run 79
+     - as run 79
+     - as run 79
+     - as run 79
+     - as run 79
+     - 32a453f
+   * - 82
+     - global route of run 79's clocked placement again, with and without the capacity cuts
+     - analysis
+     - as run 79
+     - as run 79
+     - as run 79
+     - 2.6% of the die, 9,299 with the cuts; 3.1%, 0 without
+     - as run 79
+     - as run 79
+     - 32a453f
 
 The flow at commit e8964a0 is the arrangement of runs 09 and 13. The flow at commit c613925 is the arrangement of runs 20 and 33.
