@@ -29,7 +29,9 @@ the channel. met1 carries four fifths of it:
    Total           992896        460134           46.34%            10 /  5 / 9504
 
 The route log adds that 5,166 gcell edges exceed the adjusted capacity by 9,504 tracks and that every one of them
-still has free tracks below the cut.
+still has free tracks below the cut. Part way through, the router also put met3 and met4 on tracks closer than
+the track grid, as it does on a die that it finds too full, which raised their capacity before the cuts from
+283,194 and 202,538 to 315,730 and 302,211 tracks. The figures above include that.
 
 With and without the cuts
 -------------------------
