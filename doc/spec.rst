@@ -108,7 +108,7 @@ FRAC_BITS  S     Latency (cycles)          Against the limit
 12         6     10                        at the limit of 10
 =========  ====  ========================  ===================
 
-Any F from 8 to 12 meets the limit. The design uses F = 10 (see `Fraction width`_).
+Any F from 8 to 12 meets the limit. The design uses F = 8 (see `Fraction width`_).
 
 Averaging and drain
 -------------------
@@ -484,11 +484,11 @@ the notch pins are now set inside the die (see `Pin sides`_).
 Front-end region
 ~~~~~~~~~~~~~~~~
 
-The front ends (constant fraction, divider, phase unit, combiner and channel wrapper of all four channels) take 27,432
-of the 33,786 synthesized cells (see `Size`_), 0.37 mm2 before the scan swap and repair. They fill the northwest
-square (0.52 mm2) and the free grid cell between the west column's halos (about 0.37 mm2). Run 02 measured 49% to
-57% local density in this region after global placement, and the route's overflow lies in the inner channels, not
-here. If the grid can't route, we keep the front ends where they are and move logic or macros rather than lower the
+The front ends (constant fraction, divider, phase unit, combiner and channel wrapper of all four channels) take 26,744
+of the 32,977 synthesized cells at F = 8 (see `Size`_), about 0.36 mm2 before the scan swap and repair. They fill
+the northwest square (0.52 mm2) and the free grid cell between the west column's halos (about 0.37 mm2). Run 02
+measured 49% to 57% local density in this region after global placement, and the route's overflow lies in the inner
+channels, not here. If the grid can't route, we keep the front ends where they are and move logic or macros rather than lower the
 density target.
 
 Pin sides
@@ -874,11 +874,11 @@ Size
 
 The count below is from synthesis at the slow corner against rate_a, with the 3 ns margin that "Synthesis margin for
 rate A" derives. ``make synth`` runs synthesis twice with these settings. The flat netlist goes to the layout, and a
-second build keeps every module border so that cells can be counted by unit. The table is that second build. It was
-made before the paused flag that crosses to clk_reg was registered, and the flat netlist of the present RTL has
-33,526 cells, 12,897 of them registers, so the two differ by under 1%.
+second build keeps every module border so that cells can be counted by unit. The table is that second build at
+F = 8, from run 92. The flat netlist of the same run has 32,481 cells besides the SRAMs, 12,590 of them registers,
+so the two builds differ by 1.5%. The planned figures are those of the plan, which assumed F = 10.
 
-.. list-table:: Cells by unit after synthesis, F = 10
+.. list-table:: Cells by unit after synthesis, F = 8 (run 92)
    :header-rows: 1
 
    * - Unit
@@ -888,28 +888,28 @@ made before the paused flag that crosses to clk_reg was registered, and the flat
      - Planned each
    * - ``bam_phase``
      - 4
-     - 4,560
-     - 18,240
+     - 4,576
+     - 18,304
      - 3,500
    * - ``bam_cfd``
      - 4
-     - 1,141
-     - 4,564
+     - 1,160
+     - 4,640
      - 1,200
    * - ``bam_divider``
      - 4
-     - 906
-     - 3,624
+     - 714
+     - 2,856
      - 1,300
    * - ``bam_average``
      - 4
-     - 581
-     - 2,325
+     - 578
+     - 2,313
      - 400
    * - ``bam_combiner``
      - 4
-     - 211
-     - 844
+     - 196
+     - 784
      - 250
    * - ``bam_channel`` (wrapper)
      - 4
@@ -918,33 +918,33 @@ made before the paused flag that crosses to clk_reg was registered, and the flat
      -
    * - ``bam_drain``
      - 1
-     - 1,104
-     - 1,104
+     - 1,111
+     - 1,111
      - 1,300 with tracking and turn
    * - ``bam_tracking``
      - 1
-     - 593
-     - 593
+     - 586
+     - 586
      -
    * - ``bam_turn``
      - 1
-     - 93
-     - 93
+     - 94
+     - 94
      -
    * - ``bam_period``
      - 1
-     - 421
-     - 421
+     - 411
+     - 411
      -
    * - ``bam_regs``
      - 1
-     - 1,234
-     - 1,234
+     - 1,214
+     - 1,214
      - 1,500 with register port and clocking
    * - ``bam_regport``
      - 1
-     - 272
-     - 272
+     - 267
+     - 267
      -
    * - ``bam_clocking``
      - 1
@@ -953,13 +953,13 @@ made before the paused flag that crosses to clk_reg was registered, and the flat
      -
    * - ``isere_bam`` (top level)
      - 1
-     - 196
-     - 196
+     - 121
+     - 121
      -
    * - All units
      -
      -
-     - 33,786
+     - 32,977
      - about 29,400
 
 The eight SRAMs add 2.276 mm2 and are not counted as cells.
@@ -967,49 +967,58 @@ The eight SRAMs add 2.276 mm2 and are not counted as cells.
 Fraction width
 ~~~~~~~~~~~~~~
 
-``FRAC_BITS`` is 10. The latency is then 9 cycles against the limit of 10, as the ``workload`` run measures
-(:doc:`Isere-BAM verification <verification>`, "Results"), so one cycle is left for a later change. F = 12 would sit
-at the limit. Throughput is one result per channel per cycle at any F, because the divider is pipelined.
+``FRAC_BITS`` is 8. The latency is then 8 cycles against the limit of 10, which the ``workload`` run measures at
+F = 8 (:doc:`Isere-BAM verification <verification>`, "Results"). Throughput is one result per channel per cycle at
+any F, because the divider is pipelined.
 
 The fraction's LSB is one sample interval over 2^F. A sample interval is a quarter of the core period, so in rate A
-the LSB is 13.0 ps at F = 8, 3.26 ps at F = 10 and 0.81 ps at F = 12 (64, 16 and 4 units of ``at_time``).
+the LSB is 13.0 ps at F = 8, 3.26 ps at F = 10 and 0.81 ps at F = 12 (64, 16 and 4 units of ``at_time``). The plan
+had 10 bits and accepts 8 to 12 after trial synthesis, and F = 8 was chosen for its cell count (below).
 
-Run 83 synthesized the present RTL at each width (``make FRAC_BITS=8`` and so on, each in a build folder of its own)
-and placed it on the frozen outline through detailed placement. Placed cells are counted without taps and fill.
+Run 92 synthesized the RTL at F = 8, 10 and 12 (``make FRAC_BITS=8`` and so on, each in a build folder of its own)
+with the present constraints, including the design-wide slew limit of 1.5 ns, and placed each on the frozen outline
+through detailed placement. Placed cells are counted without taps and fill. Timing is that of the placed design at
+ss with ideal clocks, and the setup slack is that of rate A.
 
-====  ====  =========  ===========  ==========  ============  ===========  ================
-F     S     Latency    Synthesized  Dividers    Placed cells  Utilization  Setup, rate A
-                                    (4)                       (placed)     (placed, ns)
-====  ====  =========  ===========  ==========  ============  ===========  ================
-8     4     8          32,640       2,896       42,496        41.0%        +1.107
-10    5     9          33,420       3,640       43,688        42.3%        -0.096
-12    6     10         34,757       4,388       45,477        43.8%        -2.480
-====  ====  =========  ===========  ==========  ============  ===========  ================
+====  ====  =========  ===========  ==========  ==========  ============  =============  ===========
+F     S     Latency    Synthesized  Dividers    Combiners   Placed cells  Setup, rate A  Hold
+                       (by unit)    (4)         (4)                       (placed, ns)   (placed, ns)
+====  ====  =========  ===========  ==========  ==========  ============  =============  ===========
+8     4     8          32,977       2,856       784         37,869        +0.326         +0.187
+10    5     9          33,559       3,592       860         38,750        +0.643         +0.180
+12    6     10         34,492       4,376       988         40,459        +1.516         +0.195
+====  ====  =========  ===========  ==========  ==========  ============  =============  ===========
 
-A divider stage costs about 186 cells a channel, but the combiners and the flat netlist grow with S too, and
-placement adds repair buffers roughly in proportion. One stage less therefore saves 1,192 placed cells (2.7%) and one
-stage more adds 1,789 (4.1%). F = 9 and F = 11 cost about what F = 10 and F = 12 do, because an odd F runs one
-divider bit more. The miss in rate A at F = 12 is on channel 3's accumulator, which F does not change: the added
-cells move part of its read-modify-write loop, and the divider itself keeps more than 1.2 ns.
+A divider stage costs about 190 cells a channel, and the combiners' alignment registers grow with S too. Going from
+F = 10 to 8 saves 881 placed cells, and going to 12 adds 1,709. F = 9 and F = 11 cost about what F = 10 and F = 12 do,
+because an odd F runs one divider bit more. Every width meets setup and hold at placement.
 
-No width from 8 to 12 brings the design near the estimate of 37,000 placed cells. F = 8 comes nearest, at 14.9% over
-at placement and about 43,600 cells once routed (estimated from the 1,094 cells that the tree, hold and ECO stages
-added at F = 10). The latency at F = 8 and F = 12 was not simulated, because the testbench fixes F at 10.
+F = 8 comes nearest the estimate of about 37,000 placed cells, at 2.3% over, against 4.7% at F = 10 and 9.3% at
+F = 12. Run 83 had made the same comparison on the earlier flow, with a design-wide slew limit of 0.75 ns, and placed
+42,496, 43,688 and 45,477 cells. The present flow places 4,600 to 5,000 fewer cells at each width, about what run 80's
+census put down to the tighter limit.
+
+The RTL and both testbenches run at F = 8. The bench measured 9 cycles at F = 10 before the change (run 78), and the
+latency at F = 12 has not been simulated.
 
 Against the estimate
 ~~~~~~~~~~~~~~~~~~~~
 
 The plan expected about 29,400 cells after synthesis and 35,000 to 38,000 placed, against the specification's
-estimate of about 37,000 placed cells. Synthesis gives 4,400 cells more than planned, and 4,240 of them are in the
-phase units. Each phase unit holds the 2,048 table flops and 128 table gates as planned, but also 234 further
-registers (the 128-bit code register among them) and about 2,150 gates, most of them the 16-bit 128:1 read mux
-(1,026 ``a22oi`` and 264 ``nand4`` cells). The accumulators add about 700 more than planned, and the dividers come
-in 1,600 below.
+estimate of about 37,000 placed cells. At F = 8 synthesis gives about 3,600 cells more than planned (run 92, by unit),
+and 4,304 of them are in the phase units. Each phase unit holds the 2,048 table flops and 128 table gates as
+planned, but also 234 further registers (the 128-bit code register among them) and about 2,170 gates, most of them
+the 16-bit 128:1 read mux (1,027 ``a22oi`` and 264 ``nand4`` cells). The accumulators add about 700 more than
+planned. The dividers come in 2,344 below, partly because the plan assumed F = 10.
 
-The signed-off layout (run 78) holds 44,782 placed cells without taps and fill, 7,800 (21%) over the estimate, of
-which 33,420 come from synthesis. The breakdown below is that of run 31, the first routed layout, whose netlist held
-46,479 cells; about 33,400 came from synthesis (an earlier netlist than the one above) and about 13,100 from the
-layout:
+The signed-off layout of run 78 (F = 10) held 44,782 placed cells without taps and fill, 21% over the estimate.
+Run 80 found that the design-wide slew limit of 0.75 ns, which the constraints then set, cost about 4,900 buffers
+at placement, and the limit is now the slow Liberty's 1.5 ns. The latest full layout, run 93 at F = 8 with the new
+limit, holds 39,871 placed cells without taps and fill, 2,871 (7.8%) over the estimate. The figures of the
+signed-off design will come from its sign-off run.
+
+The breakdown below is that of run 31, the first routed layout, whose netlist held 46,479 cells. About 33,400 of them
+came from synthesis (an earlier netlist at F = 10) and about 13,100 from the layout:
 
 ========================================================  ========
 Cells added by the layout (run 31)                        Count
@@ -1020,7 +1029,8 @@ Clock tree cells, both trees                              276
 Antenna diodes and repeaters                              225
 ========================================================  ========
 
-The design is therefore about 3,200 cells (9%) under 37,000 after synthesis and about 9,500 cells (26%) over it when
-placed and routed. The logic is larger than planned mainly in the phase units, and the layout adds about 13,100
-cells where the plan allowed 6,000 to 9,000. Nothing was padded to meet the estimate, and no function was cut. The
-placed area of run 31 is 633,898 um2, 47.4% of the free core.
+Against the 32,481 cells of run 92's flat netlist at F = 8, the layout of run 93 adds about 7,400 cells, where the
+plan allowed 6,000 to 9,000. The design is therefore about 4,500 cells (12%) under 37,000 after synthesis and
+2,871 cells (7.8%) over it when placed and routed. The logic is larger than planned mainly in the phase units.
+Nothing was padded to meet the estimate, and no function was cut. The placed area of run 31 was 633,898 um2, 47.4%
+of the free core.
