@@ -433,7 +433,7 @@ mouths of the horizontal channels.
 The west column's lower macro has only its halo between its west end and the notch, and the bottom channel under it
 holds no cells, so the write buses to its south edge run round its east end, up to 1.8 mm. Each of those pins gets
 a buffer at the top of the east vertical channel (data) or of the halo (address and mask), placed with the scan
-enable tree, which brought their slew at ss under the 0.75 ns limit (runs 72 to 76).
+enable tree. These buffers brought the pins' slew at ss under 0.75 ns, then the design's limit (runs 72 to 76).
 
 Three placement guides hold only during global placement and are lifted before legalization:
 
@@ -488,8 +488,8 @@ The front ends (constant fraction, divider, phase unit, combiner and channel wra
 of the 32,977 synthesized cells at F = 8 (see `Size`_), about 0.36 mm2 before the scan swap and repair. They fill
 the northwest square (0.52 mm2) and the free grid cell between the west column's halos (about 0.37 mm2). Run 02
 measured 49% to 57% local density in this region after global placement, and the route's overflow lies in the inner
-channels, not here. If the grid can't route, we keep the front ends where they are and move logic or macros rather than lower the
-density target.
+channels, not here. If the grid can't route, we keep the front ends where they are and move logic or macros rather
+than lower the density target.
 
 Pin sides
 ~~~~~~~~~
@@ -696,7 +696,8 @@ tree builder pads them and the plain flops up to the deepest paths. The largest 
 leaves 0.14 ns for detours and for the step from estimated to extracted wires. Three choices hold this margin:
 
 * The table gates must have drive 4. With ``sdlclkp_1`` the gate alone takes 0.74 ns, the table flops arrive at
-  3.53 ns, and its output slew of 0.69 ns comes close to the design's 0.75 ns transition limit.
+  3.53 ns, and its output slew of 0.69 ns came close to the 0.75 ns limit that the design had when the tree was
+  planned.
 * The upper levels route on met4, where the platform's wire capacitance is 30% lower than on met3.
 * The test mux drives two roots, so the long east wire doesn't wait behind the front-end root, which saves 0.55 ns
   on the east paths.
@@ -869,6 +870,20 @@ about 0.3 ns.
 The minimum input delay is 0 ns, so at the fast corner the repair may add a delay buffer or two ahead of input
 registers that sit later than the mean clock arrival.
 
+Slew limit
+~~~~~~~~~~
+
+The design's maximum transition is 1.5 ns, the slow Liberty's own limit. The SRAM's view limits its address and mask
+pins to 0.04 ns, which no cell of the kit can drive. The flow reads a run-time view of the memory that gives these
+pins 0.75 ns instead, so that repair keeps the macro's inputs sharper than the rest of the design, and sign-off holds
+them to the constraints' 1.5 ns. The SRAM's tables end at 0.04 ns input slew, so its pins are timed by extrapolation
+in either case. Earlier runs set 0.75 ns on the whole design, which cost about 4,900 buffers at placement (run 80).
+
+Sign-off asks for a buffer at every switching port. The chains reach the scan ports only when they are stitched,
+after the port buffers are placed, and a chain's last flop also drives logic. Each scan port whose net has anything
+but a single buffer on it therefore gets a buffer beside its pin after stitching. With the 0.75 ns limit, repair
+had happened to put buffers there.
+
 Size
 ----
 
@@ -1013,9 +1028,9 @@ planned. The dividers come in 2,344 below, partly because the plan assumed F = 1
 
 The signed-off layout of run 78 (F = 10) held 44,782 placed cells without taps and fill, 21% over the estimate.
 Run 80 found that the design-wide slew limit of 0.75 ns, which the constraints then set, cost about 4,900 buffers
-at placement, and the limit is now the slow Liberty's 1.5 ns. The latest full layout, run 93 at F = 8 with the new
-limit, holds 39,871 placed cells without taps and fill, 2,871 (7.8%) over the estimate. The figures of the
-signed-off design will come from its sign-off run.
+at placement, and the limit is now the slow Liberty's 1.5 ns (see `Slew limit`_). The latest full layout, run 93 at
+F = 8 with the new limit, holds 39,871 placed cells without taps and fill, 2,871 (7.8%) over the estimate. The
+figures of the signed-off design will come from its sign-off run.
 
 The breakdown below is that of run 31, the first routed layout, whose netlist held 46,479 cells. About 33,400 of them
 came from synthesis (an earlier netlist at F = 10) and about 13,100 from the layout:
