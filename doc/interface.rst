@@ -3,7 +3,7 @@ Isere-BAM interface
 
 This document gives everything that is seen at the ports and registers of ``isere_bam``. The testbench and the
 reference model are written from it. Timing is given in core cycles, counted on the rising edges of clk_core, unless
-another clock is named. ``F`` is the top-level parameter ``FRAC_BITS`` (default 10) and ``S = ceil(F/2)``.
+another clock is named. ``F`` is the top-level parameter ``FRAC_BITS`` (default 8) and ``S = ceil(F/2)``.
 
 Ports
 -----
@@ -240,7 +240,8 @@ For the taken interval the numerator is ``a`` and the denominator ``a - b`` (bot
     q = floor(a * 2^F / (a - b))            (0 <= q < 2^F)
     t_cfd = ((k * 2^F + q) << (14 - F)) - 16384
 
-t_cfd is in 1/65536 of a bunch period and lies in [-16384, 49152).
+t_cfd is in 1/65536 of a bunch period and lies in [-16384, 49152). Its low 14 - F bits are zero, so at F = 8 it
+moves in steps of 64 units, which is 13.0 ps in rate A.
 
 Phase
 ~~~~~
@@ -265,8 +266,9 @@ Latency
 ~~~~~~~
 
 Samples and codes presented to the ports in cycle t (captured by edge t) give ``at_time``, ``at_valid`` and
-``at_slot`` in the cycle that edge ``t + 3 + S`` starts. Counted port to port that is ``4 + S`` cycles: 8 at F = 8, 9
-at F = 10 and 10 at F = 12. The pipeline never stalls, so each channel gives one result per cycle.
+``at_slot`` in the cycle that edge ``t + 3 + S`` starts. Counted port to port that is ``4 + S`` cycles, which is 8 at
+the default F = 8, 9 at F = 10 and 10 at F = 12. The pipeline never stalls, so each channel gives one result per
+cycle.
 
 A slot counts in channel c's MISSED counter when the channel is enabled, synchronized and not paused, and the slot has
 no armed crossing.
