@@ -63,36 +63,46 @@ Runs
 Results
 -------
 
-The figures below come from the sign-off run ``signoff_tb2`` (bench, coverage and mutants on the RTL).
+The figures below come from two sign-off runs of bench, coverage and mutants on the RTL. The run at F = 8 followed
+the change of width, and ``signoff_tb2`` ran at F = 10 before it.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Result
+     - F = 8
+     - F = 10 (``signoff_tb2``)
      - Limit
    * - Runs
      - 12, all pass
+     - 12, all pass
      - at most 12
    * - Simulation time of all runs
+     - 27.8 s (``long_period`` 16.5 s)
      - 31.0 s (``long_period`` 18.4 s)
      - under 40 s
    * - Throughput (``workload``)
      - 1.000 result per channel per cycle
+     - 1.000 result per channel per cycle
      - 1
-   * - Latency, sample port to arrival-time port, F = 10
+   * - Latency, sample port to arrival-time port
+     - 8 cycles
      - 9 cycles
      - 10
    * - Line coverage
      - 100% (796 of 796)
+     - 100% (796 of 796)
      - 90%
    * - Branch coverage
      - 99.7% (301 of 302)
+     - 99.7% (301 of 302)
      - 90%
    * - Mutants over all modules
+     - 30 of 30 caught, 4 more proved equivalent
      - 29 of 30 caught, 3 more proved equivalent
      - 26 of 30
    * - Mutants in control logic
+     - 20 of 20 caught, 4 more proved equivalent
      - 20 of 20 caught, 4 more proved equivalent
      - 14 of 20
 
@@ -145,7 +155,8 @@ edge. It is the latest clk_core sink that no clock gate stops, 3.558 ns from the
 place-and-route tool on sign-off's extraction, without derates). The latest sinks of all are table entries behind
 their clock gates, which run only while an entry is written, so they would see almost no pulses.
 
-The figures below come from our runs on the layout of run 79 (commit 32a453f) with the benches of commit a56e3e3.
+The figures below come from our runs on the layout of run 79 (commit 32a453f, F = 10) with the benches of commit
+a56e3e3.
 
 .. list-table::
    :header-rows: 1
@@ -290,18 +301,19 @@ build. ``make rate-switch`` passed there in 71 s and failed in 6 s on the damage
 Misses and weaknesses
 ---------------------
 
-One mutant survives, and no test can catch it. It holds bit 1 of the registered address at 0 in the compare
-``addr >= 0x10`` that sends an access to the core. An address is at least 0x10 exactly when one of its bits 7 to 4
-is set, so bits 3 to 0 never change the result. The mutant is logically equivalent, but the proof did not finish
-within its time on this design, so the tool lists it as a survivor.
+In ``signoff_tb2`` one mutant survived, and no test can catch it. It holds bit 1 of the registered address at 0 in
+the compare ``addr >= 0x10`` that sends an access to the core. An address is at least 0x10 exactly when one of its
+bits 7 to 4 is set, so bits 3 to 0 never change the result. The mutant is logically equivalent, but the proof did not
+finish within its time on this design, so the tool listed it as a survivor. The run at F = 8 left no survivor.
 
 The one branch that is never taken is the zero arm of the CAL_DATA read in ``bam_phase``. The register block
 issues a table read only for a disabled channel and serves one access at a time, so the channel can't be enabled
 between the read and its lookup. We see no input that reaches it.
 
-The bench can't override parameters, so the RTL is simulated only at FRAC_BITS = 10. Fractions of 8, 9, 11 and 12
-bits are checked only by the model's self-test, which works the specification's example and a few crossing times
-at each width.
+The bench can't override parameters, so the bench and the rate-switch testbench each keep a ``FRAC_BITS`` of their
+own that must match the RTL's default. The RTL is simulated at F = 8, and at F = 10 before the change of width.
+Fractions of 9, 11 and 12 bits are checked only by the model's self-test, which works the specification's example
+and a few crossing times at each width.
 
 Several reads depend on the edge at which a request crosses from clk_reg, and the bench accepts a window there:
 
