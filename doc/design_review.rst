@@ -47,8 +47,9 @@ First review
      - serious
      - The combiner's add moved into the output register's cycle, which gives 4+S registers (8, 9 and 10 cycles at
        F = 8, 10 and 12).
-     - ``workload`` passes and measures 9 cycles at F = 10. Setup, the add and the trip east included, is met in
-       every mode at every corner in the whole sign-off of run 78 (+0.606 ns at ss in rate A).
+     - ``workload`` passes and measures 8 cycles at F = 8, and measured 9 cycles at F = 10 before the change of
+       width. Setup, the add and the trip east included, is met in every mode at every corner in the whole sign-off
+       of run 78 at F = 10 (+0.606 ns at ss in rate A).
    * - The crossing search looked only inside a slot, so a crossing between sample 3 and the next slot's sample 0
        was never found, about a quarter of the bunch period.
      - serious
