@@ -877,7 +877,7 @@ The design's maximum transition is 1.5 ns, the slow Liberty's own limit. The SRA
 pins to 0.04 ns, which no cell of the kit can drive. The flow reads a run-time view of the memory that gives these
 pins 0.75 ns instead, so that repair keeps the macro's inputs sharper than the rest of the design, and sign-off holds
 them to the constraints' 1.5 ns. The SRAM's tables end at 0.04 ns input slew, so its pins are timed by extrapolation
-in either case. Earlier runs set 0.75 ns on the whole design, which cost about 4,900 buffers at placement (run 80).
+at 0.75 ns as at 1.5 ns. Earlier runs set 0.75 ns on the whole design, which cost about 4,900 buffers at placement (run 80).
 
 Sign-off asks for a buffer at every switching port. The chains reach the scan ports only when they are stitched,
 after the port buffers are placed, and a chain's last flop also drives logic. Each scan port whose net has anything
