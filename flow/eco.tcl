@@ -96,40 +96,65 @@ proc cells_now {} {
 
 # Clock leaves on the routed wires
 # The tree's delay targets were met on the placement's wire estimates, and routing spreads the leaves again (0.74 ns
-# of skew at ss in run 77). The target is now the latest sink behind no delay cell. A delay cell whose subtree has
+# of skew at ss in run 77). The target is the latest sink behind no delay cell. A delay cell whose subtree has
 # moved past it is made faster or taken out, upper levels first, and then each leaf whose sinks arrive early gets a
 # delay cell as in the clock tree stage, before setup and hold are repaired round it.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 source $::env(FLOW_DIR)/clock_targets.tcl
-set target [latest_below [get_pins u_clocking.u_core_test_mux.u_cell/X] 1]
+set core_clock [get_pins u_clocking.u_core_test_mux.u_cell/X]
+
+proc balance_leaves {target} {
+  set pads [lmap pad [get_cells clock_pad*] {
+    set input [get_pins [get_full_name $pad]/A]
+    list [get_full_name $pad] [expr {min([get_property $input arrival_max_rise], [get_property $input arrival_max_fall])}]
+  }]
+  set rewired {}
+  foreach entry [lsort -real -index 1 $pads] {
+    lappend rewired {*}[trim_pad [get_cells [lindex $entry 0]] $target]
+  }
+
+  # A pad takes load off its parent, so the leaves beside it arrive earlier. The leaves are gone over again until
+  # none is padded, three times at most. Only the nets of changed cells are routed again after this, so the leaves
+  # keep half the margin of the tree stage.
+  set padded 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set count 0
+    foreach cell [get_cells {clock_front_leaf_* clock_table_leaf_* clock_east_leaf_* clock_memory*}] {
+      if {[llength [pad_driver $cell $target 0.05]]} {
+        incr count
+      }
+    }
+    incr padded $count
+    if {!$count} break
+  }
+  puts "eco: target [format %.3f $target] ns, [llength $rewired] delay cells taken out, $padded clock leaves padded"
+  return $rewired
+}
+
+# The front root whose branch holds the latest sink gets drive 16. On run 94's routed wires that took 0.3 ns off
+# its branch and put 0.06 ns on every other through the test mux's load, which their delay cells could give up. It
+# stays only if the latest sink comes earlier. Its new wires move the arrivals again, so the leaves are balanced a
+# second time once they are routed.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 set before [cells_now]
 global_route -start_incremental
-set pads [lmap pad [get_cells clock_pad*] {
-  set input [get_pins [get_full_name $pad]/A]
-  list [get_full_name $pad] [expr {min([get_property $input arrival_max_rise], [get_property $input arrival_max_fall])}]
-}]
-set rewired {}
-foreach entry [lsort -real -index 1 $pads] {
-  lappend rewired {*}[trim_pad [get_cells [lindex $entry 0]] $target]
+set latest [latest_below $core_clock 1]
+set roots [lsort -real -index 1 [lmap root [get_cells clock_front_root*] {
+  list [get_full_name $root] [latest_below [get_pins -of_objects $root -filter "direction == output"] 1]
+}]]
+set root [get_cells [lindex $roots end 0]]
+unset_dont_touch $root
+replace_cell $root sky130_fd_sc_hd__clkinv_16
+if {[latest_below $core_clock 1] >= $latest} {
+  replace_cell $root sky130_fd_sc_hd__clkinv_8
 }
-puts "eco: target [format %.3f $target] ns, [llength $rewired] delay cells taken out"
+set_dont_touch $root
+puts "eco: [get_full_name $root] is [get_property $root ref_name]"
+reroute_changes $before [balance_leaves [latest_below $core_clock 1]]
 
-# A pad takes load off its parent, so the leaves beside it arrive earlier. The leaves are gone over again until none
-# is padded, three times at most. Only the nets of changed cells are routed again after this, so the leaves keep
-# half the margin of the tree stage.
-set padded 0
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set count 0
-  foreach cell [get_cells {clock_front_leaf_* clock_table_leaf_* clock_east_leaf_* clock_memory*}] {
-    if {[llength [pad_driver $cell $target 0.05]]} {
-      incr count
-    }
-  }
-  incr padded $count
-  if {!$count} break
-}
-puts "eco: $padded clock leaves padded"
-reroute_changes $before $rewired
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+set before [cells_now]
+global_route -start_incremental
+reroute_changes $before [balance_leaves [latest_below $core_clock 1]]
 
 # Setup and hold on the platform's wires
 # The platform's extraction rules have one process corner, while sign-off times the fast corner on minimum wires
@@ -145,9 +170,10 @@ reroute_changes $before
 
 # Slew and capacitance on the slow corner's wires
 # Sign-off extracts the slow corner with the kit's maximum RC rules, which put up to a quarter more on long nets in
-# crowded channels than the platform's rules, so slew and capacitance are repaired on those. A round's routing and
-# antenna repair can lead a net another way, so the rounds go on while any pin is over, three at most. Sign-off
-# still read one pin 0.76 ns that this extraction put under 0.75, so the margins are 15%.
+# crowded channels than the platform's rules, so slew and capacitance are repaired on those. Sign-off's extractor
+# reads up to 1.33 times the slew and 1.44 times the capacitance of this one on the same rules (run 81), so the
+# margins are 30%. A round's routing and antenna repair can lead a net another way, so the rounds go on while any
+# pin is over, three at most.
 for {set round 1} {$round <= 3} {incr round} {
   extract_parasitics -ext_model_file $::env(SLOW_RC_RULES) -for_timing
   lift_scan_case
@@ -159,7 +185,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set before [cells_now]
   global_route -start_incremental
-  repair_design -slew_margin 15 -cap_margin 15
+  repair_design -slew_margin 30 -cap_margin 30
   restore_constraints
   reroute_changes $before
 }
