@@ -105,8 +105,10 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Scan port buffers
 # The chains reach the scan ports only after the port buffers were placed, and a chain's last flop also drives
-# logic, so a scan port whose net meets anything but one buffer gets a buffer of its own beside its pin. Before
-# run 92 the repair for a design-wide 0.75 ns slew limit happened to put buffers there.
+# logic, so a scan port whose net meets anything but one buffer gets a buffer of its own. Before run 93 the repair
+# for a design-wide 0.75 ns slew limit happened to put buffers there. An output's buffer stands by its pin, and an
+# input's by the chain's first flop: in run 98 the inputs' buffers stood by their pins, and sign-off's extraction
+# found their long output nets only partly routed, although LVS passed.
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 foreach port [$block getBTerms] {
   if {![string match scan_in* [$port getName]] && ![string match scan_out* [$port getName]]} continue
@@ -129,10 +131,15 @@ foreach port [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $inner
   }
-  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-  set core [$block getCoreArea]
-  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 10000)}]
-  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 10000)}]
+  if {[$port getIoType] eq "INPUT"} {
+    set first [lindex [lmap term [$inner getITerms] { if {[$term getInst] ne $buffer} { set term } else continue }] 0]
+    lassign [[$first getInst] getLocation] x y
+  } else {
+    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 10000)}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 10000)}]
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
