@@ -107,8 +107,8 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # The chains reach the scan ports only after the port buffers were placed, and a chain's last flop also drives
 # logic, so a scan port whose net meets anything but one buffer gets a buffer of its own. Before run 93 the repair
 # for a design-wide 0.75 ns slew limit happened to put buffers there. An output's buffer stands by its pin, and an
-# input's by the chain's first flop: in run 98 the inputs' buffers stood by their pins, and sign-off's extraction
-# found their long output nets only partly routed, although LVS passed.
+# input's by the chain's first flop. Buffer and net take different names, since the netlist writer can't tell a
+# net from an instance of the same name (run 98).
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 foreach port [$block getBTerms] {
   if {![string match scan_in* [$port getName]] && ![string match scan_out* [$port getName]]} continue
@@ -116,8 +116,8 @@ foreach port [$block getBTerms] {
   set terms [$net getITerms]
   if {[llength $terms] == 1 && [string match *__buf_* [[[[lindex $terms 0] getInst] getMaster] getName]]} continue
   set name [string map {[ _ ] {}} [$port getName]]
-  set buffer [odb::dbInst_create $block $buffer_master port_$name]
-  set inner [odb::dbNet_create $block port_$name]
+  set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
+  set inner [odb::dbNet_create $block port_net_$name]
   if {[$port getIoType] eq "INPUT"} {
     foreach term [$net getITerms] {
       $term disconnect

@@ -113,9 +113,11 @@ set core_area [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y) - $not
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 puts [format "utilization %.1f%% (cells %.0f um2, core %.0f um2, macros %.0f um2)" \
   $utilization $cell_area $core_area $macro_area]
+# The 45% fixed the outline at RTL freeze. Cells that repair no longer needs afterwards leave the placed design
+# below it (runs 93 and 98 took 4,500 out), so only an overfull outline fails.
 set target [expr {100.0 * $::env(UTILIZATION)}]
-if {abs($utilization - $target) > $::env(UTILIZATION_TOLERANCE)} {
-  fail [format "utilization %.1f%% is more than %s points from %.0f%%" $utilization $::env(UTILIZATION_TOLERANCE) $target]
+if {$utilization - $target > $::env(UTILIZATION_TOLERANCE)} {
+  fail [format "utilization %.1f%% is more than %s points over %.0f%%" $utilization $::env(UTILIZATION_TOLERANCE) $target]
 }
 
 # Pin sides

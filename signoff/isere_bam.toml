@@ -116,7 +116,7 @@ needs = ["build/synth/isere_bam.v"]
 
 [[fault]]
 name = "scan_link_broken"
-build = "sed -i -f tests/cases/scan_link_broken.sed build/pd/main/8_detail.v"
+build = "make build/pd/main/8_detail.v && sed -i -f tests/cases/scan_link_broken.sed build/pd/main/8_detail.v"
 command = "make scan-shift"
 says = "SCAN_SHIFT FAIL"
 needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
