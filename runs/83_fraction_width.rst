@@ -226,3 +226,51 @@ No width was taken beyond detailed placement here, so the routed counts and util
 the F = 11 and 12 misses were not followed through the tree and repair stages. The timing has ideal clocks and
 estimated wires, and paths through the SRAMs rest on their typical-only model. The placed counts depend on the
 flow's repair settings, so they hold for the flow of commit 716447a only.
+
+Run 92: after the slew change
+-----------------------------
+
+Run 93 (:doc:`93_slew_limit`) raised the design's slew limit to the slow Liberty's 1.5 ns, which removed about
+4,900 buffers at placement, so the widths were placed again with the constraints and flow of that run (before
+its scan port buffers, which add 5 cells), in the same way as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - F
+     - Latency (cycles)
+     - Synthesized cells, all units
+     - Dividers (4)
+     - Combiners (4)
+     - Placed cells
+     - Setup, rate A (ns)
+     - Hold (ns)
+   * - 8
+     - 8
+     - 32,977
+     - 2,856
+     - 784
+     - 37,869
+     - +0.326
+     - +0.187
+   * - 10
+     - 9
+     - 33,559
+     - 3,592
+     - 860
+     - 38,750
+     - +0.643
+     - +0.180
+   * - 12
+     - 10
+     - 34,492
+     - 4,376
+     - 988
+     - 40,459
+     - +1.516
+     - +0.195
+
+F = 8 is still the width nearest about 37,000 placed cells (2.3% over at placement), with a latency of 8 cycles,
+so the RTL's F is now 8 (commit bfe8529). The bench, coverage and mutants passed at F = 8 in a front-end sign-off
+run (bench 18 of 18 items, latency measured at 8 cycles, coverage 3 of 3, mutants 2 of 2). The whole layout at F = 8
+is run 93, and the routed count is in the specification's "Against the estimate".

@@ -553,5 +553,145 @@ in scan capture alone, and its figures are that mode's. Run 83 stops at detailed
      - not run
      - 581,793 (41.0%), 601,366 (42.3%), 621,415 (43.8%)
      - cc5b7e9
+   * - 84
+     - glitch-free mux cells of drive 1, delay cells timed in place (clock report: insertion 3.370 ns at ss, skew 0.589)
+     - GDS, clock report
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not run
+     - not kept
+     - not committed
+   * - 85
+     - 84 with three front-end clock roots (3.394, skew 0.358)
+     - GDS, clock report
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not run
+     - not kept
+     - not committed
+   * - 86
+     - 85 with the ECO making delay cells faster or taking them out (3.361, skew 0.448)
+     - GDS, clock report
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not run
+     - not kept
+     - not committed
+   * - 87
+     - 86 with clkbuf_4 as the fastest delay step (3.332, skew 0.619, missed)
+     - GDS, clock report
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not run
+     - not kept
+     - not committed
+   * - 88
+     - 86 with drive-2 delay cells and half the margin at the leaves (3.396, skew 0.322)
+     - GDS, clock report
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not run
+     - not kept
+     - not committed
+   * - 89
+     - design slew limit 1.5 ns and the placer's own buffering off, run 88's tree (39,528 placed cells; insertion 3.646, missed)
+     - GDS, clock report
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not run
+     - not kept
+     - not committed
+   * - 90
+     - 89 with front clusters of 8 leaves (tree stage target 4.18 ns; stopped)
+     - ECO
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not run
+     - not kept
+     - not committed
+   * - 91
+     - 90 with mains of 6 clusters (tree stage target 4.40 ns; stopped)
+     - ECO
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not run
+     - not kept
+     - not committed
+   * - 92
+     - fraction width at F = 8, 10 and 12 after the slew change (figures in that order)
+     - detailed placement
+     - 0.33, 0.64, 1.52
+     - 0.00, 0.00, 0.00
+     - 0.19, 0.18, 0.20
+     - not run
+     - not run
+     - 548,637, 565,998, 585,012 (with taps)
+     - not committed
+   * - 93
+     - design slew limit 1.5 ns, placer's buffering kept, F = 8 (39,871 placed cells; insertion 3.454, skew 0.338)
+     - GDS, sign-off of slack and electrical (electrical failed: five scan ports without a buffer)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - 593,223 (with taps)
+     - not committed
+   * - 94
+     - 93 with scan port buffers (40,020 placed cells; insertion 3.501, missed by 1 ps)
+     - GDS, sign-off of slack and electrical (both passed)
+     - 1.423
+     - 0.00
+     - 0.044
+     - not run
+     - not run
+     - 593,231 (with taps)
+     - not committed
+   * - 95
+     - 94 with the ECO sizing up the front root of the latest branch (insertion 3.479, skew 0.585)
+     - GDS, clock report
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not run
+     - not kept
+     - not committed
+   * - 96
+     - 94 with the ECO's slew and capacitance margin at 30% (insertion 3.502, missed)
+     - GDS, clock report
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not run
+     - not kept
+     - not committed
+   * - 97
+     - 96 with the root sized up and the leaves balanced twice in the ECO (40,271 placed cells; insertion 3.418, skew 0.266)
+     - GDS, clock report
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not run
+     - 595,377 (with taps)
+     - 6bdb5ac
 
 The flow at commit e8964a0 is the arrangement of runs 09 and 13. The flow at commit c613925 is the arrangement of runs 20 and 33.
