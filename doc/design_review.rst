@@ -140,9 +140,9 @@ First review
      - serious
      - Clock pins and mux over the front ends, a level-by-level budget from the slow Liberty, table gates off cluster
        buffers and a separate branch for the east.
-     - Met in run 78. The clock report on extracted wires gives 3.484, 1.900 and 1.298 ns at ss, tt and ff against
-       3.5 ns, a skew of 0.534, 0.260 and 0.174 ns against 0.6 ns, and the two sources within 0.006 ns. Run 30's
-       tree had missed with 5.19 ns and 1.21 ns at ss.
+     - Met in run 78 (3.484 ns at ss, 16 ps inside) and run 97 (3.418 ns, skew 0.266 ns, sources within 0.010 ns).
+       Missed in run 99, the final commit's layout, at 3.519 ns (skew 0.321 ns, sources within 0.009 ns), which
+       stands in the pending list. Run 30's tree had missed with 5.19 ns and 1.21 ns at ss.
    * - The front-end region ran at about 63% local density under a 45% headline.
      - minor
      - The local density target (about 65% before the tree) is stated and named as the floorplan's main risk.

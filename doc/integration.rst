@@ -192,9 +192,10 @@ Clock alignment
 ---------------
 
 The chip must give each neighbour's clock the same arrival as our port registers, which is the source pin plus our
-insertion delay. Both sources share the tree below the glitch-free mux, and their paths to it match within 6 ps, so
+insertion delay. Both sources share the tree below the glitch-free mux, and their paths to it match within 9 ps, so
 one alignment serves both rates. The mean arrival is what the budgets count from. The latest sink and the match come
-from the clock report of run 78 (``runs/70_whole_signoff.rst``), whose final DEF run 79 repeats to the byte.
+from the clock report of run 99, the layout of the final commit, whose insertion delay at ss is 19 ps over the
+specification's 3.5 ns; the mean arrivals are those of run 79's hand-off SDCs and move with the tree.
 
 .. list-table:: Clock arrival at the block's registers (ns)
    :header-rows: 1
@@ -225,20 +226,20 @@ from the clock report of run 78 (``runs/70_whole_signoff.rst``), whose final DEF
      - 1.034
      - header of ``sdc/isere_bam.scan_shift.sdc``
    * - Latest sink, from ``clk_a`` (limit 3.5)
-     - 3.484
-     - 1.900
-     - 1.298
-     - ``make clock-report``, run 78
+     - 3.519
+     - 1.983
+     - 1.378
+     - ``make clock-report``, run 99
    * - ``clk_a`` against ``clk_b`` source paths (limit 0.15)
+     - 0.009
      - 0.006
      - 0.005
-     - 0.003
-     - ``make clock-report``, run 78
+     - ``make clock-report``, run 99
    * - ``clk_core`` skew (limit 0.6)
-     - 0.534
-     - 0.260
-     - 0.174
-     - ``make clock-report``, run 78
+     - 0.321
+     - 0.185
+     - 0.151
+     - ``make clock-report``, run 99
 
 The timing models carry the same delays in their arcs, so a chip that times through them needs no latency of its
 own for our clock pins.

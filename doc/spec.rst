@@ -746,8 +746,8 @@ Measured tree
 ~~~~~~~~~~~~~
 
 The clock report measures the tree at every corner on the routed layout's extracted wires. The insertion delay is
-the latest sink, midway between its early and late arrival. The figures are those of run 78, the signed-off layout
-on the frozen outline.
+the latest sink, midway between its early and late arrival. The figures are those of run 99, the layout of the
+final commit at F = 8 (code commit 1f0ffef).
 
 .. list-table::
    :header-rows: 1
@@ -760,30 +760,33 @@ on the frozen outline.
      - Result
    * - Insertion delay, from clk_a
      - at most 3.5
-     - 3.484
-     - 1.900
-     - 1.298
-     - met
+     - 3.519
+     - 1.983
+     - 1.378
+     - missed at ss
    * - Source paths, clk_a against clk_b
      - within 0.15
+     - 0.009
      - 0.006
      - 0.005
-     - 0.003
      - met
    * - clk_core skew
      - at most 0.6
-     - 0.534
-     - 0.260
-     - 0.174
+     - 0.321
+     - 0.185
+     - 0.151
      - met
 
-The insertion delay at ss is 16 ps inside its limit, so a change to the tree or the outline needs the report again.
-The first tree (run 30) measured 5.19 ns and a skew of 1.21 ns at ss on placement estimates. The rebuilt levels of
-run 41 (inverting trunks, an east spine and ribs, table leaf buffers, delay targets) brought that to 3.74 and 0.53 ns
-on placement estimates. Routing spreads the leaves again (0.738 ns of skew at ss in run 77), so the ECO puts a delay
-cell in front of each leaf whose sinks arrive early on the extracted wires (81 leaves in run 78) before it repairs
-setup and hold. Sign-off's clock checks (clock-pin slew 124 ps at typical, port registers within 0.25 ns of the mean
-arrival) pass in run 78.
+The insertion delay at ss is 19 ps over its limit in run 99, and 82 ps inside in run 97, whose tree and flow are
+the same but whose 16 scan input buffers stood elsewhere. Small placement changes move the latest sink by up to
+0.1 ns, so the tree has no margin for them yet. The first tree (run 30) measured 5.19 ns and a skew of 1.21 ns at ss on placement estimates. The
+rebuilt levels of run 41 (inverting trunks, an east spine and ribs, table leaf buffers, delay targets) brought that
+to 3.74 and 0.53 ns on placement estimates, and run 78 signed off at 3.484 ns, 16 ps inside. Runs 84 to 97 found
+what set the latest sink: delay cells chosen by a light-load delay that overshot in front of drive-16 inverters, and
+the front roots' long wires. The glitch-free mux now uses drive-1 gates and masks, the front ends have three roots,
+every delay cell is timed in place, and the ECO sizes up the root of the latest branch, makes delay cells faster
+where their subtree passes the latest sink behind none, and pads the early leaves in two rounds with a reroute
+between (527 leaf delay cells in run 97). The records of runs 84 to 97 give the steps and their figures.
 
 Long paths
 ----------
