@@ -36,3 +36,31 @@ stands by the chain's first flop, the floorplan check fails only an outline that
 tolerance, and the scan link fault builds the placed netlist first. Our own checks of run 98 otherwise passed
 (clock report, capture timing, the simulations and their bad inputs); the hand-off check did not run, because the
 run was stopped for the fixes.
+
+Run 99
+------
+
+Commit 1f0ffef, built from an empty build folder. The sign-off command passed 29 checks and ended in SIGNOFF FAIL on
+faults alone:
+
+.. code-block:: text
+
+   ERROR faults       6 of 7 items passed, 34 s
+           error clock_source_mismatch: the command fails without the fault: Error: clock_report.tcl, 137
+           clock_report: ss: insertion over 3.5
+   figures: bench_throughput=1 bench_latency_cycles=8 synth_cells=32481 die_area_um2=4.2519e+06
+   core_area_um2=2.9216e+06 cell_area_um2=5.7637e+05 wire_length_um=3.1916e+06 power_mw=122.02 period_ns=13.333
+   setup_slack_ns=1.3064 hold_slack_ns=0.048166 timed_endpoints=89315 exceptions=32 excepted_endpoints=7424
+
+Our own checks: the floorplan check, capture timing (setup +4.575 ns at ss, hold +0.144 ns at ff), the four-state
+reset, scan shift and switching simulations on every netlist, and every bad-input test passed. Two missed:
+
+* The clock report: 3.519 ns of insertion at ss (1.983 at tt, 1.378 at ff), skew 0.321 ns, sources 0.009 ns
+  apart. Run 97 had 3.418 ns with the same tree and flow; run 99's only change is where the 16 scan input buffers
+  stand, and the branch that the ECO sizes up came out 0.1 ns later once routed.
+* The hand-off check: the rate_a and rate_b models read up to 0.104 ns less slack than flat timing on the read
+  stream outputs at ss (tolerance 0.060 ns), up to 0.011 ns more on ``rd_data[27]`` at ff (0.005), and the
+  hand-off SDCs differ from the project's constraints by up to 4.3 ps on the register port at ff (4.0).
+
+Both, and the fault that needs the clock report, stand in ``signoff/pending``. Placed cells are 40,259 (8.8% over
+the estimate), 38.6% placed and 41.9% routed utilization on the frozen outline. The release run was not made.

@@ -10,7 +10,7 @@ Timing is the placement estimate before the clock tree (ideal clocks, slow corne
 variation): WNS is the worst setup slack in rate_a, TNS the total over all modes, hold the worst hold slack in any
 mode. Overflow is the share of the die over global-routing capacity and the total overflow of the router's
 congestion table, with met1 to met4 cut by 45%, 35%, 10% and 10%. Area is the placed standard-cell area with taps
-and its utilization of the core less the macros. Runs 30, 31 and 70 to 79 reach the clock tree and the GDS; for runs 70 to 79 WNS and hold are sign-off's worst
+and its utilization of the core less the macros. Runs 30, 31, 70 to 79, 84 to 89 and 93 to 99 reach the clock tree and the GDS; for runs 70 to 79 WNS and hold are sign-off's worst
 slack on extracted wires and DRC is sign-off's marker count (record: ``70_whole_signoff.rst``). Their timing is
 with the built tree at the slow and fast corners, and run 31's on extracted wires. Run 60 times run 31's layout
 in scan capture alone, and its figures are that mode's. Run 83 stops at detailed placement, with timing from
@@ -693,5 +693,25 @@ in scan capture alone, and its figures are that mode's. Run 83 stops at detailed
      - not run
      - 595,377 (with taps)
      - 6bdb5ac
+   * - 98
+     - run 97's commit from an empty build folder (same final DEF; sign-off failed: scan port buffers named like their nets)
+     - GDS, sign-off
+     - 1.441
+     - 0.00
+     - 0.041
+     - not kept
+     - 0
+     - not kept
+     - 6bdb5ac
+   * - 99
+     - scan port buffers renamed, inputs' buffers by the first flop (sign-off 29 passed, faults failed; clock report 3.519 ns, missed)
+     - GDS, sign-off
+     - 1.306
+     - 0.00
+     - 0.048
+     - not kept
+     - 0
+     - 595,579 (41.9%)
+     - 1f0ffef
 
 The flow at commit e8964a0 is the arrangement of runs 09 and 13. The flow at commit c613925 is the arrangement of runs 20 and 33.
