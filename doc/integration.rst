@@ -79,9 +79,39 @@ no such pin, and should state each budget against the clock at our port instead,
 corner in question. For example, the sample bus in rate A at ss becomes 6.0 + 3.331 = 9.331 ns against ``clk_a``.
 
 ``make check-handoff`` times the layout once under each hand-off SDC and once under the project's own constraints,
-at every corner, and compares every port's setup and hold slack and the worst slack, with the global derates at 1
-so that the choice of reference register does not move the reconvergence credit. They agree within the reference
-register's distance from the mean plus 1 ps, which is at most 6 ps.
+at every corner, with the global derates at 1 so that the choice of reference register does not move the
+reconvergence credit. The project's constraints take the register nearest the mean at the corner being timed, and
+that register is not exactly at the mean either, so the two registers of a clock can lie on opposite sides of it.
+Each session therefore writes the arrival of its own reference registers to 1 fs. A port's budget moves by the
+distance between the two registers, so every port with a budget must differ by exactly that distance. A later
+hand-off register gives an input more hold slack and less setup slack, and an output the opposite. The check allows
+half of each register's spread between early and late arrival (0.08 ps at most on run 99's layout), 2 fs for the
+rounding of the reports and the timer's single-precision resolution of the two slacks (6 fs at 50 ns). The clock
+and reset ports and the worst slacks of the two sessions may differ by the largest distance of any clock.
+
+The header figures are rounded to 1 ps and give only the hand-off register, so they are not used for the check.
+At ff in run 99 they show ``clk_reg``'s hand-off register 3 ps early, while the sessions measure:
+
+.. list-table:: Reference registers of ``clk_reg`` at ff (rate_a), run 99's layout
+   :header-rows: 1
+
+   * - Register
+     - Arrival (ns)
+     - From the mean (ps)
+   * - Mean of the 123 rising-edge registers
+     - 0.682275
+     -
+   * - ``u_regport.wdata_q[6]``, hand-off SDC
+     - 0.678916
+     - -3.359
+   * - ``u_regport.u_ack_sync.q``, project's constraints at ff
+     - 0.683134
+     - +0.859
+
+The register port's slacks thus move by 4.218 ps. An earlier version of the check allowed the largest header
+offset plus 1 ps (4.0 ps here) for all ports, and failed on the 86 register port slacks of each rate mode, which
+had moved by 4.2 to 4.3 ps. Every budgeted port's slack now matches the distance of its clock's registers within
+0.003 ps, in every mode and at every corner.
 
 Timing models
 -------------

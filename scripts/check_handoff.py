@@ -309,64 +309,134 @@ def compare_timing(label, flat_path, model_path, liberty_path, tolerance, optimi
         failures.append(f"{label}: the model differs from the flat timing at {len(differences)} slacks")
 
 
-def compare_constraints(label, source_path, handoff_path, sdc_path, failures):
-    """Worst slacks under the hand-off SDC against those under the project's constraints."""
-    # The hand-off SDC counts each budget from one register for every corner, where the project's constraints take
-    # the register nearest the mean at the corner being timed. Port paths may move by that register's distance from
-    # the mean, which the file's header gives, and the reports round to 0.1 ps. With the derates in place the
-    # register also changes the reconvergence credit of port paths, so that pair is shown and not compared.
+def read_budgets(sdc_path):
+    """Port budgets of a hand-off SDC as (direction, clock) for each port pattern, in the order given."""
+    budgets = []
     with open(sdc_path) as handle:
-        header = handle.read(3000)
-    offsets = [abs(float(mean) - float(pin)) for mean, pin in
-               re.findall(r"mean (-?[\d.]+) ns, reference pin (-?[\d.]+) ns", header)]
-    tolerance = max(offsets, default=0.0) + 0.001
-    values = []
-    for path in (source_path, handoff_path):
-        with open(path) as handle:
-            text = handle.read()
-        found = {}
-        for name in ("derated", "plain"):
-            match = re.search(rf"^{name} setup (\S+) hold (\S+)$", text, re.M)
-            if not match:
-                raise SystemExit(f"check_handoff: no {name} slacks in {path}")
-            found[name] = (float(match.group(1)), float(match.group(2)))
-        values.append(found)
-    source, handoff = values
-    ports = []
-    for path in (source_path, handoff_path):
-        with open(path) as handle:
-            ports.append({words[1]: words[2:] for words in (line.split() for line in handle) if words[:1] == ["port"]})
+        for line in handle:
+            words = line.split()
+            if not words or words[0] not in ("set_input_delay", "set_output_delay"):
+                continue
+            clock = re.search(r"-clock (\S+)", line)
+            ports = re.search(r"\[get_ports (\{[^}]*\}|\S+)\]\s*$", line)
+            if not clock or not ports:
+                raise SystemExit(f"check_handoff: unparsed line of {sdc_path}: {line.strip()}")
+            direction = "input" if words[0] == "set_input_delay" else "output"
+            for pattern in ports.group(1).strip("{}").split():
+                expression = re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".")
+                budgets.append((re.compile(f"^{expression}$"), direction, clock.group(1)))
+    if not budgets:
+        raise SystemExit(f"check_handoff: {sdc_path} sets no port delays")
+    return budgets
+
+
+def read_constraint_timing(path):
+    """Worst slacks, reference register arrivals and port slacks of one report of scripts/sdc_timing.tcl."""
+    worst = {}
+    references = {}
+    ports = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["port"] and len(words) == 4:
+                ports[words[1]] = [None if word == "none" else float(word) for word in words[2:]]
+            elif words[:1] == ["reference"] and len(words) == 7 and words[3] == "early" and words[5] == "late":
+                references[words[1]] = (words[2], float(words[4]), float(words[6]))
+            elif words[:1] in (["derated"], ["plain"]) and len(words) == 5:
+                worst[words[0]] = (float(words[2]), float(words[4]))
+            else:
+                raise SystemExit(f"check_handoff: unparsed line of {path}: {line.strip()}")
+    for name in ("derated", "plain"):
+        if name not in worst:
+            raise SystemExit(f"check_handoff: no {name} slacks in {path}")
+    if not ports:
+        raise SystemExit(f"check_handoff: {path} holds no ports")
+    return worst, references, ports
+
+
+# Rounding of the two slacks and two midpoints that scripts/sdc_timing.tcl writes to 1 fs
+RESOLUTION = 0.000002
+# The timer keeps times in single precision, so each slack also carries up to half a unit in the 24th bit.
+PRECISION = 2.0 ** -24
+
+
+def compare_constraints(label, source_path, handoff_path, sdc_path, failures):
+    """Port slacks and worst slacks under the hand-off SDC against those under the project's constraints."""
+    # The hand-off SDC counts each clock's budgets from one register for every corner, where the project's
+    # constraints take the register nearest the mean at the corner being timed. Both timing sessions give the
+    # arrival of their register, and a port's slack moves by exactly the distance between the two. Where the
+    # hand-off register is the later one, an input gains that much hold slack and an output that much setup slack,
+    # and the other two lose it. The early and late arrival of a register differ slightly, so half of each
+    # register's spread is allowed on top of the rounding and the timer's precision. A port without a budget of its
+    # own (a clock, a reset) and the worst slacks may move by the largest distance of any clock. With the derates
+    # in place the register also changes the reconvergence credit of port paths, so that pair is shown and not
+    # compared.
+    source_worst, source_references, source_ports = read_constraint_timing(source_path)
+    handoff_worst, handoff_references, handoff_ports = read_constraint_timing(handoff_path)
+    budgets = read_budgets(sdc_path)
     found = []
-    if not ports[0] or set(ports[0]) != set(ports[1]):
+    shifts = {}
+    for clock in sorted({clock for pattern, direction, clock in budgets}):
+        if clock not in handoff_references:
+            found.append(f"{label}: the hand-off SDC's timing gives no reference register for {clock}")
+            continue
+        if clock not in source_references:
+            found.append(f"{label}: the project's constraints give no reference register for {clock}")
+            continue
+        source_pin, source_early, source_late = source_references[clock]
+        handoff_pin, handoff_early, handoff_late = handoff_references[clock]
+        shift = (handoff_early + handoff_late - source_early - source_late) / 2
+        spread = (handoff_late - handoff_early + source_late - source_early) / 2
+        shifts[clock] = (shift, spread + RESOLUTION)
+        print(f"check_handoff: {label}: {clock} budgets count from {handoff_pin} in the hand-off SDC and from "
+              f"{source_pin} in the project's constraints, {shift * 1000:+.3f} ps apart")
+    broad = max((abs(shift) + allowed for shift, allowed in shifts.values()), default=RESOLUTION)
+
+    if not source_ports or set(source_ports) != set(handoff_ports):
         found.append(f"{label}: the two slack reports do not list the same ports")
     worst_port = (0.0, "none")
-    for name in sorted(set(ports[0]) & set(ports[1])):
-        for kind, before, after in zip(("setup", "hold"), ports[0][name], ports[1][name]):
-            if before == "none" and after == "none":
+    for name in sorted(set(source_ports) & set(handoff_ports)):
+        matches = {(direction, clock) for pattern, direction, clock in budgets if pattern.match(name)}
+        budget = matches.pop() if len(matches) == 1 else None
+        for index, kind in enumerate(("setup", "hold")):
+            before = source_ports[name][index]
+            after = handoff_ports[name][index]
+            if before is None and after is None:
                 continue
-            if "none" in (before, after):
+            if before is None or after is None:
                 found.append(f"{label}: {name} {kind} is timed under one set of constraints alone")
                 continue
-            gap = abs(float(after) - float(before))
-            worst_port = max(worst_port, (gap, f"{name} {kind}"))
-            if gap > tolerance:
-                found.append(f"{label}: {name} {kind} slack without derates {float(after):+.4f} ns with the "
-                             f"hand-off SDC, {float(before):+.4f} ns with the project's constraints "
-                             f"({gap:.4f} ns apart, at most {tolerance:.4f} ns allowed)")
+            gap = after - before
+            if budget and budget[1] in shifts:
+                shift, allowed = shifts[budget[1]]
+                expected = shift if (budget[0] == "input") == (kind == "hold") else -shift
+            elif budget:
+                continue
+            else:
+                expected, allowed = 0.0, broad
+            allowed += (abs(before) + abs(after)) * PRECISION
+            if budget:
+                worst_port = max(worst_port, (abs(gap - expected), f"{name} {kind}"))
+            if abs(gap - expected) > allowed:
+                found.append(f"{label}: {name} {kind} slack without derates {after:+.6f} ns with the hand-off SDC, "
+                             f"{before:+.6f} ns with the project's constraints ({gap:+.6f} ns apart where the "
+                             f"reference registers give {expected:+.6f}, at most {allowed:.6f} ns off)")
     for index, kind in enumerate(("setup", "hold")):
-        gap = handoff["plain"][index] - source["plain"][index]
-        if abs(gap) > tolerance:
-            found.append(f"{label}: worst {kind} slack without derates {handoff['plain'][index]:+.4f} ns with the "
-                         f"hand-off SDC, {source['plain'][index]:+.4f} ns with the project's constraints "
-                         f"({abs(gap):.4f} ns apart, at most {tolerance:.4f} ns allowed)")
+        gap = handoff_worst["plain"][index] - source_worst["plain"][index]
+        allowed = broad + (abs(handoff_worst["plain"][index]) + abs(source_worst["plain"][index])) * PRECISION
+        if abs(gap) > allowed:
+            found.append(f"{label}: worst {kind} slack without derates {handoff_worst['plain'][index]:+.6f} ns with "
+                         f"the hand-off SDC, {source_worst['plain'][index]:+.6f} ns with the project's constraints "
+                         f"({abs(gap):.6f} ns apart, at most {allowed:.6f} ns allowed)")
     failures += found[:10]
     if len(found) > 10:
         failures.append(f"{label}: {len(found) - 10} more differences between the two sets of constraints")
-    print(f"check_handoff: {label}: worst setup and hold without derates {handoff['plain'][0]:+.4f} and "
-          f"{handoff['plain'][1]:+.4f} ns with the hand-off SDC, {source['plain'][0]:+.4f} and "
-          f"{source['plain'][1]:+.4f} ns with the project's constraints; with derates {handoff['derated'][0]:+.4f} "
-          f"and {handoff['derated'][1]:+.4f} against {source['derated'][0]:+.4f} and {source['derated'][1]:+.4f} ns; "
-          f"ports within {worst_port[0]:.4f} ns ({worst_port[1]})")
+    print(f"check_handoff: {label}: worst setup and hold without derates {handoff_worst['plain'][0]:+.4f} and "
+          f"{handoff_worst['plain'][1]:+.4f} ns with the hand-off SDC, {source_worst['plain'][0]:+.4f} and "
+          f"{source_worst['plain'][1]:+.4f} ns with the project's constraints; with derates "
+          f"{handoff_worst['derated'][0]:+.4f} and {handoff_worst['derated'][1]:+.4f} against "
+          f"{source_worst['derated'][0]:+.4f} and {source_worst['derated'][1]:+.4f} ns; budgeted ports within "
+          f"{worst_port[0] * 1000:.3f} ps of the registers' distance ({worst_port[1]})")
 
 
 def write_top(def_path, out_path):
