@@ -9,6 +9,9 @@ SYNTHESIS_VERSION := $(SYNTHESIS) --version
 PNR := laypnr -no_init -no_splash -threads 4
 PNR_VERSION := laypnr --version
 
+# Settings that the place-and-route tool's timing model writer takes before each hand-off model
+MODEL_WRITER_SETTINGS := tools/model_writer.tcl
+
 # Simulation
 SIMULATOR := poppy
 SIMULATOR_VERSION := poppy --version
