@@ -131,14 +131,14 @@ constraints. Inputs are driven without a driving cell, so that their slew is zer
 * A model may read at most 5 ps more slack than flat timing. More slack could let the chip pass a path that fails
   on the layout, so this side gets a tenth of the 50 ps hold uncertainty. The inputs' arcs are taken at a table
   point (zero slew) and agree within 0.1 ps. The outputs' delay arcs are rebuilt from merged paths and came within
-  3.3 ps.
+  4.8 ps on run 99's layout, except ``rd_data[27]`` at ff (see below).
 * A model may read at most 60 ps less slack than flat timing. Less slack costs the chip margin and hides no
   failure. We allow 15% of rate A's 0.4 ns setup uncertainty, so a chip that times our ports through the model
   keeps at least 85% of its setup margin against the layout.
 
-The check also compares each model's temperature and voltage with its corner's name. On run 79's layout it reads:
+The check also compares each model's temperature and voltage with its corner's name. On run 99's layout it reads:
 
-.. list-table:: Model against flat timing, make check-handoff on run 79's layout
+.. list-table:: Model against flat timing, make check-handoff on run 99's layout
    :header-rows: 1
 
    * - Mode and corner
@@ -147,33 +147,42 @@ The check also compares each model's temperature and voltage with its corner's n
      - Largest difference at
    * - rate_a, ss
      - 3,616 at 907 ports
-     - -0.052 to +0.000
-     - ``rd_data[7]`` setup
+     - -0.009 to +0.005
+     - ``at_time[15]`` setup, ``rd_data[27]`` hold
    * - rate_a, tt
      - 3,616 at 907 ports
-     - -0.030 to +0.003
-     - ``rd_data[2]`` setup
+     - -0.004 to +0.004
+     - ``at_time[10]``
    * - rate_a, ff
      - 3,616 at 907 ports
-     - -0.020 to +0.002
-     - ``rd_data[7]`` setup
+     - -0.011 to +0.010
+     - ``rd_data[27]`` hold, ``rd_data[27]`` setup
    * - rate_b, ss / tt / ff
      - 3,616 at 907 ports
      - as rate_a within 0.1 ps
-     - ``rd_data`` setup
+     - as rate_a
    * - scan_shift, ss
      - 3,620 at 908 ports
-     - -0.010 to +0.001
-     - ``at_slot[0]`` setup
+     - -0.010 to +0.005
+     - ``at_time[15]`` setup, ``rd_data[27]`` hold
    * - scan_shift, ff
      - 3,620 at 908 ports
-     - -0.003 to +0.003
-     - ``scan_out[13]``
+     - -0.011 to +0.011
+     - ``rd_data[27]`` hold, ``rd_data[27]`` setup
 
-The readout outputs (``rd_data``, ``rd_last``, ``rd_valid``) come out up to 52 ps long at ss. They did so with
-no external load, with a load at one of the model's own table points and with 20 fF, and with or without derates,
-so the difference is the model writer's own and not an interpolation between load points. The other outputs are
-within 12 ps at every corner.
+The models are written with the gate inputs that carry one signal timed one by one, as sign-off's timer and the
+chip's time them. The readout outputs (``rd_data``, ``rd_last``, ``rd_valid``) lie behind such gates, and with the
+place-and-route tool's default treatment their rising arcs came out 97 to 99 ps long at ss, 57 ps at tt and 42 ps
+at ff in run 99. Flat timing of the same layout, in the place-and-route tool and in OpenROAD, does not show that
+delay (``rd_data[12]`` rising at ss without derates: 6.835 ns flat, 6.934 ns through the model
+before, 6.837 ns now). ``tools/README.rst`` names the setting.
+
+One miss remains. At ff the falling arc of ``rd_data[27]`` reads 9.9 ps more setup slack than flat timing in the
+rate modes and 11.4 ps in scan shift, against the 5 ps allowed, and its early arc 10.6 ps less hold slack. The
+model's late falling delay is 2.449 ns against 2.458 ns flat, so the model is early on the late side and late on
+the early side by about the same amount. The port is driven by a ``clkinv_8`` whose input comes over a 0.24 pF net
+from an ``inv_6``, with a slew of 0.365 ns at the inverter's input. The cause has not been found, and the chip
+should add 10 ps of setup margin on ``rd_data[27]`` at ff when it times the block through this model.
 
 Three ports are left out of the comparison, and the chip must not time them through the model. The reset pins and,
 in the rate modes, ``scan_in[0]`` are bounded by a ``set_max_delay -ignore_clock_latency`` (``scan_in[0]`` feeds

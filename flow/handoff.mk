@@ -84,11 +84,12 @@ $(HANDOFF_DIR)/sdc/$(DESIGN).%.sdc: constraints/%.sdc constraints/environment.sd
 # $(1) mode, $(2) corner
 define handoff_model
 $(HANDOFF_DIR)/lib/$(DESIGN).$(1).$(2).lib: $(HANDOFF_DIR)/sdc/$(DESIGN).$(1).sdc \
-  $(HANDOFF_DIR)/spef/$(DESIGN).$(2).spef $(FINAL).odb scripts/handoff_model.tcl $(MACRO_LIBS)
+  $(HANDOFF_DIR)/spef/$(DESIGN).$(2).spef $(FINAL).odb scripts/handoff_model.tcl $(MODEL_WRITER_SETTINGS) $(MACRO_LIBS)
 	@mkdir -p $$(@D) $(HANDOFF_WORK)
 	MODE=$(1) CORNER=$(2) LIBERTY=$(KIT_LIB_DIR)/sky130_fd_sc_hd__$(2).lib MACRO_LIBS="$(MACRO_LIBS)" \
 	  DATABASE=$(FINAL).odb SPEF=$(HANDOFF_DIR)/spef/$(DESIGN).$(2).spef SDC=$$< \
-	  MODEL_SDC=$(HANDOFF_WORK)/model.$(1).$(2).sdc OUT=$$@ $(PNR) -exit scripts/handoff_model.tcl \
+	  MODEL_SDC=$(HANDOFF_WORK)/model.$(1).$(2).sdc WRITER_SETTINGS=$(MODEL_WRITER_SETTINGS) OUT=$$@ \
+	  $(PNR) -exit scripts/handoff_model.tcl \
 	  > $(HANDOFF_WORK)/model.$(1).$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/model.$(1).$(2).log; exit 1; }
 endef
 $(foreach model,$(HANDOFF_MODELS),$(eval $(call handoff_model,$(word 1,$(subst /, ,$(model))),$(word 2,$(subst /, ,$(model))))))

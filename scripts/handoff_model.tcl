@@ -1,5 +1,5 @@
 # Liberty timing model of the block in one mode at one corner
-# Environment: MODE, CORNER, LIBERTY, MACRO_LIBS, DATABASE, SPEF, SDC, MODEL_SDC, OUT
+# Environment: MODE, CORNER, LIBERTY, MACRO_LIBS, DATABASE, SPEF, SDC, MODEL_SDC, WRITER_SETTINGS, OUT
 read_liberty $::env(LIBERTY)
 foreach lib $::env(MACRO_LIBS) {
   read_liberty $lib
@@ -29,6 +29,9 @@ set handle [open $::env(MODEL_SDC) w]
 puts $handle [join $kept \n]
 close $handle
 read_sdc $::env(MODEL_SDC)
+
+# Writer settings, kept with the tool
+source $::env(WRITER_SETTINGS)
 
 write_timing_model -library_name isere_bam_$::env(MODE)_$::env(CORNER) -cell_name isere_bam $::env(OUT)
 puts "handoff_model: wrote $::env(OUT)"
