@@ -131,7 +131,7 @@ constraints. Inputs are driven without a driving cell, so that their slew is zer
 * A model may read at most 5 ps more slack than flat timing. More slack could let the chip pass a path that fails
   on the layout, so this side gets a tenth of the 50 ps hold uncertainty. The inputs' arcs are taken at a table
   point (zero slew) and agree within 0.1 ps. The outputs' delay arcs are rebuilt from merged paths and came within
-  4.8 ps on run 99's layout, except ``rd_data[27]`` at ff (see below).
+  4.8 ps at 20 fF on run 99's layout, except ``rd_data[27]`` at ff (see below).
 * A model may read at most 60 ps less slack than flat timing. Less slack costs the chip margin and hides no
   failure. We allow 15% of rate A's 0.4 ns setup uncertainty, so a chip that times our ports through the model
   keeps at least 85% of its setup margin against the layout.
@@ -177,12 +177,90 @@ at ff in run 99. Flat timing of the same layout, in the place-and-route tool and
 delay (``rd_data[12]`` rising at ss without derates: 6.835 ns flat, 6.934 ns through the model
 before, 6.837 ns now). ``tools/README.rst`` names the setting.
 
-One miss remains. At ff the falling arc of ``rd_data[27]`` reads 9.9 ps more setup slack than flat timing in the
-rate modes and 11.4 ps in scan shift, against the 5 ps allowed, and its early arc 10.6 ps less hold slack. The
-model's late falling delay is 2.449 ns against 2.458 ns flat, so the model is early on the late side and late on
-the early side by about the same amount. The port is driven by a ``clkinv_8`` whose input comes over a 0.24 pF net
-from an ``inv_6``, with a slew of 0.365 ns at the inverter's input. The cause has not been found, and the chip
-should add 10 ps of setup margin on ``rd_data[27]`` at ff when it times the block through this model.
+One miss remains, and it comes from the way the model writer samples the output load. Every output's delay table
+has three load points: the port net's own capacitance (no external load) and the two largest loads in the driving
+cell's Liberty table. The timer interpolates linearly between them. ``rd_data[27]`` is driven by a ``clkinv_8``
+and gets 0.114, 0.454 and 1.772 pF of total load, so the SDC's 20 fF lies in a first interval that is 0.34 pF
+wide. At the three points the model matches flat timing within 1.7 ps. In between, the flat delay bends. The
+``clkinv_8`` gets a 0.365 ns slew at its input from the ``inv_6`` that drives the 0.24 pF net to it, and its falling
+delay at that slew rises by about 1.1 ns/pF below its table's 0.116 pF index and by 0.6 ns/pF above it. Behind
+the port net's resistance the inverter sees an effective load of 0.093 pF with no external load and 0.107 pF with
+20 fF, which is still on the steep part that the straight line misses. The late and early falling arcs therefore
+both come out early by the same amount:
+
+.. list-table:: ``rd_data[27]`` falling at ff in rate_a, arrival with derates, run 99's layout
+   :header-rows: 1
+
+   * - External load (pF)
+     - Flat (ns)
+     - Model (ns)
+     - Model against flat (ps)
+   * - 0
+     - 2.5525
+     - 2.5542
+     - +1.7
+   * - 0.005
+     - 2.5625
+     - 2.5584
+     - -4.1
+   * - 0.020
+     - 2.5810
+     - 2.5711
+     - -10.0
+   * - 0.040
+     - 2.6037
+     - 2.5879
+     - -15.8
+   * - 0.080
+     - 2.6368
+     - 2.6216
+     - -15.2
+   * - 0.200
+     - 2.7342
+     - 2.7227
+     - -11.6
+   * - 0.340
+     - 2.8387
+     - 2.8404
+     - +1.7
+
+At 20 fF the check reads 9.9 ps more setup slack than flat timing in the rate modes and 11.4 ps in scan shift,
+against the 5 ps allowed, and 10.6 ps less hold slack. The rising arc sees a faster input slew (0.205 ns) and a
+smaller bend, and comes within 2.6 ps. The other slacks at 20 fF are within the tolerance. Nothing in the writer's
+session moves the load points, so the miss stays open (``tools/README.rst`` gives what was tried).
+
+The check times the outputs at the SDC's 20 fF alone, and at other loads more outputs show the same effect. We
+changed the SDC's load on all outputs and ran the check's two timing sessions again on run 99's layout:
+
+.. list-table:: Most setup slack that a model reads over flat timing, and ports over 5 ps, all outputs at one load, run 99's layout
+   :header-rows: 1
+
+   * - Mode and corner
+     - 20 fF
+     - 50 fF
+     - 100 fF
+   * - rate_a, ss
+     - 4.8 ps, none
+     - 10.5 ps, 5 ports
+     - 23.4 ps, 19 ports
+   * - rate_a, tt
+     - 4.0 ps, none
+     - 6.6 ps, 3 ports
+     - 9.5 ps, 10 ports
+   * - rate_a, ff
+     - 9.9 ps, 1 port
+     - 15.9 ps, 1 port
+     - 14.7 ps, 8 ports
+   * - scan_shift, ff
+     - 11.4 ps, 1 port
+     - 17.3 ps, 3 ports
+     - not run
+
+``rd_data[27]`` is the worst port at ff and ss, ``rd_data[28]`` and ``rd_data[3]`` at tt. The rate_b models and
+scan_shift at ss were not run at other loads. A chip that times our outputs through these models should add 12 ps
+of setup margin on ``rd_data[27]`` at ff at 20 fF, and 25 ps on every output where it expects loads of 50 to
+100 fF. Only the loads in the tables were measured, so a chip with other output loads should time the outputs from
+our netlist and SPEF instead.
 
 Three ports are left out of the comparison, and the chip must not time them through the model. The reset pins and,
 in the rate modes, ``scan_in[0]`` are bounded by a ``set_max_delay -ignore_clock_latency`` (``scan_in[0]`` feeds
