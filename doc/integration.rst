@@ -79,9 +79,39 @@ no such pin, and should state each budget against the clock at our port instead,
 corner in question. For example, the sample bus in rate A at ss becomes 6.0 + 3.331 = 9.331 ns against ``clk_a``.
 
 ``make check-handoff`` times the layout once under each hand-off SDC and once under the project's own constraints,
-at every corner, and compares every port's setup and hold slack and the worst slack, with the global derates at 1
-so that the choice of reference register does not move the reconvergence credit. They agree within the reference
-register's distance from the mean plus 1 ps, which is at most 6 ps.
+at every corner, with the global derates at 1 so that the choice of reference register does not move the
+reconvergence credit. The project's constraints take the register nearest the mean at the corner being timed, and
+that register is not exactly at the mean either, so the two registers of a clock can lie on opposite sides of it.
+Each session therefore writes the arrival of its own reference registers to 1 fs. A port's budget moves by the
+distance between the two registers, so every port with a budget must differ by exactly that distance. A later
+hand-off register gives an input more hold slack and less setup slack, and an output the opposite. The check allows
+half of each register's spread between early and late arrival (0.08 ps at most on run 99's layout), 2 fs for the
+rounding of the reports and the timer's single-precision resolution of the two slacks (6 fs at 50 ns). The clock
+and reset ports and the worst slacks of the two sessions may differ by the largest distance of any clock.
+
+The header figures are rounded to 1 ps and give only the hand-off register, so they are not used for the check.
+At ff in run 99 they show ``clk_reg``'s hand-off register 3 ps early, while the sessions measure:
+
+.. list-table:: Reference registers of ``clk_reg`` at ff (rate_a), run 99's layout
+   :header-rows: 1
+
+   * - Register
+     - Arrival (ns)
+     - From the mean (ps)
+   * - Mean of the 123 rising-edge registers
+     - 0.682275
+     -
+   * - ``u_regport.wdata_q[6]``, hand-off SDC
+     - 0.678916
+     - -3.359
+   * - ``u_regport.u_ack_sync.q``, project's constraints at ff
+     - 0.683134
+     - +0.859
+
+The register port's slacks thus move by 4.218 ps. An earlier version of the check allowed the largest header
+offset plus 1 ps (4.0 ps here) for all ports, and failed on the 86 register port slacks of each rate mode, which
+had moved by 4.2 to 4.3 ps. Every budgeted port's slack now matches the distance of its clock's registers within
+0.003 ps, in every mode and at every corner.
 
 Timing models
 -------------
@@ -101,14 +131,14 @@ constraints. Inputs are driven without a driving cell, so that their slew is zer
 * A model may read at most 5 ps more slack than flat timing. More slack could let the chip pass a path that fails
   on the layout, so this side gets a tenth of the 50 ps hold uncertainty. The inputs' arcs are taken at a table
   point (zero slew) and agree within 0.1 ps. The outputs' delay arcs are rebuilt from merged paths and came within
-  3.3 ps.
+  4.8 ps at 20 fF on run 99's layout, except ``rd_data[27]`` at ff (see below).
 * A model may read at most 60 ps less slack than flat timing. Less slack costs the chip margin and hides no
   failure. We allow 15% of rate A's 0.4 ns setup uncertainty, so a chip that times our ports through the model
   keeps at least 85% of its setup margin against the layout.
 
-The check also compares each model's temperature and voltage with its corner's name. On run 79's layout it reads:
+The check also compares each model's temperature and voltage with its corner's name. On run 99's layout it reads:
 
-.. list-table:: Model against flat timing, make check-handoff on run 79's layout
+.. list-table:: Model against flat timing, make check-handoff on run 99's layout
    :header-rows: 1
 
    * - Mode and corner
@@ -117,33 +147,120 @@ The check also compares each model's temperature and voltage with its corner's n
      - Largest difference at
    * - rate_a, ss
      - 3,616 at 907 ports
-     - -0.052 to +0.000
-     - ``rd_data[7]`` setup
+     - -0.009 to +0.005
+     - ``at_time[15]`` setup, ``rd_data[27]`` hold
    * - rate_a, tt
      - 3,616 at 907 ports
-     - -0.030 to +0.003
-     - ``rd_data[2]`` setup
+     - -0.004 to +0.004
+     - ``at_time[10]``
    * - rate_a, ff
      - 3,616 at 907 ports
-     - -0.020 to +0.002
-     - ``rd_data[7]`` setup
+     - -0.011 to +0.010
+     - ``rd_data[27]`` hold, ``rd_data[27]`` setup
    * - rate_b, ss / tt / ff
      - 3,616 at 907 ports
      - as rate_a within 0.1 ps
-     - ``rd_data`` setup
+     - as rate_a
    * - scan_shift, ss
      - 3,620 at 908 ports
-     - -0.010 to +0.001
-     - ``at_slot[0]`` setup
+     - -0.010 to +0.005
+     - ``at_time[15]`` setup, ``rd_data[27]`` hold
    * - scan_shift, ff
      - 3,620 at 908 ports
-     - -0.003 to +0.003
-     - ``scan_out[13]``
+     - -0.011 to +0.011
+     - ``rd_data[27]`` hold, ``rd_data[27]`` setup
 
-The readout outputs (``rd_data``, ``rd_last``, ``rd_valid``) come out up to 52 ps long at ss. They did so with
-no external load, with a load at one of the model's own table points and with 20 fF, and with or without derates,
-so the difference is the model writer's own and not an interpolation between load points. The other outputs are
-within 12 ps at every corner.
+The models are written with the gate inputs that carry one signal timed one by one, as sign-off's timer and the
+chip's time them. The readout outputs (``rd_data``, ``rd_last``, ``rd_valid``) lie behind such gates, and with the
+place-and-route tool's default treatment their rising arcs came out 97 to 99 ps long at ss, 57 ps at tt and 42 ps
+at ff in run 99. Flat timing of the same layout, in the place-and-route tool and in OpenROAD, does not show that
+delay (``rd_data[12]`` rising at ss without derates: 6.835 ns flat, 6.934 ns through the model
+before, 6.837 ns now). ``tools/README.rst`` names the setting.
+
+One miss remains, and it comes from the way the model writer samples the output load. Every output's delay table
+has three load points: the port net's own capacitance (no external load) and the two largest loads in the driving
+cell's Liberty table. The timer interpolates linearly between them. ``rd_data[27]`` is driven by a ``clkinv_8``
+and gets 0.114, 0.454 and 1.772 pF of total load, so the SDC's 20 fF lies in a first interval that is 0.34 pF
+wide. At the three points the model matches flat timing within 1.7 ps. In between, the flat delay bends. The
+``clkinv_8`` gets a 0.365 ns slew at its input from the ``inv_6`` that drives the 0.24 pF net to it, and its falling
+delay at that slew rises by about 1.1 ns/pF below its table's 0.116 pF index and by 0.6 ns/pF above it. Behind
+the port net's resistance the inverter sees an effective load of 0.093 pF with no external load and 0.107 pF with
+20 fF, which is still on the steep part that the straight line misses. The late and early falling arcs therefore
+both come out early by the same amount:
+
+.. list-table:: ``rd_data[27]`` falling at ff in rate_a, arrival with derates, run 99's layout
+   :header-rows: 1
+
+   * - External load (pF)
+     - Flat (ns)
+     - Model (ns)
+     - Model against flat (ps)
+   * - 0
+     - 2.5525
+     - 2.5542
+     - +1.7
+   * - 0.005
+     - 2.5625
+     - 2.5584
+     - -4.1
+   * - 0.020
+     - 2.5810
+     - 2.5711
+     - -10.0
+   * - 0.040
+     - 2.6037
+     - 2.5879
+     - -15.8
+   * - 0.080
+     - 2.6368
+     - 2.6216
+     - -15.2
+   * - 0.200
+     - 2.7342
+     - 2.7227
+     - -11.6
+   * - 0.340
+     - 2.8387
+     - 2.8404
+     - +1.7
+
+At 20 fF the check reads 9.9 ps more setup slack than flat timing in the rate modes and 11.4 ps in scan shift,
+against the 5 ps allowed, and 10.6 ps less hold slack. The rising arc sees a faster input slew (0.205 ns) and a
+smaller bend, and comes within 2.6 ps. The other slacks at 20 fF are within the tolerance. Nothing in the writer's
+session moves the load points, so the miss stays open (``tools/README.rst`` gives what was tried).
+
+The check times the outputs at the SDC's 20 fF alone, and at other loads more outputs show the same effect. We
+changed the SDC's load on all outputs and ran the check's two timing sessions again on run 99's layout:
+
+.. list-table:: Most setup slack that a model reads over flat timing, and ports over 5 ps, all outputs at one load, run 99's layout
+   :header-rows: 1
+
+   * - Mode and corner
+     - 20 fF
+     - 50 fF
+     - 100 fF
+   * - rate_a, ss
+     - 4.8 ps, none
+     - 10.5 ps, 5 ports
+     - 23.4 ps, 19 ports
+   * - rate_a, tt
+     - 4.0 ps, none
+     - 6.6 ps, 3 ports
+     - 9.5 ps, 10 ports
+   * - rate_a, ff
+     - 9.9 ps, 1 port
+     - 15.9 ps, 1 port
+     - 14.7 ps, 8 ports
+   * - scan_shift, ff
+     - 11.4 ps, 1 port
+     - 17.3 ps, 3 ports
+     - not run
+
+``rd_data[27]`` is the worst port at ff and ss, ``rd_data[28]`` and ``rd_data[3]`` at tt. The rate_b models and
+scan_shift at ss were not run at other loads. A chip that times our outputs through these models should add 12 ps
+of setup margin on ``rd_data[27]`` at ff at 20 fF, and 25 ps on every output where it expects loads of 50 to
+100 fF. Only the loads in the tables were measured, so a chip with other output loads should time the outputs from
+our netlist and SPEF instead.
 
 Three ports are left out of the comparison, and the chip must not time them through the model. The reset pins and,
 in the rate modes, ``scan_in[0]`` are bounded by a ``set_max_delay -ignore_clock_latency`` (``scan_in[0]`` feeds
