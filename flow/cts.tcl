@@ -356,8 +356,8 @@ foreach term $memories {
 
 # Spine and ribs
 # The root drives a spine driver at the top of the vertical channel west of the second macro column. Its wire runs
-# down that channel, and each horizontal channel gets a rib driver at the spine. A rib drives segment buffers along its channel, which drive the leaves. Leaves in
-# the free grid cell west of the spine form clusters of their own.
+# down that channel, and each horizontal channel gets rib drivers at the spine. A rib drives segment buffers along
+# its channel, which drive the leaves. Leaves in the free grid cell west of the spine form clusters of their own.
 set macro_boxes [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst getBBox } else continue }]
 set columns_west [lsort -integer -unique [lmap box $macro_boxes { $box xMin }]]
 set first_column_east [tcl::mathfunc::max {*}[lmap box $macro_boxes {
@@ -390,13 +390,29 @@ foreach term $east_leaves {
 set east_tops [build_level [build_level $west_leaves 6 sky130_fd_sc_hd__clkbuf_16 clock_east_cluster bisect] 100 \
   sky130_fd_sc_hd__clkbuf_16 clock_east_west bisect]
 set rib_x [ord::dbu_to_microns [expr {[lindex $columns_west 1] + 20000}]]
+
+# A channel's segments are split at the spine into a west and an east side, and a side with more than six segments
+# is halved again, each group with a rib of its own at the spine. One rib for a whole channel drove 13 segments over
+# 1,770 um in run 99 (0.61 ns at ss with a slew of 0.63 ns, which slowed its segments to 0.50 ns), and set the
+# latest east sink.
+set spine_dbu [ord::microns_to_dbu $rib_x]
 foreach line $channel_lines leaves $rib_leaves {
   if {![llength $leaves]} continue
   set segments [build_level $leaves 4 sky130_fd_sc_hd__clkbuf_16 clock_east_segment bisect]
-  set rib [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins_on_diff_nets \
-    -load_pins [lmap term $segments { get_pins [[$term getInst] getName]/A }] \
-    -location [list $rib_x [ord::dbu_to_microns $line]] -buffer_name clock_east_rib -net_name clock_east_rib]
-  lappend east_tops [[$block findInst [get_full_name $rib]] findITerm A]
+  foreach side {west east} {
+    set points [lmap term $segments {
+      lassign [location $term] x y
+      if {($x < $spine_dbu) != ($side eq "west")} continue
+      list $term $x $y
+    }]
+    if {![llength $points]} continue
+    foreach group [split_at_median $points [expr {int(ceil([llength $points] / 6.0))}]] {
+      set rib [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins_on_diff_nets \
+        -load_pins [lmap term [lindex $group 1] { get_pins [[$term getInst] getName]/A }] \
+        -location [list $rib_x [ord::dbu_to_microns $line]] -buffer_name clock_east_rib -net_name clock_east_rib]
+      lappend east_tops [[$block findInst [get_full_name $rib]] findITerm A]
+    }
+  }
 }
 set spine [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins_on_diff_nets \
   -load_pins [lmap term $east_tops { get_pins [[$term getInst] getName]/A }] \

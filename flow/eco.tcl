@@ -102,19 +102,68 @@ proc cells_now {} {
 source $::env(FLOW_DIR)/clock_targets.tcl
 set core_clock [get_pins u_clocking.u_core_test_mux.u_cell/X]
 
-proc balance_leaves {target} {
-  set pads [lmap pad [get_cells clock_pad*] {
+proc extract_routed {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+}
+
+# Delay cells above a tree cell, up to the test mux
+proc pads_above {cell} {
+  set found {}
+  set pin [get_pins [get_full_name $cell]/A]
+  while 1 {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set name [get_full_name $driver]
+    if {$name eq "u_clocking.u_core_test_mux.u_cell"} {
+      return $found
+    }
+    if {[string match clock_pad* $name]} {
+      lappend found $name
+    }
+    set pin [get_pins $name/[expr {[string match *dlclkp* [get_property $driver ref_name]] ? "CLK" : "A"}]]
+  }
+}
+
+# A delay cell taken out joins its loads to its parent's net, whose extracted wires then no longer fit, and the
+# estimate that stands in for them read slews up to three times the extracted ones on the front ends' mains (0.87
+# ns for 0.38 on run 99's wires). Every later decision in that branch then rested on it, and 58 delay cells came
+# out, against 22 once the decisions waited for extracted wires (run 100). So the cells are only made faster here,
+# and those that would have to go are taken out together at the end, after which the nets are routed and extracted
+# again. A delay cell below one that is to go waits for the next pass.
+proc trim_pads {target} {
+  global delay_cells
+  set sizes [dict keys $delay_cells]
+  set pads [lmap pad [get_cells -quiet clock_pad*] {
     set input [get_pins [get_full_name $pad]/A]
     list [get_full_name $pad] [expr {min([get_property $input arrival_max_rise], [get_property $input arrival_max_fall])}]
   }]
-  set rewired {}
+  set faster 0
+  set leaving {}
   foreach entry [lsort -real -index 1 $pads] {
-    lappend rewired {*}[trim_pad [get_cells [lindex $entry 0]] $target]
+    set pad [get_cells [lindex $entry 0]]
+    set above [pads_above $pad]
+    if {[llength [lmap name $above { if {$name in $leaving} { set name } else continue }]]} continue
+    set output [get_pins -of_objects $pad -filter "direction == output"]
+    while {[latest_below $output] > $target} {
+      set next [expr {[lsearch $sizes [get_property $pad ref_name]] + 1}]
+      if {$next == 0 || $next == [llength $sizes]} {
+        lappend leaving [get_full_name $pad]
+        break
+      }
+      unset_dont_touch $pad
+      replace_cell $pad [lindex $sizes $next]
+      set_dont_touch $pad
+      incr faster
+    }
   }
+  set rewired [lmap name $leaving { remove_pad [get_cells $name] }]
+  puts "eco: target [format %.3f $target] ns, $faster delay cell steps faster, [llength $leaving] delay cells taken out"
+  return $rewired
+}
 
-  # A pad takes load off its parent, so the leaves beside it arrive earlier. The leaves are gone over again until
-  # none is padded, three times at most. Only the nets of changed cells are routed again after this, so the leaves
-  # keep half the margin of the tree stage.
+# A pad takes load off its parent, so the leaves beside it arrive earlier. The leaves are gone over again until none
+# is padded, three times at most. Only the nets of changed cells are routed again after this, so the leaves keep
+# half the margin of the tree stage.
+proc pad_leaves {target} {
   set padded 0
   for {set pass 1} {$pass <= 3} {incr pass} {
     set count 0
@@ -126,35 +175,64 @@ proc balance_leaves {target} {
     incr padded $count
     if {!$count} break
   }
-  puts "eco: target [format %.3f $target] ns, [llength $rewired] delay cells taken out, $padded clock leaves padded"
-  return $rewired
+  puts "eco: target [format %.3f $target] ns, $padded clock leaves padded"
 }
 
-# The front root whose branch holds the latest sink gets drive 16. On run 94's routed wires that took 0.3 ns off
-# its branch and put 0.06 ns on every other through the test mux's load, which their delay cells could give up. It
-# stays only if the latest sink comes earlier. Its new wires move the arrivals again, so the leaves are balanced a
-# second time once they are routed.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-set before [cells_now]
-global_route -start_incremental
-set latest [latest_below $core_clock 1]
-set roots [lsort -real -index 1 [lmap root [get_cells clock_front_root*] {
-  list [get_full_name $root] [latest_below [get_pins -of_objects $root -filter "direction == output"] 1]
-}]]
-set root [get_cells [lindex $roots end 0]]
-unset_dont_touch $root
-replace_cell $root sky130_fd_sc_hd__clkinv_16
-if {[latest_below $core_clock 1] >= $latest} {
-  replace_cell $root sky130_fd_sc_hd__clkinv_8
+# Front roots at drive 16
+# The front root whose branch holds the latest sink gets drive 16. On run 94's routed wires that took 0.3 ns off its
+# branch and put 0.06 ns on every other through the test mux's load. The root of the next latest branch is tried in
+# turn, and each stays at drive 16 only if the latest sink comes earlier.
+proc size_front_roots {core_clock} {
+  while 1 {
+    set latest [latest_below $core_clock 1]
+    set roots [lsort -real -index 1 [lmap root [get_cells clock_front_root*] {
+      if {[get_property $root ref_name] eq "sky130_fd_sc_hd__clkinv_16"} continue
+      list [get_full_name $root] [latest_below [get_pins -of_objects $root -filter "direction == output"] 1]
+    }]]
+    if {![llength $roots] || [lindex $roots end 1] < $latest} {
+      return
+    }
+    set root [get_cells [lindex $roots end 0]]
+    unset_dont_touch $root
+    replace_cell $root sky130_fd_sc_hd__clkinv_16
+    if {[latest_below $core_clock 1] >= $latest} {
+      replace_cell $root sky130_fd_sc_hd__clkinv_8
+      set_dont_touch $root
+      return
+    }
+    set_dont_touch $root
+    puts "[get_full_name $root] is at drive 16, latest sink [format %.3f $latest] ns before"
+  }
 }
-set_dont_touch $root
-puts "eco: [get_full_name $root] is [get_property $root ref_name]"
-reroute_changes $before [balance_leaves [latest_below $core_clock 1]]
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_routed
 set before [cells_now]
 global_route -start_incremental
-reroute_changes $before [balance_leaves [latest_below $core_clock 1]]
+
+# Delay cells on the routed wires
+# The roots are tried again and the target is taken again after each round of removals, on extracted wires. From
+# the first leaf pads on, the target is held, so that later rounds pad and trim towards one figure.
+for {set round 1} {$round <= 3} {incr round} {
+  size_front_roots $core_clock
+  set rewired [trim_pads [latest_below $core_clock 1]]
+  if {![llength $rewired]} break
+  reroute_changes $before $rewired
+  extract_routed
+  set before [cells_now]
+  global_route -start_incremental
+}
+set target [latest_below $core_clock 1]
+pad_leaves $target
+reroute_changes $before
+
+# The leaves' new wires move their neighbours, so delay cells whose subtree has passed the target are made faster and
+# the early leaves are padded once more.
+extract_routed
+set before [cells_now]
+global_route -start_incremental
+set rewired [trim_pads $target]
+pad_leaves $target
+reroute_changes $before $rewired
 
 # Setup and hold on the platform's wires
 # The platform's extraction rules have one process corner, while sign-off times the fast corner on minimum wires
