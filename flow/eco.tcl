@@ -13,12 +13,14 @@ set_thread_count $::env(ROUTE_THREADS)
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/detail_route.tcl
 
-# repair_design and the slew report pass over nets held by case analysis, so the scan enable's case is lifted while
-# they run, as in the stage of the enable tree, and the constraints are read again afterwards.
+# repair_design and the slew report pass over nets held by case analysis, so the cases on the scan enable and the
+# test mode are lifted while they run, as in the stage of the enable tree, and the constraints are read again
+# afterwards. Sign-off holds those nets to the slew limit in every mode: run 104's test mode net reached the test
+# muxes with 2.0 ns at ss, unseen by the repair.
 proc lift_scan_case {} {
   foreach mode $::env(MODES) {
     set_mode $mode
-    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports {scan_en test_mode}]
   }
   set_mode [lindex $::env(MODES) 0]
 }
