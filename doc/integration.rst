@@ -76,7 +76,8 @@ neighbours' clocks arrive when the chip aligns them (see `Clock alignment`_). Th
 register and gives, for each corner, the mean and the register's own arrival, which differ by at most 5 ps. A chip
 that times the block flat can use the file as it stands. A chip that times the block through its Liberty model has
 no such pin, and should state each budget against the clock at our port instead, adding the mean arrival of the
-corner in question. For example, the sample bus in rate A at ss becomes 6.0 + 3.331 = 9.331 ns against ``clk_a``.
+corner in question. For example, the sample bus in rate A at ss becomes 6.0 + 3.419 = 9.419 ns against ``clk_a``
+(run 106).
 
 ``make check-handoff`` times the layout once under each hand-off SDC and once under the project's own constraints,
 at every corner, with the global derates at 1 so that the choice of reference register does not move the
@@ -177,9 +178,9 @@ at ff in run 99. Flat timing of the same layout, in the place-and-route tool and
 delay (``rd_data[12]`` rising at ss without derates: 6.835 ns flat, 6.934 ns through the model
 before, 6.837 ns now). ``tools/README.rst`` names the setting.
 
-One miss remains, and it comes from the way the model writer samples the output load. Every output's delay table
-has three load points: the port net's own capacitance (no external load) and the two largest loads in the driving
-cell's Liberty table. The timer interpolates linearly between them. ``rd_data[27]`` is driven by a ``clkinv_8``
+One miss remains, and it comes from the way the model writer samples the output load. Each output's delay table
+has a few load points: the port net's own capacitance (no external load) and loads of the driving cell's Liberty
+table up to its largest. The timer interpolates linearly between them. ``rd_data[27]`` is driven by a ``clkinv_8``
 and gets 0.114, 0.454 and 1.772 pF of total load, so the SDC's 20 fF lies in a first interval that is 0.34 pF
 wide. At the three points the model matches flat timing within 1.7 ps. In between, the flat delay bends. The
 ``clkinv_8`` gets a 0.365 ns slew at its input from the ``inv_6`` that drives the 0.24 pF net to it, and its falling
@@ -309,10 +310,10 @@ Clock alignment
 ---------------
 
 The chip must give each neighbour's clock the same arrival as our port registers, which is the source pin plus our
-insertion delay. Both sources share the tree below the glitch-free mux, and their paths to it match within 9 ps, so
+insertion delay. Both sources share the tree below the glitch-free mux, and their paths to it match within 25 ps, so
 one alignment serves both rates. The mean arrival is what the budgets count from. The latest sink and the match come
-from the clock report of run 99, the layout of the final commit, whose insertion delay at ss is 19 ps over the
-specification's 3.5 ns; the mean arrivals are those of run 79's hand-off SDCs and move with the tree.
+from the clock report of run 106, the layout of the final commit, and the mean arrivals from its hand-off SDCs.
+They move with the tree, so a new layout needs them again.
 
 .. list-table:: Clock arrival at the block's registers (ns)
    :header-rows: 1
@@ -323,40 +324,40 @@ specification's 3.5 ns; the mean arrivals are those of run 79's hand-off SDCs an
      - ff
      - Source
    * - Mean arrival, ``clk_core`` from ``clk_a``
-     - 3.331
-     - 1.792
-     - 1.176
+     - 3.419
+     - 1.882
+     - 1.246
      - header of ``sdc/isere_bam.rate_a.sdc``
    * - Mean arrival, ``clk_core`` from ``clk_b``
-     - 3.326
-     - 1.789
-     - 1.173
+     - 3.398
+     - 1.870
+     - 1.238
      - header of ``sdc/isere_bam.rate_b.sdc``
    * - Mean arrival, ``clk_reg``
-     - 2.426
-     - 1.305
-     - 0.848
+     - 1.941
+     - 1.043
+     - 0.682
      - header of ``sdc/isere_bam.rate_a.sdc``
    * - Mean arrival, ``clk_scan`` (both trees)
-     - 2.854
-     - 1.562
-     - 1.034
+     - 2.990
+     - 1.666
+     - 1.110
      - header of ``sdc/isere_bam.scan_shift.sdc``
    * - Latest sink, from ``clk_a`` (limit 3.5)
-     - 3.519
-     - 1.983
-     - 1.378
-     - ``make clock-report``, run 99
+     - 3.431
+     - 1.970
+     - 1.394
+     - ``make clock-report``, run 106
    * - ``clk_a`` against ``clk_b`` source paths (limit 0.15)
-     - 0.009
-     - 0.006
-     - 0.005
-     - ``make clock-report``, run 99
+     - 0.025
+     - 0.016
+     - 0.011
+     - ``make clock-report``, run 106
    * - ``clk_core`` skew (limit 0.6)
-     - 0.321
-     - 0.185
-     - 0.151
-     - ``make clock-report``, run 99
+     - 0.349
+     - 0.207
+     - 0.186
+     - ``make clock-report``, run 106
 
 The timing models carry the same delays in their arcs, so a chip that times through them needs no latency of its
 own for our clock pins.

@@ -746,8 +746,8 @@ Measured tree
 ~~~~~~~~~~~~~
 
 The clock report measures the tree at every corner on the routed layout's extracted wires. The insertion delay is
-the latest sink, midway between its early and late arrival. The figures are those of run 99, the layout of the
-final commit at F = 8 (code commit 1f0ffef).
+the latest sink, midway between its early and late arrival. The figures are those of run 106, the layout of the
+final commit at F = 8 (code commit f81c8ca).
 
 .. list-table::
    :header-rows: 1
@@ -760,33 +760,35 @@ final commit at F = 8 (code commit 1f0ffef).
      - Result
    * - Insertion delay, from clk_a
      - at most 3.5
-     - 3.519
-     - 1.983
-     - 1.378
-     - missed at ss
+     - 3.431
+     - 1.970
+     - 1.394
+     - met, 69 ps inside at ss
    * - Source paths, clk_a against clk_b
      - within 0.15
-     - 0.009
-     - 0.006
-     - 0.005
+     - 0.025
+     - 0.016
+     - 0.011
      - met
    * - clk_core skew
      - at most 0.6
-     - 0.321
-     - 0.185
-     - 0.151
+     - 0.349
+     - 0.207
+     - 0.186
      - met
 
-The insertion delay at ss is 19 ps over its limit in run 99, and 82 ps inside in run 97, whose tree and flow are
-the same but whose 16 scan input buffers stood elsewhere. Small placement changes move the latest sink by up to
-0.1 ns, so the tree has no margin for them yet. The first tree (run 30) measured 5.19 ns and a skew of 1.21 ns at ss on placement estimates. The
-rebuilt levels of run 41 (inverting trunks, an east spine and ribs, table leaf buffers, delay targets) brought that
-to 3.74 and 0.53 ns on placement estimates, and run 78 signed off at 3.484 ns, 16 ps inside. Runs 84 to 97 found
-what set the latest sink: delay cells chosen by a light-load delay that overshot in front of drive-16 inverters, and
-the front roots' long wires. The glitch-free mux now uses drive-1 gates and masks, the front ends have three roots,
-every delay cell is timed in place, and the ECO sizes up the root of the latest branch, makes delay cells faster
-where their subtree passes the latest sink behind none, and pads the early leaves in two rounds with a reroute
-between (527 leaf delay cells in run 97). The records of runs 84 to 97 give the steps and their figures.
+The first tree (run 30) measured 5.19 ns and a skew of 1.21 ns at ss on placement estimates. The rebuilt levels of
+run 41 (inverting trunks, an east spine and ribs, table leaf buffers, delay targets) brought that to 3.74 and
+0.53 ns on placement estimates, and run 78 signed off at 3.484 ns, 16 ps inside. Runs 84 to 97 found what set the
+latest sink: delay cells chosen by a light-load delay that overshot in front of drive-16 inverters, and the front
+roots' long wires. The glitch-free mux now uses drive-1 gates and masks, the front ends have three roots, and every
+delay cell is timed in place. Run 99 then missed by 19 ps with 16 scan buffers moved, because the ECO took delay
+cells out one at a time on wire estimates that read their parents' nets up to three times too slow. The ECO now
+makes delay cells faster on extracted wires and takes out those that must go together, routing and extracting
+before it decides again, and it tries each front root that holds the latest sink at drive 16. The tree stage splits
+each east channel's rib at the spine, since one rib driving 13 segments set the latest east sink. The front and
+east branches now end within 20 ps of each other behind no delay cell, so the aim of 0.15 ns inside is not reached.
+The records of runs 84 to 104 give the steps and their figures.
 
 Long paths
 ----------

@@ -10,7 +10,7 @@ Timing is the placement estimate before the clock tree (ideal clocks, slow corne
 variation): WNS is the worst setup slack in rate_a, TNS the total over all modes, hold the worst hold slack in any
 mode. Overflow is the share of the die over global-routing capacity and the total overflow of the router's
 congestion table, with met1 to met4 cut by 45%, 35%, 10% and 10%. Area is the placed standard-cell area with taps
-and its utilization of the core less the macros. Runs 30, 31, 70 to 79, 84 to 89 and 93 to 99 reach the clock tree and the GDS; for runs 70 to 79 WNS and hold are sign-off's worst
+and its utilization of the core less the macros. Runs 30, 31, 70 to 79, 84 to 89 and 93 to 104 reach the clock tree and the GDS; for runs 70 to 79 WNS and hold are sign-off's worst
 slack on extracted wires and DRC is sign-off's marker count (record: ``70_whole_signoff.rst``). Their timing is
 with the built tree at the slow and fast corners, and run 31's on extracted wires. Run 60 times run 31's layout
 in scan capture alone, and its figures are that mode's. Run 83 stops at detailed placement, with timing from
@@ -713,5 +713,75 @@ in scan capture alone, and its figures are that mode's. Run 83 stops at detailed
      - 0
      - 595,579 (41.9%)
      - 1f0ffef
+   * - 100
+     - run 99's routed database with the ECO's delay cells taken out together, then routed and extracted (insertion 3.488, skew 0.308; record: ``100_clock_robustness.rst``)
+     - GDS, clock report
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not run
+     - not kept
+     - uncommitted variant of 715c9b7
+   * - 101
+     - 100 with strong clock buffers as the last delay steps (insertion 3.487; dropped)
+     - GDS, clock report
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not run
+     - not kept
+     - uncommitted variant of 715c9b7
+   * - 102
+     - 100 with each front root holding the latest sink tried at drive 16 (insertion 3.503, east branch latest)
+     - GDS, clock report
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not run
+     - not kept
+     - uncommitted variant of 715c9b7
+   * - 103
+     - 102 with the east ribs split at the spine, from run 99's placed design (insertion 3.408, skew 0.350)
+     - GDS, clock report
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not run
+     - not kept
+     - flow of 715c9b7
+   * - 104
+     - flow of 715c9b7 from an empty build folder (tree as run 103; sign-off failed on the test mode net's slew, 2.0 ns at ss)
+     - GDS, sign-off
+     - 1.987
+     - 0.00
+     - 0.105
+     - not kept
+     - 0
+     - not kept
+     - 715c9b7
+   * - 105
+     - 104's routed database with the ECO's slew repair seeing the test mode net (insertion 3.431; sign-off failed only on a stale pending row)
+     - GDS, sign-off
+     - 1.994
+     - 0.00
+     - 0.109
+     - not kept
+     - 0
+     - not kept
+     - 619eb8c
+   * - 106
+     - final code from a clean checkout and an empty build folder (SIGNOFF PASS, 29 passed; hand-off check missed by 5 ps)
+     - GDS, sign-off
+     - 1.994
+     - 0.00
+     - 0.109
+     - not kept
+     - 0
+     - 595,994 (41.9%)
+     - f81c8ca
 
 The flow at commit e8964a0 is the arrangement of runs 09 and 13. The flow at commit c613925 is the arrangement of runs 20 and 33.
