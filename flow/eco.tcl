@@ -248,6 +248,43 @@ repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 repair_timing -hold -hold_margin 0.08 -skip_pin_swap
 reroute_changes $before
 
+# Output drivers
+# The chip times our outputs through Liberty models whose delay tables hold only a few loads, between which its
+# timer interpolates linearly. A port driven by one inverting stage with a slow input edge bends between those
+# points: in run 106 an inv_4 and a clkinv_8 with 0.66 and 0.69 ns at their inputs at ss made the models read up to
+# 10 ps more slack than flat timing at the SDC's 20 fF. Every output whose driver is not a buffer gets a buffer
+# beside that driver, so that the port's load acts on a buffer's output stage alone. Buffer and net take different
+# names, as the scan port buffers do.
+set before [cells_now]
+global_route -start_incremental
+set port_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set buffered 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT"} continue
+  set net [$port getNet]
+  set drivers [lmap term [$net getITerms] { if {[$term isOutputSignal]} { set term } else continue }]
+  if {[llength $drivers] != 1} {
+    error "eco: output [$port getName] has [llength $drivers] drivers"
+  }
+  set driver [[lindex $drivers 0] getInst]
+  set master [[$driver getMaster] getName]
+  if {[string match *__buf_* $master] || [string match *__clkbuf_* $master] || [string match *__conb_* $master]} continue
+  set name [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block $port_buffer port_drive_$name]
+  set outer [odb::dbNet_create $block port_drive_net_$name]
+  $port disconnect
+  $port connect $outer
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $outer
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+global_connect
+puts "eco: $buffered outputs buffered after an unbuffered driver"
+reroute_changes $before
+
 # Slew and capacitance on the slow corner's wires
 # Sign-off extracts the slow corner with the kit's maximum RC rules, which put up to a quarter more on long nets in
 # crowded channels than the platform's rules, so slew and capacitance are repaired on those. Sign-off's extractor
