@@ -253,8 +253,9 @@ reroute_changes $before
 # timer interpolates linearly. A port driven by one inverting stage with a slow input edge bends between those
 # points: in run 106 an inv_4 and a clkinv_8 with 0.66 and 0.69 ns at their inputs at ss made the models read up to
 # 10 ps more slack than flat timing at the SDC's 20 fF. Every output whose driver is not a buffer gets a buffer
-# beside that driver, so that the port's load acts on a buffer's output stage alone. Buffer and net take different
-# names, as the scan port buffers do.
+# beside that driver, so that the port's load acts on a buffer's output stage alone. The port keeps its net, which
+# carries its name, and the driver and any inner loads move to a new one: the netlist writer joins a port to the
+# net of the same name, so a port moved to a new net met its old driver again there (run 107: 62 loops).
 set before [cells_now]
 global_route -start_incremental
 set port_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
@@ -271,11 +272,13 @@ foreach port [$block getBTerms] {
   if {[string match *__buf_* $master] || [string match *__clkbuf_* $master] || [string match *__conb_* $master]} continue
   set name [string map {[ _ ] {}} [$port getName]]
   set buffer [odb::dbInst_create $block $port_buffer port_drive_$name]
-  set outer [odb::dbNet_create $block port_drive_net_$name]
-  $port disconnect
-  $port connect $outer
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $outer
+  set inner [odb::dbNet_create $block port_drive_net_$name]
+  foreach term [$net getITerms] {
+    $term disconnect
+    $term connect $inner
+  }
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm X] connect $net
   lassign [$driver getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
