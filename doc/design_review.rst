@@ -140,8 +140,8 @@ First review
      - serious
      - Clock pins and mux over the front ends, a level-by-level budget from the slow Liberty, table gates off cluster
        buffers and a separate branch for the east.
-     - Met in run 106, the final commit's layout, at 3.431 ns at ss, 69 ps inside (skew 0.349 ns, sources within
-       0.025 ns), after run 99 had missed at 3.519 ns. Run 78 signed off at 3.484 ns, and run 30's tree had missed
+     - Met in run 108, the final commit's layout, at 3.426 ns at ss, 74 ps inside (skew 0.349 ns, sources within
+       0.021 ns), after run 99 had missed at 3.519 ns. Run 78 signed off at 3.484 ns, and run 30's tree had missed
        with 5.19 ns and 1.21 ns at ss.
    * - The front-end region ran at about 63% local density under a 45% headline.
      - minor

@@ -76,8 +76,8 @@ neighbours' clocks arrive when the chip aligns them (see `Clock alignment`_). Th
 register and gives, for each corner, the mean and the register's own arrival, which differ by at most 5 ps. A chip
 that times the block flat can use the file as it stands. A chip that times the block through its Liberty model has
 no such pin, and should state each budget against the clock at our port instead, adding the mean arrival of the
-corner in question. For example, the sample bus in rate A at ss becomes 6.0 + 3.419 = 9.419 ns against ``clk_a``
-(run 106).
+corner in question. For example, the sample bus in rate A at ss becomes 6.0 + 3.414 = 9.414 ns against ``clk_a``
+(run 108).
 
 ``make check-handoff`` times the layout once under each hand-off SDC and once under the project's own constraints,
 at every corner, with the global derates at 1 so that the choice of reference register does not move the
@@ -131,15 +131,15 @@ constraints. Inputs are driven without a driving cell, so that their slew is zer
 
 * A model may read at most 5 ps more slack than flat timing. More slack could let the chip pass a path that fails
   on the layout, so this side gets a tenth of the 50 ps hold uncertainty. The inputs' arcs are taken at a table
-  point (zero slew) and agree within 0.1 ps. The outputs' delay arcs are rebuilt from merged paths and came within
-  4.8 ps at 20 fF on run 99's layout, except ``rd_data[27]`` at ff (see below).
+  point (zero slew) and agree within 0.1 ps. The outputs' delay arcs are rebuilt from merged paths and come within
+  2.3 ps at 20 fF on run 108's layout (see below for other loads).
 * A model may read at most 60 ps less slack than flat timing. Less slack costs the chip margin and hides no
   failure. We allow 15% of rate A's 0.4 ns setup uncertainty, so a chip that times our ports through the model
   keeps at least 85% of its setup margin against the layout.
 
-The check also compares each model's temperature and voltage with its corner's name. On run 99's layout it reads:
+The check also compares each model's temperature and voltage with its corner's name. On run 108's layout it reads:
 
-.. list-table:: Model against flat timing, make check-handoff on run 99's layout
+.. list-table:: Model against flat timing, make check-handoff on run 108's layout
    :header-rows: 1
 
    * - Mode and corner
@@ -148,28 +148,28 @@ The check also compares each model's temperature and voltage with its corner's n
      - Largest difference at
    * - rate_a, ss
      - 3,616 at 907 ports
-     - -0.009 to +0.005
-     - ``at_time[15]`` setup, ``rd_data[27]`` hold
+     - -0.010 to +0.002
+     - ``at_time[15]`` setup, ``rd_data[8]`` setup
    * - rate_a, tt
      - 3,616 at 907 ports
-     - -0.004 to +0.004
-     - ``at_time[10]``
+     - -0.004 to +0.002
+     - ``at_time[31]`` setup, ``rd_valid`` setup
    * - rate_a, ff
      - 3,616 at 907 ports
-     - -0.011 to +0.010
-     - ``rd_data[27]`` hold, ``rd_data[27]`` setup
+     - -0.004 to +0.002
+     - ``at_time[17]`` setup, ``rd_data[15]`` hold
    * - rate_b, ss / tt / ff
      - 3,616 at 907 ports
      - as rate_a within 0.1 ps
-     - as rate_a
+     - as rate_a, but ``rd_data[14]`` hold at ss
    * - scan_shift, ss
      - 3,620 at 908 ports
-     - -0.010 to +0.005
-     - ``at_time[15]`` setup, ``rd_data[27]`` hold
+     - -0.011 to +0.002
+     - ``at_time[15]`` setup, ``rd_data[14]`` hold
    * - scan_shift, ff
      - 3,620 at 908 ports
-     - -0.011 to +0.011
-     - ``rd_data[27]`` hold, ``rd_data[27]`` setup
+     - -0.003 to +0.002
+     - ``at_time[17]`` setup, ``rd_data[15]`` setup
 
 The models are written with the gate inputs that carry one signal timed one by one, as sign-off's timer and the
 chip's time them. The readout outputs (``rd_data``, ``rd_last``, ``rd_valid``) lie behind such gates, and with the
@@ -178,16 +178,13 @@ at ff in run 99. Flat timing of the same layout, in the place-and-route tool and
 delay (``rd_data[12]`` rising at ss without derates: 6.835 ns flat, 6.934 ns through the model
 before, 6.837 ns now). ``tools/README.rst`` names the setting.
 
-One miss remains, and it comes from the way the model writer samples the output load. Each output's delay table
-has a few load points: the port net's own capacitance (no external load) and loads of the driving cell's Liberty
-table up to its largest. The timer interpolates linearly between them. ``rd_data[27]`` is driven by a ``clkinv_8``
-and gets 0.114, 0.454 and 1.772 pF of total load, so the SDC's 20 fF lies in a first interval that is 0.34 pF
-wide. At the three points the model matches flat timing within 1.7 ps. In between, the flat delay bends. The
-``clkinv_8`` gets a 0.365 ns slew at its input from the ``inv_6`` that drives the 0.24 pF net to it, and its falling
-delay at that slew rises by about 1.1 ns/pF below its table's 0.116 pF index and by 0.6 ns/pF above it. Behind
-the port net's resistance the inverter sees an effective load of 0.093 pF with no external load and 0.107 pF with
-20 fF, which is still on the steep part that the straight line misses. The late and early falling arcs therefore
-both come out early by the same amount:
+The model writer samples each output's delay at a few loads only: the port net's own capacitance (no external
+load) and loads of the driving cell's Liberty table up to its largest. The timer interpolates linearly between
+them, and a port driven by one inverting stage with a slow input edge bends between the points. In run 99
+``rd_data[27]`` was driven by a ``clkinv_8`` with 0.114, 0.454 and 1.772 pF of total load in its tables, and the
+inverter got a 0.365 ns slew at its input at ff. Its falling delay rose by about 1.1 ns/pF below its table's
+0.116 pF index and by 0.6 ns/pF above it, so the straight line missed the curve, and both falling arcs came out
+early:
 
 .. list-table:: ``rd_data[27]`` falling at ff in rate_a, arrival with derates, run 99's layout
    :header-rows: 1
@@ -225,15 +222,16 @@ both come out early by the same amount:
      - 2.8404
      - +1.7
 
-At 20 fF the check reads 9.9 ps more setup slack than flat timing in the rate modes and 11.4 ps in scan shift,
-against the 5 ps allowed, and 10.6 ps less hold slack. The rising arc sees a faster input slew (0.205 ns) and a
-smaller bend, and comes within 2.6 ps. The other slacks at 20 fF are within the tolerance. Nothing in the writer's
-session moves the load points, so the miss stays open (``tools/README.rst`` gives what was tried).
+Nothing in the writer's session moves the load points (``tools/README.rst`` gives what was tried), so the layout
+takes the curve out instead. The ECO gives every output whose driver is not a buffer a ``buf_8`` beside that
+driver (64 outputs), and the port's load then acts on a buffer's output stage, whose input edge it does not see.
+In run 106, before that step, ``at_time[5]`` and ``rd_data[27]`` read up to 10.1 ps more setup slack through the
+models than flat at ss. With it, every model is within 2.3 ps at 20 fF (table above).
 
-The check times the outputs at the SDC's 20 fF alone, and at other loads more outputs show the same effect. We
-changed the SDC's load on all outputs and ran the check's two timing sessions again on run 99's layout:
+The check times the outputs at the SDC's 20 fF alone. We changed the SDC's load on all outputs and ran the check's
+two timing sessions again:
 
-.. list-table:: Most setup slack that a model reads over flat timing, and ports over 5 ps, all outputs at one load, run 99's layout
+.. list-table:: Most setup slack that a model reads over flat timing, and slacks over 5 ps, all outputs at one load, run 108's layout
    :header-rows: 1
 
    * - Mode and corner
@@ -241,27 +239,30 @@ changed the SDC's load on all outputs and ran the check's two timing sessions ag
      - 50 fF
      - 100 fF
    * - rate_a, ss
-     - 4.8 ps, none
-     - 10.5 ps, 5 ports
-     - 23.4 ps, 19 ports
+     - 1.9 ps, none
+     - 7.4 ps, 3
+     - 13.6 ps, 14
    * - rate_a, tt
-     - 4.0 ps, none
-     - 6.6 ps, 3 ports
-     - 9.5 ps, 10 ports
+     - 2.3 ps, none
+     - 5.4 ps, 1
+     - 8.8 ps, 7
    * - rate_a, ff
-     - 9.9 ps, 1 port
-     - 15.9 ps, 1 port
-     - 14.7 ps, 8 ports
+     - 1.6 ps, none
+     - 1.3 ps, none
+     - 2.3 ps, none
+   * - scan_shift, ss
+     - 1.6 ps, none
+     - 6.2 ps, 1
+     - 12.4 ps, 10
    * - scan_shift, ff
-     - 11.4 ps, 1 port
-     - 17.3 ps, 3 ports
-     - not run
+     - 2.1 ps, none
+     - 2.7 ps, none
+     - 3.7 ps, none
 
-``rd_data[27]`` is the worst port at ff and ss, ``rd_data[28]`` and ``rd_data[3]`` at tt. The rate_b models and
-scan_shift at ss were not run at other loads. A chip that times our outputs through these models should add 12 ps
-of setup margin on ``rd_data[27]`` at ff at 20 fF, and 25 ps on every output where it expects loads of 50 to
-100 fF. Only the loads in the tables were measured, so a chip with other output loads should time the outputs from
-our netlist and SPEF instead.
+The readout outputs (``rd_data``, ``rd_valid``) are the worst at 50 and 100 fF. Before the output buffers (run 99)
+the same sessions read up to 10.5 ps at 50 fF and 23.4 ps at 100 fF. The rate_b models were not run at other loads.
+A chip that times our outputs through these models at loads of 50 to 100 fF should add 15 ps of setup margin on
+them, or time the outputs from our netlist and SPEF instead.
 
 Three ports are left out of the comparison, and the chip must not time them through the model. The reset pins and,
 in the rate modes, ``scan_in[0]`` are bounded by a ``set_max_delay -ignore_clock_latency`` (``scan_in[0]`` feeds
@@ -310,9 +311,9 @@ Clock alignment
 ---------------
 
 The chip must give each neighbour's clock the same arrival as our port registers, which is the source pin plus our
-insertion delay. Both sources share the tree below the glitch-free mux, and their paths to it match within 25 ps, so
+insertion delay. Both sources share the tree below the glitch-free mux, and their paths to it match within 21 ps, so
 one alignment serves both rates. The mean arrival is what the budgets count from. The latest sink and the match come
-from the clock report of run 106, the layout of the final commit, and the mean arrivals from its hand-off SDCs.
+from the clock report of run 108, the layout of the final commit, and the mean arrivals from its hand-off SDCs.
 They move with the tree, so a new layout needs them again.
 
 .. list-table:: Clock arrival at the block's registers (ns)
@@ -324,18 +325,18 @@ They move with the tree, so a new layout needs them again.
      - ff
      - Source
    * - Mean arrival, ``clk_core`` from ``clk_a``
-     - 3.419
-     - 1.882
-     - 1.246
+     - 3.414
+     - 1.880
+     - 1.244
      - header of ``sdc/isere_bam.rate_a.sdc``
    * - Mean arrival, ``clk_core`` from ``clk_b``
-     - 3.398
-     - 1.870
-     - 1.238
+     - 3.399
+     - 1.871
+     - 1.239
      - header of ``sdc/isere_bam.rate_b.sdc``
    * - Mean arrival, ``clk_reg``
-     - 1.941
-     - 1.043
+     - 1.942
+     - 1.044
      - 0.682
      - header of ``sdc/isere_bam.rate_a.sdc``
    * - Mean arrival, ``clk_scan`` (both trees)
@@ -344,20 +345,20 @@ They move with the tree, so a new layout needs them again.
      - 1.110
      - header of ``sdc/isere_bam.scan_shift.sdc``
    * - Latest sink, from ``clk_a`` (limit 3.5)
-     - 3.431
-     - 1.970
-     - 1.394
-     - ``make clock-report``, run 106
+     - 3.426
+     - 1.966
+     - 1.391
+     - ``make clock-report``, run 108
    * - ``clk_a`` against ``clk_b`` source paths (limit 0.15)
-     - 0.025
-     - 0.016
-     - 0.011
-     - ``make clock-report``, run 106
+     - 0.021
+     - 0.013
+     - 0.009
+     - ``make clock-report``, run 108
    * - ``clk_core`` skew (limit 0.6)
      - 0.349
-     - 0.207
-     - 0.186
-     - ``make clock-report``, run 106
+     - 0.205
+     - 0.184
+     - ``make clock-report``, run 108
 
 The timing models carry the same delays in their arcs, so a chip that times through them needs no latency of its
 own for our clock pins.

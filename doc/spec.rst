@@ -746,8 +746,8 @@ Measured tree
 ~~~~~~~~~~~~~
 
 The clock report measures the tree at every corner on the routed layout's extracted wires. The insertion delay is
-the latest sink, midway between its early and late arrival. The figures are those of run 106, the layout of the
-final commit at F = 8 (code commit f81c8ca).
+the latest sink, midway between its early and late arrival. The figures are those of run 108, the layout of the
+final commit at F = 8 (code commit 2901511).
 
 .. list-table::
    :header-rows: 1
@@ -760,21 +760,21 @@ final commit at F = 8 (code commit f81c8ca).
      - Result
    * - Insertion delay, from clk_a
      - at most 3.5
-     - 3.431
-     - 1.970
-     - 1.394
-     - met, 69 ps inside at ss
+     - 3.426
+     - 1.966
+     - 1.391
+     - met, 74 ps inside at ss
    * - Source paths, clk_a against clk_b
      - within 0.15
-     - 0.025
-     - 0.016
-     - 0.011
+     - 0.021
+     - 0.013
+     - 0.009
      - met
    * - clk_core skew
      - at most 0.6
      - 0.349
-     - 0.207
-     - 0.186
+     - 0.205
+     - 0.184
      - met
 
 The first tree (run 30) measured 5.19 ns and a skew of 1.21 ns at ss on placement estimates. The rebuilt levels of
@@ -788,7 +788,7 @@ makes delay cells faster on extracted wires and takes out those that must go tog
 before it decides again, and it tries each front root that holds the latest sink at drive 16. The tree stage splits
 each east channel's rib at the spine, since one rib driving 13 segments set the latest east sink. The front and
 east branches now end within 20 ps of each other behind no delay cell, so the aim of 0.15 ns inside is not reached.
-The records of runs 84 to 104 give the steps and their figures.
+The records of runs 84 to 108 give the steps and their figures.
 
 Long paths
 ----------

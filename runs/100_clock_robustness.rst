@@ -121,7 +121,8 @@ read up to 0.010 ns more slack through the Liberty models than flat timing.
         0.0101 ns more (at most 0.005 ns allowed)
 
 The lock was not applicable in run 106 because its clean checkout stood outside the project's workspace, where the
-locked limits are kept; run 105, in the workspace, passed the lock with the same limits file.
+locked limits are kept; run 105, in the workspace, passed the lock with the same limits file. Runs 107 and 108,
+which buffer the outputs for the hand-off models and sign off the final commit, are in :doc:`107_release`.
 
 Left
 ----

@@ -10,7 +10,7 @@ Timing is the placement estimate before the clock tree (ideal clocks, slow corne
 variation): WNS is the worst setup slack in rate_a, TNS the total over all modes, hold the worst hold slack in any
 mode. Overflow is the share of the die over global-routing capacity and the total overflow of the router's
 congestion table, with met1 to met4 cut by 45%, 35%, 10% and 10%. Area is the placed standard-cell area with taps
-and its utilization of the core less the macros. Runs 30, 31, 70 to 79, 84 to 89 and 93 to 104 reach the clock tree and the GDS; for runs 70 to 79 WNS and hold are sign-off's worst
+and its utilization of the core less the macros. Runs 30, 31, 70 to 79, 84 to 89 and 93 to 108 reach the clock tree and the GDS; for runs 70 to 79 WNS and hold are sign-off's worst
 slack on extracted wires and DRC is sign-off's marker count (record: ``70_whole_signoff.rst``). Their timing is
 with the built tree at the slow and fast corners, and run 31's on extracted wires. Run 60 times run 31's layout
 in scan capture alone, and its figures are that mode's. Run 83 stops at detailed placement, with timing from
@@ -783,5 +783,25 @@ in scan capture alone, and its figures are that mode's. Run 83 stops at detailed
      - 0
      - 595,994 (41.9%)
      - f81c8ca
+   * - 107
+     - output drivers buffered for the hand-off models, from a clean checkout (sign-off failed: ports joined to their old nets in its reading of the layout; record: ``107_release.rst``)
+     - GDS, sign-off
+     - 0.867
+     - 0.00
+     - 0.109
+     - not kept
+     - 0
+     - not kept
+     - bdc9365
+   * - 108
+     - buffered ports keep their nets, from a clean checkout (SIGNOFF PASS, 30 passed; every own check passed; insertion 3.426)
+     - GDS, sign-off
+     - 1.186
+     - 0.00
+     - 0.109
+     - not kept
+     - 0
+     - 597,009 (42.0%)
+     - 2901511
 
 The flow at commit e8964a0 is the arrangement of runs 09 and 13. The flow at commit c613925 is the arrangement of runs 20 and 33.
