@@ -84,4 +84,23 @@ run 107's double drivers were seen by sign-off alone. No own check compares the 
 Release 1.0
 -----------
 
-The release run on this commit is not made yet.
+The release ran on commit e02db89, which adds only the records of run 108 to its code commit, with run 108's
+build: ``signoff run signoff/isere_bam.toml --release``, then ``make handoff``, ``make check-handoff`` and ``make
+check-handoff-test``. The release plants the faults that run only at a release, among them the moved hand-off pin,
+and compares the figures with ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  faults       10 of 10 items passed, 44 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS isere_bam: 31 passed; not applicable: frozen, rebuilt, levels
+   check_handoff: 915 pins of build/handoff/isere_bam.lef compared with build/pd/main/final.def,
+        904 obstructions on 13 layers, notch at (0 0 729.1 728.96)
+   check_handoff: PASS
+
+``make handoff`` wrote the GDS, LEF, pin order, both netlists, SPEF for ss, tt and ff, the four mode SDCs and
+the eight Liberty models, with their checksums in ``build/handoff/SHA256SUMS``. The README's figures were compared
+with run 108's sign-off report and clock report, and the commit that holds this record is tagged v1.0.
+
+Not checked at the release: the LEF in a chip-level route, and the Liberty models at output loads other than the
+SDC's 20 fF (the integration notes give the sweep at 50 and 100 fF).
