@@ -180,7 +180,7 @@ check-placed: $(PLACED_DB) scripts/check_placed.tcl
 # Added buffers, inverters and delay cells of the final database, by the stage that added them, the net they split
 # and the reason that their names give
 CENSUS_DIR := $(LAYOUT_DIR)/census
-CENSUS_STAGES := 6_scan 7_global 8_detail 9_1_tree 9_clock 9_scan_enable 10_global 11_route 12_eco
+CENSUS_STAGES := 6_scan 7_global 7_spares 8_detail 9_1_tree 9_clock 9_scan_enable 10_global 11_route 12_eco
 census_session = CENSUS_DB=$(LAYOUT_DIR)/$(1).odb CENSUS_LIST=$(CENSUS_DIR)/$(1).cells $(PNR) -exit scripts/repair_census.tcl
 
 repair-census: $(LAYOUT_DIR)/final.odb $(SYNTH_NETLIST) scripts/repair_census.tcl
@@ -194,3 +194,14 @@ repair-census: $(LAYOUT_DIR)/final.odb $(SYNTH_NETLIST) scripts/repair_census.tc
 	@cat $(CENSUS_DIR)/census.txt
 
 include tests/tests.mk
+
+# Reach of a spare cell
+# The delay that a fix through a spare adds at ss for a wire length to the group, from which the specification
+# derives the bound in the spare cell plan, and what a spare flop adds to a clock leaf
+spare-reach: scripts/spare_reach.tcl
+	@mkdir -p $(BUILD)/spares
+	WORK=$(BUILD)/spares SLOW_LIB=$(SLOW_LIB) $(PNR) -exit scripts/spare_reach.tcl > $(BUILD)/spares/reach.log 2>&1 \
+	  || { tail -5 $(BUILD)/spares/reach.log; exit 1; }
+	@grep -A 8 "^d_um" $(BUILD)/spares/reach.log
+
+.PHONY: spare-reach

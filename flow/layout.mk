@@ -88,7 +88,8 @@ $(eval $(call layout_stage,scan_swap,6_scan.odb,flow/scan_swap.tcl $(LAYOUT_DIR)
 $(eval $(call layout_stage,place_global,7_global.odb,flow/place_global.tcl flow/scan_stitch.tcl \
   $(LAYOUT_DIR)/6_scan.odb $(TIMING_INPUTS),$(MODES) $(SIGNAL_LAYERS) $(PLACE_DENSITY) $(SCAN_CHAINS) \
   $(SCAN_CHAIN_MAX) $(SCAN_LOCKUP_CELL)))
-$(eval $(call layout_stage,place_detail,8_detail.odb,flow/place_detail.tcl $(LAYOUT_DIR)/7_global.odb \
+$(eval $(call layout_stage,spares,7_spares.odb,flow/spares.tcl flow/spares.txt flow/libraries.tcl $(LAYOUT_DIR)/7_global.odb,))
+$(eval $(call layout_stage,place_detail,8_detail.odb,flow/place_detail.tcl $(LAYOUT_DIR)/7_spares.odb \
   $(TIMING_INPUTS),$(MODES) $(SIGNAL_LAYERS)))
 $(eval $(call layout_stage,route_global,9_route_global.odb,flow/route_global.tcl $(LAYOUT_DIR)/8_detail.odb \
   $(TIMING_INPUTS),$(MODES) $(SIGNAL_LAYERS)))

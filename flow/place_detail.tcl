@@ -1,6 +1,6 @@
 # Detailed placement and timing in every mode
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(RESULTS)/7_global.odb
+read_db $::env(RESULTS)/7_spares.odb
 source $::env(FLOW_DIR)/timing.tcl
 
 # Clock mux pairs

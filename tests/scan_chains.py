@@ -37,8 +37,12 @@ def main():
     scan_loads = {}
     passes = {}
     flop_total = 0
+    spare_flops = 0
     for cell, name, pins in instances:
-        if FLOP.search(cell):
+        # Spare flops are tied off the chains until a metal fix links one in.
+        if FLOP.search(cell) and name.startswith("spare_"):
+            spare_flops += 1
+        elif FLOP.search(cell):
             flop_total += 1
             scan_loads.setdefault(pins.get("SCD"), []).append((name, 1, pins.get("Q")))
         elif LATCH.search(cell):
@@ -97,7 +101,7 @@ def main():
         on_chains += length
         print(f"scan chain {chain}: {length} flops{' inverted' if polarity else ''}")
 
-    print(f"scan: {on_chains} of {flop_total} scan flops on {chain_count} chains")
+    print(f"scan: {on_chains} of {flop_total} scan flops on {chain_count} chains, {spare_flops} spare flops off them")
     if on_chains != flop_total:
         errors += 1
     if errors:
