@@ -414,11 +414,26 @@ foreach line $channel_lines leaves $rib_leaves {
     }
   }
 }
-set spine [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins_on_diff_nets \
-  -load_pins [lmap term $east_tops { get_pins [[$term getInst] getName]/A }] \
-  -location [list $rib_x [ord::dbu_to_microns [lindex $channel_lines end]]] -buffer_name clock_east_spine \
-  -net_name clock_east_spine]
-set east_tops [list [[$block findInst [get_full_name $spine]] findITerm A]]
+
+# Two spines
+# One spine driver for every rib drove 1,315 um of wire and nine loads in run 109, 0.46 ns at ss, and the east
+# branch then set the insertion delay. The ribs and clusters of the upper two channels and those of the lower ones
+# get a spine driver each, both at the top of the channel.
+set split_y [expr {([lindex $channel_lines 1] + [lindex $channel_lines 2]) / 2}]
+set spines {}
+foreach half {upper lower} {
+  set loads [lmap term $east_tops {
+    lassign [location $term] x y
+    if {($y >= $split_y) != ($half eq "upper")} continue
+    get_pins [[$term getInst] getName]/A
+  }]
+  if {![llength $loads]} continue
+  set spine [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins_on_diff_nets -load_pins $loads \
+    -location [list $rib_x [ord::dbu_to_microns [lindex $channel_lines end]]] -buffer_name clock_east_spine \
+    -net_name clock_east_spine]
+  lappend spines [[$block findInst [get_full_name $spine]] findITerm A]
+}
+set east_tops $spines
 
 # Roots beside the core test mux
 # The front ends get three roots, each for a third of the mains. A root's wire to its mains is the slowest step of
