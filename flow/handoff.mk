@@ -28,7 +28,7 @@ HANDOFF_LIBS := $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/lib/$(DESIGN).$
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).pins \
   $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).pg.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS)
 
-.PHONY: handoff check-handoff check-handoff-test
+.PHONY: handoff check-handoff check-handoff-test check-netlist check-netlist-test
 
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 	@cat $<
@@ -195,3 +195,34 @@ check-handoff-test: $(HANDOFF_CHECK)/flat.rate_a.ff_n40C_1v95.txt $(HANDOFF_DIR)
 	if $(handoff_compare) --pins $(FINAL).def $(HANDOFF_BAD)/moved_pin.lef > $(HANDOFF_BAD)/moved_pin.log 2>&1; then \
 	  cat $(HANDOFF_BAD)/moved_pin.log; echo "the LEF with a moved pin passed"; exit 1; fi
 	grep "^FAIL pin tdc_code\[300\]: moved" $(HANDOFF_BAD)/moved_pin.log
+
+# Netlists against the layout
+# Both netlists are compared with the final DEF as sign-off reads it: instances and masters, every pin and port on
+# its net, and in the netlist with supply pins every supply pin on its supply net.
+NETLIST_CHECK := $(HANDOFF_DIR)/netlist_check
+HANDOFF_NETLISTS := $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).pg.v
+check_netlist = $(PYTHON) scripts/check_netlist.py --def $(FINAL).def --lef $(CELL_LEF) $(MACRO_LEFS) \
+  --liberty $(MACRO_LIBS) --netlist
+
+check-netlist: $(FINAL).def $(HANDOFF_NETLISTS) scripts/check_netlist.py $(MACRO_LEFS) $(MACRO_LIBS)
+	status=0; \
+	$(check_netlist) $(HANDOFF_DIR)/$(DESIGN).v || status=1; \
+	$(check_netlist) $(HANDOFF_DIR)/$(DESIGN).pg.v --supplies || status=1; \
+	exit $$status
+
+# The check must refuse a netlist in which the driver of at_time[1] also drives at_time[0], and one in which two
+# pins of an arrival-time flop are swapped.
+check-netlist-test: $(FINAL).def $(HANDOFF_NETLISTS) scripts/check_netlist.py $(MACRO_LEFS) $(MACRO_LIBS)
+	@mkdir -p $(NETLIST_CHECK)
+	sed -f tests/cases/second_port_driver.sed $(HANDOFF_DIR)/$(DESIGN).v > $(NETLIST_CHECK)/second_port_driver.v
+	! cmp -s $(HANDOFF_DIR)/$(DESIGN).v $(NETLIST_CHECK)/second_port_driver.v
+	if $(check_netlist) $(NETLIST_CHECK)/second_port_driver.v > $(NETLIST_CHECK)/second_port_driver.log 2>&1; then \
+	  cat $(NETLIST_CHECK)/second_port_driver.log; echo "the netlist with a second port driver passed"; exit 1; fi
+	grep "^FAIL port at_time\[0\]: 2 drivers" $(NETLIST_CHECK)/second_port_driver.log
+	grep "^check_netlist: FAIL" $(NETLIST_CHECK)/second_port_driver.log
+	sed -f tests/cases/swapped_pins.sed $(HANDOFF_DIR)/$(DESIGN).pg.v > $(NETLIST_CHECK)/swapped_pins.pg.v
+	! cmp -s $(HANDOFF_DIR)/$(DESIGN).pg.v $(NETLIST_CHECK)/swapped_pins.pg.v
+	if $(check_netlist) $(NETLIST_CHECK)/swapped_pins.pg.v --supplies > $(NETLIST_CHECK)/swapped_pins.log 2>&1; then \
+	  cat $(NETLIST_CHECK)/swapped_pins.log; echo "the netlist with swapped pins passed"; exit 1; fi
+	grep "^FAIL pin g_channel\[2\]\.u_channel\.u_combiner\.at_time\[5\].*/D: on net" $(NETLIST_CHECK)/swapped_pins.log
+	grep "^check_netlist: FAIL" $(NETLIST_CHECK)/swapped_pins.log
