@@ -176,3 +176,27 @@ needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/m
   "build/pd/main/9_scan_enable.odb", "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb",
   "build/pd/main/final.odb", "build/pd/main/final.def", "build/pd/main/final.v", "build/pd/main/final.gds"]
 release = true
+
+[[fault]]
+name = "second_port_driver"
+build = "make build/handoff/isere_bam.v && sed -i -f tests/cases/second_port_driver.sed build/handoff/isere_bam.v"
+command = "make check-netlist"
+says = "FAIL port at_time[0]: 2 drivers"
+needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
+  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb", "build/pd/main/6_scan.odb",
+  "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb", "build/pd/main/8_detail.odb",
+  "build/pd/main/9_clock.odb", "build/pd/main/9_scan_enable.odb", "build/pd/main/11_route.odb",
+  "build/pd/main/12_eco.odb", "build/pd/main/final.odb", "build/pd/main/final.def", "build/handoff/isere_bam.v",
+  "build/handoff/isere_bam.pg.v"]
+
+[[fault]]
+name = "swapped_netlist_pins"
+build = "make build/handoff/isere_bam.pg.v && sed -i -f tests/cases/swapped_pins.sed build/handoff/isere_bam.pg.v"
+command = "make check-netlist"
+says = "u_combiner.at_time[5]$_DFF_PP0_/D: on net"
+needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
+  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb", "build/pd/main/6_scan.odb",
+  "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb", "build/pd/main/8_detail.odb",
+  "build/pd/main/9_clock.odb", "build/pd/main/9_scan_enable.odb", "build/pd/main/11_route.odb",
+  "build/pd/main/12_eco.odb", "build/pd/main/final.odb", "build/pd/main/final.def", "build/handoff/isere_bam.v",
+  "build/handoff/isere_bam.pg.v"]
