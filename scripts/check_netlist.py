@@ -571,6 +571,12 @@ def compare(arguments):
     for port in sorted(set(netlist_ports) - set(layout["pins"])):
         differences.append(f"port {port}: in the netlist, not in the layout")
 
+    # Verilog joins a port to the net of its name, so no other net of the layout may carry that name.
+    for net in sorted(set(layout["nets"]) | set(layout["special"])):
+        if net in layout["pins"] and layout["pins"][net][0] != net:
+            differences.append(f"net {net}: has the name of a port that the layout puts on net "
+                               f"{layout['pins'][net][0]}, and a netlist joins the two")
+
     # Pins and ports on their nets
     # A netlist net is known by the set of names that assignments join, and a terminal matches when the layout's
     # net is among them. Each set may hold at most one of the layout's nets, so the two partitions are equal.
