@@ -246,6 +246,112 @@ input for the timed run is the ungated mux with the fast corner's delays (``make
 gives a high phase of 0.533 ns at the mux output (0.557 ns at the far leaf) at the first switch and fails in 56 s.
 Its SDF names a clock gate where that netlist has the AND, so the run also reports the cell as not annotated.
 
+Hand-off netlists against the layout
+------------------------------------
+
+The hand-off netlists ``build/handoff/isere_bam.v`` and ``isere_bam.pg.v`` (the second with supply pins) are
+written by the place-and-route tool from ``final.odb``, and our final-netlist simulations read the same Verilog,
+while sign-off reads ``final.def``. The two readings can disagree. In run 107 the ECO had moved 62 buffered output
+ports onto new nets and left each old net, which still had the port's name, on the old driver. Our Verilog was
+right, but a netlist read from the layout joins a port to the net of its name, so sign-off saw two drivers on each
+of these ports and our checks saw one (see the record of runs 107 and 108). ``make check-netlist`` runs
+``scripts/check_netlist.py`` on each netlist against ``final.def`` and fails with one line per difference (the first
+40 are printed, and the rest counted). It reads the kit's cell LEF and the SRAM's LEF for each master's pins, their
+directions and which of them are supplies, and the SRAM's Liberty for the bit order of its bus pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Compared
+   * - Instances
+     - Every instance of either file by name, with its master.
+   * - Pins
+     - The net of every signal pin of every instance held by both. The SRAM's bus pins, written as concatenations,
+       are compared bit by bit.
+   * - Ports
+     - Direction and net of every port bit. A DEF port is on the net that its PINS entry names, as sign-off reads
+       it, and the NETS section must list it under the same net.
+   * - Output drivers
+     - The output pins and input ports on the net of each output port, so a port with a second driver is named.
+   * - Assignments
+     - A netlist net with the names that its ``assign`` statements join may hold at most one of the DEF's nets.
+   * - Port names
+     - No DEF net may carry a port's name unless it holds that port, since Verilog would join the two. This is the
+       case of run 107.
+   * - Supply pins (``isere_bam.pg.v`` only)
+     - ``VPWR`` and ``VPB`` on ``VDD``, ``VGND`` and ``VNB`` on ``VSS`` for every cell, ``vccd1`` and ``vssd1``
+       for the SRAMs, and the two supply ports.
+
+Names are compared as plain text, once the DEF's escapes and Verilog's escaped identifiers are taken off. The DEF's
+``g_channel\[0\].u_average.u_bank0.u_macro`` and the netlist's ``\g_channel[0].u_average.u_bank0.u_macro`` are
+the same instance. A netlist net is known by all the names that assignments join. The writer keeps each
+``scan_out`` port on a net of its own (``port_net_scan_out_0``, as in the DEF) and joins it to the port with an
+``assign``, which gives the 16 assignments of both files. Anything that the reader does not know fails the check
+rather than being skipped: a second module, a connection by position, an undeclared net, a DEF statement it cannot
+parse, or a section whose count differs from its header.
+
+The DEF gives every supply connection as a wildcard, such as ``( * VPWR )`` under ``VDD``, which joins every
+component that has the pin. The check expands the wildcards over the DEF's components with the LEF's pins and then
+compares each supply pin exactly. A wildcard cannot put one cell on another supply, but the block has one supply
+pair. Whether the metal really joins each pin to its rail is for sign-off's LVS, and the check compares no
+geometry.
+
+Some things are left out. An instance whose master has no signal pin in the LEF (fill, tap or decap) is left out
+when the netlist does not hold it, and the check prints how many there were of each master. Both netlists leave out
+the fill and tap cells, and the layout has no decap cells. The supply pins of these cells are not compared.
+``isere_bam.v`` has no supply pins, so its supply pins and supply ports are counted and not compared. Nets are
+matched through their pins, so a net without a pin would not be compared (run 108 has none).
+
+The figures below come from ``make check-netlist`` on the files of run 108 (code commit 2901511).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``isere_bam.v``
+     - ``isere_bam.pg.v``
+   * - Instances compared
+     - 40,184
+     - 40,184
+   * - Left out, without signal pins
+     - 102,798 (``fill_1`` 18,368, ``fill_2`` 17,007, ``fill_4`` 14,138, ``fill_8`` 37,933, ``tapvpwrvgnd_1``
+       15,352)
+     - the same
+   * - Signal nets
+     - 42,753
+     - 42,753
+   * - Signal pins compared
+     - 164,567
+     - 164,567
+   * - Ports compared
+     - 913
+     - 915 (with ``VDD`` and ``VSS``)
+   * - Supply pins compared
+     - none (160,720 on the compared instances counted)
+     - 160,720
+   * - Result
+     - PASS, 7 s
+     - PASS, 8 s
+
+``make check-netlist-test`` builds two bad inputs from the real files, and each must fail with its own line. In
+``isere_bam.v``, ``tests/cases/second_port_driver.sed`` moves the driver of ``at_time[1]`` onto ``at_time[0]``,
+which gives ``at_time[0]`` a second driver as sign-off saw in run 107. Three differences are reported, among them::
+
+   FAIL port at_time[0]: 2 drivers (port_drive_at_time_1/X, rebuffer2960/X) in the netlist, 1 driver (rebuffer2960/X) in the layout
+
+In ``isere_bam.pg.v``, ``tests/cases/swapped_pins.sed`` swaps ``D`` and ``SCD`` of the flop of
+``g_channel[2].u_channel.u_combiner.at_time[5]``, and both pins are reported with the net that each has in the
+layout and in the netlist. The two bad inputs name a port driver and a register that synthesis keeps, so they
+should still match after a new layout. If a sed script no longer matches anything, the test fails.
+
+Both netlists and the DEF are written from the same database, so the check shows that the writers agree. It can't
+show that the database is right, which LVS does on the GDS. The bad inputs edit only the netlists. The DEF side
+was tried by hand on run 108's files (a port moved to another net, a net renamed to a port's name, a count that
+differs from its header) and failed as expected, but these edits are not kept as tests. The check has not been
+run on run 107's layout, which it was written for.
+
 Faults
 ------
 
@@ -278,6 +384,12 @@ under ``needs`` the databases that make checks on its way, so that nothing is re
    * - ``ungated_mux``, ``ungated_mux_final``
      - the clk_a gate of the synthesized or final netlist replaced by an AND
      - ``make rate-switch``, ``make rate-switch-final``: RATE_SWITCH FAIL
+   * - ``second_port_driver``
+     - the driver of ``at_time[1]`` in ``build/handoff/isere_bam.v`` moved onto ``at_time[0]``
+     - ``make check-netlist``: FAIL port at_time[0]: 2 drivers
+   * - ``swapped_netlist_pins``
+     - ``D`` and ``SCD`` of one ``at_time`` flop swapped in ``build/handoff/isere_bam.pg.v``
+     - ``make check-netlist``: u_combiner.at_time[5]$_DFF_PP0_/D: on net
 
 The two ungated-mux faults run only at a release, because their clean runs take one to two minutes.
 ``signoff run signoff/isere_bam.toml --only faults`` on the layout of run 79 ran the other seven in 32 s:
@@ -297,6 +409,14 @@ The two ungated-mux faults run only at a release, because their clean runs take 
 A release run takes every check, so the two release faults were planted by hand in a copy of the worktree and its
 build. ``make rate-switch`` passed there in 71 s and failed in 6 s on the damaged netlist, and
 ``make rate-switch-final`` passed in 118 s and failed in 13 s, both with RATE_SWITCH FAIL.
+
+On run 108's build, with the two netlist faults added, the same command passed 9 of 9 in 60 s, and the three
+release faults (the two ungated muxes and ``moved_handoff_pin``) were not planted:
+
+.. code-block:: text
+
+   pass second_port_driver: the command exited with 2 and printed 'FAIL port at_time[0]: 2 drivers'
+   pass swapped_netlist_pins: the command exited with 2 and printed 'u_combiner.at_time[5]$_DFF_PP0_/D: on net'
 
 Misses and weaknesses
 ---------------------
