@@ -1,0 +1,479 @@
+"""Spare cells of a layout against the spare cell plan.
+
+check_spares.py PLAN DEF CELL_LEF [MACRO_LEF ...]
+"""
+
+import math
+import re
+import sys
+
+PREFIX = "sky130_fd_sc_hd__"
+TIE_MASTER = PREFIX + "conb_1"
+TIE_LOW = "LO"
+TIE_HIGH = "HI"
+PLACED = ("PLACED", "FIXED")
+ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
+TURNED = ("E", "W", "FE", "FW")
+SHOWN = 20
+
+# Cells that carry no logic: taps, fill, decap and antenna diodes. A diode sits beside the gate that it protects, so
+# it marks no place that a fix could need.
+PHYSICAL = re.compile(r"__(tapvpwrvgnd|fill|decap|diode)_")
+PHYSICAL_CLASSES = ("SPACER", "WELLTAP", "ANTENNACELL", "ENDCAP")
+
+
+class ReadError(Exception):
+    pass
+
+
+# Plan
+def read_plan(path):
+    bound = None
+    types = {}
+    units = []
+    cover = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            where = f"{path}:{number}"
+            if words[0] == "bound_um" and len(words) == 2 and bound is None:
+                try:
+                    bound = float(words[1])
+                except ValueError:
+                    raise ReadError(f"{where}: bound is not a number: {words[1]}")
+                if not bound > 0:
+                    raise ReadError(f"{where}: bound must be positive")
+            elif words[0] == "type" and len(words) >= 3 and words[1] not in types:
+                types[words[1]] = words[2:]
+            elif words[0] == "unit" and len(words) >= 4:
+                units.append((words[1], words[2], where))
+            elif words[0] == "cover" and len(words) == 3 and cover is None and words[2].isdigit():
+                cover = (words[1], int(words[2]), where)
+            else:
+                raise ReadError(f"{where}: line not understood: {line.strip()}")
+    if bound is None or cover is None:
+        raise ReadError(f"{path}: the plan needs one bound_um line and one cover line")
+    kind, count, where = cover
+    groups = units + [(f"cover{index:02d}", kind, where) for index in range(count)]
+    seen = set()
+    for name, kind, where in groups:
+        if kind not in types:
+            raise ReadError(f"{where}: group {name} has an unknown type {kind}")
+        if name in seen:
+            raise ReadError(f"{where}: group {name} is given twice")
+        seen.add(name)
+    return bound, [(name, types[kind]) for name, kind, where in groups], len(units)
+
+
+# LEF
+# Each macro gives its class, its size in um and its pins with direction and use.
+TOP_BLOCKS = {"UNITS": False, "PROPERTYDEFINITIONS": False, "SPACING": False, "SITE": True, "LAYER": True,
+              "VIA": True, "VIARULE": True, "NONDEFAULTRULE": True}
+
+
+def read_lef(path, macros):
+    with open(path) as handle:
+        words = " ".join(line.split("#", 1)[0] for line in handle).split()
+    position = 0
+
+    def statement():
+        nonlocal position
+        start = position
+        while position < len(words) and words[position] != ";":
+            position += 1
+        if position == len(words):
+            raise ReadError(f"{path}: statement '{' '.join(words[start:start + 4])}' has no end")
+        position += 1
+        return words[start:position - 1]
+
+    def skip_to_end(name):
+        nonlocal position
+        while position + 1 < len(words) and not (words[position] == "END" and words[position + 1] == name):
+            position += 1
+        if position + 1 >= len(words):
+            raise ReadError(f"{path}: {name} has no END")
+        position += 2
+
+    while position < len(words):
+        word = words[position]
+        if word == "MACRO" and position + 1 < len(words):
+            name = words[position + 1]
+            position += 2
+            macro = {"class": None, "size": None, "pins": {}}
+            pin = None
+            while True:
+                if position + 1 >= len(words):
+                    raise ReadError(f"{path}: macro {name} has no END")
+                word = words[position]
+                if word == "END":
+                    closed = words[position + 1]
+                    position += 2
+                    if pin is not None and closed == pin:
+                        pin = None
+                    elif pin is None and closed == name:
+                        break
+                    else:
+                        raise ReadError(f"{path}: END {closed} inside macro {name}")
+                elif word in ("PORT", "OBS"):
+                    position += 1
+                    while position < len(words) and words[position] != "END":
+                        statement()
+                    position += 1
+                elif word == "PIN" and pin is None:
+                    pin = words[position + 1]
+                    position += 2
+                    macro["pins"][pin] = {"direction": None, "use": "SIGNAL"}
+                else:
+                    fields = statement()
+                    if not fields:
+                        raise ReadError(f"{path}: empty statement in macro {name}")
+                    if pin is not None and fields[0] == "DIRECTION":
+                        macro["pins"][pin]["direction"] = fields[1]
+                    elif pin is not None and fields[0] == "USE":
+                        macro["pins"][pin]["use"] = fields[1]
+                    elif pin is None and fields[0] == "CLASS":
+                        macro["class"] = tuple(fields[1:])
+                    elif pin is None and fields[0] == "SIZE":
+                        if len(fields) != 4 or fields[2] != "BY":
+                            raise ReadError(f"{path}: macro {name} has a size that can't be read")
+                        try:
+                            macro["size"] = (float(fields[1]), float(fields[3]))
+                        except ValueError:
+                            raise ReadError(f"{path}: macro {name} has a size that can't be read")
+            if macro["size"] is None or not macro["class"]:
+                raise ReadError(f"{path}: macro {name} has no size or no class")
+            macros[name] = macro
+        elif word == "END" and position + 1 < len(words) and words[position + 1] == "LIBRARY":
+            return
+        elif word in TOP_BLOCKS and position + 1 < len(words):
+            position += 1
+            skip_to_end(words[position] if TOP_BLOCKS[word] else word)
+        elif word == "BEGINEXT":
+            while position < len(words) and words[position] != "ENDEXT":
+                position += 1
+            position += 1
+        else:
+            statement()
+    raise ReadError(f"{path}: no END LIBRARY")
+
+
+def signal_pins(macros, master):
+    """Input and output pins of a cell, by the LEF's direction."""
+    inputs = []
+    outputs = []
+    for pin, data in macros[master]["pins"].items():
+        if data["use"] in ("POWER", "GROUND"):
+            continue
+        if data["direction"] == "INPUT":
+            inputs.append(pin)
+        elif data["direction"] == "OUTPUT":
+            outputs.append(pin)
+        else:
+            raise ReadError(f"pin {pin} of {master} has direction {data['direction']}, neither input nor output")
+    return inputs, outputs
+
+
+# DEF
+def section(path, text, name):
+    header = re.search(rf"^[ \t]*{name}[ \t]+\d+[ \t]*;", text, re.M)
+    if not header:
+        raise ReadError(f"{path}: no {name} section")
+    end = re.compile(rf"^[ \t]*END[ \t]+{name}\b", re.M).search(text, header.end())
+    if not end:
+        raise ReadError(f"{path}: {name} section has no END")
+    return text[header.end():end.start()]
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"^[ \t]*UNITS[ \t]+DISTANCE[ \t]+MICRONS[ \t]+(\d+)[ \t]*;", text, re.M)
+    if not units:
+        raise ReadError(f"{path}: no UNITS DISTANCE MICRONS line")
+    if not re.search(r"^[ \t]*END[ \t]+DESIGN\b", text, re.M):
+        raise ReadError(f"{path}: no END DESIGN, the file may be cut short")
+    scale = int(units.group(1))
+
+    # Components: name -> (master, status, x, y, orientation)
+    components = {}
+    for entry in section(path, text, "COMPONENTS").split(";"):
+        words = entry.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 3:
+            raise ReadError(f"{path}: component not understood: {' '.join(words[:8])}")
+        name, master = words[1], words[2]
+        status, x, y, orientation = "UNPLACED", None, None, None
+        index = 3
+        while index < len(words):
+            if words[index] != "+" or index + 1 == len(words):
+                raise ReadError(f"{path}: component {name} not understood at '{words[index]}'")
+            key = words[index + 1]
+            if key in ("PLACED", "FIXED", "COVER"):
+                place = words[index + 2:index + 7]
+                if len(place) != 5 or place[0] != "(" or place[3] != ")" or place[4] not in ORIENTATIONS:
+                    raise ReadError(f"{path}: placement of component {name} not understood")
+                try:
+                    x, y = int(place[1]), int(place[2])
+                except ValueError:
+                    raise ReadError(f"{path}: placement of component {name} not understood")
+                status, orientation = key, place[4]
+                index += 7
+            else:
+                index += 2
+                while index < len(words) and words[index] != "+":
+                    index += 1
+        if name in components:
+            raise ReadError(f"{path}: component {name} is given twice")
+        components[name] = (master, status, x, y, orientation)
+
+    # Nets: name -> [(instance, pin)], and the net of each pin. The wiring after the first '+' is not read.
+    nets = {}
+    pin_net = {}
+    token = re.compile(r"\S+")
+    for entry in section(path, text, "NETS").split(";"):
+        words = token.finditer(entry)
+        first = next(words, None)
+        if first is None:
+            continue
+        name = next(words, None)
+        if first.group() != "-" or name is None:
+            raise ReadError(f"{path}: net not understood: {entry.strip()[:80]}")
+        name = name.group()
+        pins = []
+        for word in words:
+            word = word.group()
+            if word == "+":
+                break
+            connection = [next(words, None), next(words, None), next(words, None)]
+            if word != "(" or None in connection:
+                raise ReadError(f"{path}: connection of net {name} not understood at '{word}'")
+            instance, pin, close = (item.group() for item in connection)
+            if close == "+":
+                close = " ".join(item.group() for item in (next(words, None), next(words, None)) if item)
+                if close != "SYNTHESIZED )":
+                    raise ReadError(f"{path}: connection of net {name} not understood")
+            elif close != ")":
+                raise ReadError(f"{path}: connection of net {name} not understood at '{close}'")
+            if instance != "PIN" and instance not in components:
+                raise ReadError(f"{path}: net {name} names {instance}, which is no component")
+            if (instance, pin) in pin_net:
+                raise ReadError(f"{path}: {instance} {pin} is on nets {pin_net[(instance, pin)]} and {name}")
+            pin_net[(instance, pin)] = name
+            pins.append((instance, pin))
+        if name in nets:
+            raise ReadError(f"{path}: net {name} is given twice")
+        nets[name] = pins
+    return scale, components, nets, pin_net
+
+
+def plural(count, word):
+    return f"{count} {word}" if count == 1 else f"{count} {word}s"
+
+
+def percentile(ordered, fraction):
+    return ordered[min(len(ordered) - 1, max(0, math.ceil(fraction * len(ordered)) - 1))]
+
+
+def joined(pins):
+    return f"({' '.join(pins[0])}{' ...' if len(pins) > 1 else ''})"
+
+
+def check_groups(groups, macros, components, nets, pin_net, problems):
+    """Problems of the spare groups; returns the missing cell count and the complete groups with their cells."""
+    missing = 0
+    complete = []
+
+    def open_output(instance, pin):
+        net = pin_net.get((instance, pin))
+        if net is not None and len(nets[net]) > 1:
+            others = [item for item in nets[net] if item != (instance, pin)]
+            problems.append(f"{instance} {pin}: drives net {net} with {plural(len(others), 'other pin')} "
+                            f"{joined(others)}")
+
+    for group, cells in groups:
+        tie = f"spare_{group}_tie"
+        low = f"spare_{group}_low"
+        members = [(f"spare_{group}_{index}", PREFIX + cell) for index, cell in enumerate(cells)]
+
+        # Cells
+        # A group counts for the distance only when every cell of it is there, placed, with its planned master.
+        present = []
+        for instance, master in [(tie, TIE_MASTER)] + members:
+            if instance not in components:
+                problems.append(f"{instance}: missing")
+                missing += 1
+                continue
+            found, status = components[instance][:2]
+            if found != master:
+                problems.append(f"{instance}: master {found}, planned {master}")
+                continue
+            if status not in PLACED:
+                problems.append(f"{instance}: {status}, neither PLACED nor FIXED")
+            else:
+                present.append(instance)
+        if len(present) == len(members) + 1:
+            complete.append((group, present))
+
+        # Tie net and open outputs
+        if not any(instance in components for instance, master in [(tie, TIE_MASTER)] + members):
+            continue
+        expected = {(tie, TIE_LOW)}
+        for instance, master in members:
+            if instance not in components or components[instance][0] != master:
+                continue
+            inputs, outputs = signal_pins(macros, master)
+            for pin in inputs:
+                expected.add((instance, pin))
+                net = pin_net.get((instance, pin))
+                if net is None:
+                    problems.append(f"{instance} {pin}: floating")
+                elif net != low:
+                    problems.append(f"{instance} {pin}: on net {net}, not on {low}")
+            for pin in outputs:
+                open_output(instance, pin)
+        if tie in components:
+            open_output(tie, TIE_HIGH)
+        if low not in nets:
+            problems.append(f"{low}: missing")
+            continue
+        if (tie, TIE_LOW) not in nets[low]:
+            problems.append(f"{low}: not driven by {tie} {TIE_LOW}")
+        others = [item for item in nets[low] if item not in expected]
+        if others:
+            problems.append(f"{low}: also holds {plural(len(others), 'other pin')} {joined(others)}")
+    return missing, complete
+
+
+def logic_cells(planned, macros, components, problems):
+    """Placed cells that carry logic, with the counts of macros and of physical cells."""
+    logic = []
+    macro_count = 0
+    physical = 0
+    unknown = []
+    unplaced = []
+    for name, (master, status, x, y, orientation) in components.items():
+        if name in planned:
+            continue
+        if name.startswith("spare_"):
+            problems.append(f"{name}: not in the plan")
+            continue
+        if master not in macros:
+            unknown.append(name)
+            continue
+        kind = macros[master]["class"]
+        if kind[0] != "CORE":
+            macro_count += 1
+        elif PHYSICAL.search(master) or (len(kind) > 1 and kind[1] in PHYSICAL_CLASSES):
+            physical += 1
+        elif status not in PLACED:
+            unplaced.append(name)
+        else:
+            logic.append(name)
+    if unknown:
+        problems.append(f"{plural(len(unknown), 'cell')} with a master that no LEF gives, "
+                        f"{unknown[0]} ({components[unknown[0]][0]}) first")
+    if unplaced:
+        problems.append(f"{plural(len(unplaced), 'logic cell')} not placed, {unplaced[0]} first")
+    if not logic:
+        problems.append("no placed logic cell")
+    return logic, macro_count, physical
+
+
+def check(plan_path, def_path, lef_paths):
+    bound, groups, unit_count = read_plan(plan_path)
+    macros = {}
+    for path in lef_paths:
+        read_lef(path, macros)
+    planned = {f"spare_{group}_tie": TIE_MASTER for group, cells in groups}
+    for group, cells in groups:
+        planned.update((f"spare_{group}_{index}", PREFIX + cell) for index, cell in enumerate(cells))
+    for master in set(planned.values()):
+        if master not in macros:
+            raise ReadError(f"{plan_path}: {master} is in no LEF given")
+    scale, components, nets, pin_net = read_def(def_path)
+
+    problems = []
+    missing, complete = check_groups(groups, macros, components, nets, pin_net, problems)
+    logic, macro_count, physical = logic_cells(planned, macros, components, problems)
+    print(f"check_spares: plan {plan_path}: {len(groups)} groups ({unit_count} units, {len(groups) - unit_count} "
+          f"cover), {len(planned) - len(groups)} spare cells and {len(groups)} tie cells, bound {bound:g} um")
+    print(f"check_spares: layout {def_path}: {len(components)} components, {len(logic)} logic cells, "
+          f"{macro_count} macros, {physical} taps, fill, decap and diodes")
+    print(f"check_spares: {len(planned) - missing} of {len(planned)} planned cells found, {len(complete)} of "
+          f"{len(groups)} groups complete")
+
+    def centre(name):
+        master, status, x, y, orientation = components[name]
+        width, height = macros[master]["size"]
+        if orientation in TURNED:
+            width, height = height, width
+        return x / scale + width / 2, y / scale + height / 2
+
+    # Distance
+    # The farthest cell of a group from a point follows from the ranges of x + y and x - y over the group.
+    largest = None
+    if not complete:
+        problems.append("no complete group, so no logic cell has a group within reach")
+    elif logic:
+        ranges = []
+        for group, cells in complete:
+            sums = [sum(centre(instance)) for instance in cells]
+            differences = [centre(instance)[0] - centre(instance)[1] for instance in cells]
+            ranges.append((group, -min(sums), max(sums), -min(differences), max(differences)))
+        distances = []
+        for name in logic:
+            x, y = centre(name)
+            total, difference = x + y, x - y
+            best = math.inf
+            for group, low_sum, high_sum, low_difference, high_difference in ranges:
+                reach = max(total + low_sum, high_sum - total, difference + low_difference,
+                            high_difference - difference)
+                if reach < best:
+                    best = reach
+                    nearest = group
+            distances.append((best, name, nearest, x, y))
+        largest, name, nearest, x, y = max(distances)
+        ordered = sorted(item[0] for item in distances)
+        print(f"check_spares: farthest logic cell {name} ({components[name][0]}) at ({x:.1f}, {y:.1f}) um, "
+              f"{largest:.1f} um from group {nearest}")
+        print(f"check_spares: distance to the nearest group: median {percentile(ordered, 0.5):.1f} um, 90% "
+              f"{percentile(ordered, 0.9):.1f} um, 99% {percentile(ordered, 0.99):.1f} um, largest "
+              f"{largest:.1f} um")
+        beyond = sum(1 for item in ordered if item > bound)
+        if beyond:
+            problems.append(f"{plural(beyond, 'logic cell')} beyond {bound:g} um of every complete group, "
+                            f"{name} at {largest:.1f} um")
+
+    # Verdict
+    for problem in problems[:SHOWN]:
+        print(f"FAIL {problem}")
+    if len(problems) > SHOWN:
+        print(f"FAIL ... and {len(problems) - SHOWN} more problems")
+    reach = f"largest distance {largest:.1f} um" if largest is not None else "no distance measured"
+    if problems:
+        print(f"check_spares: FAIL {plural(len(problems), 'problem')}, {missing} of {len(planned)} planned spare "
+              f"and tie cells missing, {len(complete)} of {len(groups)} groups complete, {reach} against "
+              f"{bound:g} um")
+        return 1
+    print(f"check_spares: PASS {len(groups)} groups, {len(planned)} cells tied and open, {reach} within "
+          f"{bound:g} um")
+    return 0
+
+
+def main():
+    if len(sys.argv) < 4:
+        print("usage: check_spares.py PLAN DEF CELL_LEF [MACRO_LEF ...]")
+        print("check_spares: FAIL no plan, DEF or cell LEF given")
+        return 1
+    try:
+        return check(sys.argv[1], sys.argv[2], sys.argv[3:])
+    except (ReadError, OSError, UnicodeDecodeError) as error:
+        print(f"check_spares: FAIL {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
