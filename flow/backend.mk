@@ -85,3 +85,26 @@ routed-picture: $(LAYOUT_DIR)/final.def
 	convert $(LAYOUT_DIR)/routed_full.png -resize 800x -colors 64 $(ROUTED_PICTURE)
 
 .PHONY: routed-picture
+
+# Spare cells against the plan: every group in place, tied and open, and near enough to every logic cell
+SPARES_DEF ?= $(LAYOUT_DIR)/final.def
+check_spares = $(PYTHON) scripts/check_spares.py flow/spares.txt $(1) $(CELL_LEF) $(MACRO_LEFS)
+
+check-spares: $(SPARES_DEF) $(MACRO_LEFS)
+	$(call check_spares,$(SPARES_DEF)) > $(LAYOUT_DIR)/check_spares.txt; status=$$?; \
+	  cat $(LAYOUT_DIR)/check_spares.txt; exit $$status
+
+# The check must refuse a layout with one spare cell removed, and one with a spare flop's clock taken off its tie net
+check-spares-test: $(SPARES_DEF) $(MACRO_LEFS)
+	sed -f tests/cases/removed_spare.sed $(SPARES_DEF) > $(LAYOUT_DIR)/removed_spare.def
+	! cmp -s $(SPARES_DEF) $(LAYOUT_DIR)/removed_spare.def
+	if $(call check_spares,$(LAYOUT_DIR)/removed_spare.def) > $(LAYOUT_DIR)/removed_spare.txt; then \
+	  echo "removed_spare.def: the bad input passed"; exit 1; fi
+	grep "^FAIL spare_front2_4: missing" $(LAYOUT_DIR)/removed_spare.txt
+	sed -f tests/cases/floating_spare_input.sed $(SPARES_DEF) > $(LAYOUT_DIR)/floating_spare_input.def
+	! cmp -s $(SPARES_DEF) $(LAYOUT_DIR)/floating_spare_input.def
+	if $(call check_spares,$(LAYOUT_DIR)/floating_spare_input.def) > $(LAYOUT_DIR)/floating_spare_input.txt; then \
+	  echo "floating_spare_input.def: the bad input passed"; exit 1; fi
+	grep "^FAIL spare_regs_12 CLK: floating" $(LAYOUT_DIR)/floating_spare_input.txt
+
+.PHONY: check-spares check-spares-test
