@@ -176,3 +176,25 @@ needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/m
   "build/pd/main/9_scan_enable.odb", "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb",
   "build/pd/main/final.odb", "build/pd/main/final.def", "build/pd/main/final.v", "build/pd/main/final.gds"]
 release = true
+
+[[fault]]
+name = "removed_spare"
+build = "sed -i -f tests/cases/removed_spare.sed build/pd/main/final.def"
+command = "make check-spares"
+says = "FAIL spare_front2_4: missing"
+needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
+  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb", "build/pd/main/6_scan.odb",
+  "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb", "build/pd/main/8_detail.odb",
+  "build/pd/main/9_clock.odb", "build/pd/main/9_scan_enable.odb", "build/pd/main/11_route.odb",
+  "build/pd/main/12_eco.odb", "build/pd/main/final.odb", "build/pd/main/final.def"]
+
+[[fault]]
+name = "floating_spare_input"
+build = "sed -i -f tests/cases/floating_spare_input.sed build/pd/main/final.def"
+command = "make check-spares"
+says = "FAIL spare_regs_12 CLK: floating"
+needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
+  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb", "build/pd/main/6_scan.odb",
+  "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb", "build/pd/main/8_detail.odb",
+  "build/pd/main/9_clock.odb", "build/pd/main/9_scan_enable.odb", "build/pd/main/11_route.odb",
+  "build/pd/main/12_eco.odb", "build/pd/main/final.odb", "build/pd/main/final.def"]
