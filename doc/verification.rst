@@ -246,6 +246,79 @@ input for the timed run is the ungated mux with the fast corner's delays (``make
 gives a high phase of 0.533 ns at the mux output (0.557 ns at the far leaf) at the first switch and fails in 56 s.
 Its SDF names a clock gate where that netlist has the AND, so the run also reports the cell as not annotated.
 
+Spare cells
+-----------
+
+From release 1.1 the layout carries groups of spare cells in the base layers, so that a later fix can be made in
+the metal layers alone. The plan (``flow/spares.txt``) lists the cells of each group type, gives one group to the
+logic of each unit and a number of cover groups to the rest, and bounds the distance from any logic cell to its
+nearest group. Member ``i`` of group ``G`` is the instance ``spare_G_i``, and each group has one tie cell
+``spare_G_tie`` (``conb_1``) whose LO pin drives the net ``spare_G_low``. ``make check-spares`` runs
+``scripts/check_spares.py`` on the plan, the final DEF and the LEFs, and fails unless the layout holds the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Item
+     - Rule
+   * - Cells
+     - Every member and tie cell of every group is in the DEF with its planned master, PLACED or FIXED. An
+       instance named ``spare_*`` that the plan doesn't give fails too.
+   * - Inputs
+     - Every input pin of every member is on ``spare_G_low``, the flops' CLK, D, SCD, SCE and RESET_B included.
+   * - Tie net
+     - ``spare_G_low`` is driven by the tie cell's LO pin and holds no other pin.
+   * - Outputs
+     - Every member output and the tie cell's HI pin is on no net, or on a net with no other pin.
+   * - Distance
+     - Every logic cell lies within the plan's bound (``bound_um``) of a complete group.
+
+The distance from a logic cell to a group is the Manhattan distance from the cell's centre to the centre of the
+group's farthest cell, tie cell included, so the whole group lies within it. Each logic cell takes its nearest
+group, and only complete groups count: a group with a cell missing, unplaced or of the wrong master is left out.
+Logic cells are all placed standard cells except the spares, their tie cells, taps, fill, decap and antenna diodes,
+so the clock tree, the repair buffers and the design's own tie cells count. We leave the diodes out because each
+stands beside the gate that it protects. The memories are not logic cells. Centres come from the LEF's cell sizes,
+with the DEF's orientation and units. Note that the flow's spare stage measures to the centre of each group's site
+and leaves out the design's tie cells, so it reads lower than this check. In run NNN its log gave 194.4 um, and
+the check gave 212.2 um on the placed DEF.
+
+Anything that the script can't read fails it: a missing file or section, a line of the plan that it doesn't know,
+a master that no LEF gives, or a net that names no component. It prints a line for each problem, the first 20 and
+a count of the rest. On run 108's final DEF (release 1.0, without spares) it fails with all 641 planned cells
+missing.
+
+The figures below come from ``make check-spares`` on the final DEF of run NNN, which took 3 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run NNN
+     - Limit
+   * - Groups found complete
+     - 49 of 49 (17 units, 32 cover), 641 cells with the tie cells
+     - all
+   * - Logic cells
+     - 40,606
+     -
+   * - Largest distance to the nearest group
+     - 209.8 um (a read data buffer of channel 0's bank 0 at (943.0, 988.7) um, group ``cover15``)
+     - 240 um
+   * - Median, 90th and 99th percentile
+     - 105.7, 158.4 and 189.1 um
+     -
+
+``make check-spares-test`` applies two edits in ``tests/cases`` to the final DEF, and the check must refuse each
+with its own line. ``removed_spare.sed`` deletes ``spare_front2_4`` and its connections (``spare_front2_4:
+missing``), and ``floating_spare_input.sed`` takes the clock pin of ``spare_regs_12`` off its tie net
+(``spare_regs_12 CLK: floating``).
+
+The check reads neither the spares' supply connections, which LVS covers, nor their do-not-touch marks, which the
+DEF doesn't hold. It knows of no used spare, so once a metal fix reconnects one, the check reports that cell's
+pins.
+
 Faults
 ------
 
@@ -278,6 +351,12 @@ under ``needs`` the databases that make checks on its way, so that nothing is re
    * - ``ungated_mux``, ``ungated_mux_final``
      - the clk_a gate of the synthesized or final netlist replaced by an AND
      - ``make rate-switch``, ``make rate-switch-final``: RATE_SWITCH FAIL
+   * - ``removed_spare``
+     - ``spare_front2_4`` deleted from ``final.def`` with its connections
+     - ``make check-spares``: FAIL spare_front2_4: missing
+   * - ``floating_spare_input``
+     - the clock pin of ``spare_regs_12`` taken off its tie net in ``final.def``
+     - ``make check-spares``: FAIL spare_regs_12 CLK: floating
 
 The two ungated-mux faults run only at a release, because their clean runs take one to two minutes.
 ``signoff run signoff/isere_bam.toml --only faults`` on the layout of run 79 ran the other seven in 32 s:
@@ -297,6 +376,8 @@ The two ungated-mux faults run only at a release, because their clean runs take 
 A release run takes every check, so the two release faults were planted by hand in a copy of the worktree and its
 build. ``make rate-switch`` passed there in 71 s and failed in 6 s on the damaged netlist, and
 ``make rate-switch-final`` passed in 118 s and failed in 13 s, both with RATE_SWITCH FAIL.
+
+The two spare faults came with release 1.1, after that run, and no sign-off run has planted them yet.
 
 Misses and weaknesses
 ---------------------
