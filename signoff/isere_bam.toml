@@ -87,7 +87,7 @@ command = "make check-floorplan"
 says = "is turned"
 needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
   "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb", "build/pd/main/6_scan.odb",
-  "build/pd/main/7_global.odb", "build/pd/main/8_detail.odb", "build/pd/main/8_detail.def"]
+  "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb", "build/pd/main/8_detail.odb", "build/pd/main/8_detail.def"]
 
 [[fault]]
 name = "clock_source_mismatch"
@@ -96,7 +96,7 @@ command = "make clock-report"
 says = "source paths differ"
 needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
   "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb", "build/pd/main/6_scan.odb",
-  "build/pd/main/7_global.odb", "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb",
+  "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb", "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb",
   "build/pd/main/9_scan_enable.odb", "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb",
   "build/pd/main/final.odb", "build/pd/main/final.def"]
 
@@ -121,7 +121,7 @@ command = "make scan-shift"
 says = "SCAN_SHIFT FAIL"
 needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
   "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb", "build/pd/main/6_scan.odb",
-  "build/pd/main/7_global.odb", "build/pd/main/8_detail.odb", "build/pd/main/8_detail.v"]
+  "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb", "build/pd/main/8_detail.odb", "build/pd/main/8_detail.v"]
 
 [[fault]]
 name = "ungated_mux"
@@ -138,7 +138,7 @@ command = "make reset-x-final"
 says = "RESET_X FAIL"
 needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
   "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb", "build/pd/main/6_scan.odb",
-  "build/pd/main/7_global.odb", "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb",
+  "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb", "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb",
   "build/pd/main/9_scan_enable.odb", "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb",
   "build/pd/main/final.odb", "build/pd/main/final.v"]
 
@@ -149,7 +149,7 @@ command = "make scan-shift-final"
 says = "SCAN_SHIFT FAIL"
 needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
   "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb", "build/pd/main/6_scan.odb",
-  "build/pd/main/7_global.odb", "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb",
+  "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb", "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb",
   "build/pd/main/9_scan_enable.odb", "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb",
   "build/pd/main/final.odb", "build/pd/main/final.v"]
 
@@ -160,7 +160,7 @@ command = "make rate-switch-final"
 says = "RATE_SWITCH FAIL"
 needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
   "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb", "build/pd/main/6_scan.odb",
-  "build/pd/main/7_global.odb", "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb",
+  "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb", "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb",
   "build/pd/main/9_scan_enable.odb", "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb",
   "build/pd/main/final.odb", "build/pd/main/final.v"]
 release = true
@@ -172,7 +172,7 @@ command = "make check-handoff"
 says = "FAIL pin tdc_code[300]: moved"
 needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
   "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb", "build/pd/main/6_scan.odb",
-  "build/pd/main/7_global.odb", "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb",
+  "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb", "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb",
   "build/pd/main/9_scan_enable.odb", "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb",
   "build/pd/main/final.odb", "build/pd/main/final.def", "build/pd/main/final.v", "build/pd/main/final.gds"]
 release = true
@@ -200,3 +200,25 @@ needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/m
   "build/pd/main/9_clock.odb", "build/pd/main/9_scan_enable.odb", "build/pd/main/11_route.odb",
   "build/pd/main/12_eco.odb", "build/pd/main/final.odb", "build/pd/main/final.def", "build/handoff/isere_bam.v",
   "build/handoff/isere_bam.pg.v"]
+
+[[fault]]
+name = "removed_spare"
+build = "sed -i -f tests/cases/removed_spare.sed build/pd/main/final.def"
+command = "make check-spares"
+says = "FAIL spare_front2_4: missing"
+needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
+  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb", "build/pd/main/6_scan.odb",
+  "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb", "build/pd/main/8_detail.odb",
+  "build/pd/main/9_clock.odb", "build/pd/main/9_scan_enable.odb", "build/pd/main/11_route.odb",
+  "build/pd/main/12_eco.odb", "build/pd/main/final.odb", "build/pd/main/final.def"]
+
+[[fault]]
+name = "floating_spare_input"
+build = "sed -i -f tests/cases/floating_spare_input.sed build/pd/main/final.def"
+command = "make check-spares"
+says = "FAIL spare_regs_12 CLK: floating"
+needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
+  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb", "build/pd/main/6_scan.odb",
+  "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb", "build/pd/main/8_detail.odb",
+  "build/pd/main/9_clock.odb", "build/pd/main/9_scan_enable.odb", "build/pd/main/11_route.odb",
+  "build/pd/main/12_eco.odb", "build/pd/main/final.odb", "build/pd/main/final.def"]
