@@ -91,6 +91,23 @@ if {[llength $enabled]} {
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set problems [string trim [utl::teeStringEnd]]
+
+# Spare flops keep their clocks tied low until a metal fix uses one, so their clock pins are the only unclocked
+# register pins allowed, and they are counted apart.
+set kept {}
+set spare_clocks 0
+foreach line [split $problems \n] {
+  if {[regexp {^\s*spare_\S+/CLK$} $line]} {
+    incr spare_clocks
+  } else {
+    lappend kept $line
+  }
+}
+set kept [lmap line $kept {
+  if {[regexp {There are (\d+) unclocked register/latch pins} $line -> unclocked] && $unclocked == $spare_clocks} continue
+  set line
+}]
+set problems [string trim [join $kept \n]]
 if {$problems ne ""} {
   lappend failures "check_setup found problems, see the report"
 }
@@ -179,6 +196,7 @@ set report [open $partial_report w]
 puts $report "scan capture at $::env(CORNER) on $::env(CAPTURE_DEF)"
 puts $report "parasitics $::env(CAPTURE_SPEF), constraints [join $sdc_files {, }]"
 puts $report "[llength $sinks(reg)] sinks on the clk_reg tree, [llength $sinks(core)] on the clk_core tree"
+puts $report "$spare_clocks spare flop clock pins tied low and left unclocked"
 puts $report [format "%-6s %-30s %10s   %s" check paths "slack (ns)" "worst path"]
 puts $report [join $rows "\n"]
 if {[llength $failures]} {
