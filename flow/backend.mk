@@ -38,15 +38,21 @@ $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef: $(LAYOUT
 
 # Technology for the stream-out
 # The platform's file names its LEF relative to the DEF, so a copy beside the DEF names every LEF by its full path.
-$(LAYOUT_DIR)/$(DESIGN).lyt: $(PLATFORM_DIR)/sky130hd.lyt
-	sed -e 's|<base-path>.*</base-path>|<base-path>$(PLATFORM_DIR)</base-path>|' \
+# The copy is written again whenever those paths change (a build folder copied from another checkout names that
+# checkout's LEFs, and the stream-out then draws the SRAMs as empty cells with only a warning), but keeps its date
+# when they don't.
+$(LAYOUT_DIR)/$(DESIGN).lyt: $(PLATFORM_DIR)/sky130hd.lyt FORCE
+	@mkdir -p $(@D)
+	@sed -e 's|<base-path>.*</base-path>|<base-path>$(PLATFORM_DIR)</base-path>|' \
 	  -e 's|<lef-files>merged.lef</lef-files>|$(foreach lef,$(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)),<lef-files>$(lef)</lef-files>)|' \
-	  $< > $@
+	  $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(DESIGN).lyt flow/stream.py $(CELL_GDS) $(MACRO_GDS)
 	$(KLAYOUT) -zz -r flow/stream.py -rd lyt=$(LAYOUT_DIR)/$(DESIGN).lyt -rd def_file=$(LAYOUT_DIR)/final.def \
 	  -rd gds_files="$(CELL_GDS) $(MACRO_GDS)" -rd out=$@ > $(LAYOUT_DIR)/stream.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/stream.log; exit 1; }
+	@if grep "not found in LEF" $(LAYOUT_DIR)/stream.log; then rm -f $@; exit 1; fi
 
 .PHONY: cts scan-enable route eco gds clock-report clock-report-test
 cts: $(LAYOUT_DIR)/9_clock.odb
