@@ -158,12 +158,13 @@ signoff-front:
 
 # The whole sign-off builds every stage to the GDS, ECO included, runs the sign-off command, then our own checks of
 # the targets that the command doesn't measure. Every step runs even after a failure, and the target fails at the end.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-floorplan-test clock-report clock-report-test capture-timing capture-timing-test \
   ownsim ownsim-test check-handoff check-handoff-test check-netlist check-netlist-test check-spares check-spares-test
 
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.spef
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; done; \
 	exit $$status
 
@@ -204,4 +205,8 @@ spare-reach: scripts/spare_reach.tcl
 	  || { tail -5 $(BUILD)/spares/reach.log; exit 1; }
 	@grep -A 8 "^d_um" $(BUILD)/spares/reach.log
 
-.PHONY: spare-reach
+# Where the spare groups stand in the final layout, for the integration notes (generated, committed with its run)
+spare-table: $(LAYOUT_DIR)/final.def flow/spares.txt scripts/spare_table.py
+	$(PYTHON) scripts/spare_table.py flow/spares.txt $(LAYOUT_DIR)/final.def doc/spare_groups.inc
+
+.PHONY: spare-reach spare-table
