@@ -78,6 +78,15 @@ foreach line [split $problems "\n"] {
 if {$open_pins} {
     set kept [lsearch -all -inline -not -regexp $kept {unconstrained endpoints\.$}]
 }
+
+# Spare flops keep their clocks tied low until a metal fix uses one, so their clock pins are the only unclocked
+# register pins set aside, and they are counted.
+set spare_clocks [llength [lsearch -all -regexp $kept {^\s*spare_\S+/CLK$}]]
+set kept [lsearch -all -inline -not -regexp $kept {^\s*spare_\S+/CLK$}]
+set kept [lmap line $kept {
+    if {[regexp {There are (\d+) unclocked register/latch pins} $line -> unclocked] && $unclocked == $spare_clocks} continue
+    set line
+}]
 set problems [string trim [join $kept "\n"]]
 
 # Report
@@ -86,6 +95,7 @@ puts $file "mode $::env(MODE) on $database, $wires"
 puts $file "setup wns [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]]"
 puts $file "hold wns [format %.3f [sta::worst_slack -min]] tns [format %.3f [sta::total_negative_slack -min]]"
 puts $file "open pins set aside: $open_pins"
+puts $file "spare flop clock pins set aside: $spare_clocks"
 puts $file "setup checks:\n$problems"
 close $file
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
