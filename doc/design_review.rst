@@ -208,3 +208,54 @@ Second review
      - ``make capture-timing`` on run 78's layout, after the ECO: setup +2.880 ns at ss, hold +0.139 ns at ff and
        +0.191 ns across the trees. Run 60, on an earlier layout before its ECO, had one path inside clk_core's tree
        0.054 ns short of hold at ff.
+
+Spare cells
+-----------
+
+The spare cell plan of release 1.1 (the specification, "Spare cells") was reviewed in the same way before its
+second layout, by a reader who had the requirements and the plan and worked cases through it with the kit's
+Liberty and the first layout with spares (run 109). The plan was then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 30 27
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The distance bound of 240 um took one edge and one spare gate: at 240 um the falling edge through a
+       ``nand2_2`` adds 1.11 ns, an ``xor2_2`` up to 1.61 ns, and weak complex drivers (``a22oi_1``, ``nand4_1``,
+       ``o21ai_0``) break the slew or capacitance limit long before.
+     - serious
+     - ``make spare-reach`` times every gate of a group behind five driver types, on the later edge. The bound is
+       200 um, where every gate behind a drive-1 inverter adds at most 1.01 ns. The weak drivers' reach is stated
+       as a limit of the plan.
+     - ``make check-spares`` on the final DEF: every logic cell within 191.9 um of a whole group (run 110).
+   * - "Join the nearest leaf" could put a spare flop on a calibration table's gated leaf, which clocks only when
+       that entry is written, and a far leaf costs more than stated (1.1 to 1.9 ps per fF on the rising edge).
+     - serious
+     - A spare flop joins only an ungated leaf of its domain, best its partner's leaf. The rising-edge costs for
+       each leaf driver are given.
+     - Rule in the specification. Not checked by a tool; the nearest ungated leaf of each group is not measured
+       (listed as open).
+   * - A new flop beside its partner has about 0.23 ns of hold at ff before skew, and the groups had no delay cell
+       longer than a ``buf_2``.
+     - moderate
+     - Each group holds a ``dlygate4sd3_1`` (0.38 ns at ff), and the fix's sign-off must include hold at ff.
+     - ``make check-spares``: 57 of 57 groups complete with the new cell (run 110).
+   * - Fixes of two spares in series, or of cells from two groups, were not budgeted.
+     - moderate
+     - The specification gives the second gate's cost and the spacing of neighbouring groups, and such fixes are
+       timed one by one.
+     - Figures in the specification; no test.
+   * - The clocking group was placed at global placement, 263 to 301 um from the clock switch's cells that the
+       tree stage then moves under the clock pins, and a logic group has no synchronizer.
+     - moderate
+     - The clocking group is a register group and stands 30 um below the middle of the clk_a and clk_b pins.
+     - Run 110: the group's cells lie 30 to 45 um below the pins; source paths match within 0.009 ns at ss.
+   * - Empty rows can lie more than the bound from every group, so a cell that a later repair puts there would be
+       found only by the final check.
+     - minor
+     - Stated in the specification; the check measures every logic cell of the final layout.
+     - ``make check-spares`` on every sign-off run.

@@ -76,8 +76,8 @@ neighbours' clocks arrive when the chip aligns them (see `Clock alignment`_). Th
 register and gives, for each corner, the mean and the register's own arrival, which differ by at most 5 ps. A chip
 that times the block flat can use the file as it stands. A chip that times the block through its Liberty model has
 no such pin, and should state each budget against the clock at our port instead, adding the mean arrival of the
-corner in question. For example, the sample bus in rate A at ss becomes 6.0 + 3.414 = 9.414 ns against ``clk_a``
-(run 108).
+corner in question. For example, the sample bus in rate A at ss becomes 6.0 + 3.304 = 9.304 ns against ``clk_a``
+(run 111).
 
 ``make check-handoff`` times the layout once under each hand-off SDC and once under the project's own constraints,
 at every corner, with the global derates at 1 so that the choice of reference register does not move the
@@ -132,14 +132,15 @@ constraints. Inputs are driven without a driving cell, so that their slew is zer
 * A model may read at most 5 ps more slack than flat timing. More slack could let the chip pass a path that fails
   on the layout, so this side gets a tenth of the 50 ps hold uncertainty. The inputs' arcs are taken at a table
   point (zero slew) and agree within 0.1 ps. The outputs' delay arcs are rebuilt from merged paths and come within
-  2.3 ps at 20 fF on run 108's layout (see below for other loads).
+  2.8 ps at 20 fF on run 111's layout (see below for other loads).
 * A model may read at most 60 ps less slack than flat timing. Less slack costs the chip margin and hides no
   failure. We allow 15% of rate A's 0.4 ns setup uncertainty, so a chip that times our ports through the model
   keeps at least 85% of its setup margin against the layout.
 
-The check also compares each model's temperature and voltage with its corner's name. On run 108's layout it reads:
+The check also compares each model's temperature and voltage with its corner's name. On run 111's layout, that of
+release 1.1, it reads:
 
-.. list-table:: Model against flat timing, make check-handoff on run 108's layout
+.. list-table:: Model against flat timing, make check-handoff on run 111's layout
    :header-rows: 1
 
    * - Mode and corner
@@ -148,28 +149,28 @@ The check also compares each model's temperature and voltage with its corner's n
      - Largest difference at
    * - rate_a, ss
      - 3,616 at 907 ports
-     - -0.010 to +0.002
-     - ``at_time[15]`` setup, ``rd_data[8]`` setup
+     - -0.009 to +0.002
+     - ``at_time[17]`` setup, ``rd_data[17]`` setup
    * - rate_a, tt
      - 3,616 at 907 ports
-     - -0.004 to +0.002
-     - ``at_time[31]`` setup, ``rd_valid`` setup
+     - -0.004 to +0.003
+     - ``at_time[62]`` setup, ``rd_data[17]`` setup
    * - rate_a, ff
      - 3,616 at 907 ports
      - -0.004 to +0.002
-     - ``at_time[17]`` setup, ``rd_data[15]`` hold
+     - ``at_time[53]`` setup, ``at_valid[3]`` hold
    * - rate_b, ss / tt / ff
      - 3,616 at 907 ports
      - as rate_a within 0.1 ps
-     - as rate_a, but ``rd_data[14]`` hold at ss
+     - as rate_a
    * - scan_shift, ss
      - 3,620 at 908 ports
-     - -0.011 to +0.002
-     - ``at_time[15]`` setup, ``rd_data[14]`` hold
+     - -0.010 to +0.001
+     - ``at_time[17]`` setup, ``rd_data[17]`` setup
    * - scan_shift, ff
      - 3,620 at 908 ports
-     - -0.003 to +0.002
-     - ``at_time[17]`` setup, ``rd_data[15]`` setup
+     - -0.002 to +0.002
+     - ``at_time[17]`` setup, ``at_valid[3]`` hold
 
 The models are written with the gate inputs that carry one signal timed one by one, as sign-off's timer and the
 chip's time them. The readout outputs (``rd_data``, ``rd_last``, ``rd_valid``) lie behind such gates, and with the
@@ -226,7 +227,8 @@ Nothing in the writer's session moves the load points (``tools/README.rst`` give
 takes the curve out instead. The ECO gives every output whose driver is not a buffer a ``buf_8`` beside that
 driver (64 outputs), and the port's load then acts on a buffer's output stage, whose input edge it does not see.
 In run 106, before that step, ``at_time[5]`` and ``rd_data[27]`` read up to 10.1 ps more setup slack through the
-models than flat at ss. With it, every model is within 2.3 ps at 20 fF (table above).
+models than flat at ss. With it, every model is within 2.3 ps at 20 fF on run 108's layout and 2.8 ps on run 111's
+(table above).
 
 The check times the outputs at the SDC's 20 fF alone. We changed the SDC's load on all outputs and ran the check's
 two timing sessions again:
@@ -311,9 +313,9 @@ Clock alignment
 ---------------
 
 The chip must give each neighbour's clock the same arrival as our port registers, which is the source pin plus our
-insertion delay. Both sources share the tree below the glitch-free mux, and their paths to it match within 21 ps, so
+insertion delay. Both sources share the tree below the glitch-free mux, and their paths to it match within 9 ps, so
 one alignment serves both rates. The mean arrival is what the budgets count from. The latest sink and the match come
-from the clock report of run 108, the layout of the final commit, and the mean arrivals from its hand-off SDCs.
+from the clock report of run 111, the layout of release 1.1, and the mean arrivals from its hand-off SDCs.
 They move with the tree, so a new layout needs them again.
 
 .. list-table:: Clock arrival at the block's registers (ns)
@@ -325,40 +327,40 @@ They move with the tree, so a new layout needs them again.
      - ff
      - Source
    * - Mean arrival, ``clk_core`` from ``clk_a``
-     - 3.414
-     - 1.880
-     - 1.244
+     - 3.304
+     - 1.798
+     - 1.187
      - header of ``sdc/isere_bam.rate_a.sdc``
    * - Mean arrival, ``clk_core`` from ``clk_b``
-     - 3.399
-     - 1.871
-     - 1.239
+     - 3.297
+     - 1.793
+     - 1.184
      - header of ``sdc/isere_bam.rate_b.sdc``
    * - Mean arrival, ``clk_reg``
-     - 1.942
-     - 1.044
-     - 0.682
+     - 1.992
+     - 1.067
+     - 0.697
      - header of ``sdc/isere_bam.rate_a.sdc``
    * - Mean arrival, ``clk_scan`` (both trees)
-     - 2.990
-     - 1.666
-     - 1.110
+     - 2.890
+     - 1.590
+     - 1.056
      - header of ``sdc/isere_bam.scan_shift.sdc``
    * - Latest sink, from ``clk_a`` (limit 3.5)
-     - 3.426
-     - 1.966
-     - 1.391
-     - ``make clock-report``, run 108
+     - 3.331
+     - 1.861
+     - 1.287
+     - ``make clock-report``, run 111
    * - ``clk_a`` against ``clk_b`` source paths (limit 0.15)
-     - 0.021
-     - 0.013
      - 0.009
-     - ``make clock-report``, run 108
+     - 0.006
+     - 0.005
+     - ``make clock-report``, run 111
    * - ``clk_core`` skew (limit 0.6)
-     - 0.349
-     - 0.205
-     - 0.184
-     - ``make clock-report``, run 108
+     - 0.328
+     - 0.161
+     - 0.130
+     - ``make clock-report``, run 111
 
 The timing models carry the same delays in their arcs, so a chip that times through them needs no latency of its
 own for our clock pins.
@@ -596,6 +598,30 @@ block, and the chip sees them only through our sign-off:
   takes 5 mW for each SRAM instead.
 
 The two slacks were timed on run 79's layout with the hand-off SDC of rate_a at ss.
+
+Spare cells
+-----------
+
+From release 1.1 the block carries spare cells in its base layers, so that a later fix to it can be made in the
+metal layers alone and the chip's base masks stay as they are. There are 57 groups of 13 or 15 spares and a tie
+cell each, 804 cells in all, spread so that every logic cell of the block has a whole group within 200 um. The
+specification ("Spare cells") gives the cell mix with the reason for each cell, the distance bound and how the
+groups were placed. Each group holds ``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``,
+``inv_2``, ``inv_8``, ``buf_2``, ``buf_8``, ``dlygate4sd3_1``, one ``sdfrtp_2`` and one ``sdfxtp_2``, and the three
+register groups (``regport``, ``regs`` and ``clocking``) hold two more ``sdfrtp_2`` for a synchronizer. Member
+``i`` of group ``G`` is the instance ``spare_G_i``, in the order above, with the extra flops last.
+
+Every input of a group is tied low by its own ``conb_1`` (``spare_G_tie``, net ``spare_G_low``), its HI pin and
+every output are open, and the flops are held in reset with their clocks low, so the spares draw only leakage and
+never switch. They are in the hand-off GDS, LEF obstructions and both netlists like any other cell, and the chip
+needs to do nothing with them. A metal fix to the block is made, signed off and handed over by us as a new release
+of the block with the same base layers. The spare flops are scan flops off the chains, so the chains and the pin
+order do not change.
+
+The groups stand as follows in the final layout (``make spare-table``; the coordinates count from the block's
+origin at the southwest corner of its bounding box):
+
+.. include:: spare_groups.inc
 
 When the layout changes
 -----------------------

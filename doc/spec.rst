@@ -572,6 +572,134 @@ the top mouth (channels 0 and 1, with the slot) and the mouth between rows 2 and
 mouth carries no pins. Moving every east pin to the two inner mouths, so that the top channel could shrink,
 overflowed more (runs 28 and 34).
 
+Spare cells
+~~~~~~~~~~~
+
+Once the chip's base layers are on masks, a fix to this block has to be made in metal, from cells that are already
+there. The layout therefore carries groups of spare cells, placed among the logic after global placement and kept
+through every later stage. A fix cuts a spare's inputs from its tie, wires them to the nets it needs, and takes the
+spare's open output where the change goes.
+
+Each group holds one cell of every kind that a likely fix needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - What a fix uses it for
+   * - ``nand2_2``, ``nor2_2``
+     - 1 each
+     - gating a valid, enable or write strobe, and a missing term of a decode
+   * - ``a21oi_2``, ``o21ai_2``
+     - 1 each
+     - an AND-OR or OR-AND term in one stage, such as a priority, hold or clear condition added to a register's
+       next state
+   * - ``mux2_2``
+     - 1
+     - a bypass or a choice between an old and a new value, as in the combiner's alignment and the drain's readout
+       selects
+   * - ``xor2_2``
+     - 1
+     - a polarity or sign fix, and one bit of a compare or a counter (the tracking loop's and the accumulators'
+       arithmetic)
+   * - ``inv_2``, ``inv_8``
+     - 1 each
+     - an inversion near its load, and a strong inverter for a long or heavily loaded net
+   * - ``buf_2``, ``buf_8``
+     - 1 each
+     - a repeater and a driver for a long wire or an output
+   * - ``dlygate4sd3_1``
+     - 1
+     - a hold delay (0.38 ns at ff) for a new flop's data or a changed short path, the cell that hold repair uses
+   * - ``sdfrtp_2``
+     - 1
+     - a control or state flop with the asynchronous reset that the design's control registers use
+   * - ``sdfxtp_2``
+     - 1
+     - a pipeline or data flop without reset, like most of the datapath's registers
+   * - ``conb_1``
+     - 1
+     - the group's tie cell
+
+The groups of the register port, the registers and clocking hold two more ``sdfrtp_2``. A new bit that crosses
+between clk_reg and clk_core, or from a clock source into clk_reg, needs a two-flop synchronizer with reset on its
+receiving side, as every crossing of the register handshake and of the clock switch has (``bam_sync``). A group of
+13 spares and its tie cell covers 166 um2, a register group 231 um2, and all 57 groups 9,681 um2.
+
+The flops are scan flops, so that a fix can also link a new flop into a chain in metal. They are left off the
+chains when the layout is built, and the scan checks count them apart. Every input of every spare, the clock, data,
+scan and reset pins of the flops included, is tied low by the group's ``conb_1``, so a spare flop is held in reset
+with its clock low and never switches, and every output is left open. A fix reaches an input by cutting it from the
+tie net, which is routed inside the group, and joining it to the wanted net. An input that must be high (a
+``nand2_2`` used as an inverter, a flop's reset pin) is joined to the tie cell's HI pin, which is left open for
+that. The rails under the group supply every spare like any other cell.
+
+**Clocking a spare flop.** A spare flop is clocked by joining its clock pin to a leaf net of its domain's tree
+that no clock gate drives: a ``clock_front_leaf``, ``clock_east_leaf`` or ``clock_east_segment`` net for clk_core,
+and a clk_reg leaf for the register port's group. The calibration tables' leaves (``clock_table_leaf``) are behind
+their entries' clock gates and must never be used. Best is the leaf of the flop that the new flop exchanges data
+with, so that their skew is nearly zero. The join adds the pin's 2.4 fF and its wire to the leaf. A ``clkbuf_16``
+leaf at ss slows by about 1.1 ps per fF on its rising edge (``make spare-reach``: 10 fF more took it from 0.396 to
+0.407 ns at 80 fF), a ``clkinv_8`` leaf by about 1.4 ps per fF and a ``clkbuf_8`` by 1.9, so a flop joined 50 um
+from its leaf adds about 15 ps to that leaf's flops. This comes out of the skew budget and the insertion margin at
+ss, and the fix's own sign-off must show both, with hold at ff, where a new flop beside its partner has about
+0.23 ns before skew. The spares are kept off the trees while the layout is built, so they cost the tree nothing
+until then. In the phase units most flops near a group are table flops behind clock gates, so the nearest ungated
+leaf can be a few hundred um away there (see the record of runs 109 and 110).
+
+**Distance bound.** A fix that uses a spare adds a detour to its path: the wire from the driving cell to the group
+and the wire back to the load. ``make spare-reach`` times such paths at ss, from a flop through the driving cell, a
+wire of length d, the spare gate and a wire of length d to the capturing flop, with 0.2 fF per um of wire (met2 and
+met3), and takes the later of the rising and falling edges. With a drive-1 inverter as the driver:
+
+========  ================================  ===========================
+d (um)    Added delay at ss, ``nand2_2``    Worst of the group's gates
+========  ================================  ===========================
+100       0.409                             0.509 (``xor2_2``)
+150       0.617                             0.767 (``xor2_2``)
+200       0.828                             1.014 (``xor2_2``)
+240       0.994                             1.208 (``xor2_2``)
+300       1.247                             1.500 (``xor2_2``)
+========  ================================  ===========================
+
+We allow a fix 1.0 ns at ss, about half of the worst register-to-register setup slack of the signed-off layout
+(1.979 ns in run 108), which leaves the other half for the logic that the fix changes and for the step from
+estimates to extraction. With any gate of the group behind a drive-1 inverter that gives d = 200 um, and every
+logic cell must therefore have a whole group (every cell of it) within 200 um Manhattan distance. The slews at this
+length stay under 0.85 ns. The wires' resistance adds about 5 ps and is left out.
+
+The bound holds for a signal taken from a drive-1 simple gate. Behind a ``nand2_1`` the same detour costs 0.97 to
+1.31 ns. The design also has weak complex gates (``a22oi_1`` in the phase units' read muxes, ``nand4_1`` and
+``o21ai_0``), which at 200 um add 1.5 to 2.7 ns with slews of 1.4 to 3.1 ns, mostly over the 1.5 ns limit, and
+an ``o21ai_0`` reaches its capacitance limit (26.6 fF) at about 110 um. A fix must take its signal from a stronger point of such
+a net, such as the flop or buffer ahead of the gate, and rebuild the gate's function from spares if it has to. A fix
+of two spares in series adds the second gate's delay (about 0.2 to 0.3 ns within one group), and a fix that needs
+cells of two groups adds the wire between them (neighbouring groups stand about 220 um apart). Such fixes fit only
+paths with their own slack, which most paths have at 75 MHz, and are timed one by one.
+
+**Placement.** The plan (``flow/spares.txt``) gives the cell mix, the units and the bound, and the layout stage
+``flow/spares.tcl`` places the groups by query on the globally placed design, once it is legalized, since global
+placement leaves some cells over the macros' halos. A cell belongs to a unit by its hierarchical name (the
+register port, the registers, clocking, the tracking loop with the turn and period units, each channel's front end,
+each combiner, each averaging unit, and the drain), and a gate that synthesis left without one joins the unit of
+most of its neighbours. Each of the 17 units gets one group where its own cells are densest. The clocking group
+stands instead 30 um below the middle of the clk_a and clk_b pins, because the clock tree stage moves the clock
+switch's cells under those pins, and the 30 um keeps it clear of the rows where that stage places them. Then 40
+cover groups are added, each at the logic cell farthest from every group so far, and each is moved round by round
+to the centre of the cells that it serves, which puts many of them along the channels between the memories, where
+the averaging units' logic and the repeaters lie. A group is set on three rows about 20 um wide, so its site must be
+a cell with rows reaching 11 um to either side, and legalization spreads it to at most 38 by 17 um (run 111).
+The 57 groups hold 804 cells with their tie cells, 2.1% of the placed cells, and the farthest logic cell is 166 um
+from a group site. The 34 um left to the bound covers a group's own extent, the moves of the next legalization, and
+cells that later stages add. On the final layout of run 111 the farthest logic cell is 191.9 um from a whole group.
+
+The spares and their tie nets are kept from sizing, buffering and removal, and they are present in the final DEF,
+the GDS and both hand-off netlists. An own check (``make check-spares``) reads the final layout and fails unless every
+planned spare is there, placed, with its inputs tied and its output open, and unless every logic cell has a whole
+group within the bound. It measures only the cells that are there, so empty rows more than 200 um from a group can
+exist, and a cell that a later repair puts there would be found by the check only then.
+
 Power grid
 ----------
 
@@ -1036,6 +1164,23 @@ Run 80 found that the design-wide slew limit of 0.75 ns, which the constraints t
 at placement, and the limit is now the slow Liberty's 1.5 ns (see `Slew limit`_). The latest full layout, run 93 at
 F = 8 with the new limit, holds 39,871 placed cells without taps and fill, 2,871 (7.8%) over the estimate. The
 figures of the signed-off design will come from its sign-off run.
+
+From release 1.1 the layout also holds the spare cell groups (see `Spare cells`_), which are a layout addition for
+later metal fixes and stand beside the estimate, not in it. The signed-off layout of release 1.1 (run 111) counts
+as follows, without taps and fill:
+
+=============================================  ======================  ==========
+Cells                                          At detailed placement   Routed
+=============================================  ======================  ==========
+Logic, tree, repair and antenna cells          37,902                  40,013
+Spare cells and their tie cells                804                     804
+All placed cells                               38,706                  40,817
+=============================================  ======================  ==========
+
+The logic at detailed placement is exactly that of run 108, since the stages before the spares are unchanged, and
+the routed logic is 163 cells fewer. The repair and the tree came out differently round the spares and the two east
+spine drivers: 88 fewer hold delay cells (``dlygate4sd3_1``), fewer ``clkbuf_1`` and delay buffers but 162 more
+``clkbuf_2`` in the tree, and many cells sized one step smaller.
 
 The breakdown below is that of run 31, the first routed layout, whose netlist held 46,479 cells. About 33,400 of them
 came from synthesis (an earlier netlist at F = 10) and about 13,100 from the layout:

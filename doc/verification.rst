@@ -387,33 +387,33 @@ Logic cells are all placed standard cells except the spares, their tie cells, ta
 so the clock tree, the repair buffers and the design's own tie cells count. We leave the diodes out because each
 stands beside the gate that it protects. The memories are not logic cells. Centres come from the LEF's cell sizes,
 with the DEF's orientation and units. Note that the flow's spare stage measures to the centre of each group's site
-and leaves out the design's tie cells, so it reads lower than this check. In run NNN its log gave 194.4 um, and
-the check gave 212.2 um on the placed DEF.
+and leaves out the design's tie cells, so it reads lower than this check. In run 111 its log gave 165.7 um, and
+the check gave 185.5 um on the placed DEF and 191.9 um on the final one.
 
 Anything that the script can't read fails it: a missing file or section, a line of the plan that it doesn't know,
 a master that no LEF gives, or a net that names no component. It prints a line for each problem, the first 20 and
-a count of the rest. On run 108's final DEF (release 1.0, without spares) it fails with all 641 planned cells
+a count of the rest. On run 108's final DEF (release 1.0, without spares) it fails with every planned cell
 missing.
 
-The figures below come from ``make check-spares`` on the final DEF of run NNN, which took 3 s.
+The figures below come from ``make check-spares`` on the final DEF of run 111, the sign-off of release 1.1.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run NNN
+     - Run 111
      - Limit
    * - Groups found complete
-     - 49 of 49 (17 units, 32 cover), 641 cells with the tie cells
+     - 57 of 57 (17 units, 40 cover), 804 cells with the tie cells
      - all
    * - Logic cells
-     - 40,606
+     - 39,953
      -
    * - Largest distance to the nearest group
-     - 209.8 um (a read data buffer of channel 0's bank 0 at (943.0, 988.7) um, group ``cover15``)
-     - 240 um
+     - 191.9 um (a memory clock inverter, ``clock_memory8294``, at (1395.4, 455.6) um, group ``average2``)
+     - 200 um
    * - Median, 90th and 99th percentile
-     - 105.7, 158.4 and 189.1 um
+     - 96.8, 140.6 and 163.2 um
      -
 
 ``make check-spares-test`` applies two edits in ``tests/cases`` to the final DEF, and the check must refuse each

@@ -1,0 +1,60 @@
+Isere-BAM releases
+==================
+
+A release is a signed-off layout and the hand-off views built from it. Each one is built from a code commit, signed
+off by a whole ``make signoff`` from a clean checkout with an empty build folder, and then released by
+``signoff run signoff/isere_bam.toml --release`` on the same build, followed by ``make handoff`` and the hand-off
+checks. The record commits after the code commit add only the runs' records and documents. Each release is also
+tagged (``v1.0``, ``v1.1``) on its last record commit, but a tag may not travel with every copy of the repository,
+so this page is the record. Any release can be rebuilt by checking out its code commit and running ``make signoff``
+and ``make handoff``; the layout flow gives the same DEF from the same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Code commit
+     - Record commits
+     - Sign-off run
+     - Release run
+     - Contents
+   * - 1.0
+     - 2901511
+     - e02db89, f1da22f, 4674863 (tag ``v1.0``)
+     - run 108: SIGNOFF PASS, 30 checks, lock compared, every own check passing
+     - SIGNOFF PASS, 31 checks, 10 of 10 faults, record 17 of 17; hand-off check passed
+     - first signed-off layout
+   * - 1.1
+     - d54a26d
+     - the records of runs 109 to 111 that follow it
+     - run 111: SIGNOFF PASS, 30 checks, lock compared, 11 of 11 faults, every own check passing
+     - on run 111's build, after its record
+     - spare cells in the base layers, hand-off netlists checked against the layout
+
+Hand-off checksums
+------------------
+
+SHA-256 of each view in ``build/handoff``, as ``make handoff`` writes them to ``build/handoff/SHA256SUMS``.
+
+Release 1.0 (run 108's build)::
+
+  45af172d529f75a4aec449ddb3c670d761ac2566065bc54b457f99f3cc80e636  isere_bam.gds
+  d3a04f23269687833ec7985c04a913fe50e0710f31d8c3e129da7b85f4c0f12f  isere_bam.lef
+  357af745524a0100ef58ea8c2d0c3a23841f69423e6a13ab9ce70b7eff8870ae  isere_bam.pins
+  682c706d941ba9562d402e48951d4b0a7a1ca6d2eb2fc2b7041e9081b979e482  isere_bam.v
+  d39e7fefce7117603d019f4187fd288d94d168c2d027208d334333b0e89d83e4  isere_bam.pg.v
+  e918ea6a4aaa20938b61bf91f8e677966e8fd07276239ae1789029702e330841  spef/isere_bam.ss_100C_1v60.spef
+  dfab6e1230e8ff894fbc185bce9f67f0eafa5ded323c1814a09bfcac0a072f08  spef/isere_bam.tt_025C_1v80.spef
+  1d2a7e3a74742c7dbcdcc4a2ce913816de1f1f6ef68141c85e2087639fe64833  spef/isere_bam.ff_n40C_1v95.spef
+  ad0d54cc7173b996d66474b8591b8b3391a1493106207cb88c8d6f79ccdb0a06  sdc/isere_bam.rate_a.sdc
+  a70164775e6bdb0869ccac22ff5f982067f53f326fa5aca175e915916fba705b  sdc/isere_bam.rate_b.sdc
+  2271817cc1689c14246168cb829b57db87f5abc901a3453bc63451f55e0d7cda  sdc/isere_bam.scan_shift.sdc
+  0f3448cad3e8b67b8795ce93b43d569c8db41dcf1c101fbcb7d18c38b3597b3a  sdc/isere_bam.scan_capture.sdc
+  dd8a2df73379b057cf7e5665edf48a463227eddd8fdd32685e1de46c94a3170c  lib/isere_bam.rate_a.ss_100C_1v60.lib
+  ba5095d6b96f6395acf3e65729d6d21bb8ad9f22960e99770fcb9e3f5d9c6dcf  lib/isere_bam.rate_b.ss_100C_1v60.lib
+  1aef2baa150f80df2a8a84c258faf61b770f7fb4bbd4fb4eee752654ae4d0d3d  lib/isere_bam.rate_a.tt_025C_1v80.lib
+  2ead29ff861e89452d4de9737ca90341dc8c45114a136f13c4c86b94a082764c  lib/isere_bam.rate_b.tt_025C_1v80.lib
+  09e28b528b0466b7112929799104d4285ece3d8d01c10e57a0d99af969d62966  lib/isere_bam.rate_a.ff_n40C_1v95.lib
+  fdc57203a049e0ff8cdac8b205eb202e97db74faddc1f42a75c94f7d30b4d13e  lib/isere_bam.rate_b.ff_n40C_1v95.lib
+  03d27d45b26b11b2a42d44c2d7b8dd9fc07d9867cb19018c06b50073f0ecaff1  lib/isere_bam.scan_shift.ss_100C_1v60.lib
+  fda04c07232e87b4aa14c1a2d830bf6e875c8c7e95fc79c17548062038422699  lib/isere_bam.scan_shift.ff_n40C_1v95.lib
