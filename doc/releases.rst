@@ -26,9 +26,9 @@ and ``make handoff``; the layout flow gives the same DEF from the same commit.
      - first signed-off layout
    * - 1.1
      - d54a26d
-     - the records of runs 109 to 111 that follow it
+     - 867be4e, and the release record after it (tag ``v1.1``)
      - run 111: SIGNOFF PASS, 30 checks, lock compared, 11 of 11 faults, every own check passing
-     - on run 111's build, after its record
+     - SIGNOFF PASS, 31 checks, 14 of 14 faults, record 17 of 17; hand-off check and netlist check passed
      - spare cells in the base layers, hand-off netlists checked against the layout
 
 Hand-off checksums
@@ -58,3 +58,26 @@ Release 1.0 (run 108's build)::
   fdc57203a049e0ff8cdac8b205eb202e97db74faddc1f42a75c94f7d30b4d13e  lib/isere_bam.rate_b.ff_n40C_1v95.lib
   03d27d45b26b11b2a42d44c2d7b8dd9fc07d9867cb19018c06b50073f0ecaff1  lib/isere_bam.scan_shift.ss_100C_1v60.lib
   fda04c07232e87b4aa14c1a2d830bf6e875c8c7e95fc79c17548062038422699  lib/isere_bam.scan_shift.ff_n40C_1v95.lib
+
+Release 1.1 (run 111's build)::
+
+  7e4c69c01508219ec3e98687c84385b80fd0c9efd6aaa5a05f5119a93a6c33a1  isere_bam.gds
+  dcb35bd618ac8419a0d51aea4599b6548e9ad0274bc7c38830adfb7721f1cbbd  isere_bam.lef
+  357af745524a0100ef58ea8c2d0c3a23841f69423e6a13ab9ce70b7eff8870ae  isere_bam.pins
+  b9e2874eafb5ee5f7aebf1dfaf86e774b0991f2c440d582efbc8c2c75fcb9feb  isere_bam.v
+  ad0908c282c0bc59c1c9394597e580d11728822ef879ed293dc74974a2daeac6  isere_bam.pg.v
+  ba61dadb09489a3f806ec6af3ef43f05ab549318bed3d54d5eb2fa9e52e3fe1e  spef/isere_bam.ss_100C_1v60.spef
+  4792c21e875e0d0ff682a358d19e80f940564a5d199c67af7edba077a615fc2b  spef/isere_bam.tt_025C_1v80.spef
+  1700b32d24b2970686c6bc23643241192c26418f173dbd079e925e2473a45f82  spef/isere_bam.ff_n40C_1v95.spef
+  bab979efa0751d0f2fbbfdad68c1278670d4778aa147e7e046149118cdc4f708  sdc/isere_bam.rate_a.sdc
+  2af3c508668de4226870c6ee96c649fa6397e819eef55e935528b01e1be999aa  sdc/isere_bam.rate_b.sdc
+  31e5cbe9103e1ce551a674e4d723abb85dbd8675a39362e410a9a457b85db241  sdc/isere_bam.scan_shift.sdc
+  234867b53cb8c64e3d9d83c19b32f15f70654093e0c1b54dc0ed8708a9852849  sdc/isere_bam.scan_capture.sdc
+  c52cd5a77439a2a09ac0eeae0b25a33537e58844c05844d93a0b9aa238b9f611  lib/isere_bam.rate_a.ss_100C_1v60.lib
+  9766a42ad913690359052e55715c595d69910cc5d2f992fbe3a53e4b7d5d4b3c  lib/isere_bam.rate_b.ss_100C_1v60.lib
+  f44843b6750793ff77ec9d10b0a9a7fce6d660e2cf9f89c951742b1f4431f115  lib/isere_bam.rate_a.tt_025C_1v80.lib
+  958051b4f3fdb5725baf3b9e2b440532055e9ce3000566cebbea6f436d539fc8  lib/isere_bam.rate_b.tt_025C_1v80.lib
+  66c9378135647365314a7b62805446400727ce82bd5741a6ab6cdd742d9f7c57  lib/isere_bam.rate_a.ff_n40C_1v95.lib
+  2d17fdb873f9acca403971943f1649ef74088ebad7b213e2a0052690dba0df5a  lib/isere_bam.rate_b.ff_n40C_1v95.lib
+  387015c21a2d497496b6e628930cec45a566105b81e86ae5fa8cae2cfccdac92  lib/isere_bam.scan_shift.ss_100C_1v60.lib
+  ab08f7dc27a8f1c9a0444e9e0038eb4068d79670c8240f1d1985e2299c7904ac  lib/isere_bam.scan_shift.ff_n40C_1v95.lib

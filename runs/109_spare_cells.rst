@@ -157,4 +157,18 @@ The figures are recorded in ``runs/signoff.csv`` from this run.
 Release 1.1
 -----------
 
-The release runs on run 111's build once this record is committed.
+The release ran on commit 867be4e, which adds only the records of runs 109 to 111 and the documents to the code
+commit, with run 111's build: ``signoff run signoff/isere_bam.toml --release``, then ``make handoff``, ``make
+check-handoff``, ``make check-netlist`` and their bad-input tests. The release plants every fault, the three
+release ones included, and compares the figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  faults       14 of 14 items passed, 109 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS isere_bam: 31 passed; not applicable: frozen, rebuilt, levels
+
+All four hand-off targets passed. The views' checksums are in :doc:`../doc/releases`, with those of release 1.0.
+The GDS, LEF, both netlists, the SPEF, the SDC and the Liberty models changed with the spares and the tree; the pin
+order did not. Not checked at the release, as for 1.0: the LEF in a chip-level route, and the Liberty models at
+output loads other than the SDC's 20 fF.
