@@ -42,7 +42,8 @@ committed. ``make check-handoff`` then checks the timing models, the SDCs and th
    * - Netlist
      - ``isere_bam.v``, ``isere_bam.pg.v``
      - The routed netlist without and with supply connections (``VDD``, ``VSS``). Tap and fill cells are left out of
-       both.
+       both. The spare cells are in both. ``make check-netlist`` compares each with the final DEF that sign-off
+       reads (instances, masters, pin and port connections, and supply pins).
    * - Parasitics
      - ``spef/isere_bam.CORNER.spef``
      - One SPEF for each of ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, extracted with the kit's
@@ -58,8 +59,8 @@ committed. ``make check-handoff`` then checks the timing models, the SDCs and th
 
 The run records are in ``runs/`` (table in ``runs/README.rst``). The hand-off GDS was not run through DRC and LVS
 again, since it differs from the signed-off GDS only by the unused cells and the blockage layer. The netlist with
-supply connections is written from the final database and is not the file that sign-off's LVS compared, though it
-lists the same cells.
+supply connections is written from the final database and is not the file that sign-off's LVS compared, though
+``make check-netlist`` shows that it holds the same cells and connections as the final DEF (run 111).
 
 Constraints
 -----------

@@ -646,7 +646,8 @@ from its leaf adds about 15 ps to that leaf's flops. This comes out of the skew 
 ss, and the fix's own sign-off must show both, with hold at ff, where a new flop beside its partner has about
 0.23 ns before skew. The spares are kept off the trees while the layout is built, so they cost the tree nothing
 until then. In the phase units most flops near a group are table flops behind clock gates, so the nearest ungated
-leaf can be a few hundred um away there (see the record of runs 109 and 110).
+leaf can be a few hundred um away there: the review of this plan found up to 454 um on run 109's layout
+(:doc:`Isere-BAM design review <design_review>`, "Spare cells"), and no check measures it.
 
 **Distance bound.** A fix that uses a spare adds a detour to its path: the wire from the driving cell to the group
 and the wire back to the load. ``make spare-reach`` times such paths at ss, from a flop through the driving cell, a
