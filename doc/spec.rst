@@ -875,8 +875,8 @@ Measured tree
 ~~~~~~~~~~~~~
 
 The clock report measures the tree at every corner on the routed layout's extracted wires. The insertion delay is
-the latest sink, midway between its early and late arrival. The figures are those of run 108, the layout of the
-final commit at F = 8 (code commit 2901511).
+the latest sink, midway between its early and late arrival. The figures are those of run 111, the layout of
+release 1.1 (code commit d54a26d).
 
 .. list-table::
    :header-rows: 1
@@ -889,21 +889,21 @@ final commit at F = 8 (code commit 2901511).
      - Result
    * - Insertion delay, from clk_a
      - at most 3.5
-     - 3.426
-     - 1.966
-     - 1.391
-     - met, 74 ps inside at ss
+     - 3.331
+     - 1.861
+     - 1.287
+     - met, 169 ps inside at ss
    * - Source paths, clk_a against clk_b
      - within 0.15
-     - 0.021
-     - 0.013
      - 0.009
+     - 0.006
+     - 0.005
      - met
    * - clk_core skew
      - at most 0.6
-     - 0.349
-     - 0.205
-     - 0.184
+     - 0.328
+     - 0.161
+     - 0.130
      - met
 
 The first tree (run 30) measured 5.19 ns and a skew of 1.21 ns at ss on placement estimates. The rebuilt levels of
@@ -916,8 +916,11 @@ cells out one at a time on wire estimates that read their parents' nets up to th
 makes delay cells faster on extracted wires and takes out those that must go together, routing and extracting
 before it decides again, and it tries each front root that holds the latest sink at drive 16. The tree stage splits
 each east channel's rib at the spine, since one rib driving 13 segments set the latest east sink. The front and
-east branches now end within 20 ps of each other behind no delay cell, so the aim of 0.15 ns inside is not reached.
-The records of runs 84 to 108 give the steps and their figures.
+east branches then ended within 20 ps of each other behind no delay cell, 74 ps inside the limit in run 108. With the
+spare cells (run 109) the east spine's net was routed 80 um longer and the east branch set the insertion delay at
+3.482 ns. Its one driver had carried the ribs of all four channels, 0.46 ns at ss, so the east branch now has two
+spine drivers, one for the upper two channels and one for the lower, and run 111 ends 169 ps inside, which also
+meets the aim of 0.15 ns. The records of runs 84 to 111 give the steps and their figures.
 
 Long paths
 ----------
