@@ -195,6 +195,7 @@ repair-census: $(LAYOUT_DIR)/final.odb $(SYNTH_NETLIST) scripts/repair_census.tc
 	@cat $(CENSUS_DIR)/census.txt
 
 include tests/tests.mk
+include eco/eco.mk
 
 # Reach of a spare cell
 # The delay that a fix through a spare adds at ss for a wire length to the group, from which the specification
