@@ -49,3 +49,66 @@ $(ECO_DIR)/equivalence/synth/proved: $(ECO_DIR)/equivalence/synth.stamp
 eco-equivalence: $(ECO_DIR)/equivalence/synth/proved
 
 .PHONY: eco-sources eco-synth eco-equivalence
+
+# Layout
+# The change is made on release 1.1's final database as make builds it: the plan's edits, a route of the touched
+# nets alone with every other wire held, the splice of their wiring into the edited DEF, then the database,
+# netlist and parasitics of the result. Only the metal and via layers of ECO_LAYERS take new wiring.
+ECO_PD := $(ECO_DIR)/pd
+ECO_LAYERS ?= met1-met3
+BASE_FINAL := $(LAYOUT_DIR)/final
+ECO_FINAL := $(ECO_PD)/final
+ECO_ENV := FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+  MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" THREADS=$(THREADS)
+
+$(ECO_PD)/edit.stamp: $(BASE_FINAL).odb eco/plan.txt eco/edit.tcl flow/libraries.tcl FORCE
+	$(call stamp,$(BASE_FINAL).odb eco/plan.txt eco/edit.tcl flow/libraries.tcl,)
+
+$(ECO_PD)/1_edit.def $(ECO_PD)/touched.txt &: $(ECO_PD)/edit.stamp
+	$(ECO_ENV) BASE_DB=$(BASE_FINAL).odb PLAN=eco/plan.txt OUT_DB=$(ECO_PD)/1_edit.odb OUT_DEF=$(ECO_PD)/1_edit.def \
+	  TOUCHED=$(ECO_PD)/touched.txt $(PNR) -exit eco/edit.tcl > $(ECO_PD)/edit.log 2>&1 \
+	  || { tail -20 $(ECO_PD)/edit.log; exit 1; }
+	@grep "^eco: .* nets change pins" $(ECO_PD)/edit.log
+
+$(ECO_PD)/route.stamp: $(ECO_PD)/1_edit.def $(ECO_PD)/touched.txt eco/route.tcl FORCE
+	$(call stamp,$(ECO_PD)/1_edit.def $(ECO_PD)/touched.txt eco/route.tcl,$(ECO_LAYERS) $(ROUTE_THREADS))
+
+# The route must end with no violation, since no repair follows it.
+$(ECO_PD)/2_route.def: $(ECO_PD)/route.stamp
+	$(ECO_ENV) EDIT_DEF=$(ECO_PD)/1_edit.def TOUCHED=$(ECO_PD)/touched.txt ECO_LAYERS=$(ECO_LAYERS) \
+	  DRC_REPORT=$(ECO_PD)/route_drc.rpt ROUTED_DEF=$@ \
+	  ROUTE_THREADS=$(ROUTE_THREADS) $(PNR) -exit eco/route.tcl > $(ECO_PD)/route.log 2>&1 || { tail -20 $(ECO_PD)/route.log; exit 1; }
+	@grep "Number of violations" $(ECO_PD)/route.log | tail -1 | grep " = 0\.$$" \
+	  || { rm -f $@; echo "eco route: violations left, see $(ECO_PD)/route_drc.rpt"; exit 1; }
+
+$(ECO_FINAL).def: $(ECO_PD)/1_edit.def $(ECO_PD)/2_route.def $(ECO_PD)/touched.txt eco/splice.py
+	$(PYTHON) eco/splice.py $(ECO_PD)/1_edit.def $(ECO_PD)/2_route.def $(ECO_PD)/touched.txt $@
+
+$(ECO_FINAL).odb $(ECO_FINAL).v $(ECO_FINAL).spef &: $(ECO_FINAL).def eco/finish.tcl flow/libraries.tcl
+	$(ECO_ENV) FINAL_DEF=$(ECO_FINAL).def FINAL_DB=$(ECO_FINAL).odb FINAL_NETLIST=$(ECO_FINAL).v \
+	  FINAL_SPEF=$(ECO_FINAL).spef $(PNR) -exit eco/finish.tcl > $(ECO_PD)/finish.log 2>&1 \
+	  || { tail -20 $(ECO_PD)/finish.log; exit 1; }
+
+$(ECO_PD)/$(DESIGN).lyt: $(LAYOUT_DIR)/$(DESIGN).lyt
+	cp $< $@
+
+$(ECO_FINAL).gds: $(ECO_FINAL).def $(ECO_PD)/$(DESIGN).lyt flow/stream.py $(CELL_GDS) $(MACRO_GDS)
+	$(KLAYOUT) -zz -r flow/stream.py -rd lyt=$(ECO_PD)/$(DESIGN).lyt -rd def_file=$(ECO_FINAL).def \
+	  -rd gds_files="$(CELL_GDS) $(MACRO_GDS)" -rd out=$@ > $(ECO_PD)/stream.log 2>&1 \
+	  || { tail -20 $(ECO_PD)/stream.log; exit 1; }
+	@if grep "not found in LEF" $(ECO_PD)/stream.log; then rm -f $@; exit 1; fi
+
+eco-layout: $(ECO_FINAL).gds $(ECO_FINAL).odb
+
+# The changed netlist against the patched RTL
+$(ECO_DIR)/equivalence/final.stamp: $(ECO_FINAL).v tools/equivalence.tcl $(MEMORY_LIB) FORCE
+	$(call stamp,$(ECO_FINAL).v $(ECO_PATCHES) $(EQUIV_INPUTS),$(shell $(EQUIVALENCE_VERSION)))
+
+$(ECO_DIR)/equivalence/final/proved: $(ECO_DIR)/equivalence/final.stamp
+	$(PROVE) $(@D) $(ECO_FINAL).v $(SYNTH_DIR)/stages $(DESIGN) $(MEMORY_LIB) $(ECO_RTL) > $(@D).log 2>&1 \
+	  || { tail -20 $(@D).log; exit 1; }
+	touch $@
+
+eco-equivalence-final: $(ECO_DIR)/equivalence/final/proved
+
+.PHONY: eco-layout eco-equivalence-final

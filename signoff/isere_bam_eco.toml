@@ -77,3 +77,35 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch where the scan chain passes from clk_reg's tree to clk_core's, added when the chains are stitched"
 
+# The change is made in metal alone on release 1.1's final layout as make builds it. Only the nets of the plan may
+# change on any layer: its new nets (eco_*), the nets that its pins join or leave, and the spare groups' tie nets.
+[frozen]
+start = "build/pd/main/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
+except = ["eco_*", "_20442_", "_20467_", "_20622_", "_21070_", "_21073_", "_21706_", "clock_front_leaf_1198031",
+  "g_channel[3].u_channel.u_combiner.phase_stage[14]", "net2681", "net5373", "scan_enable_leaf_2419640",
+  "spare_regs_high", "spare_regs_low", "spare_tracking_low", "u_regs.cal_wdata[0]", "u_regs.cal_wdata[2]",
+  "u_regs.cal_wdata[5]"]
+reason = "the plan's touched nets are routed again on met1 to met3, so mcon, met1, via, met2, via2 and met3 change, li1 only by the lower enclosures of the new pin vias, and via3 and met4 change where four of them (_20467_, _21706_, u_regs.cal_wdata[2] and u_regs.cal_wdata[5]) lose their old met4 wiring; li1, via4 and met5 stay as they are"
+
+# Targets of the change: no cell added, removed, moved or resized, and no net routed again beyond the plan's count
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 28
