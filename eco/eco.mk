@@ -112,3 +112,42 @@ $(ECO_DIR)/equivalence/final/proved: $(ECO_DIR)/equivalence/final.stamp
 eco-equivalence-final: $(ECO_DIR)/equivalence/final/proved
 
 .PHONY: eco-layout eco-equivalence-final
+
+# Own checks on the changed layout
+# The checks of release 1.1 run again with the changed design's files: the patched RTL and its netlist, the changed
+# layout, its parasitics and hand-off views, each in a folder of its own. Placement is unchanged (sign-off's frozen
+# check holds every cell in place), so the placed-design checks are not repeated.
+ECO_CHECK_SETTINGS := CLOCK_DEF=$(ECO_FINAL).def CLOCK_DIR=$(ECO_PD) \
+  CAPTURE_DEF=$(ECO_FINAL).def CAPTURE_SPEF=$(ECO_FINAL).spef CAPTURE_DIR=$(ECO_DIR)/capture \
+  OWNSIM=$(ECO_DIR)/ownsim OWNSIM_RTL="$(ECO_RTL)" OWNSIM_SYNTH=$(ECO_SYNTH_NETLIST) FINAL_NETLIST=$(ECO_FINAL).v \
+  SWITCH_BENCH="tests/sram_model.sv $(ECO_SRC)/model/bam_model.sv tests/rate_switch_tb.sv" \
+  HANDOFF_DIR=$(ECO_DIR)/handoff FINAL=$(ECO_FINAL)
+
+ECO_OWN_CHECKS := clock-report clock-report-test capture-timing capture-timing-test reset-x reset-x-test \
+  reset-x-final reset-x-final-test scan-shift-final scan-shift-final-test rate-switch rate-switch-test \
+  rate-switch-final rate-switch-final-test check-handoff check-handoff-test check-netlist check-netlist-test \
+  eco-equivalence-final
+
+# One own check on the changed design: make eco-check CHECK=clock-report
+eco-check: $(ECO_SRC)/design.json $(ECO_SYNTH_NETLIST) $(ECO_FINAL).odb $(ECO_FINAL).gds
+	$(MAKE) --no-print-directory $(CHECK) $(ECO_CHECK_SETTINGS)
+
+eco-handoff: $(ECO_FINAL).odb $(ECO_FINAL).gds
+	$(MAKE) --no-print-directory handoff $(ECO_CHECK_SETTINGS)
+
+.PHONY: eco-check eco-handoff
+
+# The clock leaf that the new flop joins, in release 1.1's layout and in the changed one
+ECO_LEAF ?= clock_front_leaf_1198031
+leaf_report = LEAF_DEF=$(1) LEAF_NET=$(ECO_LEAF) REPORT=$(2) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+  MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB=$(SLOW_LIB) TYPICAL_LIB=$(TYPICAL_LIB) FAST_LIB=$(FAST_LIB) \
+  MACRO_LIBS="$(MACRO_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -exit eco/leaf_report.tcl
+
+eco-leaf: $(BASE_FINAL).def $(ECO_FINAL).def eco/leaf_report.tcl
+	$(call leaf_report,$(BASE_FINAL).def,$(ECO_PD)/leaf_before.txt) > $(ECO_PD)/leaf_before.log 2>&1 \
+	  || { tail -5 $(ECO_PD)/leaf_before.log; exit 1; }
+	LEAF_SINK=spare_tracking_11/CLK $(call leaf_report,$(ECO_FINAL).def,$(ECO_PD)/leaf_after.txt) \
+	  > $(ECO_PD)/leaf_after.log 2>&1 || { tail -5 $(ECO_PD)/leaf_after.log; exit 1; }
+	@cat $(ECO_PD)/leaf_before.txt $(ECO_PD)/leaf_after.txt
+
+.PHONY: eco-leaf

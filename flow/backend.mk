@@ -63,21 +63,22 @@ gds: $(LAYOUT_DIR)/final.gds
 
 # Clock tree against the specification's insertion, source-match and skew limits at every corner
 CLOCK_DEF ?= $(LAYOUT_DIR)/final.def
+CLOCK_DIR ?= $(LAYOUT_DIR)
 clock_report = CLOCK_DEF=$(1) REPORT=$(2) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
   SLOW_LIB=$(SLOW_LIB) TYPICAL_LIB=$(TYPICAL_LIB) FAST_LIB=$(FAST_LIB) MACRO_LIBS="$(MACRO_LIBS)" \
   PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -exit scripts/clock_report.tcl
 
 clock-report: $(CLOCK_DEF)
-	$(call clock_report,$(CLOCK_DEF),$(LAYOUT_DIR)/clock_report.txt) > $(LAYOUT_DIR)/clock_report.log 2>&1 \
-	  || { cat $(LAYOUT_DIR)/clock_report.txt; tail -3 $(LAYOUT_DIR)/clock_report.log; exit 1; }
-	@cat $(LAYOUT_DIR)/clock_report.txt
+	$(call clock_report,$(CLOCK_DEF),$(CLOCK_DIR)/clock_report.txt) > $(CLOCK_DIR)/clock_report.log 2>&1 \
+	  || { cat $(CLOCK_DIR)/clock_report.txt; tail -3 $(CLOCK_DIR)/clock_report.log; exit 1; }
+	@cat $(CLOCK_DIR)/clock_report.txt
 
 # The report must refuse a tree whose B-side gate stands far from its pin
 clock-report-test: $(CLOCK_DEF)
-	sed -f tests/cases/clock_source_mismatch.sed $(CLOCK_DEF) > $(LAYOUT_DIR)/clock_mismatch.def
-	if $(call clock_report,$(LAYOUT_DIR)/clock_mismatch.def,$(LAYOUT_DIR)/clock_mismatch.txt) \
-	  > $(LAYOUT_DIR)/clock_mismatch.log 2>&1; then exit 1; fi
-	grep "source paths differ" $(LAYOUT_DIR)/clock_mismatch.txt
+	sed -f tests/cases/clock_source_mismatch.sed $(CLOCK_DEF) > $(CLOCK_DIR)/clock_mismatch.def
+	if $(call clock_report,$(CLOCK_DIR)/clock_mismatch.def,$(CLOCK_DIR)/clock_mismatch.txt) \
+	  > $(CLOCK_DIR)/clock_mismatch.log 2>&1; then exit 1; fi
+	grep "source paths differ" $(CLOCK_DIR)/clock_mismatch.txt
 
 # Small picture of the routed layout for the README, generated here and committed with the run that made it. The
 # viewer draws no cells below about 1,400 pixels, so the picture is drawn at that width and then scaled down.
@@ -94,23 +95,24 @@ routed-picture: $(LAYOUT_DIR)/final.def
 
 # Spare cells against the plan: every group in place, tied and open, and near enough to every logic cell
 SPARES_DEF ?= $(LAYOUT_DIR)/final.def
+SPARES_DIR ?= $(LAYOUT_DIR)
 check_spares = $(PYTHON) scripts/check_spares.py flow/spares.txt $(1) $(CELL_LEF) $(MACRO_LEFS)
 
 check-spares: $(SPARES_DEF) $(MACRO_LEFS)
-	$(call check_spares,$(SPARES_DEF)) > $(LAYOUT_DIR)/check_spares.txt; status=$$?; \
-	  cat $(LAYOUT_DIR)/check_spares.txt; exit $$status
+	$(call check_spares,$(SPARES_DEF)) > $(SPARES_DIR)/check_spares.txt; status=$$?; \
+	  cat $(SPARES_DIR)/check_spares.txt; exit $$status
 
 # The check must refuse a layout with one spare cell removed, and one with a spare flop's clock taken off its tie net
 check-spares-test: $(SPARES_DEF) $(MACRO_LEFS)
-	sed -f tests/cases/removed_spare.sed $(SPARES_DEF) > $(LAYOUT_DIR)/removed_spare.def
-	! cmp -s $(SPARES_DEF) $(LAYOUT_DIR)/removed_spare.def
-	if $(call check_spares,$(LAYOUT_DIR)/removed_spare.def) > $(LAYOUT_DIR)/removed_spare.txt; then \
+	sed -f tests/cases/removed_spare.sed $(SPARES_DEF) > $(SPARES_DIR)/removed_spare.def
+	! cmp -s $(SPARES_DEF) $(SPARES_DIR)/removed_spare.def
+	if $(call check_spares,$(SPARES_DIR)/removed_spare.def) > $(SPARES_DIR)/removed_spare.txt; then \
 	  echo "removed_spare.def: the bad input passed"; exit 1; fi
-	grep "^FAIL spare_front2_4: missing" $(LAYOUT_DIR)/removed_spare.txt
-	sed -f tests/cases/floating_spare_input.sed $(SPARES_DEF) > $(LAYOUT_DIR)/floating_spare_input.def
-	! cmp -s $(SPARES_DEF) $(LAYOUT_DIR)/floating_spare_input.def
-	if $(call check_spares,$(LAYOUT_DIR)/floating_spare_input.def) > $(LAYOUT_DIR)/floating_spare_input.txt; then \
+	grep "^FAIL spare_front2_4: missing" $(SPARES_DIR)/removed_spare.txt
+	sed -f tests/cases/floating_spare_input.sed $(SPARES_DEF) > $(SPARES_DIR)/floating_spare_input.def
+	! cmp -s $(SPARES_DEF) $(SPARES_DIR)/floating_spare_input.def
+	if $(call check_spares,$(SPARES_DIR)/floating_spare_input.def) > $(SPARES_DIR)/floating_spare_input.txt; then \
 	  echo "floating_spare_input.def: the bad input passed"; exit 1; fi
-	grep "^FAIL spare_regs_12 CLK: floating" $(LAYOUT_DIR)/floating_spare_input.txt
+	grep "^FAIL spare_regs_12 CLK: floating" $(SPARES_DIR)/floating_spare_input.txt
 
 .PHONY: check-spares check-spares-test

@@ -2,7 +2,7 @@
 # In a capture cycle clk_scan runs both trees with scan enable low, which no sign-off mode covers. Each corner is
 # timed in a session of its own: setup and hold at the slow corner, hold at the typical and fast ones.
 
-CAPTURE_DIR := $(BUILD)/capture
+CAPTURE_DIR ?= $(BUILD)/capture
 CAPTURE_DEF ?= $(LAYOUT_DIR)/final.def
 CAPTURE_SPEF ?= $(LAYOUT_DIR)/final.spef
 CAPTURE_CORNERS := ss_100C_1v60:setup+hold tt_025C_1v80:hold ff_n40C_1v95:hold

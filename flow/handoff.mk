@@ -1,9 +1,9 @@
 # Hand-off views of the final layout for chip integration, and their check against the layout
 # Included after flow/backend.mk, whose libraries, LEFs and stream-out technology these rules share.
 
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-FINAL := $(LAYOUT_DIR)/final
+FINAL ?= $(LAYOUT_DIR)/final
 KIT_LIB_DIR := $(KIT_DIR)/sky130_fd_sc_hd/lib
 
 # Corners and parasitics

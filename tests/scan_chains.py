@@ -29,6 +29,9 @@ def read_netlist(path):
     return instances, alias
 
 
+SPARE_TIE = re.compile(r"spare_\w+_low")
+
+
 def main():
     netlist, package, chain_count = sys.argv[1], sys.argv[2], int(sys.argv[3])
     instances, alias = read_netlist(netlist)
@@ -39,8 +42,9 @@ def main():
     flop_total = 0
     spare_flops = 0
     for cell, name, pins in instances:
-        # Spare flops are tied off the chains until a metal fix links one in.
-        if FLOP.search(cell) and name.startswith("spare_"):
+        # Spare flops are tied off the chains until a metal fix links one in, and then their scan data pin leaves the
+        # group's tie net.
+        if FLOP.search(cell) and name.startswith("spare_") and SPARE_TIE.fullmatch(pins.get("SCD") or ""):
             spare_flops += 1
         elif FLOP.search(cell):
             flop_total += 1

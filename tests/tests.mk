@@ -2,23 +2,27 @@
 # Each check has a target that must fail on a bad input from tests/cases. Every check also runs on the final routed
 # netlist, which adds the clock tree, repair and hold buffers and the antenna diodes.
 
-OWNSIM := $(BUILD)/ownsim
+# The sources, netlists and output folder may be set from the command line, so that the same checks run on a
+# changed copy of the design.
+OWNSIM ?= $(BUILD)/ownsim
+OWNSIM_RTL ?= $(RTL)
+OWNSIM_SYNTH ?= $(SYNTH_NETLIST)
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 OWNSIM_CELLS := tests/cell_models.vh $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
 OWNSIM_SEED ?= 1
 RATE_SWITCHES ?= 50
 SCAN_CHAIN_COUNT ?= $(SCAN_CHAINS)
 
-RESET_BENCH := tests/sram_model.sv tests/reset_x_tb.sv
-SCAN_BENCH := tests/sram_model.sv tests/scan_shift_tb.sv
-SWITCH_BENCH := tests/sram_model.sv model/bam_model.sv tests/rate_switch_tb.sv
-BENCH_INCLUDES := tests/bam_dut.svh
+RESET_BENCH ?= tests/sram_model.sv tests/reset_x_tb.sv
+SCAN_BENCH ?= tests/sram_model.sv tests/scan_shift_tb.sv
+SWITCH_BENCH ?= tests/sram_model.sv model/bam_model.sv tests/rate_switch_tb.sv
+BENCH_INCLUDES ?= tests/bam_dut.svh
 
 .PHONY: ownsim ownsim-test reset-x reset-x-test scan-shift scan-shift-test rate-switch rate-switch-rtl \
   rate-switch-test reset-x-final reset-x-final-test scan-shift-final scan-shift-final-test rate-switch-final \
   rate-switch-final-test rate-switch-timed rate-switch-timed-test
 
-FINAL_NETLIST := $(LAYOUT_DIR)/final.v
+FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
 
 # One run: $(1) log, $(2) top, $(3) files, $(4) plusargs
 # The file list holds only paths, and the cell models take their defines from tests/cell_models.vh.
@@ -40,23 +44,23 @@ define ownsim_refused
 endef
 
 # Four-state reset on the RTL and on the synthesized netlist
-$(OWNSIM)/reset_x/rtl.pass: $(RTL) $(RESET_BENCH) $(BENCH_INCLUDES) tests/cell_models.vh
-	$(call ownsim_run,$(OWNSIM)/reset_x/rtl.log,reset_x_tb,$(OWNSIM_CELLS) $(RTL) $(RESET_BENCH))
+$(OWNSIM)/reset_x/rtl.pass: $(OWNSIM_RTL) $(RESET_BENCH) $(BENCH_INCLUDES) tests/cell_models.vh
+	$(call ownsim_run,$(OWNSIM)/reset_x/rtl.log,reset_x_tb,$(OWNSIM_CELLS) $(OWNSIM_RTL) $(RESET_BENCH))
 	grep "^RESET_X PASS" $(OWNSIM)/reset_x/rtl.log
 	touch $@
 
-$(OWNSIM)/reset_x/synth.pass: $(SYNTH_NETLIST) $(RESET_BENCH) $(BENCH_INCLUDES) tests/cell_models.vh
-	$(call ownsim_run,$(OWNSIM)/reset_x/synth.log,reset_x_tb,$(OWNSIM_CELLS) $(SYNTH_NETLIST) $(RESET_BENCH))
+$(OWNSIM)/reset_x/synth.pass: $(OWNSIM_SYNTH) $(RESET_BENCH) $(BENCH_INCLUDES) tests/cell_models.vh
+	$(call ownsim_run,$(OWNSIM)/reset_x/synth.log,reset_x_tb,$(OWNSIM_CELLS) $(OWNSIM_SYNTH) $(RESET_BENCH))
 	grep "^RESET_X PASS" $(OWNSIM)/reset_x/synth.log
 	touch $@
 
 reset-x: $(OWNSIM)/reset_x/rtl.pass $(OWNSIM)/reset_x/synth.pass
 
 # A netlist with one bit of tdc_corr left without reset must fail.
-reset-x-test: $(SYNTH_NETLIST) $(RESET_BENCH) $(BENCH_INCLUDES)
+reset-x-test: $(OWNSIM_SYNTH) $(RESET_BENCH) $(BENCH_INCLUDES)
 	@mkdir -p $(OWNSIM)/reset_x
-	sed -f tests/cases/lost_reset.sed $(SYNTH_NETLIST) > $(OWNSIM)/reset_x/lost_reset.v
-	! cmp -s $(SYNTH_NETLIST) $(OWNSIM)/reset_x/lost_reset.v
+	sed -f tests/cases/lost_reset.sed $(OWNSIM_SYNTH) > $(OWNSIM)/reset_x/lost_reset.v
+	! cmp -s $(OWNSIM_SYNTH) $(OWNSIM)/reset_x/lost_reset.v
 	$(call ownsim_refused,$(OWNSIM)/reset_x/lost_reset.log,reset_x_tb,$(OWNSIM_CELLS) \
 	  $(OWNSIM)/reset_x/lost_reset.v $(RESET_BENCH),,RESET_X FAIL)
 
@@ -83,25 +87,25 @@ scan-shift-test: $(PLACED_NETLIST) $(OWNSIM)/scan/scan_chains_pkg.sv $(SCAN_BENC
 	  $(OWNSIM)/scan/link_broken.v $(OWNSIM)/scan/scan_chains_pkg.sv $(SCAN_BENCH),,SCAN_SHIFT FAIL)
 
 # Rate switches on the synthesized netlist, zero delay; the RTL run is a quicker look at the same bench
-$(OWNSIM)/rate_switch/synth.pass: $(SYNTH_NETLIST) $(SWITCH_BENCH) $(BENCH_INCLUDES) tests/mux_probe_netlist.sv \
+$(OWNSIM)/rate_switch/synth.pass: $(OWNSIM_SYNTH) $(SWITCH_BENCH) $(BENCH_INCLUDES) tests/mux_probe_netlist.sv \
   tests/cell_models.vh
-	$(call ownsim_run,$(OWNSIM)/rate_switch/synth.log,rate_switch_tb,$(OWNSIM_CELLS) $(SYNTH_NETLIST) \
+	$(call ownsim_run,$(OWNSIM)/rate_switch/synth.log,rate_switch_tb,$(OWNSIM_CELLS) $(OWNSIM_SYNTH) \
 	  tests/mux_probe_netlist.sv $(SWITCH_BENCH),+switches=$(RATE_SWITCHES))
 	grep "^rate switch\|^RATE_SWITCH PASS" $(OWNSIM)/rate_switch/synth.log
 	touch $@
 
 rate-switch: $(OWNSIM)/rate_switch/synth.pass
 
-rate-switch-rtl: $(RTL) $(SWITCH_BENCH) $(BENCH_INCLUDES) tests/mux_probe_rtl.sv tests/cell_models.vh
-	$(call ownsim_run,$(OWNSIM)/rate_switch/rtl.log,rate_switch_tb,$(OWNSIM_CELLS) $(RTL) tests/mux_probe_rtl.sv \
+rate-switch-rtl: $(OWNSIM_RTL) $(SWITCH_BENCH) $(BENCH_INCLUDES) tests/mux_probe_rtl.sv tests/cell_models.vh
+	$(call ownsim_run,$(OWNSIM)/rate_switch/rtl.log,rate_switch_tb,$(OWNSIM_CELLS) $(OWNSIM_RTL) tests/mux_probe_rtl.sv \
 	  $(SWITCH_BENCH),+switches=$(RATE_SWITCHES))
 	grep "^rate switch\|^RATE_SWITCH PASS" $(OWNSIM)/rate_switch/rtl.log
 
 # A netlist whose clk_a gate is a plain AND must fail on a short pulse within four switches.
-rate-switch-test: $(SYNTH_NETLIST) $(SWITCH_BENCH) $(BENCH_INCLUDES) tests/mux_probe_netlist.sv
+rate-switch-test: $(OWNSIM_SYNTH) $(SWITCH_BENCH) $(BENCH_INCLUDES) tests/mux_probe_netlist.sv
 	@mkdir -p $(OWNSIM)/rate_switch
-	sed -f tests/cases/ungated_mux.sed $(SYNTH_NETLIST) > $(OWNSIM)/rate_switch/ungated_mux.v
-	! cmp -s $(SYNTH_NETLIST) $(OWNSIM)/rate_switch/ungated_mux.v
+	sed -f tests/cases/ungated_mux.sed $(OWNSIM_SYNTH) > $(OWNSIM)/rate_switch/ungated_mux.v
+	! cmp -s $(OWNSIM_SYNTH) $(OWNSIM)/rate_switch/ungated_mux.v
 	$(call ownsim_refused,$(OWNSIM)/rate_switch/ungated_mux.log,rate_switch_tb,$(OWNSIM_CELLS) \
 	  $(OWNSIM)/rate_switch/ungated_mux.v tests/mux_probe_netlist.sv $(SWITCH_BENCH),+switches=4,RATE_SWITCH FAIL)
 	grep "phase of .* ns at the mux output\|glitched" $(OWNSIM)/rate_switch/ungated_mux.log
