@@ -11,7 +11,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth equivalence equivalence-placed installed-tools repair-census timing-synth timing-floorplan timing-placed check-placed signoff-early signoff-front signoff \
-  views FORCE
+  views eco-front FORCE
 all: synth
 
 # Stamps
@@ -157,8 +157,9 @@ signoff-front:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # The whole sign-off builds every stage to the GDS, ECO included, runs the sign-off command, then our own checks of
-# the targets that the command doesn't measure. Every step runs even after a failure, and the target fails at the end.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# the targets that the command doesn't measure. It then makes release 1.2's change on that layout and runs the
+# change's sign-off and the same own checks on it. Every step runs even after a failure, and the target fails at the
+# end. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-floorplan-test clock-report clock-report-test capture-timing capture-timing-test \
   ownsim ownsim-test check-handoff check-handoff-test check-netlist check-netlist-test check-spares check-spares-test
 
@@ -166,7 +167,17 @@ signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.spef
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; done; \
+	$(MAKE) --no-print-directory eco-sources eco-synth eco-layout || { echo "FAILED: the change's layout"; exit 1; }; \
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory eco-check CHECK=$$check || { echo "FAILED: $$check on the change"; status=1; }; \
+	done; \
+	for check in eco-leaf eco-paths; do $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; done; \
 	exit $$status
+
+# The change's front end, as CI runs it: the patched copy's lock, design, bench and the mutants of its changed units
+eco-front: $(ECO_SRC)/design.json
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/eco-front
 
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)

@@ -151,3 +151,27 @@ eco-leaf: $(BASE_FINAL).def $(ECO_FINAL).def eco/leaf_report.tcl
 	@cat $(ECO_PD)/leaf_before.txt $(ECO_PD)/leaf_after.txt
 
 .PHONY: eco-leaf
+
+# Slack of the paths that the change creates or changes, in release 1.1's layout and in the changed one
+# Each mode and corner is a session of its own, with sign-off's parasitics of that layout: setup at the slow corner,
+# hold at the fast one. Sign-off must have run on both layouts.
+ECO_PATH_CHECKS := $(foreach layout,base eco,$(foreach mode,$(MODES),$(layout).$(mode).ss_100C_1v60.max \
+  $(layout).$(mode).ff_n40C_1v95.min))
+path_layout = $(if $(filter base,$(1)),$(BASE_FINAL).odb,$(ECO_FINAL).odb)
+path_parasitics = $(BUILD)/signoff/$(if $(filter base,$(1)),$(DESIGN),$(DESIGN)-eco)/parasitics
+
+$(ECO_DIR)/paths/%.txt: $(ECO_PD)/touched.txt eco/paths.tcl $(BASE_FINAL).odb $(ECO_FINAL).odb
+	@mkdir -p $(@D)
+	$(eval parts := $(subst ., ,$*))
+	DATABASE=$(call path_layout,$(word 1,$(parts))) SPEF=$(call path_parasitics,$(word 1,$(parts)))/$(word 3,$(parts)).spef \
+	  LIBERTY=$(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(word 3,$(parts)).lib MACRO_LIBS="$(MACRO_LIBS)" \
+	  SDC=constraints/$(word 2,$(parts)).sdc CHECK=$(word 4,$(parts)) TOUCHED=$(ECO_PD)/touched.txt LEAF=$(ECO_LEAF) \
+	  OUT=$@ $(PNR) -exit eco/paths.tcl > $(ECO_DIR)/paths/$*.log 2>&1 || { tail -5 $(ECO_DIR)/paths/$*.log; exit 1; }
+
+eco-paths: $(foreach check,$(ECO_PATH_CHECKS),$(ECO_DIR)/paths/$(check).txt)
+	@for mode in $(MODES); do for check in ss_100C_1v60.max ff_n40C_1v95.min; do \
+	  echo "== $$mode $$check: release 1.1, then the change"; \
+	  paste -d '|' $(ECO_DIR)/paths/base.$$mode.$$check.txt /dev/null | sed 's/|$$//'; \
+	  cat $(ECO_DIR)/paths/eco.$$mode.$$check.txt; done; done
+
+.PHONY: eco-paths
