@@ -283,7 +283,9 @@ enabled. At the end of slot 511 the drift is ``D = sum >>> 9``, a signed 16-bit 
     s = D >>> (4 + TRACK_GAIN)                 (TRACK_GAIN = 0 to 15)
 
 when TRACK_ENABLE is set in CTRL, and 0 when it is not. The correction becomes ``corr = sat12(corr + s)``, saturating
-at -2048 and 2047. TRACK_DRIFT reads D and TRACK_CORR reads corr.
+at -2048 and 2047. TRACK_DRIFT reads D and TRACK_CORR reads corr. When ``corr + s`` lies outside -2048 to 2047, so
+that sat12 clips it, STATUS sets its sticky correction saturated bit in the same cycle as corr takes the clipped
+value. A sum that lands exactly on -2048 or 2047 does not set it, and with the loop disabled (s = 0) it is never set.
 
 With the loop enabled, ``tdc_corr`` takes the new corr and ``tdc_corr_valid`` is high for exactly one cycle, starting
 at edge t+5, where t is the edge that captured slot 511. In a running turn that is the cycle in which the ports present
@@ -477,8 +479,9 @@ Map
    * - 0x21
      - STATUS
      - core
-     - R, W clears
-     - 0 turn error (sticky); 1 drain busy; 2 overrun (sticky); 3 waiting for marker; 4 paused
+     - R, W1C
+     - 0 turn error (sticky); 1 drain busy; 2 overrun (sticky); 3 waiting for marker; 4 paused; 5 correction
+       saturated (sticky)
      - 0x0008
    * - 0x22 to 0x25
      - MISSED0 to 3
@@ -499,7 +502,9 @@ Map
      - 15:0 frames made, saturating
      - 0
 
-Unused bits read zero. A write to STATUS clears both sticky bits whatever the data. A write to a counter clears it.
+Unused bits read zero. A write to STATUS clears each sticky bit (0, 2 and 5) whose write data bit is 1 and leaves
+the others, so a host can clear exactly the bits that it has read as set. In release 1.1 a write to STATUS cleared
+both sticky bits whatever the data. A write to a counter clears it.
 Core registers take their reset values from core_rst_n, and the clk_reg registers from reg_rst_n, except RATE, which
 only the chip reset clears.
 
@@ -600,8 +605,9 @@ Requests that meet
      - The resume is ignored.
    * - Counter clear against an increment in the same cycle
      - The clear wins.
-   * - STATUS clear against a new turn error in the same cycle
-     - The new error stays set.
+   * - STATUS clear against a new event of the same sticky bit (turn error, skipped turn or saturated update) in the
+       same core cycle
+     - The bit stays set.
    * - Turn error during a period's first turn
      - The period starts again at the new slot 0.
 

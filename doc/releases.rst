@@ -20,13 +20,14 @@ and ``make handoff``; the layout flow gives the same DEF from the same commit.
      - Contents
    * - 1.0
      - 2901511
-     - e02db89, f1da22f, 4674863 (tag ``v1.0``)
+     - e02db89 (runs 107 and 108), f1da22f (release run), 4674863 (README; tag ``v1.0``)
      - run 108: SIGNOFF PASS, 30 checks, lock compared, every own check passing
      - SIGNOFF PASS, 31 checks, 10 of 10 faults, record 17 of 17; hand-off check passed
      - first signed-off layout
    * - 1.1
      - d54a26d
-     - 867be4e, and the release record after it (tag ``v1.1``)
+     - 867be4e (runs 109 to 111), 6f9ea15 (release run), 9ed3318 and a5b3802 (integration notes and specification; tag
+       ``v1.1``)
      - run 111: SIGNOFF PASS, 30 checks, lock compared, 11 of 11 faults, every own check passing
      - SIGNOFF PASS, 31 checks, 14 of 14 faults, record 17 of 17; hand-off check and netlist check passed
      - spare cells in the base layers, hand-off netlists checked against the layout
