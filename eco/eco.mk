@@ -55,14 +55,14 @@ eco-equivalence: $(ECO_DIR)/equivalence/synth/proved
 # nets alone with every other wire held, the splice of their wiring into the edited DEF, then the database,
 # netlist and parasitics of the result. Only the metal and via layers of ECO_LAYERS take new wiring.
 ECO_PD := $(ECO_DIR)/pd
-ECO_LAYERS ?= met1-met3
+ECO_LAYERS ?= met1-met2
 BASE_FINAL := $(LAYOUT_DIR)/final
 ECO_FINAL := $(ECO_PD)/final
 ECO_ENV := FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
-  MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" THREADS=$(THREADS)
+  MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" THREADS=$(THREADS) ECO_LAYERS=$(ECO_LAYERS)
 
 $(ECO_PD)/edit.stamp: $(BASE_FINAL).odb eco/plan.txt eco/edit.tcl flow/libraries.tcl FORCE
-	$(call stamp,$(BASE_FINAL).odb eco/plan.txt eco/edit.tcl flow/libraries.tcl,)
+	$(call stamp,$(BASE_FINAL).odb eco/plan.txt eco/edit.tcl flow/libraries.tcl,$(ECO_LAYERS))
 
 $(ECO_PD)/1_edit.def $(ECO_PD)/touched.txt &: $(ECO_PD)/edit.stamp
 	$(ECO_ENV) BASE_DB=$(BASE_FINAL).odb PLAN=eco/plan.txt OUT_DB=$(ECO_PD)/1_edit.odb OUT_DEF=$(ECO_PD)/1_edit.def \
@@ -73,16 +73,23 @@ $(ECO_PD)/1_edit.def $(ECO_PD)/touched.txt &: $(ECO_PD)/edit.stamp
 $(ECO_PD)/route.stamp: $(ECO_PD)/1_edit.def $(ECO_PD)/touched.txt eco/route.tcl FORCE
 	$(call stamp,$(ECO_PD)/1_edit.def $(ECO_PD)/touched.txt eco/route.tcl,$(ECO_LAYERS) $(ROUTE_THREADS))
 
-# The route must end with no violation, since no repair follows it.
-$(ECO_PD)/2_route.def: $(ECO_PD)/route.stamp
-	$(ECO_ENV) EDIT_DEF=$(ECO_PD)/1_edit.def TOUCHED=$(ECO_PD)/touched.txt ECO_LAYERS=$(ECO_LAYERS) \
-	  DRC_REPORT=$(ECO_PD)/route_drc.rpt ROUTED_DEF=$@ \
-	  ROUTE_THREADS=$(ROUTE_THREADS) $(PNR) -exit eco/route.tcl > $(ECO_PD)/route.log 2>&1 || { tail -20 $(ECO_PD)/route.log; exit 1; }
-	@grep "Number of violations" $(ECO_PD)/route.log | tail -1 | grep " = 0\.$$" \
-	  || { rm -f $@; echo "eco route: violations left, see $(ECO_PD)/route_drc.rpt"; exit 1; }
+# The route must end with no violation, since no repair follows it. A branch and the held net that it joins are one
+# net in the final layout, so a spacing fault between the two is none, and the splice checks the report for that.
+$(ECO_PD)/2_route.def $(ECO_PD)/cuts.txt $(ECO_PD)/branches.txt $(ECO_PD)/route_drc.rpt &: $(ECO_PD)/route.stamp
+	excluded=; for attempt in 1 2 3 4 5 6; do \
+	  $(ECO_ENV) EDIT_DEF=$(ECO_PD)/1_edit.def TOUCHED=$(ECO_PD)/touched.txt CUTS=$(ECO_PD)/cuts.txt \
+	    BRANCHES=$(ECO_PD)/branches.txt DRC_REPORT=$(ECO_PD)/route_drc.rpt ROUTED_DEF=$(ECO_PD)/2_route.def \
+	    ANCHOR_EXCLUDE="$$excluded" ROUTE_THREADS=$(ROUTE_THREADS) $(PNR) -exit eco/route.tcl \
+	    > $(ECO_PD)/route.log 2>&1 && exit 0; \
+	  pin=$$(sed -n -e 's/.*DRT-0073. No access point for \([^ ]*\) .*/\1/p' \
+	    -e 's/.*eco route: branch .* so \([^ ]*\) is left out as its anchor.*/\1/p' $(ECO_PD)/route.log | head -1); \
+	  [ -n "$$pin" ] || { tail -20 $(ECO_PD)/route.log; exit 1; }; \
+	  echo "eco route: no access to $$pin, which is left out as a branch's anchor"; excluded="$$excluded $$pin"; \
+	done; tail -20 $(ECO_PD)/route.log; exit 1
 
 $(ECO_FINAL).def: $(ECO_PD)/1_edit.def $(ECO_PD)/2_route.def $(ECO_PD)/touched.txt eco/splice.py
-	$(PYTHON) eco/splice.py $(ECO_PD)/1_edit.def $(ECO_PD)/2_route.def $(ECO_PD)/touched.txt $@
+	$(PYTHON) eco/splice.py $(ECO_PD)/1_edit.def $(ECO_PD)/2_route.def $(ECO_PD)/touched.txt $(ECO_PD)/cuts.txt \
+	  $(ECO_PD)/branches.txt $(ECO_PD)/route_drc.rpt $@
 
 $(ECO_FINAL).odb $(ECO_FINAL).v $(ECO_FINAL).spef &: $(ECO_FINAL).def eco/finish.tcl flow/libraries.tcl
 	$(ECO_ENV) FINAL_DEF=$(ECO_FINAL).def FINAL_DB=$(ECO_FINAL).odb FINAL_NETLIST=$(ECO_FINAL).v \
@@ -175,3 +182,19 @@ eco-paths: $(foreach check,$(ECO_PATH_CHECKS),$(ECO_DIR)/paths/$(check).txt)
 	  cat $(ECO_DIR)/paths/eco.$$mode.$$check.txt; done; done
 
 .PHONY: eco-paths
+
+# Masks that the change touched: release 1.1's GDS against the changed one, layer by layer
+ECO_MASKS ?= mcon met1 via met2
+
+eco-masks: $(BASE_FINAL).gds $(ECO_FINAL).gds eco/masks.py
+	$(PYTHON) eco/masks.py $(BASE_FINAL).gds $(ECO_FINAL).gds $(DESIGN) $(ECO_MASKS) > $(ECO_PD)/masks.txt; \
+	  status=$$?; cat $(ECO_PD)/masks.txt; exit $$status
+
+# The check must refuse a changed layout with one met3 shape more.
+eco-masks-test: $(BASE_FINAL).gds $(ECO_FINAL).gds eco/masks.py tests/cases/eco_extra_met3.py
+	$(PYTHON) tests/cases/eco_extra_met3.py $(ECO_FINAL).gds $(ECO_PD)/extra_met3.gds $(DESIGN)
+	if $(PYTHON) eco/masks.py $(BASE_FINAL).gds $(ECO_PD)/extra_met3.gds $(DESIGN) $(ECO_MASKS) \
+	  > $(ECO_PD)/extra_met3.txt; then echo "extra_met3.gds: the bad input passed"; exit 1; fi
+	grep "^masks: met3 .*FAIL changed" $(ECO_PD)/extra_met3.txt
+
+.PHONY: eco-masks eco-masks-test

@@ -144,6 +144,8 @@ foreach move $moves {
 # The spare cells and their tie nets are marked do-not-touch, which blocks every change of their pins, so the mark
 # is lifted for the edit and set again after it.
 set touched {}
+set lost {}
+set gained {}
 foreach edit $edits {
   lassign $edit inst iterm net function
   set old [$iterm getNet]
@@ -156,9 +158,11 @@ foreach edit $edits {
     $iterm disconnect
     $old setDoNotTouch $old_mark
     dict set touched [$old getName] $old
+    dict lappend lost [$old getName] [$inst getName]/[[$iterm getMTerm] getName]
   }
   $iterm connect $net
   dict set touched [$net getName] $net
+  dict lappend gained [$net getName] [$inst getName]/[[$iterm getMTerm] getName]
   puts [format "eco: %-20s %s/%s: %s -> %s" $function [plain [$inst getName]] [[$iterm getMTerm] getName] \
     [expr {$old eq "NULL" ? "open" : [plain [$old getName]]}] [plain [$net getName]]]
 }
@@ -170,12 +174,31 @@ foreach group [lsort -unique [lmap cell $cells { spare_group [lindex $cell 1] }]
 }
 
 # Nets to route again
-# Their old wiring is removed, and the count must be the plan's, since the route may redo no other net.
+# The count must be the plan's, since the route may redo no other net. A net whose old wiring keeps to the layers
+# that the route may use is routed again whole where it lost a pin ("route"), and keeps its wiring and gains branches
+# where it only gained pins ("extend"). A net with wiring on higher layers keeps all of it ("branch"): its lost pins
+# are cut at their pin vias, and its new pins are joined to it by branches on the route's layers, so that the masks
+# above those layers stay as they are.
 set count [dict size $touched]
 puts "eco: $count nets change pins, the plan gives $planned_nets"
 if {$count != $planned_nets} {
   error "eco: $count nets change pins, not the plan's $planned_nets"
 }
+lassign [split $::env(ECO_LAYERS) -] bottom top
+set route_layers {li1}
+set inside 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getName] eq $bottom} {
+    set inside 1
+  }
+  if {$inside && [$layer getType] eq "ROUTING"} {
+    lappend route_layers [$layer getName]
+  }
+  if {[$layer getName] eq $top} {
+    set inside 0
+  }
+}
+
 set file [open $::env(TOUCHED) w]
 foreach name [lsort [dict keys $touched]] {
   set net [dict get $touched $name]
@@ -187,14 +210,36 @@ foreach name [lsort [dict keys $touched]] {
     $shapes begin $wire
     while {[$shapes next $shape]} {
       if {[$shape isVia]} {
-        lappend layers [[$shape getTechVia] getName]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend layers [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
       } else {
         lappend layers [[$shape getTechLayer] getName]
       }
     }
-    odb::dbWire_destroy $wire
   }
-  puts $file "$name [llength [$net getITerms]] [lsort -unique $layers]"
+  set layers [lsort -unique $layers]
+  set low 1
+  foreach layer $layers {
+    if {$layer ni $route_layers} {
+      set low 0
+    }
+  }
+  set net_lost [expr {[dict exists $lost $name] ? [dict get $lost $name] : {}}]
+  set net_gained [expr {[dict exists $gained $name] ? [dict get $gained $name] : {}}]
+  if {$wire eq "NULL"} {
+    set kind route
+  } elseif {$low && [llength $net_lost]} {
+    set kind route
+    odb::dbWire_destroy $wire
+  } elseif {$low} {
+    set kind extend
+  } else {
+    set kind branch
+  }
+  puts $file [join [list $name $kind [llength [$net getITerms]] $layers $net_lost $net_gained] "\t"]
 }
 close $file
 

@@ -1,12 +1,18 @@
 """Splice the routed wiring of the touched nets into the edited DEF.
 
-usage: splice.py EDIT_DEF ROUTED_DEF TOUCHED OUT_DEF
+usage: splice.py EDIT_DEF ROUTED_DEF TOUCHED CUTS BRANCHES DRC_REPORT OUT_DEF
 
-The edited DEF holds every net, with the touched nets unrouted. The routed DEF comes from the scratch session, in
-which only the touched nets are regular nets. Each touched net's entry is taken whole from the routed DEF, so its
-pins and wiring are the router's; every other line of the edited DEF is kept as it is.
+The edited DEF holds every net. The routed DEF comes from the scratch session, in which only the touched nets that
+are routed whole or extended, and the branches, are regular nets. A net routed whole or extended takes its entry from
+the routed DEF. A branch net keeps its old wiring from the edited DEF, less the vias on the pins that it lost (CUTS),
+and gains the wiring of its branches (BRANCHES). Every other line of the edited DEF is kept as it is. The route's
+violations (DRC_REPORT) must all lie between a branch and the net that it joins, which are one net once spliced, or be
+a minimum area fault of a held net within 1 um of an anchor via that the scratch session left out and the splice keeps.
 """
+import re
 import sys
+
+STATEMENT = re.compile(r"(\+ ROUTED|\bNEW)\s")
 
 
 def plain(name):
@@ -31,51 +37,146 @@ def net_entries(lines):
     return start, end, entries
 
 
+def split_entry(text):
+    """An entry as its head (name, pins and properties) and its wiring statements, without the closing ';'."""
+    text = text.rstrip()
+    if not text.endswith(";"):
+        raise SystemExit(f"splice: entry does not end with ';': {text[:80]}")
+    text = text[:-1]
+    marks = [match.start() for match in STATEMENT.finditer(text)]
+    if not marks:
+        return text, []
+    head = text[:marks[0]]
+    statements = []
+    for a, b in zip(marks, marks[1:] + [len(text)]):
+        words = text[a:b].split()
+        statements.append(" ".join(words[2:] if words[0] == "+" else words[1:]))
+    return head, statements
+
+
+def cut_statement(statement, cuts):
+    """A statement without a via that stands on a cut point, or None when nothing of it is left."""
+    words = statement.split()
+    points = re.findall(r"\(\s*(\S+)\s+(\S+)\s*(?:\S+\s*)?\)", statement)
+    if not points or re.fullmatch(r"[\w]+", words[-1]) is None or words[-1] in ("RECT", "VIRTUAL"):
+        return statement
+    x, y = None, None
+    for px, py in points:
+        x = x if px == "*" else px
+        y = y if py == "*" else py
+    if (words[0], x, y, words[-1]) not in cuts:
+        return statement
+    if len(points) == 1:
+        return None
+    return " ".join(words[:-1])
+
+
 def main():
-    edit_path, routed_path, touched_path, out_path = sys.argv[1:]
+    edit_path, routed_path, touched_path, cuts_path, branches_path, drc_path, out_path = sys.argv[1:]
     edit = open(edit_path).read().splitlines(keepends=True)
     routed = open(routed_path).read().splitlines(keepends=True)
-    touched = [plain(line.split()[0]) for line in open(touched_path) if line.strip()]
 
     for section in ("VIAS", "NONDEFAULTRULES"):
         def block(lines):
             inside = [line for line in lines if line.startswith(section + " ") or line.startswith("END " + section)]
             if not inside:
                 return []
-            first = lines.index(inside[0])
-            last = lines.index(inside[-1])
-            return lines[first:last + 1]
+            return lines[lines.index(inside[0]):lines.index(inside[-1]) + 1]
         if block(edit) != block(routed):
             raise SystemExit(f"splice: the {section} sections differ, so the routed wiring may use a via or rule "
                              "that the edited DEF lacks")
 
+    kinds = {}
+    for line in open(touched_path):
+        fields = line.rstrip("\n").split("\t")
+        kinds[plain(fields[0])] = fields[1]
+    cuts = {}
+    for line in open(cuts_path):
+        net, x, y, via = line.rstrip("\n").split("\t")
+        bottom = {"L1M1": "li1", "M1M2": "met1", "M2M3": "met2", "M3M4": "met3", "M4M5": "met4"}.get(via[:4], "")
+        cuts.setdefault(plain(net), set()).add((bottom, x, y, via))
+    branches = {}
+    anchor_vias = {}
+    for line in open(branches_path):
+        branch, net, anchor, vias = line.rstrip("\n").split("\t")
+        branches.setdefault(plain(net), []).append(plain(branch))
+        for point in vias.split():
+            x, y = point.split(",")
+            anchor_vias.setdefault(plain(net), []).append((int(x) / 1000, int(y) / 1000))
+
+    joined = {branch: net for net, names in branches.items() for branch in names}
+    violations = 0
+    for match in re.finditer(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)", open(drc_path).read()):
+        sources = [plain(source.split(":", 1)[1]) for source in match.group(2).split() if source.startswith("net:")]
+        owners = {joined.get(source, source) for source in sources}
+        box = [float(value) for value in re.findall(r"-?[\d.]+", match.group(3))[:4]]
+        if match.group(1).strip() == "Min Area" and len(sources) == 1 and any(
+                box[0] - 1 <= x <= box[2] + 1 and box[1] - 1 <= y <= box[3] + 1
+                for x, y in anchor_vias.get(sources[0], [])):
+            violations += 1
+            continue
+        if len(sources) != 2 or len(owners) != 1:
+            raise SystemExit(f"splice: the route left a violation: {match.group(1)} between {' and '.join(sources)} "
+                             f"at {match.group(3)}")
+        violations += 1
+    if "violation type" in open(drc_path).read() and not violations:
+        raise SystemExit(f"splice: unparsed violations in {drc_path}")
+
     _, _, edit_entries = net_entries(edit)
     _, _, routed_entries = net_entries(routed)
+
+    def entry_text(lines, entries, name, path):
+        if name not in entries:
+            raise SystemExit(f"splice: {name} is not in {path}")
+        first, last = entries[name]
+        return "".join(lines[first:last])
+
     replacement = {}
-    for name in touched:
-        if name not in edit_entries:
-            raise SystemExit(f"splice: {name} is not in {edit_path}")
-        if name not in routed_entries:
-            raise SystemExit(f"splice: {name} is not in {routed_path}")
-        first, last = routed_entries[name]
-        entry = routed[first:last]
-        if not any("ROUTED" in line for line in entry):
-            raise SystemExit(f"splice: {name} has no wiring in {routed_path}")
-        replacement[edit_entries[name][0]] = (edit_entries[name][1], entry)
+    removed_vias = 0
+    for name, kind in kinds.items():
+        if kind in ("route", "extend"):
+            text = entry_text(routed, routed_entries, name, routed_path)
+            if "ROUTED" not in text:
+                raise SystemExit(f"splice: {name} has no wiring in {routed_path}")
+        else:
+            head, statements = split_entry(entry_text(edit, edit_entries, name, edit_path))
+            kept = []
+            for statement in statements:
+                result = cut_statement(statement, cuts.get(name, set()))
+                if result is None or result != statement:
+                    removed_vias += 1
+                if result is not None:
+                    kept.append(result)
+            if len(statements) - len(kept) > len(cuts.get(name, set())):
+                raise SystemExit(f"splice: {name} lost more statements than it has cuts")
+            for branch in branches.get(name, []):
+                branch_head, branch_statements = split_entry(entry_text(routed, routed_entries, branch, routed_path))
+                if not branch_statements:
+                    raise SystemExit(f"splice: branch {branch} of {name} has no wiring in {routed_path}")
+                kept.extend(branch_statements)
+            wiring = "".join(f"\n      {'+ ROUTED' if i == 0 else 'NEW'} {s}" for i, s in enumerate(kept))
+            text = head.rstrip() + wiring + " ;\n"
+        replacement[edit_entries[name][0]] = (edit_entries[name][1], text)
+
+    expected = sum(len(points) for points in cuts.values())
+    if removed_vias != expected:
+        raise SystemExit(f"splice: {removed_vias} vias cut, the route listed {expected}")
 
     out = []
     i = 0
     while i < len(edit):
         if i in replacement:
-            end, entry = replacement[i]
-            out.extend(entry)
+            end, text = replacement[i]
+            out.append(text)
             i = end
         else:
             out.append(edit[i])
             i += 1
     with open(out_path, "w") as file:
         file.writelines(out)
-    print(f"splice: {len(replacement)} nets spliced into {out_path}")
+    print(f"splice: {len(replacement)} nets spliced into {out_path}, {removed_vias} pin vias cut, "
+          f"{sum(len(b) for b in branches.values())} branches added, {violations} route faults only between a branch "
+          "and its own net or beside a kept anchor via")
 
 
 main()
