@@ -5,7 +5,7 @@
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch eco/bench.patch)
-ECO_COPIED := $(RTL) $(shell jq -r '.bench.files[]' design.json) design.json
+ECO_COPIED := $(RTL) $(shell jq -r '.bench.files[]' design.json) design.json tests/reset_x_tb.sv tests/bam_dut.svh
 
 # Patched sources
 # The copy holds the design's files at their own paths below ECO_SRC, and its design.json names them there.
