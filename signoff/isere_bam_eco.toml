@@ -77,3 +77,38 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch where the scan chain passes from clk_reg's tree to clk_core's, added when the chains are stitched"
 
+# Mutants
+# Only the units that this release changes (bam_regs, bam_tracking and isere_bam) take mutants here. A kept unit
+# keeps the units inside it as well.
+
+[[mutants.keep]]
+module = "bam_sync"
+reason = "a unit of release 1.1 that this release leaves unchanged, whose mutants release 1.1's configuration draws"
+
+[[mutants.keep]]
+module = "bam_clocking"
+reason = "a unit of release 1.1 that this release leaves unchanged, whose mutants release 1.1's configuration draws"
+
+[[mutants.keep]]
+module = "bam_regport"
+reason = "a unit of release 1.1 that this release leaves unchanged, whose mutants release 1.1's configuration draws"
+
+[[mutants.keep]]
+module = "bam_turn"
+reason = "a unit of release 1.1 that this release leaves unchanged, whose mutants release 1.1's configuration draws"
+
+[[mutants.keep]]
+module = "bam_channel"
+reason = "a unit of release 1.1 that this release leaves unchanged, whose mutants release 1.1's configuration draws"
+
+[[mutants.keep]]
+module = "bam_period"
+reason = "a unit of release 1.1 that this release leaves unchanged, whose mutants release 1.1's configuration draws"
+
+[[mutants.keep]]
+module = "bam_average"
+reason = "a unit of release 1.1 that this release leaves unchanged, whose mutants release 1.1's configuration draws"
+
+[[mutants.keep]]
+module = "bam_drain"
+reason = "a unit of release 1.1 that this release leaves unchanged, whose mutants release 1.1's configuration draws"
