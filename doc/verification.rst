@@ -554,3 +554,132 @@ Limits of the netlist simulations:
   that the simulation gives, so the frames are not a second check of it.
 * The timed run reads the outputs at the next source edge rather than where the chip's receivers capture them,
   which depends on the receivers' own clock arrival, and the port budgets themselves are left to sign-off.
+
+Release 1.2
+-----------
+
+Release 1.2 changes STATUS in two ways. A write clears sticky bit i only where write data bit i is 1 (bits 0, 2 and
+5), and the new sticky bit 5 is set at the end of a turn whose tracking update takes corr + s outside -2048 to 2047.
+The model and bench changes are ``eco/model.patch`` and ``eco/bench.patch``, which ``make eco-sources`` applies
+with the RTL patch to the copy under ``build/eco/src``. The four-state reset bench and ``tests/bam_dut.svh`` are
+copied there too, so that the bench patch can change the reset bench. Release 1.1's own model, bench and tests are
+unchanged. The model clears only the bits written as one and sets bit 5 in the step that evaluates slot 511, and
+its self-test works both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Test
+     - Run
+     - What it checks
+   * - Write of zero
+     - ``turn_error``, ``overrun``, ``tracking``
+     - A write of 0 keeps every sticky bit that is set (bit 0, bits 0 and 2, bits 0 and 5). ``turn_error`` also
+       writes every bit but bit 0 (0xFFDE), which must keep bit 0.
+   * - One-bit clear
+     - ``turn_error``, ``overrun``, ``tracking``
+     - 0x0004 clears overrun and keeps the turn error, 0x0001 does the reverse, and 0x0020 clears bit 5 and keeps
+       the turn error.
+   * - Clear and event in one core cycle
+     - ``turn_error`` (bit 0), ``tracking`` (bit 5)
+     - The event must win. See below.
+   * - Saturation sets bit 5
+     - ``tracking``
+     - Open loop at gain 0. Negative saturation sets it, a cleared bit 5 is set again at the next saturating turn
+       end, and positive saturation sets it after a climb whose updates leave it clear.
+   * - Updates that don't saturate
+     - ``tracking``, ``workload``
+     - Closed-loop turns, the climb from -2048 to 2047, and zero steps (D = 5) with the correction at exactly
+       -2048 and at exactly 2047 leave bit 5 clear. The workload's loop never saturates.
+   * - Turn error
+     - ``tracking``
+     - While every full turn saturates, bit 5 is cleared and a marker cuts the turn short. Bit 5 stays clear.
+   * - Core reset
+     - ``reset_core``
+     - In rate B the loop is driven into saturation (gain 0, setpoint -24000) and bit 5 reads 1. After the core
+       reset STATUS reads 0x0008.
+   * - Sustained workload
+     - ``workload``
+     - STATUS is read after each of the three frames and at the end, and every read is compared whole with the
+       model.
+   * - Four-state reset
+     - ``tests/reset_x_tb.sv``
+     - STATUS is read after the chip reset (bits 5 to 0 zero), after the core reset and after the register-port
+       reset, and an unknown bit in the read data fails. Before the core reset the loop is driven into
+       saturation, and STATUS is polled until bit 5 reads 1.
+
+The bench can't see the core edge at which a register access executes, so the same-cycle test measures it. For
+an aligned access clk_reg is held low and restarted a sixteenth of a clk_a period after a chosen core edge S. Every
+clk_reg edge of the access then keeps the same phase to the core edges, at least 0.8 ns from any of them, so the
+access executes a fixed number of edges after S. The event comes at model edge S + d, as a marker for the turn
+error or as the capture of slot 511 for a saturating update. An aligned read shows the bit set exactly when the
+event came at an earlier edge than the access, so the first d at which a read misses the event (d0) is the one
+where the two meet. The bench finds d0 by bisection over -4 to 28, then writes one to the bit at d0 - 1, d0 and
+d0 + 1. The model takes that clear at model edge S + d0, ahead of the event of the same edge, and each result must
+match it: cleared, set and set. Each bit takes seven reads and three writes. We found d0 = 9 for the turn error and
+d0 = 6 for saturation in every run, on the RTL and on the synthesized netlist. The test assumes that a read and a
+write take the same number of core edges, which the interface leaves open, so a design that differs there fails
+it. The overrun bit is not aligned, because a skipped turn may count at either end of the turn.
+
+Three tests were added for mutants of ``bam_regs`` that survived earlier draws. Each channel in turn becomes a
+disabled tracking reference with a table read of it as the last core access, and then gets a write to an entry that
+its codes never select (``tracking``). A table read of a disabled channel borrows its lookup for one slot, which the
+interface doesn't describe, so a turn error discards the turn that holds the read. And a resume written while
+running is the last core write before a second rate switch, back to rate A (``rate_b``).
+
+The figures below come from our runs on commit ec10446. Sign-off ran on ``signoff/isere_bam_eco.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Run
+     - Result
+   * - Sign-off bench, patched RTL
+     - 12 runs pass in 20.5 s (``tracking`` 1.5 s, ``rate_b`` 0.9 s, ``long_period`` 11.2 s)
+   * - Sign-off coverage
+     - lines 100% (801 of 801), branches 99.7% (304 of 305), the same ``bam_phase`` branch as release 1.1
+   * - Sign-off mutants, default draw
+     - 28 of 30 caught, 20 of 20 in control logic
+   * - Sign-off mutants, ``--seed 2``
+     - 29 of 30 caught (one more proved equivalent), 18 of 20 in control logic
+   * - Sign-off gatesim, synthesized netlist
+     - 12 runs pass from three random starts and from all ones. The final netlist was not run, because
+       ``build/eco/pd/final.def`` does not exist yet.
+   * - Simulator, synthesized netlist, zero delay
+     - ``workload``, ``overrun``, ``turn_error``, ``tracking``, ``reset_core`` and ``rate_b`` pass
+   * - Four-state reset, patched RTL and synthesized netlist
+     - RESET_X PASS, 15,179 samples of every output
+   * - Bench on release 1.1's RTL
+     - ``turn_error`` (4 errors), ``overrun`` (4), ``tracking`` (18) and ``reset_core`` (2) fail, the other eight
+       pass
+   * - Four-state reset on release 1.1's RTL
+     - RESET_X FAIL, the correction never saturated before the core reset
+   * - Release 1.1's bench on release 1.1 (``signoff/isere_bam.toml``)
+     - 12 runs pass
+
+On release 1.1's RTL every write of zero or of a single bit failed, for example ``turn error after a write of zero:
+register 21 read 0000, expected 0001``, and so did every bit 5 check, down to the first aligned read (``an aligned
+read missed an event -4 edges after its start``). The aligned turn error passes there, since release 1.1 also lets
+the event win. A copy of the patched RTL in which the clear wins was run by hand and failed both aligned tests at
+d0 (``STATUS after a clear at offset 9, coincident 9: register 21 read 0002, expected 0001``). So did a copy with
+bit 5 left without reset in the four-state run (``STATUS read 0000000000x00000``). Neither copy is kept as a test
+input.
+
+Five survivors are left over both draws. We found no test for them that the interface supports, and none was
+proved equivalent:
+
+* ``cmd_addr[4]`` stuck at 1 in the CAL_DATA compare would take 0x09 for 0x19, but 0x09 is a clk_reg address that
+  never reaches the core.
+* ``!cmd_we`` stuck at 1 in the acknowledge logic makes a CAL_DATA write wait three more cycles and acknowledge
+  with table data on ``reg_rdata``. The interface gives no value of ``reg_rdata`` during a write's acknowledge.
+* The case match that loads the CAL_DATA read wait count, inverted, moves the load into the idle state, where the
+  previous command still stands. By our reading the count is then 3 whenever a read starts, except for the first
+  read after a core reset, which is acknowledged one cycle late. Only the handshake's timing changes, which the
+  interface leaves open.
+* ``last_stage`` without reset can, by our reading, only make the loop evaluate once after a core reset, and that
+  evaluation gives the reset values.
+* ``error_stage`` stuck at 0 for ``drift_late`` loads the pending late drift at a turn error. Once a turn's
+  update is made, the next turn's slot 0 loads the same value, so we see no turn error that comes between the
+  two.
