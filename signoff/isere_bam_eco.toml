@@ -87,7 +87,7 @@ except = ["eco_*", "_20442_", "_20467_", "_20622_", "_21070_", "_21073_", "_2170
   "g_channel[3].u_channel.u_combiner.phase_stage[14]", "net2681", "net5373", "scan_enable_leaf_2419640",
   "spare_regs_high", "spare_regs_low", "spare_tracking_low", "u_regs.cal_wdata[0]", "u_regs.cal_wdata[2]",
   "u_regs.cal_wdata[5]"]
-reason = "the plan's touched nets are routed again on met1 to met3, so mcon, met1, via, met2, via2 and met3 change, li1 only by the lower enclosures of the new pin vias, and via3 and met4 change where four of them (_20467_, _21706_, u_regs.cal_wdata[2] and u_regs.cal_wdata[5]) lose their old met4 wiring; li1, via4 and met5 stay as they are"
+reason = "the plan's touched nets get new wiring on met1 and met2 alone: a net whose old wiring keeps to those layers is routed again or extended, and any other keeps all its wiring, loses only the pin vias of the pins that left it and gains branches, so that the GDS changes on mcon, met1, via and met2 alone (make eco-masks); the check here also counts the li1 enclosures of the new pin vias, which lie inside the cells' li1 pins"
 
 # Targets of the change: no cell added, removed, moved or resized, and no net routed again beyond the plan's count
 [[goal]]
@@ -109,3 +109,39 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 28
+
+# Mutants
+# Only the units that this release changes (bam_regs, bam_tracking and isere_bam) take mutants here. A kept unit
+# keeps the units inside it as well.
+
+[[mutants.keep]]
+module = "bam_sync"
+reason = "a unit of release 1.1 that this release leaves unchanged, whose mutants release 1.1's configuration draws"
+
+[[mutants.keep]]
+module = "bam_clocking"
+reason = "a unit of release 1.1 that this release leaves unchanged, whose mutants release 1.1's configuration draws"
+
+[[mutants.keep]]
+module = "bam_regport"
+reason = "a unit of release 1.1 that this release leaves unchanged, whose mutants release 1.1's configuration draws"
+
+[[mutants.keep]]
+module = "bam_turn"
+reason = "a unit of release 1.1 that this release leaves unchanged, whose mutants release 1.1's configuration draws"
+
+[[mutants.keep]]
+module = "bam_channel"
+reason = "a unit of release 1.1 that this release leaves unchanged, whose mutants release 1.1's configuration draws"
+
+[[mutants.keep]]
+module = "bam_period"
+reason = "a unit of release 1.1 that this release leaves unchanged, whose mutants release 1.1's configuration draws"
+
+[[mutants.keep]]
+module = "bam_average"
+reason = "a unit of release 1.1 that this release leaves unchanged, whose mutants release 1.1's configuration draws"
+
+[[mutants.keep]]
+module = "bam_drain"
+reason = "a unit of release 1.1 that this release leaves unchanged, whose mutants release 1.1's configuration draws"
