@@ -112,3 +112,61 @@ $(ECO_DIR)/equivalence/final/proved: $(ECO_DIR)/equivalence/final.stamp
 eco-equivalence-final: $(ECO_DIR)/equivalence/final/proved
 
 .PHONY: eco-layout eco-equivalence-final
+
+# Spare cells after the change
+# Unused spares must still be placed, tied and open, and used ones connected as eco/plan.txt says, with its names
+# resolved on the base layout. Distances beyond the spare plan's bound are reported, not failed, because the bound
+# was planned for complete groups and the base layout is held to it with every group complete.
+SPARES_ECO_DEF ?= $(ECO_FINAL).def
+SPARES_BASE_DEF ?= $(BASE_FINAL).def
+SPARES_ECO_CASES := $(ECO_PD)/spares_cases
+check_spares_eco = $(PYTHON) scripts/check_spares.py --eco eco/plan.txt --base-def $(2) $(3) flow/spares.txt $(1) \
+  $(CELL_LEF) $(MACRO_LEFS)
+spares_eco_damage = sed -f tests/cases/$(1).sed $(2) > $(3) && ! cmp -s $(2) $(3)
+spares_eco_refused = if $(call check_spares_eco,$(1),$(2)) > $(3); then echo "$(notdir $(3)): the bad input passed"; \
+  exit 1; fi
+
+check-spares-eco: $(SPARES_ECO_DEF) $(SPARES_BASE_DEF) eco/plan.txt $(MACRO_LEFS)
+	$(call check_spares_eco,$(SPARES_ECO_DEF),$(SPARES_BASE_DEF),--beyond $(ECO_PD)/spares_beyond.txt) \
+	  > $(ECO_PD)/check_spares.txt; status=$$?; cat $(ECO_PD)/check_spares.txt; exit $$status
+
+# Bad inputs: release 1.1's two on the changed layout, four faults of the change, the unused inverters all removed,
+# and a spare removed from the base layout
+check-spares-eco-test: $(SPARES_ECO_DEF) $(SPARES_BASE_DEF) eco/plan.txt $(MACRO_LEFS)
+	@mkdir -p $(SPARES_ECO_CASES)
+	$(call spares_eco_damage,removed_spare,$(SPARES_ECO_DEF),$(SPARES_ECO_CASES)/removed_spare.def)
+	$(call spares_eco_refused,$(SPARES_ECO_CASES)/removed_spare.def,$(SPARES_BASE_DEF),$(SPARES_ECO_CASES)/removed_spare.txt)
+	grep "^FAIL spare_front2_4: missing" $(SPARES_ECO_CASES)/removed_spare.txt
+
+	$(call spares_eco_damage,floating_spare_input,$(SPARES_ECO_DEF),$(SPARES_ECO_CASES)/floating_spare_input.def)
+	$(call spares_eco_refused,$(SPARES_ECO_CASES)/floating_spare_input.def,$(SPARES_BASE_DEF),$(SPARES_ECO_CASES)/floating_spare_input.txt)
+	grep "^FAIL spare_regs_12 CLK: floating" $(SPARES_ECO_CASES)/floating_spare_input.txt
+
+	$(call spares_eco_damage,eco_swapped_spare_pins,$(SPARES_ECO_DEF),$(SPARES_ECO_CASES)/swapped_spare_pins.def)
+	$(call spares_eco_refused,$(SPARES_ECO_CASES)/swapped_spare_pins.def,$(SPARES_BASE_DEF),$(SPARES_ECO_CASES)/swapped_spare_pins.txt)
+	grep "^FAIL spare_tracking_3 A1: on net net2681, planned _21073_" $(SPARES_ECO_CASES)/swapped_spare_pins.txt
+
+	$(call spares_eco_damage,eco_unmoved_pin,$(SPARES_ECO_DEF),$(SPARES_ECO_CASES)/unmoved_pin.def)
+	$(call spares_eco_refused,$(SPARES_ECO_CASES)/unmoved_pin.def,$(SPARES_BASE_DEF),$(SPARES_ECO_CASES)/unmoved_pin.txt)
+	grep -F "FAIL move u_tracking.track_drift[12]/SCD: on net g_channel[3].u_channel.u_combiner.phase_stage[14], planned eco_saturated" \
+	  $(SPARES_ECO_CASES)/unmoved_pin.txt
+
+	$(call spares_eco_damage,eco_stray_pin,$(SPARES_ECO_DEF),$(SPARES_ECO_CASES)/stray_pin.def)
+	$(call spares_eco_refused,$(SPARES_ECO_CASES)/stray_pin.def,$(SPARES_BASE_DEF),$(SPARES_ECO_CASES)/stray_pin.txt)
+	grep "^FAIL _41059_ A2: on net eco_clear_turn_error_n, on u_regs.turn_error_sticky in the base layout" \
+	  $(SPARES_ECO_CASES)/stray_pin.txt
+	grep "^FAIL 29 nets change pins, the ECO plan gives 28" $(SPARES_ECO_CASES)/stray_pin.txt
+
+	$(call spares_eco_damage,eco_moved_tie,$(SPARES_ECO_DEF),$(SPARES_ECO_CASES)/moved_tie.def)
+	$(call spares_eco_refused,$(SPARES_ECO_CASES)/moved_tie.def,$(SPARES_BASE_DEF),$(SPARES_ECO_CASES)/moved_tie.txt)
+	grep "^FAIL spare_regs_tie: .* at (10.000, 1044.480) FS, .* in the base layout" $(SPARES_ECO_CASES)/moved_tie.txt
+
+	$(call spares_eco_damage,eco_no_spare_inverter,$(SPARES_ECO_DEF),$(SPARES_ECO_CASES)/no_spare_inverter.def)
+	$(call spares_eco_refused,$(SPARES_ECO_CASES)/no_spare_inverter.def,$(SPARES_BASE_DEF),$(SPARES_ECO_CASES)/no_spare_inverter.txt)
+	grep "^FAIL no unused inv_2 left" $(SPARES_ECO_CASES)/no_spare_inverter.txt
+
+	$(call spares_eco_damage,removed_spare,$(SPARES_BASE_DEF),$(SPARES_ECO_CASES)/base_removed_spare.def)
+	$(call spares_eco_refused,$(SPARES_ECO_DEF),$(SPARES_ECO_CASES)/base_removed_spare.def,$(SPARES_ECO_CASES)/base_removed_spare.txt)
+	grep "^FAIL base layout: spare_front2_4: missing" $(SPARES_ECO_CASES)/base_removed_spare.txt
+
+.PHONY: check-spares-eco check-spares-eco-test

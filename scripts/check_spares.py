@@ -1,6 +1,7 @@
 """Spare cells of a layout against the spare cell plan.
 
 check_spares.py PLAN DEF CELL_LEF [MACRO_LEF ...]
+check_spares.py --eco ECO_PLAN --base-def BASE_DEF [--beyond FILE] PLAN DEF CELL_LEF [MACRO_LEF ...]
 """
 
 import math
@@ -287,10 +288,25 @@ def joined(pins):
     return f"({' '.join(pins[0])}{' ...' if len(pins) > 1 else ''})"
 
 
-def check_groups(groups, macros, components, nets, pin_net, problems):
-    """Problems of the spare groups; returns the missing cell count and the complete groups with their cells."""
+def plain(name):
+    return name.replace("\\", "")
+
+
+def check_planned(instance, pin, net, planned, problems):
+    if net is None:
+        problems.append(f"{instance} {pin}: on no net, planned {planned}")
+    elif plain(net) != planned:
+        problems.append(f"{instance} {pin}: on net {plain(net)}, planned {planned}")
+
+
+def check_groups(groups, macros, components, nets, pin_net, problems, used=None):
+    """Problems of the spare groups; returns the missing cell count and the complete groups with their cells.
+
+    used gives, for each spare that a change has taken, its pins with the plain names of their planned nets.
+    """
     missing = 0
     complete = []
+    used = used or {}
 
     def open_output(instance, pin):
         net = pin_net.get((instance, pin))
@@ -327,11 +343,19 @@ def check_groups(groups, macros, components, nets, pin_net, problems):
         if not any(instance in components for instance, master in [(tie, TIE_MASTER)] + members):
             continue
         expected = {(tie, TIE_LOW)}
+        high = f"spare_{group}_high"
+        high_planned = any(high in used.get(instance, {}).values() for instance, master in members)
         for instance, master in members:
             if instance not in components or components[instance][0] != master:
                 continue
+            planned = used.get(instance, {})
             inputs, outputs = signal_pins(macros, master)
             for pin in inputs:
+                if pin in planned:
+                    check_planned(instance, pin, pin_net.get((instance, pin)), planned[pin], problems)
+                    if planned[pin] == low:
+                        expected.add((instance, pin))
+                    continue
                 expected.add((instance, pin))
                 net = pin_net.get((instance, pin))
                 if net is None:
@@ -339,8 +363,13 @@ def check_groups(groups, macros, components, nets, pin_net, problems):
                 elif net != low:
                     problems.append(f"{instance} {pin}: on net {net}, not on {low}")
             for pin in outputs:
-                open_output(instance, pin)
-        if tie in components:
+                if pin in planned:
+                    check_planned(instance, pin, pin_net.get((instance, pin)), planned[pin], problems)
+                else:
+                    open_output(instance, pin)
+        if tie in components and high_planned:
+            check_planned(tie, TIE_HIGH, pin_net.get((tie, TIE_HIGH)), high, problems)
+        elif tie in components:
             open_output(tie, TIE_HIGH)
         if low not in nets:
             problems.append(f"{low}: missing")
@@ -388,7 +417,39 @@ def logic_cells(planned, macros, components, problems):
     return logic, macro_count, physical
 
 
-def check(plan_path, def_path, lef_paths):
+def centre_function(macros, scale, components):
+    def centre(name):
+        master, status, x, y, orientation = components[name]
+        width, height = macros[master]["size"]
+        if orientation in TURNED:
+            width, height = height, width
+        return x / scale + width / 2, y / scale + height / 2
+    return centre
+
+
+def nearest_sites(logic, centre, sites):
+    """Each logic cell's distance to the farthest cell of its nearest site, as (distance, cell, site, x, y)."""
+    # The farthest cell of a site from a point follows from the ranges of x + y and x - y over the site.
+    ranges = []
+    for site, cells in sites:
+        sums = [sum(centre(instance)) for instance in cells]
+        differences = [centre(instance)[0] - centre(instance)[1] for instance in cells]
+        ranges.append((site, -min(sums), max(sums), -min(differences), max(differences)))
+    distances = []
+    for name in logic:
+        x, y = centre(name)
+        total, difference = x + y, x - y
+        best = math.inf
+        for site, low_sum, high_sum, low_difference, high_difference in ranges:
+            reach = max(total + low_sum, high_sum - total, difference + low_difference, high_difference - difference)
+            if reach < best:
+                best = reach
+                nearest = site
+        distances.append((best, name, nearest, x, y))
+    return distances
+
+
+def read_plan_and_cells(plan_path, lef_paths):
     bound, groups, unit_count = read_plan(plan_path)
     macros = {}
     for path in lef_paths:
@@ -399,6 +460,11 @@ def check(plan_path, def_path, lef_paths):
     for master in set(planned.values()):
         if master not in macros:
             raise ReadError(f"{plan_path}: {master} is in no LEF given")
+    return bound, groups, unit_count, macros, planned
+
+
+def check(plan_path, def_path, lef_paths):
+    bound, groups, unit_count, macros, planned = read_plan_and_cells(plan_path, lef_paths)
     scale, components, nets, pin_net = read_def(def_path)
 
     problems = []
@@ -411,36 +477,14 @@ def check(plan_path, def_path, lef_paths):
     print(f"check_spares: {len(planned) - missing} of {len(planned)} planned cells found, {len(complete)} of "
           f"{len(groups)} groups complete")
 
-    def centre(name):
-        master, status, x, y, orientation = components[name]
-        width, height = macros[master]["size"]
-        if orientation in TURNED:
-            width, height = height, width
-        return x / scale + width / 2, y / scale + height / 2
+    centre = centre_function(macros, scale, components)
 
     # Distance
-    # The farthest cell of a group from a point follows from the ranges of x + y and x - y over the group.
     largest = None
     if not complete:
         problems.append("no complete group, so no logic cell has a group within reach")
     elif logic:
-        ranges = []
-        for group, cells in complete:
-            sums = [sum(centre(instance)) for instance in cells]
-            differences = [centre(instance)[0] - centre(instance)[1] for instance in cells]
-            ranges.append((group, -min(sums), max(sums), -min(differences), max(differences)))
-        distances = []
-        for name in logic:
-            x, y = centre(name)
-            total, difference = x + y, x - y
-            best = math.inf
-            for group, low_sum, high_sum, low_difference, high_difference in ranges:
-                reach = max(total + low_sum, high_sum - total, difference + low_difference,
-                            high_difference - difference)
-                if reach < best:
-                    best = reach
-                    nearest = group
-            distances.append((best, name, nearest, x, y))
+        distances = nearest_sites(logic, centre, complete)
         largest, name, nearest, x, y = max(distances)
         ordered = sorted(item[0] for item in distances)
         print(f"check_spares: farthest logic cell {name} ({components[name][0]}) at ({x:.1f}, {y:.1f}) um, "
@@ -469,13 +513,295 @@ def check(plan_path, def_path, lef_paths):
     return 0
 
 
+# ECO plan
+# cell FUNCTION SPARE MASTER PIN=NET ..., move INSTANCE/PIN NET and nets COUNT, as the ECO stage reads them
+def read_eco_plan(path):
+    cells = {}
+    moves = []
+    count = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            where = f"{path}:{number}"
+            if words[0] == "cell" and len(words) >= 5:
+                function, spare, master = words[1:4]
+                if spare in cells:
+                    raise ReadError(f"{where}: {spare} is taken twice")
+                pins = {}
+                for word in words[4:]:
+                    pin, equals, net = word.partition("=")
+                    if not pin or not equals or not net:
+                        raise ReadError(f"{where}: connection not understood: {word}")
+                    if pin in pins:
+                        raise ReadError(f"{where}: pin {pin} of {spare} is given twice")
+                    pins[pin] = net
+                cells[spare] = (function, PREFIX + master, pins, where)
+            elif words[0] == "move" and len(words) == 3 and "/" in words[1].strip("/"):
+                instance, pin = words[1].rsplit("/", 1)
+                if any((instance, pin) == move[:2] for move in moves):
+                    raise ReadError(f"{where}: {words[1]} moves twice")
+                moves.append((instance, pin, words[2], where))
+            elif words[0] == "nets" and len(words) == 2 and count is None and words[1].isdigit():
+                count = int(words[1])
+            else:
+                raise ReadError(f"{where}: line not understood: {line.strip()}")
+    if count is None or not (cells or moves):
+        raise ReadError(f"{path}: the ECO plan needs one nets line and a cell or move line")
+    return cells, moves, count
+
+
+def layout_names(components, nets):
+    """Instances and nets by their plain names, and register cells by the RTL register's name."""
+    instances = {plain(name): name for name in components}
+    registers = {}
+    for name in components:
+        text = plain(name)
+        cut = text.find("$")
+        if cut > 0:
+            register = text[:cut]
+            registers[register] = None if register in registers else name
+    return instances, registers, {plain(name): name for name in nets}
+
+
+def describe(component, scale):
+    master, status, x, y, orientation = component
+    if x is None:
+        return f"{master} {status}"
+    return f"{master} {status} at ({x / scale:.3f}, {y / scale:.3f}) {orientation}"
+
+
+def check_eco(plan_path, def_path, lef_paths, eco_path, base_path, beyond_path):
+    bound, groups, unit_count, macros, planned = read_plan_and_cells(plan_path, lef_paths)
+    cells, moves, net_count = read_eco_plan(eco_path)
+    base_scale, base_components, base_nets, base_pin_net = read_def(base_path)
+    scale, components, nets, pin_net = read_def(def_path)
+    instances, registers, base_net_names = layout_names(base_components, base_nets)
+    group_of = {f"spare_{group}_{index}": group for group, members in groups for index in range(len(members))}
+
+    # Plan nets
+    # Plain net names and registers name the base layout's nets, since a pin that the change moves is on another
+    # net afterwards. A net of the base layout by name, or a new eco_ net, keeps its name through the change.
+    def find_instance(text, where):
+        if text in instances:
+            return instances[text]
+        if registers.get(text, "") is None:
+            raise ReadError(f"{where}: more than one cell of {base_path} is named after register {text}")
+        if text in registers:
+            return registers[text]
+        raise ReadError(f"{where}: {base_path} has no cell or register {text}")
+
+    def check_pin(instance, master, pin, where):
+        if master not in macros or macros[master]["pins"].get(pin, {}).get("use") in (None, "POWER", "GROUND"):
+            raise ReadError(f"{where}: {plain(instance)} ({master}) has no signal pin {pin}")
+
+    def plan_net(text, group, where):
+        if text in ("HI", "LO"):
+            if group is None:
+                raise ReadError(f"{where}: {text} names the tie cell of a spare's group, so it is only for cells")
+            return f"spare_{group}_{'high' if text == 'HI' else 'low'}"
+        register_pin = re.fullmatch(r"([A-Z_0-9]+)@(.+)", text)
+        if register_pin:
+            pin, register = register_pin.groups()
+            instance = find_instance(register, where)
+            check_pin(instance, base_components[instance][0], pin, where)
+            net = base_pin_net.get((instance, pin))
+            if net is None:
+                raise ReadError(f"{where}: {register}/{pin} is on no net in {base_path}")
+            return plain(net)
+        if text in base_net_names or text.startswith("eco_"):
+            return text
+        raise ReadError(f"{where}: {base_path} has no net {text}")
+
+    used = {}
+    for spare, (function, master, pins, where) in cells.items():
+        if spare not in group_of:
+            raise ReadError(f"{where}: {spare} is no spare cell of {plan_path}")
+        if master != planned[spare]:
+            raise ReadError(f"{where}: {spare} is {planned[spare]} in {plan_path}, not {master}")
+        for pin in pins:
+            check_pin(spare, master, pin, where)
+        used[spare] = {pin: plan_net(net, group_of[spare], where) for pin, net in pins.items()}
+    moved = {}
+    for name, pin, text, where in moves:
+        instance = find_instance(name, where)
+        if instance in planned:
+            raise ReadError(f"{where}: {name} is a spare or tie cell, which only a cell line can take")
+        check_pin(instance, base_components[instance][0], pin, where)
+        moved[(instance, pin)] = (f"{name}/{pin}", plan_net(text, None, where))
+    used_groups = sorted({group_of[spare] for spare in used})
+    used_types = sorted({master for function, master, pins, where in cells.values()})
+
+    # Base layout
+    # The bound was planned for complete groups, so the base layout must meet it with every group complete.
+    base_problems = []
+    base_missing, base_complete = check_groups(groups, macros, base_components, base_nets, base_pin_net,
+                                               base_problems)
+    base_logic = logic_cells(planned, macros, base_components, base_problems)[0]
+    base_largest = None
+    if len(base_complete) < len(groups):
+        base_problems.append(f"{len(base_complete)} of {len(groups)} groups complete")
+    elif base_logic:
+        base_largest = max(nearest_sites(base_logic, centre_function(macros, base_scale, base_components),
+                                         base_complete))[0]
+        if base_largest > bound:
+            base_problems.append(f"largest distance {base_largest:.1f} um, beyond {bound:g} um")
+    problems = [f"base layout: {problem}" for problem in base_problems]
+
+    # Changed layout
+    missing, complete = check_groups(groups, macros, components, nets, pin_net, problems, used)
+    logic, macro_count, physical = logic_cells(planned, macros, components, problems)
+    unused_complete = [(group, members) for group, members in complete if group not in used_groups]
+    print(f"check_spares: plan {plan_path}: {len(groups)} groups ({unit_count} units, {len(groups) - unit_count} "
+          f"cover), {len(planned) - len(groups)} spare cells and {len(groups)} tie cells, bound {bound:g} um")
+    print(f"check_spares: ECO plan {eco_path}: {plural(len(used), 'spare cell')} of {len(used_types)} types in "
+          f"{plural(len(used_groups), 'group')} ({', '.join(used_groups)}), {plural(len(moved), 'moved pin')}, "
+          f"{net_count} nets")
+    base_reach = f"largest distance {base_largest:.1f} um" if base_largest is not None else "no distance measured"
+    print(f"check_spares: base layout {base_path}: {len(planned) - base_missing} of {len(planned)} planned cells "
+          f"found, {len(base_complete)} of {len(groups)} groups complete, {len(base_logic)} logic cells, "
+          f"{base_reach}")
+    print(f"check_spares: layout {def_path}: {len(components)} components, {len(logic)} logic cells, "
+          f"{macro_count} macros, {physical} taps, fill, decap and diodes")
+    print(f"check_spares: {len(planned) - missing} of {len(planned)} planned cells found, {len(used)} used, "
+          f"{len(unused_complete)} of {len(groups)} groups complete and unused")
+
+    # Spare and tie cells stay where they were
+    for instance in planned:
+        if instance in components and instance in base_components and \
+                components[instance] != base_components[instance]:
+            problems.append(f"{instance}: {describe(components[instance], scale)}, "
+                            f"{describe(base_components[instance], base_scale)} in the base layout")
+
+    # Moved pins
+    for (instance, pin), (label, net) in moved.items():
+        if instance not in components:
+            problems.append(f"move {label}: {plain(instance)} missing")
+            continue
+        found = pin_net.get((instance, pin))
+        if found is None:
+            problems.append(f"move {label}: on no net, planned {net}")
+        elif plain(found) != net:
+            problems.append(f"move {label}: on net {plain(found)}, planned {net}")
+
+    # Every other pin
+    # A pin that the plan neither moves nor gives to a spare stays on its net. Cells that are in one layout alone
+    # are the sign-off command's frozen check, and spare and tie cells are checked above.
+    changed = set()
+    for key in sorted(set(base_pin_net) | set(pin_net)):
+        before, after = (plain(net) if net else None for net in (base_pin_net.get(key), pin_net.get(key)))
+        if before == after:
+            continue
+        changed.update(net for net in (before, after) if net)
+        instance, pin = key
+        if instance in planned or key in moved:
+            continue
+        if instance != "PIN" and (instance not in components or instance not in base_components):
+            continue
+        problems.append(f"{plain(instance)} {pin}: on {f'net {after}' if after else 'no net'}, "
+                        f"{f'on {before}' if before else 'on no net'} in the base layout, and the plan moves "
+                        "no such pin")
+    print(f"check_spares: {len(changed)} nets change pins from the base layout, the ECO plan gives {net_count}")
+    if len(changed) != net_count:
+        problems.append(f"{len(changed)} nets change pins, the ECO plan gives {net_count}")
+
+    # Distance
+    # A used cell takes its group out of the complete groups. Each cell type that the change used is measured
+    # again, to the nearest spare of that type that is still unused, whatever its group.
+    centre = centre_function(macros, scale, components)
+    measures = []
+    reach_problems = []
+    if not unused_complete:
+        reach_problems.append("no complete unused group, so no logic cell has a group within reach")
+    elif logic:
+        distances = [(distance, name, f"group {group}", x, y)
+                     for distance, name, group, x, y in nearest_sites(logic, centre, unused_complete)]
+        measures.append(("group", "the nearest complete group", distances))
+    for master in used_types:
+        sites = [(instance, [instance]) for instance, kind in planned.items() if kind == master and
+                 instance not in used and instance in components and components[instance][0] == master and
+                 components[instance][1] in PLACED]
+        short = master[len(PREFIX):]
+        if not sites:
+            reach_problems.append(f"no unused {short} left")
+        elif logic:
+            measures.append((short, f"the nearest unused {short}", nearest_sites(logic, centre, sites)))
+    beyond = {}
+    largest = None
+    group_beyond = 0
+    for measure, label, distances in measures:
+        farthest, name, nearest, x, y = max(distances)
+        ordered = sorted(item[0] for item in distances)
+        count = sum(1 for item in ordered if item > bound)
+        print(f"check_spares: distance to {label}: median {percentile(ordered, 0.5):.1f} um, 90% "
+              f"{percentile(ordered, 0.9):.1f} um, 99% {percentile(ordered, 0.99):.1f} um, largest {farthest:.1f} "
+              f"um ({plain(name)} at ({x:.1f}, {y:.1f}) um, from {nearest}), {plural(count, 'logic cell')} beyond "
+              f"{bound:g} um")
+        if measure == "group":
+            largest, group_beyond = farthest, count
+        for distance, name, nearest, x, y in distances:
+            if distance > bound:
+                beyond.setdefault(name, {})[measure] = distance
+    if beyond_path is not None:
+        with open(beyond_path, "w") as handle:
+            handle.write(f"# Logic cells of {def_path} beyond {bound:g} um of a complete unused group or of an "
+                         "unused spare of a used type, farthest first\n")
+            handle.write("# cell master x_um y_um " + " ".join(measure for measure, label, d in measures) + "\n")
+            whole = {measure: {name: distance for distance, name, *rest in distances}
+                     for measure, label, distances in measures}
+            for name in sorted(beyond, key=lambda item: (-max(beyond[item].values()), item)):
+                x, y = centre(name)
+                handle.write(f"{plain(name)} {components[name][0]} {x:.1f} {y:.1f} " +
+                             " ".join(f"{whole[measure][name]:.1f}" for measure, label, d in measures) + "\n")
+        print(f"check_spares: {plural(len(beyond), 'logic cell')} beyond {bound:g} um by any measure, listed in "
+              f"{beyond_path}")
+    if not base_problems and largest is not None:
+        print("check_spares: the bound was planned for complete groups and the base layout meets it with every "
+              "group complete, so distances beyond it after the change are reported and not failed")
+
+    # Verdict
+    # Problems of reach follow the base layout's, so that a long list of cell faults can't push them out of view.
+    problems[len(base_problems):len(base_problems)] = reach_problems
+    for problem in problems[:SHOWN]:
+        print(f"FAIL {problem}")
+    if len(problems) > SHOWN:
+        print(f"FAIL ... and {len(problems) - SHOWN} more problems")
+    reach = f"largest distance {largest:.1f} um to a complete group" if largest is not None \
+        else "no distance measured"
+    if problems:
+        print(f"check_spares: FAIL {plural(len(problems), 'problem')}, {missing} of {len(planned)} planned spare "
+              f"and tie cells missing, {len(unused_complete)} of {len(groups)} groups complete and unused, {reach}")
+        return 1
+    print(f"check_spares: PASS {len(planned) - len(groups) - len(used)} unused spares in place, tied and open, "
+          f"{len(groups)} tie cells in place, {len(used)} used spares and {len(moved)} moved pins as planned, {reach} "
+          f"({plural(group_beyond, 'logic cell')} beyond {bound:g} um, reported)")
+    return 0
+
+
 def main():
-    if len(sys.argv) < 4:
+    arguments = sys.argv[1:]
+    options = {}
+    while arguments and arguments[0] in ("--eco", "--base-def", "--beyond"):
+        if len(arguments) < 2 or arguments[0] in options:
+            print(f"check_spares: FAIL option {arguments[0]} has no value or is given twice")
+            return 1
+        options[arguments[0]] = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) < 3:
         print("usage: check_spares.py PLAN DEF CELL_LEF [MACRO_LEF ...]")
+        print("       check_spares.py --eco ECO_PLAN --base-def BASE_DEF [--beyond FILE] PLAN DEF CELL_LEF "
+              "[MACRO_LEF ...]")
         print("check_spares: FAIL no plan, DEF or cell LEF given")
         return 1
+    if ("--eco" in options) != ("--base-def" in options) or ("--beyond" in options and "--eco" not in options):
+        print("check_spares: FAIL --eco and --base-def go together, and --beyond needs them")
+        return 1
     try:
-        return check(sys.argv[1], sys.argv[2], sys.argv[3:])
+        if "--eco" in options:
+            return check_eco(arguments[0], arguments[1], arguments[2:], options["--eco"], options["--base-def"],
+                             options.get("--beyond"))
+        return check(arguments[0], arguments[1], arguments[2:])
     except (ReadError, OSError, UnicodeDecodeError) as error:
         print(f"check_spares: FAIL {error}")
         return 1
