@@ -422,13 +422,176 @@ missing``), and ``floating_spare_input.sed`` takes the clock pin of ``spare_regs
 (``spare_regs_12 CLK: floating``).
 
 The check reads neither the spares' supply connections, which LVS covers, nor their do-not-touch marks, which the
-DEF doesn't hold. It knows of no used spare, so once a metal fix reconnects one, the check reports that cell's
-pins.
+DEF doesn't hold. Without the ECO plan it knows of no used spare, so on release 1.2's layout it reports the pins of
+every used cell (38 problems).
+
+After the metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 takes 11 spare cells from the groups ``regs`` and ``tracking``. The ECO plan (``eco/plan.txt``) gives
+each used spare its function, its master and the net of every pin that it connects, and lists the pins of the base
+layout that move. ``make check-spares-eco`` runs the same script with ``--eco eco/plan.txt --base-def
+build/pd/main/final.def`` on the changed layout ``build/eco/pd/final.def``. The plan's names are resolved as the ECO
+stage resolves them. A plain net name or ``PIN@REGISTER`` means the net in the base layout, so
+``SCD@u_tracking.track_drift[12]`` is ``g_channel[3].u_channel.u_combiner.phase_stage[14]``, although that pin is on
+``eco_saturated`` after the change. ``HI`` is ``spare_G_high``, the net that the edit puts on the HI pin of the
+group's tie cell, and ``LO`` is ``spare_G_low``. New ``eco_*`` nets are found by name in the changed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Item
+     - Rule
+   * - Unused spares
+     - As in release 1.1, placed with the planned master, every input on ``spare_G_low`` and every output open.
+   * - Used spares
+     - The master that both plans give. Each pin that the plan names is on its planned net, every other input on
+       ``spare_G_low`` and every other output open.
+   * - Tie cells
+     - LO drives ``spare_G_low``, which holds no pin beyond the inputs above. HI is open, or on ``spare_G_high``
+       where the plan uses ``HI``.
+   * - Places
+     - Every spare and tie cell has the master, status, place and orientation that it has in the base layout.
+   * - Moved pins
+     - Each is on its planned net.
+   * - Other pins
+     - Every other pin of a cell that both layouts hold is on the net that it had in the base layout.
+   * - Changed nets
+     - The nets whose pins differ between the two layouts are as many as the plan's ``nets`` line gives.
+   * - Base layout
+     - Every group complete, tied and open, and every logic cell within the bound of one.
+
+Any difference is a FAIL line that names the cell or move, the pin, the net found and the net planned, for example
+``FAIL spare_tracking_3 A1: on net net2681, planned _21073_``. Cells that only one layout holds are left to the
+ECO's sign-off configuration, whose goals allow no cell to be added, removed, moved or resized.
+
+The distances use the measure and the logic cells of the base check. Only a group with no used cell counts as
+complete, so ``regs`` and ``tracking`` drop out. For each cell type that the plan uses, the check also measures the
+distance from every logic cell to the nearest unused spare of that type, in any group. The cells beyond the bound by
+any measure are listed in ``build/eco/pd/spares_beyond.txt`` with all their distances.
+
+We report distances beyond the bound and don't fail on them. The bound was planned for complete groups, and every
+fix that uses spares takes some cells further from one. Failing on it would make a change fail for using the spares
+that were placed for it. Instead the check requires the base layout to meet the bound with all 57 groups complete,
+and it does (191.9 um). A later change that takes more cells from ``regs`` or ``tracking`` should look at the
+figures below first.
+
+The figures come from ``make check-spares-eco`` at commit 60f5e4b, on the ECO layout that ``make`` builds there
+from release 1.1's final DEF (the DEF on which ``make check-spares`` gives run 111's figures above). The ECO stage
+of that commit is the one of 77f3b25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 layout
+     - Limit
+   * - Used spares
+     - 11 of 7 types in ``regs`` and ``tracking``, every pin as planned
+     - the ECO plan
+   * - Moved pins, changed nets
+     - 4 as planned, 28 nets
+     - 4, 28
+   * - Unused spares and tie cells
+     - 736 spares placed, tied and open, 57 tie cells in place
+     - all
+   * - Complete unused groups
+     - 55 of 57
+     -
+   * - Largest distance to a complete group
+     - 202.7 um (``_40204_``, a ``nor2_1`` at (530.6, 1045.8) um, group ``combiner1``)
+     - 200 um, reported
+   * - Median, 90th and 99th percentile
+     - 100.2, 145.4 and 176.1 um
+     -
+   * - Logic cells beyond the bound
+     - 6 to a complete group, none to an unused spare of a used type
+     - reported
+
+The six cells lie between x = 519 and 544 um. Before the change ``regs`` was the nearest group of five of them, at 59
+to 68 um, and ``tracking`` that of ``rebuffer6047``, at 100 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Used type
+     - Median
+     - Largest
+     - Farthest logic cell
+   * - ``a21oi_2``
+     - 85.0 um
+     - 188.0 um
+     - ``_40198_``
+   * - ``inv_2``
+     - 83.5 um
+     - 177.9 um
+     - ``_40198_``
+   * - ``mux2_2``
+     - 85.0 um
+     - 184.2 um
+     - ``rebuffer2057``
+   * - ``nand2_2``
+     - 85.0 um
+     - 188.0 um
+     - ``g_channel[1].u_channel.u_combiner.missed_stage[1]``
+   * - ``nor2_2``
+     - 83.4 um
+     - 188.9 um
+     - ``g_channel[1].u_channel.u_combiner.missed_stage[1]``
+   * - ``o21ai_2``
+     - 85.0 um
+     - 185.4 um
+     - ``_40528_``
+   * - ``sdfrtp_2``
+     - 83.1 um
+     - 185.0 um
+     - ``_22176_``
+
+``make check-spares-eco-test`` damages a copy of a layout with a sed script from ``tests/cases`` and requires the
+check to fail with the line given. All eight failed as required at commit 60f5e4b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Damage
+     - Line required
+   * - ``removed_spare``
+     - ``spare_front2_4`` deleted from the changed layout
+     - FAIL spare_front2_4: missing
+   * - ``floating_spare_input``
+     - the clock pin of ``spare_regs_12``, an unused spare of a used group, taken off its tie net
+     - FAIL spare_regs_12 CLK: floating
+   * - ``eco_swapped_spare_pins``
+     - A1 and B1 of the used ``spare_tracking_3`` swapped
+     - FAIL spare_tracking_3 A1: on net net2681, planned _21073_
+   * - ``eco_unmoved_pin``
+     - SCD of ``u_tracking.track_drift[12]`` left on its old net
+     - FAIL move u_tracking.track_drift[12]/SCD: on net g_channel[3].u_channel.u_combiner.phase_stage[14], planned
+       eco_saturated
+   * - ``eco_stray_pin``
+     - A2 of ``_41059_`` moved onto ``eco_clear_turn_error_n`` beside A1
+     - FAIL _41059_ A2: on net eco_clear_turn_error_n, on u_regs.turn_error_sticky in the base layout, and FAIL 29
+       nets change pins, the ECO plan gives 28
+   * - ``eco_moved_tie``
+     - ``spare_regs_tie`` moved to x = 10 um
+     - FAIL spare_regs_tie: ... in the base layout
+   * - ``eco_no_spare_inverter``
+     - every unused ``inv_2`` spare deleted
+     - FAIL no unused inv_2 left
+   * - ``removed_spare`` on the base layout
+     - ``spare_front2_4`` deleted from the base layout
+     - FAIL base layout: spare_front2_4: missing
+
+The ECO check compares connections only. Whether the new wires join those pins is for LVS on the changed GDS, and
+the timing of the used cells is for the ECO's sign-off run, neither of which this check reads. Its bad inputs are
+not registered as faults in the ECO's sign-off configuration, and ``make signoff`` does not run it yet.
 
 Faults
 ------
 
-Each bad input above is registered as a fault in ``signoff/isere_bam.toml``. Sign-off plants it in a copy of the
+Each bad input above, except those of the ECO check, is registered as a fault in ``signoff/isere_bam.toml``. Sign-off plants it in a copy of the
 project and its build and runs the own check, which must pass on the clean copy and fail on the damaged one with
 the text given. The damage is done to the copy's built file or constraints by a relative path, and each fault lists
 under ``needs`` the databases that make checks on its way, so that nothing is rebuilt.
