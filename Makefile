@@ -172,7 +172,7 @@ signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.spef
 	for check in $(ECO_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory eco-check CHECK=$$check || { echo "FAILED: $$check on the change"; status=1; }; \
 	done; \
-	for check in eco-leaf eco-paths; do $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; done; \
+	for check in $(ECO_CHANGE_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; done; \
 	exit $$status
 
 # The change's front end, as CI runs it: the patched copy's lock, design, bench and the mutants of its changed units

@@ -128,11 +128,16 @@ ECO_CHECK_SETTINGS := CLOCK_DEF=$(ECO_FINAL).def CLOCK_DIR=$(ECO_PD) \
   CAPTURE_DEF=$(ECO_FINAL).def CAPTURE_SPEF=$(ECO_FINAL).spef CAPTURE_DIR=$(ECO_DIR)/capture \
   OWNSIM=$(ECO_DIR)/ownsim OWNSIM_RTL="$(ECO_RTL)" OWNSIM_SYNTH=$(ECO_SYNTH_NETLIST) FINAL_NETLIST=$(ECO_FINAL).v \
   SWITCH_BENCH="tests/sram_model.sv $(ECO_SRC)/model/bam_model.sv tests/rate_switch_tb.sv" \
+  RESET_BENCH="tests/sram_model.sv $(ECO_SRC)/tests/reset_x_tb.sv" \
   HANDOFF_DIR=$(ECO_DIR)/handoff FINAL=$(ECO_FINAL)
 
 ECO_OWN_CHECKS := clock-report clock-report-test capture-timing capture-timing-test reset-x reset-x-test \
   reset-x-final reset-x-final-test scan-shift-final scan-shift-final-test rate-switch rate-switch-test \
   rate-switch-final rate-switch-final-test check-handoff check-handoff-test check-netlist check-netlist-test
+
+# Checks of the change itself, after the own checks above
+ECO_CHANGE_CHECKS := eco-equivalence-final check-spares-eco check-spares-eco-test eco-masks eco-masks-test eco-leaf \
+  eco-paths
 
 # One own check on the changed design: make eco-check CHECK=clock-report
 eco-check: $(ECO_SRC)/design.json $(ECO_SYNTH_NETLIST) $(ECO_FINAL).odb $(ECO_FINAL).gds

@@ -145,3 +145,47 @@ reason = "a unit of release 1.1 that this release leaves unchanged, whose mutant
 [[mutants.keep]]
 module = "bam_drain"
 reason = "a unit of release 1.1 that this release leaves unchanged, whose mutants release 1.1's configuration draws"
+
+# Faults
+# Each damages a built file of the change in the copy, and the change's own check must refuse it. The files listed
+# under needs are the databases that make checks on its way there, so that nothing is rebuilt.
+
+[[fault]]
+name = "eco_swapped_spare_pins"
+build = "sed -i -f tests/cases/eco_swapped_spare_pins.sed build/eco/pd/final.def"
+command = "make check-spares-eco"
+says = "FAIL spare_tracking_3 A1: on net net2681, planned _21073_"
+needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",,
+  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb",,
+  "build/pd/main/6_scan.odb", "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb",,
+  "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb", "build/pd/main/9_scan_enable.odb",,
+  "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb", "build/pd/main/final.odb",,
+  "build/pd/main/final.def", "build/eco/pd/1_edit.odb", "build/eco/pd/1_edit.def", "build/eco/pd/2_route.def",,
+  "build/eco/pd/final.def"]
+
+[[fault]]
+name = "eco_unmoved_pin"
+build = "sed -i -f tests/cases/eco_unmoved_pin.sed build/eco/pd/final.def"
+command = "make check-spares-eco"
+says = "planned eco_saturated"
+needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",,
+  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb",,
+  "build/pd/main/6_scan.odb", "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb",,
+  "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb", "build/pd/main/9_scan_enable.odb",,
+  "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb", "build/pd/main/final.odb",,
+  "build/pd/main/final.def", "build/eco/pd/1_edit.odb", "build/eco/pd/1_edit.def", "build/eco/pd/2_route.def",,
+  "build/eco/pd/final.def"]
+
+[[fault]]
+name = "eco_extra_met3"
+build = "python3 tests/cases/eco_extra_met3.py build/eco/pd/final.gds build/eco/pd/final.gds isere_bam"
+command = "make eco-masks"
+says = "FAIL changed"
+needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",,
+  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb",,
+  "build/pd/main/6_scan.odb", "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb",,
+  "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb", "build/pd/main/9_scan_enable.odb",,
+  "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb", "build/pd/main/final.odb",,
+  "build/pd/main/final.def", "build/pd/main/final.gds", "build/eco/pd/1_edit.odb", "build/eco/pd/1_edit.def",,
+  "build/eco/pd/2_route.def", "build/eco/pd/final.def", "build/eco/pd/final.gds"]
+release = true
