@@ -155,12 +155,12 @@ name = "eco_swapped_spare_pins"
 build = "sed -i -f tests/cases/eco_swapped_spare_pins.sed build/eco/pd/final.def"
 command = "make check-spares-eco"
 says = "FAIL spare_tracking_3 A1: on net net2681, planned _21073_"
-needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",,
-  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb",,
-  "build/pd/main/6_scan.odb", "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb",,
-  "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb", "build/pd/main/9_scan_enable.odb",,
-  "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb", "build/pd/main/final.odb",,
-  "build/pd/main/final.def", "build/eco/pd/1_edit.odb", "build/eco/pd/1_edit.def", "build/eco/pd/2_route.def",,
+needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
+  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb",
+  "build/pd/main/6_scan.odb", "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb",
+  "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb", "build/pd/main/9_scan_enable.odb",
+  "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb", "build/pd/main/final.odb",
+  "build/pd/main/final.def", "build/eco/pd/1_edit.odb", "build/eco/pd/1_edit.def", "build/eco/pd/2_route.def",
   "build/eco/pd/final.def"]
 
 [[fault]]
@@ -168,12 +168,12 @@ name = "eco_unmoved_pin"
 build = "sed -i -f tests/cases/eco_unmoved_pin.sed build/eco/pd/final.def"
 command = "make check-spares-eco"
 says = "planned eco_saturated"
-needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",,
-  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb",,
-  "build/pd/main/6_scan.odb", "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb",,
-  "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb", "build/pd/main/9_scan_enable.odb",,
-  "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb", "build/pd/main/final.odb",,
-  "build/pd/main/final.def", "build/eco/pd/1_edit.odb", "build/eco/pd/1_edit.def", "build/eco/pd/2_route.def",,
+needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
+  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb",
+  "build/pd/main/6_scan.odb", "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb",
+  "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb", "build/pd/main/9_scan_enable.odb",
+  "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb", "build/pd/main/final.odb",
+  "build/pd/main/final.def", "build/eco/pd/1_edit.odb", "build/eco/pd/1_edit.def", "build/eco/pd/2_route.def",
   "build/eco/pd/final.def"]
 
 [[fault]]
@@ -181,11 +181,11 @@ name = "eco_extra_met3"
 build = "python3 tests/cases/eco_extra_met3.py build/eco/pd/final.gds build/eco/pd/final.gds isere_bam"
 command = "make eco-masks"
 says = "FAIL changed"
-needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",,
-  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb",,
-  "build/pd/main/6_scan.odb", "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb",,
-  "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb", "build/pd/main/9_scan_enable.odb",,
-  "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb", "build/pd/main/final.odb",,
-  "build/pd/main/final.def", "build/pd/main/final.gds", "build/eco/pd/1_edit.odb", "build/eco/pd/1_edit.def",,
+needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
+  "build/pd/main/3_taps.odb", "build/pd/main/4_pins.odb", "build/pd/main/5_grid.odb",
+  "build/pd/main/6_scan.odb", "build/pd/main/7_global.odb", "build/pd/main/7_spares.odb",
+  "build/pd/main/8_detail.odb", "build/pd/main/9_clock.odb", "build/pd/main/9_scan_enable.odb",
+  "build/pd/main/11_route.odb", "build/pd/main/12_eco.odb", "build/pd/main/final.odb",
+  "build/pd/main/final.def", "build/pd/main/final.gds", "build/eco/pd/1_edit.odb", "build/eco/pd/1_edit.def",
   "build/eco/pd/2_route.def", "build/eco/pd/final.def", "build/eco/pd/final.gds"]
 release = true
