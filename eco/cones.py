@@ -13,7 +13,7 @@ import random
 import re
 import sys
 
-SEGMENT = 4096
+SEGMENT = 32768
 PROBABILITIES = (1, 2, 3, 4, 6, 8, 12, 16)
 PATTERNS = SEGMENT * len(PROBABILITIES)
 MASK = (1 << PATTERNS) - 1
@@ -99,11 +99,11 @@ def compile_expression(text):
         elif token[0].isalpha() or token[0] == "_":
             out.append(f"v['{token}']")
         elif token in ("0", "1"):
-            out.append("0" if token == "0" else str(MASK))
+            out.append("0" if token == "0" else "M")
         else:
             out.append(token)
         previous_operand = token not in ("&", "|", "^", "(", "*", "+")
-    return compile(f"({''.join(out)}) & {MASK}", text, "eval")
+    return compile(f"({''.join(out)}) & M", text, "eval")
 
 
 def read_netlist(path):
@@ -175,7 +175,7 @@ class Netlist:
             code = self.compiled.setdefault((cell, output), compile_expression(functions[cell][output]))
             inputs = {pin: self.evaluate(other, values, sources, functions)
                       for pin, other in pins.items() if pin not in functions[cell]}
-            result = eval(code, {}, {"v": inputs})
+            result = eval(code, {"M": MASK}, {"v": inputs})
         values[net] = result
         return result
 

@@ -37,6 +37,12 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/synth.stamp
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
+# The registers and outputs whose cones the patch changes, from the two synthesized netlists, which the plan's edits
+# must reach (a report by random simulation; the equivalence check of the changed layout is the proof)
+eco-cones: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) eco/cones.py
+	$(PYTHON) eco/cones.py $(SLOW_LIB) $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) > $(ECO_DIR)/cones.txt
+	@cut -c1-160 $(ECO_DIR)/cones.txt
+
 # The resynthesized netlist against the patched RTL
 $(ECO_DIR)/equivalence/synth.stamp: $(ECO_SYNTH_NETLIST) tools/equivalence.tcl $(MEMORY_LIB) FORCE
 	$(call stamp,$(ECO_SYNTH_NETLIST) $(ECO_PATCHES) $(EQUIV_INPUTS),$(shell $(EQUIVALENCE_VERSION)))
@@ -48,7 +54,7 @@ $(ECO_DIR)/equivalence/synth/proved: $(ECO_DIR)/equivalence/synth.stamp
 
 eco-equivalence: $(ECO_DIR)/equivalence/synth/proved
 
-.PHONY: eco-sources eco-synth eco-equivalence
+.PHONY: eco-sources eco-synth eco-cones eco-equivalence
 
 # Layout
 # The change is made on release 1.1's final database as make builds it: the plan's edits, a route of the touched
@@ -70,21 +76,24 @@ $(ECO_PD)/1_edit.def $(ECO_PD)/touched.txt &: $(ECO_PD)/edit.stamp
 	  || { tail -20 $(ECO_PD)/edit.log; exit 1; }
 	@grep "^eco: .* nets change pins" $(ECO_PD)/edit.log
 
-$(ECO_PD)/route.stamp: $(ECO_PD)/1_edit.def $(ECO_PD)/touched.txt eco/route.tcl FORCE
-	$(call stamp,$(ECO_PD)/1_edit.def $(ECO_PD)/touched.txt eco/route.tcl,$(ECO_LAYERS) $(ROUTE_THREADS))
+$(ECO_PD)/route.stamp: $(ECO_PD)/1_edit.def $(ECO_PD)/touched.txt eco/route.tcl eco/branch.py FORCE
+	$(call stamp,$(ECO_PD)/1_edit.def $(ECO_PD)/touched.txt eco/route.tcl eco/branch.py,$(ECO_LAYERS) $(ROUTE_THREADS))
 
-# The route must end with no violation, since no repair follows it. A branch and the held net that it joins are one
-# net in the final layout, so a spacing fault between the two is none, and the splice checks the report for that.
+# The route must end with no violation, since no repair follows it. Each attempt splits the branch nets off anew,
+# without the anchors that earlier attempts could not use.
 $(ECO_PD)/2_route.def $(ECO_PD)/cuts.txt $(ECO_PD)/branches.txt $(ECO_PD)/route_drc.rpt &: $(ECO_PD)/route.stamp
-	excluded=; for attempt in 1 2 3 4 5 6; do \
-	  $(ECO_ENV) EDIT_DEF=$(ECO_PD)/1_edit.def TOUCHED=$(ECO_PD)/touched.txt CUTS=$(ECO_PD)/cuts.txt \
+	excluded=; for attempt in 1 2 3 4 5 6 7 8 9 10 11 12; do \
+	  $(PYTHON) eco/branch.py $(ECO_PD)/1_edit.def $(ECO_PD)/touched.txt "$$excluded" $(ECO_PD)/1_scratch.def \
+	    $(ECO_PD)/branches.txt $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) || exit 1; \
+	  $(ECO_ENV) SCRATCH_DEF=$(ECO_PD)/1_scratch.def TOUCHED=$(ECO_PD)/touched.txt CUTS=$(ECO_PD)/cuts.txt \
 	    BRANCHES=$(ECO_PD)/branches.txt DRC_REPORT=$(ECO_PD)/route_drc.rpt ROUTED_DEF=$(ECO_PD)/2_route.def \
-	    ANCHOR_EXCLUDE="$$excluded" ROUTE_THREADS=$(ROUTE_THREADS) $(PNR) -exit eco/route.tcl \
-	    > $(ECO_PD)/route.log 2>&1 && exit 0; \
+	    ROUTE_THREADS=$(ROUTE_THREADS) $(PNR) -exit eco/route.tcl > $(ECO_PD)/route.log 2>&1 \
+	    && $(PYTHON) eco/branch.py check $(ECO_PD)/1_scratch.def $(ECO_PD)/2_route.def $(ECO_PD)/branches.txt \
+	    >> $(ECO_PD)/route.log && exit 0; \
 	  pin=$$(sed -n -e 's/.*DRT-0073. No access point for \([^ ]*\) .*/\1/p' \
 	    -e 's/.*eco route: branch .* so \([^ ]*\) is left out as its anchor.*/\1/p' $(ECO_PD)/route.log | head -1); \
 	  [ -n "$$pin" ] || { tail -20 $(ECO_PD)/route.log; exit 1; }; \
-	  echo "eco route: no access to $$pin, which is left out as a branch's anchor"; excluded="$$excluded $$pin"; \
+	  echo "eco route: $$pin left out as a branch's anchor"; excluded="$$excluded $$pin"; \
 	done; tail -20 $(ECO_PD)/route.log; exit 1
 
 $(ECO_FINAL).def: $(ECO_PD)/1_edit.def $(ECO_PD)/2_route.def $(ECO_PD)/touched.txt eco/splice.py
@@ -165,25 +174,29 @@ eco-leaf: $(BASE_FINAL).def $(ECO_FINAL).def eco/leaf_report.tcl
 
 # Slack of the paths that the change creates or changes, in release 1.1's layout and in the changed one
 # Each mode and corner is a session of its own, with sign-off's parasitics of that layout: setup at the slow corner,
-# hold at the fast one. Sign-off must have run on both layouts.
-ECO_PATH_CHECKS := $(foreach layout,base eco,$(foreach mode,$(MODES),$(layout).$(mode).ss_100C_1v60.max \
-  $(layout).$(mode).ff_n40C_1v95.min))
-path_layout = $(if $(filter base,$(1)),$(BASE_FINAL).odb,$(ECO_FINAL).odb)
-path_parasitics = $(BUILD)/signoff/$(if $(filter base,$(1)),$(DESIGN),$(DESIGN)-eco)/parasitics
+# hold at the fast one. The changed layout finds the endpoints, and release 1.1's is timed at the same ones. Sign-off
+# must have run on both layouts. The loss of setup slack is set against the 1.0 ns that the spare plan allows a fix.
+ECO_PATH_CHECKS := $(foreach mode,$(MODES),$(mode).ss_100C_1v60.max $(mode).ff_n40C_1v95.min)
+ECO_FIX_ALLOWANCE ?= 1.0
 
-$(ECO_DIR)/paths/%.txt: $(ECO_PD)/touched.txt eco/paths.tcl $(BASE_FINAL).odb $(ECO_FINAL).odb
+path_session = DATABASE=$(1) SPEF=$(2)/$(word 2,$(subst ., ,$(3))).spef \
+  LIBERTY=$(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(word 2,$(subst ., ,$(3))).lib MACRO_LIBS="$(MACRO_LIBS)" \
+  SDC=constraints/$(word 1,$(subst ., ,$(3))).sdc CHECK=$(word 3,$(subst ., ,$(3))) TOUCHED=$(ECO_PD)/touched.txt \
+  LEAF=$(ECO_LEAF) ENDPOINTS=$(4) OUT=$(5) $(PNR) -exit eco/paths.tcl
+
+$(ECO_DIR)/paths/eco.%.txt: $(ECO_PD)/touched.txt eco/paths.tcl $(ECO_FINAL).odb
 	@mkdir -p $(@D)
-	$(eval parts := $(subst ., ,$*))
-	DATABASE=$(call path_layout,$(word 1,$(parts))) SPEF=$(call path_parasitics,$(word 1,$(parts)))/$(word 3,$(parts)).spef \
-	  LIBERTY=$(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(word 3,$(parts)).lib MACRO_LIBS="$(MACRO_LIBS)" \
-	  SDC=constraints/$(word 2,$(parts)).sdc CHECK=$(word 4,$(parts)) TOUCHED=$(ECO_PD)/touched.txt LEAF=$(ECO_LEAF) \
-	  OUT=$@ $(PNR) -exit eco/paths.tcl > $(ECO_DIR)/paths/$*.log 2>&1 || { tail -5 $(ECO_DIR)/paths/$*.log; exit 1; }
+	$(call path_session,$(ECO_FINAL).odb,$(BUILD)/signoff/$(DESIGN)-eco/parasitics,$*,find,$@) \
+	  > $(ECO_DIR)/paths/eco.$*.log 2>&1 || { tail -5 $(ECO_DIR)/paths/eco.$*.log; exit 1; }
 
-eco-paths: $(foreach check,$(ECO_PATH_CHECKS),$(ECO_DIR)/paths/$(check).txt)
-	@for mode in $(MODES); do for check in ss_100C_1v60.max ff_n40C_1v95.min; do \
-	  echo "== $$mode $$check: release 1.1, then the change"; \
-	  paste -d '|' $(ECO_DIR)/paths/base.$$mode.$$check.txt /dev/null | sed 's/|$$//'; \
-	  cat $(ECO_DIR)/paths/eco.$$mode.$$check.txt; done; done
+$(ECO_DIR)/paths/base.%.txt: $(ECO_DIR)/paths/eco.%.txt eco/paths.tcl $(BASE_FINAL).odb
+	$(call path_session,$(BASE_FINAL).odb,$(BUILD)/signoff/$(DESIGN)/parasitics,$*,$<.endpoints,$@) \
+	  > $(ECO_DIR)/paths/base.$*.log 2>&1 || { tail -5 $(ECO_DIR)/paths/base.$*.log; exit 1; }
+
+eco-paths: $(foreach check,$(ECO_PATH_CHECKS),$(ECO_DIR)/paths/base.$(check).txt) eco/paths_table.py
+	$(PYTHON) eco/paths_table.py $(ECO_FIX_ALLOWANCE) $(foreach check,$(ECO_PATH_CHECKS),$(check) \
+	  $(ECO_DIR)/paths/base.$(check).txt $(ECO_DIR)/paths/eco.$(check).txt) > $(ECO_DIR)/paths/table.txt
+	@grep "^==\|^worst\|allowance" $(ECO_DIR)/paths/table.txt
 
 .PHONY: eco-paths
 

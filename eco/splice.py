@@ -5,9 +5,10 @@ usage: splice.py EDIT_DEF ROUTED_DEF TOUCHED CUTS BRANCHES DRC_REPORT OUT_DEF
 The edited DEF holds every net. The routed DEF comes from the scratch session, in which only the touched nets that
 are routed whole or extended, and the branches, are regular nets. A net routed whole or extended takes its entry from
 the routed DEF. A branch net keeps its old wiring from the edited DEF, less the vias on the pins that it lost (CUTS),
-and gains the wiring of its branches (BRANCHES). Every other line of the edited DEF is kept as it is. The route's
-violations (DRC_REPORT) must all lie between a branch and the net that it joins, which are one net once spliced, or be
-a minimum area fault of a held net within 1 um of an anchor via that the scratch session left out and the splice keeps.
+and gains the wiring of its branches (BRANCHES). Every other line of the edited DEF is kept as it is. The route
+must have left no violation (DRC_REPORT) but those of a branch net's held wiring alone, which the net gets back as
+it was. A branch statement equal to one of the net's old statements (the via on
+the pin that the branch starts from) is taken once.
 """
 import re
 import sys
@@ -96,31 +97,20 @@ def main():
         bottom = {"L1M1": "li1", "M1M2": "met1", "M2M3": "met2", "M3M4": "met3", "M4M5": "met4"}.get(via[:4], "")
         cuts.setdefault(plain(net), set()).add((bottom, x, y, via))
     branches = {}
-    anchor_vias = {}
     for line in open(branches_path):
-        branch, net, anchor, vias = line.rstrip("\n").split("\t")
+        branch, net, anchor = line.rstrip("\n").split("\t")
         branches.setdefault(plain(net), []).append(plain(branch))
-        for point in vias.split():
-            x, y = point.split(",")
-            anchor_vias.setdefault(plain(net), []).append((int(x) / 1000, int(y) / 1000))
 
-    joined = {branch: net for net, names in branches.items() for branch in names}
-    violations = 0
-    for match in re.finditer(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)", open(drc_path).read()):
-        sources = [plain(source.split(":", 1)[1]) for source in match.group(2).split() if source.startswith("net:")]
-        owners = {joined.get(source, source) for source in sources}
-        box = [float(value) for value in re.findall(r"-?[\d.]+", match.group(3))[:4]]
-        if match.group(1).strip() == "Min Area" and len(sources) == 1 and any(
-                box[0] - 1 <= x <= box[2] + 1 and box[1] - 1 <= y <= box[3] + 1
-                for x, y in anchor_vias.get(sources[0], [])):
-            violations += 1
-            continue
-        if len(sources) != 2 or len(owners) != 1:
-            raise SystemExit(f"splice: the route left a violation: {match.group(1)} between {' and '.join(sources)} "
-                             f"at {match.group(3)}")
-        violations += 1
-    if "violation type" in open(drc_path).read() and not violations:
+    held_faults = 0
+    report = open(drc_path).read()
+    found = re.findall(r"violation type: (.*)\n\s*srcs: (.*)\n", report)
+    if report.count("violation type") != len(found):
         raise SystemExit(f"splice: unparsed violations in {drc_path}")
+    for kind, sources in found:
+        nets = [plain(source.split(":", 1)[1]) for source in sources.split() if source.startswith("net:")]
+        if len(nets) != 1 or nets[0] not in branches:
+            raise SystemExit(f"splice: the route left a violation: {kind.strip()} of {' and '.join(nets)}")
+        held_faults += 1
 
     _, _, edit_entries = net_entries(edit)
     _, _, routed_entries = net_entries(routed)
@@ -153,7 +143,7 @@ def main():
                 branch_head, branch_statements = split_entry(entry_text(routed, routed_entries, branch, routed_path))
                 if not branch_statements:
                     raise SystemExit(f"splice: branch {branch} of {name} has no wiring in {routed_path}")
-                kept.extend(branch_statements)
+                kept.extend(statement for statement in branch_statements if statement not in kept)
             wiring = "".join(f"\n      {'+ ROUTED' if i == 0 else 'NEW'} {s}" for i, s in enumerate(kept))
             text = head.rstrip() + wiring + " ;\n"
         replacement[edit_entries[name][0]] = (edit_entries[name][1], text)
@@ -175,8 +165,8 @@ def main():
     with open(out_path, "w") as file:
         file.writelines(out)
     print(f"splice: {len(replacement)} nets spliced into {out_path}, {removed_vias} pin vias cut, "
-          f"{sum(len(b) for b in branches.values())} branches added, {violations} route faults only between a branch "
-          "and its own net or beside a kept anchor via")
+          f"{sum(len(b) for b in branches.values())} branches added, {held_faults} faults of held wiring alone "
+          "set aside")
 
 
 main()
