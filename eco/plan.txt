@@ -21,7 +21,7 @@ move _41060_/A1 eco_clear_overrun_n
 # Correction saturated
 # At the end of a turn (net2681 high, the update strobe of tdc_corr) _21073_ is high when the sum clips at 2047,
 # and _21070_ is high when it clips at -2048. The sticky flop stands in the tracking group and takes the clock,
-# reset and scan enable of its neighbour track_drift[12], which it follows in the scan chain.
+# reset and scan enable of its neighbour track_drift[12], and goes into the scan chain just ahead of it.
 cell saturation_n spare_tracking_3 o21ai_2 A1=_21073_ A2=_21070_ B1=net2681 Y=eco_saturation_n
 cell hold_saturated_n spare_tracking_2 a21oi_2 A1=eco_saturated A2=eco_clear_saturated_n Y=eco_hold_saturated_n
 cell saturated_next spare_tracking_0 nand2_2 A=eco_saturation_n B=eco_hold_saturated_n Y=eco_saturated_next
@@ -29,8 +29,9 @@ cell saturated_sticky spare_tracking_11 sdfrtp_2 D=eco_saturated_next Q=eco_satu
 move u_tracking.track_drift[12]/SCD eco_saturated
 
 # STATUS read of bit 5
-# _20467_ decodes the STATUS address, _20442_ is high while a read executes, and _20622_ is the old read data bit 5
-# into core_rdata[5], which is zero for STATUS.
+# _20467_ decodes the STATUS address, _20442_ is high while a read of any address but CAL_DATA executes (a CAL_DATA
+# read loads core_rdata later, from the table), and _20622_ is the old read data bit 5 into core_rdata[5], which is
+# zero for STATUS.
 cell saturated_read spare_tracking_4 mux2_2 S=eco_saturated A1=_20467_ X=eco_saturated_read
 cell read_data5_n spare_regs_2 a21oi_2 A1=_20442_ A2=eco_saturated_read B1=_20622_ Y=eco_read_data5_n
 cell read_data5 spare_regs_1 nor2_2 A=eco_read_data5_n Y=eco_read_data5
