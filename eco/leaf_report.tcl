@@ -53,6 +53,28 @@ foreach term [$net getITerms] {
 set wire [$net getWire]
 set length [expr {$wire eq "NULL" ? 0 : [$wire getLength] / double([$block getDbUnitsPerMicron])}]
 puts $report "leaf $::env(LEAF_NET) of $::env(LEAF_DEF): driver $driver, [llength $sinks] sinks, wire [format %.1f $length] um"
+proc origin {pin} {
+  global block
+  set inst [$block findInst [file dirname $pin]]
+  set box [$inst getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+if {[info exists ::env(LEAF_SINK)]} {
+  lassign [origin $::env(LEAF_SINK)] x y
+  lassign [origin $driver] dx dy
+  set nearest {}
+  foreach sink $sinks {
+    if {$sink eq $::env(LEAF_SINK)} continue
+    lassign [origin $sink] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$nearest eq {} || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  puts $report [format "  %s at (%.1f, %.1f) um: %.1f um from the driver, %.1f um from the nearest other sink" \
+    $::env(LEAF_SINK) $x $y [expr {abs($dx - $x) + abs($dy - $y)}] $nearest]
+}
 with_output_to_variable text { report_net -scene rate_a_ss -digits 4 [get_nets $::env(LEAF_NET)] }
 foreach line [split $text "\n"] {
   if {[regexp {(Pin|Wire|Total) capacitance} $line]} {

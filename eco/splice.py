@@ -72,6 +72,64 @@ def cut_statement(statement, cuts):
     return " ".join(words[:-1])
 
 
+VIA_LAYERS = {"L1M1": ("li1", "met1"), "M1M2": ("met1", "met2"), "M2M3": ("met2", "met3"), "M3M4": ("met3", "met4"),
+              "M4M5": ("met4", "met5")}
+PATH = re.compile(r"^(\w+) \( (-?\d+) (-?\d+)( -?\d+)? \) \( (-?\d+|\*) (-?\d+|\*)( -?\d+)? \)( \w+)?$")
+POINT = re.compile(r"^(\w+) \( (-?\d+) (-?\d+)( -?\d+)? \)( \w+)?$")
+
+
+def split_at_points(statements):
+    """Straight paths split wherever another statement of the net ends or stands on them, on the same layer.
+
+    The extractor joins a net's wires where their points meet, not where one ends along another, so a branch that
+    meets the old wiring in the middle of a segment, or the old wiring that ends on a branch's segment, must meet at
+    a point of both."""
+    points = set()
+    paths = []
+    for statement in statements:
+        path = PATH.match(statement)
+        point = POINT.match(statement)
+        if path:
+            layer = path.group(1)
+            x1, y1 = int(path.group(2)), int(path.group(3))
+            x2 = x1 if path.group(5) == "*" else int(path.group(5))
+            y2 = y1 if path.group(6) == "*" else int(path.group(6))
+            points.update({(layer, x1, y1), (layer, x2, y2)})
+            via = (path.group(8) or "").strip()
+            for via_layer in VIA_LAYERS.get(via[:4], ()):
+                points.add((via_layer, x2, y2))
+            paths.append(statement)
+        elif point:
+            layer, x, y = point.group(1), int(point.group(2)), int(point.group(3))
+            via = (point.group(5) or "").strip()
+            for via_layer in VIA_LAYERS.get(via[:4], (layer,)):
+                points.add((via_layer, x, y))
+    result = []
+    for statement in statements:
+        path = PATH.match(statement)
+        if not path or path.group(4) or path.group(7):
+            result.append(statement)
+            continue
+        layer = path.group(1)
+        x1, y1 = int(path.group(2)), int(path.group(3))
+        x2 = x1 if path.group(5) == "*" else int(path.group(5))
+        y2 = y1 if path.group(6) == "*" else int(path.group(6))
+        inside = sorted((x, y) for l, x, y in points if l == layer and (x, y) not in ((x1, y1), (x2, y2))
+                        and min(x1, x2) <= x <= max(x1, x2) and min(y1, y2) <= y <= max(y1, y2)
+                        and (x1 == x2 == x or y1 == y2 == y))
+        if not inside:
+            result.append(statement)
+            continue
+        if (x2, y2) < (x1, y1):
+            inside.reverse()
+        cuts = [(x1, y1)] + inside + [(x2, y2)]
+        via = path.group(8) or ""
+        for index, ((ax, ay), (bx, by)) in enumerate(zip(cuts, cuts[1:])):
+            end = via if index == len(cuts) - 2 else ""
+            result.append(f"{layer} ( {ax} {ay} ) ( {bx if bx != ax else '*'} {by if by != ay else '*'} ){end}")
+    return result
+
+
 def main():
     edit_path, routed_path, touched_path, cuts_path, branches_path, drc_path, out_path = sys.argv[1:]
     edit = open(edit_path).read().splitlines(keepends=True)
@@ -144,6 +202,8 @@ def main():
                 if not branch_statements:
                     raise SystemExit(f"splice: branch {branch} of {name} has no wiring in {routed_path}")
                 kept.extend(statement for statement in branch_statements if statement not in kept)
+            if branches.get(name):
+                kept = list(dict.fromkeys(split_at_points(kept)))
             wiring = "".join(f"\n      {'+ ROUTED' if i == 0 else 'NEW'} {s}" for i, s in enumerate(kept))
             text = head.rstrip() + wiring + " ;\n"
         replacement[edit_entries[name][0]] = (edit_entries[name][1], text)
