@@ -624,6 +624,25 @@ origin at the southwest corner of its bounding box):
 
 .. include:: spare_groups.inc
 
+Release 1.2
+-----------
+
+Release 1.2 is a change in metal alone on release 1.1: the base layers, every cell and its place, the fill and the
+pins are those of release 1.1, and only the mcon, met1, via and met2 masks differ (the specification, "Changes in
+metal"). It takes 11 of the spare cells of the groups ``regs`` and ``tracking``.
+
+For software, STATUS (0x21) changes in two ways (:doc:`Isere-BAM interface <interface>`, "Registers"). A write
+clears a sticky bit only where its write data bit is 1, so a driver that cleared STATUS by writing 0 must now write
+the bits that it read as set (0x0025 clears all three). In release 1.1 any write cleared both sticky bits. The new
+sticky bit 5 is set when a tracking update clips the correction at -2048 or 2047, so a host can find a saturated
+loop without reading TRACK_CORR every turn. Its reset value is 0x0008 as before, and TRACK_CORR, ``tdc_corr`` and
+``tdc_corr_valid`` are unchanged.
+
+For the chip, the pins, their shapes and order, and the outline are unchanged. HANDOFF_COMPARISON The new flop is
+a scan flop linked into chain 7 ahead of ``u_tracking.track_drift[12]``, so chain 7 now holds 787 flops and the
+chip's scan patterns for it take one more bit; the other 15 chains are unchanged. The hand-off views of release 1.2
+are built by ``make eco-handoff`` into ``build/eco/handoff``.
+
 When the layout changes
 -----------------------
 

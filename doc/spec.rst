@@ -701,6 +701,129 @@ planned spare is there, placed, with its inputs tied and its output open, and un
 group within the bound. It measures only the cells that are there, so empty rows more than 200 um from a group can
 exist, and a cell that a later repair puts there would be found by the check only then.
 
+Changes in metal
+~~~~~~~~~~~~~~~~
+
+A change made in metal alone keeps every cell of the base layers, its place and the fill, and takes its new logic
+from the spare cells. Release 1.2 is the first: it makes STATUS write-one-to-clear and adds the sticky correction
+saturated bit (:doc:`Isere-BAM interface <interface>`, "Registers"), on release 1.1's final database. This is how
+such a change is built, with release 1.2 as the example.
+
+**Sources.** The change's RTL, model and testbench edits are patches in ``eco/``, which make applies to a copy of
+the design's files under the build folder (``make eco-sources``). Release 1.1's own files stay as they are, so that
+``make`` still builds its database and its sign-off still passes. The patched copy is synthesized by the same script
+(``make eco-synth``), and that netlist is the reference of the change's equivalence check.
+
+**Patch.** No tool computes a functional patch, so it is written by hand in ``eco/plan.txt`` from the changed cones.
+``make eco-cones`` simulates release 1.1's netlist and the resynthesized one side by side, with random values on
+every register and port, and lists the registers whose next state differs: the new ``u_regs.saturated_sticky``
+and the changed ``u_regs.turn_error_sticky``, ``u_regs.overrun_sticky`` and ``u_regs.core_rdata[5]``. In release
+1.1's netlist the old clear of both sticky bits is one net, ``_21706_``, low in the cycle of a STATUS write, which
+each bit's ``a21o`` takes as ``sticky = clear_n & sticky | event``. The clip of the correction is already decoded
+for ``sat12``: at the update strobe ``net2681`` (``last_stage``), ``_21073_`` is high when the sum clips at 2047 and
+``_21070_`` when it clips at -2048. So the patch needs only eleven spares, seven in the registers' group and four in
+the tracking loop's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare
+     - Cell
+     - Logic
+   * - STATUS write
+     - ``spare_regs_6``
+     - ``inv_2``
+     - ``~_21706_``
+   * - Clear of bit 0
+     - ``spare_regs_0``
+     - ``nand2_2``
+     - ``~(write & wdata[0])``, into the bit's ``a21o`` in place of ``_21706_``
+   * - Clear of bit 2
+     - ``spare_regs_3``
+     - ``o21ai_2``, A2 low
+     - ``~(write & wdata[2])``, likewise
+   * - Clear of bit 5
+     - ``spare_regs_4``
+     - ``mux2_2``, A0 high
+     - ``wdata[5] ? _21706_ : 1``
+   * - Saturated update
+     - ``spare_tracking_3``
+     - ``o21ai_2``
+     - ``~((_21073_ | _21070_) & net2681)``
+   * - Hold of bit 5
+     - ``spare_tracking_2``
+     - ``a21oi_2``, B1 low
+     - ``~(bit5 & clear_n)``
+   * - Next bit 5
+     - ``spare_tracking_0``
+     - ``nand2_2``
+     - ``saturated | bit5 & clear_n``
+   * - Bit 5
+     - ``spare_tracking_11``
+     - ``sdfrtp_2``
+     - clock, reset and scan enable of its neighbour ``track_drift[12]``, which it precedes in scan chain 7
+   * - Read select
+     - ``spare_tracking_4``
+     - ``mux2_2``, A0 low
+     - ``bit5 & (cmd_addr == STATUS)`` (``_20467_``)
+   * - Read data
+     - ``spare_regs_2``, ``spare_regs_1``
+     - ``a21oi_2``, ``nor2_2`` as an inverter
+     - ``_20622_ | (read strobe & select)`` into ``core_rdata[5]`` (read strobe ``_20442_``)
+
+The stage ``eco/edit.tcl`` applies the plan to the database by query. It finds each spare by name, checks its
+master and that it is still tied and open, resolves every net on release 1.1's database before any pin moves, and
+moves the pins. It lifts the spares' and the tie nets' do-not-touch mark for the edit and sets it again. It counts
+the nets whose pins change and stops unless the count is the plan's (28 for release 1.2). The equivalence check
+of the changed layout's netlist against the patched RTL is the proof of the patch.
+
+**Route.** The router moves neighbouring wires whatever their wire type, so the touched nets are routed in a
+scratch session read from the DEF (``eco/route.tcl``), in which every other net is made special with its shapes as
+special wires, which the router never moves. The new wiring keeps to met1 and met2, so that only the mcon, met1,
+via and met2 masks change. A touched net whose old wiring keeps to those layers is routed again whole if it lost a
+pin, and extended if it only gained pins. A net with wiring on higher layers keeps all of it: the vias on the pins
+that it lost are cut, and its new pins are routed as a branch of their own from the wiring on its nearest old pin
+(``eco/branch.py``), which the splice then adds to the net. Where the router finds no access to that pin, or routes
+another net beside wiring that the branch gave up, make takes the next nearest pin. ``eco/splice.py`` puts the new
+wiring into the edited DEF, and ``eco/finish.tcl`` writes the database, netlist and parasitics, from which the GDS is
+streamed as in the flow. For release 1.2, 8 of the 28 nets were branched, four of them from a farther pin where the
+nearest was shut in, and three pin vias were cut. The whole stage takes under two minutes.
+
+**Checks.** The change has its own sign-off configuration (``signoff/isere_bam_eco.toml``), with the same locked
+limits, the patched copy as its design and the resynthesized netlist as its reference. Its frozen table starts from
+release 1.1's final DEF as make builds it and holds the base layers, pins, pin order and outline, and every routing
+layer outside the plan's nets; its goals allow no cell added, removed, moved or resized and at most the plan's 28
+nets rerouted. ``make eco-masks`` compares the two GDS layer by layer and fails on any change outside mcon, met1,
+via and met2, and ``make check-spares-eco`` checks every spare against the plan. The own checks of release 1.1 run
+again on the changed design (``make eco-check CHECK=...``).
+
+**Clock join.** The new flop joins ``clock_front_leaf_1198031``, the ungated leaf of its neighbour
+``track_drift[12]`` and of 19 other flops of the tracking loop, driven by a ``clkbuf_16`` 8.7 um from the flop, with
+the nearest other sink 8.6 um away. The leaf keeps its wiring and gains a branch of 7.3 um (159.7 to 167.0 um),
+and its load grows by 4.2 fF (2.3 fF of pin, 1.9 fF of wire, 75.8 to 80.0 fF at ss). Its driver's output comes
+4.8 ps later at ss (3.2603 to 3.2651 ns from clk_a) and 2.4 ps later at ff, and its latest sink 5.5 ps later at
+ss. The tree's own figures do not move at the reported precision: insertion 3.331 ns at ss (169 ps inside the
+limit), 1.861 ns at tt and 1.287 ns at ff, skew 0.328, 0.161 and 0.130 ns, source paths within 0.009 ns
+(``make eco-check CHECK=clock-report`` and ``make eco-leaf``, run 114).
+
+**Timing.** ``make eco-paths`` finds every endpoint of a path through a touched net, or launched or captured on
+the joined leaf, and times it in both layouts with sign-off's parasitics. At ss in rate_a the new flop's data
+path has 3.266 ns of setup slack, and the worst slack among all the endpoints is 1.790 ns (the tracking loop's
+``turn_sum[24]``, 8 ps better than before). Two paths lose more than the 1.0 ns that the spare plan allows a fix:
+the clears of the turn error and overrun bits lose 1.279 and 1.274 ns, because the STATUS write strobe
+``_21706_`` comes from a ``nand2_1`` and now runs about 120 um to the registers' group and back. They keep
+6.303 and 6.136 ns, so the plan leaves them as they are. The read of bit 5 loses 0.940 ns and keeps 2.108 ns, and
+the correction's update paths lose up to 0.160 ns through the added loads on ``_21073_`` and ``_21070_``. The
+change touches no path of the channel 1 accumulator, whose 1.202 ns (run 111) stays the worst register slack of
+the block. Hold at ff is at least 0.254 ns on every changed path (scan shift), and no delay cell was needed.
+
+**Spares left.** Two groups are no longer complete, so the cells nearest the registers' group now have a whole
+group farther away: the farthest logic cell is 202.7 um from one (six cells beyond the 200 um bound, at x = 519 to
+544 um), and the farthest from an unused spare of each type that the change used is 188.9 um. ``make
+check-spares-eco`` reports these distances and does not fail on them, since the bound was promised for complete
+groups and release 1.1's layout is held to it.
+
 Power grid
 ----------
 
