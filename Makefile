@@ -11,7 +11,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth equivalence equivalence-placed installed-tools repair-census timing-synth timing-floorplan timing-placed check-placed signoff-early signoff-front signoff \
-  views eco-front FORCE
+  views FORCE
 all: synth
 
 # Stamps
@@ -174,10 +174,6 @@ signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.spef
 	done; \
 	for check in $(ECO_CHANGE_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; done; \
 	exit $$status
-
-# The change's front end, as CI runs it: the patched copy's lock, design, bench and the mutants of its changed units
-eco-front: $(ECO_SRC)/design.json
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/eco-front
 
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)

@@ -24,6 +24,10 @@ ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
 
 eco-sources: $(ECO_SRC)/design.json
 
+# The change's front end, as CI runs it: the patched copy's lock, design, bench and the mutants of its changed units
+eco-front: $(ECO_SRC)/design.json
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/eco-front
+
 # Synthesis of the patched RTL with the same script and settings as release 1.1
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
@@ -54,7 +58,7 @@ $(ECO_DIR)/equivalence/synth/proved: $(ECO_DIR)/equivalence/synth.stamp
 
 eco-equivalence: $(ECO_DIR)/equivalence/synth/proved
 
-.PHONY: eco-sources eco-synth eco-cones eco-equivalence
+.PHONY: eco-sources eco-front eco-synth eco-cones eco-equivalence
 
 # Layout
 # The change is made on release 1.1's final database as make builds it: the plan's edits, a route of the touched
