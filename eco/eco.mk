@@ -277,3 +277,13 @@ check-spares-eco-test: $(SPARES_ECO_DEF) $(SPARES_BASE_DEF) eco/plan.txt $(MACRO
 	grep "^FAIL base layout: spare_front2_4: missing" $(SPARES_ECO_CASES)/base_removed_spare.txt
 
 .PHONY: check-spares-eco check-spares-eco-test
+
+# Small picture of the changed layout for the README, as routed-picture draws release 1.1's
+eco-picture: $(ECO_FINAL).def
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" PICTURE_DEF=$< \
+	  PICTURE_PNG=$(ECO_PD)/routed_full.png PICTURE_WIDTH=1400 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture.tcl \
+	  > $(ECO_PD)/routed_picture.log 2>&1
+	convert $(ECO_PD)/routed_full.png -resize 800x -colors 64 $(ROUTED_PICTURE)
+
+.PHONY: eco-picture
