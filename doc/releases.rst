@@ -31,6 +31,17 @@ and ``make handoff``; the layout flow gives the same DEF from the same commit.
      - run 111: SIGNOFF PASS, 30 checks, lock compared, 11 of 11 faults, every own check passing
      - SIGNOFF PASS, 31 checks, 14 of 14 faults, record 17 of 17; hand-off check and netlist check passed
      - spare cells in the base layers, hand-off netlists checked against the layout
+   * - 1.2
+     - 25769b4
+     - the record commits after it, each named in the next release of this page
+     - run 114: SIGNOFF PASS for 1.1 (30 checks) and for the change's configuration (31 checks), lock compared,
+       every own check passing
+     - not yet recorded (see below)
+     - STATUS write-one-to-clear and the sticky correction saturated bit, in metal alone on 1.1's base layers
+
+Release 1.2 is built by ``make signoff`` as release 1.1 is, and its sign-off configuration is
+``signoff/isere_bam_eco.toml``; its views come from ``make eco-handoff`` into ``build/eco/handoff``. Its release run
+and hand-off checksums are added here once made.
 
 Hand-off checksums
 ------------------
