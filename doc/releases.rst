@@ -36,12 +36,16 @@ and ``make handoff``; the layout flow gives the same DEF from the same commit.
      - the record commits after it, each named in the next release of this page
      - run 114: SIGNOFF PASS for 1.1 (30 checks) and for the change's configuration (31 checks), lock compared,
        every own check passing
-     - not yet recorded (see below)
+     - SIGNOFF FAIL on one release fault: 31 checks passed and the record compared (17 of 17), but the planted
+       extra met3 shape (eco_extra_met3) was not seen by ``make eco-masks`` in the copy (see below)
      - STATUS write-one-to-clear and the sticky correction saturated bit, in metal alone on 1.1's base layers
 
 Release 1.2 is built by ``make signoff`` as release 1.1 is, and its sign-off configuration is
-``signoff/isere_bam_eco.toml``; its views come from ``make eco-handoff`` into ``build/eco/handoff``. Its release run
-and hand-off checksums are added here once made.
+``signoff/isere_bam_eco.toml``; its views come from ``make eco-handoff`` into ``build/eco/handoff``. The release run on
+run 114's build passed every check but the faults, where ``eco_extra_met3`` ended with the mask check passing: the
+copy's ``make eco-masks`` did not see the planted shape, most likely because the copy rebuilt the changed GDS over it
+(not traced). The release fault is therefore open, and release 1.2 is signed off by run 114's ``make signoff`` but
+has no passing release run. Its hand-off checksums are not recorded.
 
 Hand-off checksums
 ------------------
