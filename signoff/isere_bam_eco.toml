@@ -178,7 +178,7 @@ needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/m
 
 [[fault]]
 name = "eco_extra_met3"
-build = "python3 tests/cases/eco_extra_met3.py build/eco/pd/final.gds build/eco/pd/final.gds isere_bam"
+build = "sed -i -f tests/cases/eco_extra_met3.sed build/eco/pd/final.def"
 command = "make eco-masks"
 says = "FAIL changed"
 needs = ["build/synth/isere_bam.v", "build/pd/main/1_floorplan.odb", "build/pd/main/2_macros.odb",
