@@ -142,7 +142,8 @@ ECO_CHECK_SETTINGS := CLOCK_DEF=$(ECO_FINAL).def CLOCK_DIR=$(ECO_PD) \
   OWNSIM=$(ECO_DIR)/ownsim OWNSIM_RTL="$(ECO_RTL)" OWNSIM_SYNTH=$(ECO_SYNTH_NETLIST) FINAL_NETLIST=$(ECO_FINAL).v \
   SWITCH_BENCH="tests/sram_model.sv $(ECO_SRC)/model/bam_model.sv tests/rate_switch_tb.sv" \
   RESET_BENCH="tests/sram_model.sv $(ECO_SRC)/tests/reset_x_tb.sv" \
-  HANDOFF_DIR=$(ECO_DIR)/handoff FINAL=$(ECO_FINAL)
+  HANDOFF_DIR=$(ECO_DIR)/handoff FINAL=$(ECO_FINAL) \
+  TIMED_DEF=$(ECO_FINAL).def TIMED_PARASITICS=$(BUILD)/signoff/$(DESIGN)-eco/parasitics
 
 ECO_OWN_CHECKS := clock-report clock-report-test capture-timing capture-timing-test reset-x reset-x-test \
   reset-x-final reset-x-final-test scan-shift-final scan-shift-final-test rate-switch rate-switch-test \

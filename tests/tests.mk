@@ -168,14 +168,15 @@ rate-switch-final-test: $(FINAL_NETLIST) $(SWITCH_BENCH) $(BENCH_INCLUDES) tests
 # The delays come from sign-off's extracted parasitics, so sign-off must have run on this layout. A timing check
 # violation fails the run, except at the first stage of a synchronizer, whose data is asynchronous to its clock.
 TIMED_CORNERS := ss_100C_1v60 ff_n40C_1v95
-TIMED_PARASITICS := $(BUILD)/signoff/$(DESIGN)/parasitics
+TIMED_PARASITICS ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+TIMED_DEF ?= $(LAYOUT_DIR)/final.def
 TIMED_SCOPE := rate_switch_tb.dut
 TIMED_CELLS := tests/cell_models_timed.vh $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
 
-$(OWNSIM)/timed/%.sdf: $(LAYOUT_DIR)/final.def $(TIMED_PARASITICS)/%.spef scripts/write_sdf.tcl $(MACRO_LEFS) \
+$(OWNSIM)/timed/%.sdf: $(TIMED_DEF) $(TIMED_PARASITICS)/%.spef scripts/write_sdf.tcl $(MACRO_LEFS) \
   $(MACRO_LIBS)
 	@mkdir -p $(@D)
-	SDF_DEF=$(LAYOUT_DIR)/final.def SDF_SPEF=$(TIMED_PARASITICS)/$*.spef \
+	SDF_DEF=$(TIMED_DEF) SDF_SPEF=$(TIMED_PARASITICS)/$*.spef \
 	  LIBERTY=$(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$*.lib TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	  MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" SDF_OUT=$@ $(PNR) -exit scripts/write_sdf.tcl \
 	  > $(OWNSIM)/timed/$*.sdf.log 2>&1 || { tail -20 $(OWNSIM)/timed/$*.sdf.log; exit 1; }
