@@ -284,7 +284,7 @@ scan link were traced or simulated on the changed netlist without a miss. The pl
      - serious
      - Patches of the model and the bench (``eco/model.patch``, ``eco/bench.patch``) written from the change's
        text, with the new cases folded into the twelve runs, and bit 5 checked in the four-state reset bench.
-     - The change's sign-off bench, gate simulation, coverage and mutants (run 112); the new tests fail on release
+     - The change's sign-off bench, gate simulation, coverage and mutants (run 115); the new tests fail on release
        1.1's RTL (:doc:`Isere-BAM verification <verification>`, "Release 1.2").
    * - The two old clear paths lose more than the 1.0 ns that the spare plan allows a fix: the clear ``_21706_``
        comes from a ``nand2_1`` and now runs about 120 um to the registers' group and back. The read of bit 5
@@ -293,18 +293,18 @@ scan link were traced or simulated on the changed netlist without a miss. The pl
      - None in the plan: the paths keep 6.2 ns (the clears) and 2.0 ns (``core_rdata[5]``) of setup slack at ss,
        and the exception is written with its figures in the specification ("Changes in metal"). The path report
        now times fixed endpoints in both layouts and sets each loss against the allowance.
-     - ``make eco-paths`` (run 112).
+     - ``make eco-paths`` (run 115).
    * - The change touched eight masks (mcon to met4): every touched net was stripped and routed again, although
        most of them only gained a pin, and four lost their met4 wiring. A route on met1 and met2 alone was clean.
      - serious
      - Nets with wiring above met2 keep all of it and gain branches routed on met1 and met2 from their nearest old
        pin, and lose only the pin vias of the pins that left them; the rest are routed on met1 and met2.
-     - ``make eco-masks``: only mcon, met1, via and met2 differ from release 1.1's GDS (run 112).
+     - ``make eco-masks``: only mcon, met1, via and met2 differ from release 1.1's GDS (run 115).
    * - Nothing recorded or checked what is left of the spares: release 1.1's spare check fails on the changed
        layout and still counts the two groups used as complete.
      - moderate
      - The plan names each spare taken and its pins; a check of the changed layout reads it.
-     - ``make check-spares-eco`` and its bad inputs (run 112): 55 of 57 groups complete, farthest logic cell
+     - ``make check-spares-eco`` and its bad inputs (run 115): 55 of 57 groups complete, farthest logic cell
        202.7 um from one, reported.
    * - The plan said the new flop follows ``track_drift[12]`` in its chain (it stands ahead of it), called
        ``_20442_`` the strobe of every read (a CAL_DATA read is left out), and the frozen table's reason

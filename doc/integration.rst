@@ -638,9 +638,21 @@ sticky bit 5 is set when a tracking update clips the correction at -2048 or 2047
 loop without reading TRACK_CORR every turn. Its reset value is 0x0008 as before, and TRACK_CORR, ``tdc_corr`` and
 ``tdc_corr_valid`` are unchanged.
 
-For the chip, the pins, their shapes and order, and the outline are unchanged. HANDOFF_COMPARISON The new flop is
-a scan flop linked into chain 7 ahead of ``u_tracking.track_drift[12]``, so chain 7 now holds 787 flops and the
-chip's scan patterns for it take one more bit; the other 15 chains are unchanged. The hand-off views of release 1.2
+For the chip, the pins, their shapes and order, and the outline are unchanged. Release 1.2's views from run 115
+against release 1.1's from run 111:
+
+* The LEF and the pin order file are the same files (the same SHA-256 in :doc:`Isere-BAM releases <releases>`).
+* The SDCs of scan shift and scan capture are the same files. Those of rate A and rate B keep every budget and
+  name another clk_core register as ``-reference_pin``: it is still the one whose arrival lies closest to the mean,
+  which moved by at most 1 ps, and it arrives 4 ps early at ss where release 1.1's arrived 4 ps late. The clk_reg
+  reference is unchanged.
+* Every entry of the Liberty models' tables is within 0.5 ps (ss) and 0.2 ps (tt and ff) of release 1.1's
+  (``scripts/compare_liberty.py build/handoff build/eco/handoff``, over the eight models of each), so the port
+  timing is unchanged.
+* The netlists, the SPEF and the GDS hold the change.
+
+The new flop is a scan flop linked into chain 7 ahead of ``u_tracking.track_drift[12]``, so chain 7 now holds 787
+flops and the chip's scan patterns for it take one more bit; the other 15 chains are unchanged. The hand-off views of release 1.2
 are built by ``make eco-handoff`` into ``build/eco/handoff``.
 
 When the layout changes

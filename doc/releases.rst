@@ -32,25 +32,32 @@ and ``make handoff``; the layout flow gives the same DEF from the same commit.
      - SIGNOFF PASS, 31 checks, 14 of 14 faults, record 17 of 17; hand-off check and netlist check passed
      - spare cells in the base layers, hand-off netlists checked against the layout
    * - 1.2
-     - 25769b4
-     - the record commits after it, each named in the next release of this page
-     - run 114: SIGNOFF PASS for 1.1 (30 checks) and for the change's configuration (31 checks), lock compared,
-       every own check passing
-     - SIGNOFF FAIL on one release fault: 31 checks passed and the record compared (17 of 17), but the planted
-       extra met3 shape (eco_extra_met3) was not seen by ``make eco-masks`` in the copy (see below)
+     - d8b469b
+     - 74d19e8 (runs 112 to 114), 432c948 (run 114's release run, which failed a release fault), the record of run
+       115 with its release run and the hand-off checksums, and the commit after it that writes these names (tag
+       ``v1.2``)
+     - run 115: SIGNOFF PASS for 1.1 (30 checks, 11 of 11 faults) and for the change's configuration (31 checks),
+       lock compared, every own check passing
+     - SIGNOFF PASS, 32 checks, 3 of 3 faults of the change, record 17 of 17; hand-off check and netlist check
+       passed on the change's views
      - STATUS write-one-to-clear and the sticky correction saturated bit, in metal alone on 1.1's base layers
 
 Release 1.2 is built by ``make signoff`` as release 1.1 is, and its sign-off configuration is
-``signoff/isere_bam_eco.toml``; its views come from ``make eco-handoff`` into ``build/eco/handoff``. The release run on
-run 114's build passed every check but the faults, where ``eco_extra_met3`` ended with the mask check passing: the
-copy's ``make eco-masks`` did not see the planted shape, most likely because the copy rebuilt the changed GDS over it
-(not traced). The release fault is therefore open, and release 1.2 is signed off by run 114's ``make signoff`` but
-has no passing release run. Its hand-off checksums are not recorded.
+``signoff/isere_bam_eco.toml``; its views come from ``make eco-handoff`` into ``build/eco/handoff``. Code commit
+25769b4 (run 114) was signed off first, but the release run on its build failed the release fault
+``eco_extra_met3``: the fault's copy streamed the changed GDS out again over the planted shape. Commit d63ee01
+plants that fault in the changed DEF instead, and d8b469b lets the delay-annotated rate switch run on the changed
+layout; neither changes the layout, and run 115 gave the same final DEFs as run 114. Release 1.2 is released from
+run 115. The record commit also adds ``scripts/compare_liberty.py``, which compares two releases' Liberty models
+for the integration notes and is not part of the build.
 
 Hand-off checksums
 ------------------
 
-SHA-256 of each view in ``build/handoff``, as ``make handoff`` writes them to ``build/handoff/SHA256SUMS``.
+SHA-256 of each view in ``build/handoff``, as ``make handoff`` writes them to ``build/handoff/SHA256SUMS`` (for
+release 1.2, ``build/eco/handoff`` and ``make eco-handoff``). The GDS holds the time of its writing in its library
+and cell headers, so its sum differs between builds of the same commit: the changed GDS of runs 114 and 115 differ
+in those date fields alone.
 
 Release 1.0 (run 108's build)::
 
@@ -97,3 +104,26 @@ Release 1.1 (run 111's build)::
   2d17fdb873f9acca403971943f1649ef74088ebad7b213e2a0052690dba0df5a  lib/isere_bam.rate_b.ff_n40C_1v95.lib
   387015c21a2d497496b6e628930cec45a566105b81e86ae5fa8cae2cfccdac92  lib/isere_bam.scan_shift.ss_100C_1v60.lib
   ab08f7dc27a8f1c9a0444e9e0038eb4068d79670c8240f1d1985e2299c7904ac  lib/isere_bam.scan_shift.ff_n40C_1v95.lib
+
+Release 1.2 (run 115's build)::
+
+  c68651840b71bdcc86992aa21f991031357734efb0a7c21fff74afb1fbcf9670  isere_bam.gds
+  dcb35bd618ac8419a0d51aea4599b6548e9ad0274bc7c38830adfb7721f1cbbd  isere_bam.lef
+  357af745524a0100ef58ea8c2d0c3a23841f69423e6a13ab9ce70b7eff8870ae  isere_bam.pins
+  b5cc5a2999e29564dff1f47a32e11beacf1203fafb7f618e651b715f2668defc  isere_bam.v
+  3c4564caf6d4669a76d9413fc000a769de41eb232e525d8a68a66e96aced986a  isere_bam.pg.v
+  20e4fb00d0c52e5a144e021fb5b05121e57dda67ff4175ea04c6dbc5ac91176b  spef/isere_bam.ss_100C_1v60.spef
+  aafd09af115fdc14e466dcca01eee9815b1b693f9366a19b9751cd56ecf6e099  spef/isere_bam.tt_025C_1v80.spef
+  dc84ae136d4eaf5914063b3c9397fcfbddc73c603f820ac711cef4cd0c8c1ed3  spef/isere_bam.ff_n40C_1v95.spef
+  5894edb57c80e673445a9335beb958537940232529510fc638b78096322e1fa2  sdc/isere_bam.rate_a.sdc
+  a4766c7c50cbe6b6e0e65fbd68895eee66bdd9351dd988d0692212f74b61449a  sdc/isere_bam.rate_b.sdc
+  31e5cbe9103e1ce551a674e4d723abb85dbd8675a39362e410a9a457b85db241  sdc/isere_bam.scan_shift.sdc
+  234867b53cb8c64e3d9d83c19b32f15f70654093e0c1b54dc0ed8708a9852849  sdc/isere_bam.scan_capture.sdc
+  d36866b86ee90f3d6208f366fc1e996e80f3a53904116fb430577bb3beaf600a  lib/isere_bam.rate_a.ss_100C_1v60.lib
+  6781ac24be5c5e5237f964762633dc41a2c6db8192e3f0b98adfe8d40948d59e  lib/isere_bam.rate_b.ss_100C_1v60.lib
+  b173a6e9947baba9c12dc4e5f6924103b8f094f9c62ee14691fe192dcfefc594  lib/isere_bam.rate_a.tt_025C_1v80.lib
+  a45f9dcdf2cd0829c0f3ac4353a5ccb558dff36910d79f7a85cf29e391b343f9  lib/isere_bam.rate_b.tt_025C_1v80.lib
+  6b8892e7ebb3693d82310b473c08617c673d26f71ff2513e96926411f35f81f7  lib/isere_bam.rate_a.ff_n40C_1v95.lib
+  a0b7811d603657eb9624b6e74e7e6e970b96868e6b173e13a5d88b914b3fade5  lib/isere_bam.rate_b.ff_n40C_1v95.lib
+  1e87c601247950dad87991088ea0e0ddce7e18e436526af23bb853c95638b799  lib/isere_bam.scan_shift.ss_100C_1v60.lib
+  4dc3d346368817bb3506bce183df9198ff68835c134dcebec551ebfa18fcfc94  lib/isere_bam.scan_shift.ff_n40C_1v95.lib

@@ -805,7 +805,7 @@ and its load grows by 4.2 fF (2.3 fF of pin, 1.9 fF of wire, 75.8 to 80.0 fF at 
 4.8 ps later at ss (3.2603 to 3.2651 ns from clk_a) and 2.4 ps later at ff, and its latest sink 5.5 ps later at
 ss. The tree's own figures do not move at the reported precision: insertion 3.331 ns at ss (169 ps inside the
 limit), 1.861 ns at tt and 1.287 ns at ff, skew 0.328, 0.161 and 0.130 ns, source paths within 0.009 ns
-(``make eco-check CHECK=clock-report`` and ``make eco-leaf``, run 114).
+(``make eco-check CHECK=clock-report`` and ``make eco-leaf``, runs 114 and 115).
 
 **Timing.** ``make eco-paths`` finds every endpoint of a path through a touched net, or launched or captured on
 the joined leaf, and times it in both layouts with sign-off's parasitics. At ss in rate_a the new flop's data

@@ -246,6 +246,12 @@ input for the timed run is the ungated mux with the fast corner's delays (``make
 gives a high phase of 0.533 ns at the mux output (0.557 ns at the far leaf) at the first switch and fails in 56 s.
 Its SDF names a clock gate where that netlist has the AND, so the run also reports the cell as not annotated.
 
+The same run on release 1.2's changed layout (``make -k eco-check CHECK=rate-switch-timed``, with the changed DEF
+and the change's sign-off extraction) passed on run 115's build: 50 switches at ss and at ff, every one of the
+40,667 cells annotated, shortest pulse 6.032 ns (ss) and 6.529 ns (ff), in neither corner shorter than clk_a gave
+alone, and timing check violations only at the first stages of synchronizers. Its bad input (``make eco-check
+CHECK=rate-switch-timed-test``) failed with a high phase of 0.641 ns at the mux output.
+
 Hand-off netlists against the layout
 ------------------------------------
 

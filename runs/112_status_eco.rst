@@ -1,10 +1,10 @@
-Runs 112 to 114: release 1.2 in metal
+Runs 112 to 115: release 1.2 in metal
 =====================================
 
 Release 1.2 makes STATUS write-one-to-clear and adds the sticky correction saturated bit, in metal alone on release
 1.1's final database, with 11 of its spare cells (the specification, "Changes in metal"). Run 112 was the first
-changed layout, run 113 the layout after the plan's review, and run 114 the whole ``make signoff`` of both
-releases from a clean checkout.
+changed layout, run 113 the layout after the plan's review, and runs 114 and 115 the whole ``make signoff`` of both
+releases from a clean checkout; run 115 is the one that release 1.2 is released from.
 
 Run 112: first plan
 -------------------
@@ -85,5 +85,51 @@ reported. ``make eco-paths`` gave the changed paths: the new flop's data path +3
 +2.108 ns (0.940 ns lost), and the clears of bits 0 and 2 +6.303 and +6.136 ns, which lose 1.279 and 1.274 ns,
 over the 1.0 ns allowance, as the specification records. Hold on every changed path is at least 0.254 ns.
 
-Not run: the delay-annotated rate switch on the changed netlist, and the placed-design checks, since placement is
-release 1.1's.
+Not run in run 114: the delay-annotated rate switch on the changed netlist. Not run in any: the placed-design
+checks, since placement is release 1.1's.
+
+Release run after run 114
+-------------------------
+
+``signoff run signoff/isere_bam_eco.toml --release`` on run 114's build passed 31 checks and compared the record (17
+of 17), but failed one release fault: in the copy of ``eco_extra_met3``, which planted a met3 shape in the changed
+GDS, ``make eco-masks`` passed. Its log shows why: in the copy, ``make`` streamed release 1.1's GDS out again,
+copied the layer map into the change's folder again and streamed the changed GDS out again from its DEF, so the
+planted shape was overwritten before the comparison (the copy's file dates made the GDS look older than their
+inputs; which input was not traced). The fault now plants one met3 wire on the net ``eco_saturated`` in the changed DEF
+(``tests/cases/eco_extra_met3.sed``), so the GDS that make streams from it carries the wire whether make rebuilds the
+stream-out or not; on run 114's build ``make eco-masks`` then failed with ``met3 FAIL changed`` and passed again once
+the DEF was put back. ``make eco-masks-test`` keeps its own bad input (a shape added to the GDS).
+
+The same commit range made the delay-annotated rate switch a setting of the changed design's checks, so that ``make
+-k eco-check CHECK=rate-switch-timed`` runs it with the changed DEF and the change's sign-off extraction. On run
+114's build it passed at ss and ff.
+
+Run 115: release 1.2 released
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on code commit d8b469b from a clean checkout with an empty build folder gave
+the same final DEFs as run 114 (release 1.1's and the change's, byte for byte), the same figures in
+``runs/signoff.csv`` (the file came out unchanged) and the same own-check results::
+
+  SIGNOFF PASS isere_bam: 30 passed; not applicable: frozen, rebuilt, levels, record
+  SIGNOFF PASS isere_bam-eco: 31 passed; not applicable: rebuilt, levels, record
+
+Every own check passed on both, each with its bad-input test; the figures of the table above hold for run 115.
+
+On run 115's build, ``signoff run signoff/isere_bam_eco.toml --release`` passed::
+
+  PASS  faults       3 of 3 items passed, 452 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS isere_bam-eco: 32 passed; not applicable: rebuilt, levels
+
+``make eco-handoff`` then wrote the views (checksums in the releases page), and ``make eco-check`` ran
+``check-handoff`` (PASS, 915 LEF pins against the changed DEF) and ``check-netlist`` (PASS, both netlists, 40,825
+instances and 42,684 nets) on them. ``make -k eco-check CHECK=rate-switch-timed`` passed at ss and ff (50 switches,
+shortest pulse 6.032 and 6.529 ns, each no shorter than clk_a alone gave, every cell annotated), and its bad input,
+the ungated mux with the fast corner's delays, failed as it must (a high phase of 0.641 ns at the mux output).
+
+The change's views against release 1.1's (run 111): the LEF, the pin order and the scan-mode SDCs are the same
+files; the rate A and rate B SDCs keep every budget and name another clk_core reference register (4 ps early at
+ss where the old one was 4 ps late); every entry of the eight Liberty models is within 0.5 ps of release 1.1's
+(``scripts/compare_liberty.py``). The integration notes give this to the chip.

@@ -10,7 +10,7 @@ Timing is the placement estimate before the clock tree (ideal clocks, slow corne
 variation): WNS is the worst setup slack in rate_a, TNS the total over all modes, hold the worst hold slack in any
 mode. Overflow is the share of the die over global-routing capacity and the total overflow of the router's
 congestion table, with met1 to met4 cut by 45%, 35%, 10% and 10%. Area is the placed standard-cell area with taps
-and its utilization of the core less the macros. Runs 30, 31, 70 to 79, 84 to 89 and 93 to 114 reach the clock tree and the GDS; for runs 70 to 79 WNS and hold are sign-off's worst
+and its utilization of the core less the macros. Runs 30, 31, 70 to 79, 84 to 89 and 93 to 115 reach the clock tree and the GDS; for runs 70 to 79 WNS and hold are sign-off's worst
 slack on extracted wires and DRC is sign-off's marker count (record: ``70_whole_signoff.rst``). Their timing is
 with the built tree at the slow and fast corners, and run 31's on extracted wires. Run 60 times run 31's layout
 in scan capture alone, and its figures are that mode's. Run 83 stops at detailed placement, with timing from
@@ -864,5 +864,16 @@ in scan capture alone, and its figures are that mode's. Run 83 stops at detailed
      - 0
      - 603,917 (42.5%)
      - 25769b4
+   * - 115
+     - release 1.1 and release 1.2 from a clean checkout again, for the release (same DEFs as run 114; release run
+       SIGNOFF PASS)
+     - GDS, sign-off
+     - 0.925
+     - 0.00
+     - 0.120
+     - not kept
+     - 0
+     - 603,917 (42.5%)
+     - d8b469b
 
 The flow at commit e8964a0 is the arrangement of runs 09 and 13. The flow at commit c613925 is the arrangement of runs 20 and 33.
