@@ -33,8 +33,8 @@ and ``make handoff``; the layout flow gives the same DEF from the same commit.
      - spare cells in the base layers, hand-off netlists checked against the layout
    * - 1.2
      - d8b469b
-     - 74d19e8 (runs 112 to 114), 432c948 (run 114's release run, which failed a release fault), the record of run
-       115 with its release run and the hand-off checksums, and the commit after it that writes these names (tag
+     - 74d19e8 (runs 112 to 114), 432c948 (run 114's release run, which failed a release fault), 9bc8499 (run
+       115, its release run and the hand-off checksums), and the commit after it that writes these names (tag
        ``v1.2``)
      - run 115: SIGNOFF PASS for 1.1 (30 checks, 11 of 11 faults) and for the change's configuration (31 checks),
        lock compared, every own check passing
