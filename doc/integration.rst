@@ -652,8 +652,8 @@ against release 1.1's from run 111:
 * The netlists, the SPEF and the GDS hold the change.
 
 The new flop is a scan flop linked into chain 7 ahead of ``u_tracking.track_drift[12]``, so chain 7 now holds 787
-flops and the chip's scan patterns for it take one more bit; the other 15 chains are unchanged. The hand-off views of release 1.2
-are built by ``make eco-handoff`` into ``build/eco/handoff``.
+flops and the chip's scan patterns for it take one more bit; the other 15 chains are unchanged. The hand-off views
+of release 1.2 are built by ``make eco-handoff`` into ``build/eco/handoff``.
 
 When the layout changes
 -----------------------
