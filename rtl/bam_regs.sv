@@ -36,6 +36,7 @@ module bam_regs
   input  logic [15:0]      track_drift,
   input  logic [11:0]      track_corr,
   input  logic             turn_error_event,
+  input  logic             corr_saturated,
   input  logic             drain_busy,
   input  logic             turn_skipped,
   input  logic             waiting_marker,
@@ -65,6 +66,8 @@ module bam_regs
   logic cal_access;
   logic turn_error_sticky;
   logic overrun_sticky;
+  logic saturated_sticky;
+  logic status_write;
   logic [3:0][15:0] missed_count;
   logic [15:0] skipped_count;
   logic [15:0] frame_count;
@@ -200,22 +203,31 @@ module bam_regs
     end
   end
 
-  // Sticky status, a new event wins over a clear
+  // Sticky status, write one to clear, a new event wins over a clear
+  assign status_write = write_strobe && (cmd_addr == ADDR_STATUS);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn_error_sticky <= 1'b0;
       overrun_sticky <= 1'b0;
+      saturated_sticky <= 1'b0;
     end else begin
       if (turn_error_event) begin
         turn_error_sticky <= 1'b1;
-      end else if (write_strobe && (cmd_addr == ADDR_STATUS)) begin
+      end else if (status_write && cmd_wdata[0]) begin
         turn_error_sticky <= 1'b0;
       end
 
       if (turn_skipped) begin
         overrun_sticky <= 1'b1;
-      end else if (write_strobe && (cmd_addr == ADDR_STATUS)) begin
+      end else if (status_write && cmd_wdata[2]) begin
         overrun_sticky <= 1'b0;
+      end
+
+      if (corr_saturated) begin
+        saturated_sticky <= 1'b1;
+      end else if (status_write && cmd_wdata[5]) begin
+        saturated_sticky <= 1'b0;
       end
     end
   end
@@ -261,7 +273,7 @@ module bam_regs
       ADDR_TRACK_DRIFT: read_value = track_drift;
       ADDR_TRACK_CORR: read_value = {{4{track_corr[11]}}, track_corr};
       ADDR_AVG_TURNS: read_value = avg_turns;
-      ADDR_STATUS: read_value = {11'd0, paused, waiting_marker, overrun_sticky, drain_busy, turn_error_sticky};
+      ADDR_STATUS: read_value = {10'd0, saturated_sticky, paused, waiting_marker, overrun_sticky, drain_busy, turn_error_sticky};
       ADDR_SKIPPED: read_value = skipped_count;
       ADDR_FRAMES: read_value = frame_count;
       default: ;

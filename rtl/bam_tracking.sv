@@ -20,7 +20,8 @@ module bam_tracking #(
   output logic [15:0] drift_early,
   output logic [15:0] drift_late,
   output logic [15:0] track_drift,
-  output logic [11:0] track_corr
+  output logic [11:0] track_corr,
+  output logic        corr_saturated
 );
 
   localparam int STAGES = (FRAC_BITS + 1) / 2;
@@ -70,12 +71,16 @@ module bam_tracking #(
   logic signed [12:0] corr_sum;
   logic [11:0]        corr_next;
   logic [15:0]        late_next;
+  logic               corr_clipped;
 
   assign drift = $signed(turn_sum[24:9]);
   assign shifted = drift >>> (5'(gain) + 5'd4);
   assign step = track_enable ? shifted : 16'sd0;
   assign corr_sum = 13'($signed(tdc_corr)) + 13'(step);
   assign late_next = drift - (step <<< 4);
+
+  assign corr_clipped = (corr_sum > 13'sd2047) || (corr_sum < -13'sd2048);
+  assign corr_saturated = last_stage[4] && corr_clipped;
 
   always_comb begin
     if (corr_sum > 13'sd2047) begin

@@ -94,6 +94,7 @@ module isere_bam #(
   logic [15:0] drift_late;
   logic [15:0] track_drift;
   logic [11:0] track_corr;
+  logic corr_saturated;
 
   // Averaging and drain
   logic read_request;
@@ -193,6 +194,7 @@ module isere_bam #(
     .track_drift     (track_drift),
     .track_corr      (track_corr),
     .turn_error_event(turn_error_event),
+    .corr_saturated  (corr_saturated),
     .drain_busy      (drain_busy),
     .turn_skipped    (turn_skipped),
     .waiting_marker  (waiting_marker),
@@ -294,7 +296,8 @@ module isere_bam #(
     .drift_early   (drift_early),
     .drift_late    (drift_late),
     .track_drift   (track_drift),
-    .track_corr    (track_corr)
+    .track_corr    (track_corr),
+    .corr_saturated(corr_saturated)
   );
 
   // Averaging period and drain

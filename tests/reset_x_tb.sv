@@ -8,6 +8,8 @@ module reset_x_tb;
   localparam bit [7:0] ADDR_CAL_ADDR = 8'h03;
   localparam bit [7:0] ADDR_CTRL = 8'h10;
   localparam bit [7:0] ADDR_CAL_DATA = 8'h19;
+  localparam bit [7:0] ADDR_TRACK_SETPOINT = 8'h1B;
+  localparam bit [7:0] ADDR_TRACK_GAIN = 8'h1C;
   localparam bit [7:0] ADDR_AVG_TURNS = 8'h20;
   localparam bit [7:0] ADDR_STATUS = 8'h21;
   localparam int ENTRY_LOW = 56;
@@ -106,11 +108,25 @@ module reset_x_tb;
       fail($sformatf("%s: register %h read %h, expected %h under mask %h", what, addr, data, value, mask));
   endtask
 
+  // Read data as the port gave it with the acknowledge, unknown bits included
+  logic [15:0] acknowledged_rdata;
+
+  always @(negedge clk_reg)
+    if (reg_ack === 1'b1)
+      acknowledged_rdata = reg_rdata;
+
+  task automatic expect_status(input bit [15:0] mask, input bit [15:0] value, input string what);
+    acknowledged_rdata = 'x;
+    expect_read(ADDR_STATUS, mask, value, what);
+    if ($isunknown(acknowledged_rdata))
+      fail($sformatf("%s: STATUS read %b", what, acknowledged_rdata));
+  endtask
+
   // Sequence
   initial begin
     longint phase_start;
     int timeout;
-    bit [15:0] unused;
+    bit [15:0] status;
     $timeformat(-9, 1, " ns", 12);
     scan_stitched = $test$plusargs("scan_stitched");
     test_mode = 1'b0;
@@ -145,10 +161,11 @@ module reset_x_tb;
     markers_on = 1'b1;
     wait_core(600);
     expect_read(ADDR_ID, 16'hFFFF, 16'hBA30, "ID after the chip reset");
-    expect_read(ADDR_STATUS, 16'h001F, 16'h0000, "STATUS after the chip reset and a marker");
+    expect_status(16'h003F, 16'h0000, "STATUS after the chip reset and a marker");
     $display("chip reset: %0d samples of every output, %0d failures", samples, failures);
 
-    // Traffic through every unit, with one-turn periods and the tracking loop on
+    // Traffic through every unit, with one-turn periods and the tracking loop on. The setpoint lies about 32,000
+    // below the phases at gain 0, so the correction saturates at the second update.
     phase_start = samples;
     for (int channel = 0; channel < 4; channel++) begin
       reg_write(ADDR_CAL_ADDR, 16'(128 * channel + ENTRY_LOW));
@@ -160,6 +177,8 @@ module reset_x_tb;
     // The drift of a turn that looked up entries never loaded is unknown, so channels start two turns later.
     wait_core(1100);
     reg_write(ADDR_AVG_TURNS, 16'd0);
+    reg_write(ADDR_TRACK_GAIN, 16'd0);
+    reg_write(ADDR_TRACK_SETPOINT, 16'h8AD0);
     reg_write(ADDR_CTRL, 16'h001F);
     wait_core(1100);
     reg_write(ADDR_CTRL, 16'h003F);
@@ -171,6 +190,14 @@ module reset_x_tb;
     if (rd_valid !== 1'b1)
       fail("no frame was drained under traffic");
     wait_core(300);
+    timeout = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      wait_core(256);
+      timeout++;
+    end while (!status[5] && timeout < 16);
+    if (!status[5])
+      fail("the correction never saturated before the core reset");
 
     // Core reset alone, in mid-frame and mid-turn, then a core access at once
     core_rst_n = 1'b0;
@@ -179,7 +206,7 @@ module reset_x_tb;
     wait_core(20);
     core_rst_n = 1'b1;
     core_reset_on = 1'b0;
-    expect_read(ADDR_STATUS, 16'h0008, 16'h0008, "STATUS waiting for a marker after the core reset");
+    expect_status(16'h0028, 16'h0008, "STATUS waiting for a marker after the core reset");
     reg_write(ADDR_CTRL, 16'h001F);
     wait_core(1200);
     $display("core reset alone: %0d samples, %0d failures", samples - phase_start, failures);
@@ -201,7 +228,7 @@ module reset_x_tb;
     reg_reset_on = 1'b0;
     expect_read(ADDR_ID, 16'hFFFF, 16'hBA30, "ID after the register port reset");
     expect_read(ADDR_CAL_ADDR, 16'hFFFF, 16'h0000, "CAL_ADDR after the register port reset");
-    reg_read(ADDR_STATUS, unused);
+    expect_status(16'h0020, 16'h0000, "STATUS after the register port reset");
     wait_core(300);
     $display("register port reset alone: %0d samples, %0d failures", samples - phase_start, failures);
 
