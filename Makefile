@@ -8,6 +8,18 @@ MODES := rate_a rate_b scan_shift
 
 include tools/tools.mk
 
+# Grades of rate A
+# One layout, built at the 90 MHz grade, is signed off at both. A check whose figure depends on clk_a's period runs
+# for the grade that GRADE names.
+GRADES := 75 90
+GRADE ?= 75
+CLK_A_PERIOD_75 := 13.3333
+CLK_A_PERIOD_90 := 11.1111
+RATE_A_SDC_75 := constraints/rate_a.sdc
+RATE_A_SDC_90 := constraints/rate_a_90.sdc
+SIGNOFF_CONFIG_75 := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG_90 := signoff/$(DESIGN)_90.toml
+
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth equivalence equivalence-placed installed-tools repair-census timing-synth timing-floorplan timing-placed check-placed signoff-early signoff-front signoff \
@@ -47,7 +59,8 @@ views: $(MEMORY_LIB) $(MEMORY_LEF)
 # count cells by unit.
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-SYNTH_SDC := constraints/rate_a.sdc
+# Synthesis aims at the tightest mode: rate A at the 90 MHz grade.
+SYNTH_SDC := constraints/rate_a_90.sdc
 SYNTH_INPUTS := $(RTL) $(SYNTH_SDC) constraints/environment.sdc tools/synthesis.tcl $(MEMORY_LIB) $(MEMORY_LEF)
 
 # Fraction width for a trial at another F (make BUILD=build/F8 FRAC_BITS=8). Left empty, synthesis and the
@@ -127,6 +140,8 @@ installed-tools:
 # On the synthesized netlist, the scanned floorplan and the placed design. The reports fail on a constraint that
 # matches nothing and on an unconstrained endpoint.
 TIMING_DIR := $(BUILD)/timing
+# Rate A at both grades, named by their constraint files
+TIMING_MODES := rate_a rate_a_90 rate_b scan_shift
 TIMING_INPUTS_OWN := constraints/environment.sdc constraints/report_modes.tcl $(MEMORY_LEF)
 timing_database = $(if $(filter synth,$(1)),$(SYNTH_NETLIST),$(if $(filter floorplan,$(1)),$(LAYOUT_DIR)/6_scan.odb,$(PLACED_DB)))
 
@@ -144,11 +159,11 @@ $(TIMING_DIR)/%.txt: $(TIMING_DIR)/%.stamp
 	  MEMORY_LEF=$(MEMORY_LEF) REPORT=$@ $(PNR) -exit constraints/report_modes.tcl > $(TIMING_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(TIMING_DIR)/$*.log; exit 1; }
 
-timing-synth: $(foreach mode,$(MODES),$(TIMING_DIR)/synth/$(mode).txt)
+timing-synth: $(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/synth/$(mode).txt)
 	@head -q -n 3 $^
-timing-floorplan: $(foreach mode,$(MODES),$(TIMING_DIR)/floorplan/$(mode).txt)
+timing-floorplan: $(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/floorplan/$(mode).txt)
 	@head -q -n 3 $^
-timing-placed: $(foreach mode,$(MODES),$(TIMING_DIR)/placed/$(mode).txt)
+timing-placed: $(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/placed/$(mode).txt)
 	@head -q -n 3 $^
 
 # Sign-off

@@ -1,7 +1,8 @@
 # Rate mode B: clk_core runs from clk_b
 
 # Clocks
-create_clock -name clk_a -period 13.3333 [get_ports clk_a]
+# clk_a at the 90 MHz grade's period, which also covers the 75 MHz grade: a machine of either grade may run it here.
+create_clock -name clk_a -period 11.1111 [get_ports clk_a]
 create_clock -name clk_b -period 20.0 [get_ports clk_b]
 create_clock -name clk_reg -period 50.0 [get_ports clk_reg]
 
@@ -66,14 +67,14 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 # Resets
 # Both resets assert asynchronously and are released through synchronizers, so their pins are bounded to one
 # clk_a period rather than timed against a clock, and have no removal check.
-set_max_delay 13.3333 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_max_delay 11.1111 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # Crossings
 # clk_a, clk_b and clk_reg are asynchronous. Every path between them ends on a synchronizer, or on data that a
 # synchronized handshake holds still, so each is bounded by the capturing clock's period and has no hold check.
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks {clk_a clk_reg}] -to [get_clocks [list clk_b $core_clock]]
-set_max_delay 13.3333 -ignore_clock_latency -from [get_clocks [list clk_b $core_clock clk_reg]] -to [get_clocks clk_a]
+set_max_delay 11.1111 -ignore_clock_latency -from [get_clocks [list clk_b $core_clock clk_reg]] -to [get_clocks clk_a]
 set_max_delay 50.0 -ignore_clock_latency -from [get_clocks [list clk_a clk_b $core_clock]] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks {clk_a clk_reg}] -to [get_clocks [list clk_b $core_clock]]
 set_false_path -hold -from [get_clocks [list clk_b $core_clock clk_reg]] -to [get_clocks clk_a]

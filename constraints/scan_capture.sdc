@@ -5,7 +5,8 @@
 # are timed on one edge with the real latency of each tree. clk_a and clk_b still run the glitch-free mux and the
 # activity detectors, which are not scanned.
 create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
-create_clock -name clk_a -period 13.3333 [get_ports clk_a]
+# clk_a at the 90 MHz grade's period, which also covers the 75 MHz grade: a machine of either grade may run it here.
+create_clock -name clk_a -period 11.1111 [get_ports clk_a]
 create_clock -name clk_b -period 20.0 [get_ports clk_b]
 
 set_clock_uncertainty -setup 1.0 [all_clocks]
@@ -44,7 +45,7 @@ set_false_path -to [get_pins */SCD]
 # Resets
 # In test mode the reset pins reach every flop straight, but they stay asynchronous to the tester's clock, so they
 # are bounded to one clk_a period and have no removal check.
-set_max_delay 13.3333 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_max_delay 11.1111 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # Crossings
@@ -52,7 +53,7 @@ set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 # the capturing clock's period and has no hold check. Paths between the clk_reg and clk_core trees are all on
 # clk_scan and keep both checks.
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks {clk_a clk_b}] -to [get_clocks clk_scan]
-set_max_delay 13.3333 -ignore_clock_latency -from [get_clocks {clk_b clk_scan}] -to [get_clocks clk_a]
+set_max_delay 11.1111 -ignore_clock_latency -from [get_clocks {clk_b clk_scan}] -to [get_clocks clk_a]
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks {clk_a clk_scan}] -to [get_clocks clk_b]
 set_false_path -hold -from [get_clocks {clk_a clk_b}] -to [get_clocks clk_scan]
 set_false_path -hold -from [get_clocks {clk_b clk_scan}] -to [get_clocks clk_a]

@@ -1144,6 +1144,115 @@ after the port buffers are placed, and a chain's last flop also drives logic. Ea
 but a single buffer on it therefore gets a buffer beside its pin after stitching. With the 0.75 ns limit, repair
 had happened to put buffers there.
 
+The 90 MHz grade
+----------------
+
+From release 2.0 the block is offered a second time, as a faster grade for a machine whose bunch clock runs at
+90 MHz. One netlist and one layout serve both grades: the 75 MHz specification as above, and rate A with clk_a at
+11.111 ns. Rate B (50 MHz), clk_reg and scan shift are unchanged, and so is every port's cycle behaviour: latency
+8 cycles at F = 8 (at most 10), one bunch per channel per cycle and every STATUS read, as the bench fixes them. The
+grade is won in the implementation alone. The frozen outline, pins, pin order and routing layers stay as they are.
+Its limits are in ``signoff/isere_bam_90.limits.toml`` and its sign-off configuration is
+``signoff/isere_bam_90.toml``, which reads the same netlist, DEF and GDS as ``signoff/isere_bam.toml``.
+
+Targets
+~~~~~~~
+
+==========================================  ===========================  ===========================
+Figure                                      75 MHz                       90 MHz
+==========================================  ===========================  ===========================
+clk_a period (rate A)                       13.333 ns                    11.111 ns
+Setup uncertainty, hold uncertainty         0.4 ns, 50 ps                0.4 ns, 50 ps
+On-chip variation                           5%                           5%
+Sample bus input delay                      6.0 ns                       5.0 ns
+TDC code input delay                        4.7 ns                       3.92 ns
+Outputs and ``rd_ready``                    6.7 ns                       5.59 ns
+Register port (clk_reg)                     20 ns                        20 ns
+Shortest clk_core pulse in a rate switch    6.667 ns                     5.556 ns
+Static IR drop per rail                     2% at 5 mW per SRAM          2% at 6 mW per SRAM
+==========================================  ===========================  ===========================
+
+Setup is checked at ss and hold at every corner. One clock tree serves both grades with the targets of `Clock tree
+budget`_: insertion at most 3.5 ns from either source pin, the source paths within 0.15 ns and clk_core skew at
+most 0.6 ns, at ss, tt and ff.
+
+Budgets
+~~~~~~~
+
+Each of rate A's port budgets keeps its share of the clk_a period, rounded up to the next 10 ps: the sample bus
+6.0 / 13.333 = 45% of the period, 5.0 ns at 11.111 ns; the TDC code 4.7 / 13.333 = 35.25%, 3.917 ns, so 3.92 ns;
+the arrival time, readout, phase correction and ``rd_ready`` 6.7 / 13.333 = 50.25%, 5.583 ns, so 5.59 ns. The
+register port belongs to clk_reg and keeps its 20 ns. What the block has left inside the period shrinks with it:
+
+===========================  ================================  ================================
+Port                         Left at 75 MHz (ns)               Left at 90 MHz (ns)
+===========================  ================================  ================================
+Sample bus (to setup)        13.33 - 6.0 - 0.4 - 0.46 = 6.47   11.11 - 5.0 - 0.4 - 0.46 = 5.25
+TDC code (to setup)          7.77                              6.33
+``rd_ready`` (to setup)      5.77                              4.66
+Outputs (clock to pin)       13.33 - 6.7 - 0.4 = 6.23          11.11 - 5.59 - 0.4 = 5.12
+===========================  ================================  ================================
+
+A register-to-register path has 11.11 - 0.4 = 10.71 ns less its setup time and the skew between its ends, 2.22 ns
+less than at 75 MHz. The half-cycle read of an SRAM (`SRAM read`_) has at 90 MHz the falling edge at 5.56 ns,
+the tree's loss of duty cycle (0.70 ns planned), the read after the falling edge (0.93 ns) and the wire (0.01 ns):
+data at the register at 7.20 ns, against 11.11 - 0.40 - 0.46 = 10.25 ns required, 3.05 ns of margin.
+
+In rate B and scan shift clk_a still runs beside the selected clock, clocking the glitch-free mux and the activity
+detectors. On a machine of the 90 MHz grade it runs at 90 MHz there too, so these modes' constraints give clk_a
+11.111 ns for both grades. This tightens only the bounds on the crossings into clk_a and on the reset pins, each one
+clk_a period, from 13.333 to 11.111 ns; the 75 MHz limits, which give the longest period, are met by it.
+
+Constraints and flow
+~~~~~~~~~~~~~~~~~~~~
+
+Rate A has one constraint file for each grade, ``constraints/rate_a.sdc`` (75 MHz) and
+``constraints/rate_a_90.sdc``, arranged alike by clock and interface. Synthesis and every layout stage read the
+90 MHz file, whose budgets are all tighter, so the one layout is built for the faster grade; the 75 MHz grade is
+then timed on it. The own checks whose figure depends on the clock (the clock report, capture timing, the rate
+switch, the hand-off models and constraints) run for both grades.
+
+Closing plan
+~~~~~~~~~~~~
+
+The plan starts from the failing paths. Run 115's routed layout, built for 75 MHz and timed unchanged against the
+90 MHz constraints at ss (run 116), misses by up to 1.022 ns at 74 endpoints (total -17.16 ns), all register paths
+of clk_core in rate A and the readout outputs. Each class, its cause and its fix, where it arises:
+
+* **Accumulators** (``u_average.sum_q``; channel 1 -1.022 ns, channel 3 -0.529, channel 2 -0.299). The old sum's
+  source select (``forward_q``) drives 32 bits of the four-way choice through one buffer (0.58 ns), the 32-bit add
+  that follows was built for synthesis' 9.9 ns aim and keeps full-adder cells on its carry (0.9 to 1.0 ns each at
+  ss), and the capture flop is clocked 0.39 ns before the launch flop. Fix in this order, judged at placement:
+  synthesis at the 90 MHz aim (7.7 ns), which gives the add a wider carry network; if still short, inside stage D
+  of the RTL, the marker compares of the registered sources taken one cycle earlier and the source select decoded
+  and copied per byte, which changes no port's cycle.
+* **Tracking sum** (``u_tracking.turn_sum``, -0.440 ns): the selected channel's phase through the channel choice and
+  a 25-bit add with full-adder cells on its carry. Synthesis at the 90 MHz aim first.
+* **Dividers** (``u_divider.g_stage``, -0.411 ns): one stage's subtract and select, with full-adder cells on the
+  carry. Synthesis at the 90 MHz aim first.
+* **Readout outputs** (``rd_data``, ``rd_last``; -0.406 ns): the readout select and then a 1.53 ns ``buf_2`` that
+  drives the long wire to the pin. Repair against the 90 MHz budgets, and the port driver moved to the pin.
+* **Phase lookup, constant-fraction unit, crossings' bounds, half-cycle SRAM reads**: no miss on run 115's layout
+  at 90 MHz; each is listed again from the placement at the 90 MHz constraints.
+* **Hold at ff in rate B and scan against setup in rate A**: hold does not depend on the period, and the tree is
+  one, so hold repair at ff is the same for both grades. Its delay cells land on short paths, but a delay cell on a
+  path that is also near its setup limit in rate A would cost the faster grade: hold repair keeps a setup margin,
+  and the paths with both margins under 0.2 ns are listed.
+* **Clock tree**: one tree serves both grades and keeps its targets. Every nanosecond of insertion that two ends
+  don't share costs about 0.1 ns of on-chip variation at ss, so a shallower tree helps every class; useful skew is
+  used only where a report names the path and the skew's cost on the other side of the flops is shown.
+* **Repair margin**: the flow's setup repair aims 0.3 ns beyond the limit at ss, since the last slack after the ECO
+  differed by 0.78 ns between runs 108 and 111 with the same netlist, so that sign-off is not left to chance.
+
+The duty cycle of clk_core is measured at the SRAM clock pins and at every falling-edge register at ss, tt and ff,
+for clk_a at both grades and for clk_b, and the delay-annotated rate switch runs at 90 MHz too. The glitch-free mux
+then gives a shortest pulse of 5.556 ns at its output. Each synchronizer of clk_a has one 11.1 ns period, less its
+flop's delays, to settle.
+
+The spare cells follow the plan of `Spare cells`_ on the new layout, with the fix allowance and the distance bound
+derived again from the slack at 90 MHz, and with a check that each group holding a spare flop lies within a stated
+distance of an ungated clock leaf of that flop's domain.
+
 Size
 ----
 

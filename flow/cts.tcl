@@ -546,7 +546,7 @@ puts "source paths at the slow corner: A [format %.3f $arrival_a] ns, B [format 
 # Port budgets count from the mean clock arrival at their registers once the tree exists.
 set ::clock_tree_built 1
 foreach mode $::env(MODES) {
-  read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+  read_sdc -mode $mode [dict get $::env(MODE_SDCS) $mode]
 }
 foreach mode $::env(MODES) {
   define_scene ${mode}_fast -mode $mode -liberty [concat $::env(FAST_LIB) $::env(MACRO_LIBS)]

@@ -27,7 +27,7 @@ proc lift_scan_case {} {
 
 proc restore_constraints {} {
   foreach mode $::env(MODES) {
-    read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+    read_sdc -mode $mode [dict get $::env(MODE_SDCS) $mode]
     set_mode $mode
     set_propagated_clock [all_clocks]
   }

@@ -62,7 +62,14 @@ export SCAN_CHAINS SCAN_CHAIN_MAX SCAN_LOCKUP_CELL MODES SIGNAL_LAYERS PLACE_DEN
 export FLOW_DIR := flow
 export RESULTS := $(LAYOUT_DIR)
 
-SDC_FILES := $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc) $(wildcard $(SDC_DIR)/environment.sdc)
+# Constraints of each mode. Rate A is laid out at the 90 MHz grade, whose budgets are the tighter ones, so that one
+# layout signs off both grades (the specification, section "The 90 MHz grade").
+RATE_A_SDC ?= $(SDC_DIR)/rate_a_90.sdc
+mode_sdc = $(if $(filter rate_a,$(1)),$(RATE_A_SDC),$(SDC_DIR)/$(1).sdc)
+MODE_SDCS := $(foreach mode,$(MODES),$(mode) $(call mode_sdc,$(mode)))
+export MODE_SDCS
+
+SDC_FILES := $(foreach mode,$(MODES),$(call mode_sdc,$(mode))) $(wildcard $(SDC_DIR)/environment.sdc)
 TIMING_INPUTS := flow/libraries.tcl flow/timing.tcl $(SDC_FILES) $(SLOW_LIB) $(MACRO_LIBS)
 
 # Stage, database it writes, inputs, settings

@@ -185,7 +185,7 @@ set_mode [lindex $::env(MODES) 0]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 foreach mode $::env(MODES) {
-  read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+  read_sdc -mode $mode [dict get $::env(MODE_SDCS) $mode]
   set_mode $mode
   set_propagated_clock [all_clocks]
 }

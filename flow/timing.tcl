@@ -1,6 +1,6 @@
 # Slow corner in every mode, with 5% on-chip variation
 foreach mode $::env(MODES) {
-  read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+  read_sdc -mode $mode [dict get $::env(MODE_SDCS) $mode]
 }
 foreach mode $::env(MODES) {
   define_scene $mode -mode $mode -liberty [concat $::env(SLOW_LIB) $::env(MACRO_LIBS)]
