@@ -240,6 +240,28 @@ proc clusters {terms size} {
   }
 }
 
+# A leaf whose flops lie far apart is split in two at the median: a leaf's capacity can force a flop far from the
+# rest into a cluster, and in run 117 nine at_time flops of one channel strung along 495 um of a channel row gave
+# their pins 172 ps of slew at the typical corner, over the 150 ps limit.
+proc compact_clusters {terms size} {
+  set result {}
+  foreach cluster [clusters $terms $size] {
+    lassign $cluster centre group
+    set points [lmap term $group { list $term {*}[location $term] }]
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
+      [tcl::mathfunc::min {*}$ys]}]
+    if {$spread > $::leaf_spread && [llength $group] > 1} {
+      lappend result {*}[split_at_median $points 2]
+    } else {
+      lappend result $cluster
+    }
+  }
+  return $result
+}
+set leaf_spread 250000
+
 # Upper levels split their loads top down instead, each time at the median across the wider side, so that every
 # group covers a compact part of its branch.
 proc bisect {terms size} {
@@ -327,7 +349,7 @@ foreach channel {0 1 2 3} {
 
 # Front end
 # Table gates hang straight off cluster buffers, at the level of the leaf buffers of the plain flops.
-set front_leaves [build_level $front_flops 16 sky130_fd_sc_hd__clkbuf_16 clock_front_leaf]
+set front_leaves [build_level $front_flops 16 sky130_fd_sc_hd__clkbuf_16 clock_front_leaf compact_clusters]
 set front_clusters [build_level $front_leaves 12 sky130_fd_sc_hd__clkbuf_16 clock_front_cluster]
 foreach channel {0 1 2 3} {
   set gates [lindex $table_gates $channel]
@@ -338,7 +360,7 @@ set front_mains [build_level $front_clusters 9 sky130_fd_sc_hd__clkbuf_16 clock_
 # East
 # Each SRAM clock pin gets a buffer of its own beside it, in place of a leaf buffer, since the two pins of a macro
 # lie at opposite corners. The east flops lie thinly along the channels, so their leaves are smaller.
-set east_leaves [build_level $east_flops 12 sky130_fd_sc_hd__clkbuf_8 clock_east_leaf]
+set east_leaves [build_level $east_flops 12 sky130_fd_sc_hd__clkbuf_8 clock_east_leaf compact_clusters]
 foreach term $memories {
   # In the horizontal channel beside the pin, just outside the halo, since the vertical channels and the notch
   # hold no rows
@@ -560,8 +582,8 @@ write_db $::env(RESULTS)/9_1_tree.odb
 # Setup first, then hold at both corners with a margin for the step to extracted wires. Logic keeps its pins and
 # cones, so that the netlist stays close to synthesis for the equivalence check.
 repair_design
-repair_timing -setup -setup_margin 0.1 -skip_pin_swap
-repair_timing -hold -hold_margin 0.1 -skip_pin_swap
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -skip_pin_swap
 set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left 1 -right 1
 detailed_placement
 optimize_mirroring

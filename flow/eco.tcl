@@ -244,8 +244,8 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_
 report_round "before the repair"
 set before [cells_now]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap
-repair_timing -hold -hold_margin 0.08 -skip_pin_swap
+repair_timing -setup -setup_margin 0.15 -skip_pin_swap
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.15 -skip_pin_swap
 reroute_changes $before
 
 # Output drivers
@@ -288,25 +288,37 @@ global_connect
 puts "eco: $buffered outputs buffered after an unbuffered driver"
 reroute_changes $before
 
-# Slew and capacitance on the slow corner's wires
+# Slew, capacitance and setup on the slow corner's wires
 # Sign-off extracts the slow corner with the kit's maximum RC rules, which put up to a quarter more on long nets in
 # crowded channels than the platform's rules, so slew and capacitance are repaired on those. Sign-off's extractor
 # reads up to 1.33 times the slew and 1.44 times the capacitance of this one on the same rules (run 81), so the
-# margins are 30%. A round's routing and antenna repair can lead a net another way, so the rounds go on while any
-# pin is over, three at most.
-for {set round 1} {$round <= 3} {incr round} {
+# margins are 30%. The slew repair buffers long nets without regard to timing: in run 117 it put a chain of buf_2
+# on two at_time outputs after the last setup repair, which then missed by 0.5 ns. Each round therefore repairs
+# setup too, on the same wires, with a margin for the step to sign-off's extraction. A round's routing and antenna
+# repair can lead a net another way, so the rounds go on while any pin is over or any path is inside the margin,
+# five at most.
+set setup_margin 0.15
+for {set round 1} {$round <= 5} {incr round} {
   extract_parasitics -ext_model_file $::env(SLOW_RC_RULES) -for_timing
+  set slack [worst_slack -max]
   lift_scan_case
   set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts "eco: slew round $round, $misses slew and capacitance misses on maximum RC"
-  if {$misses == 0} {
-    restore_constraints
+  restore_constraints
+  puts [format "eco: round %d, %d slew and capacitance misses, worst setup slack %.3f ns on maximum RC" $round \
+    $misses $slack]
+  if {$misses == 0 && $slack >= $setup_margin} {
     break
   }
   set before [cells_now]
   global_route -start_incremental
-  repair_design -slew_margin 30 -cap_margin 30
-  restore_constraints
+  if {$misses} {
+    lift_scan_case
+    repair_design -slew_margin 30 -cap_margin 30
+    restore_constraints
+  }
+  if {$slack < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  }
   reroute_changes $before
 }
 

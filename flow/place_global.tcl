@@ -108,15 +108,20 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # logic, so a scan port whose net meets anything but one buffer gets a buffer of its own. Before run 93 the repair
 # for a design-wide 0.75 ns slew limit happened to put buffers there. An output's buffer stands by its pin, and an
 # input's by the chain's first flop. Buffer and net take different names, since the netlist writer can't tell a
-# net from an instance of the same name (run 98).
+# net from an instance of the same name (run 98). Repair must leave these buffers alone: in run 117 a later setup
+# repair took out the one on scan_in[0], and sign-off then found the port joined straight to a flop.
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 foreach port [$block getBTerms] {
   if {![string match scan_in* [$port getName]] && ![string match scan_out* [$port getName]]} continue
   set net [$port getNet]
   set terms [$net getITerms]
-  if {[llength $terms] == 1 && [string match *__buf_* [[[[lindex $terms 0] getInst] getMaster] getName]]} continue
+  if {[llength $terms] == 1 && [string match *__buf_* [[[[lindex $terms 0] getInst] getMaster] getName]]} {
+    [[lindex $terms 0] getInst] setDoNotTouch 1
+    continue
+  }
   set name [string map {[ _ ] {}} [$port getName]]
   set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
+  $buffer setDoNotTouch 1
   set inner [odb::dbNet_create $block port_net_$name]
   if {[$port getIoType] eq "INPUT"} {
     foreach term [$net getITerms] {
