@@ -518,6 +518,15 @@ loads all four tables.
 
 A CAL_DATA read returns the entry only while the channel is disabled in CTRL, because it uses the channel's lookup
 mux. A read of an enabled channel is acknowledged, returns zero, disturbs no lookup, and still advances CAL_ADDR.
+
+A read of a disabled channel takes over that channel's lookup for exactly one core cycle. The slot whose lookup falls
+in that cycle gets ``P = table_c[entry]``, the entry being read, in place of ``table_c[n]`` for its own code. Every
+other slot keeps its own lookup. A disabled channel gives no arrival time, so the borrowed slot is seen only where P
+is used whatever the enables, which is the tracking loop. When the channel is TRACK_CH, the turn that holds the slot
+sums ``e = (table_c[entry] - TRACK_SETPOINT) mod 2^16`` for it, and that turn's D, TRACK_DRIFT, step, corr,
+``tdc_corr`` and the drift that the next turn subtracts all follow from that sum. A turn error in that turn discards
+the turn as usual. When the channel is not TRACK_CH the read changes no port. The read crosses from clk_reg, so the
+host can't tell which slot was borrowed. To keep the loop exact, read a table while its channel is not the reference.
 A write is allowed in either state. Lookups of that entry at edges before the write give the old value and those after
 give the new one. Since the write crosses from clk_reg, the host can't tell which slot was first, so a table should be
 changed while its channel is disabled or its results taken as either.
@@ -594,6 +603,9 @@ Requests that meet
      - Old value before the write edge, new value after it; the order against slots is free.
    * - CAL_DATA read while the channel is enabled
      - Returns zero, lookups undisturbed, CAL_ADDR advances.
+   * - CAL_DATA read while the channel is disabled
+     - Returns the entry. One slot of that channel looks up the entry read, which changes D and the correction only
+       when the channel is TRACK_CH. Which slot it is, is free.
    * - Register write at a turn boundary (AVG_TURNS, TRACK_GAIN, TRACK_SLOT, CFD settings)
      - Takes effect at a core edge; whether that is before or after the boundary is free. AVG_TURNS is read only at
        the start of a period.
