@@ -112,11 +112,12 @@ $(ECO_FINAL).odb $(ECO_FINAL).v $(ECO_FINAL).spef &: $(ECO_FINAL).def eco/finish
 $(ECO_PD)/$(DESIGN).lyt: $(LAYOUT_DIR)/$(DESIGN).lyt
 	cp $< $@
 
-$(ECO_FINAL).gds: $(ECO_FINAL).def $(ECO_PD)/$(DESIGN).lyt flow/stream.py $(CELL_GDS) $(MACRO_GDS)
+$(ECO_FINAL).gds: $(ECO_FINAL).def $(ECO_PD)/$(DESIGN).lyt flow/stream.py scripts/gds_dates.py $(CELL_GDS) $(MACRO_GDS)
 	$(KLAYOUT) -zz -r flow/stream.py -rd lyt=$(ECO_PD)/$(DESIGN).lyt -rd def_file=$(ECO_FINAL).def \
 	  -rd gds_files="$(CELL_GDS) $(MACRO_GDS)" -rd out=$@ > $(ECO_PD)/stream.log 2>&1 \
 	  || { tail -20 $(ECO_PD)/stream.log; exit 1; }
 	@if grep "not found in LEF" $(ECO_PD)/stream.log; then rm -f $@; exit 1; fi
+	$(PYTHON) scripts/gds_dates.py $@
 
 eco-layout: $(ECO_FINAL).gds $(ECO_FINAL).odb
 

@@ -48,11 +48,13 @@ $(LAYOUT_DIR)/$(DESIGN).lyt: $(PLATFORM_DIR)/sky130hd.lyt FORCE
 	  $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(DESIGN).lyt flow/stream.py $(CELL_GDS) $(MACRO_GDS)
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(DESIGN).lyt flow/stream.py scripts/gds_dates.py \
+  $(CELL_GDS) $(MACRO_GDS)
 	$(KLAYOUT) -zz -r flow/stream.py -rd lyt=$(LAYOUT_DIR)/$(DESIGN).lyt -rd def_file=$(LAYOUT_DIR)/final.def \
 	  -rd gds_files="$(CELL_GDS) $(MACRO_GDS)" -rd out=$@ > $(LAYOUT_DIR)/stream.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/stream.log; exit 1; }
 	@if grep "not found in LEF" $(LAYOUT_DIR)/stream.log; then rm -f $@; exit 1; fi
+	$(PYTHON) scripts/gds_dates.py $@
 
 .PHONY: cts scan-enable route eco gds clock-report clock-report-test
 cts: $(LAYOUT_DIR)/9_clock.odb

@@ -37,11 +37,12 @@ $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS)
 	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$^) > SHA256SUMS
 
 # GDS
-$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL).gds $(LAYOUT_DIR)/$(DESIGN).lyt scripts/handoff_gds.py
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL).gds $(LAYOUT_DIR)/$(DESIGN).lyt scripts/handoff_gds.py scripts/gds_dates.py
 	@mkdir -p $(HANDOFF_WORK)
 	$(PYTHON) scripts/handoff_gds.py $< $(LAYOUT_DIR)/$(DESIGN).lyt $(DESIGN) $@ > $(HANDOFF_WORK)/gds.log 2>&1 \
 	  || { cat $(HANDOFF_WORK)/gds.log; exit 1; }
 	@cat $(HANDOFF_WORK)/gds.log
+	$(PYTHON) scripts/gds_dates.py $@
 
 # Netlists and the tool's abstract, whose antenna figures the LEF takes over
 $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).pg.v $(HANDOFF_WORK)/antenna.lef &: $(FINAL).odb \

@@ -32,5 +32,10 @@ for number in range(67, 73):
     drawing = layout.layer(number, 20)
     top.shapes(drawing).insert(top.shapes(pins))
 
-layout.write(out)
+# Dates
+# The writer leaves its dates at zero in place of the time of writing, so that the file repeats from the same DEF.
+# scripts/gds_dates.py then gives them a fixed date.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"stream: wrote {out} with top cell {top.name}")

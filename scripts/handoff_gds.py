@@ -61,6 +61,9 @@ for number in range(67, 73):
 if pins == 0:
     sys.exit(f"handoff_gds: {final_path} has no pin shapes")
 
-layout.write(out_path)
+# The writer leaves its dates at zero, and scripts/gds_dates.py then gives them a fixed date.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_path, save_options)
 print(f"handoff_gds: wrote {out_path}: {dropped} unused cells dropped, {pins} pin shapes, {added} of them newly "
       "drawn on datatype 20")
