@@ -6,7 +6,7 @@ check_handoff.py compare --tolerance NS --optimism NS [--skip PORTS] [--timing L
         [--constraints LABEL SOURCE HANDOFF SDC]... [--pins DEF LEF]
     compares the port slacks through each Liberty model with the flat ones, the models' corners with their names,
     the worst slacks under each hand-off SDC with those under the project's constraints, and the LEF's pins with
-    the final DEF; exits 1 on any difference
+    the final DEF; exits 1 on any difference. A timing LABEL ends in MODE/CORNER (90/rate_a/ss_100C_1v60).
 """
 
 import argparse
@@ -249,7 +249,7 @@ def corner_of(name):
 
 
 def compare_timing(label, flat_path, model_path, liberty_path, tolerance, optimism, skip, failures):
-    mode, corner = label.split("/")
+    mode, corner = label.split("/")[-2:]
     with open(liberty_path) as handle:
         head = handle.read(4000)
     temperature = re.search(r"nom_temperature\s*:\s*(-?[\d.]+)", head)

@@ -1,5 +1,5 @@
 # Liberty timing model of the block in one mode at one corner
-# Environment: MODE, CORNER, LIBERTY, MACRO_LIBS, DATABASE, SPEF, SDC, MODEL_SDC, WRITER_SETTINGS, OUT
+# Environment: LIBRARY, LIBERTY, MACRO_LIBS, DATABASE, SPEF, SDC, MODEL_SDC, WRITER_SETTINGS, OUT
 read_liberty $::env(LIBERTY)
 foreach lib $::env(MACRO_LIBS) {
   read_liberty $lib
@@ -33,5 +33,5 @@ read_sdc $::env(MODEL_SDC)
 # Writer settings, kept with the tool
 source $::env(WRITER_SETTINGS)
 
-write_timing_model -library_name isere_bam_$::env(MODE)_$::env(CORNER) -cell_name isere_bam $::env(OUT)
+write_timing_model -library_name $::env(LIBRARY) -cell_name isere_bam $::env(OUT)
 puts "handoff_model: wrote $::env(OUT)"

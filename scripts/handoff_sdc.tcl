@@ -1,5 +1,5 @@
 # Hand-off SDC of one mode, resolved to plain SDC on the routed layout
-# Environment: MODE, SDC, DATABASE, SLOW_LIB, TYPICAL_LIB, FAST_LIB, MACRO_LIBS, SPEF_SLOW, SPEF_TYPICAL, SPEF_FAST,
+# Environment: MODE, GRADE, SDC, DATABASE, SLOW_LIB, TYPICAL_LIB, FAST_LIB, MACRO_LIBS, SPEF_SLOW, SPEF_TYPICAL, SPEF_FAST,
 # OUT
 set mode $::env(MODE)
 set source_sdc $::env(SDC)
@@ -149,7 +149,7 @@ set body [resolver eval { set ::lines }]
 
 # Output
 set out [open $::env(OUT) w]
-puts $out "# Isere-BAM constraints for the chip, mode $mode"
+puts $out "# Isere-BAM constraints for the chip, mode $mode of the $::env(GRADE) MHz grade"
 puts $out "# Resolved by scripts/handoff_sdc.tcl from $source_sdc on the final layout (generated, do not edit)."
 dict for {clock entry} $arrivals {
   lassign $entry name rows
