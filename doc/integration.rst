@@ -17,7 +17,8 @@ Hand-off views
 ``make handoff`` writes every view into ``build/handoff/`` from the final database of the layout
 (``build/pd/main/final.*``), together with ``SHA256SUMS``, which lists each file with its hash. None of the views is
 committed. ``make check-handoff`` then checks the timing models, the SDCs and the LEF against the routed layout
-(see `Timing models`_).
+(see `Timing models`_). From release 2.0 each grade of rate A has its own constraints and timing models, and the
+other views serve both grades (see `Release 2.0`_).
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ committed. ``make check-handoff`` then checks the timing models, the SDCs and th
      - The final GDS with the cells' and SRAMs' layouts merged in, as sign-off checks it. Every pin shape
        (datatype 16) is also drawn on the metal's drawing datatype 20, so the chip's wires join it. The library
        cells that the block does not use, and the DEF's 23 placement blockages on a layer outside the kit's map,
-       are left out.
+       are left out. The library and every cell are dated 1970-01-01, so the file repeats from the same final DEF.
    * - LEF
      - ``isere_bam.lef``
      - Class BLOCK, size 2,916.4 by 1,457.92 um, 913 signal pins and the two supply pins with their layers and
@@ -50,12 +51,13 @@ committed. ``make check-handoff`` then checks the timing models, the SDCs and th
        maximum, nominal and minimum RC rules and the kit's cut resistances, as sign-off extracts them. The files
        equal sign-off's own parasitics of run 79.
    * - Constraints
-     - ``sdc/isere_bam.MODE.sdc``
-     - One plain SDC for each of ``rate_a``, ``rate_b``, ``scan_shift`` and ``scan_capture`` (see `Constraints`_).
+     - ``sdc/isere_bam.MODE.sdc``, ``sdc/isere_bam_90.MODE.sdc``
+     - One plain SDC for each of ``rate_a``, ``rate_b``, ``scan_shift`` and ``scan_capture`` in each grade (see
+       `Constraints`_).
    * - Timing models
-     - ``lib/isere_bam.MODE.CORNER.lib``
-     - Liberty for ``rate_a`` and ``rate_b`` at ss, tt and ff, and for ``scan_shift`` at ss and ff. Each was written
-       in a session with its one corner loaded.
+     - ``lib/isere_bam.MODE.CORNER.lib``, ``lib/isere_bam_90.MODE.CORNER.lib``
+     - Liberty for ``rate_a`` and ``rate_b`` at ss, tt and ff, and for ``scan_shift`` at ss and ff, in each grade.
+       Each was written in a session with its one corner loaded.
 
 The run records are in ``runs/`` (table in ``runs/README.rst``). The hand-off GDS was not run through DRC and LVS
 again, since it differs from the signed-off GDS only by the unused cells and the blockage layer. The netlist with
@@ -380,26 +382,32 @@ is clk_a in rate mode A and clk_b in rate mode B.
 
    * - Interface
      - Edge
-     - rate_a (ns)
+     - rate_a, 75 MHz (ns)
+     - rate_a, 90 MHz (ns)
      - rate_b (ns)
    * - Sample bus and ``adc_turn``, into the block
      - west
      - 6.0
+     - 5.0
      - 9.0
    * - TDC code, into the block
      - notch north and east
      - 4.7
+     - 3.92
      - 7.0
    * - Phase correction, out of the block
      - notch corner
      - 6.7
+     - 5.59
      - 10.0
    * - Arrival time and readout, out of the block, and ``rd_ready`` into it
      - east
      - 6.7
+     - 5.59
      - 10.0
    * - Register port, both ways, on clk_reg
      - north
+     - 20.0
      - 20.0
      - 20.0
 
@@ -544,8 +552,9 @@ edge of its own clock after the pin rises. A core register access made before th
 document describes, and the host should start register-port accesses only once ``reg_rst_n`` has been high for two
 clk_reg cycles.
 
-The reset pins are timed as paths of at most one clk_a period (13.33 ns) from the pin, without a removal check,
-and the chip's reset distribution must meet that. The block's own share of the bound is in `Timing models`_.
+The reset pins are timed as paths of at most one clk_a period from the pin, without a removal check, and the chip's
+reset distribution must meet that. From release 2.0 this is 11.111 ns in every mode of both grades, except rate A
+at 75 MHz, which keeps 13.333 ns. The block's own share of the bound is in `Timing models`_.
 
 Rate switch
 -----------
@@ -565,7 +574,8 @@ Clocks
 
 The chip must provide four clocks at the north pins:
 
-* clk_a at 75.0 MHz and clk_b at 50.0 MHz from the bunch-clock synthesizer, asynchronous to each other,
+* clk_a at 75.0 MHz (90.0 MHz for the 90 MHz grade) and clk_b at 50.0 MHz from the bunch-clock synthesizer,
+  asynchronous to each other,
 * clk_reg at 20 MHz for the register port, asynchronous to both,
 * clk_scan at 25 MHz from a test pin, used only while ``test_mode`` is high.
 
@@ -654,6 +664,73 @@ against release 1.1's from run 111:
 The new flop is a scan flop linked into chain 7 ahead of ``u_tracking.track_drift[12]``, so chain 7 now holds 787
 flops and the chip's scan patterns for it take one more bit; the other 15 chains are unchanged. The hand-off views
 of release 1.2 are built by ``make eco-handoff`` into ``build/eco/handoff``.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the block, with release 1.2's STATUS change in its RTL. It is signed off on one
+netlist and one layout at two grades of rate A: the specification's 75 MHz and a grade at 90 MHz (clk_a 11.111 ns)
+for a machine whose bunch clock runs at 90 MHz (the specification, "The 90 MHz grade"). The outline, pins, pin
+order, registers and every port's cycle behaviour are those of release 1.2. The GDS, LEF, pin order, netlists and
+parasitics are the same files for both grades, and a chip takes the constraints and timing models of its grade:
+
+.. list-table:: Views of each grade, under ``build/handoff/``
+   :header-rows: 1
+
+   * - Grade
+     - Constraints
+     - Timing models
+     - Sign-off configuration
+   * - 75 MHz
+     - ``sdc/isere_bam.MODE.sdc``
+     - ``lib/isere_bam.MODE.CORNER.lib``, library ``isere_bam_MODE_CORNER``
+     - ``signoff/isere_bam.toml``
+   * - 90 MHz
+     - ``sdc/isere_bam_90.MODE.sdc``
+     - ``lib/isere_bam_90.MODE.CORNER.lib``, library ``isere_bam_90_MODE_CORNER``
+     - ``signoff/isere_bam_90.toml``
+
+The modes and corners are those of `Hand-off views`_, and the 75 MHz views keep the names of releases 1.x. The cell
+in every model is ``isere_bam``, so a chip reads the models of one grade only.
+
+The grades differ in rate A alone. At 90 MHz each of rate A's port budgets keeps its share of the clk_a period, so
+every budget of the neighbours shrinks with the period (the port budgets in `Neighbours`_ give both grades), and the
+register port keeps its 20 ns. Rate B, scan shift and scan capture come from the same constraint files for both
+grades, with clk_a at 11.111 ns beside the selected clock, as it runs on a machine of the 90 MHz grade. Their
+hand-off SDCs differ only in the header line that names the grade. The budgets count from the mean clock arrival at
+our registers at both grades (see `Constraints`_), and one tree serves both, so the mean arrivals of
+`Clock alignment`_ hold for either. A model's arcs depend on the layout, the corner and the case analysis, not on the
+clock period or the budgets, so the two grades' models hold the same arcs. On run 115's layout every model of the
+90 MHz grade equalled its 75 MHz twin apart from the library name and, in rate_a at ff, one table entry 0.01 ps
+apart in its last digit. A chip that times through a model therefore takes its grade's budgets from that grade's
+SDC.
+
+``make check-handoff`` times every model and SDC of each grade against flat timing of the routed layout at that
+grade, in ``check/75/`` and ``check/90/``, with the tolerances of `Timing models`_, which come from the setup and
+hold uncertainties that the grades share. ``make check-handoff-test`` plants a wrong-corner model and rate B's
+sample bus budget in the rate_a views of each grade, and the LEF with a moved pin once. On run 115's layout (release
+1.1's) both passed, and the models read -10.0 to +2.8 ps against flat timing at both grades. On release 2.0's layout:
+
+.. list-table:: Models and SDCs against flat timing, make check-handoff on release 2.0's layout (run FIGURE_FROM_RUN)
+   :header-rows: 1
+
+   * - Grade
+     - Model against flat (ps)
+     - Largest difference at
+     - Budgeted ports against the registers' distance (ps)
+   * - 75 MHz
+     - FIGURE_FROM_RUN
+     - FIGURE_FROM_RUN
+     - FIGURE_FROM_RUN
+   * - 90 MHz
+     - FIGURE_FROM_RUN
+     - FIGURE_FROM_RUN
+     - FIGURE_FROM_RUN
+
+From release 2.0 the GDS is written with fixed dates (1970-01-01 for the library and every cell), so two builds of
+one commit give the same checksum. Releases 1.x wrote the time of writing there. Run 115's final DEF streamed out
+twice, in different minutes, gave the same SHA-256 for the final GDS and again for the hand-off GDS, and the final
+GDS equalled run 115's own apart from its dates.
 
 When the layout changes
 -----------------------

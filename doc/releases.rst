@@ -55,9 +55,10 @@ Hand-off checksums
 ------------------
 
 SHA-256 of each view in ``build/handoff``, as ``make handoff`` writes them to ``build/handoff/SHA256SUMS`` (for
-release 1.2, ``build/eco/handoff`` and ``make eco-handoff``). The GDS holds the time of its writing in its library
-and cell headers, so its sum differs between builds of the same commit: the changed GDS of runs 114 and 115 differ
-in those date fields alone.
+release 1.2, ``build/eco/handoff`` and ``make eco-handoff``). Up to release 1.2 the GDS held the time of its writing
+in its library and cell headers, so its sum differed between builds of the same commit: the changed GDS of runs 114
+and 115 differ in those date fields alone. From release 2.0 it carries fixed dates and repeats
+(:doc:`Isere-BAM integration notes <integration>`, "Release 2.0").
 
 Release 1.0 (run 108's build)::
 
