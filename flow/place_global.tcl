@@ -111,17 +111,18 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # net from an instance of the same name (run 98). Repair must leave these buffers alone: in run 117 a later setup
 # repair took out the one on scan_in[0], and sign-off then found the port joined straight to a flop.
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set port_buffers {}
 foreach port [$block getBTerms] {
   if {![string match scan_in* [$port getName]] && ![string match scan_out* [$port getName]]} continue
   set net [$port getNet]
   set terms [$net getITerms]
   if {[llength $terms] == 1 && [string match *__buf_* [[[[lindex $terms 0] getInst] getMaster] getName]]} {
-    [[lindex $terms 0] getInst] setDoNotTouch 1
+    lappend port_buffers [[lindex $terms 0] getInst]
     continue
   }
   set name [string map {[ _ ] {}} [$port getName]]
   set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
-  $buffer setDoNotTouch 1
+  lappend port_buffers $buffer
   set inner [odb::dbNet_create $block port_net_$name]
   if {[$port getIoType] eq "INPUT"} {
     foreach term [$net getITerms] {
@@ -149,6 +150,9 @@ foreach port [$block getBTerms] {
   $buffer setPlacementStatus PLACED
 }
 global_connect
+foreach buffer $port_buffers {
+  $buffer setDoNotTouch 1
+}
 
 # Slew, capacitance and fanout, which also gives scan_en and the table write data their buffer trees
 estimate_parasitics -placement
