@@ -169,7 +169,8 @@ timing-placed: $(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/placed/$(mode).txt)
 # Sign-off
 # The front end adds coverage and mutants to the bench, as CI runs them on every landing.
 signoff-front:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG_75) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/front-75
+	signoff run $(SIGNOFF_CONFIG_90) --only lock,design,bench --out $(BUILD)/signoff/front-90
 
 # The whole sign-off builds every stage to the GDS, ECO included, runs the sign-off command, then our own checks of
 # the targets that the command doesn't measure. It then makes release 1.2's change on that layout and runs the
@@ -191,7 +192,11 @@ signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.spef
 	exit $$status
 
 signoff-early: $(PLACED_DEF)
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+	status=0; \
+	for config in $(foreach grade,$(GRADES),$(SIGNOFF_CONFIG_$(grade))); do \
+	  signoff run $$config --early $(PLACED_DEF) --out $(BUILD)/signoff/early-$$(basename $$config .toml) || status=1; \
+	done; \
+	exit $$status
 
 # Placed design: legal macros and joined supplies
 check-placed: $(PLACED_DB) scripts/check_placed.tcl

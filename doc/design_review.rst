@@ -313,3 +313,99 @@ scan link were traced or simulated on the changed netlist without a miss. The pl
      - Text corrected. The frozen table's exception still covers every layer for the plan's nets, since one table
        takes one list; the mask check holds the layers.
      - Reading; ``make eco-masks``.
+
+The 90 MHz grade
+----------------
+
+The plan for the 90 MHz grade (the specification, "The 90 MHz grade") was reviewed before its first change to the
+RTL or the flow, by a reader who had no part in it and who had the grade's targets, the specification and the plan.
+The reader worked the cases through run 115's routed layout, timed at ss, tt and ff on sign-off's parasitics with
+the 90 MHz constraints. Two points held as planned: the port budgets' shares and rounding, and clk_a at 11.111 ns in
+rate B and scan for both grades, which meets the 75 MHz limits since their period is the longest allowed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 30 27
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The plan's 0.3 ns setup margin named no stage, while the flow repaired with 0.1 ns at the tree and 0.05 ns
+       in the ECO. On run 115 timed at 90 MHz, sign-off moved the endpoints within 1 ns by a median of -0.10 ns from
+       the tree stage's estimate, -0.72 ns at the 5th percentile and -1.50 ns at worst (channel 1's
+       ``sum_q[28]``), and the ECO's own view differed from sign-off's by -0.36 to +0.25 ns per endpoint. Hold
+       repair kept no setup margin.
+     - serious
+     - The tree stage repairs setup with 0.3 ns of margin, and the ECO with 0.15 ns on the maximum RC rules that
+       sign-off uses at ss, in rounds with the slew repair until both hold. Each hold repair keeps the same setup
+       margin.
+     - REVIEW_RUN_MARGIN
+   * - Half the worst register slack, the rule that gave a fix 1.0 ns and 200 um at 75 MHz, gives about 0.15 ns
+       and 37 um once the grade is closed with 0.3 ns to spare: some 1,650 groups, 19% of the free core.
+     - serious
+     - REVIEW_FIX_SPARES
+     - REVIEW_RUN_SPARES
+   * - The rule that a group holding a spare flop lies near an ungated leaf of that flop's domain had no distance
+       and no domains. On run 115, 16 groups are more than 50 um from a ``clock_front_leaf``,
+       ``clock_east_leaf`` or ``clock_east_segment`` pin, 7 more than 100 um and 3 more than 200 um (up to 307 um).
+       The clocking group's flops, meant for synchronizers into clk_reg, are 207 to 237 um from a clk_reg leaf.
+     - moderate
+     - REVIEW_FIX_LEAVES
+     - REVIEW_RUN_LEAVES
+   * - The classes of failing paths were incomplete: on run 115 at 90 MHz seven more endpoints missed by up to
+       0.08 ns (constant-fraction lanes from ``u_regs.scale`` and ``u_regs.delay_minus_one``, ``at_time[14]``,
+       a phase index, ``u_regs.core_rdata[4]``), and the ``at_time`` outputs, the drain's push and the scan-shift
+       reset bound came within 0.6 ns.
+     - moderate
+     - The classes are listed again from the first layout built at 90 MHz (run 117), where synthesis at the
+       90 MHz aim left no register path failing, and from each run after it.
+     - Runs 117 and 118.
+   * - The readout outputs' fix rested on repair alone, while ``rd_data[25]`` carries 2.4 ns of logic from
+       ``u_turn.state`` through the readout select before its buffers.
+     - moderate
+     - None needed in the RTL: built at 90 MHz the readout outputs meet with ``rd_data[22]`` the worst at
+       +0.853 ns (run 117). Per-byte copies of the select's flops stay the fix if a later layout needs them.
+     - Sign-off slack of runs 117 and 118.
+   * - The table of what is left for the block leaves out on-chip variation on the tree and a port register's offset
+       from the mean arrival: ``rd_data[25]`` has 4.925 ns clock-to-pin, not 5.12 ns.
+     - minor
+     - The specification states the allowance for both, up to about 0.3 ns.
+     - The specification, "The 90 MHz grade".
+   * - Synthesis of the whole design at the 90 MHz aim had no area estimate, on a frozen outline.
+     - moderate
+     - Judged at placement: 33,679 cells after synthesis and 605,700 um2 with taps routed, 42.5% of the core,
+       against 603,917 um2 for release 1.1 (run 117).
+     - Run 117.
+   * - A marker compare taken a cycle early, the accumulator fix that the plan held in reserve, would sit between
+       the SRAM's read data and the half-cycle read register and spend that path's margin.
+     - moderate
+     - The fix was not made: synthesis at the 90 MHz aim closed the accumulators' forwarding path (run 117), so no
+       report calls for it.
+     - Sign-off slack of run 117.
+   * - The rate-switch bench fixed clk_a at 13.333 ns, so the switch at 90 MHz could not run.
+     - moderate
+     - REVIEW_FIX_SWITCH
+     - REVIEW_RUN_SWITCH
+   * - The duty-cycle loss was given as 0.70 ns with no measure. On run 115 the falling edge reaches the SRAM clock
+       pins 0.58 to 0.81 ns later than the rising edge at ss, leaving a low phase of 4.42 ns at 90 MHz. No clk_core
+       flop uses the falling edge; the only falling-edge flops are the mux's pass flops on their own sources.
+     - minor
+     - The measured figures of each grade and corner go into the specification, from the duty-cycle report.
+     - REVIEW_RUN_DUTY
+   * - "Hold does not depend on the period" holds except for half-cycle checks: the SRAM read's hold and the pass
+       flops' removal move with the period, with 6.6 ns or more to spare.
+     - minor
+     - The specification says so, and the paths with both setup and hold margins under the repair margin are
+       listed from each run.
+     - REVIEW_RUN_HOLD
+   * - The scan-shift reset bound tightens most, from +2.93 ns at 13.333 ns (run 79) to about +0.71 ns at
+       11.111 ns, and the integration notes still gave 13.33 ns from the pin.
+     - minor
+     - The reset bound is watched as its own class, and the integration notes give 11.111 ns.
+     - REVIEW_RUN_RESET
+   * - The interface gave clk_a at 75 MHz alone, and nothing stated the input duty cycle that the half-cycle paths
+       assume.
+     - minor
+     - The interface gives both grades and the duty cycle that the half-cycle paths allow.
+     - The interface, "Clocks".

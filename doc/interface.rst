@@ -25,13 +25,13 @@ before any logic, except the clocks, resets and ``test_mode``.
      - in
      - 1
      -
-     - rate mode A source, 75.0 MHz
+     - rate mode A source, 75.0 MHz, or 90.0 MHz in the 90 MHz grade; duty cycle 45 to 55%
    * -
      - ``clk_b``
      - in
      - 1
      -
-     - rate mode B source, 50.0 MHz, asynchronous to clk_a
+     - rate mode B source, 50.0 MHz, asynchronous to clk_a; duty cycle 45 to 55%
    * -
      - ``clk_reg``
      - in

@@ -1196,7 +1196,14 @@ Outputs (clock to pin)       13.33 - 6.7 - 0.4 = 6.23          11.11 - 5.59 - 0.
 A register-to-register path has 11.11 - 0.4 = 10.71 ns less its setup time and the skew between its ends, 2.22 ns
 less than at 75 MHz. The half-cycle read of an SRAM (`SRAM read`_) has at 90 MHz the falling edge at 5.56 ns,
 the tree's loss of duty cycle (0.70 ns planned), the read after the falling edge (0.93 ns) and the wire (0.01 ns):
-data at the register at 7.20 ns, against 11.11 - 0.40 - 0.46 = 10.25 ns required, 3.05 ns of margin.
+data at the register at 7.20 ns, against 11.11 - 0.40 - 0.46 = 10.25 ns required, 3.05 ns of margin. The
+interface allows each source a duty cycle of 45 to 55%, which moves the falling edge by up to 0.56 ns at 90 MHz and
+leaves this read 2.5 ns.
+
+The table leaves out what the tree costs a port path: on-chip variation on the part of the tree that the port
+register and the reference registers don't share, and the port register's offset from their mean arrival. Together
+these take up to about 0.3 ns, so ``rd_data[25]`` had 4.93 ns from its clock pin to the pin in run 115's layout,
+not 5.12 ns.
 
 In rate B and scan shift clk_a still runs beside the selected clock, clocking the glitch-free mux and the activity
 detectors. On a machine of the 90 MHz grade it runs at 90 MHz there too, so these modes' constraints give clk_a

@@ -1,0 +1,67 @@
+Runs 116 to 118: the 90 MHz grade
+=================================
+
+Release 2.0 takes release 1.2's STATUS change into the RTL and signs off rate A at 90 MHz (clk_a 11.111 ns) on the
+same netlist and layout as the 75 MHz specification (the specification, "The 90 MHz grade"). These runs start from
+the cause: what misses at 90 MHz, and why.
+
+Run 116: release 1.1's layout timed at 90 MHz
+---------------------------------------------
+
+Run 115's routed layout, built for 75 MHz, was timed unchanged at ss with the 90 MHz rate A constraints on sign-off's
+parasitics (OpenROAD, one session). It misses by up to 1.022 ns at 74 endpoints, -17.16 ns in all:
+
+======================================================  ============  =========
+Class                                                   Endpoints     Worst (ns)
+======================================================  ============  =========
+Accumulators (``u_average.sum_q``), channels 1 to 3     21            -1.022
+Dividers and other channel paths                        35            -0.411
+Tracking sum (``u_tracking.turn_sum``)                  9             -0.440
+Readout outputs (``rd_data``, ``rd_last``)              4             -0.406
+Others                                                  5
+======================================================  ============  =========
+
+The worst path starts at channel 1's forwarding select (``forward_q[1]``, 1.13 ns into four loads), fans out to the
+32 bits of the old-sum choice through one ``buf_4`` (0.58 ns), and then runs a 32-bit add that synthesis had built
+for its 9.9 ns aim with full-adder cells on the carry (0.94 and 0.98 ns each). Its capture flop is clocked 0.39 ns
+before the launch flop. The readout outputs end in a ``buf_2`` that drives 0.117 pF of wire to the pin in 1.53 ns.
+
+Run 117: the first layout at 90 MHz
+-----------------------------------
+
+The folded RTL synthesized against the 90 MHz constraints (aim 7.7 ns, worst estimate -2.68 ns against that aim,
+33,679 cells) and laid out by the unchanged flow with rate A at 90 MHz. At detailed placement the worst setup slack
+in rate A at 90 MHz was -0.125 ns (ideal clocks), and only 8 endpoints were within 0.5 ns, 7 of them channel 3's
+accumulator. The layout reached the GDS in 18 minutes with 42,200 placed cells and 605,700 um2 with taps (42.5%).
+
+Sign-off's slack, clocks and electrical checks of both configurations on it:
+
+=====================  ========================  ========================
+Figure                 75 MHz                    90 MHz
+=====================  ========================  ========================
+Setup, worst (ns)      +0.597                    -0.515 (2 outputs)
+Hold, worst (ns)       +0.125                    +0.125
+Clock slew at tt       172 ps at 24 pins         172 ps at 24 pins
+Slew, capacitance      2 pins over               2 pins over
+Port buffers           ``scan_in[0]`` has none   ``scan_in[0]`` has none
+=====================  ========================  ========================
+
+Synthesis at the 90 MHz aim had closed the accumulators' forwarding path: every register path met at 90 MHz, the
+worst +0.089 ns from channel 3's ``at_time[12]`` to its accumulator. Four faults of the flow made the misses, none of
+the design:
+
+* The two outputs (``at_time[45]`` and ``at_time[60]``) met before the ECO's last rounds. The slew rounds that
+  follow the ECO's setup repair then put a chain of ``buf_2`` on their nets (``load_slew12748`` to ``12751``) and
+  no setup repair came after them: the ECO's own view went from +3.78 to -0.50 ns on ``at_time[60]``.
+* The slew rounds did not converge (50, 32 and 11 misses, with an incremental global route left at 1,342 of
+  overflow): the last round's buffer ``load_slew12681`` kept wiring left over from its net's earlier route and
+  drove 432 fF.
+* The placer, timing-driven at 90 MHz, strung channel 3's ``at_time`` flops along 495 um of the upper channel row
+  toward their pins, and the tree's clustering gave nine of them one leaf buffer: 172 ps of clock slew at tt.
+* A setup repair took out the buffer that the flow had put on ``scan_in[0]``.
+
+The fixes, all in the flow, went into run 118: each ECO round repairs setup as well as slew on the maximum RC
+rules, up to five rounds, until no pin is over and setup is 0.15 ns inside; a leaf whose flops span more than
+250 um is split in two at the median; the scan port buffers are kept from repair; and the tree and ECO stages
+repair setup with 0.3 and 0.15 ns of margin, their hold repairs keeping the same setup margin (the design
+review's finding on the repair margin).
