@@ -172,8 +172,7 @@ signoff-front:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # The whole sign-off builds every stage to the GDS, ECO included, runs the sign-off command, then our own checks of
-# the targets that the command doesn't measure. It then makes release 1.2's change on that layout and runs the
-# change's sign-off and the same own checks on it. Every step runs even after a failure, and the target fails at the
+# the targets that the command doesn't measure. Every step runs even after a failure, and the target fails at the
 # end. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-floorplan-test clock-report clock-report-test capture-timing capture-timing-test \
   ownsim ownsim-test check-handoff check-handoff-test check-netlist check-netlist-test check-spares check-spares-test
@@ -182,12 +181,6 @@ signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.spef
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; done; \
-	$(MAKE) --no-print-directory eco-sources eco-synth eco-layout || { echo "FAILED: the change's layout"; exit 1; }; \
-	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(ECO_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory eco-check CHECK=$$check || { echo "FAILED: $$check on the change"; status=1; }; \
-	done; \
-	for check in $(ECO_CHANGE_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; done; \
 	exit $$status
 
 signoff-early: $(PLACED_DEF)

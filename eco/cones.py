@@ -7,7 +7,7 @@ and each register's next state (its D pin) and each output port is compared by n
 bit probabilities from 1/64 to 63/64, so that wide decodes (a register address, a state) are met too. A
 register or output whose values differ has a changed cone; a register that only the changed netlist has is new.
 For each one the registers and ports in its cone are listed, which is where a metal fix has to reach. This gives
-the patch's targets; the patch itself is written by hand in eco/plan.txt and proved by the equivalence check.
+the patch's targets; the patch itself is written by hand in the change's plan and proved by the equivalence check.
 """
 import random
 import re

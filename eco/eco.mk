@@ -1,14 +1,19 @@
-# Release 1.2: a metal-only functional change on release 1.1's final database
-# The RTL, model and bench changes are patches that are applied to a copy under the build folder, so that the files
-# of release 1.1 stay as they are and make still builds its database.
+# Changes in metal on the final database, as eco/README.rst describes them
+
+# The change
+# None is made unless one is given, on make's command line or in a file that includes this one.
+ECO_PLAN ?=
+ECO_PATCHES ?=
+ECO_CONFIG ?=
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch eco/bench.patch)
 ECO_COPIED := $(RTL) $(shell jq -r '.bench.files[]' design.json) design.json tests/reset_x_tb.sv tests/bam_dut.svh
 
 # Patched sources
-# The copy holds the design's files at their own paths below ECO_SRC, and its design.json names them there.
+# The RTL, model and bench changes are applied to a copy under the build folder, so that the signed-off files stay
+# as they are and make still builds the base database. The copy holds the design's files at their own paths below
+# ECO_SRC, and its design.json names them there.
 $(ECO_SRC)/sources.stamp: $(ECO_COPIED) $(ECO_PATCHES) FORCE
 	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES),$(ECO_SRC))
 
@@ -26,9 +31,9 @@ eco-sources: $(ECO_SRC)/design.json
 
 # The change's front end, as CI runs it: the patched copy's lock, design, bench and the mutants of its changed units
 eco-front: $(ECO_SRC)/design.json
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/eco-front
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/eco-front
 
-# Synthesis of the patched RTL with the same script and settings as release 1.1
+# Synthesis of the patched RTL with the same script and settings as the base
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
 
@@ -61,21 +66,21 @@ eco-equivalence: $(ECO_DIR)/equivalence/synth/proved
 .PHONY: eco-sources eco-front eco-synth eco-cones eco-equivalence
 
 # Layout
-# The change is made on release 1.1's final database as make builds it: the plan's edits, a route of the touched
+# The change is made on the base layout's final database as make builds it: the plan's edits, a route of the touched
 # nets alone with every other wire held, the splice of their wiring into the edited DEF, then the database,
 # netlist and parasitics of the result. Only the metal and via layers of ECO_LAYERS take new wiring.
 ECO_PD := $(ECO_DIR)/pd
 ECO_LAYERS ?= met1-met2
-BASE_FINAL := $(LAYOUT_DIR)/final
+BASE_FINAL ?= $(LAYOUT_DIR)/final
 ECO_FINAL := $(ECO_PD)/final
 ECO_ENV := FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
   MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" THREADS=$(THREADS) ECO_LAYERS=$(ECO_LAYERS)
 
-$(ECO_PD)/edit.stamp: $(BASE_FINAL).odb eco/plan.txt eco/edit.tcl flow/libraries.tcl FORCE
-	$(call stamp,$(BASE_FINAL).odb eco/plan.txt eco/edit.tcl flow/libraries.tcl,$(ECO_LAYERS))
+$(ECO_PD)/edit.stamp: $(BASE_FINAL).odb $(ECO_PLAN) eco/edit.tcl flow/libraries.tcl FORCE
+	$(call stamp,$(BASE_FINAL).odb $(ECO_PLAN) eco/edit.tcl flow/libraries.tcl,$(ECO_LAYERS))
 
 $(ECO_PD)/1_edit.def $(ECO_PD)/touched.txt &: $(ECO_PD)/edit.stamp
-	$(ECO_ENV) BASE_DB=$(BASE_FINAL).odb PLAN=eco/plan.txt OUT_DB=$(ECO_PD)/1_edit.odb OUT_DEF=$(ECO_PD)/1_edit.def \
+	$(ECO_ENV) BASE_DB=$(BASE_FINAL).odb PLAN=$(ECO_PLAN) OUT_DB=$(ECO_PD)/1_edit.odb OUT_DEF=$(ECO_PD)/1_edit.def \
 	  TOUCHED=$(ECO_PD)/touched.txt $(PNR) -exit eco/edit.tcl > $(ECO_PD)/edit.log 2>&1 \
 	  || { tail -20 $(ECO_PD)/edit.log; exit 1; }
 	@grep "^eco: .* nets change pins" $(ECO_PD)/edit.log
@@ -134,7 +139,11 @@ eco-equivalence-final: $(ECO_DIR)/equivalence/final/proved
 .PHONY: eco-layout eco-equivalence-final
 
 # Own checks on the changed layout
-# The checks of release 1.1 run again with the changed design's files: the patched RTL and its netlist, the changed
+# Sign-off writes the changed layout's parasitics under the configuration's name, isere_bam-eco.
+ECO_PARASITICS ?= $(BUILD)/signoff/$(DESIGN)-eco/parasitics
+BASE_PARASITICS ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+
+# The base layout's own checks run again with the changed design's files: the patched RTL and its netlist, the changed
 # layout, its parasitics and hand-off views, each in a folder of its own. Placement is unchanged (sign-off's frozen
 # check holds every cell in place), so the placed-design checks are not repeated.
 ECO_CHECK_SETTINGS := CLOCK_DEF=$(ECO_FINAL).def CLOCK_DIR=$(ECO_PD) \
@@ -143,15 +152,15 @@ ECO_CHECK_SETTINGS := CLOCK_DEF=$(ECO_FINAL).def CLOCK_DIR=$(ECO_PD) \
   SWITCH_BENCH="tests/sram_model.sv $(ECO_SRC)/model/bam_model.sv tests/rate_switch_tb.sv" \
   RESET_BENCH="tests/sram_model.sv $(ECO_SRC)/tests/reset_x_tb.sv" \
   HANDOFF_DIR=$(ECO_DIR)/handoff FINAL=$(ECO_FINAL) \
-  TIMED_DEF=$(ECO_FINAL).def TIMED_PARASITICS=$(BUILD)/signoff/$(DESIGN)-eco/parasitics
+  TIMED_DEF=$(ECO_FINAL).def TIMED_PARASITICS=$(ECO_PARASITICS)
 
 ECO_OWN_CHECKS := clock-report clock-report-test capture-timing capture-timing-test reset-x reset-x-test \
   reset-x-final reset-x-final-test scan-shift-final scan-shift-final-test rate-switch rate-switch-test \
   rate-switch-final rate-switch-final-test check-handoff check-handoff-test check-netlist check-netlist-test
 
 # Checks of the change itself, after the own checks above
-ECO_CHANGE_CHECKS := eco-equivalence-final check-spares-eco check-spares-eco-test eco-masks eco-masks-test eco-leaf \
-  eco-paths
+ECO_CHANGE_CHECKS := eco-equivalence-final check-spares-eco check-spares-eco-test eco-masks eco-masks-test \
+  $(if $(ECO_LEAF),eco-leaf) eco-paths
 
 # One own check on the changed design: make eco-check CHECK=clock-report
 eco-check: $(ECO_SRC)/design.json $(ECO_SYNTH_NETLIST) $(ECO_FINAL).odb $(ECO_FINAL).gds
@@ -162,8 +171,10 @@ eco-handoff: $(ECO_FINAL).odb $(ECO_FINAL).gds
 
 .PHONY: eco-check eco-handoff
 
-# The clock leaf that the new flop joins, in release 1.1's layout and in the changed one
-ECO_LEAF ?= clock_front_leaf_1198031
+# The clock leaf that a new flop joins (ECO_LEAF, the flop's clock pin ECO_LEAF_SINK), in the base layout and in the
+# changed one
+ECO_LEAF ?=
+ECO_LEAF_SINK ?=
 leaf_report = LEAF_DEF=$(1) LEAF_NET=$(ECO_LEAF) REPORT=$(2) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
   MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB=$(SLOW_LIB) TYPICAL_LIB=$(TYPICAL_LIB) FAST_LIB=$(FAST_LIB) \
   MACRO_LIBS="$(MACRO_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -exit eco/leaf_report.tcl
@@ -171,15 +182,15 @@ leaf_report = LEAF_DEF=$(1) LEAF_NET=$(ECO_LEAF) REPORT=$(2) TECH_LEF=$(TECH_LEF
 eco-leaf: $(BASE_FINAL).def $(ECO_FINAL).def eco/leaf_report.tcl
 	$(call leaf_report,$(BASE_FINAL).def,$(ECO_PD)/leaf_before.txt) > $(ECO_PD)/leaf_before.log 2>&1 \
 	  || { tail -5 $(ECO_PD)/leaf_before.log; exit 1; }
-	LEAF_SINK=spare_tracking_11/CLK $(call leaf_report,$(ECO_FINAL).def,$(ECO_PD)/leaf_after.txt) \
+	$(if $(ECO_LEAF_SINK),LEAF_SINK=$(ECO_LEAF_SINK)) $(call leaf_report,$(ECO_FINAL).def,$(ECO_PD)/leaf_after.txt) \
 	  > $(ECO_PD)/leaf_after.log 2>&1 || { tail -5 $(ECO_PD)/leaf_after.log; exit 1; }
 	@cat $(ECO_PD)/leaf_before.txt $(ECO_PD)/leaf_after.txt
 
 .PHONY: eco-leaf
 
-# Slack of the paths that the change creates or changes, in release 1.1's layout and in the changed one
+# Slack of the paths that the change creates or changes, in the base layout and in the changed one
 # Each mode and corner is a session of its own, with sign-off's parasitics of that layout: setup at the slow corner,
-# hold at the fast one. The changed layout finds the endpoints, and release 1.1's is timed at the same ones. Sign-off
+# hold at the fast one. The changed layout finds the endpoints, and the base layout is timed at the same ones. Sign-off
 # must have run on both layouts. The loss of setup slack is set against the 1.0 ns that the spare plan allows a fix.
 ECO_PATH_CHECKS := $(foreach mode,$(MODES),$(mode).ss_100C_1v60.max $(mode).ff_n40C_1v95.min)
 ECO_FIX_ALLOWANCE ?= 1.0
@@ -191,11 +202,11 @@ path_session = DATABASE=$(1) SPEF=$(2)/$(word 2,$(subst ., ,$(3))).spef \
 
 $(ECO_DIR)/paths/eco.%.txt: $(ECO_PD)/touched.txt eco/paths.tcl $(ECO_FINAL).odb
 	@mkdir -p $(@D)
-	$(call path_session,$(ECO_FINAL).odb,$(BUILD)/signoff/$(DESIGN)-eco/parasitics,$*,find,$@) \
+	$(call path_session,$(ECO_FINAL).odb,$(ECO_PARASITICS),$*,find,$@) \
 	  > $(ECO_DIR)/paths/eco.$*.log 2>&1 || { tail -5 $(ECO_DIR)/paths/eco.$*.log; exit 1; }
 
 $(ECO_DIR)/paths/base.%.txt: $(ECO_DIR)/paths/eco.%.txt eco/paths.tcl $(BASE_FINAL).odb
-	$(call path_session,$(BASE_FINAL).odb,$(BUILD)/signoff/$(DESIGN)/parasitics,$*,$<.endpoints,$@) \
+	$(call path_session,$(BASE_FINAL).odb,$(BASE_PARASITICS),$*,$<.endpoints,$@) \
 	  > $(ECO_DIR)/paths/base.$*.log 2>&1 || { tail -5 $(ECO_DIR)/paths/base.$*.log; exit 1; }
 
 eco-paths: $(foreach check,$(ECO_PATH_CHECKS),$(ECO_DIR)/paths/base.$(check).txt) eco/paths_table.py
@@ -205,7 +216,7 @@ eco-paths: $(foreach check,$(ECO_PATH_CHECKS),$(ECO_DIR)/paths/base.$(check).txt
 
 .PHONY: eco-paths
 
-# Masks that the change touched: release 1.1's GDS against the changed one, layer by layer
+# Masks that the change touched: the base layout's GDS against the changed one, layer by layer
 ECO_MASKS ?= mcon met1 via met2
 
 eco-masks: $(BASE_FINAL).gds $(ECO_FINAL).gds eco/masks.py
@@ -222,25 +233,24 @@ eco-masks-test: $(BASE_FINAL).gds $(ECO_FINAL).gds eco/masks.py tests/cases/eco_
 .PHONY: eco-masks eco-masks-test
 
 # Spare cells after the change
-# Unused spares must still be placed, tied and open, and used ones connected as eco/plan.txt says, with its names
+# Unused spares must still be placed, tied and open, and used ones connected as the plan says, with its names
 # resolved on the base layout. Distances beyond the spare plan's bound are reported, not failed, because the bound
 # was planned for complete groups and the base layout is held to it with every group complete.
 SPARES_ECO_DEF ?= $(ECO_FINAL).def
 SPARES_BASE_DEF ?= $(BASE_FINAL).def
 SPARES_ECO_CASES := $(ECO_PD)/spares_cases
-check_spares_eco = $(PYTHON) scripts/check_spares.py --eco eco/plan.txt --base-def $(2) $(3) flow/spares.txt $(1) \
+check_spares_eco = $(PYTHON) scripts/check_spares.py --eco $(ECO_PLAN) --base-def $(2) $(3) flow/spares.txt $(1) \
   $(CELL_LEF) $(MACRO_LEFS)
 spares_eco_damage = sed -f tests/cases/$(1).sed $(2) > $(3) && ! cmp -s $(2) $(3)
 spares_eco_refused = if $(call check_spares_eco,$(1),$(2)) > $(3); then echo "$(notdir $(3)): the bad input passed"; \
   exit 1; fi
 
-check-spares-eco: $(SPARES_ECO_DEF) $(SPARES_BASE_DEF) eco/plan.txt $(MACRO_LEFS)
+check-spares-eco: $(SPARES_ECO_DEF) $(SPARES_BASE_DEF) $(ECO_PLAN) $(MACRO_LEFS)
 	$(call check_spares_eco,$(SPARES_ECO_DEF),$(SPARES_BASE_DEF),--beyond $(ECO_PD)/spares_beyond.txt) \
 	  > $(ECO_PD)/check_spares.txt; status=$$?; cat $(ECO_PD)/check_spares.txt; exit $$status
 
-# Bad inputs: release 1.1's two on the changed layout, four faults of the change, the unused inverters all removed,
-# and a spare removed from the base layout
-check-spares-eco-test: $(SPARES_ECO_DEF) $(SPARES_BASE_DEF) eco/plan.txt $(MACRO_LEFS)
+# Bad inputs: the base check's two on the changed layout, a tie cell moved, and a spare removed from the base layout
+check-spares-eco-test: $(SPARES_ECO_DEF) $(SPARES_BASE_DEF) $(ECO_PLAN) $(MACRO_LEFS)
 	@mkdir -p $(SPARES_ECO_CASES)
 	$(call spares_eco_damage,removed_spare,$(SPARES_ECO_DEF),$(SPARES_ECO_CASES)/removed_spare.def)
 	$(call spares_eco_refused,$(SPARES_ECO_CASES)/removed_spare.def,$(SPARES_BASE_DEF),$(SPARES_ECO_CASES)/removed_spare.txt)
@@ -250,28 +260,9 @@ check-spares-eco-test: $(SPARES_ECO_DEF) $(SPARES_BASE_DEF) eco/plan.txt $(MACRO
 	$(call spares_eco_refused,$(SPARES_ECO_CASES)/floating_spare_input.def,$(SPARES_BASE_DEF),$(SPARES_ECO_CASES)/floating_spare_input.txt)
 	grep "^FAIL spare_regs_12 CLK: floating" $(SPARES_ECO_CASES)/floating_spare_input.txt
 
-	$(call spares_eco_damage,eco_swapped_spare_pins,$(SPARES_ECO_DEF),$(SPARES_ECO_CASES)/swapped_spare_pins.def)
-	$(call spares_eco_refused,$(SPARES_ECO_CASES)/swapped_spare_pins.def,$(SPARES_BASE_DEF),$(SPARES_ECO_CASES)/swapped_spare_pins.txt)
-	grep "^FAIL spare_tracking_3 A1: on net net2681, planned _21073_" $(SPARES_ECO_CASES)/swapped_spare_pins.txt
-
-	$(call spares_eco_damage,eco_unmoved_pin,$(SPARES_ECO_DEF),$(SPARES_ECO_CASES)/unmoved_pin.def)
-	$(call spares_eco_refused,$(SPARES_ECO_CASES)/unmoved_pin.def,$(SPARES_BASE_DEF),$(SPARES_ECO_CASES)/unmoved_pin.txt)
-	grep -F "FAIL move u_tracking.track_drift[12]/SCD: on net g_channel[3].u_channel.u_combiner.phase_stage[14], planned eco_saturated" \
-	  $(SPARES_ECO_CASES)/unmoved_pin.txt
-
-	$(call spares_eco_damage,eco_stray_pin,$(SPARES_ECO_DEF),$(SPARES_ECO_CASES)/stray_pin.def)
-	$(call spares_eco_refused,$(SPARES_ECO_CASES)/stray_pin.def,$(SPARES_BASE_DEF),$(SPARES_ECO_CASES)/stray_pin.txt)
-	grep "^FAIL _41059_ A2: on net eco_clear_turn_error_n, on u_regs.turn_error_sticky in the base layout" \
-	  $(SPARES_ECO_CASES)/stray_pin.txt
-	grep "^FAIL 29 nets change pins, the ECO plan gives 28" $(SPARES_ECO_CASES)/stray_pin.txt
-
 	$(call spares_eco_damage,eco_moved_tie,$(SPARES_ECO_DEF),$(SPARES_ECO_CASES)/moved_tie.def)
 	$(call spares_eco_refused,$(SPARES_ECO_CASES)/moved_tie.def,$(SPARES_BASE_DEF),$(SPARES_ECO_CASES)/moved_tie.txt)
 	grep "^FAIL spare_regs_tie: .* at (10.000, 1044.480) FS, .* in the base layout" $(SPARES_ECO_CASES)/moved_tie.txt
-
-	$(call spares_eco_damage,eco_no_spare_inverter,$(SPARES_ECO_DEF),$(SPARES_ECO_CASES)/no_spare_inverter.def)
-	$(call spares_eco_refused,$(SPARES_ECO_CASES)/no_spare_inverter.def,$(SPARES_BASE_DEF),$(SPARES_ECO_CASES)/no_spare_inverter.txt)
-	grep "^FAIL no unused inv_2 left" $(SPARES_ECO_CASES)/no_spare_inverter.txt
 
 	$(call spares_eco_damage,removed_spare,$(SPARES_BASE_DEF),$(SPARES_ECO_CASES)/base_removed_spare.def)
 	$(call spares_eco_refused,$(SPARES_ECO_DEF),$(SPARES_ECO_CASES)/base_removed_spare.def,$(SPARES_ECO_CASES)/base_removed_spare.txt)
@@ -279,7 +270,7 @@ check-spares-eco-test: $(SPARES_ECO_DEF) $(SPARES_BASE_DEF) eco/plan.txt $(MACRO
 
 .PHONY: check-spares-eco check-spares-eco-test
 
-# Small picture of the changed layout for the README, as routed-picture draws release 1.1's
+# Small picture of the changed layout for the README, as routed-picture draws the base layout
 eco-picture: $(ECO_FINAL).def
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" PICTURE_DEF=$< \
 	  PICTURE_PNG=$(ECO_PD)/routed_full.png PICTURE_WIDTH=1400 \
