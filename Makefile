@@ -172,8 +172,9 @@ signoff-front:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # The whole sign-off builds every stage to the GDS, ECO included, runs the sign-off command, then our own checks of
-# the targets that the command doesn't measure. Every step runs even after a failure, and the target fails at the
-# end. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+# the targets that the command doesn't measure, then the change in metal that eco/eco.mk gives, or the change checks
+# on the final layout against itself when none is given. Every step runs even after a failure, and the target fails
+# at the end. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-floorplan-test clock-report clock-report-test capture-timing capture-timing-test \
   ownsim ownsim-test check-handoff check-handoff-test check-netlist check-netlist-test check-spares check-spares-test
 
@@ -181,6 +182,7 @@ signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.spef
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; done; \
+	$(MAKE) --no-print-directory $(if $(ECO_PLAN),eco-signoff,eco-unchanged) || status=1; \
 	exit $$status
 
 signoff-early: $(PLACED_DEF)

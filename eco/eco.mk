@@ -1,10 +1,14 @@
 # Changes in metal on the final database, as eco/README.rst describes them
 
 # The change
-# None is made unless one is given, on make's command line or in a file that includes this one.
+# None is made unless one is given. ECO_CONFIG may name a configuration for each grade. The first must be named
+# isere_bam-eco, because the own checks read its parasitics.
 ECO_PLAN ?=
 ECO_PATCHES ?=
 ECO_CONFIG ?=
+
+# The first step of each chain stops when no change is given.
+eco_needs = @test -n "$($(1))" || { echo "eco: $(1) is empty, so no change is given (eco/README.rst)"; exit 1; }
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -15,6 +19,7 @@ ECO_COPIED := $(RTL) $(shell jq -r '.bench.files[]' design.json) design.json tes
 # as they are and make still builds the base database. The copy holds the design's files at their own paths below
 # ECO_SRC, and its design.json names them there.
 $(ECO_SRC)/sources.stamp: $(ECO_COPIED) $(ECO_PATCHES) FORCE
+	$(call eco_needs,ECO_PLAN)
 	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES),$(ECO_SRC))
 
 $(ECO_SRC)/design.json: $(ECO_SRC)/sources.stamp
@@ -31,7 +36,10 @@ eco-sources: $(ECO_SRC)/design.json
 
 # The change's front end, as CI runs it: the patched copy's lock, design, bench and the mutants of its changed units
 eco-front: $(ECO_SRC)/design.json
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/eco-front
+	for config in $(ECO_CONFIG); do \
+	  signoff run $$config --only lock,design,bench,mutants --out $(BUILD)/signoff/eco-front/$$(basename $$config .toml) \
+	    || exit 1; \
+	done
 
 # Synthesis of the patched RTL with the same script and settings as the base
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
@@ -76,7 +84,8 @@ ECO_FINAL := $(ECO_PD)/final
 ECO_ENV := FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
   MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" THREADS=$(THREADS) ECO_LAYERS=$(ECO_LAYERS)
 
-$(ECO_PD)/edit.stamp: $(BASE_FINAL).odb $(ECO_PLAN) eco/edit.tcl flow/libraries.tcl FORCE
+$(ECO_PD)/edit.stamp: $(BASE_FINAL).odb $(ECO_PLAN) eco/edit.tcl flow/libraries.tcl $(MACRO_LEFS) $(MACRO_LIBS) FORCE
+	$(call eco_needs,ECO_PLAN)
 	$(call stamp,$(BASE_FINAL).odb $(ECO_PLAN) eco/edit.tcl flow/libraries.tcl,$(ECO_LAYERS))
 
 $(ECO_PD)/1_edit.def $(ECO_PD)/touched.txt &: $(ECO_PD)/edit.stamp
@@ -217,16 +226,21 @@ eco-paths: $(foreach check,$(ECO_PATH_CHECKS),$(ECO_DIR)/paths/base.$(check).txt
 .PHONY: eco-paths
 
 # Masks that the change touched: the base layout's GDS against the changed one, layer by layer
+# Any pair of layouts can be given.
 ECO_MASKS ?= mcon met1 via met2
+MASKS_BASE_GDS ?= $(BASE_FINAL).gds
+MASKS_ECO_GDS ?= $(if $(ECO_PLAN),$(ECO_FINAL).gds)
 
-eco-masks: $(BASE_FINAL).gds $(ECO_FINAL).gds eco/masks.py
-	$(PYTHON) eco/masks.py $(BASE_FINAL).gds $(ECO_FINAL).gds $(DESIGN) $(ECO_MASKS) > $(ECO_PD)/masks.txt; \
+eco-masks: $(MASKS_BASE_GDS) $(MASKS_ECO_GDS) eco/masks.py
+	@mkdir -p $(ECO_PD)
+	$(PYTHON) eco/masks.py $(MASKS_BASE_GDS) $(MASKS_ECO_GDS) $(DESIGN) $(ECO_MASKS) > $(ECO_PD)/masks.txt; \
 	  status=$$?; cat $(ECO_PD)/masks.txt; exit $$status
 
 # The check must refuse a changed layout with one met3 shape more.
-eco-masks-test: $(BASE_FINAL).gds $(ECO_FINAL).gds eco/masks.py tests/cases/eco_extra_met3.py
-	$(PYTHON) tests/cases/eco_extra_met3.py $(ECO_FINAL).gds $(ECO_PD)/extra_met3.gds $(DESIGN)
-	if $(PYTHON) eco/masks.py $(BASE_FINAL).gds $(ECO_PD)/extra_met3.gds $(DESIGN) $(ECO_MASKS) \
+eco-masks-test: $(MASKS_BASE_GDS) $(MASKS_ECO_GDS) eco/masks.py tests/cases/eco_extra_met3.py
+	@mkdir -p $(ECO_PD)
+	$(PYTHON) tests/cases/eco_extra_met3.py $(MASKS_ECO_GDS) $(ECO_PD)/extra_met3.gds $(DESIGN)
+	if $(PYTHON) eco/masks.py $(MASKS_BASE_GDS) $(ECO_PD)/extra_met3.gds $(DESIGN) $(ECO_MASKS) \
 	  > $(ECO_PD)/extra_met3.txt; then echo "extra_met3.gds: the bad input passed"; exit 1; fi
 	grep "^masks: met3 .*FAIL changed" $(ECO_PD)/extra_met3.txt
 
@@ -235,22 +249,28 @@ eco-masks-test: $(BASE_FINAL).gds $(ECO_FINAL).gds eco/masks.py tests/cases/eco_
 # Spare cells after the change
 # Unused spares must still be placed, tied and open, and used ones connected as the plan says, with its names
 # resolved on the base layout. Distances beyond the spare plan's bound are reported, not failed, because the bound
-# was planned for complete groups and the base layout is held to it with every group complete.
-SPARES_ECO_DEF ?= $(ECO_FINAL).def
+# was planned for complete groups and the base layout is held to it with every group complete. Any pair of layouts
+# can be given with its plan, which is "nets 0" alone for a layout against itself.
+SPARES_ECO_DEF ?= $(if $(ECO_PLAN),$(ECO_FINAL).def)
 SPARES_BASE_DEF ?= $(BASE_FINAL).def
 SPARES_ECO_CASES := $(ECO_PD)/spares_cases
-check_spares_eco = $(PYTHON) scripts/check_spares.py --eco $(ECO_PLAN) --base-def $(2) $(3) flow/spares.txt $(1) \
-  $(CELL_LEF) $(MACRO_LEFS)
+UNMADE := tests/cases/eco_unmade_change.txt
+check_spares_eco = $(PYTHON) scripts/check_spares.py --eco $(or $(4),$(ECO_PLAN)) --base-def $(2) $(3) flow/spares.txt \
+  $(1) $(CELL_LEF) $(MACRO_LEFS)
 spares_eco_damage = sed -f tests/cases/$(1).sed $(2) > $(3) && ! cmp -s $(2) $(3)
-spares_eco_refused = if $(call check_spares_eco,$(1),$(2)) > $(3); then echo "$(notdir $(3)): the bad input passed"; \
-  exit 1; fi
+spares_eco_refused = if $(call check_spares_eco,$(1),$(2),,$(4)) > $(3); then \
+  echo "$(notdir $(3)): the bad input passed"; exit 1; fi
 
 check-spares-eco: $(SPARES_ECO_DEF) $(SPARES_BASE_DEF) $(ECO_PLAN) $(MACRO_LEFS)
+	@mkdir -p $(ECO_PD)
 	$(call check_spares_eco,$(SPARES_ECO_DEF),$(SPARES_BASE_DEF),--beyond $(ECO_PD)/spares_beyond.txt) \
 	  > $(ECO_PD)/check_spares.txt; status=$$?; cat $(ECO_PD)/check_spares.txt; exit $$status
 
-# Bad inputs: the base check's two on the changed layout, a tie cell moved, and a spare removed from the base layout
-check-spares-eco-test: $(SPARES_ECO_DEF) $(SPARES_BASE_DEF) $(ECO_PLAN) $(MACRO_LEFS)
+# Bad inputs: the base check's two on the changed layout, a tie cell moved, a pin moved outside the plan, a plan
+# that the layout does not carry out (a spare taken and a pin moved, on the base layout), and a spare removed from
+# the base layout
+check-spares-eco-test: $(SPARES_ECO_DEF) $(SPARES_BASE_DEF) $(ECO_PLAN) $(MACRO_LEFS) tests/cases/eco_stray_pin.py \
+  $(UNMADE)
 	@mkdir -p $(SPARES_ECO_CASES)
 	$(call spares_eco_damage,removed_spare,$(SPARES_ECO_DEF),$(SPARES_ECO_CASES)/removed_spare.def)
 	$(call spares_eco_refused,$(SPARES_ECO_CASES)/removed_spare.def,$(SPARES_BASE_DEF),$(SPARES_ECO_CASES)/removed_spare.txt)
@@ -262,7 +282,16 @@ check-spares-eco-test: $(SPARES_ECO_DEF) $(SPARES_BASE_DEF) $(ECO_PLAN) $(MACRO_
 
 	$(call spares_eco_damage,eco_moved_tie,$(SPARES_ECO_DEF),$(SPARES_ECO_CASES)/moved_tie.def)
 	$(call spares_eco_refused,$(SPARES_ECO_CASES)/moved_tie.def,$(SPARES_BASE_DEF),$(SPARES_ECO_CASES)/moved_tie.txt)
-	grep "^FAIL spare_regs_tie: .* at (10.000, 1044.480) FS, .* in the base layout" $(SPARES_ECO_CASES)/moved_tie.txt
+	grep "^FAIL spare_regs_tie: .* at (10.000, [0-9.]*) .* in the base layout" $(SPARES_ECO_CASES)/moved_tie.txt
+
+	$(PYTHON) tests/cases/eco_stray_pin.py $(SPARES_ECO_DEF) $(SPARES_ECO_CASES)/stray_pin.def
+	$(call spares_eco_refused,$(SPARES_ECO_CASES)/stray_pin.def,$(SPARES_BASE_DEF),$(SPARES_ECO_CASES)/stray_pin.txt)
+	grep "^FAIL .* in the base layout, and the plan moves no such pin" $(SPARES_ECO_CASES)/stray_pin.txt
+	grep "^FAIL [0-9]* nets change pins, the ECO plan gives" $(SPARES_ECO_CASES)/stray_pin.txt
+
+	$(call spares_eco_refused,$(SPARES_BASE_DEF),$(SPARES_BASE_DEF),$(SPARES_ECO_CASES)/unmade_change.txt,$(UNMADE))
+	grep -F "FAIL move u_tracking.track_drift[12]/SCD: on net" $(SPARES_ECO_CASES)/unmade_change.txt
+	grep "^FAIL spare_regs_6 Y: on no net, planned eco_probe" $(SPARES_ECO_CASES)/unmade_change.txt
 
 	$(call spares_eco_damage,removed_spare,$(SPARES_BASE_DEF),$(SPARES_ECO_CASES)/base_removed_spare.def)
 	$(call spares_eco_refused,$(SPARES_ECO_DEF),$(SPARES_ECO_CASES)/base_removed_spare.def,$(SPARES_ECO_CASES)/base_removed_spare.txt)
@@ -279,3 +308,39 @@ eco-picture: $(ECO_FINAL).def
 	convert $(ECO_PD)/routed_full.png -resize 800x -colors 64 $(ROUTED_PICTURE)
 
 .PHONY: eco-picture
+
+# The change's part of make signoff: its layout, its sign-off, the base layout's own checks on it and the checks of
+# the change itself
+eco-signoff:
+	status=0; \
+	$(MAKE) --no-print-directory eco-sources eco-synth eco-layout || { echo "FAILED: the change's layout"; exit 1; }; \
+	for config in $(ECO_CONFIG); do signoff run $$config $(SIGNOFF_FLAGS) || status=1; done; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory eco-check CHECK=$$check || { echo "FAILED: $$check on the change"; status=1; }; \
+	done; \
+	for check in $(ECO_CHANGE_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; done; \
+	exit $$status
+
+# With no change, the mask comparison and the spare check run on the final layout against itself with their bad
+# inputs, so that both keep working for the next change.
+ECO_UNCHANGED_CHECKS := eco-masks eco-masks-test check-spares-eco check-spares-eco-test
+
+eco-unchanged:
+	status=0; \
+	for check in $(ECO_UNCHANGED_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check MASKS_ECO_GDS=$(BASE_FINAL).gds SPARES_ECO_DEF=$(BASE_FINAL).def \
+	    ECO_PLAN=tests/cases/eco_no_change.txt || { echo "FAILED: $$check with no change"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: eco-signoff eco-unchanged
+
+# A goal whose setting is empty stops before anything is built.
+eco_goal_needs = $(if $(filter $(1),$(MAKECMDGOALS)),$(if $($(2)),,$(error $(filter $(1),$(MAKECMDGOALS)) needs \
+  $(2), which is empty (eco/README.rst))))
+
+$(call eco_goal_needs,eco-sources eco-front eco-synth eco-cones eco-equivalence eco-layout eco-equivalence-final \
+  eco-check eco-handoff eco-leaf eco-paths eco-picture eco-signoff check-spares-eco check-spares-eco-test,ECO_PLAN)
+$(call eco_goal_needs,eco-front eco-signoff,ECO_CONFIG)
+$(call eco_goal_needs,eco-leaf,ECO_LEAF)
+$(call eco_goal_needs,eco-masks eco-masks-test,MASKS_ECO_GDS)

@@ -1,4 +1,4 @@
-# Release 1.2 edits on release 1.1's final database: spare cells take their functions and pins move, by the plan
+# Edits of a change in metal on the base layout's final database: spare cells take their functions and pins move
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(BASE_DB)
 set block [ord::get_db_block]
@@ -104,7 +104,7 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# Every net is resolved on the base layout before any pin moves, so that PIN@REGISTER names the net of release 1.1.
+# Every net is resolved on the base layout before any pin moves, so that PIN@REGISTER names the base layout's net.
 set edits {}
 foreach cell $cells {
   set pins [lassign $cell function spare master]

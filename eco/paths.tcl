@@ -2,7 +2,7 @@
 # Environment: DATABASE, SPEF, LIBERTY, MACRO_LIBS, SDC, CHECK (max or min), TOUCHED, LEAF, OUT, and ENDPOINTS: a
 # file of endpoints to time, or "find" to find them. A path counts when it passes through a net that the change
 # touched, or is launched or captured by the registers of the clock leaf that the new flop joins. With "find", up to
-# 50 endpoints through each such net are timed, and the list is written to OUT.endpoints, so that release 1.1's
+# 50 endpoints through each such net are timed, and the list is written to OUT.endpoints, so that the base
 # layout can be timed at the same endpoints. An endpoint that a layout lacks is reported as "-".
 read_liberty $::env(LIBERTY)
 foreach lib $::env(MACRO_LIBS) {

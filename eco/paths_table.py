@@ -1,4 +1,4 @@
-"""Slack at each endpoint of a changed path, release 1.1 beside the change.
+"""Slack at each endpoint of a changed path, the base layout beside the change.
 
 usage: paths_table.py ALLOWANCE_NS LABEL BASE_TABLE CHANGED_TABLE ...   (LABEL BASE CHANGED repeated)
 
@@ -25,7 +25,7 @@ def main():
     for label, base_path, changed_path in zip(rest[0::3], rest[1::3], rest[2::3]):
         base, changed = read(base_path), read(changed_path)
         setup = label.endswith(".max")
-        print(f"== {label}: endpoint, slack in release 1.1, slack with the change, change (ns)")
+        print(f"== {label}: endpoint, slack in the base layout, slack with the change, change (ns)")
         worst = None
         for endpoint in sorted(changed, key=lambda name: (changed[name] is None, changed[name])):
             after = changed[endpoint]

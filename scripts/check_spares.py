@@ -514,7 +514,8 @@ def check(plan_path, def_path, lef_paths):
 
 
 # ECO plan
-# cell FUNCTION SPARE MASTER PIN=NET ..., move INSTANCE/PIN NET and nets COUNT, as the ECO stage reads them
+# cell FUNCTION SPARE MASTER PIN=NET ..., move INSTANCE/PIN NET and nets COUNT, as the ECO stage reads them. A plan
+# of "nets 0" alone is an empty change, which checks a layout against its base.
 def read_eco_plan(path):
     cells = {}
     moves = []
@@ -547,8 +548,8 @@ def read_eco_plan(path):
                 count = int(words[1])
             else:
                 raise ReadError(f"{where}: line not understood: {line.strip()}")
-    if count is None or not (cells or moves):
-        raise ReadError(f"{path}: the ECO plan needs one nets line and a cell or move line")
+    if count is None:
+        raise ReadError(f"{path}: the ECO plan needs one nets line")
     return cells, moves, count
 
 
