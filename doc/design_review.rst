@@ -263,12 +263,13 @@ Liberty and the first layout with spares (run 109). The plan was then fixed as b
 Release 1.2 in metal
 --------------------
 
-The plan of release 1.2's change in metal (``eco/plan.txt``, with the RTL patch, the edit and the route of the ECO
-stage) was reviewed in the same way before it was taken as final, by a reader who had the change's text, the
-specification and the plan, and who worked the cases through release 1.1's netlist and the first changed layout.
-The reader found no fault in the function: each sticky bit's clear race, a write of 0 and of other addresses, the
-resets, both clips of the correction with the sums that land exactly on -2048 and 2047, the read of bit 5 and the
-scan link were traced or simulated on the changed netlist without a miss. The plan was then fixed as below.
+The plan of release 1.2's change in metal (``eco/plan.txt`` in its code commit d8b469b, with the RTL patch, the edit
+and the route of the ECO stage) was reviewed in the same way before it was taken as final, by a reader who had the
+change's text, the specification and the plan, and who worked the cases through release 1.1's netlist and the first
+changed layout. The reader found no fault in the function: each sticky bit's clear race, a write of 0 and of other
+addresses, the resets, both clips of the correction with the sums that land exactly on -2048 and 2047, the read of
+bit 5 and the scan link were traced or simulated on the changed netlist without a miss. The plan was then fixed as
+below.
 
 .. list-table::
    :header-rows: 1
@@ -282,8 +283,9 @@ scan link were traced or simulated on the changed netlist without a miss. The pl
        cleared, ``overrun`` likewise, and no test set bit 5, cleared one bit alone or raced a clear against its
        event.
      - serious
-     - Patches of the model and the bench (``eco/model.patch``, ``eco/bench.patch``) written from the change's
-       text, with the new cases folded into the twelve runs, and bit 5 checked in the four-state reset bench.
+     - Patches of the model and the bench (``eco/model.patch``, ``eco/bench.patch``, applied to the sources by
+       commit f0279a1) written from the change's text, with the new cases folded into the twelve runs, and bit 5
+       checked in the four-state reset bench.
      - The change's sign-off bench, gate simulation, coverage and mutants (run 115); the new tests fail on release
        1.1's RTL (:doc:`Isere-BAM verification <verification>`, "Release 1.2").
    * - The two old clear paths lose more than the 1.0 ns that the spare plan allows a fix: the clear ``_21706_``

@@ -709,20 +709,22 @@ from the spare cells. Release 1.2 is the first: it makes STATUS write-one-to-cle
 saturated bit (:doc:`Isere-BAM interface <interface>`, "Registers"), on release 1.1's final database. This is how
 such a change is built, with release 1.2 as the example.
 
-**Sources.** The change's RTL, model and testbench edits are patches in ``eco/``, which make applies to a copy of
-the design's files under the build folder (``make eco-sources``). Release 1.1's own files stay as they are, so that
-``make`` still builds its database and its sign-off still passes. The patched copy is synthesized by the same script
-(``make eco-synth``), and that netlist is the reference of the change's equivalence check.
+**Sources.** The change's RTL, model and testbench edits are patches (``ECO_PATCHES``, ``eco/README.rst``), which
+make applies to a copy of the design's files under the build folder (``make eco-sources``). The base release's own
+files stay as they are, so that ``make`` still builds its database and its sign-off still passes. Release 1.2's
+patches were in ``eco/`` until commit f0279a1 applied them to the sources. The patched copy is synthesized by the
+same script (``make eco-synth``), and that netlist is the reference of the change's equivalence check.
 
-**Patch.** No tool computes a functional patch, so it is written by hand in ``eco/plan.txt`` from the changed cones.
-``make eco-cones`` simulates release 1.1's netlist and the resynthesized one side by side, with random values on
-every register and port, and lists the registers whose next state differs: the new ``u_regs.saturated_sticky``
-and the changed ``u_regs.turn_error_sticky``, ``u_regs.overrun_sticky`` and ``u_regs.core_rdata[5]``. In release
-1.1's netlist the old clear of both sticky bits is one net, ``_21706_``, low in the cycle of a STATUS write, which
-each bit's ``a21o`` takes as ``sticky = clear_n & sticky | event``. The clip of the correction is already decoded
-for ``sat12``: at the update strobe ``net2681`` (``last_stage``), ``_21073_`` is high when the sum clips at 2047 and
-``_21070_`` when it clips at -2048. So the patch needs only eleven spares, seven in the registers' group and four in
-the tracking loop's:
+**Patch.** No tool computes a functional patch, so it is written by hand in the plan (``ECO_PLAN``; release 1.2's is
+``eco/plan.txt`` in its code commit d8b469b) from the changed cones. ``make eco-cones`` simulates release 1.1's
+netlist and the resynthesized one side by side, with random values on every register and port, and lists the
+registers whose next state differs: the new ``u_regs.saturated_sticky`` and the changed
+``u_regs.turn_error_sticky``, ``u_regs.overrun_sticky`` and ``u_regs.core_rdata[5]``. In release 1.1's netlist the
+old clear of both sticky bits is one net, ``_21706_``, low in the cycle of a STATUS write, which each bit's ``a21o``
+takes as ``sticky = clear_n & sticky | event``. The clip of the correction is already decoded for ``sat12``: at the
+update strobe ``net2681`` (``last_stage``), ``_21073_`` is high when the sum clips at 2047 and ``_21070_`` when it
+clips at -2048. So the patch needs only eleven spares, seven in the registers' group and four in the tracking
+loop's:
 
 .. list-table::
    :header-rows: 1
@@ -790,13 +792,15 @@ wiring into the edited DEF, and ``eco/finish.tcl`` writes the database, netlist 
 streamed as in the flow. For release 1.2, 8 of the 28 nets were branched, four of them from a farther pin where the
 nearest was shut in, and three pin vias were cut. The whole stage takes under two minutes.
 
-**Checks.** The change has its own sign-off configuration (``signoff/isere_bam_eco.toml``), with the same locked
-limits, the patched copy as its design and the resynthesized netlist as its reference. Its frozen table starts from
-release 1.1's final DEF as make builds it and holds the base layers, pins, pin order and outline, and every routing
-layer outside the plan's nets; its goals allow no cell added, removed, moved or resized and at most the plan's 28
-nets rerouted. ``make eco-masks`` compares the two GDS layer by layer and fails on any change outside mcon, met1,
-via and met2, and ``make check-spares-eco`` checks every spare against the plan. The own checks of release 1.1 run
-again on the changed design (``make eco-check CHECK=...``).
+**Checks.** The change has its own sign-off configuration (``ECO_CONFIG``; release 1.2's is
+``signoff/isere_bam_eco.toml`` in d8b469b), with the same locked limits, the patched copy as its design and the
+resynthesized netlist as its reference. Its frozen table starts from release 1.1's final DEF as make builds it and
+holds the base layers, pins, pin order and outline, and every routing layer outside the plan's nets; its goals allow
+no cell added, removed, moved or resized and at most the plan's 28 nets rerouted. ``make eco-masks`` compares the
+two GDS layer by layer and fails on any change outside mcon, met1, via and met2, and ``make check-spares-eco``
+checks every spare against the plan. The own checks of release 1.1 run again on the changed design (``make eco-check
+CHECK=...``). With no change given, ``make signoff`` runs the mask comparison and the spare check on the final
+layout against itself, with their bad inputs (``make eco-unchanged``).
 
 **Clock join.** The new flop joins ``clock_front_leaf_1198031``, the ungated leaf of its neighbour
 ``track_drift[12]`` and of 19 other flops of the tracking loop, driven by a ``clkbuf_16`` 8.7 um from the flop, with

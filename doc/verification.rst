@@ -434,10 +434,11 @@ every used cell (38 problems).
 After the metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 takes 11 spare cells from the groups ``regs`` and ``tracking``. The ECO plan (``eco/plan.txt``) gives
-each used spare its function, its master and the net of every pin that it connects, and lists the pins of the base
-layout that move. ``make check-spares-eco`` runs the same script with ``--eco eco/plan.txt --base-def
-build/pd/main/final.def`` on the changed layout ``build/eco/pd/final.def``. The plan's names are resolved as the ECO
+Release 1.2 takes 11 spare cells from the groups ``regs`` and ``tracking``. The ECO plan (``eco/plan.txt`` in
+release 1.2's code commit d8b469b, ``ECO_PLAN`` for a later change) gives each used spare its function, its master
+and the net of every pin that it connects, and lists the pins of the base layout that move. ``make
+check-spares-eco`` runs the same script with ``--eco`` and the plan and ``--base-def build/pd/main/final.def`` on
+the changed layout ``build/eco/pd/final.def``. The plan's names are resolved as the ECO
 stage resolves them. A plain net name or ``PIN@REGISTER`` means the net in the base layout, so
 ``SCD@u_tracking.track_drift[12]`` is ``g_channel[3].u_channel.u_combiner.phase_stage[14]``, although that pin is on
 ``eco_saturated`` after the change. ``HI`` is ``spare_G_high``, the net that the edit puts on the HI pin of the
@@ -554,8 +555,9 @@ to 68 um, and ``tracking`` that of ``rebuffer6047``, at 100 um.
      - 185.0 um
      - ``_22176_``
 
-``make check-spares-eco-test`` damages a copy of a layout with a sed script from ``tests/cases`` and requires the
-check to fail with the line given. All eight failed as required at commit 60f5e4b.
+``make check-spares-eco-test`` damages a copy of a layout with an edit from ``tests/cases``, or checks a layout
+against a plan that it does not carry out, and requires the check to fail with the line given. These bad inputs
+name no net of a particular change, so they serve any change and the empty one.
 
 .. list-table::
    :header-rows: 1
@@ -567,32 +569,40 @@ check to fail with the line given. All eight failed as required at commit 60f5e4
      - ``spare_front2_4`` deleted from the changed layout
      - FAIL spare_front2_4: missing
    * - ``floating_spare_input``
-     - the clock pin of ``spare_regs_12``, an unused spare of a used group, taken off its tie net
+     - the clock pin of ``spare_regs_12`` taken off its tie net
      - FAIL spare_regs_12 CLK: floating
-   * - ``eco_swapped_spare_pins``
-     - A1 and B1 of the used ``spare_tracking_3`` swapped
-     - FAIL spare_tracking_3 A1: on net net2681, planned _21073_
-   * - ``eco_unmoved_pin``
-     - SCD of ``u_tracking.track_drift[12]`` left on its old net
-     - FAIL move u_tracking.track_drift[12]/SCD: on net g_channel[3].u_channel.u_combiner.phase_stage[14], planned
-       eco_saturated
-   * - ``eco_stray_pin``
-     - A2 of ``_41059_`` moved onto ``eco_clear_turn_error_n`` beside A1
-     - FAIL _41059_ A2: on net eco_clear_turn_error_n, on u_regs.turn_error_sticky in the base layout, and FAIL 29
-       nets change pins, the ECO plan gives 28
    * - ``eco_moved_tie``
      - ``spare_regs_tie`` moved to x = 10 um
      - FAIL spare_regs_tie: ... in the base layout
-   * - ``eco_no_spare_inverter``
-     - every unused ``inv_2`` spare deleted
-     - FAIL no unused inv_2 left
+   * - ``eco_stray_pin``
+     - the last pin of the first net with three or more cell pins moved onto the next such net
+     - FAIL ... in the base layout, and the plan moves no such pin, and FAIL N nets change pins, the ECO plan
+       gives M
+   * - ``eco_unmade_change``
+     - a plan that takes ``spare_regs_6`` and moves SCD of ``u_tracking.track_drift[12]``, on the base layout
+     - FAIL move u_tracking.track_drift[12]/SCD: on net ..., and FAIL spare_regs_6 Y: on no net, planned eco_probe
    * - ``removed_spare`` on the base layout
      - ``spare_front2_4`` deleted from the base layout
      - FAIL base layout: spare_front2_4: missing
 
+Release 1.2 had four more bad inputs, which named its own nets and left the tree with its plan: A1 and B1 of the
+used ``spare_tracking_3`` swapped, SCD of ``u_tracking.track_drift[12]`` left on its old net, A2 of ``_41059_``
+moved onto ``eco_clear_turn_error_n``, and every unused ``inv_2`` spare deleted. All eight of that set failed as
+required at commit 60f5e4b, and the change's configuration registered two of them as faults. A later change adds
+its own in the same way.
+
+With no change given, ``make signoff`` runs the check and its bad inputs on the final layout against itself, with
+the empty plan ``tests/cases/eco_no_change.txt`` (``make eco-unchanged``, which also runs the mask comparison). On
+copies of run 115's final files this passed with 747 unused spares tied and open, 0 nets changed against the plan's
+0 and the farthest logic cell 191.9 um from a group, and every bad input above failed with its line. The mask
+comparison found every layer of the final GDS unchanged, and its bad input, one met3 shape planted by
+``tests/cases/eco_extra_met3.py``, failed it (met3 changed, one polygon of XOR, 0.573 um2). With release
+1.2's plan from d8b469b on the change that ``make eco-layout`` made again from run 115's base database, which gave
+the same DEF as run 115, the check passed as in run 115 (11 used spares, 4 moved pins, 202.7 um reported), and
+every bad input failed with its line (``eco_stray_pin``: 30 nets against the plan's 28).
+
 The ECO check compares connections only. Whether the new wires join those pins is for LVS on the changed GDS, and
-the timing of the used cells is for the ECO's sign-off run, neither of which this check reads. Its bad inputs are
-not registered as faults in the ECO's sign-off configuration, and ``make signoff`` does not run it yet.
+the timing of the used cells is for the ECO's sign-off run, neither of which this check reads.
 
 Faults
 ------
@@ -729,11 +739,12 @@ Release 1.2
 
 Release 1.2 changes STATUS in two ways. A write clears sticky bit i only where write data bit i is 1 (bits 0, 2 and
 5), and the new sticky bit 5 is set at the end of a turn whose tracking update takes corr + s outside -2048 to 2047.
-The model and bench changes are ``eco/model.patch`` and ``eco/bench.patch``, which ``make eco-sources`` applies
-with the RTL patch to the copy under ``build/eco/src``. The four-state reset bench and ``tests/bam_dut.svh`` are
-copied there too, so that the bench patch can change the reset bench. Release 1.1's own model, bench and tests are
-unchanged. The model clears only the bits written as one and sets bit 5 in the step that evaluates slot 511, and
-its self-test works both.
+In release 1.2's code commit d8b469b the model and bench changes are ``eco/model.patch`` and ``eco/bench.patch``,
+which ``make eco-sources`` applies with the RTL patch to the copy under ``build/eco/src``. The four-state reset
+bench and ``tests/bam_dut.svh`` are copied there too, so that the bench patch can change the reset bench, and
+release 1.1's own model, bench and tests are unchanged. Commit f0279a1 applied the three patches to the sources.
+The model clears only the bits written as one and sets bit 5 in the step that evaluates slot 511, and its self-test
+works both.
 
 .. list-table::
    :header-rows: 1
@@ -797,7 +808,8 @@ its codes never select (``tracking``). A table read of a disabled channel borrow
 interface doesn't describe, so a turn error discards the turn that holds the read. And a resume written while
 running is the last core write before a second rate switch, back to rate A (``rate_b``).
 
-The figures below come from our runs on commit ec10446. Sign-off ran on ``signoff/isere_bam_eco.toml``.
+The figures below come from our runs on commit ec10446. Sign-off ran on that commit's
+``signoff/isere_bam_eco.toml``.
 
 .. list-table::
    :header-rows: 1
