@@ -6,8 +6,7 @@ off by a whole ``make signoff`` from a clean checkout with an empty build folder
 ``signoff run signoff/isere_bam.toml --release`` on the same build, followed by ``make handoff`` and the hand-off
 checks. The record commits after the code commit add only the runs' records and documents. Each release is also
 tagged (``v1.0``, ``v1.1``) on its last record commit, but a tag may not travel with every copy of the repository,
-so this page is the record. Any release can be rebuilt by checking out its code commit and running ``make signoff``
-and ``make handoff``; the layout flow gives the same DEF from the same commit.
+so this page is the record. Any release can be rebuilt from its code commit, as `Rebuilding a release`_ gives.
 
 .. list-table::
    :header-rows: 1
@@ -42,14 +41,112 @@ and ``make handoff``; the layout flow gives the same DEF from the same commit.
        passed on the change's views
      - STATUS write-one-to-clear and the sticky correction saturated bit, in metal alone on 1.1's base layers
 
-Release 1.2 is built by ``make signoff`` as release 1.1 is, and its sign-off configuration is
-``signoff/isere_bam_eco.toml``; its views come from ``make eco-handoff`` into ``build/eco/handoff``. Code commit
+In its code commit, release 1.2 is built by ``make signoff`` together with release 1.1, its sign-off configuration is
+``signoff/isere_bam_eco.toml``, and its views come from ``make eco-handoff`` into ``build/eco/handoff``. Its
+patches, plan and configuration left the head once release 2.0 took the change into its RTL. Code commit
 25769b4 (run 114) was signed off first, but the release run on its build failed the release fault
 ``eco_extra_met3``: the fault's copy streamed the changed GDS out again over the planted shape. Commit d63ee01
 plants that fault in the changed DEF instead, and d8b469b lets the delay-annotated rate switch run on the changed
 layout; neither changes the layout, and run 115 gave the same final DEFs as run 114. Release 1.2 is released from
 run 115. The record commit also adds ``scripts/compare_liberty.py``, which compares two releases' Liberty models
 for the integration notes and is not part of the build.
+
+Rebuilding a release
+--------------------
+
+Each release is rebuilt from its code commit in a worktree of its own, with an empty folder linked as ``build``, by
+the commands that the commit's README gives. ``make signoff`` builds every stage to the GDS and runs the sign-off
+and the own checks. The release run, the views and the hand-off checks follow on the same build, from the record
+commit whose ``runs/signoff.csv`` holds the run's figures. Release 1.2's code commit already holds them, since run
+115 gave the same figures as run 114.
+
+Release 1.0::
+
+  git worktree add ../isere_bam-1.0 2901511
+  cd ../isere_bam-1.0
+  ln -s /path/to/an/empty/folder build
+  make signoff
+  git checkout --detach e02db89
+  signoff run signoff/isere_bam.toml --release
+  make handoff
+  make check-handoff check-handoff-test
+
+Release 1.1::
+
+  git worktree add ../isere_bam-1.1 d54a26d
+  cd ../isere_bam-1.1
+  ln -s /path/to/an/empty/folder build
+  make signoff
+  git checkout --detach 867be4e
+  signoff run signoff/isere_bam.toml --release
+  make handoff
+  make check-handoff check-handoff-test check-netlist check-netlist-test
+
+Release 1.2, whose ``make signoff`` also signs off release 1.1's layout::
+
+  git worktree add ../isere_bam-1.2 d8b469b
+  cd ../isere_bam-1.2
+  ln -s /path/to/an/empty/folder build
+  make signoff
+  signoff run signoff/isere_bam_eco.toml --release
+  make eco-handoff
+  make eco-check CHECK=check-handoff
+  make eco-check CHECK=check-netlist
+
+Note that ``make -n signoff`` is not a dry run of the sign-off: make runs every recipe line that calls make again,
+even with ``-n``, and the sign-off command stands on such a line. The dry runs below had a stub ahead of
+``signoff`` on the PATH, which printed its command line and ran nothing.
+
+The cheap steps of each rebuild were tried with the installed tools, each release from an export of its code commit
+(the same files as a worktree) into an empty build folder, at four threads. Every step
+tried passed, and the netlists and placed DEFs came out equal byte for byte to those of run 115's build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Step
+     - 1.0 (2901511)
+     - 1.1 (d54a26d)
+     - 1.2 (d8b469b)
+   * - ``make -n signoff``, sign-off command stubbed
+     - ran to its end
+     - ran to its end
+     - ran to its end once ``make eco-sources`` had made the patched copy; before it, the dry run stopped at the
+       own checks on the change, whose patched files did not exist yet
+   * - ``make synth``
+     - 8 s, netlist equal to run 115's
+     - 8 s, equal to run 115's
+     - 7 s, equal to run 115's
+   * - ``signoff run signoff/isere_bam.toml --only design,bench``
+     - PASS: design 14 of 14, bench 18 of 18, throughput 1, latency 8 cycles
+     - PASS, the same figures
+     - PASS, the same figures
+   * - ``make equivalence``
+     - proved
+     - proved
+     - proved
+   * - ``make eco-sources eco-synth``, ``make eco-equivalence``
+     -
+     -
+     - patches applied, netlist equal to run 115's changed netlist, proved
+   * - ``signoff run signoff/isere_bam_eco.toml --only design,bench``
+     -
+     -
+     - PASS: design 14 of 14, bench 18 of 18, throughput 1, latency 8 cycles
+   * - ``make place``
+     - 22 s; no build of run 108 was at hand to compare with
+     - 29 s, ``8_detail.def`` equal to run 115's
+     - 29 s, equal to run 115's
+
+The rest was not tried for any release: the stages after placement (clock tree, routing, ECO and stream-out, about
+18 minutes in run 115), the whole ``make signoff`` with the sign-off run, the release run, ``make handoff`` and the
+hand-off checks. Sign-off's lock check was not run either. It compares the tree with the lock as it stands at the
+rebuild, and for release 2.0 that lock holds release 1.2's testbench and model and the 90 MHz grade's limits,
+which no release 1.x tree has, so that check is expected to fail on every old commit. The changed layout of release
+1.2 was made again by the head's change stage instead, from run 115's base database and the plan of d8b469b, and
+came out equal to run 115's changed DEF (:doc:`Isere-BAM verification <verification>`, "After the metal-only
+change").
 
 Hand-off checksums
 ------------------
