@@ -65,3 +65,39 @@ rules, up to five rounds, until no pin is over and setup is 0.15 ns inside; a le
 250 um is split in two at the median; the scan port buffers are kept from repair; and the tree and ECO stages
 repair setup with 0.3 and 0.15 ns of margin, their hold repairs keeping the same setup margin (the design
 review's finding on the repair margin).
+
+Run 118: the flow's fixes
+-------------------------
+
+Run 117's four fixes, the first try of which stopped at global placement: a cell that repair must leave alone can't
+be connected, so the scan port buffers are now marked once they are wired. The layout reached the GDS in 22 minutes
+with 42,027 placed cells and 605,728 um2 with taps (42.5%).
+
+The ECO's rounds now read:
+
+=====  ================================  =====================================
+Round  Slew and capacitance misses       Worst setup slack on maximum RC (ns)
+=====  ================================  =====================================
+1      114                               +0.115
+2      48                                -0.228
+3      12                                +0.317
+4      7                                 +0.322
+5      3                                 +0.322
+=====  ================================  =====================================
+
+Sign-off's slack, clocks and electrical checks:
+
+=====================  ========================  ========================
+Figure                 75 MHz                    90 MHz
+=====================  ========================  ========================
+Setup, worst (ns)      +1.656                    +0.544
+Hold, worst (ns)       +0.109                    +0.109
+Clocks                 pass (21 items)           pass (21 items)
+Slew                   3 pins over               3 pins over
+=====================  ========================  ========================
+
+Setup now holds at 90 MHz with 0.54 ns to spare, the leaves split at the median brought every clock pin under
+150 ps, and the port buffers stayed. The three slew misses are the last round's: the rounds stopped at five with
+three misses left, and those are buffers at the ends of nets that the incremental global route led round the
+congested upper channel (``net12180`` joins two cells 137 um apart with wiring that spans 1.5 mm, up to the east
+edge). The rounds still fell by about half each time, so run 119 lets them go on to eight.
