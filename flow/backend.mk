@@ -80,6 +80,61 @@ clock-report-test: $(CLOCK_DEF)
 	  > $(CLOCK_DIR)/clock_mismatch.log 2>&1; then exit 1; fi
 	grep "source paths differ" $(CLOCK_DIR)/clock_mismatch.txt
 
+# Duty cycle of clk_core at the SRAM clock pins and the falling-edge registers, at every corner, for clk_a at the
+# grade's period and for clk_b. The arrivals come from sign-off's extracted parasitics of each corner, so sign-off
+# must have run on this layout.
+DUTY_DEF ?= $(LAYOUT_DIR)/final.def
+DUTY_PARASITICS ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+DUTY_DIR ?= $(BUILD)/duty_cycle
+DUTY_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+DUTY_REPORT := $(DUTY_DIR)/duty_cycle_$(GRADE).txt
+
+# One corner: $(1) corner, $(2) memory Liberty, $(3) report
+duty_cycle = DUTY_DEF=$(DUTY_DEF) DUTY_SPEF=$(DUTY_PARASITICS)/$(1).spef CORNER=$(1) \
+  LIBERTY=$(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib RATE_A_SDC=$(RATE_A_SDC_$(GRADE)) \
+  TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(2)" REPORT=$(3) \
+  $(PNR) -exit scripts/duty_cycle.tcl
+
+# Every corner runs, and the target fails at the end if any of them failed or left no report. The table of every
+# corner comes first in the grade's report, then each corner's details.
+duty-cycle: $(DUTY_DEF) $(foreach corner,$(DUTY_CORNERS),$(DUTY_PARASITICS)/$(corner).spef) $(MACRO_LEFS) \
+  $(MACRO_LIBS) $(RATE_A_SDC_$(GRADE))
+	@mkdir -p $(DUTY_DIR)
+	@failed=; for corner in $(DUTY_CORNERS); do \
+	  report=$(DUTY_DIR)/duty_cycle_$(GRADE)_$$corner.txt; rm -f $$report; \
+	  $(call duty_cycle,$$corner,$(MACRO_LIBS),$$report) > $$report.log 2>&1 || failed="$$failed $$corner"; \
+	  [ -s $$report ] || { echo "FAIL $$corner: no report"; tail -3 $$report.log; failed="$$failed $$corner"; }; \
+	done; \
+	{ echo "duty cycle of clk_core, grade $(GRADE): clk_a from $(RATE_A_SDC_$(GRADE)), clk_b from rate_b.sdc"; \
+	  echo "phases and needs in ns, loss against half the period with on-chip variation, lag of the falling edge"; \
+	  echo "from the middle of early and late"; \
+	  header=; for corner in $(DUTY_CORNERS); do \
+	    file=$(DUTY_DIR)/duty_cycle_$(GRADE)_$$corner.txt; [ -s $$file ] || continue; \
+	    [ -n "$$header" ] || { sed -n 3p $$file; header=1; }; \
+	    sed -n '4,/^$$/p' $$file | sed '/^$$/d'; \
+	  done; \
+	  for corner in $(DUTY_CORNERS); do grep -h "^\(PASS\|FAIL\)" $(DUTY_DIR)/duty_cycle_$(GRADE)_$$corner.txt; done; \
+	  for corner in $(DUTY_CORNERS); do echo; cat $(DUTY_DIR)/duty_cycle_$(GRADE)_$$corner.txt; done; \
+	} > $(DUTY_REPORT) 2>&1; \
+	sed -n '1,/^$$/p' $(DUTY_REPORT); \
+	if [ -n "$$failed" ]; then echo "FAIL duty cycle at$$failed"; exit 1; fi; \
+	echo "PASS duty cycle at every corner"
+
+# The check must refuse a memory whose minimum pulse width is half the 75 MHz period, which any loss of the low
+# phase breaks.
+duty-cycle-test: $(DUTY_DEF) $(DUTY_PARASITICS)/ss_100C_1v60.spef $(MACRO_LEFS) $(MACRO_LIBS) \
+  $(RATE_A_SDC_$(GRADE))
+	@mkdir -p $(DUTY_DIR)
+	sed -f tests/cases/long_sram_pulse.sed $(MACRO_LIBS) > $(DUTY_DIR)/long_sram_pulse.lib
+	! cmp -s $(MACRO_LIBS) $(DUTY_DIR)/long_sram_pulse.lib
+	rm -f $(DUTY_DIR)/long_sram_pulse_$(GRADE).txt
+	if $(call duty_cycle,ss_100C_1v60,$(DUTY_DIR)/long_sram_pulse.lib,$(DUTY_DIR)/long_sram_pulse_$(GRADE).txt) \
+	  > $(DUTY_DIR)/long_sram_pulse_$(GRADE).log 2>&1; then echo "the bad input passed"; exit 1; fi
+	grep "^FAIL .*clk_a SRAM clock pins: [0-9]* phases under their minimum pulse width" \
+	  $(DUTY_DIR)/long_sram_pulse_$(GRADE).txt
+
+.PHONY: duty-cycle duty-cycle-test
+
 # Small picture of the routed layout for the README, generated here and committed with the run that made it. The
 # viewer draws no cells below about 1,400 pixels, so the picture is drawn at that width and then scaled down.
 ROUTED_PICTURE ?= doc/layout.png
