@@ -62,23 +62,30 @@ eco: $(LAYOUT_DIR)/12_eco.odb
 gds: $(LAYOUT_DIR)/final.gds
 
 # Clock tree against the specification's insertion, source-match and skew limits at every corner
+# Each grade's run reads its own rate A constraints and writes its own report. The period sets none of the tree's
+# figures, so the two reports give the same ones.
 CLOCK_DEF ?= $(LAYOUT_DIR)/final.def
 CLOCK_DIR ?= $(LAYOUT_DIR)
-clock_report = CLOCK_DEF=$(1) REPORT=$(2) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
-  SLOW_LIB=$(SLOW_LIB) TYPICAL_LIB=$(TYPICAL_LIB) FAST_LIB=$(FAST_LIB) MACRO_LIBS="$(MACRO_LIBS)" \
-  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -exit scripts/clock_report.tcl
+CLOCK_REPORT := $(CLOCK_DIR)/clock_report_$(GRADE)
+clock_report = CLOCK_DEF=$(1) RATE_A_SDC=$(RATE_A_SDC_$(GRADE)) REPORT=$(2) TECH_LEF=$(TECH_LEF) \
+  CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB=$(SLOW_LIB) TYPICAL_LIB=$(TYPICAL_LIB) FAST_LIB=$(FAST_LIB) \
+  MACRO_LIBS="$(MACRO_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -exit scripts/clock_report.tcl
 
-clock-report: $(CLOCK_DEF)
-	$(call clock_report,$(CLOCK_DEF),$(CLOCK_DIR)/clock_report.txt) > $(CLOCK_DIR)/clock_report.log 2>&1 \
-	  || { cat $(CLOCK_DIR)/clock_report.txt; tail -3 $(CLOCK_DIR)/clock_report.log; exit 1; }
-	@cat $(CLOCK_DIR)/clock_report.txt
+clock-report: $(CLOCK_DEF) $(RATE_A_SDC_$(GRADE))
+	rm -f $(CLOCK_REPORT).txt
+	$(call clock_report,$(CLOCK_DEF),$(CLOCK_REPORT).txt) > $(CLOCK_REPORT).log 2>&1 \
+	  || { cat $(CLOCK_REPORT).txt; tail -3 $(CLOCK_REPORT).log; exit 1; }
+	@cat $(CLOCK_REPORT).txt
 
 # The report must refuse a tree whose B-side gate stands far from its pin
-clock-report-test: $(CLOCK_DEF)
-	sed -f tests/cases/clock_source_mismatch.sed $(CLOCK_DEF) > $(CLOCK_DIR)/clock_mismatch.def
-	if $(call clock_report,$(CLOCK_DIR)/clock_mismatch.def,$(CLOCK_DIR)/clock_mismatch.txt) \
-	  > $(CLOCK_DIR)/clock_mismatch.log 2>&1; then exit 1; fi
-	grep "source paths differ" $(CLOCK_DIR)/clock_mismatch.txt
+CLOCK_MISMATCH := $(CLOCK_DIR)/clock_mismatch_$(GRADE)
+
+clock-report-test: $(CLOCK_DEF) $(RATE_A_SDC_$(GRADE))
+	sed -f tests/cases/clock_source_mismatch.sed $(CLOCK_DEF) > $(CLOCK_MISMATCH).def
+	rm -f $(CLOCK_MISMATCH).txt
+	if $(call clock_report,$(CLOCK_MISMATCH).def,$(CLOCK_MISMATCH).txt) > $(CLOCK_MISMATCH).log 2>&1; then \
+	  echo "the bad input passed"; exit 1; fi
+	grep "source paths differ" $(CLOCK_MISMATCH).txt
 
 # Duty cycle of clk_core at the SRAM clock pins and the falling-edge registers, at every corner, for clk_a at the
 # grade's period and for clk_b. The arrivals come from sign-off's extracted parasitics of each corner, so sign-off

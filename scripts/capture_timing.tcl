@@ -1,7 +1,7 @@
 # Scan capture timing of a routed layout at one corner
 # Environment: CAPTURE_DEF, CAPTURE_SPEF, CORNER, LIBERTY, CHECKS (setup, hold or both), EXTRA_SDC (optional),
-# TECH_LEF, CELL_LEF, MACRO_LEFS, MACRO_LIBS, REPORT. Exits with an error when a slack is negative or a figure
-# can't be measured.
+# RATE_A_SDC, TECH_LEF, CELL_LEF, MACRO_LEFS, MACRO_LIBS, REPORT. Exits with an error when a slack is negative or a
+# figure can't be measured.
 set failures {}
 
 # Views at the corner
@@ -42,6 +42,21 @@ foreach file $sdc_files {
   }
 }
 set_propagated_clock [all_clocks]
+
+# Grade
+# The capture constraints serve both grades with clk_a at the 90 MHz period, which must be no longer than the
+# grade's rate A clock for clk_a's paths and bounds to cover the grade. The grade changes no other figure here.
+set handle [open $::env(RATE_A_SDC)]
+set rate_a_text [read $handle]
+close $handle
+if {![regexp {create_clock -name clk_a -period ([0-9.]+)} $rate_a_text -> grade_period]} {
+  error "capture_timing: no clk_a period in $::env(RATE_A_SDC)"
+}
+set capture_period [get_property [get_clocks clk_a] period]
+if {$capture_period > $grade_period + 1e-4} {
+  lappend failures [format "clk_a at %.4f ns in the capture constraints, slower than %.4f ns in %s" \
+    $capture_period $grade_period $::env(RATE_A_SDC)]
+}
 
 # Ports got their loads after the first read, and a load set later is timed wrongly until the parasitics are read
 # again.
@@ -195,6 +210,8 @@ set partial_report $::env(REPORT).part
 set report [open $partial_report w]
 puts $report "scan capture at $::env(CORNER) on $::env(CAPTURE_DEF)"
 puts $report "parasitics $::env(CAPTURE_SPEF), constraints [join $sdc_files {, }]"
+puts $report [format "clk_a at %.4f ns, against %.4f ns in the grade's %s" $capture_period $grade_period \
+  $::env(RATE_A_SDC)]
 puts $report "[llength $sinks(reg)] sinks on the clk_reg tree, [llength $sinks(core)] on the clk_core tree"
 puts $report "$spare_clocks spare flop clock pins tied low and left unclocked"
 puts $report [format "%-6s %-30s %10s   %s" check paths "slack (ns)" "worst path"]

@@ -1,6 +1,6 @@
 # clk_core insertion delay, source-path match and skew at the slow, typical and fast corners
-# Environment: CLOCK_DEF, TECH_LEF, CELL_LEF, MACRO_LEFS, SLOW_LIB, TYPICAL_LIB, FAST_LIB, MACRO_LIBS, PLATFORM_DIR,
-# REPORT. Exits with an error when a limit is missed or a figure can't be measured.
+# Environment: CLOCK_DEF, RATE_A_SDC, TECH_LEF, CELL_LEF, MACRO_LEFS, SLOW_LIB, TYPICAL_LIB, FAST_LIB, MACRO_LIBS,
+# PLATFORM_DIR, REPORT. Exits with an error when a limit is missed or a figure can't be measured.
 set insertion_limit 3.5
 set match_limit 0.15
 set skew_limit 0.6
@@ -21,13 +21,17 @@ read_def $::env(CLOCK_DEF)
 
 # Modes and corners
 # clk_core is left as its source clock (no generated clock), so that each sink's arrival counts from the source pin.
-foreach mode {rate_a rate_b} {
-  read_sdc -mode $mode constraints/$mode.sdc
+# Rate A comes from the grade's constraints. Its period moves no insertion delay, source match or skew, so both
+# grades give the same figures.
+set mode_sdcs [list rate_a $::env(RATE_A_SDC) rate_b constraints/rate_b.sdc]
+foreach {mode sdc} $mode_sdcs {
+  read_sdc -mode $mode $sdc
   foreach {corner lib} $corners {
     define_scene ${mode}_$corner -mode $mode -liberty [concat $lib $::env(MACRO_LIBS)]
   }
   set_mode $mode
   set_propagated_clock [all_clocks]
+  dict set periods $mode [get_property [get_clocks clk_a] period]
 }
 
 # Wires
@@ -89,6 +93,8 @@ proc insertion {pin scene clock} {
 set failures {}
 set report [open $::env(REPORT) w]
 puts $report "clk_core tree of $::env(CLOCK_DEF), [llength $sinks] sinks, $wires"
+puts $report "rate_a from $::env(RATE_A_SDC) (clk_a [format %.4f [dict get $periods rate_a]] ns),\
+ rate_b from constraints/rate_b.sdc"
 puts $report "insertion delay midway between early and late arrival, in ns"
 puts $report [format "%-8s %10s %10s %12s %10s %10s   %s" corner "from clk_a" "from clk_b" "difference" "skew a" "skew b" result]
 foreach {corner lib} $corners {
