@@ -6,10 +6,19 @@ module rate_switch_tb;
   `include "bam_dut.svh"
 
   localparam int FRAC_BITS = 8;
-  localparam realtime PERIOD_A = 13.3333;
   localparam realtime PERIOD_B = 20.0;
   localparam realtime PERIOD_REG = 50.0;
-  localparam realtime SHORTEST_PHASE = PERIOD_A / 2.0;
+
+  // clk_a runs at the period of the grade under test (+clk_a_period_ns=11.1111 for 90 MHz), read before any
+  // initial block starts.
+  function automatic realtime grade_period();
+    realtime period = 13.3333;
+    void'($value$plusargs("clk_a_period_ns=%f", period));
+    return period;
+  endfunction
+
+  realtime period_a = grade_period();
+  realtime shortest_phase = period_a / 2.0;
   localparam int ENTRY_LOW = 56;
   localparam int ENTRY_COUNT = 16;
 
@@ -30,8 +39,8 @@ module rate_switch_tb;
   realtime stretch_reg = 0.0;
 
   initial forever begin
-    #(PERIOD_A / 2.0) clk_a = 1'b1;
-    #(PERIOD_A / 2.0) clk_a = 1'b0;
+    #(period_a / 2.0) clk_a = 1'b1;
+    #(period_a / 2.0) clk_a = 1'b0;
     if (stretch_a > 0.0) begin
       #(stretch_a);
       stretch_a = 0.0;
@@ -139,7 +148,7 @@ module rate_switch_tb;
             if (phase < shortest_alone[index] - ROUNDING)
               fail($sformatf("%s phase of %0.4f ns at the %s, shorter than clk_a alone gave", probe[index] ? "low"
                              : "high", phase, probe_name[index]));
-          end else if (phase < SHORTEST_PHASE) begin
+          end else if (phase < shortest_phase) begin
             fail($sformatf("%s phase of %0.4f ns at the %s", probe[index] ? "low" : "high", phase,
                            probe_name[index]));
           end
@@ -389,7 +398,7 @@ module rate_switch_tb;
     if (select)
       stretch_b = $urandom_range(19999) / 1000.0;
     else
-      stretch_a = $urandom_range(13332) / 1000.0;
+      stretch_a = $urandom_range(int'(period_a * 1000.0) - 1) / 1000.0;
     stretch_reg = $urandom_range(49999) / 1000.0;
 
     switched = 1'b1;
@@ -503,6 +512,8 @@ module rate_switch_tb;
       fail($sformatf("%0d words of made frames never drained", model.drain_words.size()));
     measuring = 1'b0;
 
+    $display("rate switch: clk_a period %0.4f ns, zero-delay phases of at least %0.4f ns allowed", period_a,
+             shortest_phase);
     for (int index = 0; index < 2; index++) begin
       $display("rate switch: %0d clk_core pulses at the %s, shortest high %0.4f ns, shortest low %0.4f ns",
                pulses[index], probe_name[index], shortest_high[index], shortest_low[index]);

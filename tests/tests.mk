@@ -86,29 +86,35 @@ scan-shift-test: $(PLACED_NETLIST) $(OWNSIM)/scan/scan_chains_pkg.sv $(SCAN_BENC
 	$(call ownsim_refused,$(OWNSIM)/scan/link_broken.log,scan_shift_tb,$(OWNSIM_CELLS) \
 	  $(OWNSIM)/scan/link_broken.v $(OWNSIM)/scan/scan_chains_pkg.sv $(SCAN_BENCH),,SCAN_SHIFT FAIL)
 
+# Grade of rate A
+# The rate switches run with clk_a at the grade's period (make rate-switch GRADE=90), and the shortest pulse that
+# the bench allows is half of it. Each grade's runs keep their own files.
+SWITCH_DIR := $(OWNSIM)/rate_switch_$(GRADE)
+SWITCH_CLOCK := +clk_a_period_ns=$(CLK_A_PERIOD_$(GRADE))
+
 # Rate switches on the synthesized netlist, zero delay; the RTL run is a quicker look at the same bench
-$(OWNSIM)/rate_switch/synth.pass: $(OWNSIM_SYNTH) $(SWITCH_BENCH) $(BENCH_INCLUDES) tests/mux_probe_netlist.sv \
+$(SWITCH_DIR)/synth.pass: $(OWNSIM_SYNTH) $(SWITCH_BENCH) $(BENCH_INCLUDES) tests/mux_probe_netlist.sv \
   tests/cell_models.vh
-	$(call ownsim_run,$(OWNSIM)/rate_switch/synth.log,rate_switch_tb,$(OWNSIM_CELLS) $(OWNSIM_SYNTH) \
-	  tests/mux_probe_netlist.sv $(SWITCH_BENCH),+switches=$(RATE_SWITCHES))
-	grep "^rate switch\|^RATE_SWITCH PASS" $(OWNSIM)/rate_switch/synth.log
+	$(call ownsim_run,$(SWITCH_DIR)/synth.log,rate_switch_tb,$(OWNSIM_CELLS) $(OWNSIM_SYNTH) \
+	  tests/mux_probe_netlist.sv $(SWITCH_BENCH),+switches=$(RATE_SWITCHES) $(SWITCH_CLOCK))
+	grep "^rate switch\|^RATE_SWITCH PASS" $(SWITCH_DIR)/synth.log
 	touch $@
 
-rate-switch: $(OWNSIM)/rate_switch/synth.pass
+rate-switch: $(SWITCH_DIR)/synth.pass
 
 rate-switch-rtl: $(OWNSIM_RTL) $(SWITCH_BENCH) $(BENCH_INCLUDES) tests/mux_probe_rtl.sv tests/cell_models.vh
-	$(call ownsim_run,$(OWNSIM)/rate_switch/rtl.log,rate_switch_tb,$(OWNSIM_CELLS) $(OWNSIM_RTL) tests/mux_probe_rtl.sv \
-	  $(SWITCH_BENCH),+switches=$(RATE_SWITCHES))
-	grep "^rate switch\|^RATE_SWITCH PASS" $(OWNSIM)/rate_switch/rtl.log
+	$(call ownsim_run,$(SWITCH_DIR)/rtl.log,rate_switch_tb,$(OWNSIM_CELLS) $(OWNSIM_RTL) tests/mux_probe_rtl.sv \
+	  $(SWITCH_BENCH),+switches=$(RATE_SWITCHES) $(SWITCH_CLOCK))
+	grep "^rate switch\|^RATE_SWITCH PASS" $(SWITCH_DIR)/rtl.log
 
 # A netlist whose clk_a gate is a plain AND must fail on a short pulse within four switches.
 rate-switch-test: $(OWNSIM_SYNTH) $(SWITCH_BENCH) $(BENCH_INCLUDES) tests/mux_probe_netlist.sv
-	@mkdir -p $(OWNSIM)/rate_switch
-	sed -f tests/cases/ungated_mux.sed $(OWNSIM_SYNTH) > $(OWNSIM)/rate_switch/ungated_mux.v
-	! cmp -s $(OWNSIM_SYNTH) $(OWNSIM)/rate_switch/ungated_mux.v
-	$(call ownsim_refused,$(OWNSIM)/rate_switch/ungated_mux.log,rate_switch_tb,$(OWNSIM_CELLS) \
-	  $(OWNSIM)/rate_switch/ungated_mux.v tests/mux_probe_netlist.sv $(SWITCH_BENCH),+switches=4,RATE_SWITCH FAIL)
-	grep "phase of .* ns at the mux output\|glitched" $(OWNSIM)/rate_switch/ungated_mux.log
+	@mkdir -p $(SWITCH_DIR)
+	sed -f tests/cases/ungated_mux.sed $(OWNSIM_SYNTH) > $(SWITCH_DIR)/ungated_mux.v
+	! cmp -s $(OWNSIM_SYNTH) $(SWITCH_DIR)/ungated_mux.v
+	$(call ownsim_refused,$(SWITCH_DIR)/ungated_mux.log,rate_switch_tb,$(OWNSIM_CELLS) \
+	  $(SWITCH_DIR)/ungated_mux.v tests/mux_probe_netlist.sv $(SWITCH_BENCH),+switches=4 $(SWITCH_CLOCK),RATE_SWITCH FAIL)
+	grep "phase of .* ns at the mux output\|glitched" $(SWITCH_DIR)/ungated_mux.log
 
 # Final routed netlist
 $(OWNSIM)/reset_x/final.pass: $(FINAL_NETLIST) $(RESET_BENCH) $(BENCH_INCLUDES) tests/cell_models.vh
@@ -147,22 +153,23 @@ scan-shift-final-test: $(FINAL_NETLIST) $(OWNSIM)/scan_final/scan_chains_pkg.sv 
 	$(call ownsim_refused,$(OWNSIM)/scan_final/link_broken.log,scan_shift_tb,$(OWNSIM_CELLS) \
 	  $(OWNSIM)/scan_final/link_broken.v $(OWNSIM)/scan_final/scan_chains_pkg.sv $(SCAN_BENCH),,SCAN_SHIFT FAIL)
 
-$(OWNSIM)/rate_switch/final.pass: $(FINAL_NETLIST) $(SWITCH_BENCH) $(BENCH_INCLUDES) tests/mux_probe_netlist.sv \
+$(SWITCH_DIR)/final.pass: $(FINAL_NETLIST) $(SWITCH_BENCH) $(BENCH_INCLUDES) tests/mux_probe_netlist.sv \
   tests/cell_models.vh
-	$(call ownsim_run,$(OWNSIM)/rate_switch/final.log,rate_switch_tb,$(OWNSIM_CELLS) $(FINAL_NETLIST) \
-	  tests/mux_probe_netlist.sv $(SWITCH_BENCH),+switches=$(RATE_SWITCHES))
-	grep "^rate switch\|^RATE_SWITCH PASS" $(OWNSIM)/rate_switch/final.log
+	$(call ownsim_run,$(SWITCH_DIR)/final.log,rate_switch_tb,$(OWNSIM_CELLS) $(FINAL_NETLIST) \
+	  tests/mux_probe_netlist.sv $(SWITCH_BENCH),+switches=$(RATE_SWITCHES) $(SWITCH_CLOCK))
+	grep "^rate switch\|^RATE_SWITCH PASS" $(SWITCH_DIR)/final.log
 	touch $@
 
-rate-switch-final: $(OWNSIM)/rate_switch/final.pass
+rate-switch-final: $(SWITCH_DIR)/final.pass
 
 rate-switch-final-test: $(FINAL_NETLIST) $(SWITCH_BENCH) $(BENCH_INCLUDES) tests/mux_probe_netlist.sv
-	@mkdir -p $(OWNSIM)/rate_switch
-	sed -f tests/cases/ungated_mux.sed $(FINAL_NETLIST) > $(OWNSIM)/rate_switch/ungated_mux_final.v
-	! cmp -s $(FINAL_NETLIST) $(OWNSIM)/rate_switch/ungated_mux_final.v
-	$(call ownsim_refused,$(OWNSIM)/rate_switch/ungated_mux_final.log,rate_switch_tb,$(OWNSIM_CELLS) \
-	  $(OWNSIM)/rate_switch/ungated_mux_final.v tests/mux_probe_netlist.sv $(SWITCH_BENCH),+switches=4,RATE_SWITCH FAIL)
-	grep "phase of .* ns at the mux output\|glitched" $(OWNSIM)/rate_switch/ungated_mux_final.log
+	@mkdir -p $(SWITCH_DIR)
+	sed -f tests/cases/ungated_mux.sed $(FINAL_NETLIST) > $(SWITCH_DIR)/ungated_mux_final.v
+	! cmp -s $(FINAL_NETLIST) $(SWITCH_DIR)/ungated_mux_final.v
+	$(call ownsim_refused,$(SWITCH_DIR)/ungated_mux_final.log,rate_switch_tb,$(OWNSIM_CELLS) \
+	  $(SWITCH_DIR)/ungated_mux_final.v tests/mux_probe_netlist.sv $(SWITCH_BENCH),+switches=4 \
+	  $(SWITCH_CLOCK),RATE_SWITCH FAIL)
+	grep "phase of .* ns at the mux output\|glitched" $(SWITCH_DIR)/ungated_mux_final.log
 
 # Rate switches on the final netlist with the routed delays of one corner
 # The delays come from sign-off's extracted parasitics, so sign-off must have run on this layout. A timing check
@@ -204,24 +211,26 @@ timed_switch_check = $(call SIMULATE_TIMED,$(OWNSIM)/timed/$(1).f,rate_switch_tb
     echo "$(1): timing check violations outside the first stage of a synchronizer"; exit 1; fi; \
   exit $$status
 
-$(OWNSIM)/timed/rate_switch_%.pass: $(OWNSIM)/timed/%.sdf $(FINAL_NETLIST) $(SWITCH_BENCH) $(BENCH_INCLUDES) \
+# The SDF of a corner serves both grades, and each grade's runs are named after it.
+$(OWNSIM)/timed/rate_switch_$(GRADE)_%.pass: $(OWNSIM)/timed/%.sdf $(FINAL_NETLIST) $(SWITCH_BENCH) $(BENCH_INCLUDES) \
   tests/mux_probe_netlist.sv tests/cell_models_timed.vh
-	$(call timed_switch_files,$(FINAL_NETLIST),rate_switch_$*)
-	$(call timed_switch_check,rate_switch_$*,$<,+switches=$(RATE_SWITCHES) +all_switches +timed)
+	$(call timed_switch_files,$(FINAL_NETLIST),rate_switch_$(GRADE)_$*)
+	$(call timed_switch_check,rate_switch_$(GRADE)_$*,$<,+switches=$(RATE_SWITCHES) +all_switches +timed $(SWITCH_CLOCK))
 	touch $@
 
 # Every corner runs with make -k.
-rate-switch-timed: $(foreach corner,$(TIMED_CORNERS),$(OWNSIM)/timed/rate_switch_$(corner).pass)
+rate-switch-timed: $(foreach corner,$(TIMED_CORNERS),$(OWNSIM)/timed/rate_switch_$(GRADE)_$(corner).pass)
 
 # The ungated mux must fail with the fast corner's delays too.
 rate-switch-timed-test: $(OWNSIM)/timed/ff_n40C_1v95.sdf $(FINAL_NETLIST) $(SWITCH_BENCH) $(BENCH_INCLUDES) \
   tests/mux_probe_netlist.sv tests/cell_models_timed.vh
 	sed -f tests/cases/ungated_mux.sed $(FINAL_NETLIST) > $(OWNSIM)/timed/ungated_mux.v
 	! cmp -s $(FINAL_NETLIST) $(OWNSIM)/timed/ungated_mux.v
-	$(call timed_switch_files,$(OWNSIM)/timed/ungated_mux.v,ungated_mux)
-	if ( $(call timed_switch_check,ungated_mux,$<,+switches=4 +timed) ); then echo "the bad input passed"; exit 1; fi
-	grep "^RATE_SWITCH FAIL" $(OWNSIM)/timed/ungated_mux.log
-	grep "phase of .* ns at the mux output\|glitched" $(OWNSIM)/timed/ungated_mux.log
+	$(call timed_switch_files,$(OWNSIM)/timed/ungated_mux.v,ungated_mux_$(GRADE))
+	if ( $(call timed_switch_check,ungated_mux_$(GRADE),$<,+switches=4 +timed $(SWITCH_CLOCK)) ); then \
+	  echo "the bad input passed"; exit 1; fi
+	grep "^RATE_SWITCH FAIL" $(OWNSIM)/timed/ungated_mux_$(GRADE).log
+	grep "phase of .* ns at the mux output\|glitched" $(OWNSIM)/timed/ungated_mux_$(GRADE).log
 
 ownsim: reset-x scan-shift rate-switch reset-x-final scan-shift-final rate-switch-final
 ownsim-test: reset-x-test scan-shift-test rate-switch-test reset-x-final-test scan-shift-final-test \
