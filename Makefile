@@ -226,7 +226,7 @@ spare-reach: scripts/spare_reach.tcl
 	@mkdir -p $(BUILD)/spares
 	WORK=$(BUILD)/spares SLOW_LIB=$(SLOW_LIB) $(PNR) -exit scripts/spare_reach.tcl > $(BUILD)/spares/reach.log 2>&1 \
 	  || { tail -5 $(BUILD)/spares/reach.log; exit 1; }
-	@grep -A 8 "^d_um" $(BUILD)/spares/reach.log
+	@grep "^driver \|^inv_1 \|^leaf \|^clk" $(BUILD)/spares/reach.log
 
 # Where the spare groups stand in the final layout, for the integration notes (generated, committed with its run)
 spare-table: $(LAYOUT_DIR)/final.def flow/spares.txt scripts/spare_table.py

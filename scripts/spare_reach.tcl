@@ -4,7 +4,7 @@
 read_liberty $::env(SLOW_LIB)
 set drivers {inv_1 nand2_1 a22oi_1 nand4_1 o21ai_0}
 set spares {nand2_2 nor2_2 a21oi_2 o21ai_2 mux2_2 xor2_2}
-set lengths {0 100 150 200 210 240 300}
+set lengths {0 100 120 140 150 200 210 240 300}
 set wire_ff_per_um 0.2
 
 proc pins_of {cell direction} {
@@ -23,7 +23,8 @@ proc instance {cell name inputs output} {
 # Netlist
 set netlist $::env(WORK)/spare_reach.v
 set file [open $netlist w]
-puts $file "module spare_reach (input clk, input d, input leaf_in, output leaf_out);"
+set leaves {clkbuf_16 clkinv_8 clkbuf_8 clkbuf_4}
+puts $file "module spare_reach (input clk, input d, input leaf_in, [join [lmap leaf $leaves { string cat "output leaf_$leaf" }] {, }]);"
 foreach driver $drivers {
   foreach spare $spares {
     set path ${driver}_$spare
@@ -34,7 +35,9 @@ foreach driver $drivers {
     puts $file "  sky130_fd_sc_hd__dfxtp_1 ${path}_capture (.CLK(clk), .D(${path}_spared), .Q(${path}_q));"
   }
 }
-puts $file "  sky130_fd_sc_hd__clkbuf_16 leaf (.A(leaf_in), .X(leaf_out));"
+foreach leaf $leaves {
+  puts $file [instance $leaf leaf_$leaf leaf_in leaf_$leaf]
+}
 puts $file "endmodule"
 close $file
 
@@ -72,12 +75,20 @@ foreach driver $drivers {
   }
 }
 
-# Leaf driver with 10 fF more
-foreach load {0.080 0.090} {
-  set_load $load [get_ports leaf_out]
-  foreach edge {rise fall} {
-    set delay [get_property [lindex [find_timing_paths -from [get_ports leaf_in] \
-      -${edge}_to [get_ports leaf_out] -unconstrained] 0] arrival]
-    puts [format "leaf clkbuf_16 at %.0f fF, %s: %.4f ns" [expr {$load * 1000}] $edge $delay]
+# Leaf drivers
+# The slope over 10 fF more, at a light and a heavy leaf load, on the edge that reaches the flops rising
+puts [format "%-10s %-8s %-9s %-9s %s" leaf load_fF rise_ns plus_10fF ps_per_fF]
+foreach leaf $leaves {
+  set output [get_ports leaf_$leaf]
+  foreach start {0.040 0.080} {
+    set delays {}
+    foreach load [list $start [expr {$start + 0.010}]] {
+      set_load $load $output
+      lappend delays [get_property [lindex [find_timing_paths -from [get_ports leaf_in] -rise_to $output \
+        -unconstrained] 0] arrival]
+    }
+    lassign $delays before after
+    puts [format "%-10s %-8.0f %-9.4f %-9.4f %.2f" $leaf [expr {$start * 1000}] $before $after \
+      [expr {($after - $before) * 1000 / 10.0}]]
   }
 }
