@@ -176,7 +176,8 @@ signoff-front:
 # change's sign-off and the same own checks on it. Every step runs even after a failure, and the target fails at the
 # end. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-floorplan-test clock-report clock-report-test capture-timing capture-timing-test \
-  ownsim ownsim-test check-handoff check-handoff-test check-netlist check-netlist-test check-spares check-spares-test
+  ownsim ownsim-test check-handoff check-handoff-test check-netlist check-netlist-test check-spares check-spares-test \
+  check-spare-clocks check-spare-clocks-test
 
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.spef
 	status=0; \

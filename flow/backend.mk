@@ -115,4 +115,25 @@ check-spares-test: $(SPARES_DEF) $(MACRO_LEFS)
 	  echo "floating_spare_input.def: the bad input passed"; exit 1; fi
 	grep "^FAIL spare_regs_12 CLK: floating" $(SPARES_DIR)/floating_spare_input.txt
 
-.PHONY: check-spares check-spares-test
+# Spare flops against the clock rule: every group within reach of an ungated leaf of each of its flops' domains
+check_spare_clocks = $(PYTHON) scripts/check_spare_clocks.py flow/spares.txt $(1) $(CELL_LEF) $(MACRO_LEFS)
+
+check-spare-clocks: $(SPARES_DEF) $(MACRO_LEFS)
+	$(call check_spare_clocks,$(SPARES_DEF)) > $(SPARES_DIR)/check_spare_clocks.txt; status=$$?; \
+	  cat $(SPARES_DIR)/check_spare_clocks.txt; exit $$status
+
+# The check must refuse a layout with one spare flop far from every leaf, and one with a gated leaf named as ungated
+check-spare-clocks-test: $(SPARES_DEF) $(MACRO_LEFS)
+	sed -f tests/cases/spare_flop_far.sed $(SPARES_DEF) > $(SPARES_DIR)/spare_flop_far.def
+	! cmp -s $(SPARES_DEF) $(SPARES_DIR)/spare_flop_far.def
+	if $(call check_spare_clocks,$(SPARES_DIR)/spare_flop_far.def) > $(SPARES_DIR)/spare_flop_far.txt; then \
+	  echo "spare_flop_far.def: the bad input passed"; exit 1; fi
+	grep "^FAIL group front2: spare_front2_12 .* beyond" $(SPARES_DIR)/spare_flop_far.txt
+	sed -f tests/cases/spare_gated_leaf.sed $(SPARES_DEF) > $(SPARES_DIR)/spare_gated_leaf.def
+	! cmp -s $(SPARES_DEF) $(SPARES_DIR)/spare_gated_leaf.def
+	if $(call check_spare_clocks,$(SPARES_DIR)/spare_gated_leaf.def) > $(SPARES_DIR)/spare_gated_leaf.txt; then \
+	  echo "spare_gated_leaf.def: the bad input passed"; exit 1; fi
+	grep "^FAIL clock_front_leaf_gated: named as a clk_core leaf, behind a clock gate" \
+	  $(SPARES_DIR)/spare_gated_leaf.txt
+
+.PHONY: check-spares check-spares-test check-spare-clocks check-spare-clocks-test

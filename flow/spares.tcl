@@ -23,6 +23,7 @@ while {[gets $file line] >= 0} {
     unit { lappend units [lrange $words 1 end] }
     cover { lassign [lrange $words 1 end] cover_type cover_count }
     near { dict set near [lindex $words 1] [lrange $words 2 end] }
+    clock - clocked - clock_bound_um {}
     "" - "#" {}
     default {
       if {![string match #* [lindex $words 0]]} {

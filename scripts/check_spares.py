@@ -52,6 +52,9 @@ def read_plan(path):
                 units.append((words[1], words[2], where))
             elif words[0] == "cover" and len(words) == 3 and cover is None and words[2].isdigit():
                 cover = (words[1], int(words[2]), where)
+            elif words[0] in ("clock", "clocked", "clock_bound_um"):
+                # Clock leaves of the spare flops are scripts/check_spare_clocks.py's business.
+                pass
             elif words[0] == "near" and len(words) >= 4:
                 # Where a group stands is the flow's business; its members are checked like any other group's.
                 try:
