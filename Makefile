@@ -229,8 +229,20 @@ spare-reach: scripts/spare_reach.tcl
 	  || { tail -5 $(BUILD)/spares/reach.log; exit 1; }
 	@grep "^driver \|^inv_1 \|^leaf \|^clk" $(BUILD)/spares/reach.log
 
+# Setup slack of the clk_core register endpoints at ss in rate A at 90 MHz, from which the specification derives the
+# fix allowance of the spare cell plan. It reads sign-off's parasitics of the layout.
+SPARE_SLACK_DB ?= $(LAYOUT_DIR)/final.odb
+SPARE_SLACK_SPEF ?= $(BUILD)/signoff/$(DESIGN)/parasitics/ss_100C_1v60.spef
+
+spare-slack: $(SPARE_SLACK_DB) $(SPARE_SLACK_SPEF) scripts/spare_slack.tcl $(RATE_A_SDC_90) $(MACRO_LIBS)
+	@mkdir -p $(BUILD)/spares
+	LIBERTY=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" DATABASE=$(SPARE_SLACK_DB) SPEF=$(SPARE_SLACK_SPEF) \
+	  SDC=$(RATE_A_SDC_90) OUT=$(BUILD)/spares/slack_rate_a_90.txt $(PNR) -exit scripts/spare_slack.tcl \
+	  > $(BUILD)/spares/slack_rate_a_90.log 2>&1 || { tail -5 $(BUILD)/spares/slack_rate_a_90.log; exit 1; }
+	@cat $(BUILD)/spares/slack_rate_a_90.txt
+
 # Where the spare groups stand in the final layout, for the integration notes (generated, committed with its run)
 spare-table: $(LAYOUT_DIR)/final.def flow/spares.txt scripts/spare_table.py
 	$(PYTHON) scripts/spare_table.py flow/spares.txt $(LAYOUT_DIR)/final.def doc/spare_groups.inc
 
-.PHONY: spare-reach spare-table
+.PHONY: spare-reach spare-slack spare-table
