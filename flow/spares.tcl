@@ -14,6 +14,7 @@ detailed_placement
 # Plan
 set units {}
 set near {}
+set clocked {}
 set file [open $::env(FLOW_DIR)/spares.txt]
 while {[gets $file line] >= 0} {
   set words [regexp -all -inline {\S+} $line]
@@ -23,7 +24,9 @@ while {[gets $file line] >= 0} {
     unit { lappend units [lrange $words 1 end] }
     cover { lassign [lrange $words 1 end] cover_type cover_count }
     near { dict set near [lindex $words 1] [lrange $words 2 end] }
-    clock - clocked - clock_bound_um {}
+    clock { dict set roots [lindex $words 1] [lindex $words 2] }
+    clocked { dict set clocked [lindex $words 1] [lrange $words 2 end] }
+    clock_bound_um { set clock_bound [lindex $words 1] }
     "" - "#" {}
     default {
       if {![string match #* [lindex $words 0]]} {
@@ -103,6 +106,99 @@ for {set i 0} {$i < $count} {incr i} {
 }
 puts "spares: $free_count of $count logic cells stand where a group fits"
 
+# Sites near ungated flops
+# The tree is built later, and its ungated leaves will drive the flops that now hang straight off each domain's root,
+# or behind buffers alone. A group's site must have such a flop of each of its domains within the plan's clock bound
+# less 30 um, which covers the group's own extent and later moves, so that its spare flops find a leaf within the
+# bound on the final layout.
+proc ungated_flops {root} {
+  set block [ord::get_db_block]
+  set slash [string last / $root]
+  if {$slash < 0} {
+    set term [$block findBTerm $root]
+  } else {
+    set inst [$block findInst [string range $root 0 [expr {$slash - 1}]]]
+    set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $root [expr {$slash + 1}] end]]}]
+  }
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    error "spares: clock root $root is on no net"
+  }
+  set flops {}
+  set nets [list [$term getNet] 0]
+  while {[llength $nets]} {
+    set nets [lassign $nets net inversions]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set inputs {}
+      set outputs {}
+      foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        switch -- [$mterm getIoType] {
+          INPUT { lappend inputs [$mterm getName] }
+          OUTPUT { lappend outputs [$mterm getName] }
+        }
+      }
+      if {[llength $inputs] == 1 && [llength $outputs] == 1 && $outputs in {X Y}} {
+        set next [[$inst findITerm $outputs] getNet]
+        if {$next ne "NULL"} {
+          lappend nets $next [expr {$inversions + ($outputs eq "Y")}]
+        }
+      } elseif {[[$term getMTerm] getName] eq "CLK" && "GCLK" ni $outputs && $inversions % 2 == 0} {
+        lappend flops [$inst getName]
+      }
+    }
+  }
+  return $flops
+}
+
+set clock_reach [expr {round(($clock_bound - 30) * $dbu)}]
+dict for {domain root} $roots {
+  set found 0
+  foreach name [ungated_flops $root] {
+    if {![info exists id($name)]} continue
+    set i $id($name)
+    dict lappend flop_bins $domain,[expr {$cx($i) / $clock_reach}],[expr {$cy($i) / $clock_reach}] $i
+    dict lappend domain_flops $domain $i
+    incr found
+  }
+  if {!$found} {
+    error "spares: no ungated flop of $domain"
+  }
+  puts "spares: $found ungated flops of $domain"
+}
+
+proc group_domains {group} {
+  global clocked roots
+  return [expr {[dict exists $clocked $group] ? [dict get $clocked $group] : [lindex [dict keys $roots] 0]}]
+}
+
+proc clocked {i group} {
+  global flop_bins clock_reach cx cy near_flop
+  foreach domain [group_domains $group] {
+    if {![info exists near_flop($domain,$i)]} {
+      set near_flop($domain,$i) 0
+      set column [expr {$cx($i) / $clock_reach}]
+      set row [expr {$cy($i) / $clock_reach}]
+      foreach {dx dy} {-1 -1 -1 0 -1 1 0 -1 0 0 0 1 1 -1 1 0 1 1} {
+        set key $domain,[expr {$column + $dx}],[expr {$row + $dy}]
+        if {![dict exists $flop_bins $key]} continue
+        foreach j [dict get $flop_bins $key] {
+          if {abs($cx($i) - $cx($j)) + abs($cy($i) - $cy($j)) <= $clock_reach} {
+            set near_flop($domain,$i) 1
+            break
+          }
+        }
+        if {$near_flop($domain,$i)} break
+      }
+    }
+    if {!$near_flop($domain,$i)} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Units by connection
 # A gate without a hierarchical name joins the unit that most of its neighbours on small nets belong to, round by
 # round outwards from the named cells.
@@ -170,7 +266,7 @@ foreach unit $units {
   set best -1
   for {set k 0} {$k < [llength $members]} {incr k $step} {
     set i [lindex $members $k]
-    if {!$free($i)} continue
+    if {!$free($i) || ![clocked $i $name]} continue
     set close 0
     foreach j $members {
       if {abs($cx($i) - $cx($j)) + abs($cy($i) - $cy($j)) < $radius} {
@@ -202,7 +298,7 @@ foreach unit $units {
     }
   }
   if {$best < 0} {
-    error "spares: unit $name has no cell on a free site"
+    error "spares: unit $name has no cell on a free site within reach of an ungated flop"
   }
   lappend sites [list $name [lindex $unit 1] $cx($site) $cy($site)]
 }
@@ -262,6 +358,10 @@ for {set g 0} {$g < $cover_count} {incr g} {
 }
 set best_centres $centres
 set best_reach inf
+
+# A cover group takes a site within the clock bound of an ungated flop when one among its cells lies at most 40 um
+# farther from their centre than the best site, so that it loses little reach over the logic for it.
+set clock_detour [expr {40 * $dbu}]
 for {set round 0} {$round < 24} {incr round} {
   set served {}
   set reach 0
@@ -304,6 +404,8 @@ for {set round 0} {$round < 24} {incr round} {
     set y [expr {($u_low + $u_high - $v_low - $v_high) / 4}]
     set best inf
     set site -1
+    set best_clocked inf
+    set site_clocked -1
     foreach i $members {
       if {!$free($i)} continue
       set distance [expr {abs($cx($i) - $x) + abs($cy($i) - $y)}]
@@ -311,6 +413,13 @@ for {set round 0} {$round < 24} {incr round} {
         set best $distance
         set site $i
       }
+      if {$distance < $best_clocked && [clocked $i cover[format %02d [expr {$g - $fixed}]]]} {
+        set best_clocked $distance
+        set site_clocked $i
+      }
+    }
+    if {$site_clocked >= 0 && $best_clocked <= $best + $clock_detour} {
+      set site $site_clocked
     }
     if {$site < 0} {
       lappend moved {*}[lrange $centres [expr {2 * $g}] [expr {2 * $g + 1}]]
@@ -325,6 +434,25 @@ for {set g 0} {$g < $cover_count} {incr g} {
   lassign [lrange $best_centres [expr {2 * ($fixed + $g)}] [expr {2 * ($fixed + $g) + 1}]] x y
   lappend sites [list cover[format %02d $g] $cover_type $x $y]
 }
+
+# Sites beyond the clock bound
+# The tree stage moves the flops of a group placed by a near line, so only the final layout measures that group.
+set beyond {}
+foreach site $sites {
+  lassign $site group type x y
+  if {[dict exists $near $group]} continue
+  foreach domain [group_domains $group] {
+    set reach inf
+    foreach j [dict get $domain_flops $domain] {
+      set reach [expr {min($reach, abs($cx($j) - $x) + abs($cy($j) - $y))}]
+    }
+    if {$reach > $clock_reach} {
+      lappend beyond "$group [format %.1f [expr {double($reach) / $dbu}]] um from $domain"
+    }
+  }
+}
+puts "spares: [llength $beyond] group sites farther than [format %.0f [expr {double($clock_reach) / $dbu}]] um\
+  from an ungated flop of their domain[expr {[llength $beyond] ? ": [join $beyond {, }]" : ""}]"
 
 # Groups
 # Members stand in three rows about the site, the tie cell first. Every input is tied low, which holds a spare flop in
