@@ -237,8 +237,8 @@ Liberty and the first layout with spares (run 109). The plan was then fixed as b
      - serious
      - A spare flop joins only an ungated leaf of its domain, best its partner's leaf. The rising-edge costs for
        each leaf driver are given.
-     - Rule in the specification. Not checked by a tool; the nearest ungated leaf of each group is not measured
-       (listed as open).
+     - ``make check-spare-clocks`` on the final DEF, within 180 um of a leaf of each domain: 53 of 57 groups on
+       run 115, four cover groups in the top channel 201 to 451 um away (open).
    * - A new flop beside its partner has about 0.23 ns of hold at ff before skew, and the groups had no delay cell
        longer than a ``buf_2``.
      - moderate

@@ -625,7 +625,7 @@ Each group holds one cell of every kind that a likely fix needs:
 The groups of the register port, the registers and clocking hold two more ``sdfrtp_2``. A new bit that crosses
 between clk_reg and clk_core, or from a clock source into clk_reg, needs a two-flop synchronizer with reset on its
 receiving side, as every crossing of the register handshake and of the clock switch has (``bam_sync``). A group of
-13 spares and its tie cell covers 166 um2, a register group 231 um2, and all 57 groups 9,681 um2.
+13 spares and its tie cell covers 166 um2 and a register group 231 um2.
 
 The flops are scan flops, so that a fix can also link a new flop into a chain in metal. They are left off the
 chains when the layout is built, and the scan checks count them apart. Every input of every spare, the clock, data,
@@ -635,19 +635,74 @@ tie net, which is routed inside the group, and joining it to the wanted net. An 
 ``nand2_2`` used as an inverter, a flop's reset pin) is joined to the tie cell's HI pin, which is left open for
 that. The rails under the group supply every spare like any other cell.
 
-**Clocking a spare flop.** A spare flop is clocked by joining its clock pin to a leaf net of its domain's tree
-that no clock gate drives: a ``clock_front_leaf``, ``clock_east_leaf`` or ``clock_east_segment`` net for clk_core,
-and a clk_reg leaf for the register port's group. The calibration tables' leaves (``clock_table_leaf``) are behind
-their entries' clock gates and must never be used. Best is the leaf of the flop that the new flop exchanges data
-with, so that their skew is nearly zero. The join adds the pin's 2.4 fF and its wire to the leaf. A ``clkbuf_16``
-leaf at ss slows by about 1.1 ps per fF on its rising edge (``make spare-reach``: 10 fF more took it from 0.396 to
-0.407 ns at 80 fF), a ``clkinv_8`` leaf by about 1.4 ps per fF and a ``clkbuf_8`` by 1.9, so a flop joined 50 um
-from its leaf adds about 15 ps to that leaf's flops. This comes out of the skew budget and the insertion margin at
-ss, and the fix's own sign-off must show both, with hold at ff, where a new flop beside its partner has about
-0.23 ns before skew. The spares are kept off the trees while the layout is built, so they cost the tree nothing
-until then. In the phase units most flops near a group are table flops behind clock gates, so the nearest ungated
-leaf can be a few hundred um away there: the review of this plan found up to 454 um on run 109's layout
-(:doc:`Isere-BAM design review <design_review>`, "Spare cells"), and no check measures it.
+**Clocking a spare flop.** A spare flop is clocked by joining its clock pin to a leaf net of its domain's tree that
+no clock gate drives and that carries the source's rising edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Domain
+     - Leaf nets
+     - Leaf driver
+     - Rising edge at ss
+   * - all but the two below
+     - clk_core
+     - ``clock_front_leaf_*``, ``clock_east_leaf_*``
+     - ``clkbuf_16``, ``clkinv_8``
+     - 1.15, 1.26 ps per fF
+   * - ``regport``
+     - clk_reg
+     - ``clknet_leaf_*`` (made by the tree builder)
+     - ``clkbuf_8``, one ``clkbuf_4``
+     - 1.86, 3.2 ps per fF
+   * - ``clocking``
+     - clk_a and clk_b
+     - ``clock_side_a*``, ``clock_side_b*``
+     - ``clkbuf_4``
+     - 3.2 ps per fF
+
+The calibration tables' leaves (``clock_table_leaf``) are behind their entries' clock gates and must never be used.
+Nor may the ``clock_east_segment`` nets: every east level below the root inverts, so a segment net carries the
+inverted clock, and it drives only leaf and memory inverters and delay cells. Best is the leaf of the flop that the
+new flop exchanges data with, so that their skew is nearly zero. The clocking group stands among the glitch-free
+mux's flops under the clock pins, which hang off one side buffer for each source, so its flops join those. The
+clk_reg flops of the clocking unit lie about 230 um lower, near the register port's group. The plan's ``clock`` and
+``clocked`` lines hold these rules, and the slopes come from ``make spare-reach``.
+
+A join adds the pin's 2.4 fF and about 0.2 fF per um of branch to the leaf, and every flop of the leaf arrives later
+by its slope times that load. If the leaf holds the latest sink, the insertion delay and the skew grow by the same
+amount. At ss the tree of run 115 keeps 169 ps inside the 3.5 ns insertion limit and 272 ps inside the 0.6 ns skew
+limit, and the tree stage aims at 150 ps of insertion margin. We allow one join 50 ps, a third of that aim, so that
+the three flops of a register group, or three fixes, can join the latest sink's leaf before the tree reaches its
+limit. With the slower clk_core leaf (``clkinv_8``) 50 ps is 39.7 fF, the pin and 186 um of branch, so every spare
+flop must lie within 180 um Manhattan of the nearest pin (driver or sink) of a leaf of each of its group's domains.
+We measure to the nearest pin because a change in metal routes a new pin as a branch from the wiring at its nearest
+old pin (see `Changes in metal`_), and the routed net reaches every pin. At 180 um a join takes 44 ps on a front
+leaf and 48 ps on an east leaf. The clk_reg and source-side trees have no insertion or skew target of their own, and
+their leaves take 71 ps (``clkbuf_8``) and 124 ps (``clkbuf_4``) at the bound, which the fix's sign-off checks as
+hold at ff, where a new flop beside its partner has about 0.23 ns before skew. The spares are kept off the trees
+while the layout is built, so they cost the tree nothing until then.
+
+``make check-spare-clocks`` holds the final layout to this rule. On run 115, 53 of the 57 groups pass: the unit
+groups lie 5 to 25 um from a leaf of their domain (the clocking group 28 and 32 um from the two side leaves, the
+register port's 11 um), and the cover groups 6 to 165 um, except four in the top channel:
+
+=======  ==================  ===============================================  =============
+Group    Place (um)          Nearest ungated leaf (nearest pin)               Distance (um)
+=======  ==================  ===============================================  =============
+cover09  (947, 1438)         ``clock_east_leaf_38174`` (sink)                 450.9
+cover39  (834, 1440)         ``clock_front_leaf_1428054`` (driver)            404.8
+cover00  (2807, 1438)        ``clock_east_leaf_838254`` (sink)                307.4
+cover13  (322, 1438)         ``clock_front_leaf_237935`` (sink)               201.4
+=======  ==================  ===============================================  =============
+
+They serve channel 1's table flops and the repeaters of the wires east along the top channel, where no ungated flop
+lies. On run 115, 108 logic cells there are more than 325 um (the logic bound of 145 um and the clock bound
+together) from every ungated leaf, so no placement of groups can give them a whole group within the logic bound
+that is also within the clock bound of a leaf. The review of run 109 found up to 454 um in the phase units
+(:doc:`Isere-BAM design review <design_review>`, "Spare cells"). On run 115 the phase units' groups lie 13 to 17 um
+from a front leaf.
 
 **Distance bound.** A fix that uses a spare adds a detour to its path: the wire from the driving cell to the group
 and the wire back to the load. ``make spare-reach`` times such paths at ss, from a flop through the driving cell, a
@@ -658,17 +713,43 @@ met3), and takes the later of the rising and falling edges. With a drive-1 inver
 d (um)    Added delay at ss, ``nand2_2``    Worst of the group's gates
 ========  ================================  ===========================
 100       0.409                             0.509 (``xor2_2``)
+140       0.575                             0.715 (``xor2_2``)
 150       0.617                             0.767 (``xor2_2``)
 200       0.828                             1.014 (``xor2_2``)
 240       0.994                             1.208 (``xor2_2``)
 300       1.247                             1.500 (``xor2_2``)
 ========  ================================  ===========================
 
-We allow a fix 1.0 ns at ss, about half of the worst register-to-register setup slack of the signed-off layout
-(1.979 ns in run 108), which leaves the other half for the logic that the fix changes and for the step from
-estimates to extraction. With any gate of the group behind a drive-1 inverter that gives d = 200 um, and every
-logic cell must therefore have a whole group (every cell of it) within 200 um Manhattan distance. The slews at this
-length stay under 0.85 ns. The wires' resistance adds about 5 ps and is left out.
+At 75 MHz we allowed a fix 1.0 ns at ss, about half of the worst register-to-register setup slack of the
+signed-off layout (1.979 ns in run 108), and left the other half for the logic that the fix changes and for the
+step from estimates to extraction. With any gate of the group behind a drive-1 inverter that gave d = 200 um.
+
+At 90 MHz the layout is closed with little more than the repair margin to spare, so half of the worst slack would
+allow a fix almost nothing. We keep the split in half but take it over the slack that most endpoints have: the
+allowance is half the setup slack that 95% of the clk_core register endpoints (flop data pins and SRAM inputs)
+keep at ss in rate A at 90 MHz. A fix that lands on one of the other 5% is timed one by one, as fixes behind weak
+drivers are. ``make spare-slack`` gives the distribution from a routed layout with sign-off's parasitics. On run
+115's layout, which was built for 75 MHz, timed against the 90 MHz constraints:
+
+==============  =====================  ===================================  ========================
+Allowance (ns)  Slack it needs (ns)    Endpoints that keep it (of 12,856)   d for every gate (um)
+==============  =====================  ===================================  ========================
+0.5             1.0                    96.5%                                98
+0.75            1.5                    95.1%                                145
+1.0             2.0                    93.7%                                197
+==============  =====================  ===================================  ========================
+
+The share changes slowly below 1.5 ns, because the tight endpoints are whole arithmetic stages. Of the tightest 5%
+on run 115, 187 are divider stages, 129 constant-fraction units, 117 phase units, 108 accumulators, 50 in the drain,
+28 in the tracking loop, 21 in the combiners and 3 in the registers. Halving the allowance to 0.5 ns would take in
+1.4% more endpoints but needs about twice the groups, since their number grows with 1/d squared. The 5% point of
+run 115 is 1.533 ns, which gives an allowance of 0.75 ns and, with the ``xor2_2`` at 0.74 ns, d = 145 um. Every
+logic cell must therefore have a whole group (every cell of it) within 145 um Manhattan distance, the plan's
+``bound_um``. The slews at this length stay under 0.7 ns, and the wires' resistance, about 3 ps, is left out.
+
+**Placeholder, to be replaced from the first routed layout built at 90 MHz:** its 5% point (run ___, ___ ns), the
+allowance (___ ns) and the bound (___ um) from ``make spare-slack`` and the table above. Run 115's figures stand
+in until then.
 
 The bound holds for a signal taken from a drive-1 simple gate. Behind a ``nand2_1`` the same detour costs 0.97 to
 1.31 ns. The design also has weak complex gates (``a22oi_1`` in the phase units' read muxes, ``nand4_1`` and
@@ -676,29 +757,51 @@ The bound holds for a signal taken from a drive-1 simple gate. Behind a ``nand2_
 an ``o21ai_0`` reaches its capacitance limit (26.6 fF) at about 110 um. A fix must take its signal from a stronger point of such
 a net, such as the flop or buffer ahead of the gate, and rebuild the gate's function from spares if it has to. A fix
 of two spares in series adds the second gate's delay (about 0.2 to 0.3 ns within one group), and a fix that needs
-cells of two groups adds the wire between them (neighbouring groups stand about 220 um apart). Such fixes fit only
-paths with their own slack, which most paths have at 75 MHz, and are timed one by one.
+cells of two groups adds the wire between them. Such fixes fit only paths with their own slack and are timed one by
+one.
 
-**Placement.** The plan (``flow/spares.txt``) gives the cell mix, the units and the bound, and the layout stage
-``flow/spares.tcl`` places the groups by query on the globally placed design, once it is legalized, since global
-placement leaves some cells over the macros' halos. A cell belongs to a unit by its hierarchical name (the
-register port, the registers, clocking, the tracking loop with the turn and period units, each channel's front end,
-each combiner, each averaging unit, and the drain), and a gate that synthesis left without one joins the unit of
-most of its neighbours. Each of the 17 units gets one group where its own cells are densest. The clocking group
+**Placement.** The plan (``flow/spares.txt``) gives the cell mix, the units, the bounds and the clock rule, and the
+layout stage ``flow/spares.tcl`` places the groups by query on the globally placed design, once it is legalized,
+since global placement leaves some cells over the macros' halos. A cell belongs to a unit by its hierarchical name
+(the register port, the registers, clocking, the tracking loop with the turn and period units, each channel's front
+end, each combiner, each averaging unit, and the drain), and a gate that synthesis left without one joins the unit
+of most of its neighbours. Each of the 17 units gets one group where its own cells are densest. The clocking group
 stands instead 30 um below the middle of the clk_a and clk_b pins, because the clock tree stage moves the clock
-switch's cells under those pins, and the 30 um keeps it clear of the rows where that stage places them. Then 40
+switch's cells under those pins, and the 30 um keeps it clear of the rows where that stage places them. Then 110
 cover groups are added, each at the logic cell farthest from every group so far, and each is moved round by round
 to the centre of the cells that it serves, which puts many of them along the channels between the memories, where
 the averaging units' logic and the repeaters lie. A group is set on three rows about 20 um wide, so its site must be
 a cell with rows reaching 11 um to either side, and legalization spreads it to at most 38 by 17 um (run 111).
-The 57 groups hold 804 cells with their tie cells, 2.1% of the placed cells, and the farthest logic cell is 166 um
-from a group site. The 34 um left to the bound covers a group's own extent, the moves of the next legalization, and
-cells that later stages add. On the final layout of run 111 the farthest logic cell is 191.9 um from a whole group.
+
+The tree does not exist yet, but every flop that an ungated leaf will drive is already there, straight on its
+domain's root net. The stage finds these flops, and a unit group's site must have one of its domains within 150 um,
+the clock bound less 30 um for the group's extent and later moves. A cover group takes such a site when one lies at
+most 40 um farther from the centre of its cells than the best site. The stage's log lists every site beyond reach.
+This is what can be done before the tree: it cannot put a leaf where no ungated flop is.
+
+We tried the plan by taking run 115's globally placed design through the rest of the flow at 75 MHz. The stage put
+the farthest logic cell 113.0 um from a group site, and on the final layout it was 137.1 um from a whole group, so
+the 32 um left to the 145 um bound covers a group's own extent, the moves of the next legalization, and cells that
+later stages add (run 111 used 26 um of it). The 127 groups hold 1,784 cells with their tie cells and cover
+21,329 um2, 3.5% of the routed cell area (57 groups and 9,681 um2 before), and the tree kept its targets (insertion
+3.324 ns and skew 0.350 ns at ss). Eight cover groups ended beyond the clock bound, all in the top channel
+(cover00, cover09, cover13, cover34, cover39, cover44, cover99 and cover105, 202 to 451 um from a leaf), and the
+stage's list had named exactly these. With 40 cover groups the same trial left three (cover00, cover09 and
+cover39), but its farthest logic cell was 231.7 um from a group. More groups serve the top channel's logic better
+and put more flops out of reach there.
+
+The groups beyond reach need a leaf or no flop, and neither change is made yet. A cover group whose site is beyond
+the clock bound could leave out its two flops, so that a fix there takes a flop from a group near a leaf and pays
+the longer data wire, which changes what the plan promises for flops in the top channel. Or the tree stage could put
+a small ungated leaf at each such group, fed from the nearest table cluster net (``clock_table1_cluster``), which
+drives the table gates at the level where front leaves hang off their clusters. That adds clock load and a leaf
+with no sinks, which sign-off has not seen. Until one of them is chosen, ``make check-spare-clocks`` fails on these
+groups.
 
 The spares and their tie nets are kept from sizing, buffering and removal, and they are present in the final DEF,
 the GDS and both hand-off netlists. An own check (``make check-spares``) reads the final layout and fails unless every
 planned spare is there, placed, with its inputs tied and its output open, and unless every logic cell has a whole
-group within the bound. It measures only the cells that are there, so empty rows more than 200 um from a group can
+group within the bound. It measures only the cells that are there, so empty rows more than 145 um from a group can
 exist, and a cell that a later repair puts there would be found by the check only then.
 
 Changes in metal
@@ -1250,8 +1353,9 @@ then gives a shortest pulse of 5.556 ns at its output. Each synchronizer of clk_
 flop's delays, to settle.
 
 The spare cells follow the plan of `Spare cells`_ on the new layout, with the fix allowance and the distance bound
-derived again from the slack at 90 MHz, and with a check that each group holding a spare flop lies within a stated
-distance of an ungated clock leaf of that flop's domain.
+derived again from the slack at 90 MHz (0.75 ns and 145 um from run 115 until the new layout gives its own), and
+with a check that each group holding a spare flop lies within 180 um of an ungated clock leaf of that flop's
+domain.
 
 Size
 ----

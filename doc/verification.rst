@@ -431,6 +431,68 @@ The check reads neither the spares' supply connections, which LVS covers, nor th
 DEF doesn't hold. Without the ECO plan it knows of no used spare, so on release 1.2's layout it reports the pins of
 every used cell (38 problems).
 
+Clock reach of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop is clocked by joining an ungated leaf of its domain (the specification, "Spare cells"), so every
+group that holds a flop must stand near one. The plan's ``clock`` lines give each domain's root pin and the names of
+the nets that a flop may join, its ``clocked`` lines give the domains of a group's flops (clk_core where a group has
+none), and ``clock_bound_um`` gives the distance. ``make check-spare-clocks`` runs ``scripts/check_spare_clocks.py``
+on the plan, the final DEF and the LEFs and fails on any of these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Item
+     - Rule
+   * - Trees
+     - Each domain's root is on a net. From it the script walks the tree through buffers and inverters (a cell with
+       one signal input and one output, X or Y) and clock gates (GCLK), noting for every net whether a gate lies
+       above it and how many inversions. A net reached from two roots fails.
+   * - Leaves
+     - Every net whose name matches a leaf pattern of a domain lies in that domain's tree, with no gate above it,
+       an even count of inversions and a driver. A domain that some group needs has at least one such leaf.
+   * - Flops
+     - Every flop of every group (a member whose cell has a CLK pin) is in the DEF and placed.
+   * - Distance
+     - Every spare flop lies within ``clock_bound_um`` of a pin of an ungated leaf of each of its group's domains.
+
+The distance is Manhattan, from the flop's cell centre to the centre of the nearest cell on the leaf net, its driver
+or a sink, because the change-in-metal route starts a new pin's branch from its nearest old pin. The report lists
+every group and domain with its farthest flop, the nearest leaf, the leaf's driver cell, whether the nearest pin is
+the driver or a sink, and the distance to the driver. A failure to read the plan, the DEF or a LEF, a pin that the
+LEF lacks, or no flop measured at all fails the check as well.
+
+On the final DEF of run 115 the check fails, with four cover groups beyond 180 um:
+
+.. code-block:: text
+
+   check_spare_clocks: clk_core: 292 ungated leaves with 4253 flops
+   check_spare_clocks: clk_reg: 14 ungated leaves with 123 flops
+   check_spare_clocks: clk_a: 1 ungated leaf with 10 flops
+   check_spare_clocks: clk_b: 1 ungated leaf with 10 flops
+   FAIL group cover00: spare_cover00_11 307.4 um from the nearest clk_core leaf clock_east_leaf_838254, beyond 180 um
+   FAIL group cover09: spare_cover09_12 450.9 um from the nearest clk_core leaf clock_east_leaf_38174, beyond 180 um
+   FAIL group cover13: spare_cover13_11 201.4 um from the nearest clk_core leaf clock_front_leaf_237935, beyond 180 um
+   FAIL group cover39: spare_cover39_11 404.8 um from the nearest clk_core leaf clock_front_leaf_1428054, beyond 180 um
+   check_spare_clocks: FAIL 4 problems, largest distance 450.9 um against 180 um
+
+With ``clock_east_segment_*`` among the clk_core leaves, as the rule had them before, the check fails on all 26
+segment nets with "named as a clk_core leaf, with the inverted clock".
+
+``make check-spare-clocks-test`` applies two edits in ``tests/cases`` to the final DEF, and the check must refuse
+each with its own line. ``spare_flop_far.sed`` moves ``spare_front2_12`` into the notch, at least 429 um from every
+cell of the block (``group front2: spare_front2_12 443.4 um from the nearest clk_core leaf ..., beyond 180 um`` on
+run 115), and ``spare_gated_leaf.sed`` renames the first table leaf net to ``clock_front_leaf_gated``
+(``clock_front_leaf_gated: named as a clk_core leaf, behind a clock gate``). Both edits were refused on run 115's
+final DEF. The faults are not registered in the sign-off configuration yet, because sign-off requires the check to
+pass on the clean layout first.
+
+The check does not read the wiring, so a branch's real length and the leaf's load are for the fix's own timing. It
+takes the plan's names for the leaves and finds nothing under other names: a tree stage that named its leaves
+otherwise would fail every group of that domain.
+
 After the metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
