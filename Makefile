@@ -177,7 +177,8 @@ signoff-front:
 # on the final layout against itself when none is given. Every step runs even after a failure, and the target fails
 # at the end. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-floorplan-test clock-report clock-report-test capture-timing capture-timing-test \
-  ownsim ownsim-test check-handoff check-handoff-test check-netlist check-netlist-test check-spares check-spares-test
+  ownsim ownsim-test check-handoff check-handoff-test check-netlist check-netlist-test check-spares check-spares-test \
+  check-spare-clocks check-spare-clocks-test
 
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.spef
 	status=0; \
@@ -226,10 +227,22 @@ spare-reach: scripts/spare_reach.tcl
 	@mkdir -p $(BUILD)/spares
 	WORK=$(BUILD)/spares SLOW_LIB=$(SLOW_LIB) $(PNR) -exit scripts/spare_reach.tcl > $(BUILD)/spares/reach.log 2>&1 \
 	  || { tail -5 $(BUILD)/spares/reach.log; exit 1; }
-	@grep -A 8 "^d_um" $(BUILD)/spares/reach.log
+	@grep "^driver \|^inv_1 \|^leaf \|^clk" $(BUILD)/spares/reach.log
+
+# Setup slack of the clk_core register endpoints at ss in rate A at 90 MHz, from which the specification derives the
+# fix allowance of the spare cell plan. It reads sign-off's parasitics of the layout.
+SPARE_SLACK_DB ?= $(LAYOUT_DIR)/final.odb
+SPARE_SLACK_SPEF ?= $(BUILD)/signoff/$(DESIGN)/parasitics/ss_100C_1v60.spef
+
+spare-slack: $(SPARE_SLACK_DB) $(SPARE_SLACK_SPEF) scripts/spare_slack.tcl $(RATE_A_SDC_90) $(MACRO_LIBS)
+	@mkdir -p $(BUILD)/spares
+	LIBERTY=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" DATABASE=$(SPARE_SLACK_DB) SPEF=$(SPARE_SLACK_SPEF) \
+	  SDC=$(RATE_A_SDC_90) OUT=$(BUILD)/spares/slack_rate_a_90.txt $(PNR) -exit scripts/spare_slack.tcl \
+	  > $(BUILD)/spares/slack_rate_a_90.log 2>&1 || { tail -5 $(BUILD)/spares/slack_rate_a_90.log; exit 1; }
+	@cat $(BUILD)/spares/slack_rate_a_90.txt
 
 # Where the spare groups stand in the final layout, for the integration notes (generated, committed with its run)
 spare-table: $(LAYOUT_DIR)/final.def flow/spares.txt scripts/spare_table.py
 	$(PYTHON) scripts/spare_table.py flow/spares.txt $(LAYOUT_DIR)/final.def doc/spare_groups.inc
 
-.PHONY: spare-reach spare-table
+.PHONY: spare-reach spare-slack spare-table
