@@ -176,14 +176,24 @@ signoff-front:
 # the targets that the command doesn't measure, then the change in metal that eco/eco.mk gives, or the change checks
 # on the final layout against itself when none is given. Every step runs even after a failure, and the target fails
 # at the end. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
-OWN_CHECKS := check-floorplan check-floorplan-test clock-report clock-report-test capture-timing capture-timing-test \
-  ownsim ownsim-test check-handoff check-handoff-test check-netlist check-netlist-test check-spares check-spares-test \
-  check-spare-clocks check-spare-clocks-test
+OWN_CHECKS := check-floorplan check-floorplan-test reset-x reset-x-test scan-shift scan-shift-test reset-x-final \
+  reset-x-final-test scan-shift-final scan-shift-final-test check-handoff check-handoff-test check-netlist \
+  check-netlist-test check-spares check-spares-test check-spare-clocks check-spare-clocks-test
+# Checks whose figure depends on clk_a's period, run at each grade
+GRADE_CHECKS := clock-report clock-report-test capture-timing capture-timing-test duty-cycle duty-cycle-test \
+  rate-switch rate-switch-test rate-switch-final rate-switch-final-test
 
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.spef
 	status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(foreach grade,$(GRADES),$(SIGNOFF_CONFIG_$(grade))); do \
+	  signoff run $$config $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; done; \
+	for grade in $(GRADES); do \
+	  for check in $(GRADE_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check GRADE=$$grade || { echo "FAILED: $$check at $$grade MHz"; status=1; }; \
+	  done; \
+	done; \
 	$(MAKE) --no-print-directory $(if $(ECO_PLAN),eco-signoff,eco-unchanged) || status=1; \
 	exit $$status
 

@@ -296,13 +296,34 @@ reroute_changes $before
 # on two at_time outputs after the last setup repair, which then missed by 0.5 ns. Each round therefore repairs
 # setup too, on the same wires, with a margin for the step to sign-off's extraction. A round's routing and antenna
 # repair can lead a net another way, so the rounds go on while any pin is over or any path is inside the margin,
-# five at most.
+# eight at most.
 set setup_margin 0.15
-for {set round 1} {$round <= 5} {incr round} {
+
+# Nets of the pins over their slew or capacitance limit. Their wiring is routed again with the round's changes: in
+# run 118 two such nets kept a detour of 1.5 mm round the upper channel for three rounds, which repair could not
+# mend by buffering.
+proc slew_miss_nets {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [utl::teeStringEnd]
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} continue
+    if {[catch {get_full_name [get_nets -of_objects [get_pins $pin]]} name]} {
+      puts "eco: no net found for $pin"
+      continue
+    }
+    dict set nets $name 1
+  }
+  return [dict keys $nets]
+}
+
+for {set round 1} {$round <= 8} {incr round} {
   extract_parasitics -ext_model_file $::env(SLOW_RC_RULES) -for_timing
   set slack [worst_slack -max]
   lift_scan_case
   set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set missed_nets [slew_miss_nets]
   restore_constraints
   puts [format "eco: round %d, %d slew and capacitance misses, worst setup slack %.3f ns on maximum RC" $round \
     $misses $slack]
@@ -319,7 +340,20 @@ for {set round 1} {$round <= 5} {incr round} {
   if {$slack < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   }
-  reroute_changes $before
+  # The global router keeps an untouched net's old route, so each load pin is joined again to make it route anew.
+  set rewired {}
+  foreach name $missed_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && ![[$term getInst] isDoNotTouch]} {
+        $term disconnect
+        $term connect $net
+      }
+    }
+    lappend rewired $net
+  }
+  reroute_changes $before $rewired
 }
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing

@@ -359,9 +359,10 @@ for {set g 0} {$g < $cover_count} {incr g} {
 set best_centres $centres
 set best_reach inf
 
-# A cover group takes a site within the clock bound of an ungated flop when one among its cells lies at most 40 um
-# farther from their centre than the best site, so that it loses little reach over the logic for it.
-set clock_detour [expr {40 * $dbu}]
+# A cover group takes a site within the clock bound of an ungated flop only where that costs it no reach over the
+# logic: with 40 um allowed, the farthest logic cell went past the bound. A cover group that ends beyond the clock
+# bound holds no spare flops, and a fix there takes its flop from the nearest group that has one.
+set clock_detour 0
 for {set round 0} {$round < 24} {incr round} {
   set served {}
   set reach 0
@@ -436,8 +437,10 @@ for {set g 0} {$g < $cover_count} {incr g} {
 }
 
 # Sites beyond the clock bound
-# The tree stage moves the flops of a group placed by a near line, so only the final layout measures that group.
+# A group here would need a clock branch longer than the tree's margin allows, so it gets no spare flops. The tree
+# stage moves the flops of a group placed by a near line, so only the final layout measures that group.
 set beyond {}
+set flopless {}
 foreach site $sites {
   lassign $site group type x y
   if {[dict exists $near $group]} continue
@@ -448,11 +451,12 @@ foreach site $sites {
     }
     if {$reach > $clock_reach} {
       lappend beyond "$group [format %.1f [expr {double($reach) / $dbu}]] um from $domain"
+      dict set flopless $group 1
     }
   }
 }
 puts "spares: [llength $beyond] group sites farther than [format %.0f [expr {double($clock_reach) / $dbu}]] um\
-  from an ungated flop of their domain[expr {[llength $beyond] ? ": [join $beyond {, }]" : ""}]"
+  from an ungated flop of their domain, which get no spare flops[expr {[llength $beyond] ? ": [join $beyond {, }]" : ""}]"
 
 # Groups
 # Members stand in three rows about the site, the tie cell first. Every input is tied low, which holds a spare flop in
@@ -468,6 +472,7 @@ foreach site $sites {
   set members [list $tie]
   set index 0
   foreach cell [dict get $types $type] {
+    if {[dict exists $flopless $group] && [string match sdf* $cell]} continue
     set master [$db findMaster sky130_fd_sc_hd__$cell]
     if {$master eq "NULL"} {
       error "spares: no cell sky130_fd_sc_hd__$cell"

@@ -198,6 +198,10 @@ def check(plan_path, def_path, lef_paths):
                    if "CLK" in macros.get(PREFIX + cell, {}).get("pins", {})]
         if not members:
             continue
+        if group.startswith("cover") and not any(instance in components for instance in members):
+            print(f"check_spare_clocks: group {group} holds no spare flop, as the plan allows a cover group beyond "
+                  f"the clock bound")
+            continue
         placed = []
         for instance in members:
             if instance not in components:

@@ -323,6 +323,12 @@ def check_groups(groups, macros, components, nets, pin_net, problems, used=None)
         low = f"spare_{group}_low"
         members = [(f"spare_{group}_{index}", PREFIX + cell) for index, cell in enumerate(cells)]
 
+        # A cover group beyond the plan's clock bound holds no spare flops, so one whose flops are all absent counts
+        # without them. The clock check fails such a group where a leaf of its domain is within reach.
+        flops = [(instance, master) for instance, master in members if "__sdf" in master]
+        if group.startswith("cover") and flops and not any(instance in components for instance, master in flops):
+            members = [(instance, master) for instance, master in members if "__sdf" not in master]
+
         # Cells
         # A group counts for the distance only when every cell of it is there, placed, with its planned master.
         present = []
