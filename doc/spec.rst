@@ -684,25 +684,14 @@ their leaves take 71 ps (``clkbuf_8``) and 124 ps (``clkbuf_4``) at the bound, w
 hold at ff, where a new flop beside its partner has about 0.23 ns before skew. The spares are kept off the trees
 while the layout is built, so they cost the tree nothing until then.
 
-``make check-spare-clocks`` holds the final layout to this rule. On run 115, 53 of the 57 groups pass: the unit
-groups lie 5 to 25 um from a leaf of their domain (the clocking group 28 and 32 um from the two side leaves, the
-register port's 11 um), and the cover groups 6 to 165 um, except four in the top channel:
-
-=======  ==================  ===============================================  =============
-Group    Place (um)          Nearest ungated leaf (nearest pin)               Distance (um)
-=======  ==================  ===============================================  =============
-cover09  (947, 1438)         ``clock_east_leaf_38174`` (sink)                 450.9
-cover39  (834, 1440)         ``clock_front_leaf_1428054`` (driver)            404.8
-cover00  (2807, 1438)        ``clock_east_leaf_838254`` (sink)                307.4
-cover13  (322, 1438)         ``clock_front_leaf_237935`` (sink)               201.4
-=======  ==================  ===============================================  =============
-
-They serve channel 1's table flops and the repeaters of the wires east along the top channel, where no ungated flop
-lies. On run 115, 108 logic cells there are more than 325 um (the logic bound of 145 um and the clock bound
-together) from every ungated leaf, so no placement of groups can give them a whole group within the logic bound
-that is also within the clock bound of a leaf. The review of run 109 found up to 454 um in the phase units
-(:doc:`Isere-BAM design review <design_review>`, "Spare cells"). On run 115 the phase units' groups lie 13 to 17 um
-from a front leaf.
+``make check-spare-clocks`` holds the final layout to this rule. On run 115, 53 of the 57 groups passed: the unit
+groups lay 5 to 25 um from a leaf of their domain, and the cover groups 6 to 165 um, except four in the top
+channel (201 to 451 um), which serve channel 1's table flops and the repeaters of the wires east along the top
+channel, where no ungated flop lies. There, 108 logic cells are more than 325 um from every ungated leaf, so no
+placement of groups can put a group near both its logic and a leaf. A cover group placed beyond the clock bound
+therefore holds no spare flops: a fix there takes its flop from the nearest group that has one and pays the longer
+data wire, which the fix's own timing shows. The check accepts a cover group without flops and measures every
+group that has them. SPARE_CLOCKS_RESULT
 
 **Distance bound.** A fix that uses a spare adds a detour to its path: the wire from the driving cell to the group
 and the wire back to the load. ``make spare-reach`` times such paths at ss, from a flop through the driving cell, a
@@ -725,31 +714,20 @@ signed-off layout (1.979 ns in run 108), and left the other half for the logic t
 step from estimates to extraction. With any gate of the group behind a drive-1 inverter that gave d = 200 um.
 
 At 90 MHz the layout is closed with little more than the repair margin to spare, so half of the worst slack would
-allow a fix almost nothing. We keep the split in half but take it over the slack that most endpoints have: the
-allowance is half the setup slack that 95% of the clk_core register endpoints (flop data pins and SRAM inputs)
-keep at ss in rate A at 90 MHz. A fix that lands on one of the other 5% is timed one by one, as fixes behind weak
-drivers are. ``make spare-slack`` gives the distribution from a routed layout with sign-off's parasitics. On run
-115's layout, which was built for 75 MHz, timed against the 90 MHz constraints:
+allow a fix almost nothing (SPARE_HALF_WORST), and a bound that small would take many
+times the groups. We keep the 1.0 ns allowance and the 200 um bound instead, and take the split in half
+over the endpoints that can use it: a fix fits the paths that keep at least twice the allowance at 90 MHz, and one
+that lands on any other path is timed one by one, as fixes behind weak drivers are. ``make spare-slack`` gives the
+distribution of setup slack over the clk_core register endpoints (flop data pins and SRAM inputs) at ss in rate A
+at 90 MHz from a routed layout with sign-off's parasitics:
 
-==============  =====================  ===================================  ========================
-Allowance (ns)  Slack it needs (ns)    Endpoints that keep it (of 12,856)   d for every gate (um)
-==============  =====================  ===================================  ========================
-0.5             1.0                    96.5%                                98
-0.75            1.5                    95.1%                                145
-1.0             2.0                    93.7%                                197
-==============  =====================  ===================================  ========================
+SPARE_SLACK_TABLE
 
-The share changes slowly below 1.5 ns, because the tight endpoints are whole arithmetic stages. Of the tightest 5%
-on run 115, 187 are divider stages, 129 constant-fraction units, 117 phase units, 108 accumulators, 50 in the drain,
-28 in the tracking loop, 21 in the combiners and 3 in the registers. Halving the allowance to 0.5 ns would take in
-1.4% more endpoints but needs about twice the groups, since their number grows with 1/d squared. The 5% point of
-run 115 is 1.533 ns, which gives an allowance of 0.75 ns and, with the ``xor2_2`` at 0.74 ns, d = 145 um. Every
-logic cell must therefore have a whole group (every cell of it) within 145 um Manhattan distance, the plan's
-``bound_um``. The slews at this length stay under 0.7 ns, and the wires' resistance, about 3 ps, is left out.
-
-**Placeholder, to be replaced from the first routed layout built at 90 MHz:** its 5% point (run ___, ___ ns), the
-allowance (___ ns) and the bound (___ um) from ``make spare-slack`` and the table above. Run 115's figures stand
-in until then.
+The tight endpoints are whole arithmetic stages (dividers, constant-fraction units, phase units and accumulators),
+so the share changes slowly with the allowance. An allowance of 0.5 ns would take in a few more endpoints but needs
+about four times the groups, since their number grows with 1/d squared, and these would crowd the channels that
+the 90 MHz layout already fills. Every logic cell must have a whole group (every cell of it, flops aside in a cover
+group beyond the clock bound) within 200 um Manhattan distance, the plan's ``bound_um``.
 
 The bound holds for a signal taken from a drive-1 simple gate. Behind a ``nand2_1`` the same detour costs 0.97 to
 1.31 ns. The design also has weak complex gates (``a22oi_1`` in the phase units' read muxes, ``nand4_1`` and
@@ -767,7 +745,7 @@ since global placement leaves some cells over the macros' halos. A cell belongs 
 end, each combiner, each averaging unit, and the drain), and a gate that synthesis left without one joins the unit
 of most of its neighbours. Each of the 17 units gets one group where its own cells are densest. The clocking group
 stands instead 30 um below the middle of the clk_a and clk_b pins, because the clock tree stage moves the clock
-switch's cells under those pins, and the 30 um keeps it clear of the rows where that stage places them. Then 110
+switch's cells under those pins, and the 30 um keeps it clear of the rows where that stage places them. Then 40
 cover groups are added, each at the logic cell farthest from every group so far, and each is moved round by round
 to the centre of the cells that it serves, which puts many of them along the channels between the memories, where
 the averaging units' logic and the repeaters lie. A group is set on three rows about 20 um wide, so its site must be
@@ -775,33 +753,16 @@ a cell with rows reaching 11 um to either side, and legalization spreads it to a
 
 The tree does not exist yet, but every flop that an ungated leaf will drive is already there, straight on its
 domain's root net. The stage finds these flops, and a unit group's site must have one of its domains within 150 um,
-the clock bound less 30 um for the group's extent and later moves. A cover group takes such a site when one lies at
-most 40 um farther from the centre of its cells than the best site. The stage's log lists every site beyond reach.
-This is what can be done before the tree: it cannot put a leaf where no ungated flop is.
-
-We tried the plan by taking run 115's globally placed design through the rest of the flow at 75 MHz. The stage put
-the farthest logic cell 113.0 um from a group site, and on the final layout it was 137.1 um from a whole group, so
-the 32 um left to the 145 um bound covers a group's own extent, the moves of the next legalization, and cells that
-later stages add (run 111 used 26 um of it). The 127 groups hold 1,784 cells with their tie cells and cover
-21,329 um2, 3.5% of the routed cell area (57 groups and 9,681 um2 before), and the tree kept its targets (insertion
-3.324 ns and skew 0.350 ns at ss). Eight cover groups ended beyond the clock bound, all in the top channel
-(cover00, cover09, cover13, cover34, cover39, cover44, cover99 and cover105, 202 to 451 um from a leaf), and the
-stage's list had named exactly these. With 40 cover groups the same trial left three (cover00, cover09 and
-cover39), but its farthest logic cell was 231.7 um from a group. More groups serve the top channel's logic better
-and put more flops out of reach there.
-
-The groups beyond reach need a leaf or no flop, and neither change is made yet. A cover group whose site is beyond
-the clock bound could leave out its two flops, so that a fix there takes a flop from a group near a leaf and pays
-the longer data wire, which changes what the plan promises for flops in the top channel. Or the tree stage could put
-a small ungated leaf at each such group, fed from the nearest table cluster net (``clock_table1_cluster``), which
-drives the table gates at the level where front leaves hang off their clusters. That adds clock load and a leaf
-with no sinks, which sign-off has not seen. Until one of them is chosen, ``make check-spare-clocks`` fails on these
-groups.
+the clock bound less 30 um for the group's extent and later moves. A cover group takes such a site only where that
+costs it no reach over the logic, and a cover group that stays farther than 150 um from every such flop gets no
+spare flops. The stage's log lists these groups. A trial on run 115's design that let cover groups go up to 40 um
+farther for a clocked site put the farthest logic cell 231.7 um from a group, over the bound, and one with 110 cover
+groups and a 145 um bound left eight groups beyond the clock bound and 3.5% of the routed cell area in spares.
 
 The spares and their tie nets are kept from sizing, buffering and removal, and they are present in the final DEF,
 the GDS and both hand-off netlists. An own check (``make check-spares``) reads the final layout and fails unless every
 planned spare is there, placed, with its inputs tied and its output open, and unless every logic cell has a whole
-group within the bound. It measures only the cells that are there, so empty rows more than 145 um from a group can
+group within the bound. It measures only the cells that are there, so empty rows more than 200 um from a group can
 exist, and a cell that a later repair puts there would be found by the check only then.
 
 Changes in metal
@@ -1364,7 +1325,7 @@ then gives a shortest pulse of 5.556 ns at its output. Each synchronizer of clk_
 flop's delays, to settle.
 
 The spare cells follow the plan of `Spare cells`_ on the new layout, with the fix allowance and the distance bound
-derived again from the slack at 90 MHz (0.75 ns and 145 um from run 115 until the new layout gives its own), and
+derived again from the slack at 90 MHz (1.0 ns and 200 um, for the paths that keep twice the allowance), and
 with a check that each group holding a spare flop lies within 180 um of an ungated clock leaf of that flop's
 domain.
 

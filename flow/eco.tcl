@@ -319,17 +319,23 @@ proc slew_miss_nets {} {
 }
 
 for {set round 1} {$round <= 8} {incr round} {
+  utl::teeStringBegin
   extract_parasitics -ext_model_file $::env(SLOW_RC_RULES) -for_timing
+  set opens [regexp -all -inline {Net (\S+) is open} [utl::teeStringEnd]]
+  set open_nets [lmap {match name} $opens { set name }]
   set slack [worst_slack -max]
   lift_scan_case
   set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set missed_nets [slew_miss_nets]
   restore_constraints
-  puts [format "eco: round %d, %d slew and capacitance misses, worst setup slack %.3f ns on maximum RC" $round \
-    $misses $slack]
-  if {$misses == 0 && $slack >= $setup_margin} {
+  puts [format "eco: round %d, %d slew and capacitance misses, worst setup slack %.3f ns on maximum RC, %d open nets" \
+    $round $misses $slack [llength $open_nets]]
+  if {$misses == 0 && $slack >= $setup_margin && ![llength $open_nets]} {
     break
   }
+  # A net that the router left open (run 121: one in the upper channel, with more nets than tracks at its pin) is
+  # routed again with the next round's changes.
+  lappend missed_nets {*}$open_nets
   set before [cells_now]
   global_route -start_incremental
   if {$misses} {

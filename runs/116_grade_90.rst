@@ -101,3 +101,14 @@ Setup now holds at 90 MHz with 0.54 ns to spare, the leaves split at the median 
 three misses left, and those are buffers at the ends of nets that the incremental global route led round the
 congested upper channel (``net12180`` joins two cells 137 um apart with wiring that spans 1.5 mm, up to the east
 edge). The rounds still fell by about half each time, so run 119 lets them go on to eight.
+
+Runs 119 and 120: the ECO's last slew misses
+--------------------------------------------
+
+Both redid only the ECO stage and the stages after it on run 118's routed design. Run 119 let the rounds go on to
+eight: the misses went 114, 48, 12, 7, 3, and then stayed at 3 for four rounds, with setup at +0.322 ns on maximum
+RC throughout. Repair could not mend them by buffering, since their nets' wiring kept the same detour. Run 120 also
+routed the nets of the pins still over their limit again in each round, and the misses went 2, 1, 1, 1: the one left
+was ``load_slew12247/A`` at 3.68 ns, whose net ``net12180`` the incremental global route led the same way again,
+since it keeps an untouched net's old route. The rounds now join each load pin of such a net again before routing,
+so that the router treats the net as new (run 121).
