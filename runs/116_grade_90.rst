@@ -112,3 +112,15 @@ routed the nets of the pins still over their limit again in each round, and the 
 was ``load_slew12247/A`` at 3.68 ns, whose net ``net12180`` the incremental global route led the same way again,
 since it keeps an untouched net's old route. The rounds now join each load pin of such a net again before routing,
 so that the router treats the net as new (run 121).
+
+Run 121: make signoff from a clean checkout
+-------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on code commit a014710, from a clean checkout with an empty build folder,
+with the spare plan at 90 MHz (40 cover groups, 200 um, no flops in the four cover groups beyond the clock bound).
+Synthesis, placement, the tree and routing ran as in run 118, and the ECO's rounds converged: 112, 48, 21, 1 and 0
+misses, with setup at +0.165 ns on maximum RC after the fifth. But the fourth round's detailed route had left one
+net open (``net12274``, at (2511.7, 950.3) um in the upper channel, "more nets than tracks" at its pin), which the
+rounds did not look for, and the stage that writes the final database stopped on it, since extraction keeps no
+parasitics of a layout with an open net. Nothing was signed off. The rounds now also go on while a net is open, and
+route it again with the next round's changes (run 122).
