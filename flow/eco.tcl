@@ -333,10 +333,25 @@ for {set round 1} {$round <= 8} {incr round} {
   if {$misses == 0 && $slack >= $setup_margin && ![llength $open_nets]} {
     break
   }
-  # A net that the router left open (run 121: one in the upper channel, with more nets than tracks at its pin) is
-  # routed again with the next round's changes.
+  # A net that the router left open is routed again with the next round's changes. In run 121 the pin of one output
+  # buffer in the upper channel had more nets than tracks around it, round after round, so each buffer on such a net
+  # swaps to its twin of the other family (buf for clkbuf), whose pins stand elsewhere, and is placed again.
   lappend missed_nets {*}$open_nets
   set before [cells_now]
+  foreach name $open_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch] || ![regexp {^(sky130_fd_sc_hd__)(clk)?buf_(\d+)$} $master -> prefix clock drive]} continue
+      set twin [[ord::get_db] findMaster ${prefix}[expr {$clock eq "" ? "clkbuf" : "buf"}]_$drive]
+      if {$twin ne "NULL"} {
+        puts "eco: [$inst getName] on open net $name becomes [$twin getName]"
+        $inst swapMaster $twin
+      }
+    }
+  }
   global_route -start_incremental
   if {$misses} {
     lift_scan_case
