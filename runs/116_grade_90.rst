@@ -124,3 +124,13 @@ net open (``net12274``, at (2511.7, 950.3) um in the upper channel, "more nets t
 rounds did not look for, and the stage that writes the final database stopped on it, since extraction keeps no
 parasitics of a layout with an open net. Nothing was signed off. The rounds now also go on while a net is open, and
 route it again with the next round's changes (run 122).
+
+Run 122: open nets in the ECO's rounds
+--------------------------------------
+
+Run 121's build again from its routed design, with the rounds watching for open nets. The rounds gave 112, 48, 21,
+1 and 0 misses as before, but ``net12274`` stayed open from the fourth round to the eighth: its load is
+``output777``, a ``clkbuf_4`` that drives an ``at_time`` pin from the upper channel's east mouth, and the router found
+more nets than tracks round its input pin each time it routed the net again. The stage that writes the final
+database stopped on it as in run 121. A buffer on a net left open now swaps to its twin of the other family
+(``buf_4`` for ``clkbuf_4``), whose pins stand elsewhere, and is placed and routed again (run 123).
