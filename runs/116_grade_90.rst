@@ -134,3 +134,10 @@ Run 121's build again from its routed design, with the rounds watching for open 
 more nets than tracks round its input pin each time it routed the net again. The stage that writes the final
 database stopped on it as in run 121. A buffer on a net left open now swaps to its twin of the other family
 (``buf_4`` for ``clkbuf_4``), whose pins stand elsewhere, and is placed and routed again (run 123).
+
+Run 123: the open buffer's twin
+-------------------------------
+
+With the swap in place, ``output777`` went from ``clkbuf_4`` to ``buf_4`` and back in each of rounds 4 to 8, and
+its net stayed open every time: legalization kept the twin on the same spot, where the same tracks were full. The
+buffer on such a net now also moves 30 um west, out of the channel's mouth, before legalization (run 124).
