@@ -334,9 +334,10 @@ for {set round 1} {$round <= 8} {incr round} {
     break
   }
   # A net that the router left open is routed again with the next round's changes. In run 121 the pin of one output
-  # buffer in the upper channel had more nets than tracks around it, round after round, and its twin in the same
-  # place fared no better (run 122). Each buffer on such a net swaps to its twin of the other family (buf for
-  # clkbuf) and moves 30 um west, out of the channel's mouth, where legalization places it again.
+  # buffer in the upper channel had more nets than tracks around it, round after round, and neither its twin in the
+  # same place (run 123) nor one moved west along the same row (run 124) fared better: that row's tracks are full.
+  # Each buffer on such a net swaps to its twin of the other family (buf for clkbuf) and moves four rows up, where
+  # legalization places it again.
   lappend missed_nets {*}$open_nets
   set before [cells_now]
   foreach name $open_nets {
@@ -349,8 +350,8 @@ for {set round 1} {$round <= 8} {incr round} {
       set twin [[ord::get_db] findMaster ${prefix}[expr {$clock eq "" ? "clkbuf" : "buf"}]_$drive]
       if {$twin ne "NULL"} {
         lassign [$inst getLocation] x y
-        set x [expr {$x - 30 * [$block getDbUnitsPerMicron]}]
-        puts "eco: [$inst getName] on open net $name becomes [$twin getName], 30 um further west"
+        set y [expr {$y + 4 * [[$inst getMaster] getHeight]}]
+        puts "eco: [$inst getName] on open net $name becomes [$twin getName], four rows up"
         $inst swapMaster $twin
         $inst setLocation $x $y
       }
