@@ -141,3 +141,11 @@ Run 123: the open buffer's twin
 With the swap in place, ``output777`` went from ``clkbuf_4`` to ``buf_4`` and back in each of rounds 4 to 8, and
 its net stayed open every time: legalization kept the twin on the same spot, where the same tracks were full. The
 buffer on such a net now also moves 30 um west, out of the channel's mouth, before legalization (run 124).
+
+Run 124: the open buffer moved west
+-----------------------------------
+
+Moved 30 um west in each round, ``output777`` stayed open in rounds 5 to 8, and the router's marker moved with it
+along the same row (x = 2421.7, 2392.1 and 2360.1 um, y = 950.3 um, "more nets than tracks" each time): that row of
+the upper channel has no free track over at least 150 um. Setup on maximum RC was +0.195 ns after the eighth
+round. The buffer now moves four rows up instead (run 125).
