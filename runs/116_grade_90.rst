@@ -149,3 +149,12 @@ Moved 30 um west in each round, ``output777`` stayed open in rounds 5 to 8, and 
 along the same row (x = 2421.7, 2392.1 and 2360.1 um, y = 950.3 um, "more nets than tracks" each time): that row of
 the upper channel has no free track over at least 150 um. Setup on maximum RC was +0.195 ns after the eighth
 round. The buffer now moves four rows up instead (run 125).
+
+Run 125: the open buffer moved up
+---------------------------------
+
+Moved four rows up in each round, ``output777`` stayed open again, with the router's marker following it up the
+channel (y = 972.1, 983.1, 986.3 and 988.6 um). The open was therefore not the row's tracks but the net itself: its
+driver, ``load_slew12452``, is a ``probe_p_8`` that the ECO's slew repair had picked as a buffer, the only probe
+cell in the layout (run 118's final DEF has none). Synthesis keeps the probe cells out, but the layout's repair did
+not. The ECO now keeps them out too (run 126).
