@@ -346,14 +346,18 @@ rate B and scan for both grades, which meets the 75 MHz limits since their perio
    * - Half the worst register slack, the rule that gave a fix 1.0 ns and 200 um at 75 MHz, gives about 0.15 ns
        and 37 um once the grade is closed with 0.3 ns to spare: some 1,650 groups, 19% of the free core.
      - serious
-     - REVIEW_FIX_SPARES
+     - The 1.0 ns allowance and the 200 um bound are kept for the paths that keep twice the allowance at 90 MHz, and a
+       fix on any other path is timed one by one; ``make spare-slack`` gives the share (the specification, "Spare
+       cells").
      - REVIEW_RUN_SPARES
    * - The rule that a group holding a spare flop lies near an ungated leaf of that flop's domain had no distance
        and no domains. On run 115, 16 groups are more than 50 um from a ``clock_front_leaf``,
        ``clock_east_leaf`` or ``clock_east_segment`` pin, 7 more than 100 um and 3 more than 200 um (up to 307 um).
        The clocking group's flops, meant for synchronizers into clk_reg, are 207 to 237 um from a clk_reg leaf.
      - moderate
-     - REVIEW_FIX_LEAVES
+     - A 180 um bound, from one join taking at most 50 ps of the tree's insertion margin; each group's domains in the
+       plan; segment nets left out, since they carry the inverted clock. A cover group placed beyond the bound holds
+       no spare flops.
      - REVIEW_RUN_LEAVES
    * - The classes of failing paths were incomplete: on run 115 at 90 MHz seven more endpoints missed by up to
        0.08 ns (constant-fraction lanes from ``u_regs.scale`` and ``u_regs.delay_minus_one``, ``at_time[14]``,
@@ -387,7 +391,8 @@ rate B and scan for both grades, which meets the 75 MHz limits since their perio
      - Sign-off slack of run 117.
    * - The rate-switch bench fixed clk_a at 13.333 ns, so the switch at 90 MHz could not run.
      - moderate
-     - REVIEW_FIX_SWITCH
+     - The bench takes clk_a's period as a setting, and every rate-switch run, the delay-annotated one included, runs
+       at both grades.
      - REVIEW_RUN_SWITCH
    * - The duty-cycle loss was given as 0.70 ns with no measure. On run 115 the falling edge reaches the SRAM clock
        pins 0.58 to 0.81 ns later than the rising edge at ss, leaving a low phase of 4.42 ns at 90 MHz. No clk_core

@@ -158,3 +158,28 @@ channel (y = 972.1, 983.1, 986.3 and 988.6 um). The open was therefore not the r
 driver, ``load_slew12452``, is a ``probe_p_8`` that the ECO's slew repair had picked as a buffer, the only probe
 cell in the layout (run 118's final DEF has none). Synthesis keeps the probe cells out, but the layout's repair did
 not. The ECO now keeps them out too (run 126).
+
+Run 126: both grades signed off on one layout, release not made
+---------------------------------------------------------------
+
+Run 121's build with the ECO stage redone at code commit 9b0f5d4's flow (the stages before it unchanged in content,
+built from a clean checkout in run 121). The ECO's rounds gave 112, 51, 23, 1 and 0 misses with no open net. The
+sign-off command on this layout:
+
+=================  ==========================================  ==========================================
+Figure             75 MHz (``signoff/isere_bam.toml``)         90 MHz (``signoff/isere_bam_90.toml``)
+=================  ==========================================  ==========================================
+Verdict            SIGNOFF FAIL: faults only (29 passed)       SIGNOFF PASS (29 passed)
+Setup, worst       +1.735 ns                                   +0.406 ns
+Hold, worst        +0.112 ns                                   +0.112 ns
+Workload power     123.12 mW                                   147.22 mW
+Cells              33,671 after synthesis                      the same netlist
+=================  ==========================================  ==========================================
+
+The 75 MHz run failed only its faults check: two spare-cell faults could not be judged because ``make check-spares``
+fails on the clean layout, where two logic cells (``clock_east_segment_09195``, a tree inverter, at 218.4 um) lie
+beyond the 200 um bound of every group. Own checks: floorplan, reset, scan shift (placed and final), netlist, spare
+clocks, and at both grades the clock report, capture timing and zero-delay rate switch passed with their bad
+inputs; ``check-spares`` failed as above; ``check-handoff`` failed at ss on three readout hold slacks that the
+models read 5.3 to 9.2 ps more optimistic than flat timing against a 5 ps tolerance. The duty-cycle check, the
+delay-annotated rate switch, the change-in-metal checks and the release runs were not run.
