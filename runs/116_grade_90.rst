@@ -162,7 +162,7 @@ not. The ECO now keeps them out too (run 126).
 Run 126: both grades signed off on one layout, release not made
 ---------------------------------------------------------------
 
-Run 121's build with the ECO stage redone at code commit 9b0f5d4's flow (the stages before it unchanged in content,
+Run 121's build with the ECO stage redone at code commit 216e1d6's flow (the stages before it unchanged in content,
 built from a clean checkout in run 121). The ECO's rounds gave 112, 51, 23, 1 and 0 misses with no open net. The
 sign-off command on this layout:
 
