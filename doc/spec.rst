@@ -746,9 +746,12 @@ end, each combiner, each averaging unit, and the drain), and a gate that synthes
 of most of its neighbours. Each of the 17 units gets one group where its own cells are densest. The clocking group
 stands instead 30 um below the middle of the clk_a and clk_b pins, because the clock tree stage moves the clock
 switch's cells under those pins, and the 30 um keeps it clear of the rows where that stage places them. Then 40
-cover groups are added, each at the logic cell farthest from every group so far, and each is moved round by round
-to the centre of the cells that it serves, which puts many of them along the channels between the memories, where
-the averaging units' logic and the repeaters lie. A group is set on three rows about 20 um wide, so its site must be
+cover groups are added, each at the place farthest from every group so far, and each is moved round by round to
+the centre of the places that it serves, which puts many of them along the channels between the memories, where
+the averaging units' logic and the repeaters lie. The places are the logic cells and points every 10 um along every
+fourth row, empty rows included, since later stages put cells where no logic stood at this stage: run 126 had two
+segment drivers of the clk_core tree in the empty rows along the top edge, 218.4 um from every group. A point where a
+group fits is a site like a cell. A group is set on three rows about 20 um wide, so its site must be
 a cell with rows reaching 11 um to either side, and legalization spreads it to at most 38 by 17 um (run 111).
 
 The tree does not exist yet, but every flop that an ungated leaf will drive is already there, straight on its
@@ -762,8 +765,8 @@ groups and a 145 um bound left eight groups beyond the clock bound and 3.5% of t
 The spares and their tie nets are kept from sizing, buffering and removal, and they are present in the final DEF,
 the GDS and both hand-off netlists. An own check (``make check-spares``) reads the final layout and fails unless every
 planned spare is there, placed, with its inputs tied and its output open, and unless every logic cell has a whole
-group within the bound. It measures only the cells that are there, so empty rows more than 200 um from a group can
-exist, and a cell that a later repair puts there would be found by the check only then.
+group within the bound. It measures only the cells that are there; the placement stage's cover of the row points
+keeps empty rows within the bound too, so that a cell that a later stage or repair puts there is covered.
 
 Changes in metal
 ~~~~~~~~~~~~~~~~

@@ -1,6 +1,7 @@
 # Clock tree, then timing repair at the slow and fast corners in every mode
 source $::env(FLOW_DIR)/libraries.tcl
 read_liberty $::env(FAST_LIB)
+keep_out_of_repair
 read_db $::env(RESULTS)/8_detail.odb
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl

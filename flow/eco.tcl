@@ -1,9 +1,7 @@
 # Incremental repair of setup, hold and slew on the routed design
 source $::env(FLOW_DIR)/libraries.tcl
 read_liberty $::env(FAST_LIB)
-# Probe cells are no buffers: in runs 121 to 125 the slew repair drove one output's net with a probe_p_8, and that
-# net stayed open through every later round wherever its load stood.
-set_dont_use [get_lib_cells */sky130_fd_sc_hd__probe*]
+keep_out_of_repair
 read_db $::env(RESULTS)/11_route.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl

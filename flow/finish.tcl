@@ -1,6 +1,7 @@
 # Fill, the final database, netlist and parasitics
 source $::env(FLOW_DIR)/libraries.tcl
 read_liberty $::env(FAST_LIB)
+keep_out_of_repair
 read_db $::env(RESULTS)/$::env(FINISH_FROM)
 
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

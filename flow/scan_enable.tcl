@@ -1,6 +1,7 @@
 # Scan enable tree, buffers at the SRAM read pins, and repair after the clock tree
 source $::env(FLOW_DIR)/libraries.tcl
 read_liberty $::env(FAST_LIB)
+keep_out_of_repair
 read_db $::env(RESULTS)/9_clock.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl

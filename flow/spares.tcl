@@ -303,11 +303,42 @@ foreach unit $units {
   lappend sites [list $name [lindex $unit 1] $cx($site) $cy($site)]
 }
 
-# Distances from every logic cell to its nearest site
+# Places to cover
+# Later stages put cells where no logic stands yet: the clock tree's spine drivers, ribs and segments in the
+# channels, and repair buffers. Run 126 had two segments of the clk_core tree 218.4 um from every group, beyond the
+# bound, in empty rows at the top edge. So the cover groups serve every logic cell and also points on every fourth row
+# every 10 um, the empty rows included, and a point where a group fits is a site like a cell.
+set demand $count
+set row_step [expr {4 * $row_height}]
+foreach y [lsort -integer [dict keys $row_pieces]] {
+  if {($y - $core_bottom) % $row_step != 0} continue
+  foreach piece [dict get $row_pieces $y] {
+    lassign $piece low high
+    for {set x [expr {$low + 5 * $dbu}]} {$x < $high} {incr x [expr {10 * $dbu}]} {
+      set cx($demand) $x
+      set cy($demand) [expr {$y + $row_height / 2}]
+      set free($demand) [expr {[on_row $x $y] && [on_row $x [expr {$y + $row_height}]]
+        && [on_row $x [expr {$y + 2 * $row_height}]]}]
+      incr demand
+    }
+  }
+}
+puts "spares: [expr {$demand - $count}] points on the rows to cover besides the logic cells"
+
+# Name of a place to cover in the log
+proc demand_name {i} {
+  global count cells
+  if {$i < $count} {
+    return [[lindex $cells $i] getName]
+  }
+  return "a point on the rows"
+}
+
+# Distances from every logic cell and point to its nearest site
 proc nearest {centres} {
-  global count cx cy
+  global demand cx cy
   set nearest {}
-  for {set i 0} {$i < $count} {incr i} {
+  for {set i 0} {$i < $demand} {incr i} {
     set best inf
     set which -1
     set k 0
@@ -325,25 +356,25 @@ proc nearest {centres} {
 }
 
 # Cover groups
-# Each new group starts at the logic cell farthest from every group so far. Each group is then moved, round by
-# round, to the cell nearest the Manhattan centre of the cells that it serves, and the rounds keep the set whose
-# farthest cell is nearest.
+# Each new group starts at the cell or point farthest from every group so far. Each group is then moved, round by
+# round, to the site nearest the Manhattan centre of the cells and points that it serves, and the rounds keep the set
+# whose farthest place is nearest.
 set centres {}
 foreach site $sites {
   lappend centres [lindex $site 2] [lindex $site 3]
 }
 set fixed [llength $sites]
-for {set i 0} {$i < $count} {incr i} {
+for {set i 0} {$i < $demand} {incr i} {
   set gap($i) inf
 }
 foreach {x y} $centres {
-  for {set i 0} {$i < $count} {incr i} {
+  for {set i 0} {$i < $demand} {incr i} {
     set gap($i) [expr {min($gap($i), abs($cx($i) - $x) + abs($cy($i) - $y))}]
   }
 }
 for {set g 0} {$g < $cover_count} {incr g} {
   set best -1
-  for {set i 0} {$i < $count} {incr i} {
+  for {set i 0} {$i < $demand} {incr i} {
     if {$free($i) && $gap($i) > $best} {
       set best $gap($i)
       set farthest $i
@@ -352,7 +383,7 @@ for {set g 0} {$g < $cover_count} {incr g} {
   set x $cx($farthest)
   set y $cy($farthest)
   lappend centres $x $y
-  for {set i 0} {$i < $count} {incr i} {
+  for {set i 0} {$i < $demand} {incr i} {
     set gap($i) [expr {min($gap($i), abs($cx($i) - $x) + abs($cy($i) - $y))}]
   }
 }
@@ -375,8 +406,8 @@ for {set round 0} {$round < 24} {incr round} {
     }
     incr i
   }
-  puts "spares: round $round, farthest logic cell [format %.1f [expr {double($reach) / $dbu}]] um from a group\
-    ([[lindex $cells $farthest] getName] at [format %.1f [expr {double($cx($farthest)) / $dbu}]]\
+  puts "spares: round $round, farthest place [format %.1f [expr {double($reach) / $dbu}]] um from a group\
+    ([demand_name $farthest] at [format %.1f [expr {double($cx($farthest)) / $dbu}]]\
     [format %.1f [expr {double($cy($farthest)) / $dbu}]])"
   if {$reach < $best_reach} {
     set best_reach $reach
@@ -430,7 +461,7 @@ for {set round 0} {$round < 24} {incr round} {
   }
   set centres $moved
 }
-puts "spares: groups placed with the farthest logic cell [format %.1f [expr {double($best_reach) / $dbu}]] um away"
+puts "spares: groups placed with the farthest place [format %.1f [expr {double($best_reach) / $dbu}]] um away"
 for {set g 0} {$g < $cover_count} {incr g} {
   lassign [lrange $best_centres [expr {2 * ($fixed + $g)}] [expr {2 * ($fixed + $g) + 1}]] x y
   lappend sites [list cover[format %02d $g] $cover_type $x $y]
