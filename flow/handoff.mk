@@ -132,10 +132,11 @@ handoff_grade_check = $(HANDOFF_CHECK)/$(1)
 # One flat session: $(1) grade, $(2) mode, $(3) corner
 define handoff_flat
 $(call handoff_grade_check,$(1))/flat.$(2).$(3).txt: $(call handoff_sdc,$(1),$(2)) \
-  $(HANDOFF_DIR)/spef/$(DESIGN).$(3).spef $(FINAL).odb scripts/port_timing.tcl $(MACRO_LIBS)
+  $(HANDOFF_DIR)/spef/$(DESIGN).$(3).spef $(FINAL).odb scripts/port_timing.tcl $(MODEL_WRITER_SETTINGS) $(MACRO_LIBS)
 	@mkdir -p $$(@D)
 	SESSION=flat MODE=$(2) CORNER=$(3) SDC=$$< LIBERTY=$(KIT_LIB_DIR)/sky130_fd_sc_hd__$(3).lib \
-	  MACRO_LIBS="$(MACRO_LIBS)" DATABASE=$(FINAL).odb SPEF=$(HANDOFF_DIR)/spef/$(DESIGN).$(3).spef OUT=$$@ \
+	  MACRO_LIBS="$(MACRO_LIBS)" DATABASE=$(FINAL).odb SPEF=$(HANDOFF_DIR)/spef/$(DESIGN).$(3).spef \
+	  TIMER_SETTINGS=$(MODEL_WRITER_SETTINGS) OUT=$$@ \
 	  $(PNR) -exit scripts/port_timing.tcl > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; exit 1; }
 endef
 $(foreach grade,$(GRADES),$(foreach model,$(HANDOFF_MODELS),\

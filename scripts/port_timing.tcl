@@ -1,6 +1,6 @@
 # Slack at every signal port of the block, timed flat on the routed layout or through its Liberty model
 # Environment: SESSION (flat or model), MODE, CORNER, SDC (the hand-off SDC of the mode), OUT; for flat: LIBERTY,
-# MACRO_LIBS, DATABASE, SPEF; for model: MODEL, TOP_NETLIST
+# MACRO_LIBS, DATABASE, SPEF, TIMER_SETTINGS; for model: MODEL, TOP_NETLIST
 set session $::env(SESSION)
 
 # Design
@@ -11,6 +11,11 @@ if {$session eq "flat"} {
   }
   read_db $::env(DATABASE)
   read_spef $::env(SPEF)
+  # The flat session times the layout as sign-off's timer does, with the settings that the models are written with:
+  # the place-and-route tool's default times a gate's inputs that carry one signal as switching together, which
+  # made rd_last's earliest rising arrival at ss 77 ps earlier than sign-off's timer reads it on the same layout
+  # (run 127).
+  source $::env(TIMER_SETTINGS)
 } elseif {$session eq "model"} {
   read_liberty $::env(MODEL)
   read_verilog $::env(TOP_NETLIST)
