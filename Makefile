@@ -256,3 +256,13 @@ spare-table: $(LAYOUT_DIR)/final.def flow/spares.txt scripts/spare_table.py
 	$(PYTHON) scripts/spare_table.py flow/spares.txt $(LAYOUT_DIR)/final.def doc/spare_groups.inc
 
 .PHONY: spare-reach spare-slack spare-table
+
+# Endpoints whose setup and hold margins are both under the ECO's repair margins (0.15 and 0.08 ns), from the
+# timing tables of the grade's last sign-off run: a report, which fails only on a missing or unreadable table
+TIGHT_SETUP_NS ?= 0.15
+TIGHT_HOLD_NS ?= 0.08
+tight-endpoints:
+	$(PYTHON) scripts/tight_endpoints.py $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG_$(GRADE))))/timing \
+	  $(TIGHT_SETUP_NS) $(TIGHT_HOLD_NS)
+
+.PHONY: tight-endpoints

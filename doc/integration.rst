@@ -182,6 +182,29 @@ at ff in run 99. Flat timing of the same layout, in the place-and-route tool and
 delay (``rd_data[12]`` rising at ss without derates: 6.835 ns flat, 6.934 ns through the model
 before, 6.837 ns now). ``tools/README.rst`` names the setting.
 
+The flat sessions of ``make check-handoff`` take the same setting, so that both sides are timed as sign-off's timer
+times the layout. Under the place-and-route tool's default the flat side timed those gates' inputs as switching
+together, and on run 127's layout, the first built at 90 MHz with the readout select's gates on the hold path, the
+check failed on 29 readout hold slacks at each grade, ``rd_last`` rising at ss the largest (73 ps). Its earliest
+arrival at ss, on the same layout and parasitics, is:
+
+.. list-table:: ``rd_last`` rising, earliest arrival at ss with derates, run 127's layout
+   :header-rows: 1
+
+   * - Timing
+     - Arrival (ns)
+   * - Flat, place-and-route tool's default (inputs together)
+     - 6.1158
+   * - Flat, place-and-route tool, inputs one by one
+     - 6.1942
+   * - Flat, OpenROAD on sign-off's parasitics
+     - 6.1928
+   * - Through the 75 MHz model
+     - 6.1891
+
+The earlier arrival is not seen by sign-off's timer or by a chip's timer that reads the model; the port's hold slack
+at ss in sign-off is 2.71 ns, so it hides no failure.
+
 The model writer samples each output's delay at a few loads only: the port net's own capacitance (no external
 load) and loads of the driving cell's Liberty table up to its largest. The timer interpolates linearly between
 them, and a port driven by one inverting stage with a slow input edge bends between the points. In run 99
@@ -711,7 +734,7 @@ hold uncertainties that the grades share. ``make check-handoff-test`` plants a w
 sample bus budget in the rate_a views of each grade, and the LEF with a moved pin once. On run 115's layout (release
 1.1's) both passed, and the models read -10.0 to +2.8 ps against flat timing at both grades. On release 2.0's layout:
 
-.. list-table:: Models and SDCs against flat timing, make check-handoff on release 2.0's layout (run FIGURE_FROM_RUN)
+.. list-table:: Models and SDCs against flat timing, make check-handoff on release 2.0's layout (run 128)
    :header-rows: 1
 
    * - Grade
@@ -719,13 +742,13 @@ sample bus budget in the rate_a views of each grade, and the LEF with a moved pi
      - Largest difference at
      - Budgeted ports against the registers' distance (ps)
    * - 75 MHz
-     - FIGURE_FROM_RUN
-     - FIGURE_FROM_RUN
-     - FIGURE_FROM_RUN
+     - -10.1 to +3.2 (3,616 slacks at 907 ports in rate A and B, 3,620 at 908 in scan shift)
+     - ``at_time[59]`` setup at ss in scan shift; ``at_time[32]`` setup at tt
+     - within 0.004 at every mode and corner
    * - 90 MHz
-     - FIGURE_FROM_RUN
-     - FIGURE_FROM_RUN
-     - FIGURE_FROM_RUN
+     - -10.1 to +3.2, as at 75 MHz
+     - the same ports
+     - within 0.004 at every mode and corner
 
 From release 2.0 the GDS is written with fixed dates (1970-01-01 for the library and every cell), so two builds of
 one commit give the same checksum. Releases 1.x wrote the time of writing there. Run 115's final DEF streamed out

@@ -691,7 +691,11 @@ channel, where no ungated flop lies. There, 108 logic cells are more than 325 um
 placement of groups can put a group near both its logic and a leaf. A cover group placed beyond the clock bound
 therefore holds no spare flops: a fix there takes its flop from the nearest group that has one and pays the longer
 data wire, which the fix's own timing shows. The check accepts a cover group without flops and measures every
-group that has them. SPARE_CLOCKS_RESULT
+group that has them. On run 128's final layout the stage left six cover groups beyond the clock bound (``cover06``,
+``cover08``, ``cover09``, ``cover16``, ``cover25`` and ``cover39``), which hold no spare flops, and the check passed:
+52 groups and domains measured, every spare flop within 142.2 um of an ungated leaf of its domain (``cover22``, the
+farthest). The clocking group's flops lie 27.4 and 21.0 um from the clk_a and clk_b side buffers, and the register
+port's 11.7 um from a clk_reg leaf.
 
 **Distance bound.** A fix that uses a spare adds a detour to its path: the wire from the driving cell to the group
 and the wire back to the load. ``make spare-reach`` times such paths at ss, from a flop through the driving cell, a
@@ -714,14 +718,47 @@ signed-off layout (1.979 ns in run 108), and left the other half for the logic t
 step from estimates to extraction. With any gate of the group behind a drive-1 inverter that gave d = 200 um.
 
 At 90 MHz the layout is closed with little more than the repair margin to spare, so half of the worst slack would
-allow a fix almost nothing (SPARE_HALF_WORST), and a bound that small would take many
+allow a fix almost nothing (the worst clk_core register endpoint keeps 0.598 ns at ss in run 128, so half of it is
+0.30 ns, which the group's slowest gate spends within about 60 um), and a bound that small would take many
 times the groups. We keep the 1.0 ns allowance and the 200 um bound instead, and take the split in half
 over the endpoints that can use it: a fix fits the paths that keep at least twice the allowance at 90 MHz, and one
 that lands on any other path is timed one by one, as fixes behind weak drivers are. ``make spare-slack`` gives the
 distribution of setup slack over the clk_core register endpoints (flop data pins and SRAM inputs) at ss in rate A
 at 90 MHz from a routed layout with sign-off's parasitics:
 
-SPARE_SLACK_TABLE
+.. list-table:: Setup slack of 12,857 clk_core register and SRAM endpoints at ss, rate A at 90 MHz, run 128 (``make spare-slack``)
+   :header-rows: 1
+
+   * - Figure
+     - Slack (ns)
+   * - worst
+     - 0.598
+   * - 1%
+     - 1.659
+   * - 5%
+     - 2.427
+   * - 10%
+     - 3.333
+   * - 25%
+     - 5.963
+   * - median
+     - 7.449
+
+.. list-table:: Endpoints that keep twice a fix allowance, run 128
+   :header-rows: 1
+
+   * - Allowance (ns)
+     - Endpoints with twice its slack
+   * - 0.50
+     - 99.9%
+   * - 0.75
+     - 99.5%
+   * - 1.00
+     - 97.3%
+
+So a fix of 1.0 ns fits 97.3% of the endpoints outright. The tightest 5% lie in the phase units (185 endpoints),
+the dividers (157), the constant-fraction units (153), the accumulators (89), the tracking loop (26), the
+combiners (21), the drain (7), the period unit (4) and the registers (1).
 
 The tight endpoints are whole arithmetic stages (dividers, constant-fraction units, phase units and accumulators),
 so the share changes slowly with the allowance. An allowance of 0.5 ns would take in a few more endpoints but needs
