@@ -10,6 +10,7 @@ Ports, registers, resets and the rate-switch sequence are specified in :doc:`Ise
 Figures in these notes come from the layout of run 79 (commit 32a453f, the same final DEF as the signed-off run 78),
 either from that run's records or from ``make handoff`` and ``make check-handoff`` on it. Where a figure comes from
 another run, the text says so. A rebuilt layout needs them measured again (see `When the layout changes`_).
+Release 2.0's layout is that of run 128 (commit e5bc864), and the figures that move with the layout are that run's.
 
 Hand-off views
 --------------
@@ -48,8 +49,8 @@ other views serve both grades (see `Release 2.0`_).
    * - Parasitics
      - ``spef/isere_bam.CORNER.spef``
      - One SPEF for each of ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, extracted with the kit's
-       maximum, nominal and minimum RC rules and the kit's cut resistances, as sign-off extracts them. The files
-       equal sign-off's own parasitics of run 79.
+       maximum, nominal and minimum RC rules and the kit's cut resistances, as sign-off extracts them. In run 128
+       the files equal sign-off's own parasitics of both grades apart from the date in the header.
    * - Constraints
      - ``sdc/isere_bam.MODE.sdc``, ``sdc/isere_bam_90.MODE.sdc``
      - One plain SDC for each of ``rate_a``, ``rate_b``, ``scan_shift`` and ``scan_capture`` in each grade (see
@@ -62,7 +63,9 @@ other views serve both grades (see `Release 2.0`_).
 The run records are in ``runs/`` (table in ``runs/README.rst``). The hand-off GDS was not run through DRC and LVS
 again, since it differs from the signed-off GDS only by the unused cells and the blockage layer. The netlist with
 supply connections is written from the final database and is not the file that sign-off's LVS compared, though
-``make check-netlist`` shows that it holds the same cells and connections as the final DEF (run 111).
+the comparison of ``make check-netlist`` (``scripts/check_netlist.py``), run on the views of run 128, shows that it
+holds the same cells and connections as the final DEF (42,395 instances, 170,325 signal pins and 169,564 supply
+pins), and so does the netlist without them.
 
 Constraints
 -----------
@@ -79,8 +82,8 @@ neighbours' clocks arrive when the chip aligns them (see `Clock alignment`_). Th
 register and gives, for each corner, the mean and the register's own arrival, which differ by at most 5 ps. A chip
 that times the block flat can use the file as it stands. A chip that times the block through its Liberty model has
 no such pin, and should state each budget against the clock at our port instead, adding the mean arrival of the
-corner in question. For example, the sample bus in rate A at ss becomes 6.0 + 3.304 = 9.304 ns against ``clk_a``
-(run 111).
+corner in question. For example, the sample bus in rate A at ss becomes 6.0 + 3.350 = 9.350 ns against ``clk_a``
+(run 128).
 
 ``make check-handoff`` times the layout once under each hand-off SDC and once under the project's own constraints,
 at every corner, with the global derates at 1 so that the choice of reference register does not move the
@@ -135,13 +138,13 @@ constraints. Inputs are driven without a driving cell, so that their slew is zer
 * A model may read at most 5 ps more slack than flat timing. More slack could let the chip pass a path that fails
   on the layout, so this side gets a tenth of the 50 ps hold uncertainty. The inputs' arcs are taken at a table
   point (zero slew) and agree within 0.1 ps. The outputs' delay arcs are rebuilt from merged paths and come within
-  2.8 ps at 20 fF on run 111's layout (see below for other loads).
+  3.2 ps at 20 fF on run 128's layout (see below for other loads).
 * A model may read at most 60 ps less slack than flat timing. Less slack costs the chip margin and hides no
   failure. We allow 15% of rate A's 0.4 ns setup uncertainty, so a chip that times our ports through the model
   keeps at least 85% of its setup margin against the layout.
 
 The check also compares each model's temperature and voltage with its corner's name. On run 111's layout, that of
-release 1.1, it reads:
+release 1.1, it reads as below. Release 2.0's figures are in `Release 2.0`_.
 
 .. list-table:: Model against flat timing, make check-handoff on run 111's layout
    :header-rows: 1
@@ -253,8 +256,8 @@ Nothing in the writer's session moves the load points (``tools/README.rst`` give
 takes the curve out instead. The ECO gives every output whose driver is not a buffer a ``buf_8`` beside that
 driver (64 outputs), and the port's load then acts on a buffer's output stage, whose input edge it does not see.
 In run 106, before that step, ``at_time[5]`` and ``rd_data[27]`` read up to 10.1 ps more setup slack through the
-models than flat at ss. With it, every model is within 2.3 ps at 20 fF on run 108's layout and 2.8 ps on run 111's
-(table above).
+models than flat at ss. With it, every model is within 2.3 ps at 20 fF on run 108's layout, 2.8 ps on run 111's
+(table above) and 3.2 ps on run 128's.
 
 The check times the outputs at the SDC's 20 fF alone. We changed the SDC's load on all outputs and ran the check's
 two timing sessions again:
@@ -298,7 +301,7 @@ the first flop of a chain on the ``clk_reg`` tree, so it is a crossing there). A
 its arcs and cannot leave it out, and the model writer also drops exceptions with ``-to``. The model therefore reads
 too much slack on them:
 
-.. list-table:: Ports not timed through the model, setup slack (ns), make check-handoff on run 79's layout
+.. list-table:: Ports not timed through the model, setup slack (ns), make check-handoff on run 128's layout
    :header-rows: 1
 
    * - Port and mode
@@ -306,43 +309,54 @@ too much slack on them:
      - Flat, ss
      - Model, ss
      - Flat, ff
-   * - ``core_rst_n``, rate modes
+   * - ``core_rst_n``, rate_a at 75 MHz
      - 13.33 from the pin
-     - 12.14 (release), 11.72 (assertion)
-     - 13.18, no assertion arc
-     - 12.90, 12.78
-   * - ``reg_rst_n``, rate modes
+     - 12.44 (release), 12.07 (assertion)
+     - 12.88, no assertion arc
+     - 13.01, 12.92
+   * - ``reg_rst_n``, rate_a at 75 MHz
      - 13.33 from the pin
-     - 12.15, 11.78
-     - 13.19, no assertion arc
-     - 12.90, 12.79
+     - 12.38, 12.00
+     - 12.82, no assertion arc
+     - 12.99, 12.89
+   * - ``core_rst_n``, rate_b, and rate_a at 90 MHz
+     - 11.11 from the pin
+     - 10.22, 9.84
+     - 10.66, no assertion arc
+     - 10.79, 10.70
+   * - ``reg_rst_n``, rate_b, and rate_a at 90 MHz
+     - 11.11 from the pin
+     - 10.16, 9.77
+     - 10.60, no assertion arc
+     - 10.77, 10.67
    * - ``core_rst_n``, scan_shift
-     - 13.33 from the pin
-     - 2.93
-     - 5.68
-     - 9.63
+     - 11.11 from the pin
+     - 1.78
+     - 4.73
+     - 7.96
    * - ``reg_rst_n``, scan_shift
-     - 13.33 from the pin
-     - 10.73
-     - 11.02
-     - 12.40
+     - 11.11 from the pin
+     - 9.16
+     - 9.44
+     - 10.43
    * - ``scan_in[0]``, rate modes
      - 50.0 to ``clk_reg``
-     - 49.30
-     - 51.51
-     - 49.79
+     - 49.24
+     - 51.62
+     - 49.77
 
-In scan shift, ``core_rst_n`` reaches every core flop straight and takes up to 10.4 ns of its 13.33 ns bound
-inside the block at ss.
+Rate B and scan shift read the same at both grades. In scan shift, ``core_rst_n`` reaches every core flop straight
+and takes up to 9.3 ns of its 11.11 ns bound inside the block at ss.
 
 Clock alignment
 ---------------
 
 The chip must give each neighbour's clock the same arrival as our port registers, which is the source pin plus our
-insertion delay. Both sources share the tree below the glitch-free mux, and their paths to it match within 9 ps, so
+insertion delay. Both sources share the tree below the glitch-free mux, and their paths to it match within 4 ps, so
 one alignment serves both rates. The mean arrival is what the budgets count from. The latest sink and the match come
-from the clock report of run 111, the layout of release 1.1, and the mean arrivals from its hand-off SDCs.
-They move with the tree, so a new layout needs them again.
+from the clock report of run 128, the layout of release 2.0, and the mean arrivals from its hand-off SDCs. The
+90 MHz grade's clock report and SDC headers give the same figures, since one tree serves both grades. They move
+with the tree, so a new layout needs them again.
 
 .. list-table:: Clock arrival at the block's registers (ns)
    :header-rows: 1
@@ -353,40 +367,40 @@ They move with the tree, so a new layout needs them again.
      - ff
      - Source
    * - Mean arrival, ``clk_core`` from ``clk_a``
-     - 3.304
-     - 1.798
-     - 1.187
+     - 3.350
+     - 1.840
+     - 1.220
      - header of ``sdc/isere_bam.rate_a.sdc``
    * - Mean arrival, ``clk_core`` from ``clk_b``
-     - 3.297
-     - 1.793
-     - 1.184
+     - 3.346
+     - 1.837
+     - 1.217
      - header of ``sdc/isere_bam.rate_b.sdc``
    * - Mean arrival, ``clk_reg``
-     - 1.992
-     - 1.067
-     - 0.697
+     - 2.568
+     - 1.375
+     - 0.890
      - header of ``sdc/isere_bam.rate_a.sdc``
    * - Mean arrival, ``clk_scan`` (both trees)
-     - 2.890
-     - 1.590
-     - 1.056
+     - 2.939
+     - 1.634
+     - 1.090
      - header of ``sdc/isere_bam.scan_shift.sdc``
    * - Latest sink, from ``clk_a`` (limit 3.5)
-     - 3.331
-     - 1.861
-     - 1.287
-     - ``make clock-report``, run 111
+     - 3.453
+     - 1.989
+     - 1.381
+     - ``make clock-report``, run 128
    * - ``clk_a`` against ``clk_b`` source paths (limit 0.15)
-     - 0.009
-     - 0.006
-     - 0.005
-     - ``make clock-report``, run 111
+     - 0.004
+     - 0.003
+     - 0.003
+     - ``make clock-report``, run 128
    * - ``clk_core`` skew (limit 0.6)
-     - 0.328
-     - 0.161
-     - 0.130
-     - ``make clock-report``, run 111
+     - 0.387
+     - 0.244
+     - 0.195
+     - ``make clock-report``, run 128
 
 The timing models carry the same delays in their arcs, so a chip that times through them needs no latency of its
 own for our clock pins.
@@ -445,7 +459,8 @@ The pins are grouped by interface. Within a group they follow bit order, low bit
 spread evenly. Every pin is centred on a routing track of its layer and reaches 1 um into the die. Pins on vertical
 edges are met3 (1.0 by 0.3 um) and pins on horizontal edges are met2 (0.28 by 1.0 um). The pins on the notch's edges
 start 0.4 um inside the die, so the chip's router can reach them without a spacing error against the notch. The
-pin order file gives every pin's exact position. Here are the spans, as pin centres in the final DEF of run 79.
+pin order file gives every pin's exact position. Here are the spans, as pin centres in the final DEF of run 128,
+which are those of run 79.
 
 .. list-table::
    :header-rows: 1
@@ -537,7 +552,7 @@ vssd1, so the chip connects them to its vccd1 and vssd1. The grid is met1 rails 
 met5 straps. The supply pins are the met5 straps, 1.6 um wide and running east-west, which the LEF and the pin
 order file list one by one.
 
-.. list-table:: Supply straps on met5, final DEF of run 79
+.. list-table:: Supply straps on met5, final DEF of run 128 (as in run 79)
    :header-rows: 1
 
    * - Net
@@ -556,7 +571,8 @@ chip's straps when the block sits on a whole pitch. The pitch is one variable of
 and the chip team must give us its own value before the final run.
 
 Static IR drop inside the block is held to 2% on each rail, with 5 mW for each SRAM and the logic's power from the
-sustained-workload run. Sign-off measured 0.07% (1.3 mV) in run 78, with the supply fed at the block's met5 pins.
+sustained-workload run. The 90 MHz grade takes 6 mW for each SRAM. Sign-off of run 128 measured 0.074% (1.33 mV)
+at 75 MHz and 0.089% (1.59 mV) at 90 MHz, both on VSS, with the supply fed at the block's met5 pins.
 The chip's drop down to our straps adds to that, so the chip's grid must keep its own share apart from ours, and the
 drop with the chip's real bumps has not been measured.
 
@@ -624,14 +640,15 @@ path that starts or ends at an SRAM is an estimate at ss and ff. No port path pa
 registered inside the block, so the models' port arcs do not rest on that view. The paths that do are inside the
 block, and the chip sees them only through our sign-off:
 
-* the read, from the SRAM's falling clock edge to the read-data register, +4.12 ns of setup slack at ss in rate A
-  (the specification's budget, "SRAM read", expects 4.16),
-* every path into an SRAM's pins (address, data, mask and enables), worst +6.67 ns at ss in rate A, at an address
-  pin of a read port,
-* the SRAMs' 73.3 mW of the workload's 125.4 mW (run 78), which also comes from their typical view. The IR drop
-  takes 5 mW for each SRAM instead.
+* the read, from the SRAM's falling clock edge to the read-data register, +4.17 ns of setup slack at ss in rate A
+  (the specification's budget, "SRAM read", expects 4.16), and +3.06 ns at 90 MHz,
+* every path into an SRAM's pins (address, data, mask and enables), worst +5.25 ns at ss in rate A, at an address
+  pin of a read port (``addr1[5]``), and +3.03 ns at 90 MHz at the same pin,
+* the SRAMs' 73.3 mW of the workload's 123.2 mW at 75 MHz and 88.0 mW of 147.3 mW at 90 MHz (run 128), which also
+  come from their typical view. The IR drop takes 5 mW (75 MHz) or 6 mW (90 MHz) for each SRAM instead.
 
-The two slacks were timed on run 79's layout with the hand-off SDC of rate_a at ss.
+The two slacks were timed on run 128's layout with the hand-off SDCs of rate_a at ss, in OpenROAD with the hand-off
+SPEF, and agree with sign-off's own timing of run 128 within 0.1 ps.
 
 Spare cells
 -----------
@@ -723,16 +740,17 @@ grades, with clk_a at 11.111 ns beside the selected clock, as it runs on a machi
 hand-off SDCs differ only in the header line that names the grade. The budgets count from the mean clock arrival at
 our registers at both grades (see `Constraints`_), and one tree serves both, so the mean arrivals of
 `Clock alignment`_ hold for either. A model's arcs depend on the layout, the corner and the case analysis, not on the
-clock period or the budgets, so the two grades' models hold the same arcs. On run 115's layout every model of the
-90 MHz grade equalled its 75 MHz twin apart from the library name and, in rate_a at ff, one table entry 0.01 ps
-apart in its last digit. A chip that times through a model therefore takes its grade's budgets from that grade's
-SDC.
+clock period or the budgets, so the two grades' models hold the same arcs. On run 128's layout every model of the
+90 MHz grade equals its 75 MHz twin apart from the library name (on run 115's, one table entry of rate_a at ff was
+0.01 ps apart in its last digit). A chip that times through a model therefore takes its grade's budgets from that
+grade's SDC.
 
 ``make check-handoff`` times every model and SDC of each grade against flat timing of the routed layout at that
 grade, in ``check/75/`` and ``check/90/``, with the tolerances of `Timing models`_, which come from the setup and
 hold uncertainties that the grades share. ``make check-handoff-test`` plants a wrong-corner model and rate B's
 sample bus budget in the rate_a views of each grade, and the LEF with a moved pin once. On run 115's layout (release
-1.1's) both passed, and the models read -10.0 to +2.8 ps against flat timing at both grades. On release 2.0's layout:
+1.1's) both passed, and the models read -10.0 to +2.8 ps against flat timing at both grades. On release 2.0's layout
+both passed again:
 
 .. list-table:: Models and SDCs against flat timing, make check-handoff on release 2.0's layout (run 128)
    :header-rows: 1
