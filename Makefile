@@ -257,10 +257,11 @@ spare-table: $(LAYOUT_DIR)/final.def flow/spares.txt scripts/spare_table.py
 
 .PHONY: spare-reach spare-slack spare-table
 
-# Endpoints whose setup and hold margins are both under the ECO's repair margins (0.15 and 0.08 ns), from the
-# timing tables of the grade's last sign-off run: a report, which fails only on a missing or unreadable table
-TIGHT_SETUP_NS ?= 0.15
-TIGHT_HOLD_NS ?= 0.08
+# Endpoints whose setup and hold slacks are both under 0.2 ns, as the closing plan of the 90 MHz grade lists them
+# (the specification, "Closing plan"), from the timing tables of the grade's last sign-off run: a report, which
+# fails only on a missing or unreadable table
+TIGHT_SETUP_NS ?= 0.2
+TIGHT_HOLD_NS ?= 0.2
 tight-endpoints:
 	$(PYTHON) scripts/tight_endpoints.py $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG_$(GRADE))))/timing \
 	  $(TIGHT_SETUP_NS) $(TIGHT_HOLD_NS)

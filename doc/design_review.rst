@@ -342,14 +342,16 @@ rate B and scan for both grades, which meets the 75 MHz limits since their perio
      - The tree stage repairs setup with 0.3 ns of margin, and the ECO with 0.15 ns on the maximum RC rules that
        sign-off uses at ss, in rounds with the slew repair until both hold. Each hold repair keeps the same setup
        margin.
-     - REVIEW_RUN_MARGIN
+     - Runs 118 to 128. In run 128 the ECO's rounds ended at +0.402 ns on maximum RC, and sign-off read +0.403 ns
+       at 90 MHz.
    * - Half the worst register slack, the rule that gave a fix 1.0 ns and 200 um at 75 MHz, gives about 0.15 ns
        and 37 um once the grade is closed with 0.3 ns to spare: some 1,650 groups, 19% of the free core.
      - serious
      - The 1.0 ns allowance and the 200 um bound are kept for the paths that keep twice the allowance at 90 MHz, and a
        fix on any other path is timed one by one; ``make spare-slack`` gives the share (the specification, "Spare
        cells").
-     - REVIEW_RUN_SPARES
+     - ``make spare-slack`` on run 128: 97.3% of the clk_core register endpoints keep twice the 1.0 ns allowance;
+       ``make check-spares`` passed (farthest logic cell 196.5 um).
    * - The rule that a group holding a spare flop lies near an ungated leaf of that flop's domain had no distance
        and no domains. On run 115, 16 groups are more than 50 um from a ``clock_front_leaf``,
        ``clock_east_leaf`` or ``clock_east_segment`` pin, 7 more than 100 um and 3 more than 200 um (up to 307 um).
@@ -358,7 +360,8 @@ rate B and scan for both grades, which meets the 75 MHz limits since their perio
      - A 180 um bound, from one join taking at most 50 ps of the tree's insertion margin; each group's domains in the
        plan; segment nets left out, since they carry the inverted clock. A cover group placed beyond the bound holds
        no spare flops.
-     - REVIEW_RUN_LEAVES
+     - ``make check-spare-clocks`` and its bad inputs, run 128: every spare flop within 142.2 um of a leaf of its
+       domain; six cover groups hold no flops.
    * - The classes of failing paths were incomplete: on run 115 at 90 MHz seven more endpoints missed by up to
        0.08 ns (constant-fraction lanes from ``u_regs.scale`` and ``u_regs.delay_minus_one``, ``at_time[14]``,
        a phase index, ``u_regs.core_rdata[4]``), and the ``at_time`` outputs, the drain's push and the scan-shift
@@ -393,24 +396,26 @@ rate B and scan for both grades, which meets the 75 MHz limits since their perio
      - moderate
      - The bench takes clk_a's period as a setting, and every rate-switch run, the delay-annotated one included, runs
        at both grades.
-     - REVIEW_RUN_SWITCH
+     - ``make rate-switch``, ``rate-switch-final`` and their tests at both grades (run 128), and ``make -k
+       rate-switch-timed GRADE=90`` on run 128's build.
    * - The duty-cycle loss was given as 0.70 ns with no measure. On run 115 the falling edge reaches the SRAM clock
        pins 0.58 to 0.81 ns later than the rising edge at ss, leaving a low phase of 4.42 ns at 90 MHz. No clk_core
        flop uses the falling edge; the only falling-edge flops are the mux's pass flops on their own sources.
      - minor
      - The measured figures of each grade and corner go into the specification, from the duty-cycle report.
-     - REVIEW_RUN_DUTY
+     - ``make duty-cycle`` at both grades, run 128 (the specification, "The 90 MHz grade").
    * - "Hold does not depend on the period" holds except for half-cycle checks: the SRAM read's hold and the pass
        flops' removal move with the period, with 6.6 ns or more to spare.
      - minor
      - The specification says so, and the paths with both setup and hold margins under the repair margin are
        listed from each run.
-     - REVIEW_RUN_HOLD
+     - ``make tight-endpoints`` on run 128's sign-off of both grades: no endpoint has both slacks under 0.2 ns.
    * - The scan-shift reset bound tightens most, from +2.93 ns at 13.333 ns (run 79) to about +0.71 ns at
        11.111 ns, and the integration notes still gave 13.33 ns from the pin.
      - minor
      - The reset bound is watched as its own class, and the integration notes give 11.111 ns.
-     - REVIEW_RUN_RESET
+     - Sign-off of run 128: the scan-shift reset bound keeps +1.665 ns at ss (``core_rst_n`` to channel 3's
+       ``at_time[1]``).
    * - The interface gave clk_a at 75 MHz alone, and nothing stated the input duty cycle that the half-cycle paths
        assume.
      - minor

@@ -1369,6 +1369,46 @@ derived again from the slack at 90 MHz (1.0 ns and 200 um, for the paths that ke
 with a check that each group holding a spare flop lies within 180 um of an ungated clock leaf of that flop's
 domain.
 
+Results
+~~~~~~~
+
+Release 2.0's layout (run 128, code commit e5bc864) signs off both grades. The tree, hold and the layout are one for
+both, so only setup, power and IR drop differ:
+
+==========================================  ===========================  ===========================
+Figure                                      75 MHz                       90 MHz
+==========================================  ===========================  ===========================
+Sign-off                                    SIGNOFF PASS                 SIGNOFF PASS
+Worst setup slack at ss                     +1.515 ns (``at_time[38]``)  +0.403 ns (``at_time[38]``)
+Worst register-to-register setup at ss      +2.822 ns                    +0.600 ns
+Worst hold slack (ff)                       +0.110 ns                    +0.110 ns
+Workload power                              123.21 mW                    147.33 mW
+Static IR drop (5 and 6 mW per SRAM)        0.074%                       0.089%
+==========================================  ===========================  ===========================
+
+The classes of the closing plan ended as follows. Synthesis at the 90 MHz aim closed the accumulators, the tracking
+sum and the dividers, and no RTL change was needed: the worst register path is channel 3's accumulator at
++0.600 ns. The readout and arrival-time outputs meet their 5.59 ns budgets after the ECO's port drivers, with
+``at_time[38]`` the worst at +0.403 ns. No endpoint has both its setup and its hold slack under 0.2 ns in either
+configuration (``make tight-endpoints``).
+
+The tree measures 3.453 ns of insertion at ss (1.989 at tt, 1.381 at ff), 0.004 ns between the two source paths
+and 0.387 ns of clk_core skew (0.244 and 0.195). It has no falling-edge register on clk_core. Its falling edge lags
+the rising one by 0.75 ns at the SRAM clock pins at ss (0.31 at tt, 0.16 at ff), because the OR and the test mux
+fall more slowly than they rise. With on-chip variation the shortest phases at ss are:
+
+============================  =============  =============  =============  =============
+Pins at ss                    High, 75 MHz   Low, 75 MHz    High, 90 MHz   Low, 90 MHz
+============================  =============  =============  =============  =============
+SRAM clock pins (16)          6.910          5.540          5.799          4.429
+Clock gate latches (512)      7.047          5.620          5.936          4.509
+Rising-edge flops (12,446)    6.879          5.515          5.768          4.404
+============================  =============  =============  =============  =============
+
+The SRAM's pins need 0.978 ns high and 1.434 ns low, with the half-cycle read after the falling edge, so the
+90 MHz grade keeps 3.0 ns of low phase in hand, and no fix to the tree was needed. With clk_b the SRAM pins' low
+phase is 8.913 ns at ss (``make duty-cycle``).
+
 Size
 ----
 

@@ -1,4 +1,4 @@
-Runs 116 to 118: the 90 MHz grade
+Runs 116 to 126: the 90 MHz grade
 =================================
 
 Release 2.0 takes release 1.2's STATUS change into the RTL and signs off rate A at 90 MHz (clk_a 11.111 ns) on the
@@ -183,3 +183,5 @@ clocks, and at both grades the clock report, capture timing and zero-delay rate 
 inputs; ``check-spares`` failed as above; ``check-handoff`` failed at ss on three readout hold slacks that the
 models read 5.3 to 9.2 ps more optimistic than flat timing against a 5 ps tolerance. The duty-cycle check, the
 delay-annotated rate switch, the change-in-metal checks and the release runs were not run.
+
+Release 2.0 is built from a clean checkout in runs 127 and 128 (``127_release_2_0.rst``).

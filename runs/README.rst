@@ -10,10 +10,13 @@ Timing is the placement estimate before the clock tree (ideal clocks, slow corne
 variation): WNS is the worst setup slack in rate_a, TNS the total over all modes, hold the worst hold slack in any
 mode. Overflow is the share of the die over global-routing capacity and the total overflow of the router's
 congestion table, with met1 to met4 cut by 45%, 35%, 10% and 10%. Area is the placed standard-cell area with taps
-and its utilization of the core less the macros. Runs 30, 31, 70 to 79, 84 to 89 and 93 to 115 reach the clock tree and the GDS; for runs 70 to 79 WNS and hold are sign-off's worst
+and its utilization of the core less the macros. Runs 30, 31, 70 to 79, 84 to 89, 93 to 115, 117, 118 and 126 to 128 reach the clock tree and the GDS, and runs 119 to 125 stop in the ECO stage; for runs 70 to 79 WNS and hold are sign-off's worst
 slack on extracted wires and DRC is sign-off's marker count (record: ``70_whole_signoff.rst``). Their timing is
 with the built tree at the slow and fast corners, and run 31's on extracted wires. Run 60 times run 31's layout
-in scan capture alone, and its figures are that mode's. Run 83 stops at detailed placement, with timing from
+in scan capture alone, and its figures are that mode's. From run 116 the runs are at the 90 MHz grade: WNS and
+hold are sign-off's worst slack (90 MHz, and 75 MHz where given), or the ECO's own worst setup slack on maximum RC
+where the run stopped in the ECO stage, and area is sign-off's standard-cell area (with taps and utilization up to
+run 118). Run 83 stops at detailed placement, with timing from
 ``make timing-placed``, and gives one figure for each fraction width.
 
 .. list-table::
@@ -875,5 +878,135 @@ in scan capture alone, and its figures are that mode's. Run 83 stops at detailed
      - 0
      - 603,917 (42.5%)
      - d8b469b
+   * - 116
+     - release 1.1's layout (run 115) timed at 90 MHz on sign-off's parasitics
+     - timing only
+     - -1.022
+     - -17.16
+     -
+     -
+     -
+     - 603,917 (42.5%)
+     - d8b469b (layout)
+   * - 117
+     - first layout at 90 MHz: the folded RTL synthesized against the 90 MHz constraints
+     - GDS, sign-off
+     - -0.515
+     -
+     - 0.125
+     -
+     -
+     - 605,700 (42.5%)
+     - bcabb77
+   * - 118
+     - ECO repairs setup with slew in each round on maximum RC, far-spread leaves split, scan port buffers kept, repair margins 0.3 and 0.15 ns
+     - GDS, sign-off
+     - +0.544
+     - 0.00
+     - 0.109
+     -
+     -
+     - 605,728 (42.5%)
+     - 0c0b2b2
+   * - 119
+     - ECO rounds go on to eight (3 slew misses stay)
+     - ECO
+     - +0.322 (ECO, max RC)
+     -
+     -
+     -
+     -
+     -
+     - working copy before a014710
+   * - 120
+     - nets still over their slew limit routed again each round (1 miss stays)
+     - ECO
+     -
+     -
+     -
+     -
+     -
+     -
+     - working copy before a014710
+   * - 121
+     - make signoff from a clean checkout; one net left open, no final database
+     - ECO
+     - +0.165 (ECO, max RC)
+     -
+     -
+     -
+     -
+     -
+     - a014710
+   * - 122
+     - open nets routed again in the next round (stayed open)
+     - ECO
+     -
+     -
+     -
+     -
+     -
+     -
+     - 26bdf96
+   * - 123
+     - buffer on an open net swaps to its twin (stayed open)
+     - ECO
+     -
+     -
+     -
+     -
+     -
+     -
+     - f53ffab
+   * - 124
+     - buffer on an open net moves 30 um west (stayed open)
+     - ECO
+     - +0.195 (ECO, max RC)
+     -
+     -
+     -
+     -
+     -
+     - 78c4b8c
+   * - 125
+     - buffer on an open net moves four rows up (stayed open: its driver was a probe cell)
+     - ECO
+     -
+     -
+     -
+     -
+     -
+     -
+     - 5116b29
+   * - 126
+     - probe cells kept out of the ECO's repair; 90 MHz SIGNOFF PASS, 75 MHz failed its spare faults
+     - GDS, sign-off
+     - +0.406 (90 MHz), +1.735 (75 MHz)
+     - 0.00
+     - 0.112
+     -
+     - 0
+     -
+     - 216e1d6
+   * - 127
+     - spare cover groups also cover empty rows, dont-use list in every stage; clean checkout, sign-off stopped
+     - GDS
+     -
+     -
+     -
+     -
+     - 0
+     - 588,112
+     - 182cfa4
+   * - 128
+     - release 2.0: make signoff from a clean checkout, SIGNOFF PASS at both grades, every own check passing
+     - GDS, sign-off
+     - +0.403 (90 MHz), +1.515 (75 MHz)
+     - 0.00
+     - 0.110
+     -
+     - 0
+     - 588,112
+     - e5bc864
 
 The flow at commit e8964a0 is the arrangement of runs 09 and 13. The flow at commit c613925 is the arrangement of runs 20 and 33.
