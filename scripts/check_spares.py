@@ -302,10 +302,11 @@ def check_planned(instance, pin, net, planned, problems):
         problems.append(f"{instance} {pin}: on net {plain(net)}, planned {planned}")
 
 
-def check_groups(groups, macros, components, nets, pin_net, problems, used=None):
+def check_groups(groups, macros, components, nets, pin_net, problems, used=None, left_out=None):
     """Problems of the spare groups; returns the missing cell count and the complete groups with their cells.
 
     used gives, for each spare that a change has taken, its pins with the plain names of their planned nets.
+    left_out, a list, gets the flops of each cover group that holds none.
     """
     missing = 0
     complete = []
@@ -328,6 +329,8 @@ def check_groups(groups, macros, components, nets, pin_net, problems, used=None)
         flops = [(instance, master) for instance, master in members if "__sdf" in master]
         if group.startswith("cover") and flops and not any(instance in components for instance, master in flops):
             members = [(instance, master) for instance, master in members if "__sdf" not in master]
+            if left_out is not None:
+                left_out.extend(instance for instance, master in flops)
 
         # Cells
         # A group counts for the distance only when every cell of it is there, placed, with its planned master.
@@ -477,14 +480,18 @@ def check(plan_path, def_path, lef_paths):
     scale, components, nets, pin_net = read_def(def_path)
 
     problems = []
-    missing, complete = check_groups(groups, macros, components, nets, pin_net, problems)
+    left_out = []
+    missing, complete = check_groups(groups, macros, components, nets, pin_net, problems, left_out=left_out)
     logic, macro_count, physical = logic_cells(planned, macros, components, problems)
     print(f"check_spares: plan {plan_path}: {len(groups)} groups ({unit_count} units, {len(groups) - unit_count} "
           f"cover), {len(planned) - len(groups)} spare cells and {len(groups)} tie cells, bound {bound:g} um")
     print(f"check_spares: layout {def_path}: {len(components)} components, {len(logic)} logic cells, "
           f"{macro_count} macros, {physical} taps, fill, decap and diodes")
-    print(f"check_spares: {len(planned) - missing} of {len(planned)} planned cells found, {len(complete)} of "
-          f"{len(groups)} groups complete")
+    print(f"check_spares: {len(planned) - missing - len(left_out)} of {len(planned)} planned cells found, "
+          f"{len(complete)} of {len(groups)} groups complete")
+    if left_out:
+        print(f"check_spares: {plural(len(left_out), 'flop')} left out of cover groups beyond the clock bound, as the "
+              f"plan allows: {' '.join(left_out)}")
 
     centre = centre_function(macros, scale, components)
 
@@ -517,8 +524,8 @@ def check(plan_path, def_path, lef_paths):
               f"and tie cells missing, {len(complete)} of {len(groups)} groups complete, {reach} against "
               f"{bound:g} um")
         return 1
-    print(f"check_spares: PASS {len(groups)} groups, {len(planned)} cells tied and open, {reach} within "
-          f"{bound:g} um")
+    print(f"check_spares: PASS {len(groups)} groups, {len(planned) - len(left_out)} cells tied and open, {reach} "
+          f"within {bound:g} um")
     return 0
 
 
@@ -660,7 +667,8 @@ def check_eco(plan_path, def_path, lef_paths, eco_path, base_path, beyond_path):
     problems = [f"base layout: {problem}" for problem in base_problems]
 
     # Changed layout
-    missing, complete = check_groups(groups, macros, components, nets, pin_net, problems, used)
+    left_out = []
+    missing, complete = check_groups(groups, macros, components, nets, pin_net, problems, used, left_out)
     logic, macro_count, physical = logic_cells(planned, macros, components, problems)
     unused_complete = [(group, members) for group, members in complete if group not in used_groups]
     print(f"check_spares: plan {plan_path}: {len(groups)} groups ({unit_count} units, {len(groups) - unit_count} "
@@ -674,8 +682,11 @@ def check_eco(plan_path, def_path, lef_paths, eco_path, base_path, beyond_path):
           f"{base_reach}")
     print(f"check_spares: layout {def_path}: {len(components)} components, {len(logic)} logic cells, "
           f"{macro_count} macros, {physical} taps, fill, decap and diodes")
-    print(f"check_spares: {len(planned) - missing} of {len(planned)} planned cells found, {len(used)} used, "
-          f"{len(unused_complete)} of {len(groups)} groups complete and unused")
+    print(f"check_spares: {len(planned) - missing - len(left_out)} of {len(planned)} planned cells found, "
+          f"{len(used)} used, {len(unused_complete)} of {len(groups)} groups complete and unused")
+    if left_out:
+        print(f"check_spares: {plural(len(left_out), 'flop')} left out of cover groups beyond the clock bound, as the "
+              f"plan allows")
 
     # Spare and tie cells stay where they were
     for instance in planned:
@@ -783,7 +794,8 @@ def check_eco(plan_path, def_path, lef_paths, eco_path, base_path, beyond_path):
         print(f"check_spares: FAIL {plural(len(problems), 'problem')}, {missing} of {len(planned)} planned spare "
               f"and tie cells missing, {len(unused_complete)} of {len(groups)} groups complete and unused, {reach}")
         return 1
-    print(f"check_spares: PASS {len(planned) - len(groups) - len(used)} unused spares in place, tied and open, "
+    print(f"check_spares: PASS {len(planned) - len(groups) - len(used) - len(left_out)} unused spares in place, tied "
+          f"and open, "
           f"{len(groups)} tie cells in place, {len(used)} used spares and {len(moved)} moved pins as planned, {reach} "
           f"({plural(group_beyond, 'logic cell')} beyond {bound:g} um, reported)")
     return 0

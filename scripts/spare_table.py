@@ -31,6 +31,11 @@ def main():
     rows = []
     for group, kind, role in groups:
         names = [f"spare_{group}_{index}" for index in range(len(types[kind]))] + [f"spare_{group}_tie"]
+        # A cover group beyond the plan's clock bound holds no spare flops
+        flops = [f"spare_{group}_{index}" for index, cell in enumerate(types[kind]) if cell.startswith("sdf")]
+        if role == "cover" and flops and not any(name in places for name in flops):
+            names = [name for name in names if name not in flops]
+            kind = kind + ", no flops"
         missing = [name for name in names if name not in places]
         if missing:
             sys.exit(f"spare_table: {len(missing)} cells of group {group} are not placed in {def_path}")
