@@ -660,7 +660,9 @@ specification ("Spare cells") gives the cell mix with the reason for each cell, 
 groups were placed. Each group holds ``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``,
 ``inv_2``, ``inv_8``, ``buf_2``, ``buf_8``, ``dlygate4sd3_1``, one ``sdfrtp_2`` and one ``sdfxtp_2``, and the three
 register groups (``regport``, ``regs`` and ``clocking``) hold two more ``sdfrtp_2`` for a synchronizer. Member
-``i`` of group ``G`` is the instance ``spare_G_i``, in the order above, with the extra flops last.
+``i`` of group ``G`` is the instance ``spare_G_i``, in the order above, with the extra flops last. From release 2.0
+a cover group that lies beyond the clock bound holds no spare flops, so release 2.0's layout (run 128) holds 792
+of the 804 planned cells, six cover groups having 11 spares and the tie cell.
 
 Every input of a group is tied low by its own ``conb_1`` (``spare_G_tie``, net ``spare_G_low``), its HI pin and
 every output are open, and the flops are held in reset with their clocks low, so the spares draw only leakage and
@@ -669,8 +671,9 @@ needs to do nothing with them. A metal fix to the block is made, signed off and 
 of the block with the same base layers. The spare flops are scan flops off the chains, so the chains and the pin
 order do not change.
 
-The groups stand as follows in the final layout (``make spare-table``; the coordinates count from the block's
-origin at the southwest corner of its bounding box):
+The groups stand as follows in run 128's final layout (``make spare-table``; the coordinates count from the block's
+origin at the southwest corner of its bounding box). A cover group of type "logic, no flops" lies beyond the clock
+bound and holds no spare flops (the specification, "Spare cells"):
 
 .. include:: spare_groups.inc
 

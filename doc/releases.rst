@@ -40,6 +40,15 @@ so this page is the record. Any release can be rebuilt from its code commit, as 
      - SIGNOFF PASS, 32 checks, 3 of 3 faults of the change, record 17 of 17; hand-off check and netlist check
        passed on the change's views
      - STATUS write-one-to-clear and the sticky correction saturated bit, in metal alone on 1.1's base layers
+   * - 2.0
+     - e5bc864
+     - 9cd1ad6 (run 128's figures), and the commit after it with the release runs, the records and the hand-off
+       checksums
+     - run 128: SIGNOFF PASS for ``signoff/isere_bam.toml`` (75 MHz, 30 checks, 11 of 11 faults) and for
+       ``signoff/isere_bam_90.toml`` (90 MHz, 29 checks), lock compared, every own check passing at both grades
+     - SIGNOFF PASS for both: 31 checks, 14 of 14 faults and record 17 of 17 at 75 MHz; 30 checks and record 17 of
+       17 at 90 MHz; hand-off check and netlist check passed, and the timed rate switch at 90 MHz
+     - release 1.2's STATUS change in the RTL, and a second grade, rate A at 90 MHz, on the same netlist and layout
 
 In its code commit, release 1.2 is built by ``make signoff`` together with release 1.1, its sign-off configuration is
 ``signoff/isere_bam_eco.toml``, and its views come from ``make eco-handoff`` into ``build/eco/handoff``. Its
@@ -92,6 +101,23 @@ Release 1.2, whose ``make signoff`` also signs off release 1.1's layout::
   make eco-handoff
   make eco-check CHECK=check-handoff
   make eco-check CHECK=check-netlist
+
+Release 2.0, whose ``make signoff`` signs off both grades::
+
+  git worktree add ../isere_bam-2.0 e5bc864
+  cd ../isere_bam-2.0
+  ln -s /path/to/an/empty/folder build
+  make signoff SIGNOFF_FLAGS=--record
+  git checkout --detach 9cd1ad6
+  signoff run signoff/isere_bam.toml --release --out build/signoff/release-isere_bam
+  signoff run signoff/isere_bam_90.toml --release --out build/signoff/release-isere_bam_90
+  make -k rate-switch-timed rate-switch-timed-test GRADE=90
+  make handoff
+  make check-handoff check-handoff-test check-netlist check-netlist-test
+
+``--record`` rewrites ``runs/signoff.csv`` in the worktree, so undo that change before checking out the record
+commit. Release 2.0 was built this way twice, in runs 127 and 128, and the final DEF, the final GDS and the hand-off
+GDS came out equal byte for byte.
 
 Note that ``make -n signoff`` is not a dry run of the sign-off: make runs every recipe line that calls make again,
 even with ``-n``, and the sign-off command stands on such a line. The dry runs below had a stub ahead of
@@ -225,3 +251,38 @@ Release 1.2 (run 115's build)::
   a0b7811d603657eb9624b6e74e7e6e970b96868e6b173e13a5d88b914b3fade5  lib/isere_bam.rate_b.ff_n40C_1v95.lib
   1e87c601247950dad87991088ea0e0ddce7e18e436526af23bb853c95638b799  lib/isere_bam.scan_shift.ss_100C_1v60.lib
   4dc3d346368817bb3506bce183df9198ff68835c134dcebec551ebfa18fcfc94  lib/isere_bam.scan_shift.ff_n40C_1v95.lib
+
+Release 2.0 (run 128's build)::
+
+  8a911ed5d67a99edbb06f5842c563bdf82af0a612c9f9076dba5afdac106eb7f  isere_bam.gds
+  b53d2dafb7d36cad5267c1ca1faee480a37bae53a861626bf0aaee5a246eb146  isere_bam.lef
+  357af745524a0100ef58ea8c2d0c3a23841f69423e6a13ab9ce70b7eff8870ae  isere_bam.pins
+  51f71ddf31f68cc46452d1b8103d4d9c0872e52e1d41cbb19eec74598ab1e6d9  isere_bam.v
+  195e8729e810eb82a4844129e4438d1df278a16fb0890607e07bcad89a04d639  isere_bam.pg.v
+  1f3cf22c47e5aab89df36e4c09f91bd738eac34ef9c3496d2889f23e96b99a9a  spef/isere_bam.ss_100C_1v60.spef
+  e566bdd47eb7ba4f8e615198a2ef370b21947467db69a8d56abf79e6bd0c70c2  spef/isere_bam.tt_025C_1v80.spef
+  f6e19ae448ca00c1369a85eb6a3763bb841f40c1f475889cc5de5b3df37ed2ab  spef/isere_bam.ff_n40C_1v95.spef
+  5601fceda6adadcde0ccb720328ddb4e12ba10b189d2879aefe9ea2e9496b25d  sdc/isere_bam.rate_a.sdc
+  02b112ab4d9baa035d9481f11726aea32fe7b883f63a65d04c31dece9f653e32  sdc/isere_bam.rate_b.sdc
+  e4472704ca2c345f2a570eb160ee305bc11fcb5477e5ff24ea9413f1eb3e3667  sdc/isere_bam.scan_shift.sdc
+  7bc623153968d7c7ad6f27cd8d6a9061dc4e2341ea3af964550439f99e825c81  sdc/isere_bam.scan_capture.sdc
+  9b3551b535c3ce5b4aeaaae0af4ee37573701ae3aef2805a7ef684d491c9a14f  sdc/isere_bam_90.rate_a.sdc
+  8d6e3b0df3f6aa3ed5422ba052e6666571a88f33cc138a058efa8ac54b23ff59  sdc/isere_bam_90.rate_b.sdc
+  7b9721fe02d78a1e59a8e6ac4c4b80ee967dd8fbaf6de62a44b4bb544cffaae9  sdc/isere_bam_90.scan_shift.sdc
+  804b185de72202edc4b4f9852d5deb78d6715086cf7184bdccb5f27b401812d2  sdc/isere_bam_90.scan_capture.sdc
+  82290bca90402eac0d5dea5723fbe828bce5b830443c85ec683046a0b09d1ae5  lib/isere_bam.rate_a.ss_100C_1v60.lib
+  088125f8b81543ce945fc0b9527babf119c05f16d000b6deea8b3c7ce3fc1b15  lib/isere_bam.rate_b.ss_100C_1v60.lib
+  1b968e9a87a207251828f5c7777b575cfefc344e3ba9d434f4ab9e67e3cde6ab  lib/isere_bam.rate_a.tt_025C_1v80.lib
+  cf844ccf19b07a6bbc13cfabd53b4702a1eb65cf415d5ab1cf3d60dad8b8db81  lib/isere_bam.rate_b.tt_025C_1v80.lib
+  cf9a8974fed75807402ba8c7efe520c46314dd19a4518195de52bf1cddfb5479  lib/isere_bam.rate_a.ff_n40C_1v95.lib
+  37a3b2ca88f01f09706c5116e310eba0f3104e842df9ba9b2f8c02c0610620b2  lib/isere_bam.rate_b.ff_n40C_1v95.lib
+  b15e48c845ec40461e604c1c5daa4a9f8bf0a06e30041187d04f8a6706f9944f  lib/isere_bam.scan_shift.ss_100C_1v60.lib
+  f81cf609f6988ebd940716fd1a68de0bd780f4e338a64502bfcc4ed058b54d0d  lib/isere_bam.scan_shift.ff_n40C_1v95.lib
+  2071f4d6520bf2740a8f1e5c8466af8db830e420bdf4c13e04c7330190c17000  lib/isere_bam_90.rate_a.ss_100C_1v60.lib
+  1d04a7d37e779928ff67d35d481412168fa2ab1d5546a108268c22649af0000f  lib/isere_bam_90.rate_b.ss_100C_1v60.lib
+  b27d6189a8d8ccf39d668a6c6a169c5db72b0f3798b98afade50a800541637e5  lib/isere_bam_90.rate_a.tt_025C_1v80.lib
+  aa0d2f2a745cbf3d807bb5debd278cf860faaa15031659c4b373990d8075beaa  lib/isere_bam_90.rate_b.tt_025C_1v80.lib
+  3030eb5bc4e491cdcc46af9a7dd27d39b5b084024ba788820ef6b8fffadc981c  lib/isere_bam_90.rate_a.ff_n40C_1v95.lib
+  afc22b0b58835a790dc3053da212898eaca900de2d1bbe824ee1bf43084dbece  lib/isere_bam_90.rate_b.ff_n40C_1v95.lib
+  99329d0b543287033272805661472c9d7f6afc942c6e983992f152c1f6be7b3d  lib/isere_bam_90.scan_shift.ss_100C_1v60.lib
+  f6ea3a6ac4aafb1e86c0b4677ba4af49828cad6ea8c4e8786ca0066488b718e1  lib/isere_bam_90.scan_shift.ff_n40C_1v95.lib

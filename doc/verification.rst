@@ -926,3 +926,101 @@ proved equivalent:
 * ``error_stage`` stuck at 0 for ``drift_late`` loads the pending late drift at a turn error. Once a turn's
   update is made, the next turn's slot 0 loads the same value, so we see no turn error that comes between the
   two.
+
+Release 2.0
+-----------
+
+Release 2.0 takes release 1.2's STATUS change into the sources, so the bench, the memory model and the reference
+model are release 1.2's, and the sign-off command's lock compares them with the locked copies. The bench fixes every
+port's cycle behaviour for the 90 MHz grade as for 75 MHz: latency 8 cycles, one result per channel per cycle and
+every STATUS read. In run 128 both configurations passed the bench on the RTL and both netlists, with 100% of lines,
+99.7% of branches and every mutant caught.
+
+The grade added checks whose figure depends on clk_a's period, and these run for each grade (``GRADE=75`` or
+``GRADE=90``). Each was seen to fail on its bad input in run 128:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 22 18
+
+   * - Check
+     - What it measures
+     - Bad input
+     - Run 128
+   * - ``make duty-cycle``
+     - High and low phase of clk_core at the SRAM clock pins, the clock gate latches, any falling-edge register
+       and the mux's own registers, at ss, tt and ff, for clk_a at the grade's period and for clk_b, against each
+       pin's pulse width and the half-cycle SRAM reads
+     - an SRAM whose pulse width is half the 75 MHz period
+     - passed at both grades; shortest low phase at the SRAM pins 4.429 ns at 90 MHz (ss)
+   * - ``make clock-report``, ``make capture-timing``
+     - The tree's insertion, source paths and skew, and scan capture between the trees, with the grade's clk_a
+     - a late clk_core tree; capture constraints slower than a 10 ns grade
+     - passed at both grades
+   * - ``make rate-switch``, ``rate-switch-final``
+     - 50 switches at random phases with zero delay, shortest clk_core pulse against half of clk_a's period,
+       banks against the model
+     - the ungated mux
+     - passed at both grades; shortest pulse 6.667 ns (75 MHz) and 5.556 ns (90 MHz), 52 frames
+   * - ``make -k rate-switch-timed GRADE=90``
+     - The same with the routed delays of ss and ff
+     - the ungated mux at ff
+     - passed at ss and ff: no phase shorter than clk_a gave alone, 52 frames; the bad input failed with a
+       0.594 ns high phase
+   * - ``make check-spare-clocks``
+     - Every group that holds a spare flop within 180 um of an ungated leaf of each of its flops' domains
+     - a spare flop moved into the notch; a gated table leaf named as a front leaf
+     - passed; farthest 142.2 um
+   * - ``make check-handoff``
+     - Each grade's models and SDCs against flat timing of the layout at that grade
+     - a wrong-corner model and rate B's sample bus budget in each grade's rate_a views; a moved LEF pin
+     - passed; models -10.1 to +3.2 ps against flat
+
+With routed delays at 90 MHz (``make -k rate-switch-timed GRADE=90`` on run 128's build) the switch gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss (1.60 V, 100 C)
+     - ff (1.95 V, -40 C)
+   * - clk_core phases at the mux output, shortest high and low
+     - 6.077 and 5.035 ns
+     - 5.670 and 5.442 ns
+   * - clk_core phases at the far leaf, shortest high and low
+     - 6.231 and 4.881 ns
+     - 5.685 and 5.427 ns
+   * - Shortest phase next to a switch (mux output, far leaf)
+     - 5.035 and 4.881 ns
+     - 5.442 and 5.427 ns
+   * - Rising edge from the mux output to the far leaf
+     - 2.689 ns
+     - 1.021 ns
+   * - clk_core low across a switch, at the mux output
+     - 20.0 to 55.2 ns
+     - 20.2 to 54.3 ns
+   * - Frames matched after 50 switches
+     - 52 (106,548 words)
+     - 52 (106,548 words)
+   * - Timing check violations, all on synchronizer first stages
+     - 306 setup (status, request, paused and enable synchronizers)
+     - 34 setup (status and request synchronizers)
+
+No switch gave a phase shorter than clk_a gives alone. The low phase with delays is shorter than half of 11.111 ns,
+as at 75 MHz, since the tree's falling edge lags; the half-period rule is judged in the zero-delay runs, and the
+lost phase is measured by ``make duty-cycle``.
+
+The hand-off check's flat sessions time the layout as sign-off's timer does, with the model writer's settings. On
+run 127's layout the place-and-route tool's default, which times a gate's inputs that carry one signal as switching
+together, read ``rd_last``'s earliest arrival at ss 77 ps earlier than sign-off's timer and the model, and the check
+failed on 29 readout hold slacks at each grade (``runs/127_release_2_0.rst``).
+
+``make tight-endpoints`` is a report, not a check: it lists the endpoints whose setup and hold slack in a sign-off
+run are both under 0.2 ns, as the grade's closing plan asks. On run 128 there are none at either grade.
+
+What is still not covered:
+
+* The timed rate switch runs by hand after a sign-off run, at 90 MHz on run 128's build; at 75 MHz it last ran on
+  release 1.2's layout (run 115).
+* The duty-cycle check measures static phases with on-chip variation; the timed rate switch is the only
+  simulation that sees the lost low phase, and it judges a phase only against what clk_a gave alone.
