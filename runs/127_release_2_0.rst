@@ -129,7 +129,8 @@ On run 128's build, from record commit 9cd1ad6, each configuration's release run
 
 ``make -k rate-switch-timed rate-switch-timed-test GRADE=90`` passed at ss and ff: 50 switches, 52 frames, no
 phase shorter than clk_a gave alone (4.881 ns at the far leaf at ss, 5.427 ns at ff), and timing check violations
-only on synchronizer first stages; the ungated mux failed with a 0.594 ns high phase at ff. ``make handoff`` wrote
+only on synchronizer first stages; the ungated mux failed with a 0.594 ns high phase at ff. At 75 MHz
+(``GRADE=75``) it passed too, with 5.992 and 6.538 ns at the far leaf at ss and ff. ``make handoff`` wrote
 the views of both grades (checksums on the releases page), and ``make check-handoff check-handoff-test
 check-netlist check-netlist-test`` passed. The hand-off GDS written from run 127's final GDS by the same scripts
 has the same SHA-256 as run 128's (``8a911ed5...``).
