@@ -267,3 +267,11 @@ tight-endpoints:
 	  $(TIGHT_SETUP_NS) $(TIGHT_HOLD_NS)
 
 .PHONY: tight-endpoints
+
+# Workload power by class, by unit and by SRAM port, from the last sign-off run of each grade and the routed
+# netlist: a report, which fails on a missing or unreadable input
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py $(foreach grade,$(GRADES), \
+	  $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG_$(grade)))) $(LAYOUT_DIR)/final.v)
+
+.PHONY: power-breakdown

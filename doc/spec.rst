@@ -254,9 +254,11 @@ on, 12,874 scan flops form 16 chains of 799 to 805, and a walking one left every
 Chains are kept within one tree. Where a chain must pass from the clk_reg tree to the clk_core tree it goes through
 a lockup latch (``sky130_fd_sc_hd__dlxtn``). No chain ends on a synchronizer's first stage.
 
-Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells with their test enable on ``scan_en``. Every calibration table
-entry has its own gate, 512 in all, and each gate replaces the load-enable muxes of the entry's 16 flops. The gates
-are leaves of the tree and set its depth, so their drive strength matters (see `Clock tree budget`_).
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells with their test enable on ``scan_en``, 528 in all. Every
+calibration table entry has its own gate, 512 in all, and each gate replaces the load-enable muxes of the entry's
+16 flops. The gates are leaves of the tree and set its depth, so their drive strength matters (see `Clock tree
+budget`_). From release 2.1 each SRAM port's clock pin has a gate of its own too, 16 in all, which passes clk_core
+only while the port is selected and in the cycle after (see `Memory port gates`_).
 
 In scan capture (``test_mode`` 1, ``scan_en`` 0) clk_scan drives both trees, and paths between the clk_reg and
 clk_core trees are then timed on one clock. A capture-mode timing run checks them at every corner
@@ -1408,6 +1410,122 @@ Rising-edge flops (12,446)    6.879          5.515          5.768          4.404
 The SRAM's pins need 0.978 ns high and 1.434 ns low, with the half-cycle read after the falling edge, so the
 90 MHz grade keeps 3.0 ns of low phase in hand, and no fix to the tree was needed. With clk_b the SRAM pins' low
 phase is 8.913 ns at ss (``make duty-cycle``).
+
+Power
+-----
+
+Workload power is sign-off's power figure: the routed netlist at tt with extracted wires, and the activity of a
+gate-level simulation of the bench's workload. The SRAMs' figure adds 5 mW per macro at 75 MHz and 6 mW at 90 MHz
+to the Liberty view's own, as the limits set it. From release 2.1 the targets are 108.0 mW at 75 MHz and 129.5 mW
+at 90 MHz, 12% below release 2.0 (run 128), with every other limit of both grades unchanged. They stand as goals
+on ``power_mw`` in ``signoff/isere_bam.toml`` and ``signoff/isere_bam_90.toml``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+By class, from sign-off's figures of run 128 (``make power-breakdown``):
+
+=================================  ================  ================
+Class                              75 MHz (mW)       90 MHz (mW)
+=================================  ================  ================
+Clock                              13.72             16.43
+Sequential                         19.88             23.66
+Combinational                      16.29             19.28
+SRAMs, Liberty view                33.33             39.96
+SRAMs, limits' allowance           40.00             48.00
+Leakage (within the above)         0.14              0.14
+Total                              123.21            147.33
+=================================  ================  ================
+
+The SRAM's view charges 13.81 pJ for each rise and each fall of ``clk0`` and of ``clk1``, whether the port is
+selected or not. The sixteen macro clock pins run on every clk_core edge, so they take 33.08 mW at 75 MHz and
+39.69 mW at 90 MHz, more than the rest of the logic's clock, sequential and combinational power together. The
+workload selects each port for only 33 to 39% of its cycles: the write port while its bank accumulates, the read
+port for the accumulator's reads and the drain.
+
+By unit, without the limits' allowance (cells without a module name count with the first register that they
+drive):
+
+=================================  ==========  ==========
+Unit (four channels together)      75 MHz      90 MHz
+=================================  ==========  ==========
+SRAM clock pins, 16                33.08       39.69
+Clock tree (buffers, inverters)    12.62       15.11
+Averaging logic                    8.05        9.53
+Front ends                         6.01        7.09
+Phase tables                       5.85        7.08
+Dividers                           4.98        5.87
+Drain                              2.67        3.23
+Bank read registers                2.02        2.43
+Combiners                          1.99        2.34
+Ports (output drivers)             1.78        2.07
+Phase table gates, 512             1.05        1.26
+Registers (``u_regs``)             0.99        1.19
+Bank period                        0.90        1.07
+Tracking                           0.54        0.65
+The rest                           0.68        0.74
+Total                              83.21       99.33
+=================================  ==========  ==========
+
+Each SRAM port takes 2.07 mW at 75 MHz and 2.48 mW at 90 MHz. Of the total, 14.49 mW (75 MHz) sits in unnamed
+cells that were given to a unit by the register they drive.
+
+Levers
+~~~~~~
+
+Each lever with its saving estimated from run 128's breakdown:
+
+==========================================================  ==================  ==================  ==========
+Lever                                                       Saving, 75 MHz      Saving, 90 MHz      Taken
+==========================================================  ==================  ==================  ==========
+Each SRAM port clocked only while selected, and one cycle   20.7 mW             25.4 mW             yes
+after (16 gates)
+Bank read registers gated by the read one cycle earlier     under 0.3 mW        under 0.4 mW        no
+(256 flops)
+Tree drivers sized down or fewer, 512 table gates at        part of 13.7 mW     part of 16.5 mW     no
+drive 2
+Logic sized down where both grades keep setup margin        part of 16.3 mW     part of 19.6 mW     no
+==========================================================  ==================  ==================  ==========
+
+The port gates alone reach both targets with margin (about 102.6 and 122.0 mW, 5 and 7 mW inside), so they are the
+only change. The bank read registers are the tree's latest sinks at ss, so a gate in front of them would cost
+insertion for a fraction of a milliwatt. The tree and logic levers are left for a later release.
+
+Memory port gates
+~~~~~~~~~~~~~~~~~
+
+Each ``bam_sram`` has two ``bam_clock_gate`` cells (``sky130_fd_sc_hd__sdlclkp_4`` after the tree stage), one for
+each port's clock pin. A gate's enable is its port's select (the inverse of ``csb0`` or ``csb1``) or the select of
+the cycle before, held in a register of the bank. The selects themselves come from registers through one AND and
+one OR. The latch opens while the gate's clock is low, so an enable set up in cycle N passes edge N + 1, the edge at
+which the macro samples the same select.
+
+The one extra edge after the last selected cycle lets the macro latch the deselect and end its access. Without it
+a port would be left in its last access while its clock stays low. The bench's model of the macro shows the effect
+on port 0: it keeps the last write's collision flag, so a later read of that word on port 1 gives unknown data, and
+the bench failed in five tests with gates that followed the select alone. The extra edges cost little, because the
+workload selects each port in long runs (about 11,000 runs a second for each port at 75 MHz).
+
+While port 1's clock is stopped the macro keeps its last read data at ``dout1``. The bank's read register samples
+it on every edge as before, and its value is used only in the cycle after a read, by the accumulator's add or the
+drain. Without the gates the macro's data after an unselected edge was unknown, so no user can depend on it.
+
+In scan shift ``scan_en`` opens every gate, so the macros are clocked as before. In scan capture the gates follow
+the selects, which come from scan flops.
+
+Gates in the tree
+~~~~~~~~~~~~~~~~~
+
+The gates take the place of the east branch's memory leaves. Before, each macro pin hung on an inverting leaf
+(``clkinv_4``) under an east segment inverter, 0.53 ns from the rib's net to the pin at ss in run 128 on the pins
+without a delay cell. A gate passes the clock uninverted, so it hangs straight on the rib, beside the segments, and
+stands in the horizontal channel beside its pin as the leaf did. The slow Liberty gives ``sdlclkp_4`` 0.45 to
+0.50 ns at an input slew of 0.6 ns into one pin and 20 um of wire, so the macro pins arrive no later than before.
+The delay-target step pads a gate's clock input as it padded the leaf inverters. The latest sinks at ss stay the
+bank read registers, and the aim is to end with at least 0.1 ns of insertion margin.
+
+The gate's enable is checked against the clock at the gate, about 0.5 ns ahead of the macro pin. The enable leaves
+its registers about 0.8 ns after their clock edge at ss, against a period of 11.1 ns at 90 MHz.
 
 Size
 ----
