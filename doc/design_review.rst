@@ -421,3 +421,142 @@ rate B and scan for both grades, which meets the 75 MHz limits since their perio
      - minor
      - The interface gives both grades and the duty cycle that the half-cycle paths allow.
      - The interface, "Clocks".
+
+Release 2.1 power
+-----------------
+
+The plan for release 2.1 (the specification, "Power" and "Scan and clock gating") was reviewed before its first
+change to the RTL or the flow, by a reader who had no part in it and who had the release's targets, the
+specification and the plan with its draft RTL and clock tree stage. The cases were worked through the draft RTL, run
+128's routed layout and its sign-off reports at both grades, the kit's Liberty, the memory's own netlist and model,
+and the tree stage of the draft's first layout. The bench was run on the draft and on variants of it, each with a
+monitor in ``bam_sram`` that reports a port whose clock stops while the port is still selected. The draft passes
+the bench (18 of 18 items). Figures at the memory's pins rest on its typical-only view and are estimates.
+Equivalence, the scan shift, four-state and rate-switch simulations and the draft's routed layout were not checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 32 24
+
+   * - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - The gate's enable at 90 MHz and ss. The gate hangs on an east rib, ahead of its macro pin, and its enable
+       comes from registers on east leaves through the select logic. The plan has the enable 0.8 ns after the edge,
+       but the latest select (``u_period.accumulate_bank`` through the drain's bank select) reaches channel 1's
+       bank 0 ``csb1`` 5.26 ns after its clock in run 128.
+     - none
+     - None needed. That pin keeps 5.195 ns of setup at 90 MHz. The gate takes the same select behind one more OR,
+       is clocked up to 0.8 ns earlier than the pin and needs up to 0.42 ns of setup against the macro's
+       0.103 ns, so about 4 ns remain. Hold at ff gains, since the gate is clocked before the registers. The text
+       gives this path in place of the 0.8 ns.
+     - To be run: sign-off setup and hold of both configurations, which checks the gates' enables as it checks
+       the table gates', and ``make capture-timing``.
+   * - The half-cycle read and the duty cycle behind a gate. The gate's latch is closed while its clock is high,
+       so each pulse passes whole or not at all. Its falling output lags its rising one by 0.05 to 0.07 ns at ss
+       (slow Liberty, 0.45 to 0.6 ns input slew, 11 fF), where the two inverters that it replaces lag by about
+       0.01 ns. The plan's 0.45 to 0.50 ns is the rising edge, and the falling edge takes up to 0.57 ns.
+     - none
+     - None needed. Run 128 at 90 MHz and ss has a low phase of 4.429 ns at the SRAM pins against 1.434 ns
+       needed, and the half-cycle read keeps 3.056 ns, so about 4.37 and 2.99 ns remain.
+     - To be run: ``make duty-cycle`` at both grades on the first layout with the gates. Its walk passes through
+       clock gates to the 16 macro pins.
+   * - Hold at ff on the SRAM inputs with the macro clock through a gate. The worst in run 128 is +0.198 ns
+       (channel 2's bank 1 ``addr0[8]`` from ``write_slot_q[8]``) in all three modes. At ff the gate takes 0.11
+       to 0.12 ns against 0.07 to 0.12 ns for the two inverters that it replaces (fast Liberty, 0.1 to 0.2 ns
+       slew, 11 fF), so the pins move by a few tens of picoseconds at most.
+     - none
+     - None needed. Hold repair at ff runs after the tree as before. At the gates' own enables the launching
+       registers are clocked about 0.25 ns after the gate at ff.
+     - To be run: sign-off hold at ff in rate_a, rate_b and scan_shift for both configurations.
+   * - A core reset or a chip reset asserted in a selected run clears the select and the last-cycle register at
+       once, so the port never gets the edge that latches its deselect. The memory's netlist keeps the word line
+       on, and on port 0 the write drivers, while the clock stays low after a selected edge. In ``reset_core``
+       (rate B) the first core reset left port 1 of channel 0's bank 0 held on slot 340 for 2,213 cycles and
+       port 0 of bank 1 in every channel held on slot 343 for 4,264 cycles, and port 0 of channel 0's bank 0
+       then wrote slot 340 while port 1 still held it. The second reset there, and the short core reset in scan
+       capture in ``reset_reg``, held both ports of one bank in every channel to the end of the test. At power-up
+       the draft leaves each port as it wakes until its first access. The register-port reset alone, the bank
+       swaps and the rate switches, forced ones included, left no port held.
+     - serious
+     - The two last-cycle registers are set by the reset (reset value 1). Every gate then stays open through a
+       reset and for one edge after it, and each port latches the deselect that its reset select registers
+       already drive. A reset's assertion still races the macro clock as it races ``csb`` in release 2.0, and no
+       bank is read after a reset before the first turn has written it.
+     - Bench variant with that change and the monitor: 18 of 18 items pass and no port is left selected. The
+       draft passes the bench too, so the bench alone does not cover the fault. ``make memory-gates`` (one bank's
+       RTL, 331 resets in both clock phases, 246 of them in a cycle that owed an extra edge) passes, and
+       ``make memory-gates-test`` fails on a bank whose last-cycle registers reset to 0 (1,443 edge counts and one
+       read of an open write). To be run: ``make reset-x``.
+   * - Scan shift and capture through the new gates. In shift, ``scan_en`` on the test enable opens all 16, so
+       clk_scan reaches the macros on every edge as in release 2.0, and the scan enable stage takes the test
+       enables into its tree with every other enable pin. In capture the enables come from scan flops
+       (``write_q``, ``read_q``, the drain's read enables and the 16 new last-cycle flops). The new flops add
+       one flop to each chain on average, against the limit of 850.
+     - none
+     - None.
+     - To be run: ``make scan-shift`` on the placed netlist and ``make capture-timing``.
+   * - The glitch-free mux ahead of the gates. A gate cannot shorten a clk_core pulse, since its latch is closed
+       while the clock is high, and the mux gives only whole phases of one source (shortest 6.667 ns, and 5.556 ns
+       at 90 MHz, in the rate-switch simulations). The only asynchronous change of an enable is a core reset's
+       assertion, which the row on resets covers.
+     - none
+     - None. The new latches need 0.377 ns of low phase, as the table gates do, against 4.509 ns at 90 MHz and ss
+       in run 128.
+     - To be run: ``make rate-switch`` and ``make rate-switch-timed`` at both grades on the first layout with the
+       gates, and ``make duty-cycle`` with 528 gate latches.
+   * - The insertion margin. From the rib's net to a macro pin took 0.52 ns at ss in run 128 (a segment and a
+       leaf inverter, no delay cell), and ``sdlclkp_4`` takes 0.45 to 0.50 ns on its rising edge, so the pins do
+       not become the latest sinks. The latest sinks in run 128 are channel 1's bank 1 read registers at
+       3.453 ns, behind a 0.60 ns delay cell (``clkdlybuf4s18_2``) under a rib. Nothing in the plan moves them, so
+       the 0.1 ns aim rests on the rebuilt east branch. At the tree stage of the draft's first layout the latest
+       sink is 3.789 ns on placement estimates, against 3.847 ns in run 128.
+     - minor
+     - None to the gates. The plan states that the aim depends on the east branch's delay cells, and a layout
+       that ends under 0.1 ns is traced from the latest sink's delay cells, as in runs 99 to 111.
+     - To be run: ``make clock-report`` on the first routed layout with the gates, at ss, tt and ff.
+   * - A stopped port's ``dout1``. The plan says that the macro keeps its last read data, but the extra edge ends
+       the read. The kit's model then drives ``dout1`` unknown 1 ns after that rising edge and the bench's model
+       random data 0.5 ns after, and that value stays. The read register takes the real word at that same edge,
+       so it relies on an output hold that the memory's view does not give (it has only the falling-edge arc).
+       In run 128 the read registers are clocked up to 0.063 ns after their ``clk1`` pin at ss (channel 0's
+       bank 0). The old-sum select and the drain take bank data only in the cycle after a read (``read_q`` at
+       D-2 with ``accumulate_q`` at D, drain stages 1 to 3), so the held value reaches no result.
+     - minor
+     - The text is corrected (the specification, "Memory port gates"). A gate may not bring a ``clk1`` pin further
+       ahead of its read registers than in run 128.
+     - To be run: sign-off's gate-level bench and ``make clock-report`` on the first layout with the gates.
+   * - The power estimate. In the activity of run 128's sign-off the ports are selected for 38.8, 37.9, 38.8 and
+       34.1% of cycles at 75 MHz (write and read ports of banks 0 and 1) and 37.2, 36.7, 37.2 and 33.0% at
+       90 MHz. At 13.81 pJ per edge this saves 20.7 and 25.4 mW, leaving about 102.5 and 122.0 mW. Sign-off's
+       power takes every pin's activity, clock pins included, from its gate-level simulation (all 170,325 pins
+       in run 128), so the gated pins count at their own rate. The plan's 11,000 runs a second hold for port 0
+       of bank 0. Port 1 of bank 0 starts about 22,700 a second, whose extra edges still cost under 1 uW.
+     - none
+     - The text gives the runs of each port.
+     - To be run: sign-off power of both configurations on the first layout with the gates, against 108.0 and
+       129.5 mW.
+   * - The bench cannot tell whether the read gate keeps its extra cycle, or whether the gates gate at all. With
+       the read gate following the select alone it passes 18 of 18 items while port 1 of every bank stays
+       selected after each read run (in ``workload`` bank 0 was held four times for 4,498 cycles, with two
+       writes of the held word), and with both gates always open it passes too. Its model of the macro checks a
+       collision only on port 1's falling edge. Sign-off draws its mutants at random over the whole RTL (58 in
+       run 128, one of them in ``bam_sram``), so the new enables would seldom be drawn. With the write gate
+       following the select alone, 9 of the 12 tests fail.
+     - moderate
+     - A bench of our own for one bank (``make memory-gates``) counts every rising edge at both macro clock pins
+       against the selects, the extra edge, the reset and the test enable, checks each pulse's shape and reads
+       back every word, long after its write too. Gates left open are caught by its edge counts and by the power
+       goals. The check in the project's model of the macro was not added: a forced switch to a stopped source
+       stops clk_core with a port selected, gated or not, and the rate-switch simulation runs such switches.
+     - ``make memory-gates`` passes (200,856 edges a port, 96,548 words read back) and ``make memory-gates-test``
+       fails, as it must, on a read gate that follows the select alone (4,443 edge counts).
+   * - The spare plan names the nets that a spare flop may join and those that it must never join (the table
+       leaves and the east segments). The 16 gate outputs are gated nets that it does not name, and it still says
+       that segment nets drive memory inverters.
+     - minor
+     - The gates' outputs join the nets that are never used, and the text is corrected (the specification,
+       "Spare cells"). ``make check-spare-clocks`` finds leaves by name (``flow/spares.txt``) and needs no
+       change.
+     - To be run: ``make check-spare-clocks`` and ``make check-spares`` on the first layout with the gates.

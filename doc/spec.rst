@@ -664,9 +664,10 @@ no clock gate drives and that carries the source's rising edge:
      - ``clkbuf_4``
      - 3.2 ps per fF
 
-The calibration tables' leaves (``clock_table_leaf``) are behind their entries' clock gates and must never be used.
-Nor may the ``clock_east_segment`` nets: every east level below the root inverts, so a segment net carries the
-inverted clock, and it drives only leaf and memory inverters and delay cells. Best is the leaf of the flop that the
+The calibration tables' leaves (``clock_table_leaf``) are behind their entries' clock gates and must never be used,
+and neither may the outputs of the 16 memory port gates (`Memory port gates`_). Nor may the ``clock_east_segment``
+nets: every east level below the root inverts, so a segment net carries the inverted clock, and it drives only leaf
+inverters and delay cells. Best is the leaf of the flop that the
 new flop exchanges data with, so that their skew is nearly zero. The clocking group stands among the glitch-free
 mux's flops under the clock pins, which hang off one side buffer for each source, so its flops join those. The
 clk_reg flops of the clocking unit lie about 230 um lower, near the register port's group. The plan's ``clock`` and
@@ -1498,17 +1499,27 @@ Each ``bam_sram`` has two ``bam_clock_gate`` cells (``sky130_fd_sc_hd__sdlclkp_4
 each port's clock pin. A gate's enable is its port's select (the inverse of ``csb0`` or ``csb1``) or the select of
 the cycle before, held in a register of the bank. The selects themselves come from registers through one AND and
 one OR. The latch opens while the gate's clock is low, so an enable set up in cycle N passes edge N + 1, the edge at
-which the macro samples the same select.
+which the macro samples the same select. Reset sets the two last-cycle registers, so every port is clocked while a
+reset lasts and for one edge after it.
 
 The one extra edge after the last selected cycle lets the macro latch the deselect and end its access. Without it
 a port would be left in its last access while its clock stays low. The bench's model of the macro shows the effect
 on port 0: it keeps the last write's collision flag, so a later read of that word on port 1 gives unknown data, and
 the bench failed in five tests with gates that followed the select alone. The extra edges cost little, because the
-workload selects each port in long runs (about 11,000 runs a second for each port at 75 MHz).
+workload selects each port in long runs: at 75 MHz each write port and bank 1's read port begin about 8,500 to
+11,400 runs a second, and bank 0's read port about 22,700, against 75 million cycles.
 
-While port 1's clock is stopped the macro keeps its last read data at ``dout1``. The bank's read register samples
-it on every edge as before, and its value is used only in the cycle after a read, by the accumulator's add or the
-drain. Without the gates the macro's data after an unselected edge was unknown, so no user can depend on it.
+A reset may cut a port's extra edge. An asynchronous core or chip reset that lands in a selected run clears the
+select and would clear a last-cycle register with it, and a bench run with a monitor on the draft found ports left
+in their access for thousands of cycles after the core resets of the bench's reset tests (the design review,
+"Release 2.1 power"). Hence the reset value of 1.
+
+The extra edge ends the read, so ``dout1`` is unknown after it, in the kit's model as in the bench's, and stays so
+while the clock is stopped. The bank's read register samples it on every edge as before. It takes the read word at
+the edge after the read, which may be the extra edge, and relies on the macro's output hold there as it did on
+every edge before. Its value is used only in the cycle after a read, by the accumulator's add (``read_q`` at stage
+D-2 with ``accumulate_q`` at D) or by the drain's stages, so the unknown value reaches no result. Without the gates
+the data after an unselected edge was unknown too.
 
 In scan shift ``scan_en`` opens every gate, so the macros are clocked as before. In scan capture the gates follow
 the selects, which come from scan flops.
@@ -1520,12 +1531,17 @@ The gates take the place of the east branch's memory leaves. Before, each macro 
 (``clkinv_4``) under an east segment inverter, 0.53 ns from the rib's net to the pin at ss in run 128 on the pins
 without a delay cell. A gate passes the clock uninverted, so it hangs straight on the rib, beside the segments, and
 stands in the horizontal channel beside its pin as the leaf did. The slow Liberty gives ``sdlclkp_4`` 0.45 to
-0.50 ns at an input slew of 0.6 ns into one pin and 20 um of wire, so the macro pins arrive no later than before.
+0.50 ns on the rising edge at an input slew of 0.6 ns into one pin and 20 um of wire, so the macro pins arrive no
+later than before. The falling edge takes up to 0.57 ns, 0.05 to 0.07 ns more than the rising one, against about
+0.01 ns for the two inverters, which the low phase at the pins (4.429 ns at 90 MHz and ss in run 128, 1.434 ns
+needed) absorbs.
 The delay-target step pads a gate's clock input as it padded the leaf inverters. The latest sinks at ss stay the
 bank read registers, and the aim is to end with at least 0.1 ns of insertion margin.
 
-The gate's enable is checked against the clock at the gate, about 0.5 ns ahead of the macro pin. The enable leaves
-its registers about 0.8 ns after their clock edge at ss, against a period of 11.1 ns at 90 MHz.
+The gate's enable is checked against the clock at the gate, about 0.5 ns ahead of the macro pin. The latest select
+in run 128 (``u_period.accumulate_bank`` through the drain's bank select to channel 1's bank 0 ``csb1``) arrives
+5.26 ns after its clock edge and keeps 5.195 ns of setup at 90 MHz and ss. The gate sees it behind one more OR,
+up to 0.8 ns earlier and with up to 0.42 ns of setup, so about 4 ns remain.
 
 Size
 ----
