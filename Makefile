@@ -178,7 +178,8 @@ signoff-front:
 # at the end. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-floorplan-test reset-x reset-x-test scan-shift scan-shift-test reset-x-final \
   reset-x-final-test scan-shift-final scan-shift-final-test check-handoff check-handoff-test check-netlist \
-  check-netlist-test check-spares check-spares-test check-spare-clocks check-spare-clocks-test
+  check-netlist-test check-spares check-spares-test check-spare-clocks check-spare-clocks-test memory-gates \
+  memory-gates-test
 # Checks whose figure depends on clk_a's period, run at each grade
 GRADE_CHECKS := clock-report clock-report-test capture-timing capture-timing-test duty-cycle duty-cycle-test \
   rate-switch rate-switch-test rate-switch-final rate-switch-final-test

@@ -37,7 +37,7 @@ set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 0.91 sky130_fd_sc_hd__clkdlybu
 proc pad_driver {cell target {margin 0.1}} {
   global delay_cells
   set output [get_pins -of_objects $cell -filter "direction == output"]
-  set input [get_pins [get_full_name $cell]/A]
+  set input [get_pins [get_full_name $cell]/[expr {[string match *dlclkp* [get_property $cell ref_name]] ? "CLK" : "A"}]]
   set latest [latest_below $output]
   set early [expr {$target - $latest}]
   set fitting [lmap {delay_cell delay} $delay_cells { if {$delay <= $early} { set delay_cell } else continue }]

@@ -29,6 +29,13 @@ foreach gate [get_cells -hierarchical *.u_phase.g_entry*.u_gate.u_gate] {
   replace_cell $gate sky130_fd_sc_hd__sdlclkp_4
 }
 
+# Memory port gates
+# Each drives one macro clock pin at the level of the east segments, in place of a segment and a leaf inverter.
+set memory_gate_cells [get_cells -hierarchical *.u_average.u_bank*.u_*_gate.u_gate]
+foreach gate $memory_gate_cells {
+  replace_cell $gate sky130_fd_sc_hd__sdlclkp_4
+}
+
 # Core test mux
 # The test mux drives both roots, and drive 8 takes 0.1 ns less than drive 2 even at the roots' smallest load.
 replace_cell [get_cells u_clocking.u_core_test_mux.u_cell] sky130_fd_sc_hd__mux2_8
@@ -311,13 +318,13 @@ proc build_level {terms size cell prefix {grouping clusters}} {
 # its long wires don't wait behind the front ends' load.
 set table_gates {{} {} {} {}}
 set front_flops {}
-set memories {}
+set memory_gates {}
 set east_flops {}
 foreach term [[[$core_mux findITerm X] getNet] getITerms] {
   if {![$term isInputSignal]} continue
   set name [[$term getInst] getName]
-  if {[[[$term getInst] getMaster] isBlock]} {
-    lappend memories $term
+  if {[regexp {\.u_average\.u_bank[01]\.u_(write|read)_gate\.u_gate$} $name]} {
+    lappend memory_gates $term
   } elseif {[regexp {^g_channel\\\[([0-3])\\\]\.u_channel\.u_phase\.g_entry.*\.u_gate\.u_gate$} $name -> channel]} {
     lset table_gates $channel end+1 $term
   } elseif {[string match *.u_average.* $name] || [string match u_drain.* $name] || [string match u_period.* $name]
@@ -328,7 +335,10 @@ foreach term [[[$core_mux findITerm X] getNet] getITerms] {
   }
 }
 puts "clk_core sinks: [llength [concat {*}$table_gates]] table gates, [llength $front_flops] front-end flops,\
-  [llength $east_flops] east flops, [llength $memories] memory clock pins"
+  [llength $east_flops] east flops, [llength $memory_gates] memory port gates"
+if {[llength $memory_gates] != 16} {
+  error "cts: [llength $memory_gates] memory port gates on clk_core, 16 expected"
+}
 
 # Table leaves
 # The gate's own output stage gives its 16 flops a slew of about 0.2 ns at the typical corner, over the 0.15 ns that
@@ -359,22 +369,23 @@ foreach channel {0 1 2 3} {
 set front_mains [build_level $front_clusters 9 sky130_fd_sc_hd__clkbuf_16 clock_front_main]
 
 # East
-# Each SRAM clock pin gets a buffer of its own beside it, in place of a leaf buffer, since the two pins of a macro
-# lie at opposite corners. The east flops lie thinly along the channels, so their leaves are smaller.
+# Each memory port gate stands beside its macro clock pin, since the two pins of a macro lie at opposite corners.
+# The east flops lie thinly along the channels, so their leaves are smaller.
 set east_leaves [build_level $east_flops 12 sky130_fd_sc_hd__clkbuf_8 clock_east_leaf compact_clusters]
-foreach term $memories {
+foreach term $memory_gates {
   # In the horizontal channel beside the pin, just outside the halo, since the vertical channels and the notch
   # hold no rows
-  lassign [location $term] x y
-  set box [[$term getInst] getBBox]
+  set gate [$term getInst]
+  set pin [lindex [lmap load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} { set load } else continue
+  }] 0]
+  lassign [location $pin] x y
+  set box [[$pin getInst] getBBox]
   set reach [expr {$::env(MACRO_HALO) * 1000 + 5000}]
-  set place [expr {$y - [$box yMin] < [$box yMax] - $y ? [list $x [expr {[$box yMin] - $reach}]] :
-    [list $x [expr {[$box yMax] + $reach}]]}]
-  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
-    -load_pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] \
-    -location [lmap value $place { ord::dbu_to_microns [expr {round($value)}] }] -buffer_name clock_memory \
-    -net_name clock_memory]
-  lappend east_leaves [[$block findInst [get_full_name $buffer]] findITerm A]
+  set place_y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $reach : [$box yMax] + $reach}]
+  $gate setLocation [on_site [expr {round($x) - [[$gate getMaster] getWidth] / 2}]] \
+    [expr {$core_bottom + $row_height * int(($place_y - $core_bottom) / $row_height)}]
+  $gate setPlacementStatus PLACED
 }
 
 # Spine and ribs
@@ -399,6 +410,12 @@ foreach bottom [concat $row_bottoms [$core_area yMax]] top [concat [$core_area y
 
 set west_leaves {}
 set rib_leaves [lrepeat [llength $channel_lines] {}]
+set rib_gates [lrepeat [llength $channel_lines] {}]
+foreach term $memory_gates {
+  lassign [location $term] x y
+  set distances [lmap line $channel_lines { expr {abs($y - $line)} }]
+  lset rib_gates [lindex [lsort -real -indices $distances] 0] end+1 $term
+}
 foreach term $east_leaves {
   lassign [location $term] x y
   set distances [lmap line $channel_lines { expr {abs($y - $line)} }]
@@ -419,9 +436,11 @@ set rib_x [ord::dbu_to_microns [expr {[lindex $columns_west 1] + 20000}]]
 # 1,770 um in run 99 (0.61 ns at ss with a slew of 0.63 ns, which slowed its segments to 0.50 ns), and set the
 # latest east sink.
 set spine_dbu [ord::microns_to_dbu $rib_x]
-foreach line $channel_lines leaves $rib_leaves {
-  if {![llength $leaves]} continue
-  set segments [build_level $leaves 4 sky130_fd_sc_hd__clkbuf_16 clock_east_segment bisect]
+# The memory port gates hang on the ribs beside the segments: a gate passes the clock uninverted, so it takes the
+# place of a segment and a leaf inverter.
+foreach line $channel_lines leaves $rib_leaves gates $rib_gates {
+  if {![llength $leaves] && ![llength $gates]} continue
+  set segments [concat [build_level $leaves 4 sky130_fd_sc_hd__clkbuf_16 clock_east_segment bisect] $gates]
   foreach side {west east} {
     set points [lmap term $segments {
       lassign [location $term] x y
@@ -431,7 +450,7 @@ foreach line $channel_lines leaves $rib_leaves {
     if {![llength $points]} continue
     foreach group [split_at_median $points [expr {int(ceil([llength $points] / 6.0))}]] {
       set rib [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins_on_diff_nets \
-        -load_pins [lmap term [lindex $group 1] { get_pins [[$term getInst] getName]/A }] \
+        -load_pins [lmap term [lindex $group 1] { get_pins [[$term getInst] getName]/[[$term getMTerm] getName] }] \
         -location [list $rib_x [ord::dbu_to_microns $line]] -buffer_name clock_east_rib -net_name clock_east_rib]
       lappend east_tops [[$block findInst [get_full_name $rib]] findITerm A]
     }
@@ -500,16 +519,13 @@ foreach cell [get_cells {clock_front_root*}] {
 foreach cell [get_cells {clock_east_segment_* clock_east_cluster_* clock_east_leaf_*}] {
   to_inverter [get_full_name $cell] sky130_fd_sc_hd__clkinv_8
 }
-foreach cell [get_cells clock_memory*] {
-  to_inverter [get_full_name $cell] sky130_fd_sc_hd__clkinv_4
-}
 global_connect
 
 # The tree's cells keep their sizes and places through timing repair, and its nets get no repair buffers.
-set tree_cells [get_cells {clock_front_* clock_table* clock_east_* clock_memory*}]
+set tree_cells [get_cells {clock_front_* clock_table* clock_east_*}]
 set_dont_touch $tree_cells
 set_dont_touch [get_nets -of_objects [concat [get_pins u_clocking.u_core_test_mux.u_cell/X] \
-  [get_pins -of_objects $tree_cells -filter "direction == output"]]]
+  [get_pins -of_objects [concat $tree_cells $memory_gate_cells] -filter "direction == output"]]]
 
 set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left 1 -right 1
 detailed_placement
@@ -530,18 +546,22 @@ estimate_parasitics -placement
 # Nets are adjusted from the upper levels down.
 source $::env(FLOW_DIR)/clock_targets.tcl
 foreach level {{clock_front_main_* clock_east_rib* clock_east_west_*}
-    {clock_front_cluster_* clock_table?_cluster_* clock_east_segment_* clock_east_cluster_*}
-    {clock_front_leaf_* clock_table_leaf_* clock_east_leaf_* clock_memory*}} {
+    {clock_front_cluster_* clock_table?_cluster_* clock_east_segment_* clock_east_cluster_* memory_gates}
+    {clock_front_leaf_* clock_table_leaf_* clock_east_leaf_*}} {
   set target [latest_below [get_pins u_clocking.u_core_test_mux.u_cell/X] 1]
   set padded 0
-  foreach cell [get_cells $level] {
+  set cells [get_cells [lsearch -all -inline -not $level memory_gates]]
+  if {"memory_gates" in $level} {
+    set cells [concat $cells $memory_gate_cells]
+  }
+  foreach cell $cells {
     set pad [lindex [pad_driver $cell $target] 0]
     if {$pad eq ""} continue
     incr padded
 
     # A delay cell in front of a large driver slows that driver too, so each one in the upper levels is checked
     # again on the estimated wires, and made faster or taken out while its subtree passes the target.
-    if {![string match clock_*_leaf_* [get_full_name $cell]] && ![string match clock_memory* [get_full_name $cell]]} {
+    if {![string match clock_*_leaf_* [get_full_name $cell]] && ![string match *_gate.u_gate [get_full_name $cell]]} {
       estimate_parasitics -placement
       if {[llength [trim_pad $pad [expr {$target - 0.05}]]]} {
         incr padded -1
@@ -551,6 +571,10 @@ foreach level {{clock_front_main_* clock_east_rib* clock_east_west_*}
   estimate_parasitics -placement
   puts "delay targets on $level: target [format %.3f $target] ns, $padded delay cells"
 }
+
+# Padding marks each driver that it looks at as do-not-touch, but the scan enable stage must still join the memory
+# port gates' test enables to its tree.
+unset_dont_touch $memory_gate_cells
 set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement

@@ -170,7 +170,8 @@ proc pad_leaves {target} {
   set padded 0
   for {set pass 1} {$pass <= 3} {incr pass} {
     set count 0
-    foreach cell [get_cells {clock_front_leaf_* clock_table_leaf_* clock_east_leaf_* clock_memory*}] {
+    foreach cell [concat [get_cells {clock_front_leaf_* clock_table_leaf_* clock_east_leaf_*}] \
+        [get_cells -hierarchical *.u_average.u_bank*.u_*_gate.u_gate]] {
       if {[llength [pad_driver $cell $target 0.05]]} {
         incr count
       }
@@ -334,30 +335,11 @@ for {set round 1} {$round <= 8} {incr round} {
   if {$misses == 0 && $slack >= $setup_margin && ![llength $open_nets]} {
     break
   }
-  # A net that the router left open is routed again with the next round's changes. In run 121 the pin of one output
-  # buffer in the upper channel had more nets than tracks around it, round after round, and neither its twin in the
-  # same place (run 123) nor one moved west along the same row (run 124) fared better: that row's tracks are full.
-  # Each buffer on such a net swaps to its twin of the other family (buf for clkbuf) and moves four rows up, where
-  # legalization places it again.
+  # A net that the router left open is routed again with the next round's changes. Runs 121 to 124 left one output
+  # buffer's net open round after round, since the repair had chosen a probe cell as its driver (run 125). Probe
+  # cells are now kept out of repair, and no buffer is moved for an open net.
   lappend missed_nets {*}$open_nets
   set before [cells_now]
-  foreach name $open_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      set master [[$inst getMaster] getName]
-      if {[$inst isDoNotTouch] || ![regexp {^(sky130_fd_sc_hd__)(clk)?buf_(\d+)$} $master -> prefix clock drive]} continue
-      set twin [[ord::get_db] findMaster ${prefix}[expr {$clock eq "" ? "clkbuf" : "buf"}]_$drive]
-      if {$twin ne "NULL"} {
-        lassign [$inst getLocation] x y
-        set y [expr {$y + 4 * [[$inst getMaster] getHeight]}]
-        puts "eco: [$inst getName] on open net $name becomes [$twin getName], four rows up"
-        $inst swapMaster $twin
-        $inst setLocation $x $y
-      }
-    }
-  }
   global_route -start_incremental
   if {$misses} {
     lift_scan_case
@@ -383,7 +365,13 @@ for {set round 1} {$round <= 8} {incr round} {
   reroute_changes $before $rewired
 }
 
+# Open nets
+utl::teeStringBegin
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+set opens [regexp -all -inline {Net (\S+) is open} [utl::teeStringEnd]]
+if {[llength $opens]} {
+  error "eco: nets left open after the repair rounds: [join [lmap {match name} $opens { set name }] {, }]"
+}
 report_round "after the repair"
 
 write_db $::env(RESULTS)/12_eco.odb

@@ -5,6 +5,7 @@
 module bam_average (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        read_request,
   input  logic [8:0]  read_slot,
   input  logic        read_bank,
@@ -82,6 +83,8 @@ module bam_average (
 
   bam_sram u_bank0 (
     .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
     .write_enable(write_q & !write_bank_q),
     .write_addr  (write_slot_q),
     .write_data  (sum_q),
@@ -92,6 +95,8 @@ module bam_average (
 
   bam_sram u_bank1 (
     .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
     .write_enable(write_q & write_bank_q),
     .write_addr  (write_slot_q),
     .write_data  (sum_q),

@@ -260,6 +260,7 @@ module isere_bam #(
     bam_average u_average (
       .clk         (clk_core),
       .rst_n       (core_rst_n_sync),
+      .scan_en     (scan_en),
       .read_request(read_request),
       .read_slot   (read_slot),
       .read_bank   (read_bank),

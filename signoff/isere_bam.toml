@@ -1,6 +1,12 @@
 include = "signoff/isere_bam.limits.toml"
 design = "design.json"
 
+# Workload power, the specification's target from release 2.1 ("Power"): 12% below release 2.0's 123.21 mW, with
+# the limits' allowance for each SRAM counted
+[[goal]]
+figure = "power_mw"
+max = 108.0
+
 [files]
 synth = "build/synth/isere_bam.v"
 def = "build/pd/main/final.def"

@@ -2,6 +2,12 @@
 include = "signoff/isere_bam_90.limits.toml"
 design = "design_90.json"
 
+# Workload power, the specification's target from release 2.1 ("Power"): 12% below release 2.0's 147.33 mW, with
+# the limits' allowance for each SRAM counted
+[[goal]]
+figure = "power_mw"
+max = 129.5
+
 [files]
 synth = "build/synth/isere_bam.v"
 def = "build/pd/main/final.def"

@@ -1,6 +1,8 @@
-# The project's own simulations: four-state reset, scan shift through every chain, and the rate switch
-# Each check has a target that must fail on a bad input from tests/cases. Every check also runs on the final routed
-# netlist, which adds the clock tree, repair and hold buffers and the antenna diodes.
+# The project's own simulations: four-state reset, scan shift through every chain, the rate switch and the memory
+# port gates
+# Each check has a target that must fail on a bad input from tests/cases. Every check but the memory port gates,
+# which run on the RTL of one bank, also runs on the final routed netlist, which adds the clock tree, repair and
+# hold buffers and the antenna diodes.
 
 # The sources, netlists and output folder may be set from the command line, so that the same checks run on a
 # changed copy of the design.
@@ -16,11 +18,13 @@ SCAN_CHAIN_COUNT ?= $(SCAN_CHAINS)
 RESET_BENCH ?= tests/sram_model.sv tests/reset_x_tb.sv
 SCAN_BENCH ?= tests/sram_model.sv tests/scan_shift_tb.sv
 SWITCH_BENCH ?= tests/sram_model.sv model/bam_model.sv tests/rate_switch_tb.sv
+GATES_RTL ?= rtl/bam_clock_gate.sv rtl/bam_sram.sv
+GATES_BENCH ?= tests/sram_model.sv tests/memory_gates_tb.sv
 BENCH_INCLUDES ?= tests/bam_dut.svh
 
 .PHONY: ownsim ownsim-test reset-x reset-x-test scan-shift scan-shift-test rate-switch rate-switch-rtl \
   rate-switch-test reset-x-final reset-x-final-test scan-shift-final scan-shift-final-test rate-switch-final \
-  rate-switch-final-test rate-switch-timed rate-switch-timed-test
+  rate-switch-final-test rate-switch-timed rate-switch-timed-test memory-gates memory-gates-test
 
 FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
 
@@ -63,6 +67,28 @@ reset-x-test: $(OWNSIM_SYNTH) $(RESET_BENCH) $(BENCH_INCLUDES)
 	! cmp -s $(OWNSIM_SYNTH) $(OWNSIM)/reset_x/lost_reset.v
 	$(call ownsim_refused,$(OWNSIM)/reset_x/lost_reset.log,reset_x_tb,$(OWNSIM_CELLS) \
 	  $(OWNSIM)/reset_x/lost_reset.v $(RESET_BENCH),,RESET_X FAIL)
+
+# Port clock gates of one memory bank, on the RTL
+$(OWNSIM)/memory_gates/rtl.pass: $(GATES_RTL) $(GATES_BENCH) tests/cell_models.vh
+	$(call ownsim_run,$(OWNSIM)/memory_gates/rtl.log,memory_gates_tb,$(OWNSIM_CELLS) $(GATES_RTL) $(GATES_BENCH))
+	grep "^edges\|^resets\|^reads\|^MEMORY_GATES PASS" $(OWNSIM)/memory_gates/rtl.log
+	touch $@
+
+memory-gates: $(OWNSIM)/memory_gates/rtl.pass
+
+# A bank whose read gate follows the select alone, with no edge after the last read, and one whose last-cycle
+# registers reset to 0 must both fail.
+GATES_FAULTS := read_gate_select_only last_cycle_reset_low
+memory-gates-test: $(GATES_RTL) $(GATES_BENCH) $(foreach fault,$(GATES_FAULTS),tests/cases/$(fault).sed)
+	@mkdir -p $(OWNSIM)/memory_gates
+	for fault in $(GATES_FAULTS); do \
+	  sed -f tests/cases/$$fault.sed rtl/bam_sram.sv > $(OWNSIM)/memory_gates/$$fault.sv; \
+	  ! cmp -s rtl/bam_sram.sv $(OWNSIM)/memory_gates/$$fault.sv || exit 1; \
+	done
+	$(call ownsim_refused,$(OWNSIM)/memory_gates/read_gate_select_only.log,memory_gates_tb,$(OWNSIM_CELLS) \
+	  rtl/bam_clock_gate.sv $(OWNSIM)/memory_gates/read_gate_select_only.sv $(GATES_BENCH),,MEMORY_GATES FAIL)
+	$(call ownsim_refused,$(OWNSIM)/memory_gates/last_cycle_reset_low.log,memory_gates_tb,$(OWNSIM_CELLS) \
+	  rtl/bam_clock_gate.sv $(OWNSIM)/memory_gates/last_cycle_reset_low.sv $(GATES_BENCH),,MEMORY_GATES FAIL)
 
 # Scan shift on the placed netlist, whose chains are stitched after global placement
 $(OWNSIM)/scan/scan_chains_pkg.sv: $(PLACED_NETLIST) tests/scan_chains.py
