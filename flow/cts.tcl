@@ -437,18 +437,36 @@ set rib_x [ord::dbu_to_microns [expr {[lindex $columns_west 1] + 20000}]]
 # latest east sink.
 set spine_dbu [ord::microns_to_dbu $rib_x]
 # The memory port gates hang on the ribs beside the segments: a gate passes the clock uninverted, so it takes the
-# place of a segment and a leaf inverter.
+# place of a segment and a leaf inverter. A side's segments alone decide how many ribs it gets, and each gate joins
+# the rib whose segments lie nearest. Counted as segments, the gates made two more ribs in run 129, and the spine
+# drivers, loaded with them, took 0.14 ns longer, which set the insertion delay.
 foreach line $channel_lines leaves $rib_leaves gates $rib_gates {
   if {![llength $leaves] && ![llength $gates]} continue
-  set segments [concat [build_level $leaves 4 sky130_fd_sc_hd__clkbuf_16 clock_east_segment bisect] $gates]
+  set segments [build_level $leaves 4 sky130_fd_sc_hd__clkbuf_16 clock_east_segment bisect]
   foreach side {west east} {
     set points [lmap term $segments {
       lassign [location $term] x y
       if {($x < $spine_dbu) != ($side eq "west")} continue
       list $term $x $y
     }]
-    if {![llength $points]} continue
-    foreach group [split_at_median $points [expr {int(ceil([llength $points] / 6.0))}]] {
+    set side_gates [lmap term $gates {
+      lassign [location $term] x y
+      if {($x < $spine_dbu) != ($side eq "west")} continue
+      list $term $x $y
+    }]
+    if {![llength $points] && ![llength $side_gates]} continue
+    set groups [expr {[llength $points] ? [split_at_median $points [expr {int(ceil([llength $points] / 6.0))}]] :
+      [list [list {0 0} {}]]}]
+    foreach gate $side_gates {
+      lassign $gate term x y
+      set distances [lmap group $groups {
+        lassign [lindex $group 0] centre_x centre_y
+        expr {[llength [lindex $group 1]] ? abs($x - $centre_x) + abs($y - $centre_y) : 0}
+      }]
+      set nearest [lindex [lsort -real -indices $distances] 0]
+      lset groups $nearest 1 end+1 $term
+    }
+    foreach group $groups {
       set rib [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins_on_diff_nets \
         -load_pins [lmap term [lindex $group 1] { get_pins [[$term getInst] getName]/[[$term getMTerm] getName] }] \
         -location [list $rib_x [ord::dbu_to_microns $line]] -buffer_name clock_east_rib -net_name clock_east_rib]
