@@ -91,7 +91,7 @@ module bam_period #(
   assign restart = close & in_first_turn & error1;
   assign done = close & !restart & (turn_count == period_turns);
   assign complete = avg_enable & (full | done);
-  assign swap = complete & (done | start1) & !drain_busy;
+  assign swap = complete & (done | start1 | pause_boundary) & !drain_busy;
   assign skip = complete & start1 & drain_busy;
   assign start = swap | (avg_enable & !open & !full & start1);
   assign open_next = avg_enable & (start | (open & !done));
