@@ -358,7 +358,11 @@ proc nearest {centres} {
 # Cover groups
 # Each new group starts at the cell or point farthest from every group so far. Each group is then moved, round by
 # round, to the site nearest the Manhattan centre of the cells and points that it serves, and the rounds keep the set
-# whose farthest place is nearest.
+# whose farthest place is nearest. The farthest place is often an input buffer at the west edge that no site comes
+# nearer, so among sets with the same farthest place the rounds keep the one with the least distance beyond the bound
+# less 30 um. A group spreads over up to 38 by 17 um, the check measures to its farthest cell, and cells move after
+# this stage: run 131 ended with a bank read register 200.3 um from its nearest whole group, where the set that this
+# stage had kept left it 184.3 um from the group's site.
 set centres {}
 foreach site $sites {
   lappend centres [lindex $site 2] [lindex $site 3]
@@ -389,6 +393,8 @@ for {set g 0} {$g < $cover_count} {incr g} {
 }
 set best_centres $centres
 set best_reach inf
+set best_excess inf
+set near_bound [expr {round(($bound - 30) * $dbu)}]
 
 # A cover group takes a site within the clock bound of an ungated flop only where that costs it no reach over the
 # logic: with 40 um allowed, the farthest logic cell went past the bound. A cover group that ends beyond the clock
@@ -397,6 +403,7 @@ set clock_detour 0
 for {set round 0} {$round < 24} {incr round} {
   set served {}
   set reach 0
+  set excess 0
   set i 0
   foreach {which distance} [nearest $centres] {
     dict lappend served $which $i
@@ -404,13 +411,18 @@ for {set round 0} {$round < 24} {incr round} {
       set reach $distance
       set farthest $i
     }
+    if {$distance > $near_bound} {
+      incr excess [expr {$distance - $near_bound}]
+    }
     incr i
   }
   puts "spares: round $round, farthest place [format %.1f [expr {double($reach) / $dbu}]] um from a group\
     ([demand_name $farthest] at [format %.1f [expr {double($cx($farthest)) / $dbu}]]\
-    [format %.1f [expr {double($cy($farthest)) / $dbu}]])"
-  if {$reach < $best_reach} {
+    [format %.1f [expr {double($cy($farthest)) / $dbu}]]), [format %.0f [expr {double($excess) / $dbu}]] um beyond\
+    [format %.0f [expr {double($near_bound) / $dbu}]] um in all"
+  if {$reach < $best_reach || ($reach == $best_reach && $excess < $best_excess)} {
     set best_reach $reach
+    set best_excess $excess
     set best_centres $centres
   }
   set moved {}
