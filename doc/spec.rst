@@ -785,7 +785,7 @@ since global placement leaves some cells over the macros' halos. A cell belongs 
 end, each combiner, each averaging unit, and the drain), and a gate that synthesis left without one joins the unit
 of most of its neighbours. Each of the 17 units gets one group where its own cells are densest. The clocking group
 stands instead 30 um below the middle of the clk_a and clk_b pins, because the clock tree stage moves the clock
-switch's cells under those pins, and the 30 um keeps it clear of the rows where that stage places them. Then 40
+switch's cells under those pins, and the 30 um keeps it clear of the rows where that stage places them. Then 50
 cover groups are added, each at the place farthest from every group so far, and each is moved round by round to
 the centre of the places that it serves, which puts many of them along the channels between the memories, where
 the averaging units' logic and the repeaters lie. The places are the logic cells and points every 10 um along every
@@ -793,6 +793,14 @@ fourth row, empty rows included, since later stages put cells where no logic sto
 segment drivers of the clk_core tree in the empty rows along the top edge, 218.4 um from every group. A point where a
 group fits is a site like a cell. A group is set on three rows about 20 um wide, so its site must be
 a cell with rows reaching 11 um to either side, and legalization spreads it to at most 38 by 17 um (run 111).
+
+The check measures to a group's farthest cell on the final layout, so the stage needs the bound less a group's
+spread and the later moves of cells. Up to release 2.0 the plan had 40 cover groups. The stage's farthest place then
+stayed 184 to 192 um from a group's site, held there by input buffers at the west edge that the front-end groups
+serve from afar, and in runs 130 and 131 a bank read register ended 200.3 um from its nearest whole group. With 50
+cover groups the stage's farthest place was 162 to 168 um on the placements of runs 131 and 133, and the check's own
+measure on the stage's result at most 177.8 um. Among round sets with the same farthest place the stage keeps the
+one with the least distance beyond 170 um in all.
 
 The tree does not exist yet, but every flop that an ungated leaf will drive is already there, straight on its
 domain's root net. The stage finds these flops, and a unit group's site must have one of its domains within 150 um,
