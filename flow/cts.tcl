@@ -248,23 +248,34 @@ proc clusters {terms size} {
   }
 }
 
-# A leaf whose flops lie far apart is split in two at the median: a leaf's capacity can force a flop far from the
-# rest into a cluster, and in run 117 nine at_time flops of one channel strung along 495 um of a channel row gave
-# their pins 172 ps of slew at the typical corner, over the 150 ps limit.
+# A leaf whose flops lie far apart is split in two at the median, and each half again while its flops lie far apart:
+# a leaf's capacity can force a flop far from the rest into a cluster. In run 117 nine at_time flops of one channel
+# strung along 495 um of a channel row gave their pins 172 ps of slew at the typical corner, over the 150 ps limit,
+# and in run 134 one half of a split leaf still spanned 417 by 506 um, with 239 ps at six pins.
+proc spread_of {points} {
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
+    [tcl::mathfunc::min {*}$ys]}
+}
+
+proc split_spread {points} {
+  if {[llength $points] < 2 || [spread_of $points] <= $::leaf_spread} {
+    return [split_at_median $points 1]
+  }
+  set result {}
+  foreach half [split_at_median $points 2] {
+    set members [lindex $half 1]
+    lappend result {*}[split_spread [lmap point $points { if {[lindex $point 0] in $members} { set point } else continue }]]
+  }
+  return $result
+}
+
 proc compact_clusters {terms size} {
   set result {}
   foreach cluster [clusters $terms $size] {
     lassign $cluster centre group
-    set points [lmap term $group { list $term {*}[location $term] }]
-    set xs [lmap point $points { lindex $point 1 }]
-    set ys [lmap point $points { lindex $point 2 }]
-    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
-      [tcl::mathfunc::min {*}$ys]}]
-    if {$spread > $::leaf_spread && [llength $group] > 1} {
-      lappend result {*}[split_at_median $points 2]
-    } else {
-      lappend result $cluster
-    }
+    lappend result {*}[split_spread [lmap term $group { list $term {*}[location $term] }]]
   }
   return $result
 }

@@ -154,6 +154,13 @@ foreach buffer $port_buffers {
   $buffer setDoNotTouch 1
 }
 
+# Tie cells
+# Each constant input gets a tie cell of its own beside it. One tie cell drove the D pins of all ten reset
+# synchronizers in run 134, over 1,687 um, with 1.505 ns of slew at ss against the 1.5 ns limit, and repair leaves
+# constant nets alone.
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+
 # Slew, capacitance and fanout, which also gives scan_en and the table write data their buffer trees
 estimate_parasitics -placement
 repair_design
