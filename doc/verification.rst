@@ -1025,3 +1025,43 @@ What is still not covered:
   clk_a gave alone, and 52 frames matched.
 * The duty-cycle check measures static phases with on-chip variation; the timed rate switch is the only
   simulation that sees the lost low phase, and it judges a phase only against what clk_a gave alone.
+
+Release 2.1
+-----------
+
+Release 2.1 gates each SRAM port's clock (the specification, "Memory port gates") and keeps every port's cycle
+behaviour, so the bench, the memory model and the reference model are release 2.0's, and the lock compares them.
+The bench cannot see the gates: it passed with a read gate that follows the select alone and with both gates held
+open (the design review, "Release 2.1 power"). A bench of our own for one bank therefore checks them on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 22 18
+
+   * - Check
+     - What it measures
+     - Bad input
+     - Result
+   * - ``make memory-gates``
+     - One ``bam_sram`` with the kit's gate model and our four-state macro model, 200,000 cycles of random selects
+       with single-cycle and back-to-back runs, 331 resets in both clock phases and bursts of the test enable.
+       Every rising edge at both macro clock pins is counted against the selects, the extra edge after each run
+       and after each reset, and the test enable; every pulse must be a whole high phase of the clock; every word
+       read back must match, 180 of them read long after their write.
+     - a read gate that follows the select alone; last-cycle registers that reset to 0
+     - passed (200,856 edges per port, 96,548 words); each bad input failed (4,443 and 1,443 edge counts, and one
+       read of a write that a reset left open)
+
+The gate-level bench at 90 MHz failed ``rate_b`` from its third random start on run 130's netlists. The cause was
+older than the gates: a period that waits for the drain swapped only at the next turn start, so a pause at the end
+of the skipped turn showed the drain idle while the model's was busy (``runs/129_memory_port_gates.rst``). Release
+2.0's synthesized netlist fails the same test from starts 6, 9, 12 and 14 of 3 to 14. With the period's fix, run
+132's synthesized netlist passed sign-off's gate-level bench at 90 MHz (24 of 24) and ``rate_b`` from starts 4 to 20.
+
+What is still not covered:
+
+* The bench's own model of the macro does not tell a port that stays selected with its clock stopped. A check
+  there would also fire after a forced switch to a stopped source, which stops clk_core with a port selected, gated
+  or not, so the bank bench covers the gates instead, on the RTL only.
+* The random starts of the gate-level bench found the period's miss by chance. The bench's three fixed starts are
+  all that sign-off runs; the further starts above were run by hand on one netlist.

@@ -10,7 +10,7 @@ Timing is the placement estimate before the clock tree (ideal clocks, slow corne
 variation): WNS is the worst setup slack in rate_a, TNS the total over all modes, hold the worst hold slack in any
 mode. Overflow is the share of the die over global-routing capacity and the total overflow of the router's
 congestion table, with met1 to met4 cut by 45%, 35%, 10% and 10%. Area is the placed standard-cell area with taps
-and its utilization of the core less the macros. Runs 30, 31, 70 to 79, 84 to 89, 93 to 115, 117, 118 and 126 to 128 reach the clock tree and the GDS, and runs 119 to 125 stop in the ECO stage; for runs 70 to 79 WNS and hold are sign-off's worst
+and its utilization of the core less the macros. Runs 30, 31, 70 to 79, 84 to 89, 93 to 115, 117, 118, 126 to 132, 134 and 135 reach the clock tree and the GDS, and runs 119 to 125 stop in the ECO stage; for runs 70 to 79 WNS and hold are sign-off's worst
 slack on extracted wires and DRC is sign-off's marker count (record: ``70_whole_signoff.rst``). Their timing is
 with the built tree at the slow and fast corners, and run 31's on extracted wires. Run 60 times run 31's layout
 in scan capture alone, and its figures are that mode's. From run 116 the runs are at the 90 MHz grade: WNS and
@@ -1008,5 +1008,75 @@ run 118). Run 83 stops at detailed placement, with timing from
      - 0
      - 588,112
      - e5bc864
+   * - 129
+     - memory port gates on the east ribs, counted as segments (insertion 3.472 at ss); record: ``129_memory_port_gates.rst``
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     - bca04ec
+   * - 130
+     - last-cycle registers set by reset; sign-off failed: spares check 200.3 um, gate-level bench at 90 MHz (pause at a waiting period's end), power 100.09 and 118.80 mW
+     - GDS, sign-off
+     - +0.749 (90 MHz), +2.045 (75 MHz)
+     - 0.00
+     - 0.092
+     -
+     - 0
+     - 590,688
+     - 91009b4
+   * - 131
+     - ribs counted by their segments alone (insertion 3.424); spares check 200.3 um
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     - d666405
+   * - 132
+     - period swaps at a pause boundary (insertion 3.389); gate-level bench at 90 MHz passed; spares check 205.8 um
+     - GDS, gate-level bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - e7244f5
+   * - 133
+     - spare stage keeps the set with the least distance beyond 170 um; stopped in the tree stage (west input 191.5 um at the stage)
+     - tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - 7cffb88
+   * - 134
+     - 50 cover groups; make signoff: electrical (tie net slew 1.505 ns) and clock slew at tt (239 ps) failed, power 98.72 and 117.21 mW
+     - GDS, sign-off
+     - +0.864 (90 MHz), +2.346 (75 MHz)
+     - 0.00
+     - 0.097
+     -
+     - 0
+     - 588,895
+     - 43b9e25
+   * - 135
+     - second build of run 134's commit: same final DEF and GDS
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     - 43b9e25
 
 The flow at commit e8964a0 is the arrangement of runs 09 and 13. The flow at commit c613925 is the arrangement of runs 20 and 33.
