@@ -132,3 +132,35 @@ failed in both configurations on two checks:
   is now split again while its flops lie over 250 um apart.
 
 Both fixes are in code commit dfa88ec.
+
+Runs 136 and 137: the last misses
+---------------------------------
+
+Run 136 ran ``make signoff SIGNOFF_FLAGS=--record`` on code commit dfa88ec from a clean checkout with an empty build
+folder, and run 137 built the same commit's layout in a second checkout: the final DEF, GDS and netlist are equal
+byte for byte (GDS SHA-256 ``2b550079...``). The tie cells and the leaf split cleared run 134's two misses, and both
+power goals are met:
+
+==========================================  =====================  =====================
+Figure (run 136)                            75 MHz                 90 MHz
+==========================================  =====================  =====================
+Workload power (goal)                       98.57 mW (108.0)       117.02 mW (129.5)
+Clock, sequential, combinational            13.45, 19.37, 13.14    16.12, 23.05, 15.30
+SRAMs (Liberty view and allowance)          52.60                  62.55
+Worst setup slack at ss                     +2.328 ns              +0.785 ns
+Worst hold slack (ff)                       +0.100 ns              +0.100 ns
+Static IR drop                              0.053%                 0.063%
+==========================================  =====================  =====================
+
+Against run 128 that is 24.64 mW (20.0%) less at 75 MHz and 30.31 mW (20.6%) less at 90 MHz. The tree measured
+3.368 ns at ss (132 ps inside), 1.903 at tt and 1.332 at ff, 0.004 ns between the sources and 0.325 ns of skew at
+ss. The spares check passed at 177.7 um, and every own check of ``make signoff`` passed with its bad input at both
+grades. On run 137's identical build, ``make handoff`` passed, and the rate switch with routed delays passed at ss
+and ff at both grades (50 switches and 52 frames each; shortest pulses 5.420 and 4.923 ns at 90 MHz), with its bad
+input refused.
+
+Sign-off still failed in both configurations on one check, data slew at ss: 25 scan enable pins (``SCE``) of
+channel 0's table entries had up to 1.516 ns against 1.5 ns, on a leaf of the scan enable tree. The scan enable
+stage and the ECO's slew repair did not see it (the ECO ended with no slew miss on its own extraction). This was
+not traced further in this session: the next step is the leaf's load and wire in the scan enable stage, and the
+ECO's slew margin against sign-off's extraction at ss. Release 2.1 is therefore not signed off.
