@@ -58,53 +58,79 @@ foreach term $enable_pins {
 puts "scan enable: [llength $old_cells] old buffers removed, [llength $enable_pins] enable pins"
 
 # Tree levels
-# The loads of a level are cut into vertical strips and each strip into groups of equal count from south to north.
-# Each group gets one buffer at its centroid.
+# The loads of a level are cut in two across the wider side of their box, between whole groups, until a part holds
+# at most a group's count of loads and spans no more than the level's bound; a part within the count but wider than
+# the bound is cut at its widest gap. Each part gets one buffer at its centroid. Vertical strips cut into groups from
+# south to north, as this stage first built them, joined flops on either side of a macro or along a row of the
+# phase tables: leaves spread over up to 830 um and drove their enable pins with 1.516 ns of slew at the slow corner
+# (run 136). The tree's cells are kept out of repair, so the bound is what holds a leaf's wire.
 proc location {term} {
   set box [$term getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
-proc buffer_level {terms size cell prefix} {
-  set points [lmap term $terms { list $term {*}[location $term] }]
-  set groups [expr {int(ceil([llength $points] / double($size)))}]
+proc parts {points size span} {
   set xs [lmap point $points { lindex $point 1 }]
   set ys [lmap point $points { lindex $point 2 }]
-  set width [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
-  set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  set strips [expr {max(1, min($groups, round(sqrt($groups * $width / $height))))}]
-  set per_strip [expr {$size * int(ceil(double($groups) / $strips))}]
-  set points [lsort -real -index 1 $points]
-  set inputs {}
-  set index 0
-  for {set start 0} {$start < [llength $points]} {incr start $per_strip} {
-    set strip [lsort -real -index 2 [lrange $points $start [expr {$start + $per_strip - 1}]]]
-    for {set first 0} {$first < [llength $strip]} {incr first $size} {
-      set group [lrange $strip $first [expr {$first + $size - 1}]]
-      set x [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / [llength $group]}]
-      set pins [lmap point $group {
-        set term [lindex $point 0]
-        get_pins [[$term getInst] getName]/[[$term getMTerm] getName]
-      }]
-      set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
-        -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
-        -buffer_name ${prefix}_$index -net_name ${prefix}_$index]
-      lappend inputs [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A]
-      incr index
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $points]
+  if {$count <= $size && ($span <= 0 || max($width, $height) <= $span)} {
+    return [list $points]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  if {$count > $size} {
+    set groups [expr {int(ceil($count / double($size)))}]
+    set split [expr {round($count * ($groups / 2) / double($groups))}]
+  } else {
+    set split 1
+    set widest -1.0
+    for {set index 1} {$index < $count} {incr index} {
+      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set split $index
+      }
     }
   }
+  concat [parts [lrange $sorted 0 [expr {$split - 1}]] $size $span] [parts [lrange $sorted $split end] $size $span]
+}
+
+proc buffer_level {terms size span cell prefix} {
+  set points [lmap term $terms { list $term {*}[location $term] }]
+  set inputs {}
+  set index 0
+  set widest 0.0
+  foreach group [parts $points $size [ord::microns_to_dbu $span]] {
+    set xs [lmap point $group { lindex $point 1 }]
+    set ys [lmap point $group { lindex $point 2 }]
+    set widest [expr {max($widest, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $group]}]
+    set pins [lmap point $group {
+      set term [lindex $point 0]
+      get_pins [[$term getInst] getName]/[[$term getMTerm] getName]
+    }]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
+      -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_$index]
+    lappend inputs [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A]
+    incr index
+  }
+  puts "scan enable: $index $prefix buffers, widest group [format %.1f [ord::dbu_to_microns [expr {round($widest)}]]] um"
   return $inputs
 }
 
 # Scan enable tree
-# About 24 enable pins share a leaf, so that a leaf net stays within a few rows of flops. The root stands by the
-# scan_en pin and drives the two halves of the die.
+# At most 24 enable pins share a leaf, within 150 um, so that a leaf net stays within a few rows of flops; a branch
+# buffer drives at most 12 leaves within 600 um. The upper levels have no bound. The root stands by the scan_en pin
+# and drives the two halves of the die.
 set loads $enable_pins
-foreach {size cell level} {24 sky130_fd_sc_hd__buf_4 leaf 12 sky130_fd_sc_hd__buf_8 branch
-    6 sky130_fd_sc_hd__buf_16 region 4 sky130_fd_sc_hd__buf_16 trunk} {
-  set loads [buffer_level $loads $size $cell scan_enable_$level]
-  puts "scan enable: [llength $loads] ${level} buffers"
+foreach {size span cell level} {24 150 sky130_fd_sc_hd__buf_4 leaf 12 600 sky130_fd_sc_hd__buf_8 branch
+    6 0 sky130_fd_sc_hd__buf_16 region 4 0 sky130_fd_sc_hd__buf_16 trunk} {
+  set loads [buffer_level $loads $size $span $cell scan_enable_$level]
 }
 set pin_box [lindex [[lindex [[$block findBTerm scan_en] getBPins] 0] getBoxes] 0]
 set root [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 \
