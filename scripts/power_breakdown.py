@@ -498,8 +498,10 @@ def unit_by_name(name):
             if rest.startswith("u_combiner."):
                 return ("combiner", channel)
             return ("front", channel)
-        bank = re.fullmatch(r"u_bank(\d+)\.(u_macro|read_data.*)", rest)
+        bank = re.fullmatch(r"u_bank(\d+)\.(u_macro|read_data.*|u_write_gate\.u_gate|u_read_gate\.u_gate)", rest)
         if bank and int(bank.group(1)) < BANKS:
+            if bank.group(2).endswith("_gate.u_gate"):
+                return ("bank_gates", channel)
             if bank.group(2) == "u_macro":
                 return ("sram", channel, int(bank.group(1)))
             return ("bank_read", channel)
@@ -654,6 +656,7 @@ UNIT_ROWS = [
     ("combiner", "Combiner"),
     ("average", "Averaging logic"),
     ("bank_read", "Bank read registers"),
+    ("bank_gates", "SRAM port clock gates"),
     ("sram_port0_0", "SRAM bank 0 port 0 (write, clk0)"),
     ("sram_port1_0", "SRAM bank 0 port 1 (read, clk1)"),
     ("sram_port0_1", "SRAM bank 1 port 0 (write, clk0)"),
