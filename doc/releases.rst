@@ -123,52 +123,64 @@ Note that ``make -n signoff`` is not a dry run of the sign-off: make runs every 
 even with ``-n``, and the sign-off command stands on such a line. The dry runs below had a stub ahead of
 ``signoff`` on the PATH, which printed its command line and ran nothing.
 
-The cheap steps of each rebuild were tried with the installed tools, each release from an export of its code commit
-(the same files as a worktree) into an empty build folder, at four threads. Every step
-tried passed, and the netlists and placed DEFs came out equal byte for byte to those of run 115's build.
+The cheap steps of each rebuild were tried with the installed tools, each release from a checkout of its code commit
+into an empty build folder, at four threads: releases 1.0 to 1.2 once before release 2.0, and all four again while
+release 2.1 was built (2026-12-24). Every step tried passed both times. In the first try the netlists and placed
+DEFs of 1.0 to 1.2 came out equal byte for byte to those of run 115's build. In the second, no build of those
+releases was at hand to compare with: 1.0, 1.1 and 1.2 gave one and the same netlist (SHA-256 ``a87df0fb...``), as
+they share their RTL, and release 2.0's netlist (``1d3b2c99...``) and placed DEF (``166edef6...``) came out equal
+byte for byte to those of runs 127 and 128. The times are the second try's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 24 19 19 19 19
 
    * - Step
      - 1.0 (2901511)
      - 1.1 (d54a26d)
      - 1.2 (d8b469b)
-   * - ``make -n signoff``, sign-off command stubbed
+     - 2.0 (e5bc864)
+   * - ``make -n signoff``, sign-off command stubbed (first try only)
      - ran to its end
      - ran to its end
      - ran to its end once ``make eco-sources`` had made the patched copy; before it, the dry run stopped at the
        own checks on the change, whose patched files did not exist yet
+     - not tried
    * - ``make synth``
-     - 8 s, netlist equal to run 115's
-     - 8 s, equal to run 115's
-     - 7 s, equal to run 115's
+     - 9 s
+     - 11 s
+     - 8 s
+     - 10 s, equal to runs 127 and 128
    * - ``signoff run signoff/isere_bam.toml --only design,bench``
      - PASS: design 14 of 14, bench 18 of 18, throughput 1, latency 8 cycles
      - PASS, the same figures
      - PASS, the same figures
+     - PASS, the same figures; ``signoff/isere_bam_90.toml`` too
    * - ``make equivalence``
+     - proved
      - proved
      - proved
      - proved
    * - ``make eco-sources eco-synth``, ``make eco-equivalence``
      -
      -
-     - patches applied, netlist equal to run 115's changed netlist, proved
+     - patches applied, proved
+     -
    * - ``signoff run signoff/isere_bam_eco.toml --only design,bench``
      -
      -
-     - PASS: design 14 of 14, bench 18 of 18, throughput 1, latency 8 cycles
+     - PASS: design 14 of 14, bench 18 of 18
+     -
    * - ``make place``
-     - 22 s; no build of run 108 was at hand to compare with
-     - 29 s, ``8_detail.def`` equal to run 115's
-     - 29 s, equal to run 115's
+     - 23 s
+     - 25 s
+     - 32 s
+     - 36 s, ``8_detail.def`` equal to runs 127 and 128
 
-The rest was not tried for any release: the stages after placement (clock tree, routing, ECO and stream-out, about
-18 minutes in run 115), the whole ``make signoff`` with the sign-off run, the release run, ``make handoff`` and the
-hand-off checks. Sign-off's lock check was not run either. It compares the tree with the lock as it stands at the
-rebuild, and for release 2.0 that lock holds release 1.2's testbench and model and the 90 MHz grade's limits,
+The rest was not tried for releases 1.0 to 2.0: the stages after placement (clock tree, routing, ECO and stream-out,
+about 18 minutes in run 115), the whole ``make signoff`` with the sign-off run, the release run, ``make handoff``
+and the hand-off checks. Sign-off's lock check was not run either. It compares the tree with the lock as it stands
+at the rebuild, and for release 2.0 that lock holds release 1.2's testbench and model and the 90 MHz grade's limits,
 which no release 1.x tree has, so that check is expected to fail on every old commit. The changed layout of release
 1.2 was made again by the head's change stage instead, from run 115's base database and the plan of d8b469b, and
 came out equal to run 115's changed DEF (:doc:`Isere-BAM verification <verification>`, "After the metal-only
