@@ -260,6 +260,14 @@ calibration table entry has its own gate, 512 in all, and each gate replaces the
 budget`_). From release 2.1 each SRAM port's clock pin has a gate of its own too, 16 in all, which passes clk_core
 only while the port is selected and in the cycle after (see `Memory port gates`_).
 
+The scan enable reaches its 13,113 pins (the flops' ``SCE`` and the gates' test enables) through a tree of its own,
+built after the clock tree: a root buffer by the ``scan_en`` pin, then trunk, region and branch buffers, and
+``buf_4`` leaves that each drive at most 24 enable pins within 150 um (592 leaves). Every mode holds ``scan_en`` by
+case analysis, so timing repair would take the net for a constant, and the tree's cells are kept out of it; sign-off
+still holds the enable pins to the slew limit of 1.5 ns. Leaves first cut from vertical strips spread over up to
+830 um, across macros and along table rows, and gave 1.516 ns at ss (run 136). Cut in two across the wider side
+instead, the tree's worst slew at ss is 0.842 ns, at a branch buffer's loads (run 138).
+
 In scan capture (``test_mode`` 1, ``scan_en`` 0) clk_scan drives both trees, and paths between the clk_reg and
 clk_core trees are then timed on one clock. A capture-mode timing run checks them at every corner
 (``make capture-timing``). On run 31's routed layout the paths across the trees met setup and hold at every corner,
