@@ -830,22 +830,30 @@ def report(signoff_dir, netlist_path, netlist_cache):
     lines += [simple_table(["Unnamed cells"] + ROUTES[2:], pattern_table), ""]
 
     # SRAM clock gating estimate
+    # A port's clock pin toggles on both edges of clk_a's rate when it is not gated. The saving left is the pin's
+    # power at that full rate times the share of edges that still pass beyond the selected share, so it reads the
+    # whole estimate on an ungated build and about nothing on a build whose ports are gated by their selects.
     lines += [heading("SRAM ports and select", "-"), ""]
+    full_rate = 2e9 / figures["period_ns"]
     port_table = []
     saving_total = 0.0
     for channel, bank, port, toggles, selected, watts in ports:
-        saving = watts * (1.0 - selected)
+        clocked = toggles / full_rate
+        saving = watts / clocked * max(0.0, clocked - selected) if clocked > 0 else 0.0
         saving_total += saving
         port_table.append([f"Ch {channel} bank {bank} port {port} ({'write' if port == 0 else 'read'})",
-                           f"{toggles / 1e6:.2f}", f"{100 * selected:.1f} %", milliwatts(watts), milliwatts(saving)])
-    port_table.append(["Total", "", "", milliwatts(sum(port[5] for port in ports)), milliwatts(saving_total)])
-    lines += [simple_table(["Port", "Clock edges (M/s)", "Selected", "Clock mW", "Gated saving mW"], port_table), ""]
+                           f"{toggles / 1e6:.2f}", f"{100 * clocked:.1f} %", f"{100 * selected:.1f} %",
+                           milliwatts(watts), milliwatts(saving)])
+    port_table.append(["Total", "", "", "", milliwatts(sum(port[5] for port in ports)), milliwatts(saving_total)])
+    lines += [simple_table(["Port", "Clock edges (M/s)", "Clocked", "Selected", "Clock mW", "Gated saving mW"],
+                           port_table), ""]
     row_internal = sum(row[1] for row in sram_rows.values())
-    lines += [f"Selected is 1 minus the static probability of ``csb0`` or ``csb1``, and the saving is the port's clock power "
-              f"times the unselected share. Gating every SRAM port clock by its select would save about "
-              f"{saving_total * 1e3:.2f} mW at this grade. The ports' clock power adds up to "
-              f"{sum(port[5] for port in ports) * 1e3:.3f} mW against {row_internal * 1e3:.3f} mW "
-              f"internal power in the SRAM rows.", ""]
+    lines += [f"Clocked is the clock pin's edges against both edges of clk_a ({full_rate / 1e6:.2f} M/s), and "
+              f"selected is 1 minus the static probability of ``csb0`` or ``csb1``. The saving is the port's clock "
+              f"power at the full rate times the clocked share beyond the selected one: gating each SRAM port clock "
+              f"by its select alone would save about {saving_total * 1e3:.2f} mW more at this grade. The ports' "
+              f"clock power adds up to {sum(port[5] for port in ports) * 1e3:.3f} mW against "
+              f"{row_internal * 1e3:.3f} mW internal power in the SRAM rows.", ""]
     return "\n".join(lines)
 
 
