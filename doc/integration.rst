@@ -10,7 +10,8 @@ Ports, registers, resets and the rate-switch sequence are specified in :doc:`Ise
 Figures in these notes come from the layout of run 79 (commit 32a453f, the same final DEF as the signed-off run 78),
 either from that run's records or from ``make handoff`` and ``make check-handoff`` on it. Where a figure comes from
 another run, the text says so. A rebuilt layout needs them measured again (see `When the layout changes`_).
-Release 2.0's layout is that of run 128 (commit e5bc864), and the figures that move with the layout are that run's.
+Release 2.1's layout is that of run 138 (code commit a0725d5), and the figures that move with the layout are that
+run's. Release 2.0's layout was that of run 128 (commit e5bc864).
 
 Hand-off views
 --------------
@@ -49,7 +50,7 @@ other views serve both grades (see `Release 2.0`_).
    * - Parasitics
      - ``spef/isere_bam.CORNER.spef``
      - One SPEF for each of ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, extracted with the kit's
-       maximum, nominal and minimum RC rules and the kit's cut resistances, as sign-off extracts them. In run 128
+       maximum, nominal and minimum RC rules and the kit's cut resistances, as sign-off extracts them. In run 138
        the files equal sign-off's own parasitics of both grades apart from the date in the header.
    * - Constraints
      - ``sdc/isere_bam.MODE.sdc``, ``sdc/isere_bam_90.MODE.sdc``
@@ -63,8 +64,8 @@ other views serve both grades (see `Release 2.0`_).
 The run records are in ``runs/`` (table in ``runs/README.rst``). The hand-off GDS was not run through DRC and LVS
 again, since it differs from the signed-off GDS only by the unused cells and the blockage layer. The netlist with
 supply connections is written from the final database and is not the file that sign-off's LVS compared, though
-the comparison of ``make check-netlist`` (``scripts/check_netlist.py``), run on the views of run 128, shows that it
-holds the same cells and connections as the final DEF (42,395 instances, 170,325 signal pins and 169,564 supply
+the comparison of ``make check-netlist`` (``scripts/check_netlist.py``), run on the views of run 138, shows that it
+holds the same cells and connections as the final DEF (42,215 instances, 169,904 signal pins and 168,844 supply
 pins), and so does the netlist without them.
 
 Constraints
@@ -79,11 +80,12 @@ clocks are created on the block's ports (``clk_a``, ``clk_b``, ``clk_reg``, ``cl
 Our port budgets count from the mean clock arrival at the block's own rising-edge registers, which is where the
 neighbours' clocks arrive when the chip aligns them (see `Clock alignment`_). The SDC gives that arrival as a
 ``-reference_pin`` on one register whose arrival lies closest to the mean at all three corners. Its header names the
-register and gives, for each corner, the mean and the register's own arrival, which differ by at most 5 ps. A chip
-that times the block flat can use the file as it stands. A chip that times the block through its Liberty model has
-no such pin, and should state each budget against the clock at our port instead, adding the mean arrival of the
-corner in question. For example, the sample bus in rate A at ss becomes 6.0 + 3.350 = 9.350 ns against ``clk_a``
-(run 128).
+register and gives, for each corner, the mean and the register's own arrival. On run 138's layout these differ by
+at most 3 ps for ``clk_core`` and ``clk_scan``, and by 9 ps for ``clk_reg`` at ss, where no register of that tree
+lies nearer the mean. A chip that times the block flat can use the file as it stands. A chip that times the block
+through its Liberty model has no such pin, and should state each budget against the clock at our port instead,
+adding the mean arrival of the corner in question. For example, the sample bus in rate A at ss becomes
+6.0 + 3.355 = 9.355 ns against ``clk_a`` (run 138).
 
 ``make check-handoff`` times the layout once under each hand-off SDC and once under the project's own constraints,
 at every corner, with the global derates at 1 so that the choice of reference register does not move the
@@ -118,7 +120,7 @@ At ff in run 99 they show ``clk_reg``'s hand-off register 3 ps early, while the 
 The register port's slacks thus move by 4.218 ps. An earlier version of the check allowed the largest header
 offset plus 1 ps (4.0 ps here) for all ports, and failed on the 86 register port slacks of each rate mode, which
 had moved by 4.2 to 4.3 ps. Every budgeted port's slack now matches the distance of its clock's registers within
-0.003 ps, in every mode and at every corner.
+0.003 ps on run 138's layout, in every mode and at every corner of both grades.
 
 Timing models
 -------------
@@ -138,15 +140,16 @@ constraints. Inputs are driven without a driving cell, so that their slew is zer
 * A model may read at most 5 ps more slack than flat timing. More slack could let the chip pass a path that fails
   on the layout, so this side gets a tenth of the 50 ps hold uncertainty. The inputs' arcs are taken at a table
   point (zero slew) and agree within 0.1 ps. The outputs' delay arcs are rebuilt from merged paths and come within
-  3.2 ps at 20 fF on run 128's layout (see below for other loads).
+  3.0 ps at 20 fF on run 138's layout (see below for other loads).
 * A model may read at most 60 ps less slack than flat timing. Less slack costs the chip margin and hides no
   failure. We allow 15% of rate A's 0.4 ns setup uncertainty, so a chip that times our ports through the model
   keeps at least 85% of its setup margin against the layout.
 
-The check also compares each model's temperature and voltage with its corner's name. On run 111's layout, that of
-release 1.1, it reads as below. Release 2.0's figures are in `Release 2.0`_.
+The check also compares each model's temperature and voltage with its corner's name. On run 138's layout, that of
+release 2.1, it reads as below, and the 90 MHz grade's models read the same within 0.1 ps. The figures of earlier
+layouts are in `Release 2.0`_.
 
-.. list-table:: Model against flat timing, make check-handoff on run 111's layout
+.. list-table:: Model against flat timing, make check-handoff on run 138's layout
    :header-rows: 1
 
    * - Mode and corner
@@ -155,28 +158,28 @@ release 1.1, it reads as below. Release 2.0's figures are in `Release 2.0`_.
      - Largest difference at
    * - rate_a, ss
      - 3,616 at 907 ports
-     - -0.009 to +0.002
-     - ``at_time[17]`` setup, ``rd_data[17]`` setup
+     - -0.010 to +0.003
+     - ``rd_valid`` setup, ``rd_data[2]`` setup
    * - rate_a, tt
      - 3,616 at 907 ports
-     - -0.004 to +0.003
-     - ``at_time[62]`` setup, ``rd_data[17]`` setup
+     - -0.005 to +0.003
+     - ``at_time[58]`` hold, ``at_time[47]`` setup
    * - rate_a, ff
      - 3,616 at 907 ports
      - -0.004 to +0.002
-     - ``at_time[53]`` setup, ``at_valid[3]`` hold
+     - ``at_time[15]`` setup, ``rd_data[17]`` hold
    * - rate_b, ss / tt / ff
      - 3,616 at 907 ports
      - as rate_a within 0.1 ps
      - as rate_a
    * - scan_shift, ss
      - 3,620 at 908 ports
-     - -0.010 to +0.001
-     - ``at_time[17]`` setup, ``rd_data[17]`` setup
+     - -0.010 to +0.002
+     - ``rd_valid`` setup, ``rd_data[28]`` hold
    * - scan_shift, ff
      - 3,620 at 908 ports
-     - -0.002 to +0.002
-     - ``at_time[17]`` setup, ``at_valid[3]`` hold
+     - -0.003 to +0.002
+     - ``at_time[47]`` hold, ``rd_data[10]`` setup
 
 The models are written with the gate inputs that carry one signal timed one by one, as sign-off's timer and the
 chip's time them. The readout outputs (``rd_data``, ``rd_last``, ``rd_valid``) lie behind such gates, and with the
@@ -205,8 +208,9 @@ arrival at ss, on the same layout and parasitics, is:
    * - Through the 75 MHz model
      - 6.1891
 
-The earlier arrival is not seen by sign-off's timer or by a chip's timer that reads the model; the port's hold slack
-at ss in sign-off is 2.71 ns, so it hides no failure.
+The earlier arrival is not seen by sign-off's timer or by a chip's timer that reads the model. The table comes from
+run 127's layout and was not measured again on a later one. The port's hold slack at ss in sign-off is 2.71 ns in
+run 128 and 2.32 ns in run 138, so a difference of this size hides no failure.
 
 The model writer samples each output's delay at a few loads only: the port net's own capacitance (no external
 load) and loads of the driving cell's Liberty table up to its largest. The timer interpolates linearly between
@@ -256,13 +260,14 @@ Nothing in the writer's session moves the load points (``tools/README.rst`` give
 takes the curve out instead. The ECO gives every output whose driver is not a buffer a ``buf_8`` beside that
 driver (64 outputs), and the port's load then acts on a buffer's output stage, whose input edge it does not see.
 In run 106, before that step, ``at_time[5]`` and ``rd_data[27]`` read up to 10.1 ps more setup slack through the
-models than flat at ss. With it, every model is within 2.3 ps at 20 fF on run 108's layout, 2.8 ps on run 111's
-(table above) and 3.2 ps on run 128's.
+models than flat at ss. With it, every model is within 2.3 ps at 20 fF on run 108's layout, 2.8 ps on run 111's,
+3.2 ps on run 128's and 3.0 ps on run 138's (table above).
 
 The check times the outputs at the SDC's 20 fF alone. We changed the SDC's load on all outputs and ran the check's
 two timing sessions again:
 
-.. list-table:: Most setup slack that a model reads over flat timing, and slacks over 5 ps, all outputs at one load, run 108's layout
+.. list-table:: Most setup slack that a model reads over flat timing, and slacks over 5 ps, all outputs at one load,
+   run 108's layout
    :header-rows: 1
 
    * - Mode and corner
@@ -301,7 +306,7 @@ the first flop of a chain on the ``clk_reg`` tree, so it is a crossing there). A
 its arcs and cannot leave it out, and the model writer also drops exceptions with ``-to``. The model therefore reads
 too much slack on them:
 
-.. list-table:: Ports not timed through the model, setup slack (ns), make check-handoff on run 128's layout
+.. list-table:: Ports not timed through the model, setup slack (ns), make check-handoff on run 138's layout
    :header-rows: 1
 
    * - Port and mode
@@ -311,50 +316,50 @@ too much slack on them:
      - Flat, ff
    * - ``core_rst_n``, rate_a at 75 MHz
      - 13.33 from the pin
-     - 12.44 (release), 12.07 (assertion)
-     - 12.88, no assertion arc
-     - 13.01, 12.92
+     - 12.03 (release), 11.73 (assertion)
+     - 12.45, no assertion arc
+     - 12.87, 12.79
    * - ``reg_rst_n``, rate_a at 75 MHz
      - 13.33 from the pin
-     - 12.38, 12.00
-     - 12.82, no assertion arc
-     - 12.99, 12.89
+     - 12.01, 11.74
+     - 12.42, no assertion arc
+     - 12.86, 12.79
    * - ``core_rst_n``, rate_b, and rate_a at 90 MHz
      - 11.11 from the pin
-     - 10.22, 9.84
-     - 10.66, no assertion arc
-     - 10.79, 10.70
+     - 9.81, 9.51
+     - 10.23, no assertion arc
+     - 10.65, 10.57
    * - ``reg_rst_n``, rate_b, and rate_a at 90 MHz
      - 11.11 from the pin
-     - 10.16, 9.77
-     - 10.60, no assertion arc
-     - 10.77, 10.67
+     - 9.78, 9.52
+     - 10.20, no assertion arc
+     - 10.64, 10.57
    * - ``core_rst_n``, scan_shift
      - 11.11 from the pin
-     - 1.78
-     - 4.73
-     - 7.96
+     - 2.75
+     - 5.54
+     - 8.18
    * - ``reg_rst_n``, scan_shift
      - 11.11 from the pin
-     - 9.16
-     - 9.44
-     - 10.43
+     - 8.99
+     - 9.28
+     - 10.36
    * - ``scan_in[0]``, rate modes
      - 50.0 to ``clk_reg``
      - 49.24
-     - 51.62
+     - 51.46
      - 49.77
 
 Rate B and scan shift read the same at both grades. In scan shift, ``core_rst_n`` reaches every core flop straight
-and takes up to 9.3 ns of its 11.11 ns bound inside the block at ss.
+and takes up to 8.4 ns of its 11.11 ns bound inside the block at ss.
 
 Clock alignment
 ---------------
 
 The chip must give each neighbour's clock the same arrival as our port registers, which is the source pin plus our
-insertion delay. Both sources share the tree below the glitch-free mux, and their paths to it match within 4 ps, so
+insertion delay. Both sources share the tree below the glitch-free mux, and their paths to it match within 1 ps, so
 one alignment serves both rates. The mean arrival is what the budgets count from. The latest sink and the match come
-from the clock report of run 128, the layout of release 2.0, and the mean arrivals from its hand-off SDCs. The
+from the clock report of run 138, the layout of release 2.1, and the mean arrivals from its hand-off SDCs. The
 90 MHz grade's clock report and SDC headers give the same figures, since one tree serves both grades. They move
 with the tree, so a new layout needs them again.
 
@@ -367,40 +372,40 @@ with the tree, so a new layout needs them again.
      - ff
      - Source
    * - Mean arrival, ``clk_core`` from ``clk_a``
-     - 3.350
+     - 3.355
      - 1.840
-     - 1.220
+     - 1.217
      - header of ``sdc/isere_bam.rate_a.sdc``
    * - Mean arrival, ``clk_core`` from ``clk_b``
-     - 3.346
-     - 1.837
-     - 1.217
+     - 3.354
+     - 1.838
+     - 1.215
      - header of ``sdc/isere_bam.rate_b.sdc``
    * - Mean arrival, ``clk_reg``
-     - 2.568
-     - 1.375
-     - 0.890
+     - 2.382
+     - 1.272
+     - 0.822
      - header of ``sdc/isere_bam.rate_a.sdc``
    * - Mean arrival, ``clk_scan`` (both trees)
-     - 2.939
-     - 1.634
-     - 1.090
+     - 2.968
+     - 1.646
+     - 1.094
      - header of ``sdc/isere_bam.scan_shift.sdc``
    * - Latest sink, from ``clk_a`` (limit 3.5)
-     - 3.453
-     - 1.989
-     - 1.381
-     - ``make clock-report``, run 128
+     - 3.378
+     - 1.950
+     - 1.362
+     - ``make clock-report``, run 138
    * - ``clk_a`` against ``clk_b`` source paths (limit 0.15)
-     - 0.004
-     - 0.003
-     - 0.003
-     - ``make clock-report``, run 128
+     - 0.001
+     - 0.000
+     - 0.001
+     - ``make clock-report``, run 138
    * - ``clk_core`` skew (limit 0.6)
-     - 0.387
-     - 0.244
-     - 0.195
-     - ``make clock-report``, run 128
+     - 0.250
+     - 0.215
+     - 0.185
+     - ``make clock-report``, run 138
 
 The timing models carry the same delays in their arcs, so a chip that times through them needs no latency of its
 own for our clock pins.
@@ -459,8 +464,8 @@ The pins are grouped by interface. Within a group they follow bit order, low bit
 spread evenly. Every pin is centred on a routing track of its layer and reaches 1 um into the die. Pins on vertical
 edges are met3 (1.0 by 0.3 um) and pins on horizontal edges are met2 (0.28 by 1.0 um). The pins on the notch's edges
 start 0.4 um inside the die, so the chip's router can reach them without a spacing error against the notch. The
-pin order file gives every pin's exact position. Here are the spans, as pin centres in the final DEF of run 128,
-which are those of run 79.
+pin order file gives every pin's exact position. Here are the spans, as pin centres in the final DEF of run 138,
+which are those of runs 128 and 79.
 
 .. list-table::
    :header-rows: 1
@@ -552,7 +557,7 @@ vssd1, so the chip connects them to its vccd1 and vssd1. The grid is met1 rails 
 met5 straps. The supply pins are the met5 straps, 1.6 um wide and running east-west, which the LEF and the pin
 order file list one by one.
 
-.. list-table:: Supply straps on met5, final DEF of run 128 (as in run 79)
+.. list-table:: Supply straps on met5, final DEF of run 138 (as in runs 128 and 79)
    :header-rows: 1
 
    * - Net
@@ -571,8 +576,8 @@ chip's straps when the block sits on a whole pitch. The pitch is one variable of
 and the chip team must give us its own value before the final run.
 
 Static IR drop inside the block is held to 2% on each rail, with 5 mW for each SRAM and the logic's power from the
-sustained-workload run. The 90 MHz grade takes 6 mW for each SRAM. Sign-off of run 128 measured 0.074% (1.33 mV)
-at 75 MHz and 0.089% (1.59 mV) at 90 MHz, both on VSS, with the supply fed at the block's met5 pins.
+sustained-workload run. The 90 MHz grade takes 6 mW for each SRAM. Sign-off of run 138 measured 0.053% (0.96 mV)
+at 75 MHz and 0.063% (1.14 mV) at 90 MHz, both on VSS, with the supply fed at the block's met5 pins.
 The chip's drop down to our straps adds to that, so the chip's grid must keep its own share apart from ours, and the
 drop with the chip's real bumps has not been measured.
 
@@ -640,29 +645,34 @@ path that starts or ends at an SRAM is an estimate at ss and ff. No port path pa
 registered inside the block, so the models' port arcs do not rest on that view. The paths that do are inside the
 block, and the chip sees them only through our sign-off:
 
-* the read, from the SRAM's falling clock edge to the read-data register, +4.17 ns of setup slack at ss in rate A
-  (the specification's budget, "SRAM read", expects 4.16), and +3.06 ns at 90 MHz,
-* every path into an SRAM's pins (address, data, mask and enables), worst +5.25 ns at ss in rate A, at an address
-  pin of a read port (``addr1[5]``), and +3.03 ns at 90 MHz at the same pin,
-* the SRAMs' 73.3 mW of the workload's 123.2 mW at 75 MHz and 88.0 mW of 147.3 mW at 90 MHz (run 128), which also
-  come from their typical view. The IR drop takes 5 mW (75 MHz) or 6 mW (90 MHz) for each SRAM instead.
+* the read, from the SRAM's falling clock edge to the read-data register, +4.23 ns of setup slack at ss in rate A
+  (the specification's budget, "SRAM read", expects 4.16), and +3.12 ns at 90 MHz, both at channel 1's bank 1,
+* every path into an SRAM's pins (address, data, mask and enables), worst +6.40 ns at ss in rate A, at an address
+  pin of a read port (channel 1's bank 0, ``addr1[8]``, from the drain's slot register), and +4.18 ns at 90 MHz at
+  the same pin,
+* the SRAMs' 52.60 mW of the workload's 98.85 mW at 75 MHz and 62.55 mW of 117.36 mW at 90 MHz (run 138). Of these,
+  their typical view gives 12.60 and 14.55 mW, and the limits add 5 mW (75 MHz) or 6 mW (90 MHz) for each SRAM. The
+  IR drop counts each SRAM at that 5 or 6 mW instead of its typical view.
 
-The two slacks were timed on run 128's layout with the hand-off SDCs of rate_a at ss, in OpenROAD with the hand-off
-SPEF, and agree with sign-off's own timing of run 128 within 0.1 ps.
+The two slacks were timed on run 138's layout with the hand-off SDCs of rate_a at ss of both grades, in OpenROAD
+with the hand-off SPEF, and agree with sign-off's own timing of run 138 within 0.1 ps.
 
 Spare cells
 -----------
 
 From release 1.1 the block carries spare cells in its base layers, so that a later fix to it can be made in the
-metal layers alone and the chip's base masks stay as they are. There are 57 groups of 13 or 15 spares and a tie
-cell each, 804 cells in all, spread so that every logic cell of the block has a whole group within 200 um. The
-specification ("Spare cells") gives the cell mix with the reason for each cell, the distance bound and how the
-groups were placed. Each group holds ``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``,
-``inv_2``, ``inv_8``, ``buf_2``, ``buf_8``, ``dlygate4sd3_1``, one ``sdfrtp_2`` and one ``sdfxtp_2``, and the three
-register groups (``regport``, ``regs`` and ``clocking``) hold two more ``sdfrtp_2`` for a synchronizer. Member
-``i`` of group ``G`` is the instance ``spare_G_i``, in the order above, with the extra flops last. From release 2.0
-a cover group that lies beyond the clock bound holds no spare flops, so release 2.0's layout (run 128) holds 792
-of the 804 planned cells, six cover groups having 11 spares and the tie cell.
+metal layers alone and the chip's base masks stay as they are. From release 2.1 there are 67 groups of 13 or 15
+spares and a tie cell each, 944 cells in all (57 groups and 804 cells up to release 2.0), spread so that every logic
+cell of the block has a whole group within 200 um. The specification ("Spare cells") gives the cell mix with the
+reason for each cell, the distance bound and how the groups were placed. Each group holds ``nand2_2``, ``nor2_2``,
+``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``, ``inv_2``, ``inv_8``, ``buf_2``, ``buf_8``, ``dlygate4sd3_1``, one
+``sdfrtp_2`` and one ``sdfxtp_2``, and the three register groups (``regport``, ``regs`` and ``clocking``) hold two
+more ``sdfrtp_2`` for a synchronizer. Member ``i`` of group ``G`` is the instance ``spare_G_i``, in the order above,
+with the extra flops last. From release 2.0 a cover group that lies beyond the clock bound holds no spare flops, so
+release 2.1's layout (run 138) holds 936 of the 944 planned cells, four cover groups (``cover00``, ``cover01``,
+``cover14`` and ``cover17``) having 11 spares and the tie cell. In run 138 the farthest logic cell lies 179.1 um
+from a whole group (``make check-spares``), and every spare flop lies within 155.5 um of an ungated leaf of its
+domain, over 64 groups and domains (``make check-spare-clocks``).
 
 Every input of a group is tied low by its own ``conb_1`` (``spare_G_tie``, net ``spare_G_low``), its HI pin and
 every output are open, and the flops are held in reset with their clocks low, so the spares draw only leakage and
@@ -671,7 +681,7 @@ needs to do nothing with them. A metal fix to the block is made, signed off and 
 of the block with the same base layers. The spare flops are scan flops off the chains, so the chains and the pin
 order do not change.
 
-The groups stand as follows in run 128's final layout (``make spare-table``; the coordinates count from the block's
+The groups stand as follows in run 138's final layout (``make spare-table``; the coordinates count from the block's
 origin at the southwest corner of its bounding box). A cover group of type "logic, no flops" lies beyond the clock
 bound and holds no spare flops (the specification, "Spare cells"):
 
@@ -776,10 +786,112 @@ one commit give the same checksum. Releases 1.x wrote the time of writing there.
 twice, in different minutes, gave the same SHA-256 for the final GDS and again for the hand-off GDS, and the final
 GDS equalled run 115's own apart from its dates.
 
+Release 2.1
+-----------
+
+Release 2.1 lowers the block's power on release 2.0's design. Each SRAM port's clock pin now has a clock gate of its
+own in ``bam_sram``, 16 in all, which passes clk_core only while the port is selected and in the cycle after (the
+specification, "Memory port gates"). In scan shift ``scan_en`` opens every gate, so the memories are clocked there
+as in release 2.0. Release 2.1 is signed off at both grades in run 138 (code commit a0725d5), and run 139 built the
+same commit again with the same final DEF, GDS and netlist, byte for byte.
+
+The outline, the pins with their shapes, layers and order, the routing layers, the registers, every port's cycle
+behaviour and every port budget of both grades are those of release 2.0. The hand-off views of run 138 against
+those of run 128:
+
+* The pin order file is the same file as run 128's (SHA-256 ``357af745...``).
+* The LEF has the same size, pins, shapes and obstructions. Only the pins' antenna figures differ, because the wires
+  behind the pins were routed again, so the chip's antenna check must read the new LEF.
+* Each SDC keeps every budget, exception, driver and load. Only the ``-reference_pin`` registers and the arrivals in
+  the header differ. The mean arrivals of ``clk_core`` moved by at most 8 ps and those of ``clk_scan`` by at most
+  29 ps, while ``clk_reg`` now arrives 0.186 ns earlier at ss (2.382 ns), 0.103 ns at tt and 0.068 ns at ff. A chip
+  that aligns the register port's clock to ours must take the figures of `Clock alignment`_.
+* The netlists, the SPEF and the GDS are those of the new layout. Note that the spares grew to 67 groups (see
+  `Spare cells`_).
+* The timing models have the same pins and the same arcs (related pin, timing type, early and late groups), and the
+  90 MHz models again equal their 75 MHz twins apart from the library name. Their values differ, because every path
+  behind a port was placed and routed again, so a chip that times our ports through the models must load release
+  2.1's.
+
+``scripts/compare_liberty.py`` cannot compare the two releases table by table. An output's delay tables take a load
+point at the port net's own capacitance, so their sizes follow the layout, and every model's tables fall out of line
+(158,648 numbers in release 2.0's rate_a model at ss against 158,590 in release 2.1's). We compared the arcs at
+fixed points instead: the setup and hold arcs at zero slew on both pins, the clock-to-output arcs at zero clock slew
+into the port net plus the SDC's 20 fF, and the clock arcs at zero slew. The reset pins and ``scan_in[0]`` are left
+out, since they must not be timed through a model. A positive change is a later output or a larger setup or hold
+value, which asks more of the chip:
+
+.. list-table:: Models of release 2.1 (run 138) less those of release 2.0 (run 128), rate_a at ss, either grade
+   :header-rows: 1
+
+   * - Arcs
+     - Change (ns)
+     - Where
+   * - Clock-to-output from ``clk_a``
+     - -1.59 to +1.64
+     - ``at_time[38]`` rising (7.78 to 6.19 ns), ``at_time[53]`` rising (5.45 to 7.09 ns)
+   * - Clock-to-output from ``clk_reg``
+     - -0.73 to -0.23
+     - ``reg_rdata[7]``, ``reg_rdata[0]``
+   * - Setup on ``clk_a``
+     - -0.58 to +0.55
+     - ``tdc_code[252]``, ``adc_data[127]``
+   * - Hold on ``clk_a``
+     - -0.49 to +0.52
+     - ``adc_data[127]``, ``tdc_code[454]``
+   * - Setup on ``clk_reg``
+     - -0.01 to +0.49
+     - ``reg_wdata[6]``, ``reg_wdata[7]``
+   * - Hold on ``clk_reg``
+     - -0.48 to -0.03
+     - ``reg_wdata[7]``, ``reg_wdata[6]``
+   * - Latest clock tree arc (``max_clock_tree_path``)
+     - -0.050, -0.145
+     - ``clk_a`` (3.520 to 3.470 ns), ``clk_reg`` (2.576 to 2.431 ns)
+   * - Pin capacitance (pF)
+     - -0.223 to +0.258
+     - ``at_time[26]``, ``at_time[45]``
+
+At tt the clock-to-output arcs move by -0.86 to +0.92 ns and the setup and hold arcs by at most 0.25 ns, and at ff by
+-0.55 to +0.55 ns and at most 0.16 ns. Sign-off of run 138 meets every port budget in every mode at both grades, so
+a neighbour that keeps to the budgets needs no change. ``make check-handoff`` and ``make check-handoff-test``
+passed at both grades in run 138. The models read -10.1 to +3.0 ps against flat timing (see `Timing models`_), and
+every budgeted port's slack matched its registers' distance within 0.003 ps.
+
+The chip's power budget should take the new figures. Workload power is sign-off's figure at tt in rate A with the
+bench's workload, and the SRAMs' share rests on their typical view (see `Estimates on the SRAMs' typical view`_):
+
+.. list-table:: Workload power (mW)
+   :header-rows: 1
+
+   * - Figure
+     - 75 MHz
+     - 90 MHz
+   * - Release 2.1, run 138
+     - 98.85
+     - 117.36
+   * - SRAMs within it (typical view and the limits' 5 or 6 mW for each)
+     - 52.60
+     - 62.55
+   * - Leakage within it
+     - 0.14
+     - 0.14
+   * - Release 2.0, run 128
+     - 123.21
+     - 147.33
+   * - Target from release 2.1 (the specification, "Power")
+     - 108.0
+     - 129.5
+
+The power of rate B, of scan shift and at other corners was not measured in either release. In scan shift every
+memory port gate is open, so the SRAMs' clock pins toggle on every edge there as they did in release 2.0. The static
+IR drop is in `Power`_.
+
 When the layout changes
 -----------------------
 
 A new layout needs ``make handoff`` and ``make check-handoff`` again, and these figures then need refreshing from
 its run: the mean arrivals and the clock report's rows in `Clock alignment`_, the model-against-flat table and the
 flat figures of the ports not timed through the model, the pin spans, the straps if the grid moves, the IR drop,
-and the two SRAM slacks.
+the two SRAM slacks and the SRAMs' share of the power, the netlist comparison's counts, and the spare cells' counts
+and distances.

@@ -1440,19 +1440,21 @@ on ``power_mw`` in ``signoff/isere_bam.toml`` and ``signoff/isere_bam_90.toml``.
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
-By class, from sign-off's figures of run 128 (``make power-breakdown``):
+By class, from sign-off's figures of run 128 (release 2.0) and run 138 (release 2.1, with the memory port gates),
+as ``make power-breakdown`` splits them:
 
-=================================  ================  ================
-Class                              75 MHz (mW)       90 MHz (mW)
-=================================  ================  ================
-Clock                              13.72             16.43
-Sequential                         19.88             23.66
-Combinational                      16.29             19.28
-SRAMs, Liberty view                33.33             39.96
-SRAMs, limits' allowance           40.00             48.00
-Leakage (within the above)         0.14              0.14
-Total                              123.21            147.33
-=================================  ================  ================
+=================================  ===========  ===========  ===========  ===========
+Class (mW)                         75 MHz,      75 MHz,      90 MHz,      90 MHz,
+                                   run 128      run 138      run 128      run 138
+=================================  ===========  ===========  ===========  ===========
+Clock                              13.72        13.77        16.43        16.50
+Sequential                         19.88        19.38        23.66        23.05
+Combinational                      16.29        13.10        19.28        15.25
+SRAMs, Liberty view                33.33        12.60        39.96        14.55
+SRAMs, limits' allowance           40.00        40.00        48.00        48.00
+Leakage (within the above)         0.14         0.14         0.14         0.14
+Total                              123.21       98.85        147.33       117.36
+=================================  ===========  ===========  ===========  ===========
 
 The SRAM's view charges 13.81 pJ for each rise and each fall of ``clk0`` and of ``clk1``, whether the port is
 selected or not. The sixteen macro clock pins run on every clk_core edge, so they take 33.08 mW at 75 MHz and
@@ -1461,31 +1463,36 @@ workload selects each port for only 33 to 39% of its cycles: the write port whil
 port for the accumulator's reads and the drain.
 
 By unit, without the limits' allowance (cells without a module name count with the first register that they
-drive):
+drive), before and after the gates:
 
-=================================  ==========  ==========
-Unit (four channels together)      75 MHz      90 MHz
-=================================  ==========  ==========
-SRAM clock pins, 16                33.08       39.69
-Clock tree (buffers, inverters)    12.62       15.11
-Averaging logic                    8.05        9.53
-Front ends                         6.01        7.09
-Phase tables                       5.85        7.08
-Dividers                           4.98        5.87
-Drain                              2.67        3.23
-Bank read registers                2.02        2.43
-Combiners                          1.99        2.34
-Ports (output drivers)             1.78        2.07
-Phase table gates, 512             1.05        1.26
-Registers (``u_regs``)             0.99        1.19
-Bank period                        0.90        1.07
-Tracking                           0.54        0.65
-The rest                           0.68        0.74
-Total                              83.21       99.33
-=================================  ==========  ==========
+=================================  ===========  ===========  ===========  ===========
+Unit, four channels together (mW)  75 MHz,      75 MHz,      90 MHz,      90 MHz,
+                                   run 128      run 138      run 128      run 138
+=================================  ===========  ===========  ===========  ===========
+SRAM clock pins, 16                33.08        12.39        39.69        14.34
+Clock tree (buffers, inverters)    12.62        12.58        15.11        15.07
+Averaging logic                    8.05         7.29         9.53         8.52
+Front ends                         6.01         5.95         7.09         7.01
+Phase tables                       5.85         5.62         7.08         6.75
+Dividers                           4.98         4.77         5.87         5.62
+Drain                              2.67         1.36         3.23         1.60
+Bank read registers                2.02         1.26         2.43         1.50
+Combiners                          1.99         1.88         2.34         2.23
+Ports (output drivers)             1.78         1.68         2.07         1.92
+Phase table gates, 512             1.05         1.05         1.26         1.26
+Registers (``u_regs``)             0.99         0.99         1.19         1.19
+Bank period                        0.90         0.80         1.07         0.96
+Tracking                           0.54         0.55         0.65         0.66
+SRAM port gates, 16                             0.09                      0.10
+The rest                           0.68         0.59         0.74         0.63
+Total                              83.21        58.85        99.33        69.36
+=================================  ===========  ===========  ===========  ===========
 
-Each SRAM port takes 2.07 mW at 75 MHz and 2.48 mW at 90 MHz. Of the total, 14.49 mW (75 MHz) sits in unnamed
-cells that were given to a unit by the register they drive.
+Before the gates each SRAM port took 2.07 mW at 75 MHz and 2.48 mW at 90 MHz. Of run 128's total, 14.49 mW (75 MHz)
+sits in unnamed cells that were given to a unit by the register they drive. With the gates, each port's clock pin
+toggles only in the cycles that the workload selects it and the one after (38.8, 38.8, 37.9 and 34.1% of cycles at
+75 MHz for the write and read ports of banks 0 and 1), and the memory's outputs, the bank read registers and the
+drain that they feed toggle less with it.
 
 Levers
 ~~~~~~

@@ -1058,6 +1058,13 @@ of the skipped turn showed the drain idle while the model's was busy (``runs/129
 2.0's synthesized netlist fails the same test from starts 6, 9, 12 and 14 of 3 to 14. With the period's fix, run
 132's synthesized netlist passed sign-off's gate-level bench at 90 MHz (24 of 24) and ``rate_b`` from starts 4 to 20.
 
+On run 138 (code commit a0725d5), the release's ``make signoff``, sign-off passed in both configurations: the bench
+18 of 18 items, the gate-level bench 24 of 24, coverage 100% of lines and 99.7% of branches, every mutant killed,
+and the equivalence of the RTL with the synthesized and the routed netlists. The equivalence compares with
+``scan_en`` at 0 and leaves the scan outputs out, and 267 of its 38,452 compare points (the front ends' sample
+lanes) rest on 20,000 random cycles instead of a proof, as sign-off's notes state (488 in the release runs). ``make memory-gates`` passed
+there, and both of its bad inputs failed.
+
 What is still not covered:
 
 * The bench's own model of the macro does not tell a port that stays selected with its clock stopped. A check

@@ -10,7 +10,7 @@ Timing is the placement estimate before the clock tree (ideal clocks, slow corne
 variation): WNS is the worst setup slack in rate_a, TNS the total over all modes, hold the worst hold slack in any
 mode. Overflow is the share of the die over global-routing capacity and the total overflow of the router's
 congestion table, with met1 to met4 cut by 45%, 35%, 10% and 10%. Area is the placed standard-cell area with taps
-and its utilization of the core less the macros. Runs 30, 31, 70 to 79, 84 to 89, 93 to 115, 117, 118, 126 to 132 and 134 to 137 reach the clock tree and the GDS, and runs 119 to 125 stop in the ECO stage; for runs 70 to 79 WNS and hold are sign-off's worst
+and its utilization of the core less the macros. Runs 30, 31, 70 to 79, 84 to 89, 93 to 115, 117, 118, 126 to 132 and 134 to 139 reach the clock tree and the GDS, and runs 119 to 125 stop in the ECO stage; for runs 70 to 79 WNS and hold are sign-off's worst
 slack on extracted wires and DRC is sign-off's marker count (record: ``70_whole_signoff.rst``). Their timing is
 with the built tree at the slow and fast corners, and run 31's on extracted wires. Run 60 times run 31's layout
 in scan capture alone, and its figures are that mode's. From run 116 the runs are at the 90 MHz grade: WNS and
@@ -1098,5 +1098,25 @@ run 118). Run 83 stops at detailed placement, with timing from
      -
      -
      - dfa88ec
+   * - 138
+     - scan enable leaves within 150 um; make signoff from a clean checkout: SIGNOFF PASS for both configurations, power 98.85 and 117.36 mW, every own check passed (release 2.1)
+     - GDS, sign-off
+     - +0.818 (90 MHz), +2.237 (75 MHz)
+     - 0.00
+     - 0.109
+     -
+     - 0
+     - 589,872
+     - a0725d5
+   * - 139
+     - second build of run 138's commit: same final DEF, GDS and netlist, and the same hand-off views apart from the SPEFs' dates
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     - a0725d5
 
 The flow at commit e8964a0 is the arrangement of runs 09 and 13. The flow at commit c613925 is the arrangement of runs 20 and 33.
