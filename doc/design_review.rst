@@ -451,8 +451,9 @@ Equivalence, the scan shift, four-state and rate-switch simulations and the draf
        is clocked up to 0.8 ns earlier than the pin and needs up to 0.42 ns of setup against the macro's
        0.103 ns, so about 4 ns remain. Hold at ff gains, since the gate is clocked before the registers. The text
        gives this path in place of the 0.8 ns.
-     - To be run: sign-off setup and hold of both configurations, which checks the gates' enables as it checks
-       the table gates', and ``make capture-timing``.
+     - Run 138: sign-off's slack check passed in both configurations (87 of 87 items; worst setup +0.818 ns at
+       90 MHz and ss, hold +0.109 ns at ff), timing the gates' enables at their latches as it times the table
+       gates', and ``make capture-timing`` passed at every corner.
    * - The half-cycle read and the duty cycle behind a gate. The gate's latch is closed while its clock is high,
        so each pulse passes whole or not at all. Its falling output lags its rising one by 0.05 to 0.07 ns at ss
        (slow Liberty, 0.45 to 0.6 ns input slew, 11 fF), where the two inverters that it replaces lag by about
@@ -460,8 +461,8 @@ Equivalence, the scan shift, four-state and rate-switch simulations and the draf
      - none
      - None needed. Run 128 at 90 MHz and ss has a low phase of 4.429 ns at the SRAM pins against 1.434 ns
        needed, and the half-cycle read keeps 3.056 ns, so about 4.37 and 2.99 ns remain.
-     - To be run: ``make duty-cycle`` at both grades on the first layout with the gates. Its walk passes through
-       clock gates to the 16 macro pins.
+     - Run 138: ``make duty-cycle`` passed at both grades, walking through the gates to the 16 macro pins. At
+       90 MHz and ss their low phase is 4.439 ns against 1.404 ns needed.
    * - Hold at ff on the SRAM inputs with the macro clock through a gate. The worst in run 128 is +0.198 ns
        (channel 2's bank 1 ``addr0[8]`` from ``write_slot_q[8]``) in all three modes. At ff the gate takes 0.11
        to 0.12 ns against 0.07 to 0.12 ns for the two inverters that it replaces (fast Liberty, 0.1 to 0.2 ns
@@ -469,7 +470,8 @@ Equivalence, the scan shift, four-state and rate-switch simulations and the draf
      - none
      - None needed. Hold repair at ff runs after the tree as before. At the gates' own enables the launching
        registers are clocked about 0.25 ns after the gate at ff.
-     - To be run: sign-off hold at ff in rate_a, rate_b and scan_shift for both configurations.
+     - Run 138: sign-off hold passed in rate_a, rate_b and scan_shift at every corner of both configurations,
+       worst +0.109 ns at ff.
    * - A core reset or a chip reset asserted in a selected run clears the select and the last-cycle register at
        once, so the port never gets the edge that latches its deselect. The memory's netlist keeps the word line
        on, and on port 0 the write drivers, while the clock stays low after a selected edge. In ``reset_core``
@@ -488,7 +490,8 @@ Equivalence, the scan shift, four-state and rate-switch simulations and the draf
        draft passes the bench too, so the bench alone does not cover the fault. ``make memory-gates`` (one bank's
        RTL, 331 resets in both clock phases, 246 of them in a cycle that owed an extra edge) passes, and
        ``make memory-gates-test`` fails on a bank whose last-cycle registers reset to 0 (1,443 edge counts and one
-       read of an open write). To be run: ``make reset-x``.
+       read of an open write). Run 138: ``make reset-x`` and ``reset-x-final`` passed (15,179 samples, none
+       unknown).
    * - Scan shift and capture through the new gates. In shift, ``scan_en`` on the test enable opens all 16, so
        clk_scan reaches the macros on every edge as in release 2.0, and the scan enable stage takes the test
        enables into its tree with every other enable pin. In capture the enables come from scan flops
@@ -496,7 +499,8 @@ Equivalence, the scan shift, four-state and rate-switch simulations and the draf
        one flop to each chain on average, against the limit of 850.
      - none
      - None.
-     - To be run: ``make scan-shift`` on the placed netlist and ``make capture-timing``.
+     - Run 138: ``make scan-shift`` and ``scan-shift-final`` passed (16 chains of 780 to 787 flops), and
+       ``make capture-timing`` passed at every corner.
    * - The glitch-free mux ahead of the gates. A gate cannot shorten a clk_core pulse, since its latch is closed
        while the clock is high, and the mux gives only whole phases of one source (shortest 6.667 ns, and 5.556 ns
        at 90 MHz, in the rate-switch simulations). The only asynchronous change of an enable is a core reset's
@@ -504,8 +508,10 @@ Equivalence, the scan shift, four-state and rate-switch simulations and the draf
      - none
      - None. The new latches need 0.377 ns of low phase, as the table gates do, against 4.509 ns at 90 MHz and ss
        in run 128.
-     - To be run: ``make rate-switch`` and ``make rate-switch-timed`` at both grades on the first layout with the
-       gates, and ``make duty-cycle`` with 528 gate latches.
+     - Run 138: ``make rate-switch`` and ``rate-switch-final`` passed at both grades (shortest pulse 6.667 ns at
+       75 MHz, 5.556 ns at 90 MHz), and ``make duty-cycle`` with 528 gate latches (4.504 ns of low phase at 90 MHz
+       and ss). ``make rate-switch-timed`` passed at ss and ff at
+       both grades (shortest phase at the far leaf 4.885 ns at 90 MHz and ss).
    * - The insertion margin. From the rib's net to a macro pin took 0.52 ns at ss in run 128 (a segment and a
        leaf inverter, no delay cell), and ``sdlclkp_4`` takes 0.45 to 0.50 ns on its rising edge, so the pins do
        not become the latest sinks. The latest sinks in run 128 are channel 1's bank 1 read registers at
@@ -515,7 +521,8 @@ Equivalence, the scan shift, four-state and rate-switch simulations and the draf
      - minor
      - None to the gates. The plan states that the aim depends on the east branch's delay cells, and a layout
        that ends under 0.1 ns is traced from the latest sink's delay cells, as in runs 99 to 111.
-     - To be run: ``make clock-report`` on the first routed layout with the gates, at ss, tt and ff.
+     - Run 138: ``make clock-report`` gives 3.378 ns at ss (122 ps inside the limit), 1.950 at tt and 1.362 at
+       ff; the latest sink at ss is a front-end register, and no gate's branch holds it.
    * - A stopped port's ``dout1``. The plan says that the macro keeps its last read data, but the extra edge ends
        the read. The kit's model then drives ``dout1`` unknown 1 ns after that rising edge and the bench's model
        random data 0.5 ns after, and that value stays. The read register takes the real word at that same edge,
@@ -526,7 +533,10 @@ Equivalence, the scan shift, four-state and rate-switch simulations and the draf
      - minor
      - The text is corrected (the specification, "Memory port gates"). A gate may not bring a ``clk1`` pin further
        ahead of its read registers than in run 128.
-     - To be run: sign-off's gate-level bench and ``make clock-report`` on the first layout with the gates.
+     - Run 138: sign-off's gate-level bench passed at both grades (24 of 24 items). Measured with the late
+       arrivals at ss on sign-off's parasitics (a timing query, not a project check), the read registers are
+       clocked at most 0.047 ns after their ``clk1`` pin in run 138, against 0.126 ns in run 128 by the same
+       query.
    * - The power estimate. In the activity of run 128's sign-off the ports are selected for 38.8, 37.9, 38.8 and
        34.1% of cycles at 75 MHz (write and read ports of banks 0 and 1) and 37.2, 36.7, 37.2 and 33.0% at
        90 MHz. At 13.81 pJ per edge this saves 20.7 and 25.4 mW, leaving about 102.5 and 122.0 mW. Sign-off's
@@ -535,8 +545,9 @@ Equivalence, the scan shift, four-state and rate-switch simulations and the draf
        of bank 0. Port 1 of bank 0 starts about 22,700 a second, whose extra edges still cost under 1 uW.
      - none
      - The text gives the runs of each port.
-     - To be run: sign-off power of both configurations on the first layout with the gates, against 108.0 and
-       129.5 mW.
+     - Run 138: sign-off power 98.85 mW at 75 MHz and 117.36 mW at 90 MHz, both goals met; the 16 SRAM clock
+       pins fell from 33.08 to 12.39 mW at 75 MHz, and each pin is clocked for its port's selected share of
+       edges to 0.1%.
    * - The bench cannot tell whether the read gate keeps its extra cycle, or whether the gates gate at all. With
        the read gate following the select alone it passes 18 of 18 items while port 1 of every bank stays
        selected after each read run (in ``workload`` bank 0 was held four times for 4,498 cycles, with two
@@ -559,4 +570,5 @@ Equivalence, the scan shift, four-state and rate-switch simulations and the draf
      - The gates' outputs join the nets that are never used, and the text is corrected (the specification,
        "Spare cells"). ``make check-spare-clocks`` finds leaves by name (``flow/spares.txt``) and needs no
        change.
-     - To be run: ``make check-spare-clocks`` and ``make check-spares`` on the first layout with the gates.
+     - Run 138: ``make check-spare-clocks`` (farthest spare flop 155.5 um from an ungated leaf) and
+       ``make check-spares`` (farthest logic cell 179.1 um from a whole group) passed.

@@ -49,6 +49,17 @@ so this page is the record. Any release can be rebuilt from its code commit, as 
      - SIGNOFF PASS for both: 31 checks, 14 of 14 faults and record 17 of 17 at 75 MHz; 30 checks and record 17 of
        17 at 90 MHz; hand-off check and netlist check passed, and the timed rate switch at 90 MHz
      - release 1.2's STATUS change in the RTL, and a second grade, rate A at 90 MHz, on the same netlist and layout
+   * - 2.1
+     - a0725d5
+     - ed895b6 (run 138's figures), and the commit after it with the release runs, the records and the hand-off
+       checksums
+     - run 138: SIGNOFF PASS for ``signoff/isere_bam.toml`` (75 MHz, 30 checks, 11 of 11 faults) and for
+       ``signoff/isere_bam_90.toml`` (90 MHz, 29 checks), lock compared, both power goals met, every own check
+       passing at both grades
+     - SIGNOFF PASS for both: 31 checks, 14 of 14 faults and record 17 of 17 at 75 MHz; 30 checks and record 17 of
+       17 at 90 MHz; hand-off check and netlist check passed, and the timed rate switch at both grades
+     - SRAM port clocks gated by their selects: workload power 98.85 mW at 75 MHz and 117.36 mW at 90 MHz, a fifth
+       below 2.0, on the same outline, pins, pin order and port behaviour
 
 In its code commit, release 1.2 is built by ``make signoff`` together with release 1.1, its sign-off configuration is
 ``signoff/isere_bam_eco.toml``, and its views come from ``make eco-handoff`` into ``build/eco/handoff``. Its
@@ -118,6 +129,28 @@ Release 2.0, whose ``make signoff`` signs off both grades::
 ``--record`` rewrites ``runs/signoff.csv`` in the worktree, so undo that change before checking out the record
 commit. Release 2.0 was built this way twice, in runs 127 and 128, and the final DEF, the final GDS and the hand-off
 GDS came out equal byte for byte.
+
+Release 2.1, built and released the same way::
+
+  git worktree add ../isere_bam-2.1 a0725d5
+  cd ../isere_bam-2.1
+  ln -s /path/to/an/empty/folder build
+  make signoff SIGNOFF_FLAGS=--record
+  git checkout runs/signoff.csv
+  git checkout --detach ed895b6
+  signoff run signoff/isere_bam.toml --release --out build/signoff/release-isere_bam
+  signoff run signoff/isere_bam_90.toml --release --out build/signoff/release-isere_bam_90
+  make handoff
+  make check-handoff check-handoff-test check-netlist check-netlist-test
+  make -k rate-switch-timed rate-switch-timed-test GRADE=90
+  make -k rate-switch-timed rate-switch-timed-test GRADE=75
+
+Release 2.1 was built twice from a0725d5, in runs 138 and 139, each from a clean checkout with an empty build
+folder, and the final DEF, GDS and netlist came out equal byte for byte (GDS SHA-256 ``c6eba132...``). ``make handoff``
+gave the same views in both builds apart from the three hand-off SPEFs, whose ``*DATE`` line holds the time of
+writing and is the only line that differs.
+Its record commits also change ``scripts/power_breakdown.py``, the report that splits the power by class and unit,
+which is not part of the build.
 
 Note that ``make -n signoff`` is not a dry run of the sign-off: make runs every recipe line that calls make again,
 even with ``-n``, and the sign-off command stands on such a line. The dry runs below had a stub ahead of
@@ -298,3 +331,38 @@ Release 2.0 (run 128's build)::
   afc22b0b58835a790dc3053da212898eaca900de2d1bbe824ee1bf43084dbece  lib/isere_bam_90.rate_b.ff_n40C_1v95.lib
   99329d0b543287033272805661472c9d7f6afc942c6e983992f152c1f6be7b3d  lib/isere_bam_90.scan_shift.ss_100C_1v60.lib
   f6ea3a6ac4aafb1e86c0b4677ba4af49828cad6ea8c4e8786ca0066488b718e1  lib/isere_bam_90.scan_shift.ff_n40C_1v95.lib
+
+Release 2.1 (run 138's build)::
+
+  d312412b0bf729ec3089a240593bcdc024069976a1db3e69a8c0c585c17b599a  isere_bam.gds
+  6da64cdf6c33caa87695d1138cb1bfaed4f9f01397ba691ba46a304adcdd20d1  isere_bam.lef
+  357af745524a0100ef58ea8c2d0c3a23841f69423e6a13ab9ce70b7eff8870ae  isere_bam.pins
+  a3466d5911d257a59c608c0037e7ace9deca6f6033306b02b976b302bb8774fd  isere_bam.v
+  0870d7b7c5a6e9e8de4007f66a33132d32751a4e2d28db3f500c7d05fdc00f6c  isere_bam.pg.v
+  49dd519f81f3e812116eed28c3bfbf670300aeb3f59d6a97c4a63cc2e9d0e19c  spef/isere_bam.ss_100C_1v60.spef
+  c1e50f23e4090ad6cbeb8131ee6a4080d1f1ebb6c1f689d4817f81ceee2ee9fd  spef/isere_bam.tt_025C_1v80.spef
+  d9c111a15e3a401550065671a31d80bf1104172c91f1ccdce5fe8641d73807b0  spef/isere_bam.ff_n40C_1v95.spef
+  d46fb2f9b35faa42f621675606642b525cb5ab308fbda99b1744ce6fc9f8ec01  sdc/isere_bam.rate_a.sdc
+  5dfef55e500b085834829807c559482d11301d939004b01e76ff10b16083b986  sdc/isere_bam.rate_b.sdc
+  412d2a179d5ce21c05461870af721500800e1c0097060e0f30d95c6f14e300b5  sdc/isere_bam.scan_shift.sdc
+  f30890fc03b43e836328b722e08904b9a25c3b183c75294aecfe51ed569d3780  sdc/isere_bam.scan_capture.sdc
+  9d27d18cfb541252dd43224a4d4c0de9e68fba689ceb15c4909a746985fc8b0d  sdc/isere_bam_90.rate_a.sdc
+  e17256642e96ddbbc218e6f7b158101627219cde94c6e10dc828fa8572b38a4a  sdc/isere_bam_90.rate_b.sdc
+  e25d72ea6d506cf101e8a9009af141436b6528e985c51e60aea6369736fb9302  sdc/isere_bam_90.scan_shift.sdc
+  2d6653b82f8c176c6b5ae9ad7484f393ac8b02b5a67752ba145c7f281f2de02b  sdc/isere_bam_90.scan_capture.sdc
+  f8a174e76e0f3888be56ab0e598ea6ec9d6123f72eff71dab8aec760ee160bf0  lib/isere_bam.rate_a.ss_100C_1v60.lib
+  96a87297f25dfecc7f0f1d78e5c8b48d278d824b736fecd74fd1067e9763f5c0  lib/isere_bam.rate_b.ss_100C_1v60.lib
+  b61d096bceabc7d40f845aa9b591726b3ea3fdc729d582eae215f1b1a53d3408  lib/isere_bam.rate_a.tt_025C_1v80.lib
+  63ef63ed3320c6a1cae7f4807d70672bff952e7464ac3bd151627061be9aecc4  lib/isere_bam.rate_b.tt_025C_1v80.lib
+  d16cfeda22480f6db4c254ed71e9fbc2a0263bc9f606d9529ff238568b949a7e  lib/isere_bam.rate_a.ff_n40C_1v95.lib
+  eae220af8168719226e4dcec761a5b30654296afa54018990a3c7c232e3b9af9  lib/isere_bam.rate_b.ff_n40C_1v95.lib
+  855b7a96d9446ada6a2e0fd4d7fa1b40fef9513054de08132b986e34743ee5b3  lib/isere_bam.scan_shift.ss_100C_1v60.lib
+  0f7744a949e89caf9966d4eae345f567d72d8f1e6f8752313dd8cedc65f324de  lib/isere_bam.scan_shift.ff_n40C_1v95.lib
+  0c378bf8fe4db62745e4cb1f2ae7ba8105dbbf282a8a86a86935091f521fbaf3  lib/isere_bam_90.rate_a.ss_100C_1v60.lib
+  d32054ead2d7714719b419aee0110115f12fcb6d6ad65dff62d15a5ab91680f7  lib/isere_bam_90.rate_b.ss_100C_1v60.lib
+  d840f340fb466c1869987cee9f19aa3b00b07e54188705b8bf959399732849c6  lib/isere_bam_90.rate_a.tt_025C_1v80.lib
+  8be074685c430a8c6ccb917e39bc9fb3b492f1e214f77670d9fcde1b0543bf26  lib/isere_bam_90.rate_b.tt_025C_1v80.lib
+  97467d076779450f1940a828697996ec4ffdf66a520b1c8b4fdb3a3d7238a8d8  lib/isere_bam_90.rate_a.ff_n40C_1v95.lib
+  27d78a2bf911bdb1bb3a048277a25a4f16b0275a3f1551aa0bb5dc24140a4f45  lib/isere_bam_90.rate_b.ff_n40C_1v95.lib
+  ba82c6d2e0217298341517c50f43958f100ddcb9d7871a805b6f8a5e4d1208c5  lib/isere_bam_90.scan_shift.ss_100C_1v60.lib
+  a227695be166efafe81a47abc5fe1b87e2eab1dd00fbaf9eaa5a7b47b81e7a63  lib/isere_bam_90.scan_shift.ff_n40C_1v95.lib

@@ -1547,14 +1547,15 @@ the data after an unselected edge was unknown too.
 In scan shift ``scan_en`` opens every gate, so the macros are clocked as before. In scan capture the gates follow
 the selects, which come from scan flops.
 
-Results so far
-~~~~~~~~~~~~~~
+Results
+~~~~~~~
 
-On run 136 (code commit dfa88ec) the workload power is 98.57 mW at 75 MHz and 117.02 mW at 90 MHz, against the
-targets of 108.0 and 129.5 mW and run 128's 123.21 and 147.33 mW. The SRAMs' Liberty power fell from 33.33 to
-12.60 mW at 75 MHz, as the breakdown estimated, and the clock, sequential and combinational classes read 13.45,
-19.37 and 13.14 mW. The tree keeps 132 ps of insertion margin at ss (3.368 ns). The release is not signed off yet:
-that run failed sign-off's data slew at 25 scan enable pins (``runs/129_memory_port_gates.rst``).
+Release 2.1 is signed off by run 138 (code commit a0725d5). The workload power is 98.85 mW at 75 MHz and
+117.36 mW at 90 MHz, 9.15 and 12.14 mW inside the targets of 108.0 and 129.5 mW, and 19.8% and 20.3% below run
+128. The sixteen SRAM clock pins fell from 33.08 to 12.39 mW at 75 MHz, as the breakdown estimated, and the
+memories' quieter outputs took 3.19 mW off the combinational power. The tree keeps 122 ps of insertion margin at
+ss (3.378 ns), where its latest sink is a front-end register, so the gates do not limit it. Setup keeps +2.237 ns
+at 75 MHz and +0.818 ns at 90 MHz at ss, and hold +0.109 ns at ff (``runs/138_release_2_1.rst``).
 
 Gates in the tree
 ~~~~~~~~~~~~~~~~~

@@ -114,3 +114,32 @@ Run 139: the second build
 Run 139 built the same commit in a second clean checkout with an empty build folder (``make gds`` and
 ``make handoff``). Its final DEF, GDS and netlist equal run 138's byte for byte (GDS SHA-256 ``c6eba132...``), and
 its hand-off views equal those of run 138's ``make handoff`` apart from the three SPEFs' ``*DATE`` line.
+
+Release runs
+------------
+
+On run 138's build, with the worktree at the record commit ed895b6, ``signoff run --release`` passed for both
+configurations, each with its own output folder:
+
+.. code-block:: text
+
+   SIGNOFF PASS isere_bam: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  faults       14 of 14 items passed, 107 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS isere_bam_90: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make handoff`` wrote the views whose checksums the releases page lists, and ``make check-handoff``,
+``check-handoff-test``, ``check-netlist`` and ``check-netlist-test`` passed again on them. The rate switch with
+routed delays (``make -k rate-switch-timed rate-switch-timed-test``) passed at ss and ff at both grades, 50 switches
+and 52 frames each, and its ungated mux was refused each time:
+
+=======  ===============================  ===============================
+Grade    Shortest phase at the far leaf,  Shortest phase at the far leaf,
+         ss (ns)                          ff (ns)
+=======  ===============================  ===============================
+90 MHz   4.885                            5.419
+75 MHz   5.996                            6.530
+=======  ===============================  ===============================
+
+Not run for this release: power in rate B, in scan shift (where every memory port gate is open) and at corners other
+than tt, as in earlier releases.
