@@ -51,8 +51,8 @@ so this page is the record. Any release can be rebuilt from its code commit, as 
      - release 1.2's STATUS change in the RTL, and a second grade, rate A at 90 MHz, on the same netlist and layout
    * - 2.1
      - a0725d5
-     - ed895b6 (run 138's figures), and the commit after it with the release runs, the records and the hand-off
-       checksums
+     - ed895b6 (run 138's figures), 0423f4b (records of runs 138 and 139), 7cfa2a4 (release runs, hand-off
+       checksums and README), and the commit after it that writes these names (tag ``v2.1``)
      - run 138: SIGNOFF PASS for ``signoff/isere_bam.toml`` (75 MHz, 30 checks, 11 of 11 faults) and for
        ``signoff/isere_bam_90.toml`` (90 MHz, 29 checks), lock compared, both power goals met, every own check
        passing at both grades
