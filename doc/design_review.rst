@@ -510,8 +510,8 @@ Equivalence, the scan shift, four-state and rate-switch simulations and the draf
        in run 128.
      - Run 138: ``make rate-switch`` and ``rate-switch-final`` passed at both grades (shortest pulse 6.667 ns at
        75 MHz, 5.556 ns at 90 MHz), and ``make duty-cycle`` with 528 gate latches (4.504 ns of low phase at 90 MHz
-       and ss). ``make rate-switch-timed`` passed at ss and ff at
-       both grades (shortest phase at the far leaf 4.885 ns at 90 MHz and ss).
+       and ss). ``make rate-switch-timed`` passed at ss and ff at both grades (shortest phase at the far leaf
+       4.885 ns at 90 MHz and ss).
    * - The insertion margin. From the rib's net to a macro pin took 0.52 ns at ss in run 128 (a segment and a
        leaf inverter, no delay cell), and ``sdlclkp_4`` takes 0.45 to 0.50 ns on its rising edge, so the pins do
        not become the latest sinks. The latest sinks in run 128 are channel 1's bank 1 read registers at
