@@ -16,6 +16,7 @@ module bam_clocking (
   output logic clk_core,
   output logic clk_reg_tree,
   output logic core_rst_n_sync,
+  output logic core_chip_rst_n_sync,
   output logic reg_rst_n_sync,
   output logic chip_rst_n_sync,
   output logic gate_on_a,
@@ -195,6 +196,14 @@ module bam_clocking (
     .rst_n_in (core_rst_n),
     .test_mode(test_mode),
     .rst_n_out(core_rst_n_sync)
+  );
+
+  // The chip reset in clk_core, for the core side of the register handshake alone
+  bam_reset_sync u_core_chip_reset_sync (
+    .clk      (clk_core),
+    .rst_n_in (chip_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(core_chip_rst_n_sync)
   );
 
   // Status into clk_reg

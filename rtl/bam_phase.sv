@@ -99,18 +99,21 @@ module bam_phase (
   end
 
   // Register access
+  // The entry and data of a write have no reset, so a core reset can take a write away but never put zero into an
+  // entry in its place.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
       read_pending <= 1'b0;
-      access_entry <= '0;
-      write_data <= '0;
     end else begin
       write_pending <= cal_write;
       read_pending <= cal_read;
-      access_entry <= cal_entry;
-      write_data <= cal_wdata;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    access_entry <= cal_entry;
+    write_data <= cal_wdata;
   end
 
   assign borrow = read_pending && !enable;

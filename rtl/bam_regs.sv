@@ -1,7 +1,8 @@
 // Core side of the register port and the core registers.
 // The request from clk_reg is synchronized, the held access is captured once, and the access is performed once per
-// request before the acknowledge rises. A core reset clears the acknowledge, so a request that is still up is
-// performed again with the same address and data. Counters saturate and sticky bits collect unit events.
+// request before the acknowledge rises. Only the chip reset clears the acknowledge, and the read data has no reset,
+// so both hold through a core reset until clk_reg has taken them, while a core reset before the acknowledge makes
+// the core perform the access again. Counters saturate and sticky bits collect unit events.
 module bam_regs
   import bam_pkg::*;
 #(
@@ -9,6 +10,7 @@ module bam_regs
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             chip_rst_n,
   input  logic             core_req,
   input  logic             core_we,
   input  logic [7:0]       core_addr,
@@ -48,14 +50,19 @@ module bam_regs
   typedef enum logic [1:0] {
     IDLE,
     EXECUTE,
-    CAL_WAIT,
-    DONE
+    CAL_WAIT
   } state_t;
 
-  localparam int WAIT_BITS = $clog2(CAL_READ_LATENCY + 1);
+  // A CAL_DATA write enters the phase unit's write stage at the edge that ends EXECUTE and its entry one edge later,
+  // so its acknowledge rises one edge after that.
+  localparam int CAL_WRITE_LATENCY = 2;
+  localparam int LONGEST_WAIT = (CAL_READ_LATENCY > CAL_WRITE_LATENCY) ? CAL_READ_LATENCY : CAL_WRITE_LATENCY;
+  localparam int WAIT_BITS = $clog2(LONGEST_WAIT + 1);
 
   state_t state;
   logic req_sync;
+  logic access_start;
+  logic access_done;
   logic cmd_we;
   logic [7:0] cmd_addr;
   logic [15:0] cmd_wdata;
@@ -75,7 +82,7 @@ module bam_regs
 
   bam_sync u_req_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(chip_rst_n),
     .d    (core_req),
     .q    (req_sync)
   );
@@ -84,49 +91,60 @@ module bam_regs
   assign cmd_channel = cmd_cal_addr[8:7];
   assign cal_access = (cmd_addr == ADDR_CAL_DATA);
   assign write_strobe = (state == EXECUTE) && cmd_we;
+  assign access_start = (state == IDLE) && req_sync && !core_ack;
+  assign access_done = ((state == EXECUTE) && !cal_access) || ((state == CAL_WAIT) && (wait_count == WAIT_BITS'(1)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      core_ack <= 1'b0;
-      core_rdata <= '0;
       wait_count <= '0;
     end else begin
       case (state)
         IDLE: begin
-          if (req_sync) begin
+          if (access_start) begin
             state <= EXECUTE;
           end
         end
 
         EXECUTE: begin
-          if (cal_access && !cmd_we) begin
-            wait_count <= WAIT_BITS'(CAL_READ_LATENCY);
+          if (cal_access) begin
+            wait_count <= cmd_we ? WAIT_BITS'(CAL_WRITE_LATENCY) : WAIT_BITS'(CAL_READ_LATENCY);
             state <= CAL_WAIT;
           end else begin
-            core_rdata <= cmd_we ? 16'd0 : read_value;
-            core_ack <= 1'b1;
-            state <= DONE;
-          end
-        end
-
-        CAL_WAIT: begin
-          if (wait_count == WAIT_BITS'(1)) begin
-            core_rdata <= channel_enable[cmd_channel] ? 16'd0 : cal_rdata[cmd_channel];
-            core_ack <= 1'b1;
-            state <= DONE;
-          end else begin
-            wait_count <= wait_count - WAIT_BITS'(1);
+            state <= IDLE;
           end
         end
 
         default: begin
-          if (!req_sync) begin
-            core_ack <= 1'b0;
+          if (wait_count == WAIT_BITS'(1)) begin
             state <= IDLE;
+          end else begin
+            wait_count <= wait_count - WAIT_BITS'(1);
           end
         end
       endcase
+    end
+  end
+
+  // The acknowledge stays up until the request falls, through a core reset.
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      core_ack <= 1'b0;
+    end else if (access_done) begin
+      core_ack <= 1'b1;
+    end else if (!req_sync) begin
+      core_ack <= 1'b0;
+    end
+  end
+
+  // Read data changes only as the acknowledge rises, and has no reset.
+  always_ff @(posedge clk) begin
+    if (access_done) begin
+      if (cmd_we || (cal_access && channel_enable[cmd_channel])) begin
+        core_rdata <= 16'd0;
+      end else begin
+        core_rdata <= cal_access ? cal_rdata[cmd_channel] : read_value;
+      end
     end
   end
 
@@ -137,7 +155,7 @@ module bam_regs
       cmd_addr <= '0;
       cmd_wdata <= '0;
       cmd_cal_addr <= '0;
-    end else if ((state == IDLE) && req_sync) begin
+    end else if (access_start) begin
       cmd_we <= core_we;
       cmd_addr <= core_addr;
       cmd_wdata <= core_wdata;

@@ -1,7 +1,9 @@
 // Tracking loop. The reference channel's phase less the setpoint is summed over each turn, and when slot 511 has been
 // added the drift D, the step and the saturating correction are formed in one cycle. The drift values for the next
 // turn wait as pending values and become active when that turn's slot 0 enters the stage before the combiners'
-// subtraction, so every slot of a turn sees one pair. A turn that a turn error cuts short is never evaluated.
+// subtraction, so every slot of a turn sees one pair. A turn that a turn error cuts short is never evaluated, and the
+// next turn takes the late value for all its slots. A turn error at the boundary where a pause stops the run comes
+// without a turn start, so it is held until the start of the next turn.
 module bam_tracking #(
   parameter int FRAC_BITS = 10
 ) (
@@ -114,12 +116,24 @@ module bam_tracking #(
   assign track_corr = tdc_corr;
 
   // Active drift, loaded as slot 0 enters stage 1+S
+  logic error_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_held <= 1'b0;
+    end else if (start_stage[STAGES]) begin
+      error_held <= 1'b0;
+    end else if (error_stage[STAGES]) begin
+      error_held <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drift_early <= '0;
       drift_late <= '0;
     end else if (start_stage[STAGES]) begin
-      if (error_stage[STAGES]) begin
+      if (error_stage[STAGES] || error_held) begin
         drift_early <= drift_late;
       end else begin
         drift_early <= track_drift;

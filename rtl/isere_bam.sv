@@ -38,6 +38,7 @@ module isere_bam #(
   logic clk_core;
   logic clk_reg_tree;
   logic core_rst_n_sync;
+  logic core_chip_rst_n_sync;
   logic reg_rst_n_sync;
   logic chip_rst_n_sync;
   logic mux_select;
@@ -117,24 +118,25 @@ module isere_bam #(
   logic [8:0] output_slot;
 
   bam_clocking u_clocking (
-    .clk_a          (clk_a),
-    .clk_b          (clk_b),
-    .clk_reg        (clk_reg),
-    .clk_scan       (clk_scan),
-    .test_mode      (test_mode),
-    .core_rst_n     (core_rst_n),
-    .reg_rst_n      (reg_rst_n),
-    .mux_select     (mux_select),
-    .force_recover  (force_recover),
-    .clk_core       (clk_core),
-    .clk_reg_tree   (clk_reg_tree),
-    .core_rst_n_sync(core_rst_n_sync),
-    .reg_rst_n_sync (reg_rst_n_sync),
-    .chip_rst_n_sync(chip_rst_n_sync),
-    .gate_on_a      (gate_on_a),
-    .gate_on_b      (gate_on_b),
-    .running_a      (running_a),
-    .running_b      (running_b)
+    .clk_a               (clk_a),
+    .clk_b               (clk_b),
+    .clk_reg             (clk_reg),
+    .clk_scan            (clk_scan),
+    .test_mode           (test_mode),
+    .core_rst_n          (core_rst_n),
+    .reg_rst_n           (reg_rst_n),
+    .mux_select          (mux_select),
+    .force_recover       (force_recover),
+    .clk_core            (clk_core),
+    .clk_reg_tree        (clk_reg_tree),
+    .core_rst_n_sync     (core_rst_n_sync),
+    .core_chip_rst_n_sync(core_chip_rst_n_sync),
+    .reg_rst_n_sync      (reg_rst_n_sync),
+    .chip_rst_n_sync     (chip_rst_n_sync),
+    .gate_on_a           (gate_on_a),
+    .gate_on_b           (gate_on_b),
+    .running_a           (running_a),
+    .running_b           (running_b)
   );
 
   bam_regport u_regport (
@@ -167,6 +169,7 @@ module isere_bam #(
   bam_regs u_regs (
     .clk             (clk_core),
     .rst_n           (core_rst_n_sync),
+    .chip_rst_n      (core_chip_rst_n_sync),
     .core_req        (core_req),
     .core_we         (core_we),
     .core_addr       (core_addr),
