@@ -72,7 +72,7 @@ reason = "a core register access is held by the clk_reg side while its request i
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_rdata"]
-reason = "read data is held by the core while its acknowledge is up, and taken on clk_reg once the synchronized acknowledge arrives"
+reason = "read data changes only at the core edge where the acknowledge rises and has no reset, and the acknowledge stays up through a core reset until the request falls, so the data holds until clk_reg has taken it once the synchronized acknowledge arrives"
 
 # Structure
 
