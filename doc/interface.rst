@@ -187,7 +187,7 @@ before any logic, except the clocks, resets and ``test_mode``.
      - out
      - 16
      - clk_reg
-     - read data while ``reg_ack`` is high, zero otherwise
+     - read data while ``reg_ack`` is high for a read, zero otherwise
 
 "core" means clk_core, which is clk_a in rate mode A and clk_b in rate mode B. The neighbours that share these ports
 launch and capture on the same source.
@@ -198,7 +198,7 @@ Bunch slots and turns
 One bunch slot passes per core cycle and a turn is 512 slots. After a core reset, and after every resume, the slot
 counter is unsynchronized: STATUS shows waiting for marker, every ``at_valid`` is low, and the averaging, tracking and
 drain units are idle. The first cycle with ``adc_turn`` high is slot 0 and synchronizes the counter. It then counts
-0 to 511 and wraps by itself.
+0 to 511 and wraps by itself. A turn boundary is the core edge that captures a slot 0 at the ports.
 
 When ``adc_turn`` is high in a synchronized cycle whose count is not 0 (an early or late marker), we call it a turn
 error. That slot becomes slot 0, STATUS sets its sticky turn error bit, and the units react as described below. A
@@ -369,10 +369,13 @@ The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stab
 drops ``reg_req`` and the block drops ``reg_ack`` at least one clk_reg cycle later. The host starts the next access
 only after ``reg_ack`` has fallen. Every port signal is sampled or launched on the rising edge of clk_reg.
 
-Registers in the clk_reg domain are acknowledged in one to three clk_reg cycles. Core registers cross to clk_core in a
-level handshake and take about six clk_reg cycles at 75 MHz. An access to an address that is not in the map is
-acknowledged, reads zero and changes nothing. No register has a read side effect, and every write can be repeated
-without harm.
+Registers in the clk_reg domain, and addresses that are not in the map, are acknowledged two clk_reg cycles after
+``reg_req`` rises. An address that is not in the map reads zero, and a write to it changes nothing. Core registers
+cross to clk_core in a level handshake and take about six clk_reg cycles at 75 MHz. No register has a read side
+effect, and every write can be repeated without harm.
+
+A core register read returns the register as it stands at one core edge between the request and the acknowledge. A
+counter or sticky bit changes within 4+S core cycles of the edge that captures the slot that causes it.
 
 Map
 ~~~
@@ -480,8 +483,9 @@ Map
      - STATUS
      - core
      - R, W1C
-     - 0 turn error (sticky); 1 drain busy; 2 overrun (sticky); 3 waiting for marker; 4 paused; 5 correction
-       saturated (sticky)
+     - 0 turn error (sticky); 1 drain busy, from 5+S cycles after the turn boundary of a swap until one cycle
+       after the frame's last word moves; 2 overrun (sticky); 3 waiting for marker, 0 from the stop for a rate
+       switch until the resume; 4 paused; 5 correction saturated (sticky)
      - 0x0008
    * - 0x22 to 0x25
      - MISSED0 to 3
@@ -582,14 +586,16 @@ Each reset asserts asynchronously and is released through a two-stage synchroniz
 is released on clk_a and clk_b, so clk_core starts before the core's own synchronizer releases.
 
 A core register access that is pending when its side is reset behaves as follows. A core reset during the access makes
-the core perform it again after the reset ends, with the same address and data, so the host sees one acknowledge.
-A core reset that comes after the core has done the access, while its acknowledge is still crossing back (about
-three clk_reg cycles), orders the access before the reset: the host sees the acknowledge and a written core register
-shows its reset value. A table write is kept, since the tables are not reset. A
-register-port reset during the access clears only the request. The held access keeps its address, data and direction,
-so the core either completes it as issued or never sees it, and no other register or entry is written. After its reset
-the clk_reg side waits for the core's acknowledge to fall before it starts a new core access. While core_rst_n is low
-or clk_core is stopped, a core access waits, and a register-port reset frees the port.
+the core perform it again after the reset ends, with the same address and data, so the host sees one acknowledge. A
+repeated read returns the value after the reset (a register's reset value, for example). Once the core has done the
+access, its acknowledge and read data are kept through a core reset until the clk_reg side has taken them, and the
+core does not perform the access again. The host sees the acknowledge, a read returns the value from before the
+reset, and a written core register then reads its reset value. A CAL_DATA write is acknowledged one core edge after its
+entry has taken the data, so an acknowledged table write is always kept. A register-port reset during the access
+clears only the request. The held access keeps its address, data and direction, so the core either completes it as
+issued or never sees it, and no other register or entry is written. After its reset the clk_reg side waits for the
+core's acknowledge to fall before it starts a new core access. While core_rst_n is low or clk_core is stopped, a core
+access waits, and a register-port reset frees the port.
 
 Requests that meet
 ------------------
@@ -606,9 +612,12 @@ Requests that meet
    * - CAL_DATA read while the channel is disabled
      - Returns the entry. One slot of that channel looks up the entry read, which changes D and the correction only
        when the channel is TRACK_CH. Which slot it is, is free.
-   * - Register write at a turn boundary (AVG_TURNS, TRACK_GAIN, TRACK_SLOT, CFD settings)
-     - Takes effect at a core edge; whether that is before or after the boundary is free. AVG_TURNS is read only at
-       the start of a period.
+   * - Register write at a turn boundary (CTRL, AVG_TURNS, TRACK_GAIN, TRACK_SLOT, CFD settings)
+     - Takes effect at one core edge W, and whether that is before or after the boundary is free. Each field is used
+       at its own pipeline stage and applies to the slots captured from edge W - u on, with u = 0 for CFD_CFG and
+       TRACK_SLOT, 1 for CFD_THRESH, AVG_ENABLE and AVG_TURNS, 2 for the channel enables, 3 for TRACK_CH and
+       TRACK_SETPOINT, and 4 for TRACK_ENABLE and TRACK_GAIN. So the fields of one CTRL write may first apply to
+       slots up to 3 apart. AVG_TURNS is read only at the start of a period.
    * - Rate switch against a pending core access
      - Both complete. The core access is acknowledged before or after the pause, in either order.
    * - Drain against a bank swap
