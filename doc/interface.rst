@@ -299,8 +299,9 @@ correction, which depends on the TDC neighbour (reset value 8). For the turn aft
 - slots from TRACK_SLOT on subtract ``drift = D - 16 * s``.
 
 Both values are 16-bit, wrapping. Before the first measured turn after a core reset both are zero. A pause keeps
-them. A turn error discards the partial turn: there is no new D, no step and no strobe, and every slot of the next turn subtracts
-the value that the slots at and above TRACK_SLOT used before.
+them. A turn error discards the partial turn, so there is no new D, no step and no strobe. Every slot of the next
+turn then subtracts the value that the slots at and above TRACK_SLOT used before. When the turn error is the early
+marker at which a pause stops the run, that next turn is the first one after the resume.
 
 Averaging
 ---------
@@ -316,16 +317,18 @@ For every slot of an accumulated turn and every channel, the slot's input is the
 - In later turns a marked word stays marked, a miss marks the word, and otherwise the input is added.
 
 Sums lie between -2^31 and 0x7FFF_0000, so the marker is never a sum. A turn error in the first turn of a period starts
-the period again from the new slot 0. A turn error in a later turn flags the frame, and the shortened turn counts as
-one turn of the period.
+the period again from the new slot 0 and does not set header bit 24. A turn error in a later turn sets header bit 24,
+and the shortened turn counts as one turn of the period.
 
-Accumulation starts at the first turn boundary after AVG_ENABLE is set and the counter is synchronized. Clearing
-AVG_ENABLE abandons the current period at once, and no frame is made from it. Setting it again starts a new period.
+Accumulation starts at the first turn boundary after AVG_ENABLE is set and the counter is synchronized. The marker
+that synchronizes the counter is such a boundary. Clearing AVG_ENABLE abandons the current period at once, also a
+finished period that waits for the drain, and no frame is made from it. Setting it again starts a new period.
 
-When the last turn of a period ends, the banks swap if the drain is idle. The full bank then becomes the frame to
-drain, and the next period starts in the other bank at once. If the drain is still busy, accumulation stops at each
-turn boundary until it ends: every turn that passes meanwhile adds one to SKIPPED and is lost, and the swap follows at
-the first turn boundary after the drain ends. STATUS sets its sticky overrun bit when a turn is skipped.
+When the last turn of a period ends, the banks swap as soon as the drain of the previous frame has ended. The swap
+comes at the first turn boundary, from the one that ends the period on, whose slot 0 is captured at or after the edge
+at which that frame's last word moves. The full bank then becomes the frame to drain, and the next period starts in
+the other bank at once. Every turn that starts between the end of the period and the swap is lost. It adds one to
+SKIPPED at its start, and STATUS sets its sticky overrun bit at the same edge.
 
 Readout frame
 -------------
@@ -544,18 +547,20 @@ half a clk_a period. After the chip reset clk_a drives clk_core.
 A rate switch runs in this order.
 
 1. The host writes RATE with the new source select. RATE is acknowledged at once, and CLK_STATUS shows switch pending.
-2. The core sees the request, finishes the current turn (or stops at once if unsynchronized), stops arrival times,
-   accumulation, tracking and the drain at the turn boundary, lets its pipeline and the last correction strobe out,
-   and shows paused at least 16 cycles after the boundary.
-3. The clk_reg side then hands the new select to the mux. The old source's gate turns off, then the new one's on,
-   each through a synchronizer in its own domain. Switch pending falls.
+2. The core sees the request and finishes the current turn, or stops at once if the counter is unsynchronized. The
+   slot captured at the stopping edge (the boundary) is not run. Arrival times, accumulation, tracking and the drain
+   stop there, the pipeline empties, the last correction strobe goes out, and STATUS shows paused 17 cycles after
+   the boundary.
+3. The clk_reg side then hands the new select to the mux, and switch pending falls. The old source's gate turns off,
+   then the new one's on, each through a synchronizer in its own domain.
 4. The host waits until CLK_STATUS shows the new gate on and nothing pending, moves the synthesizer, the ADC receiver
    and the readout consumer, and writes CTRL with resume set.
 5. The core leaves the pause and waits for the next ``adc_turn``. The period in progress continues, the turns lost
    between the pause and the marker don't count towards it, and its frame header shows the rate switch.
 
 A resume written while the core is not paused, or while a switch is pending, is ignored. A RATE write with the select
-that already drives clk_core starts nothing.
+that already drives clk_core starts nothing and cancels a pending switch. A core that has already stopped for that
+switch stays paused until a resume.
 
 RATE with the force bit set hands the select to the mux at once, without waiting for the core, and the core is not
 paused. When CLK_STATUS shows the old source stopped, the force also turns that source's gate off and masks its output
@@ -575,10 +580,11 @@ Resets
      - Clears the data path, slot counter (unsynchronized), tracking loop, averaging, drain and every core register
        except the calibration tables. The SRAM contents stay but count as empty, since each period's first turn writes
        without reading. While it is low ``at_valid``, ``rd_valid`` and ``tdc_corr_valid`` are low and a core register
-       access waits. The clock source does not change.
+       access waits. The clock source does not change. A pending switch goes on, and the core pauses again at once
+       after the reset, or at the end of the first turn if a marker is captured at the first core edge after it.
    * - reg_rst_n alone
      - Clears the clk_reg side of the register port and CAL_ADDR. ``reg_ack`` stays low while it is low. RATE and the
-       clock source do not change.
+       clock source do not change, and a pending switch completes.
    * - both low together
      - The chip reset: in addition clears RATE and the mux, which selects clk_a.
 
