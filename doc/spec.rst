@@ -197,7 +197,7 @@ Rate switch
 
 The host's sequence and what it sees are in the interface document ("Clock source and rate switch"). Inside, the
 RATE write raises a pause request that reaches ``bam_turn`` through a synchronizer. ``bam_turn`` stops processing at
-the next turn boundary, lets the pipeline and the last strobe drain, and shows paused at least 16 cycles later.
+the next turn boundary, lets the pipeline and the last strobe drain, and shows paused 17 cycles later.
 Only then does the clk_reg side hand the new select to the mux, so no bunch is in flight while clk_core changes
 source. A forced switch hands the select over at once and leaves the core's results undefined until a core reset.
 

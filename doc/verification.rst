@@ -764,7 +764,8 @@ Several reads depend on the edge at which a request crosses from clk_reg, and th
 * TRACK_DRIFT, TRACK_CORR, STATUS, the MISSED counters, SKIPPED and FRAMES may also return any value of the last
   32 core cycles, because the design updates them a few cycles after the model.
 * STATUS is read during a pause with the waiting-for-marker bit taken from the model's first candidate.
-* SKIPPED is read only while a turn accumulates, because a lost turn may count at its start or at its end.
+* SKIPPED is read only while a turn accumulates, because the model counts a lost turn at its end and the design at
+  its start.
 * A CAL_DATA write cut by a register-port reset may land whole or not at all, and the bench takes either.
 * A TRACK_SETPOINT change lands at an edge the bench can't see, so the bench injects a turn error to discard the
   mixed turn.
@@ -862,7 +863,8 @@ d0 + 1. The model takes that clear at model edge S + d0, ahead of the event of t
 match it: cleared, set and set. Each bit takes seven reads and three writes. We found d0 = 9 for the turn error and
 d0 = 6 for saturation in every run, on the RTL and on the synthesized netlist. The test assumes that a read and a
 write take the same number of core edges, which the interface leaves open, so a design that differs there fails
-it. The overrun bit is not aligned, because a skipped turn may count at either end of the turn.
+it. The overrun bit is not aligned, because the model sets it at the end of a skipped turn and the design at its
+start.
 
 Three tests were added for mutants of ``bam_regs`` that survived earlier draws. Each channel in turn becomes a
 disabled tracking reference with a table read of it as the last core access, and then gets a write to an entry that
@@ -910,13 +912,14 @@ d0 (``STATUS after a clear at offset 9, coincident 9: register 21 read 0002, exp
 bit 5 left without reset in the four-state run (``STATUS read 0000000000x00000``). Neither copy is kept as a test
 input.
 
-Five survivors are left over both draws. We found no test for them that the interface supports, and none was
-proved equivalent:
+Five survivors are left over both draws. None was proved equivalent, and for all but the second we found no test
+that the interface supports:
 
 * ``cmd_addr[4]`` stuck at 1 in the CAL_DATA compare would take 0x09 for 0x19, but 0x09 is a clk_reg address that
   never reaches the core.
 * ``!cmd_we`` stuck at 1 in the acknowledge logic makes a CAL_DATA write wait three more cycles and acknowledge
-  with table data on ``reg_rdata``. The interface gives no value of ``reg_rdata`` during a write's acknowledge.
+  with table data on ``reg_rdata``. The interface gives zero there, but the bench does not check ``reg_rdata``
+  during a write's acknowledge.
 * The case match that loads the CAL_DATA read wait count, inverted, moves the load into the idle state, where the
   previous command still stands. By our reading the count is then 3 whenever a read starts, except for the first
   read after a core reset, which is acknowledged one cycle late. Only the handshake's timing changes, which the
