@@ -187,7 +187,7 @@ before any logic, except the clocks, resets and ``test_mode``.
      - out
      - 16
      - clk_reg
-     - read data while ``reg_ack`` is high, zero otherwise
+     - read data while ``reg_ack`` is high for a read, zero otherwise
 
 "core" means clk_core, which is clk_a in rate mode A and clk_b in rate mode B. The neighbours that share these ports
 launch and capture on the same source.
@@ -198,7 +198,7 @@ Bunch slots and turns
 One bunch slot passes per core cycle and a turn is 512 slots. After a core reset, and after every resume, the slot
 counter is unsynchronized: STATUS shows waiting for marker, every ``at_valid`` is low, and the averaging, tracking and
 drain units are idle. The first cycle with ``adc_turn`` high is slot 0 and synchronizes the counter. It then counts
-0 to 511 and wraps by itself.
+0 to 511 and wraps by itself. A turn boundary is the core edge that captures a slot 0 at the ports.
 
 When ``adc_turn`` is high in a synchronized cycle whose count is not 0 (an early or late marker), we call it a turn
 error. That slot becomes slot 0, STATUS sets its sticky turn error bit, and the units react as described below. A
@@ -299,8 +299,9 @@ correction, which depends on the TDC neighbour (reset value 8). For the turn aft
 - slots from TRACK_SLOT on subtract ``drift = D - 16 * s``.
 
 Both values are 16-bit, wrapping. Before the first measured turn after a core reset both are zero. A pause keeps
-them. A turn error discards the partial turn: there is no new D, no step and no strobe, and every slot of the next turn subtracts
-the value that the slots at and above TRACK_SLOT used before.
+them. A turn error discards the partial turn, so there is no new D, no step and no strobe. Every slot of the next
+turn then subtracts the value that the slots at and above TRACK_SLOT used before. When the turn error is the early
+marker at which a pause stops the run, that next turn is the first one after the resume.
 
 Averaging
 ---------
@@ -316,16 +317,18 @@ For every slot of an accumulated turn and every channel, the slot's input is the
 - In later turns a marked word stays marked, a miss marks the word, and otherwise the input is added.
 
 Sums lie between -2^31 and 0x7FFF_0000, so the marker is never a sum. A turn error in the first turn of a period starts
-the period again from the new slot 0. A turn error in a later turn flags the frame, and the shortened turn counts as
-one turn of the period.
+the period again from the new slot 0 and does not set header bit 24. A turn error in a later turn sets header bit 24,
+and the shortened turn counts as one turn of the period.
 
-Accumulation starts at the first turn boundary after AVG_ENABLE is set and the counter is synchronized. Clearing
-AVG_ENABLE abandons the current period at once, and no frame is made from it. Setting it again starts a new period.
+Accumulation starts at the first turn boundary after AVG_ENABLE is set and the counter is synchronized. The marker
+that synchronizes the counter is such a boundary. Clearing AVG_ENABLE abandons the current period at once, also a
+finished period that waits for the drain, and no frame is made from it. Setting it again starts a new period.
 
-When the last turn of a period ends, the banks swap if the drain is idle. The full bank then becomes the frame to
-drain, and the next period starts in the other bank at once. If the drain is still busy, accumulation stops at each
-turn boundary until it ends: every turn that passes meanwhile adds one to SKIPPED and is lost, and the swap follows at
-the first turn boundary after the drain ends. STATUS sets its sticky overrun bit when a turn is skipped.
+When the last turn of a period ends, the banks swap as soon as the drain of the previous frame has ended. The swap
+comes at the first turn boundary, from the one that ends the period on, whose slot 0 is captured at or after the edge
+at which that frame's last word moves. The full bank then becomes the frame to drain, and the next period starts in
+the other bank at once. Every turn that starts between the end of the period and the swap is lost. It adds one to
+SKIPPED at its start, and STATUS sets its sticky overrun bit at the same edge.
 
 Readout frame
 -------------
@@ -369,10 +372,13 @@ The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stab
 drops ``reg_req`` and the block drops ``reg_ack`` at least one clk_reg cycle later. The host starts the next access
 only after ``reg_ack`` has fallen. Every port signal is sampled or launched on the rising edge of clk_reg.
 
-Registers in the clk_reg domain are acknowledged in one to three clk_reg cycles. Core registers cross to clk_core in a
-level handshake and take about six clk_reg cycles at 75 MHz. An access to an address that is not in the map is
-acknowledged, reads zero and changes nothing. No register has a read side effect, and every write can be repeated
-without harm.
+Registers in the clk_reg domain, and addresses that are not in the map, are acknowledged two clk_reg cycles after
+``reg_req`` rises. An address that is not in the map reads zero, and a write to it changes nothing. Core registers
+cross to clk_core in a level handshake and take about six clk_reg cycles at 75 MHz. No register has a read side
+effect, and every write can be repeated without harm.
+
+A core register read returns the register as it stands at one core edge between the request and the acknowledge. A
+counter or sticky bit changes within 4+S core cycles of the edge that captures the slot that causes it.
 
 Map
 ~~~
@@ -480,8 +486,9 @@ Map
      - STATUS
      - core
      - R, W1C
-     - 0 turn error (sticky); 1 drain busy; 2 overrun (sticky); 3 waiting for marker; 4 paused; 5 correction
-       saturated (sticky)
+     - 0 turn error (sticky); 1 drain busy, from 5+S cycles after the turn boundary of a swap until one cycle
+       after the frame's last word moves; 2 overrun (sticky); 3 waiting for marker, 0 from the stop for a rate
+       switch until the resume; 4 paused; 5 correction saturated (sticky)
      - 0x0008
    * - 0x22 to 0x25
      - MISSED0 to 3
@@ -540,18 +547,20 @@ half a clk_a period. After the chip reset clk_a drives clk_core.
 A rate switch runs in this order.
 
 1. The host writes RATE with the new source select. RATE is acknowledged at once, and CLK_STATUS shows switch pending.
-2. The core sees the request, finishes the current turn (or stops at once if unsynchronized), stops arrival times,
-   accumulation, tracking and the drain at the turn boundary, lets its pipeline and the last correction strobe out,
-   and shows paused at least 16 cycles after the boundary.
-3. The clk_reg side then hands the new select to the mux. The old source's gate turns off, then the new one's on,
-   each through a synchronizer in its own domain. Switch pending falls.
+2. The core sees the request and finishes the current turn, or stops at once if the counter is unsynchronized. The
+   slot captured at the stopping edge (the boundary) is not run. Arrival times, accumulation, tracking and the drain
+   stop there, the pipeline empties, the last correction strobe goes out, and STATUS shows paused 17 cycles after
+   the boundary.
+3. The clk_reg side then hands the new select to the mux, and switch pending falls. The old source's gate turns off,
+   then the new one's on, each through a synchronizer in its own domain.
 4. The host waits until CLK_STATUS shows the new gate on and nothing pending, moves the synthesizer, the ADC receiver
    and the readout consumer, and writes CTRL with resume set.
 5. The core leaves the pause and waits for the next ``adc_turn``. The period in progress continues, the turns lost
    between the pause and the marker don't count towards it, and its frame header shows the rate switch.
 
 A resume written while the core is not paused, or while a switch is pending, is ignored. A RATE write with the select
-that already drives clk_core starts nothing.
+that already drives clk_core starts nothing and cancels a pending switch. A core that has already stopped for that
+switch stays paused until a resume.
 
 RATE with the force bit set hands the select to the mux at once, without waiting for the core, and the core is not
 paused. When CLK_STATUS shows the old source stopped, the force also turns that source's gate off and masks its output
@@ -571,10 +580,11 @@ Resets
      - Clears the data path, slot counter (unsynchronized), tracking loop, averaging, drain and every core register
        except the calibration tables. The SRAM contents stay but count as empty, since each period's first turn writes
        without reading. While it is low ``at_valid``, ``rd_valid`` and ``tdc_corr_valid`` are low and a core register
-       access waits. The clock source does not change.
+       access waits. The clock source does not change. A pending switch goes on, and the core pauses again at once
+       after the reset, or at the end of the first turn if a marker is captured at the first core edge after it.
    * - reg_rst_n alone
      - Clears the clk_reg side of the register port and CAL_ADDR. ``reg_ack`` stays low while it is low. RATE and the
-       clock source do not change.
+       clock source do not change, and a pending switch completes.
    * - both low together
      - The chip reset: in addition clears RATE and the mux, which selects clk_a.
 
@@ -582,14 +592,16 @@ Each reset asserts asynchronously and is released through a two-stage synchroniz
 is released on clk_a and clk_b, so clk_core starts before the core's own synchronizer releases.
 
 A core register access that is pending when its side is reset behaves as follows. A core reset during the access makes
-the core perform it again after the reset ends, with the same address and data, so the host sees one acknowledge.
-A core reset that comes after the core has done the access, while its acknowledge is still crossing back (about
-three clk_reg cycles), orders the access before the reset: the host sees the acknowledge and a written core register
-shows its reset value. A table write is kept, since the tables are not reset. A
-register-port reset during the access clears only the request. The held access keeps its address, data and direction,
-so the core either completes it as issued or never sees it, and no other register or entry is written. After its reset
-the clk_reg side waits for the core's acknowledge to fall before it starts a new core access. While core_rst_n is low
-or clk_core is stopped, a core access waits, and a register-port reset frees the port.
+the core perform it again after the reset ends, with the same address and data, so the host sees one acknowledge. A
+repeated read returns the value after the reset (a register's reset value, for example). Once the core has done the
+access, its acknowledge and read data are kept through a core reset until the clk_reg side has taken them, and the
+core does not perform the access again. The host sees the acknowledge, a read returns the value from before the
+reset, and a written core register then reads its reset value. A CAL_DATA write is acknowledged one core edge after its
+entry has taken the data, so an acknowledged table write is always kept. A register-port reset during the access
+clears only the request. The held access keeps its address, data and direction, so the core either completes it as
+issued or never sees it, and no other register or entry is written. After its reset the clk_reg side waits for the
+core's acknowledge to fall before it starts a new core access. While core_rst_n is low or clk_core is stopped, a core
+access waits, and a register-port reset frees the port.
 
 Requests that meet
 ------------------
@@ -606,9 +618,12 @@ Requests that meet
    * - CAL_DATA read while the channel is disabled
      - Returns the entry. One slot of that channel looks up the entry read, which changes D and the correction only
        when the channel is TRACK_CH. Which slot it is, is free.
-   * - Register write at a turn boundary (AVG_TURNS, TRACK_GAIN, TRACK_SLOT, CFD settings)
-     - Takes effect at a core edge; whether that is before or after the boundary is free. AVG_TURNS is read only at
-       the start of a period.
+   * - Register write at a turn boundary (CTRL, AVG_TURNS, TRACK_GAIN, TRACK_SLOT, CFD settings)
+     - Takes effect at one core edge W, and whether that is before or after the boundary is free. Each field is used
+       at its own pipeline stage and applies to the slots captured from edge W - u on, with u = 0 for CFD_CFG and
+       TRACK_SLOT, 1 for CFD_THRESH, AVG_ENABLE and AVG_TURNS, 2 for the channel enables, 3 for TRACK_CH and
+       TRACK_SETPOINT, and 4 for TRACK_ENABLE and TRACK_GAIN. So the fields of one CTRL write may first apply to
+       slots up to 3 apart. AVG_TURNS is read only at the start of a period.
    * - Rate switch against a pending core access
      - Both complete. The core access is acknowledged before or after the pause, in either order.
    * - Drain against a bank swap
