@@ -358,8 +358,8 @@ high, so a frame takes 2,049 cycles at best.
 
 Every frame is drained whole. A pause for a rate switch is the one case where ``rd_valid`` falls before its word has
 moved: the drain stops at the pause boundary, and once the counter is synchronized again after the resume (at the
-first marker) it offers the same word again and goes on. A core reset ends a frame in progress: ``rd_valid`` falls with the reset and the rest of
-the frame is lost.
+first marker) it offers the same word again and goes on. A core reset ends a frame in progress: ``rd_valid`` falls
+with the reset and the rest of the frame is lost.
 
 Register port
 -------------
@@ -510,8 +510,7 @@ Map
      - 0
 
 Unused bits read zero. A write to STATUS clears each sticky bit (0, 2 and 5) whose write data bit is 1 and leaves
-the others, so a host can clear exactly the bits that it has read as set. In release 1.1 a write to STATUS cleared
-both sticky bits whatever the data. A write to a counter clears it.
+the others, so a host can clear exactly the bits that it has read as set. A write to a counter clears it.
 Core registers take their reset values from core_rst_n, and the clk_reg registers from reg_rst_n, except RATE, which
 only the chip reset clears.
 

@@ -132,6 +132,13 @@ these held fields have no reset. A register-port reset therefore clears only the
 completes the access as issued or never sees it. Each CAL_DATA access carries its channel and entry with it, so an
 access that a core reset interrupts is repeated on the same entry.
 
+On the core side the request synchronizer and the acknowledge are cleared only by the chip reset, which has a
+synchronizer of its own in clk_core for them, and the read data register has no reset and changes only as the
+acknowledge rises. A core reset after the core has done an access therefore leaves the acknowledge up and its data
+unchanged until clk_reg has taken them, and the core does not perform that access again. A CAL_DATA write is
+acknowledged one edge after its entry's gated clock has taken the data, and the write stage's entry and data have no
+reset, so a core reset either lets the write finish or stops it before the acknowledge, and the core then repeats it.
+
 Clocking
 --------
 

@@ -868,8 +868,8 @@ start.
 
 Three tests were added for mutants of ``bam_regs`` that survived earlier draws. Each channel in turn becomes a
 disabled tracking reference with a table read of it as the last core access, and then gets a write to an entry that
-its codes never select (``tracking``). A table read of a disabled channel borrows its lookup for one slot, which the
-interface doesn't describe, so a turn error discards the turn that holds the read. And a resume written while
+its codes never select (``tracking``). A table read of a disabled channel borrows its lookup for one slot (the
+interface, "Requests that meet"), so a turn error discards the turn that holds the read. And a resume written while
 running is the last core write before a second rate switch, back to rate A (``rate_b``).
 
 The figures below come from our runs on commit ec10446. Sign-off ran on that commit's

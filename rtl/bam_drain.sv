@@ -167,7 +167,7 @@ module bam_drain (
   assign rd_data = rd_valid ? (moved ? entry_data[1] : entry_data[0]) : 32'd0;
   assign rd_last = rd_valid & (moved ? entry_last[1] : entry_last[0]);
 
-  // Busy from the frame start until its last word moves
+  // Busy from the frame start until the edge after its last word moves
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_busy <= 1'b0;
