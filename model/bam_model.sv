@@ -506,11 +506,20 @@ package bam_model_pkg;
       // Slot counter and pause at the turn boundary
       run = 0;
       turn_error = 0;
-      if (!paused && switch_pending && (!synchronized || slot == SLOTS - 1)) begin
+      if (!paused && switch_pending && (!synchronized || slot == SLOTS - 1 || adc_turn)) begin
+        // An early or late marker ends the turn there, so the pause takes that boundary and the marker's slot is
+        // not run. The partial turn is discarded as for any turn error, and a first turn starts its period again.
+        if (synchronized && slot != SLOTS - 1) begin
+          sticky_turn_error = 1;
+          step_turn_error = 1;
+          track_sum = 0;
+          drift_early = drift_late;
+          turn_end(1);
+        end
         paused = 1;
         synchronized = 0;
         step_paused = 1;
-        if (in_period)
+        if (in_period && !(step_turn_error && first_turn))
           flag_switch = 1;
       end
       if (!paused) begin
