@@ -704,8 +704,9 @@ module isere_bam_tb;
     traffic(KIND_QUIET);
   endtask
 
-  // A normal switch to the other source, with traffic stopped at the pause and restarted after the resume
-  task automatic rate_switch(bit select, bit [15:0] ctrl);
+  // A normal switch to the other source, with traffic stopped at the pause and restarted after the resume. With
+  // early_marker_slot set, a marker after that slot ends the turn in which the core waits.
+  task automatic rate_switch(bit select, bit [15:0] ctrl, int early_marker_slot = -1);
     bit [15:0] gate_on;
     int saved_ready;
     reg_write(ADDR_RATE, 16'(select));
@@ -719,6 +720,8 @@ module isere_bam_tb;
       @(tick_done);
       if (model.slot >= 480)
         ready_percent = 0;
+      if (model.synchronized && model.slot == early_marker_slot)
+        inject_marker = 1;
     end
     quiet();
     gate_on = select ? 16'h0002 : 16'h0001;
@@ -1363,6 +1366,39 @@ module isere_bam_tb;
     inject_marker = 1;
     wait_frames(3);
     coincident_clear(EVENT_MARKER, 16'h0001, "turn error");
+    pause_ended_by_marker();
+  endtask
+
+  // Channel 0 reads 0x0400 in every entry that its codes select, so each turn gives D = 1024 and, at gain 0,
+  // s = 64: slots below TRACK_SLOT subtract 1024 and the others 0. The rate switch waits in the fourth turn, and a
+  // marker 200 slots early ends that turn, so the core pauses on a turn error. Every slot of the first turn after
+  // the resume must then subtract 0.
+  task automatic pause_ended_by_marker();
+    quiet();
+    wait_ticks(20);
+    chip_reset();
+    load_default_tables();
+    load_entries(0, ENTRY_LOW, ENTRY_HIGH - ENTRY_LOW + 1, 16'h0400, 0, 0);
+    configure_front_ends();
+    reg_write(ADDR_TRACK_CH, 0);
+    reg_write(ADDR_TRACK_SETPOINT, 0);
+    reg_write(ADDR_TRACK_GAIN, 0);
+    reg_write(ADDR_TRACK_SLOT, 300);
+    reg_write(ADDR_CTRL, 16'h002E);
+    traffic(KIND_BUNCH);
+    wait_ticks(20);
+    markers_on = 1;
+    repeat (4) wait_slot(0);
+    expect_read(ADDR_TRACK_DRIFT, 16'hFFFF, 16'd1024, "TRACK_DRIFT before the switch");
+
+    rate_switch(1, 16'h002E, 311);
+    traffic(KIND_BUNCH);
+    expect_read(ADDR_STATUS, 16'h0001, 16'h0001, "turn error at the pause");
+    wait_slot(0);
+    wait_slot(511);
+    wait_slot(0);
+    wait_slot(400);
+    $display("turn error at a pause boundary: the turn after the resume checked, every slot against the late drift");
   endtask
 
   task automatic run_missed();
