@@ -9,6 +9,7 @@ module isere_bam_tb;
   localparam int ENTRY_HIGH = 71;
   localparam int NOMINAL_TIME = 24576;
   localparam int FULL_RANGE = -2;
+  localparam bit [15:0] SWEEP_ENTRY = 16'h01E4;
 
   // Stimulus kinds of one channel
   localparam int KIND_QUIET = 0;
@@ -954,6 +955,14 @@ module isere_bam_tb;
 
   task automatic run_reset_core();
     bit [15:0] data;
+    chip_reset();
+    read_sweep(ADDR_AVG_TURNS, 16'h1234, 16'h0007, 120, 3.0, 0);
+    read_sweep(ADDR_CFD_THRESH0, 16'h0ABC, 16'h0100, 40, 9.0, 0);
+    read_sweep(ADDR_TRACK_GAIN, 16'h000B, 16'h0002, 40, 9.0, 0);
+    reg_write(ADDR_CAL_ADDR, SWEEP_ENTRY);
+    reg_write(ADDR_CAL_DATA, 16'h5A5A);
+    read_sweep(ADDR_CAL_DATA, 16'h5A5A, 16'h5A5A, 40, 9.0, 0);
+
     start_in_rate_b();
     reg_write(ADDR_TRACK_GAIN, 0);
     change_setpoint(-24000);
@@ -1016,6 +1025,81 @@ module isere_bam_tb;
     wait_ticks(40);
     for (int c = 0; c < 4; c++)
       reg_check(8'(ADDR_MISSED0 + c));
+
+    // Short resets in rate B
+    read_sweep(ADDR_AVG_TURNS, 16'h1234, 16'h0007, 40, 9.0, 1);
+  endtask
+
+  // Core register read with a core reset delay_ns after reg_req rises. The reset can come before the core's access,
+  // during it, or while the acknowledge crosses back.
+  task automatic read_across_reset(bit [7:0] addr, real delay_ns, real width_ns, output bit [15:0] rdata);
+    bit [15:0] data;
+    @(negedge clk_reg);
+    reg_req = 1;
+    reg_we = 0;
+    reg_addr = addr;
+    fork
+      begin
+        #(delay_ns);
+        assert_core_reset();
+        #(width_ns);
+        core_rst_n = 1;
+        core_reset_active = 0;
+      end
+      begin
+        wait_ack(1);
+        data = reg_rdata;
+        reg_req = 0;
+        reg_addr = 0;
+        wait_ack(0);
+      end
+    join
+    model.read_done(addr);
+    rdata = data;
+  endtask
+
+  // Reads of one register with the reset moved through the access, 60 ns after reg_req and later. Each read must
+  // give the value written before it or the register's reset value. Resets last 300 ns, or 1 to 30 ns with short
+  // set. A CAL_DATA read uses SWEEP_ENTRY and must advance CAL_ADDR once.
+  task automatic read_sweep(bit [7:0] addr, bit [15:0] value, bit [15:0] reset_value, int reads, real step_ns,
+                            bit short);
+    bit [15:0] data;
+    int written_count;
+    int reset_count;
+    int wrong_count;
+    string first_wrong;
+    real delay_ns;
+    real width_ns;
+    written_count = 0;
+    reset_count = 0;
+    wrong_count = 0;
+    for (int i = 0; i < reads; i++) begin
+      if (addr == ADDR_CAL_DATA)
+        reg_write(ADDR_CAL_ADDR, SWEEP_ENTRY);
+      else
+        reg_write(addr, value);
+      delay_ns = 60.0 + step_ns * i;
+      width_ns = short ? 1.0 + (7 * i) % 30 : 300.0;
+      read_across_reset(addr, delay_ns, width_ns, data);
+      if (data == value) begin
+        written_count++;
+      end else if (data == reset_value) begin
+        reset_count++;
+      end else begin
+        if (wrong_count == 0)
+          first_wrong = $sformatf("%h with a %0.0f ns core reset %0.0f ns after reg_req", data, width_ns, delay_ns);
+        wrong_count++;
+      end
+      if (addr == ADDR_CAL_DATA)
+        expect_read(ADDR_CAL_ADDR, 16'hFFFF, SWEEP_ENTRY + 1, "CAL_ADDR after a CAL_DATA read across a core reset");
+    end
+    $display("register %h across %0s core resets: %0d reads, %0d of the written value, %0d of the reset value", addr,
+             short ? "short" : "300 ns", reads, written_count, reset_count);
+    if (wrong_count != 0)
+      fail($sformatf("register %h: %0d of %0d reads across a core reset gave neither %h nor %h, the first %0s", addr,
+                     wrong_count, reads, value, reset_value, first_wrong));
+    if (value != reset_value && (written_count == 0 || reset_count == 0))
+      fail($sformatf("register %h: the reset sweep never gave both the written and the reset value", addr));
   endtask
 
   // The pulse lies in the low phase of clk_core, so no rising edge sees core_rst_n low.
