@@ -962,6 +962,7 @@ module isere_bam_tb;
     reg_write(ADDR_CAL_ADDR, SWEEP_ENTRY);
     reg_write(ADDR_CAL_DATA, 16'h5A5A);
     read_sweep(ADDR_CAL_DATA, 16'h5A5A, 16'h5A5A, 40, 9.0, 0);
+    table_write_sweep();
 
     start_in_rate_b();
     reg_write(ADDR_TRACK_GAIN, 0);
@@ -1100,6 +1101,78 @@ module isere_bam_tb;
                      wrong_count, reads, value, reset_value, first_wrong));
     if (value != reset_value && (written_count == 0 || reset_count == 0))
       fail($sformatf("register %h: the reset sweep never gave both the written and the reset value", addr));
+  endtask
+
+  // CAL_DATA write with clk_reg restarted at phase_ns after a clk_a edge. The restart is edge 0, reg_req rises at
+  // the next falling edge and the core request at edge 2, and the core reset falls offset_ns after edge reset_edge.
+  task automatic aligned_table_write(real phase_ns, int reset_edge, real offset_ns, real width_ns);
+    realtime restart;
+    clk_reg_align = 1;
+    wait (clk_reg_held);
+    @(posedge clk_a);
+    #(phase_ns);
+    restart = $realtime;
+    clk_reg_align = 0;
+    @(negedge clk_reg);
+    reg_req = 1;
+    reg_we = 1;
+    reg_addr = ADDR_CAL_DATA;
+    reg_wdata = 16'h2222;
+    fork
+      begin
+        #(restart + 50.0 * reset_edge + offset_ns - $realtime);
+        assert_core_reset();
+        #(width_ns);
+        core_rst_n = 1;
+        core_reset_active = 0;
+      end
+      begin
+        wait_ack(1);
+        reg_req = 0;
+        reg_we = 0;
+        reg_addr = 0;
+        reg_wdata = 0;
+        model.write_register(ADDR_CAL_DATA, 16'h2222);
+        wait_ack(0);
+      end
+    join
+  endtask
+
+  // Channel 1 entry 5 goes from 0x1111 to 0x2222 with the core reset just after one of clk_reg edges 2 to 5. Four
+  // phases of clk_reg to clk_a put the core's acknowledge before or after edge 3. Rate A only, since the phases are
+  // taken from clk_a.
+  task automatic table_write_sweep();
+    bit [15:0] data;
+    real phase_ns;
+    real offset_ns;
+    real width_ns;
+    int trials;
+    int lost;
+    trials = 0;
+    lost = 0;
+    reg_write(ADDR_CTRL, 16'h0000);
+    for (int phase = 0; phase < 4; phase++)
+      for (int reset_edge = 2; reset_edge <= 5; reset_edge++)
+        for (int offset = 0; offset < 4; offset++) begin
+          phase_ns = (phase + 0.25) * period_a_ns / 4.0;
+          offset_ns = 0.3 + 0.7 * offset;
+          width_ns = 100.0 + 100.0 * (trials % 3);
+          reg_write(ADDR_CAL_ADDR, 16'h0085);
+          reg_write(ADDR_CAL_DATA, 16'h1111);
+          reg_write(ADDR_CAL_ADDR, 16'h0085);
+          aligned_table_write(phase_ns, reset_edge, offset_ns, width_ns);
+          expect_read(ADDR_CAL_ADDR, 16'hFFFF, 16'h0086, "CAL_ADDR after a CAL_DATA write across a core reset");
+          reg_write(ADDR_CAL_ADDR, 16'h0085);
+          reg_access(0, ADDR_CAL_DATA, 16'd0, data, 0);
+          if (data !== 16'h2222) begin
+            fail($sformatf("CAL_DATA read %h after writing 2222, reset %0.1f ns after clk_reg edge %0d, phase %0.2f ns",
+                           data, offset_ns, reset_edge, phase_ns));
+            lost++;
+          end
+          trials++;
+        end
+    $display("CAL_DATA writes across a core reset: %0d of %0d kept, CAL_ADDR advanced once after each", trials - lost,
+             trials);
   endtask
 
   // The pulse lies in the low phase of clk_core, so no rising edge sees core_rst_n low.
