@@ -27,10 +27,11 @@ Runs
      - A normal switch from A to B while a frame is being drained, with the consumer stalled into the pause. Resume
        and same-source RATE writes while running are ignored. Frames continue in rate B.
    * - ``reset_core``
-     - A core reset alone in mid-traffic in rate B with misses in flight, and an access in the first cycle after it.
+     - Core register reads and table writes with a core reset swept across the access, in rate A (see below). Then a
+       core reset alone in mid-traffic in rate B with misses in flight, and an access in the first cycle after it.
        Every core register reads its reset value, and RATE and the source are kept. Traffic restarts without a false
        turn error. A reset pulse shorter than half a cycle, between two edges, leaves MISSED at zero, and afterwards
-       MISSED counts exactly the new misses.
+       MISSED counts exactly the new misses. Last, reads across core resets of 1 to 30 ns in rate B.
    * - ``reset_reg``
      - A register-port reset alone in mid-traffic, an access in the first cycle after it, and one during a core
        read. Unmapped addresses read zero. Test mode with ``scan_en`` low and every other clock stopped: clk_scan
@@ -44,7 +45,8 @@ Runs
        header, and clearing of the sticky bits and counters.
    * - ``turn_error``
      - Early markers in a period's first turn (restart), markers one to three slots after slot 0, so a slot meets
-       its own sum in flight, a late marker, and the error flag in the header.
+       its own sum in flight, a late marker, and the error flag in the header. Last, a rate switch whose waiting
+       turn is ended by an early marker (see below).
    * - ``missed``
      - MISSED counters at a 2% miss rate, the clear of one counter, and a period abandoned by clearing AVG_ENABLE.
    * - ``tracking``
@@ -59,6 +61,51 @@ Runs
    * - ``long_period``
      - AVG_TURNS of 512, so one period has 513 turns and the turn count needs its tenth bit. Three channels give
        sums of about 2^24 and one gives marked words. clk_b is stopped throughout and clk_reg while the period runs.
+
+Accesses and pauses that meet a reset or a turn error
+------------------------------------------------------
+
+Three tests cover faults of release 2.1. Each failed on release 2.1's RTL at 75 and 90 MHz and passes on the
+current RTL at both grades.
+
+**Reads across a core reset** (``reset_core``). AVG_TURNS is written with 0x1234 and read, and core_rst_n is pulled
+low for 300 ns at a delay after reg_req rises. The delay runs from 60 ns in 3 ns steps over 120 reads, so the reset
+falls before the core's access, during it, and while its acknowledge crosses back. CFD_THRESH0 (0x0ABC), TRACK_GAIN
+(0x000B) and a table entry of a disabled channel (0x5A5A, channel 3 entry 100) get 40 reads each in 9 ns steps.
+Every read must return the written value or the register's reset value (a table entry keeps its value), and each
+sweep of a register must give both at least once. After each CAL_DATA read CAL_ADDR must have advanced by exactly
+one. At the end of the run 40 more AVG_TURNS reads are made in rate B with resets of 1 to 30 ns. On release 2.1's
+RTL the core reset cleared the read data after clk_reg had sampled the acknowledge, and 33 of the 120 AVG_TURNS
+reads returned zero::
+
+   ERROR 125774700 ns edge 9433: register 20: 33 of 120 reads across a core reset gave neither 1234 nor 0007, the first 0000 with a 300 ns core reset 126 ns after reg_req
+
+The other sweeps failed the same way, 11 of 40 reads each, the short resets in rate B included.
+
+**Table writes across a core reset** (``reset_core``). Channel 1 entry 5 is loaded with 0x1111, CAL_ADDR is set to
+0x0085 and CAL_DATA is written with 0x2222. For each write clk_reg is stopped and restarted at a known phase to
+clk_a, so that we know where the core's acknowledge falls. The restart is clk_reg edge 0, reg_req rises at the
+next falling edge and the core request at edge 2. The phases are 1/16, 5/16, 9/16 and 13/16 of the clk_a period,
+and core_rst_n falls 0.3, 1.0, 1.7 or 2.4 ns after edge 2, 3, 4 or 5 for 100 to 300 ns, which gives 64 writes.
+After each write CAL_ADDR must read 0x0086 and the entry 0x2222. On release 2.1's RTL a reset just after edge 3
+cleared the write in the phase unit's write stage after the acknowledge had risen but before the entry's clock, so
+12 of the 64 writes were lost at 75 MHz and 7 at 90 MHz::
+
+   ERROR 270105938 ns edge 20257: CAL_DATA read 1111 after writing 2222, reset 0.3 ns after clk_reg edge 3, phase 0.83 ns
+
+**Pause ended by an early marker** (``turn_error``). Channel 0 is the disabled reference and reads 0x0400 in every
+entry that its codes select, with TRACK_SETPOINT 0, TRACK_GAIN 0, TRACK_SLOT 300 and CTRL 0x002E, and channels 1
+to 3 have an armed crossing in every slot. Each turn then gives D = 1024 and s = 64, so slots below 300 subtract
+1024 and the others 0. After three turns RATE is written with 1 just after a marker, and while the core waits for
+the end of the turn a marker comes 200 slots early. The core pauses there on a turn error. After the switch to
+clk_b and the resume, every slot of the first turn must subtract 0, and the model checks every arrival time. On
+release 2.1's RTL slots 0 to 299 of that turn subtracted 1024 in all three channels (900 errors)::
+
+   ERROR 262023100 ns edge 19574: at_time channel 1 is -25875, expected -24851 (slot 0)
+
+The model pauses at an early or late marker as the RTL does when a switch is pending, and treats the boundary as a
+turn error: the partial turn is discarded, the next turn subtracts the late value in every slot, and a period in
+its first turn starts again.
 
 Results
 -------
