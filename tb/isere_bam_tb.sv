@@ -9,6 +9,7 @@ module isere_bam_tb;
   localparam int ENTRY_HIGH = 71;
   localparam int NOMINAL_TIME = 24576;
   localparam int FULL_RANGE = -2;
+  localparam bit [15:0] SWEEP_ENTRY = 16'h01E4;
 
   // Stimulus kinds of one channel
   localparam int KIND_QUIET = 0;
@@ -704,8 +705,9 @@ module isere_bam_tb;
     traffic(KIND_QUIET);
   endtask
 
-  // A normal switch to the other source, with traffic stopped at the pause and restarted after the resume
-  task automatic rate_switch(bit select, bit [15:0] ctrl);
+  // A normal switch to the other source, with traffic stopped at the pause and restarted after the resume. With
+  // early_marker_slot set, a marker after that slot ends the turn in which the core waits.
+  task automatic rate_switch(bit select, bit [15:0] ctrl, int early_marker_slot = -1);
     bit [15:0] gate_on;
     int saved_ready;
     reg_write(ADDR_RATE, 16'(select));
@@ -719,6 +721,8 @@ module isere_bam_tb;
       @(tick_done);
       if (model.slot >= 480)
         ready_percent = 0;
+      if (model.synchronized && model.slot == early_marker_slot)
+        inject_marker = 1;
     end
     quiet();
     gate_on = select ? 16'h0002 : 16'h0001;
@@ -951,6 +955,15 @@ module isere_bam_tb;
 
   task automatic run_reset_core();
     bit [15:0] data;
+    chip_reset();
+    read_sweep(ADDR_AVG_TURNS, 16'h1234, 16'h0007, 120, 3.0, 0);
+    read_sweep(ADDR_CFD_THRESH0, 16'h0ABC, 16'h0100, 40, 9.0, 0);
+    read_sweep(ADDR_TRACK_GAIN, 16'h000B, 16'h0002, 40, 9.0, 0);
+    reg_write(ADDR_CAL_ADDR, SWEEP_ENTRY);
+    reg_write(ADDR_CAL_DATA, 16'h5A5A);
+    read_sweep(ADDR_CAL_DATA, 16'h5A5A, 16'h5A5A, 40, 9.0, 0);
+    table_write_sweep();
+
     start_in_rate_b();
     reg_write(ADDR_TRACK_GAIN, 0);
     change_setpoint(-24000);
@@ -1013,6 +1026,153 @@ module isere_bam_tb;
     wait_ticks(40);
     for (int c = 0; c < 4; c++)
       reg_check(8'(ADDR_MISSED0 + c));
+
+    // Short resets in rate B
+    read_sweep(ADDR_AVG_TURNS, 16'h1234, 16'h0007, 40, 9.0, 1);
+  endtask
+
+  // Core register read with a core reset delay_ns after reg_req rises. The reset can come before the core's access,
+  // during it, or while the acknowledge crosses back.
+  task automatic read_across_reset(bit [7:0] addr, real delay_ns, real width_ns, output bit [15:0] rdata);
+    bit [15:0] data;
+    @(negedge clk_reg);
+    reg_req = 1;
+    reg_we = 0;
+    reg_addr = addr;
+    fork
+      begin
+        #(delay_ns);
+        assert_core_reset();
+        #(width_ns);
+        core_rst_n = 1;
+        core_reset_active = 0;
+      end
+      begin
+        wait_ack(1);
+        data = reg_rdata;
+        reg_req = 0;
+        reg_addr = 0;
+        wait_ack(0);
+      end
+    join
+    model.read_done(addr);
+    rdata = data;
+  endtask
+
+  // Reads of one register with the reset moved through the access, 60 ns after reg_req and later. Each read must
+  // give the value written before it or the register's reset value. Resets last 300 ns, or 1 to 30 ns with short
+  // set. A CAL_DATA read uses SWEEP_ENTRY and must advance CAL_ADDR once.
+  task automatic read_sweep(bit [7:0] addr, bit [15:0] value, bit [15:0] reset_value, int reads, real step_ns,
+                            bit short);
+    bit [15:0] data;
+    int written_count;
+    int reset_count;
+    int wrong_count;
+    string first_wrong;
+    real delay_ns;
+    real width_ns;
+    written_count = 0;
+    reset_count = 0;
+    wrong_count = 0;
+    for (int i = 0; i < reads; i++) begin
+      if (addr == ADDR_CAL_DATA)
+        reg_write(ADDR_CAL_ADDR, SWEEP_ENTRY);
+      else
+        reg_write(addr, value);
+      delay_ns = 60.0 + step_ns * i;
+      width_ns = short ? 1.0 + (7 * i) % 30 : 300.0;
+      read_across_reset(addr, delay_ns, width_ns, data);
+      if (data == value) begin
+        written_count++;
+      end else if (data == reset_value) begin
+        reset_count++;
+      end else begin
+        if (wrong_count == 0)
+          first_wrong = $sformatf("%h with a %0.0f ns core reset %0.0f ns after reg_req", data, width_ns, delay_ns);
+        wrong_count++;
+      end
+      if (addr == ADDR_CAL_DATA)
+        expect_read(ADDR_CAL_ADDR, 16'hFFFF, SWEEP_ENTRY + 1, "CAL_ADDR after a CAL_DATA read across a core reset");
+    end
+    $display("register %h across %0s core resets: %0d reads, %0d of the written value, %0d of the reset value", addr,
+             short ? "short" : "300 ns", reads, written_count, reset_count);
+    if (wrong_count != 0)
+      fail($sformatf("register %h: %0d of %0d reads across a core reset gave neither %h nor %h, the first %0s", addr,
+                     wrong_count, reads, value, reset_value, first_wrong));
+    if (value != reset_value && (written_count == 0 || reset_count == 0))
+      fail($sformatf("register %h: the reset sweep never gave both the written and the reset value", addr));
+  endtask
+
+  // CAL_DATA write with clk_reg restarted at phase_ns after a clk_a edge. The restart is edge 0, reg_req rises at
+  // the next falling edge and the core request at edge 2, and the core reset falls offset_ns after edge reset_edge.
+  task automatic aligned_table_write(real phase_ns, int reset_edge, real offset_ns, real width_ns);
+    realtime restart;
+    clk_reg_align = 1;
+    wait (clk_reg_held);
+    @(posedge clk_a);
+    #(phase_ns);
+    restart = $realtime;
+    clk_reg_align = 0;
+    @(negedge clk_reg);
+    reg_req = 1;
+    reg_we = 1;
+    reg_addr = ADDR_CAL_DATA;
+    reg_wdata = 16'h2222;
+    fork
+      begin
+        #(restart + 50.0 * reset_edge + offset_ns - $realtime);
+        assert_core_reset();
+        #(width_ns);
+        core_rst_n = 1;
+        core_reset_active = 0;
+      end
+      begin
+        wait_ack(1);
+        reg_req = 0;
+        reg_we = 0;
+        reg_addr = 0;
+        reg_wdata = 0;
+        model.write_register(ADDR_CAL_DATA, 16'h2222);
+        wait_ack(0);
+      end
+    join
+  endtask
+
+  // Channel 1 entry 5 goes from 0x1111 to 0x2222 with the core reset just after one of clk_reg edges 2 to 5. Four
+  // phases of clk_reg to clk_a put the core's acknowledge before or after edge 3. Rate A only, since the phases are
+  // taken from clk_a.
+  task automatic table_write_sweep();
+    bit [15:0] data;
+    real phase_ns;
+    real offset_ns;
+    real width_ns;
+    int trials;
+    int lost;
+    trials = 0;
+    lost = 0;
+    reg_write(ADDR_CTRL, 16'h0000);
+    for (int phase = 0; phase < 4; phase++)
+      for (int reset_edge = 2; reset_edge <= 5; reset_edge++)
+        for (int offset = 0; offset < 4; offset++) begin
+          phase_ns = (phase + 0.25) * period_a_ns / 4.0;
+          offset_ns = 0.3 + 0.7 * offset;
+          width_ns = 100.0 + 100.0 * (trials % 3);
+          reg_write(ADDR_CAL_ADDR, 16'h0085);
+          reg_write(ADDR_CAL_DATA, 16'h1111);
+          reg_write(ADDR_CAL_ADDR, 16'h0085);
+          aligned_table_write(phase_ns, reset_edge, offset_ns, width_ns);
+          expect_read(ADDR_CAL_ADDR, 16'hFFFF, 16'h0086, "CAL_ADDR after a CAL_DATA write across a core reset");
+          reg_write(ADDR_CAL_ADDR, 16'h0085);
+          reg_access(0, ADDR_CAL_DATA, 16'd0, data, 0);
+          if (data !== 16'h2222) begin
+            fail($sformatf("CAL_DATA read %h after writing 2222, reset %0.1f ns after clk_reg edge %0d, phase %0.2f ns",
+                           data, offset_ns, reset_edge, phase_ns));
+            lost++;
+          end
+          trials++;
+        end
+    $display("CAL_DATA writes across a core reset: %0d of %0d kept, CAL_ADDR advanced once after each", trials - lost,
+             trials);
   endtask
 
   // The pulse lies in the low phase of clk_core, so no rising edge sees core_rst_n low.
@@ -1363,6 +1523,39 @@ module isere_bam_tb;
     inject_marker = 1;
     wait_frames(3);
     coincident_clear(EVENT_MARKER, 16'h0001, "turn error");
+    pause_ended_by_marker();
+  endtask
+
+  // Channel 0 reads 0x0400 in every entry that its codes select, so each turn gives D = 1024 and, at gain 0,
+  // s = 64: slots below TRACK_SLOT subtract 1024 and the others 0. The rate switch waits in the fourth turn, and a
+  // marker 200 slots early ends that turn, so the core pauses on a turn error. Every slot of the first turn after
+  // the resume must then subtract 0.
+  task automatic pause_ended_by_marker();
+    quiet();
+    wait_ticks(20);
+    chip_reset();
+    load_default_tables();
+    load_entries(0, ENTRY_LOW, ENTRY_HIGH - ENTRY_LOW + 1, 16'h0400, 0, 0);
+    configure_front_ends();
+    reg_write(ADDR_TRACK_CH, 0);
+    reg_write(ADDR_TRACK_SETPOINT, 0);
+    reg_write(ADDR_TRACK_GAIN, 0);
+    reg_write(ADDR_TRACK_SLOT, 300);
+    reg_write(ADDR_CTRL, 16'h002E);
+    traffic(KIND_BUNCH);
+    wait_ticks(20);
+    markers_on = 1;
+    repeat (4) wait_slot(0);
+    expect_read(ADDR_TRACK_DRIFT, 16'hFFFF, 16'd1024, "TRACK_DRIFT before the switch");
+
+    rate_switch(1, 16'h002E, 311);
+    traffic(KIND_BUNCH);
+    expect_read(ADDR_STATUS, 16'h0001, 16'h0001, "turn error at the pause");
+    wait_slot(0);
+    wait_slot(511);
+    wait_slot(0);
+    wait_slot(400);
+    $display("turn error at a pause boundary: the turn after the resume checked, every slot against the late drift");
   endtask
 
   task automatic run_missed();
