@@ -361,7 +361,8 @@ package bam_model_pkg;
     endfunction
 
     function bit [15:0] status_word();
-      return {10'd0, sticky_saturated, paused, !synchronized, sticky_overrun, drain_busy(), sticky_turn_error};
+      return {10'd0, sticky_saturated, paused, !synchronized && !paused, sticky_overrun, drain_busy(),
+              sticky_turn_error};
     endfunction
 
     // Core and clk_reg registers that the model owns; CLK_STATUS and RATE belong to the bench

@@ -541,8 +541,6 @@ module isere_bam_tb;
         settle_live_register(addr);
       end else if (check) begin
         if (core_register(addr)) begin
-          if (addr == ADDR_STATUS && model.paused)
-            rdata[3] = read_candidates[0][3];
           if (!(rdata inside {read_candidates}))
             fail($sformatf("register %h read %h, expected %h", addr, rdata, read_candidates[$]));
         end else if (addr == ADDR_RATE) begin
@@ -1457,7 +1455,8 @@ module isere_bam_tb;
     expect_read(ADDR_FRAMES, 16'hFFFF, 16'h0000, "FRAMES cleared");
   endtask
 
-  // SKIPPED may count a lost turn at its start or at its end, so it is read only while a turn accumulates.
+  // The model counts a lost turn in SKIPPED at its end and the design at its start, so SKIPPED is read only while a
+  // turn accumulates.
   task automatic wait_accumulating(int target);
     do
       wait_slot(target);
