@@ -1132,8 +1132,8 @@ Measured tree
 ~~~~~~~~~~~~~
 
 The clock report measures the tree at every corner on the routed layout's extracted wires. The insertion delay is
-the latest sink, midway between its early and late arrival. The figures are those of run 111, the layout of
-release 1.1 (code commit d54a26d).
+the latest sink, midway between its early and late arrival. The figures are those of run 142, the current layout
+(code commit f7971b5).
 
 .. list-table::
    :header-rows: 1
@@ -1146,21 +1146,21 @@ release 1.1 (code commit d54a26d).
      - Result
    * - Insertion delay, from clk_a
      - at most 3.5
-     - 3.331
-     - 1.861
-     - 1.287
-     - met, 169 ps inside at ss
+     - 3.396
+     - 1.939
+     - 1.351
+     - met, 104 ps inside at ss
    * - Source paths, clk_a against clk_b
      - within 0.15
-     - 0.009
-     - 0.006
-     - 0.005
+     - 0.004
+     - 0.003
+     - 0.003
      - met
    * - clk_core skew
      - at most 0.6
-     - 0.328
-     - 0.161
-     - 0.130
+     - 0.370
+     - 0.212
+     - 0.180
      - met
 
 The first tree (run 30) measured 5.19 ns and a skew of 1.21 ns at ss on placement estimates. The rebuilt levels of
@@ -1176,8 +1176,9 @@ each east channel's rib at the spine, since one rib driving 13 segments set the 
 east branches then ended within 20 ps of each other behind no delay cell, 74 ps inside the limit in run 108. With the
 spare cells (run 109) the east spine's net was routed 80 um longer and the east branch set the insertion delay at
 3.482 ns. Its one driver had carried the ribs of all four channels, 0.46 ns at ss, so the east branch now has two
-spine drivers, one for the upper two channels and one for the lower, and run 111 ends 169 ps inside, which also
-meets the aim of 0.15 ns. The records of runs 84 to 111 give the steps and their figures.
+spine drivers, one for the upper two channels and one for the lower, and run 111 ended 169 ps inside. The records
+of runs 84 to 111 give the steps and their figures. The layouts since then have kept at least 0.1 ns (104 ps in
+run 142).
 
 Long paths
 ----------
@@ -1398,42 +1399,35 @@ domain.
 Results
 ~~~~~~~
 
-Release 2.0's layout (run 128, code commit e5bc864) signs off both grades. The tree, hold and the layout are one for
+The current layout (run 142, code commit f7971b5) signs off both grades. The tree, hold and the layout are one for
 both, so only setup, power and IR drop differ:
 
 ==========================================  ===========================  ===========================
 Figure                                      75 MHz                       90 MHz
 ==========================================  ===========================  ===========================
 Sign-off                                    SIGNOFF PASS                 SIGNOFF PASS
-Worst setup slack at ss                     +1.515 ns (``at_time[38]``)  +0.403 ns (``at_time[38]``)
-Worst register-to-register setup at ss      +2.822 ns                    +0.600 ns
-Worst hold slack (ff)                       +0.110 ns                    +0.110 ns
-Workload power                              123.21 mW                    147.33 mW
-Static IR drop (5 and 6 mW per SRAM)        0.074%                       0.089%
+Worst setup slack at ss                     +1.385 ns (reset pin in      +0.397 ns (``rd_data[29]``)
+                                            scan shift)
+Worst setup slack in rate A at ss           +1.510 ns (``rd_data[29]``)  +0.397 ns (``rd_data[29]``)
+Worst hold slack (ff)                       +0.119 ns                    +0.119 ns
+Workload power                              98.70 mW                     116.93 mW
+Static IR drop (5 and 6 mW per SRAM)        0.053%                       0.063%
 ==========================================  ===========================  ===========================
 
-The classes of the closing plan ended as follows. Synthesis at the 90 MHz aim closed the accumulators, the tracking
-sum and the dividers, and no RTL change was needed: the worst register path is channel 3's accumulator at
-+0.600 ns. The readout and arrival-time outputs meet their 5.59 ns budgets after the ECO's port drivers, with
-``at_time[38]`` the worst at +0.403 ns. No endpoint has both its setup and its hold slack under 0.2 ns in either
-configuration (``make tight-endpoints``).
+The classes of the closing plan ended as follows in release 2.0 (run 128). Synthesis at the 90 MHz aim closed the
+accumulators, the tracking sum and the dividers, and no RTL change was needed. The readout and arrival-time outputs
+meet their 5.59 ns budgets after the ECO's port drivers. In run 142 the worst path at 90 MHz is ``rd_data[29]``,
+from the slot counter's state through the drain's valid to the port, and next the core reset's release into channel
+3's bank read registers (recovery, +0.424 ns).
 
-The tree measures 3.453 ns of insertion at ss (1.989 at tt, 1.381 at ff), 0.004 ns between the two source paths
-and 0.387 ns of clk_core skew (0.244 and 0.195). It has no falling-edge register on clk_core. Its falling edge lags
-the rising one by 0.75 ns at the SRAM clock pins at ss (0.31 at tt, 0.16 at ff), because the OR and the test mux
-fall more slowly than they rise. With on-chip variation the shortest phases at ss are:
-
-============================  =============  =============  =============  =============
-Pins at ss                    High, 75 MHz   Low, 75 MHz    High, 90 MHz   Low, 90 MHz
-============================  =============  =============  =============  =============
-SRAM clock pins (16)          6.910          5.540          5.799          4.429
-Clock gate latches (512)      7.047          5.620          5.936          4.509
-Rising-edge flops (12,446)    6.879          5.515          5.768          4.404
-============================  =============  =============  =============  =============
-
-The SRAM's pins need 0.978 ns high and 1.434 ns low, with the half-cycle read after the falling edge, so the
-90 MHz grade keeps 3.0 ns of low phase in hand, and no fix to the tree was needed. With clk_b the SRAM pins' low
-phase is 8.913 ns at ss (``make duty-cycle``).
+The tree measures 3.396 ns of insertion at ss (1.939 at tt, 1.351 at ff), 0.004 ns between the two source paths
+and 0.370 ns of clk_core skew (0.212 and 0.180). It has no falling-edge register on clk_core. Its falling edge lags
+the rising one by 0.76 ns at the SRAM clock pins at ss, because the OR and the test mux fall more slowly than they
+rise. With on-chip variation the shortest low phases at ss are 5.535 ns at 75 MHz and 4.424 ns at 90 MHz at the
+SRAM clock pins, 4.476 ns at the 528 clock gate latches and 4.395 ns at the 12,465 rising-edge flops at 90 MHz
+(``make duty-cycle``). The SRAM's pins need 0.978 ns high and 1.393 ns low, with the half-cycle read after the
+falling edge, so the 90 MHz grade keeps 3.0 ns of low phase in hand, and no fix to the tree was needed. With clk_b
+the SRAM pins' low phase is 8.908 ns at ss.
 
 Power
 -----
@@ -1557,12 +1551,12 @@ the selects, which come from scan flops.
 Results
 ~~~~~~~
 
-Release 2.1 is signed off by run 138 (code commit a0725d5). The workload power is 98.85 mW at 75 MHz and
-117.36 mW at 90 MHz, 9.15 and 12.14 mW inside the targets of 108.0 and 129.5 mW, and 19.8% and 20.3% below run
-128. The sixteen SRAM clock pins fell from 33.08 to 12.39 mW at 75 MHz, as the breakdown estimated, and the
-memories' quieter outputs took 3.19 mW off the combinational power. The tree keeps 122 ps of insertion margin at
-ss (3.378 ns), where its latest sink is a front-end register, so the gates do not limit it. Setup keeps +2.237 ns
-at 75 MHz and +0.818 ns at 90 MHz at ss, and hold +0.109 ns at ff (``runs/138_release_2_1.rst``).
+Release 2.1 was signed off by run 138 (code commit a0725d5) with 98.85 mW at 75 MHz and 117.36 mW at 90 MHz,
+19.8% and 20.3% below run 128. The sixteen SRAM clock pins fell from 33.08 to 12.39 mW at 75 MHz, as the breakdown
+estimated, and the memories' quieter outputs took 3.19 mW off the combinational power (``runs/138_release_2_1.rst``).
+The current layout (run 142) gives 98.70 and 116.93 mW, 9.30 and 12.57 mW inside the targets of 108.0 and 129.5 mW.
+Its tree keeps 104 ps of insertion margin at ss (3.396 ns). Setup keeps +1.385 ns at
+75 MHz and +0.397 ns at 90 MHz at ss, and hold +0.119 ns at ff (``runs/140_register_port_resets.rst``).
 
 Gates in the tree
 ~~~~~~~~~~~~~~~~~

@@ -110,8 +110,9 @@ its first turn starts again.
 Results
 -------
 
-The figures below come from two sign-off runs of bench, coverage and mutants on the RTL. The run at F = 8 followed
-the change of width, and ``signoff_tb2`` ran at F = 10 before it.
+The F = 8 column comes from the sign-off of run 142 at 75 MHz, on the current RTL and bench, with layout runs beside
+it on the machine. The F = 10 column comes from ``signoff_tb2``, a sign-off run of bench, coverage and mutants
+before the change of width.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +126,7 @@ the change of width, and ``signoff_tb2`` ran at F = 10 before it.
      - 12, all pass
      - at most 12
    * - Simulation time of all runs
-     - 27.8 s (``long_period`` 16.5 s)
+     - 36.6 s (``long_period`` 20.1 s)
      - 31.0 s (``long_period`` 18.4 s)
      - under 40 s
    * - Throughput (``workload``)
@@ -137,11 +138,11 @@ the change of width, and ``signoff_tb2`` ran at F = 10 before it.
      - 9 cycles
      - 10
    * - Line coverage
-     - 100% (796 of 796)
+     - 100% (817 of 817)
      - 100% (796 of 796)
      - 90%
    * - Branch coverage
-     - 99.7% (301 of 302)
+     - 99.7% (315 of 316)
      - 99.7% (301 of 302)
      - 90%
    * - Mutants over all modules

@@ -10,7 +10,7 @@ Timing is the placement estimate before the clock tree (ideal clocks, slow corne
 variation): WNS is the worst setup slack in rate_a, TNS the total over all modes, hold the worst hold slack in any
 mode. Overflow is the share of the die over global-routing capacity and the total overflow of the router's
 congestion table, with met1 to met4 cut by 45%, 35%, 10% and 10%. Area is the placed standard-cell area with taps
-and its utilization of the core less the macros. Runs 30, 31, 70 to 79, 84 to 89, 93 to 115, 117, 118, 126 to 132 and 134 to 139 reach the clock tree and the GDS, and runs 119 to 125 stop in the ECO stage; for runs 70 to 79 WNS and hold are sign-off's worst
+and its utilization of the core less the macros. Runs 30, 31, 70 to 79, 84 to 89, 93 to 115, 117, 118, 126 to 132 and 134 to 142 reach the clock tree and the GDS, and runs 119 to 125 stop in the ECO stage; for runs 70 to 79 WNS and hold are sign-off's worst
 slack on extracted wires and DRC is sign-off's marker count (record: ``70_whole_signoff.rst``). Their timing is
 with the built tree at the slow and fast corners, and run 31's on extracted wires. Run 60 times run 31's layout
 in scan capture alone, and its figures are that mode's. From run 116 the runs are at the 90 MHz grade: WNS and
@@ -1118,5 +1118,35 @@ run 118). Run 83 stops at detailed placement, with timing from
      -
      -
      - a0725d5
+   * - 140
+     - release 2.1's last commit rebuilt on a new machine, make signoff from a clean checkout: SIGNOFF PASS for both configurations, every own check passed, same GDS as run 138
+     - GDS, sign-off
+     - +0.818 (90 MHz), +2.237 (75 MHz)
+     - 0.00
+     - 0.109
+     -
+     - 0
+     - 589,872
+     - 783f71f
+   * - 141
+     - register port and tracking mends (core handshake on the chip reset, CAL_DATA acknowledge after the entry, turn error held over a pause), bench before its new tests: every check passed but record, which compared with run 138's figures
+     - GDS, sign-off
+     - +0.397 (90 MHz), +1.385 (75 MHz)
+     - 0.00
+     - 0.119
+     -
+     - 0
+     - 592,508
+     - 213caaf
+   * - 142
+     - the mends with the bench's new tests; make signoff SIGNOFF_FLAGS=--record from a clean checkout: SIGNOFF PASS for both configurations, power 98.70 and 116.93 mW, every own check passed; same final DEF and GDS as run 141
+     - GDS, sign-off
+     - +0.397 (90 MHz), +1.385 (75 MHz)
+     - 0.00
+     - 0.119
+     -
+     - 0
+     - 592,508
+     - f7971b5
 
 The flow at commit e8964a0 is the arrangement of runs 09 and 13. The flow at commit c613925 is the arrangement of runs 20 and 33.
