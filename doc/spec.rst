@@ -214,7 +214,7 @@ Resets
 Each reset asserts asynchronously and is released through a two-flop synchronizer (``bam_reset_sync``) in its own
 domain. The chip reset is the two reset pins low together. It is released separately on clk_a, clk_b and clk_reg,
 which lets the mux start on clk_a without any clk_core edge. clk_core then runs and releases the core's own
-synchronizer. In test mode every synchronizer passes its reset pin straight through, so the tester controls it.
+synchronizer, and a second one that carries the chip reset to the core side of the register handshake. In test mode every synchronizer passes its reset pin straight through, so the tester controls it.
 
 Modes
 ~~~~~
