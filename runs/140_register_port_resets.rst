@@ -104,5 +104,16 @@ The other own checks:
   -11.2 to +2.9 ps against flat timing.
 * ``make memory-gates``: 200,856 edges a port, 96,548 words read back.
 
-Not run: the release runs (``signoff run --release``) and the hand-off checksums of a release, since this layout is
-not released, and, when this record was written, the rate switch with routed delays (``make rate-switch-timed``).
+After the sign-off, ``make -k rate-switch-timed`` on run 142's build passed at ss and ff at both grades, 50
+switches and 52 frames each, with no phase shorter than clk_a gave alone:
+
+=======  ===============================  ===============================
+Grade    Shortest phase at the far leaf,  Shortest phase at the far leaf,
+         ss (ns)                          ff (ns)
+=======  ===============================  ===============================
+90 MHz   4.940                            5.442
+75 MHz   6.051                            6.553
+=======  ===============================  ===============================
+
+Its bad input (``rate-switch-timed-test``) was not run on this build. Not run either: the release runs
+(``signoff run --release``) and the hand-off checksums of a release, since this layout is not released.
