@@ -115,5 +115,6 @@ Grade    Shortest phase at the far leaf,  Shortest phase at the far leaf,
 75 MHz   6.051                            6.553
 =======  ===============================  ===============================
 
-Its bad input (``rate-switch-timed-test``) was not run on this build. Not run either: the release runs
-(``signoff run --release``) and the hand-off checksums of a release, since this layout is not released.
+Its bad input (``make -k rate-switch-timed-test``, the ungated mux) was refused at both grades
+(``RATE_SWITCH FAIL: 2 failures, 3 frames compared``). Not run: the release runs (``signoff run --release``) and the
+hand-off checksums of a release, since this layout is not released.
